@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a second time later by reading the plan and the requirements again. Each review worked concrete cases through the plan and reported only faults it could show. The model checking of :doc:`model_checking` found three more. The table lists every finding with its fix and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two-entry candidate buffers lose markers every period. The four FEC lanes of a lane mark within one or two cycles, so a 1x800G port with little skew loses at least 14 of 32 markers a period, always on the same FEC lanes, and never comes up.
+     - serious
+     - One pending candidate per FEC-lane slot, and a queue split into four regions of 16, one per engine. Shortest spacing 64 cycles.
+     - ``markers``: all 32 markers in one cycle at the shortest spacing, every FEC lane locks, ``CANDIDATE_DROPS`` stays 0
+   * - 2
+     - A lock engine's candidate changes in the middle of its own update, because the read-to-write window always holds a ck_quarter edge. Back-to-back candidates on one lane write a mix of both.
+     - serious
+     - Candidate copied into ck_lane working registers in the read slot, results posted into ck_lane holding registers in the write slot.
+     - Context pipeline model. ``markers``: back-to-back candidates on lanes 2e and 2e+1 of every engine
+   * - 3
+     - A lane with a wrong bit offset never posts a candidate, and nothing changes the offset. After a reset or a relock at a moved bit boundary the lane stays dark, or stays locked on misaligned data.
+     - serious
+     - Hunt timer per lane, 32 context-valid flops cleared by reset and by a low ``pma_signal_ok``, idle sweep that counts missed markers.
+     - ``robustness``: every bit offset, ``pma_signal_ok`` drop and relock at a moved boundary. ``resets``: ``lane_rst_n`` in mid-traffic
+   * - 4
+     - The divider has no reset, so a four-state simulation keeps the divided clocks unknown and no ck_half or ck_quarter flop is ever reset.
+     - serious
+     - Divider runs through reset and is cleared once as the ck_lane reset releases. Divided domains release after ck_lane.
+     - Four-state reset simulation (``make four-state``)
+   * - 5
+     - The two halves of the AXI bridge are reset by different pins, so a stale request is performed or replayed after one reset alone.
+     - serious
+     - Both halves reset by either pin through their own synchronizers, readys low until the handshake is idle, SLVERR for an access cut by a lane reset.
+     - ``resets``: each reset alone during an access, after odd and even access counts, and an access in the first cycle after each reset
+   * - 6
+     - A setup half of the read-bus exception lets STA allow two or three ck_lane cycles where the silicon has one.
+     - serious
+     - Hold-only multicycle named after ``half_phase``. Setup keeps one ck_lane cycle.
+     - Exception table in :doc:`exceptions`, assertion in ``coarse_deskew`` that the read register loads only in its phase. Slow-corner setup report after routing is still open
+   * - 7
+     - The clock root inside the keep-out, and a root delay matching the divider, push ck_lane over its 350 ps insertion limit.
+     - serious with assumed figures
+     - Pin west of the keep-out, root north of it, root delay of about 45 ps.
+     - Open: clock tree run with the insertion, skew and spread scripts
+   * - 8
+     - A ``FINE_DEPTH`` below 6 cannot cover the plan's own skew.
+     - serious if 4 or 5 were chosen
+     - Tolerance is ``FINE_DEPTH`` - 5 symbols, and ``FINE_DEPTH`` is 6.
+     - ``fine_depth``: the largest tolerated skew aligns, one symbol more sets ``link_fault``
+   * - 9
+     - The compare window held too few symbols of one FEC lane, so markers starting at positions 6 to 9 of a cycle were never found.
+     - serious
+     - Three cycles of shifted data in the compare, and the mark gives the marker's first symbol.
+     - ``robustness``: marker first symbols at all ten positions of a cycle
+   * - 10
+     - Counters in ck_half miss or merge events from ck_lane.
+     - minor
+     - Events summed over each ck_half cycle before counting.
+     - ``markers``: overflow case, drop counter against the bench's own bounds
+   * - 11
+     - A coarse need beyond 63 words wraps and raises ``fec_valid`` on misaligned data.
+     - minor
+     - ``link_fault`` when the coarse need exceeds 63 words.
+     - ``skew``: 100 ns aligns, more than 118.6 ns sets ``link_fault``
+   * - 12
+     - Head-of-line blocking in one shared queue halves dispatch.
+     - minor
+     - Folded into the fix of 1.
+     - As 1
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Marker spacing in whole ck_lane cycles cannot follow the real marker period (222,822.4 cycles on a 100G port), and a mix of 100G and 400G ports needs two spacings.
+     - serious
+     - Times and spacing in FEC-lane symbols, ``SPACING`` per port.
+     - ``breakout``: ports with different spacings at once, spacings that are not multiples of 5 or 10
+   * - 14
+     - The FEC bus did not say which symbol of the word starts the marker, and with a period of 1 modulo 5 the start moves at every marker.
+     - serious
+     - ``fec_marker_pos`` per output lane, on the word that holds the marker's first symbol.
+     - Every run checks ``fec_marker_pos`` against the reference model. ``workload`` uses a spacing that is not a multiple of 5
+   * - 15
+     - Reset assertion reached synchronous-reset logic asynchronously, so a write in flight could be taken with a cleared address, and the divider clear could glitch.
+     - serious
+     - Two plain flops after the asynchronous stages in every domain. All synchronous resets and the divider clear come from them.
+     - ``resets``. The sign-off crossing check of the reset structure is still open
+   * - 16
+     - The idle sweep counted a marker as missed while its candidate was still queued, giving two bad counts for one good marker.
+     - serious
+     - A marker counts as missed only after the grace of 48 cycles, which exceeds the worst candidate delay.
+     - ``markers``: all 32 markers in one cycle, ``BAD_MARKERS`` stays 0
+   * - 17
+     - An SLVERR completion after ``aresetn`` breaks AXI4-Lite, because the master has been reset too.
+     - serious
+     - SLVERR completion only on ``lane_rst_n``. On ``aresetn`` the access is discarded and no response follows.
+     - ``resets``
+
+Model checking
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A map written back during a move lets a lock report from the abandoned port reach the port manager after the new relock, which would deskew and raise valid on a lane in hunt.
+     - serious
+     - The port manager ignores a moved lane's lock reports until it has seen all four contexts out of lock after the write.
+     - Port move model. ``port_move``
+   * - 19
+     - Forcing hunt after the forwarding mux loses a back-to-back update on a context leaving hunt.
+     - serious
+     - Hunt forced on the macro's read data only.
+     - Context pipeline model. ``markers``
+   * - 20
+     - A lane cleared during an update is brought back by the write-back with data computed before the clear.
+     - serious
+     - Kill bit in the working and write-back registers. A clear wins over a write-back.
+     - Context pipeline model. ``robustness``

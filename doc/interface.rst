@@ -1,0 +1,288 @@
+Interface
+=========
+
+This page gives everything that can be seen at the ports of ``rx_lane_allocator``: the pins, the data formats on the PMA and FEC buses, the register map behind AXI4-Lite, and the behaviour around resets and configuration changes. A testbench written from this page alone should be able to check the block.
+
+Ports
+-----
+
+All times are in ck_lane cycles unless stated. Buses are little-endian: bit 0 is the least significant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``ck_lane``
+     - in
+     - 
+     - 1.0625 GHz lane clock from the SerDes quad PLL
+   * - ``pma_data[799:0]``
+     - in
+     - ck_lane
+     - 100 bits per lane and cycle, lane l on bits 100l+99 to 100l
+   * - ``pma_signal_ok[7:0]``
+     - in
+     - ck_lane
+     - The PMA has a signal on lane l. Low forces the lane's four FEC lanes back to hunt
+   * - ``fec_ck_half``
+     - out
+     - 
+     - ck_half forwarded to the FEC decoder
+   * - ``fec_data[1599:0]``
+     - out
+     - fec_ck_half
+     - 200 bits per output lane, output lane j on bits 200j+199 to 200j
+   * - ``fec_valid[7:0]``
+     - out
+     - fec_ck_half
+     - Output lane j carries aligned data of its port
+   * - ``fec_port[23:0]``
+     - out
+     - fec_ck_half
+     - Bits 3j+2 to 3j: first physical lane of the port that output lane j belongs to
+   * - ``fec_marker[7:0]``
+     - out
+     - fec_ck_half
+     - The word on output lane j holds the first symbol of an alignment marker
+   * - ``fec_marker_pos[23:0]``
+     - out
+     - fec_ck_half
+     - Bits 3j+2 to 3j: symbol index t (0 to 4) of that first symbol, valid with ``fec_marker[j]``
+   * - ``link_ck_half``
+     - out
+     - 
+     - ck_half forwarded to the MAC's link status input
+   * - ``link_up[7:0]``
+     - out
+     - link_ck_half
+     - Port p is delivering aligned data (index p is the port's first lane)
+   * - ``link_fault[7:0]``
+     - out
+     - link_ck_half
+     - Port p has every FEC lane locked but cannot be aligned
+   * - ``aclk``
+     - in
+     - 
+     - 531.25 MHz AXI clock, asynchronous to ck_lane
+   * - ``aresetn``
+     - in
+     - async
+     - AXI reset, active low
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - aclk
+     - AXI4-Lite slave: ``axi_awaddr[15:0]``, ``axi_awprot[2:0]``, ``axi_awvalid``, ``axi_awready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_araddr[15:0]``, ``axi_arprot[2:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``, ``axi_rready``
+   * - ``lane_rst_n``
+     - in
+     - async
+     - Reset of the ck_lane, ck_half and ck_quarter domains, active low
+   * - ``scan_clk``
+     - in
+     - 
+     - 200 MHz shift clock
+   * - ``scan_mode``
+     - in
+     - static
+     - Test mode: clock muxes select ``scan_clk``, reset synchronizers are bypassed
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - Shift enable of every scan flop and test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - Scan chains. In the RTL the outputs are tied low and the chains are stitched in the layout
+
+``axi_awprot`` and ``axi_arprot`` are accepted and ignored. ``scan_mode`` and ``scan_en`` must be low in functional operation.
+
+Lane format
+-----------
+
+Each physical lane is a serial stream sent first bit first. Bit ``100l + k`` of ``pma_data`` is bit k of lane l's cycle, and k = 0 is the earliest bit. The stream is a sequence of 10-bit symbols whose boundary can fall at any bit. The first bit received of a symbol is its bit 0.
+
+Every physical lane carries four FEC lanes, interleaved symbol by symbol: consecutive symbols of the physical lane belong to FEC lanes A, B, C, D, A, B, and so on. The transmitter places the four FEC lanes numbered 4i, 4i+1, 4i+2 and 4i+3 of one port on one physical lane, in that cyclic order, starting with any of them. The block recovers which symbol belongs to which FEC lane from the markers.
+
+Each FEC lane sends an alignment marker of five of its own symbols every S of its own symbols, where S is the port's marker spacing (register ``SPACING``). The five symbols are, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker symbol
+     - Value
+   * - 0
+     - ``10'h1C1``
+   * - 1
+     - ``10'h2B6``
+   * - 2
+     - ``10'h0F3``
+   * - 3
+     - ``10'h35A``
+   * - 4
+     - lane number n in bits 4 to 0, and its complement in bits 9 to 5
+
+The lane number is the FEC lane's number within its port: 0 to 3 on a 100G port, 0 to 31 on an 800G port. All other symbols are payload and may hold any value. On the physical lane the five marker symbols stand four symbols apart, so one marker spans 17 physical symbols.
+
+The FEC lanes of a port may arrive with different delays (skew). The block tolerates, for each port:
+
+- skew between physical lanes up to 100 ns and at most 63 coarse words (118.6 ns, see below), and below half the marker period;
+- skew between the four FEC lanes of one physical lane of up to ``FINE_DEPTH`` - 5 FEC-lane symbols beyond the interleaving itself (1 symbol at the chosen ``FINE_DEPTH`` of 6).
+
+FEC bus format
+--------------
+
+Output lane j carries on ``fec_data[200j+199:200j]`` twenty symbols per ck_half cycle. Symbol position q = 4t + f (q = 0 to 19, bits 10q+9 to 10q) holds symbol t (t = 0 to 4, 0 earliest) of the port's FEC lane 4i + f, where i = j - b is the output lane's index within a port whose first lane is b. So a port of k physical lanes (k = 1, 2, 4 or 8, starting at a lane index that is a multiple of k) delivers its 4k FEC lanes in lane-number order on output lanes b to b + k - 1, whatever physical lanes and interleave slots they arrived on.
+
+While ``fec_valid[j]`` is high:
+
+- each FEC lane's symbols follow one another without gap, repeat or error from one word to the next;
+- every FEC lane of the port has the first symbol of its marker in the same word and at the same t (the port is deskewed);
+- ``fec_marker[j]`` is high in that word, and ``fec_marker_pos[3j+2:3j]`` gives t. Because the marker period in FEC-lane symbols need not be a multiple of five, t can change from one marker to the next.
+
+``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register in the ck_half domain, whether or not the lane is valid.
+
+Alignment
+---------
+
+A FEC lane context is held for each physical lane l and interleave slot s (context 4l + s). A context goes through three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Leaves on
+   * - hunt
+     - a marker on the context: stores its time and lane number, goes to verify
+   * - verify
+     - the next marker exactly one spacing later with the same lane number (twice in a row): goes to lock. Any other marker restarts verify from it. A missed marker returns to hunt
+   * - lock
+     - four bad markers in a row return to hunt. A bad marker is a marker at another time or with another lane number, or no marker by the expected time plus 120 FEC-lane symbols (48 ck_lane cycles)
+
+A marker exactly at the expected time with the expected lane number is good and clears the bad count. Times are counted in FEC-lane symbols (a quarter of a physical-lane symbol rate), so any spacing S is tracked exactly.
+
+While none of a lane's contexts is in verify or lock, the lane steps its bit offset by one after 4S + 640 physical-lane symbols without a marker, where S is the lane's spacing.
+
+A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane.
+
+``link_fault`` of the port is set instead when every context is locked but the lane numbers are incomplete, repeated or not grouped as above, or when a coarse delay beyond 63 words or a fine delay beyond ``FINE_DEPTH`` would be needed. It clears when a context of the port leaves lock, and the port is evaluated again once all are locked.
+
+A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh.
+
+Latency from the pins, for the port's latest FEC lane (no coarse or fine delay), is at most 16 ck_lane cycles: from the ck_lane edge at which the marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``.
+
+Breakout map and port moves
+---------------------------
+
+The ``MAP`` register splits the eight lanes into ports on aligned groups. A port move is any write that changes the port of some lanes. Lanes whose port (first lane and size) changes are moved: their output lanes' ``fec_valid`` falls within two ck_half cycles of the write's response, their contexts are forced back to hunt, and the new ports come up as above. Lanes whose port does not change keep their settings, and their output lanes keep ``fec_valid`` high with no symbol lost, repeated or changed. A write that leaves every lane's port as it is changes nothing. A map write during a move applies at once: lanes that the new value moves again restart.
+
+Registers
+---------
+
+The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in the ck_half domain. Unlisted bits read 0 and ignore writes. Access types: RW read and write, RO read only, RC a counter that any write clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 12 48
+
+   * - Address
+     - Name
+     - Type
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x524C4131
+     - Block identifier
+   * - 0x0004
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Bits 31 to 0 free for software
+   * - 0x0008
+     - ``MAP``
+     - RW
+     - 0
+     - Bit 0: split 0-7 into 0-3 and 4-7. Bits 2 to 1: split 0-3 and 4-7 into pairs. Bits 6 to 3: split pairs 0-1, 2-3, 4-5 and 6-7 into single lanes
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - 0
+     - Bits 7 to 0 ``link_up``, bits 15 to 8 ``link_fault``, bits 23 to 16 ``pma_signal_ok`` as sampled
+   * - 0x0010
+     - ``LOCKED``
+     - RO
+     - 0
+     - Bit 4l+s: context 4l+s is locked
+   * - 0x0020 + 4p
+     - ``SPACING[p]``
+     - RW
+     - 278528
+     - Bits 19 to 0: marker spacing S in FEC-lane symbols of a port whose first lane is p (p = 0 to 7). Lanes use the entry of their port's first lane
+   * - 0x0040 + 4l
+     - ``LANE_NUMBER[l]``
+     - RO
+     - 0
+     - Bits 5s+4 to 5s: lane number of context 4l+s, as last locked
+   * - 0x0060 + 4l
+     - ``DESKEW[l]``
+     - RO
+     - 0
+     - Bits 5 to 0 coarse delay in words, bits 7 to 6 rotation (slot of lane number 4i), bits 4s+11 to 4s+8 fine delay of slot s, as applied
+   * - 0x0080
+     - ``CANDIDATE_DROPS``
+     - RC
+     - 0
+     - Bits 15 to 0: marker candidates dropped because the slot's candidate was still pending or the engine's queue region was full. Each front end holds one pending candidate per interleave slot, one candidate per ck_lane cycle enters the queue, the queue holds 16 candidates per lock engine, and each of the four engines (engine e serves lanes 2e and 2e+1) takes one candidate per ck_quarter cycle
+   * - 0x00A0 + 4l
+     - ``BAD_MARKERS[l]``
+     - RC
+     - 0
+     - Bits 15 to 0: bad markers of lane l's contexts in verify or lock
+   * - 0x00C0 + 4l
+     - ``LOCK_LOSSES[l]``
+     - RC
+     - 0
+     - Bits 15 to 0: transitions from lock to hunt of lane l's contexts caused by bad markers
+
+``MAP`` rejects a value that splits a group whose parent group is not split (bit 1 or 2 set with bit 0 clear, bit 3 or 4 set with bit 1 clear, bit 5 or 6 with bit 2 clear): the write returns SLVERR and the map is unchanged. So 0x00 is 1x800G, 0x01 is 2x400G, 0x07 is 4x200G, 0x7F is 8x100G, and 0x0B is a mix of 100G, 100G, 200G and 400G.
+
+``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
+
+The counters saturate at 0xFFFF. Events in one ck_half cycle from all sources are added together. A write to a counter clears it: the counter then holds the events of that same cycle, and a read returns the value before that cycle's events.
+
+Write strobes apply per byte. ``MAP`` and ``SPACING`` are checked after the strobes are merged.
+
+Accesses
+--------
+
+The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are requested in the same cycle, the write is taken first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
+
+Resets
+------
+
+Both reset pins assert asynchronously and release synchronously. In every domain the reset first passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``lane_rst_n``
+     - The ck_lane, ck_half and ck_quarter domains: contexts, map, spacing, counters, deskew settings, outputs. The ck_half half of the AXI bridge
+     - The divider keeps running. The aclk side of the slave
+   * - ``aresetn``
+     - The aclk side of the slave, and the ck_half half of the bridge
+     - Map, spacing, counters, lock state and traffic
+
+While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access accepted before ``lane_rst_n`` asserted completes with SLVERR.
+
+While ``aresetn`` is low, ``axi_bvalid`` and ``axi_rvalid`` are low and every ready is low. An access accepted before ``aresetn`` asserted is discarded: it either took effect completely or not at all, and no response is returned for it after release.
+
+After either reset, the first access that the slave accepts is served normally, even when its valid was raised in the first aclk cycle after the release. The lane domains start in hunt with the map at 1x800G.
+
+The divider that makes ck_half and ck_quarter runs through reset. Two ck_lane cycles before the ck_lane domain leaves reset, its phase is set, so ck_half and ck_quarter rise together with ck_lane and with each other from then on. The ck_half and ck_quarter domains leave reset after the ck_lane domain.

@@ -1,0 +1,245 @@
+Receive lane allocator
+======================
+
+The receive lane allocator sits between the digital PMA of a SerDes quad and the RS(544,514) FEC decoder of one 800G NIC port. Eight physical lanes arrive at 106.25 Gb/s, each as 100 bits per ck_lane cycle, and each carries four FEC lanes interleaved symbol by symbol in 10-bit symbols. The block finds the alignment marker of each of the 32 FEC lanes, removes the skew between the lanes of every port, puts each port's FEC lanes in order, and hands the decoder 1,600 bits per ck_half cycle. The breakout map groups the eight lanes into ports of one, two, four or eight lanes on aligned groups, from 1x800G to 8x100G.
+
+The block is hardened flat as one level, ``rx_lane_allocator``, in ASAP7 at 1.0625 GHz. It holds about 52,000 cells and 11 SRAM macros. What is visible at its ports and registers is specified in :doc:`interface`; this page describes how the block is built, and :doc:`units` gives the signals between its three subsystems.
+
+Data path
+---------
+
+Data flows from the south edge to the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 56
+
+   * - Unit
+     - Count
+     - Clock
+     - Contents
+   * - Lane front end
+     - 8
+     - ck_lane
+     - Input register, 10:1 bit-offset shifter over a 109-bit window, marker compare at all ten symbol positions, gather of two cycles into a 200-bit word with marker tags, hunt timer
+   * - Coarse deskew
+     - 8
+     - ck_lane
+     - One 64x256 single-port macro per lane, write and read pointers, read register
+   * - Candidate path
+     - 1
+     - ck_lane
+     - One pending candidate per FEC-lane slot, round-robin arbiter, 64x64 queue in four regions, dispatch
+   * - Lock engines
+     - 4
+     - ck_quarter
+     - Marker spacing and lane-number check, lock state, marker time. Contexts in two 32x46 macros on ck_lane
+   * - Fine deskew and rotation
+     - 8
+     - ck_half
+     - Per FEC lane a delay line of ``FINE_DEPTH`` symbols, per lane a rotation of its four FEC lanes
+   * - Crossbar
+     - 1
+     - ck_half
+     - 8x8 of 200-bit lanes, bit-sliced, into the output registers
+   * - Port manager
+     - 1
+     - ck_half
+     - Breakout map, deskew computation, port moves, counters, link status, registers
+   * - AXI slave and bridge
+     - 1
+     - aclk, ck_half
+     - AXI4-Lite slave and a request and acknowledge handshake into ck_half
+
+Front end
+~~~~~~~~~
+
+Each cycle the lane's 100 new bits and the last 9 bits of the previous cycle form a 109-bit window, and the shifter takes 100 bits from it at the lane's bit offset. A marker of one FEC lane is five of its symbols, which stand four symbols apart on the physical lane and so span 17 symbols and up to three cycles. The compare therefore keeps three cycles of shifted data and tests every symbol position of the oldest cycle as a marker start. A match posts a candidate with the lane, the interleave slot, the marker time and the lane-number symbol. Two cycles make one word of 20 symbols, which is written into the lane's deskew macro together with one mark bit per symbol. The word is taken from the oldest cycle of the compare window, so the mark of a marker's first symbol is known when its word is written and no extra data register is needed.
+
+While none of a lane's contexts is in verify or lock, a hunt timer steps the lane's bit offset after one marker period and a margin of 640 symbols with no candidate. Ten steps try every offset, so a lane finds its symbol boundary within ten marker periods.
+
+Coarse deskew
+~~~~~~~~~~~~~
+
+Writes and reads of the single-port macro alternate on ck_lane. The write address counts words, and the read address is the write address less the lane's coarse delay. Delays of 0 to 63 words cover 126 ck_lane cycles, which is 118.6 ns against the 100 ns required. The read data is registered at once on ck_lane, in the cycle that ``half_phase`` marks as the middle of a ck_half period, so that it is stable around every ck_half edge.
+
+Lock engines and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 contexts are 92 bits each. The lock word (state, good and bad counts, lane number, expected marker time) is in one 32x46 macro and the skew word (last marker time, bit offset, error state) in the other, at the same address. Engine e serves physical lanes 2e and 2e+1, so all candidates of one lane go to one engine. Each engine takes one candidate per ck_quarter cycle.
+
+The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context.
+
+The macros are not reset. 32 context-valid flops, cleared by the lane reset, by a low ``pma_signal_ok`` and by a port move, send a context back to hunt when it is read. In a slot without a candidate an engine visits its contexts in turn, and an expected marker time that has passed by more than the grace counts as a missed marker. The grace is larger than the longest time a candidate can spend between the front end and its engine, so a marker that is still queued is never counted as missed (see Sizes and margins).
+
+Candidate queue
+~~~~~~~~~~~~~~~
+
+The four FEC lanes of a physical lane mark within one or two cycles, so each front end holds one pending candidate per slot. A round-robin arbiter moves at most one candidate per ck_lane cycle into the 64x64 queue, which is split into four regions of 16, one per engine, so that no engine waits behind another's candidate. A candidate for a slot that is still pending, or for a full region, is dropped and counted.
+
+Port manager
+~~~~~~~~~~~~
+
+Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the marker times of the port's FEC lanes. It brings their differences into half a marker period, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
+
+A port move drops ``fec_valid`` of the moved lanes, sends their contexts back to hunt and aligns the new ports afresh. The settings of all other ports are never written during a move, so their data is neither lost nor changed. The counters live in the ck_half domain, and events from ck_lane and ck_quarter are summed over each ck_half cycle before they are counted.
+
+Fine deskew, rotation and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FEC lane has a delay line of ``FINE_DEPTH`` symbols beside the current word, and takes its five output symbols at its fine delay. The rotation puts the slot that carries lane number 4i first. The crossbar then routes each physical lane to the output lane of its group, bit-sliced so that each slice sits under its own eight north pins, and the output registers drive the pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ck_lane
+     - pin, south edge, west of the keep-out
+     - 941.18 ps
+     - front ends, coarse deskew, candidate path, context macros
+   * - ck_half
+     - divider flop on ck_lane
+     - 1882.35 ps
+     - fine deskew, crossbar, output registers, port manager, bridge
+   * - ck_quarter
+     - divider flop on ck_lane
+     - 3764.71 ps
+     - lock engines
+   * - aclk
+     - pin, west edge
+     - 1882.35 ps
+     - AXI4-Lite slave
+   * - scan_clk
+     - pin, west edge
+     - 5000 ps
+     - every flop in shift mode
+
+The divider is a two-bit counter on ck_lane, with two toggle flops for the divided clocks. Every ck_quarter rising edge is also a ck_half and a ck_lane rising edge. The counter runs through reset, so the divided domains see clock edges while they are held in reset, and it is cleared once, one ck_lane cycle before the ck_lane domain leaves reset, so that a four-state simulation has defined divided clocks. ck_half leaves the block twice, as ``fec_ck_half`` beside the FEC bus and as ``link_ck_half`` beside the link status.
+
+Each root has a clock mux behind a wrapper that selects ``scan_clk`` when ``scan_mode`` is high. Clock gates are integrated clock gates whose test enable is ``scan_en``. Every path from ck_lane into a divided domain starts at a register loaded by its phase enable (``half_phase`` or ``quarter_phase``), and an assertion in the RTL checks each of them. The constraints name the same enables (see Timing exceptions).
+
+Resets and modes
+----------------
+
+Each domain has its own reset synchronizer: two asynchronous stages, then two plain flops, so that the logic sees assertion and release at a clock edge. The synchronizers are the only asynchronous-reset flops in the block. They are left out of the scan chains and are bypassed by the pins when ``scan_mode`` is high. Functional logic uses synchronous resets only, because no ASAP7 scan flop has an asynchronous reset.
+
+``lane_rst_n`` resets the ck_lane, ck_half and ck_quarter domains. The ck_half and ck_quarter synchronizers take the released ck_lane reset as their input, so they release only when the divider is defined. ``aresetn`` resets the AXI side of the slave and, through its own synchronizer, the ck_half half of the bridge. The map, the counters and all lane state live in the lane domains, so an AXI reset alone leaves traffic and configuration untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - ck_lane, ck_half, ck_quarter, aclk
+   * - shift
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` at every flop, dividers bypassed
+
+There are 16 scan chains, each within one clock domain so that no chain needs a lockup latch. The chains are stitched by location after global placement.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Wrapper
+   * - fakeram7_64x256 (single port)
+     - 8
+     - coarse deskew, one per physical lane
+     - ``deskew_ram``
+   * - fakeregfile_32x46 (1R1W)
+     - 2
+     - lock words and skew words of the 32 contexts
+     - ``context_ram``
+   * - fakeregfile_64x64 (1R1W)
+     - 1
+     - candidate queue
+     - ``queue_ram``
+
+All three run on ck_lane. The kit ships no simulation model for fakeram7_64x256 and models with other ports for the register files, so the project's own models in ``models/`` stand in for them. The macros have a typical timing view only and take a 10% derate.
+
+Floorplan
+---------
+
+The outline is 2:1 with the long edges north and south. It is fixed from the synthesized area at 46% starting utilization (see Sizes and margins). A 25 x 40 um keep-out at the centre of the south edge holds the SerDes quad's PLL and reference buffer. It has placement and routing blockages on every layer and no power grid.
+
+- The south band, as tall as the keep-out, holds the eight front ends under their pins, lanes 0 to 3 west of the keep-out and 4 to 7 east of it.
+- The deskew macros stand in two banks of 2 x 2 west and east of a centre column. Their M4 pin edges face logic channels that hold each lane's write gather and read register. The west bank is mirrored so that its pins face east.
+- The centre column holds the clock root and divider just north of the keep-out, then the candidate queue, the context macros, the lock engines and the port manager.
+- The north band holds the crossbar bit slices and the output registers. The lane buses cross the macros on M5 to M7, which the macros leave free.
+- The AXI slave is placed at the west edge and the link status logic at the east edge.
+
+Signals use M1 to M7. M8 and M9 carry the top straps of the power grid, which stand for the chip's grid and are the block's supply pins. M1 rails follow the rows, and straps on M5, M6 and M7 carry the current down. The macros' M4 supply pins are reached by M5 straps over them.
+
+The ``ck_lane`` pin is on the south edge just west of the keep-out. A trunk takes it to the root just north of the keep-out, at the die's horizontal centre, so that every tree starts from one point. The tree wires use M5 to M7, and the macros' clock pins are connected to the register tree after clock tree synthesis.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+The latest lane of a port passes the block with no coarse or fine delay. The budget in ck_lane cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register, shifter
+     - 2
+   * - Compare window (two cycles) and gather
+     - 3
+   * - Write, then read in the next slot, and the read register
+     - 3
+   * - Wait for ck_half and fine deskew
+     - 2
+   * - Rotation, crossbar and output register
+     - 3
+   * - Total, against the limit of 16
+     - 13
+
+The testbench measures the latency on the workload and prints it as ``latency_cycles``.
+
+Skew coverage
+~~~~~~~~~~~~~
+
+One word is two ck_lane cycles, five symbols of each FEC lane. Coarse delays of 0 to 63 words cover 126 cycles, or 118.6 ns, against the 100 ns required. The coarse step leaves a residue of 0 to 4 symbols, and the interleaving alone puts the four FEC lanes of one physical lane up to one symbol apart. The fine delay line of ``FINE_DEPTH`` symbols therefore tolerates ``FINE_DEPTH`` - 5 symbols of transmitter skew between the FEC lanes of one physical lane. At least one symbol is needed, so ``FINE_DEPTH`` is 6, 7 or 8. Each symbol of depth costs about 650 cells. The chosen value and its cell count are in the README.
+
+Marker spacing
+~~~~~~~~~~~~~~
+
+Times are kept in FEC-lane symbols, so the real spacings of 557,056 (100G) and 278,528 (200G to 800G) are tracked exactly, and ports of different speeds run side by side with their own ``SPACING`` entries. A burst of 32 candidates drains through the arbiter in 32 ck_lane cycles, so the shortest spacing is 64 cycles, or 160 FEC-lane symbols. The marker phase is unambiguous for skew below half the spacing, so a run with 100 ns of skew needs at least 256 cycles (640 symbols).
+
+Missed-marker grace
+~~~~~~~~~~~~~~~~~~~
+
+The grace after an expected marker time is 48 ck_lane cycles (120 FEC-lane symbols). It must exceed the longest delay of a candidate from the front end to its engine, and it must stay below the shortest spacing of 64 cycles, so that a missed marker is counted before the next one is due.
+
+Outline
+~~~~~~~
+
+The macros cover 12,886 um2: eight 64x256 macros of 33.25 x 46.8 um, two 32x46 register files of 6.08 x 16.8 um and one 64x64 register file of 8.36 x 28 um. With about 9,000 um2 of standard cells after scan, 46% utilization gives about 47,800 um2, or 310 x 155 um. The final outline follows from the measured area and is given in the README.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The divided clocks start at divider flops and trail ck_lane by the flop's clock-to-output delay, while ck_lane has 70 ps less insertion budget (350 ps against 420 ps). With assumed slow-corner figures (trunk 20 ps, mux 30 ps, clock gate 45 ps, divider 60 ps, seven tree levels of about 28 ps), ck_lane comes to about 336 ps with a root delay of 45 ps and the divided clocks to about 351 ps, so the nominal spread on a crossing is about 15 ps against the 80 ps allowed. The project's own scripts measure skew, insertion and spread at the slow and fast corners.
+
+Timing exceptions
+-----------------
+
+The functional and shift constraints are separate sets under ``constraints/``. Every exception has its reason in a comment above it. The table of exceptions and their modes is in :doc:`exceptions`.

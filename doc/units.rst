@@ -1,0 +1,101 @@
+Units and their boundaries
+==========================
+
+The RTL top ``rx_lane_allocator`` instantiates three subsystems. ``clock_reset`` makes the clocks, the resets and the phase enables. ``lane_align`` holds everything that works per physical lane on ck_lane and ck_quarter: the front ends, the candidate path, the lock engines with their context memories, and the coarse deskew memories. ``port_align`` holds everything on ck_half and aclk: fine deskew and rotation, the crossbar and output registers, the port manager with its registers and counters, and the AXI4-Lite slave with its bridge. Only the signals below cross between them.
+
+Clocks and phase enables
+------------------------
+
+The divider is a two-bit counter ``phase`` on ck_lane. In the ck_lane cycle after the edge at which ``phase`` became 0 or 2, ck_half is high, and ck_quarter is high after the edges at which it became 0 or 1. So ck_half rises at the edges where ``phase`` becomes 0 and 2, and ck_quarter at the edge where it becomes 0, which is also a ck_half edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``quarter_phase[1:0]``
+     - ck_lane
+     - Equals ``phase``: 0 in the first ck_lane cycle of a ck_quarter period
+   * - ``half_phase``
+     - ck_lane
+     - High when ``phase`` is 0 or 2, that is in the first ck_lane cycle of a ck_half period. A register loaded with ``half_phase`` changes at the edge in the middle of a ck_half period and is stable around every ck_half edge
+
+Every register that crosses from ck_lane into ck_half or ck_quarter is loaded only with its phase enable, and an assertion in the RTL checks it. The timing exceptions name these enables.
+
+Reset outputs of ``clock_reset`` are active high and synchronous to their domain: ``lane_reset`` (ck_lane), ``half_reset`` (ck_half), ``quarter_reset`` (ck_quarter), ``axi_reset`` (aclk, from ``aresetn`` only), ``bridge_reset`` (ck_half, from either pin), and ``lane_reset_axi`` (ck_half's ``half_reset`` synchronized into aclk, high while the lane domains are in reset).
+
+lane_align to port_align
+------------------------
+
+All of these are ck_lane registers. Those marked *phase* are loaded only when ``half_phase`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Signal
+     - Load
+     - Meaning
+   * - ``deskew_data[1599:0]``
+     - phase
+     - Lane l on bits 200l+199 to 200l: one word of 20 symbols, read from lane l's coarse deskew memory. Symbol q on bits 10q+9 to 10q, q = 0 earliest. Symbol q belongs to interleave slot q mod 4, that is to context 4l + (q mod 4). Consecutive loads are consecutive words of the lane, delayed by ``lane_coarse_delay[l]`` words
+   * - ``deskew_mark[159:0]``
+     - phase
+     - Lane l on bits 20l+19 to 20l: bit q is set when symbol q of the word in ``deskew_data`` is the first symbol of a marker
+   * - ``ctx_locked[31:0]``
+     - 
+     - Context c is in lock
+   * - ``ctx_lane_number[159:0]``
+     - 
+     - Bits 5c+4 to 5c: the lane number of context c
+   * - ``ctx_marker_time[767:0]``
+     - 
+     - Bits 24c+23 to 24c: time u of context c's last good marker, in FEC-lane symbols, modulo 2^24. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
+   * - ``lane_signal_ok[7:0]``
+     - 
+     - ``pma_signal_ok`` registered
+   * - ``candidate_drop_count[6:0]``
+     - phase
+     - Candidates dropped in the two ck_lane cycles before the load
+   * - ``bad_marker_count[15:0]``
+     - phase
+     - Lane l on bits 2l+1 to 2l: bad markers of lane l's contexts in the same window
+   * - ``lock_loss_count[15:0]``
+     - phase
+     - Lane l on bits 2l+1 to 2l: lock-to-hunt transitions of lane l's contexts in the same window
+
+Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The port manager delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
+
+port_align to lane_align
+------------------------
+
+All are ck_half registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Signal
+     - Meaning
+   * - ``lane_coarse_delay[47:0]``
+     - Lane l on bits 6l+5 to 6l: read address is the write address minus this, in words
+   * - ``lane_spacing[159:0]``
+     - Lane l on bits 20l+19 to 20l: marker spacing S of the lane's port, in FEC-lane symbols
+   * - ``lane_relock[7:0]``
+     - While high, lane l's four contexts are held in hunt, and ``ctx_locked`` of the lane's contexts is low from at most 4 ck_lane cycles after the rise. The port manager holds it for at least 4 ck_half cycles on a port move, and ignores ``ctx_locked`` of a moved lane until it has seen all four bits low after the write that moved it
+
+Latency budget
+--------------
+
+From the ck_lane edge at which a symbol is on ``pma_data`` to the edge at which it is in ``deskew_data`` with a coarse delay of 0, ``lane_align`` takes at most 10 ck_lane cycles. From that load to the ``fec_data`` output register, with a fine delay of 0, ``port_align`` takes at most 3 ck_half cycles. The total is at most 16 ck_lane cycles.
+
+Rules from model checking
+-------------------------
+
+The models in :doc:`model_checking` forced these rules on both subsystems.
+
+- A relock cancels any settle wait of the lane, and ``fec_valid`` of a moved lane falls before its relock reaches ``lane_align``.
+- The lock engine forces hunt on the context macro's read data only. Forwarded data is taken as valid.
+- The working registers and the write-back register carry a kill bit, set when the update's lane is cleared (``pma_signal_ok`` low, ``lane_relock`` high or reset) in any cycle from the read slot to the write slot. A killed update writes nothing, is not forwarded and posts no result. A clear wins over a write-back in the same cycle.

@@ -1,0 +1,353 @@
+// Marker candidate path
+module candidate_path (
+  input  logic         clk_lane,
+  input  logic         lane_reset,
+  input  logic         quarter_reset,
+  input  logic         half_phase,
+  input  logic [1:0]   quarter_phase,
+  input  logic         scan_en,
+  input  logic [31:0]  candidate_valid,
+  input  logic [95:0]  candidate_index,
+  input  logic [159:0] candidate_number,
+  input  logic [23:0]  word_time,
+  input  logic [15:0]  word_time_high_less,
+  output logic [3:0]   dispatch_valid,
+  output logic [11:0]  dispatch_context,
+  output logic [95:0]  dispatch_time,
+  output logic [19:0]  dispatch_number,
+  output logic [5:0]   drop_events
+);
+
+  localparam int DISPATCH_WIDTH = 33;
+
+  logic [31:0]  offered;
+  logic [31:0]  accepted;
+  logic [31:0]  dropped;
+  logic [31:0]  pending_valid;
+  logic [95:0]  pending_index;
+  logic [255:0] pending_base;
+  logic [159:0] pending_number;
+  logic [31:0]  request;
+  logic [31:0]  above_last;
+  logic [31:0]  masked_request;
+  logic [31:0]  masked_below;
+  logic [31:0]  request_below;
+  logic [31:0]  grant;
+  logic         grant_valid;
+  logic [4:0]   grant_source;
+  logic [2:0]   grant_index;
+  logic [7:0]   grant_base;
+  logic [4:0]   grant_number;
+  logic [23:0]  lane_drops;
+  logic [5:0]   drops_low;
+  logic [5:0]   drops_high;
+  logic [5:0]   drops_now;
+  logic [1:0]   grant_engine;
+  logic         region_full;
+  logic         queue_write;
+  logic         full_drop;
+  logic         time_borrow;
+  logic [23:0]  entry_time;
+  logic [63:0]  queue_write_data;
+  logic [3:0]   region_head [4];
+  logic [3:0]   region_tail [4];
+  logic [4:0]   region_count [4];
+  logic [1:0]   read_region;
+  logic [3:0]   region_push;
+  logic [3:0]   region_pop;
+  logic         queue_read;
+  logic [63:0]  queue_read_data;
+  logic         read_valid;
+  logic [23:0]  arrived_time;
+  logic [DISPATCH_WIDTH-1:0] arrived;
+  logic [DISPATCH_WIDTH-1:0] staged;
+  logic [DISPATCH_WIDTH-1:0] dispatch_0;
+  logic [DISPATCH_WIDTH-1:0] dispatch_1;
+  logic [DISPATCH_WIDTH-1:0] dispatch_2;
+  logic [DISPATCH_WIDTH-1:0] dispatch_3;
+  logic [DISPATCH_WIDTH-1:0] dispatch [4];
+  logic         stage_clock;
+  logic         dispatch_clock_0;
+  logic         dispatch_clock_1;
+  logic         dispatch_clock_2;
+
+  // Hold one pending candidate per lane and slot. Positions run by slot, lane
+  // bit and engine, so that a full burst alternates between the engines and
+  // no engine waits for more than one grant in four.
+  for (genvar position = 0; position < 32; position++) begin : g_pending
+    localparam int SLOT = position / 8;
+    localparam int LANE = 2 * (position % 4) + (position / 4) % 2;
+    localparam int SOURCE = 4 * LANE + SLOT;
+
+    logic       pending_clock;
+    logic [2:0] index;
+    logic [7:0] base;
+    logic [4:0] number;
+
+    assign offered[position] = half_phase && candidate_valid[SOURCE];
+    assign accepted[position] = offered[position] && !pending_valid[position];
+    assign dropped[position] = offered[position] && pending_valid[position];
+
+    clock_gate u_pending_gate (
+      .clock      (clk_lane),
+      .enable     (accepted[position]),
+      .test_enable(scan_en),
+      .gated_clock(pending_clock)
+    );
+
+    always_ff @(posedge pending_clock) begin
+      index <= candidate_index[3*SOURCE +: 3];
+      base <= word_time[7:0];
+      number <= candidate_number[5*SOURCE +: 5];
+    end
+
+    assign pending_index[3*position +: 3] = index;
+    assign pending_base[8*position +: 8] = base;
+    assign pending_number[5*position +: 5] = number;
+  end
+
+  // Clear a pending candidate once its grant has been registered
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      pending_valid <= '0;
+    end else begin
+      pending_valid <= accepted | (pending_valid & ~grant);
+    end
+  end
+
+  // Grant the next pending candidate after the last one granted
+  assign request = pending_valid & ~grant;
+  assign masked_request = request & above_last;
+  assign masked_below = below_set(masked_request);
+  assign request_below = below_set(request);
+
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      grant <= '0;
+      above_last <= '0;
+    end else if (masked_request != '0) begin
+      grant <= masked_request & ~masked_below;
+      above_last <= masked_below;
+    end else begin
+      grant <= request & ~request_below;
+
+      if (request != '0) begin
+        above_last <= request_below;
+      end
+    end
+  end
+
+  // Select the granted candidate in the cycle of its queue write
+  always_comb begin
+    grant_source = '0;
+    grant_index = '0;
+    grant_base = '0;
+    grant_number = '0;
+
+    for (int position = 0; position < 32; position++) begin
+      grant_source = grant_source | (5'(position) & {5{grant[position]}});
+      grant_index = grant_index | (pending_index[3*position +: 3] & {3{grant[position]}});
+      grant_base = grant_base | (pending_base[8*position +: 8] & {8{grant[position]}});
+      grant_number = grant_number | (pending_number[5*position +: 5] & {5{grant[position]}});
+    end
+  end
+
+  assign grant_valid = grant != '0;
+
+  // Rebuild the word time from its low byte and write the queue
+  assign grant_engine = grant_source[1:0];
+  assign region_full = region_count[grant_engine][4];
+  assign queue_write = grant_valid && !region_full;
+  assign full_drop = grant_valid && region_full;
+  assign time_borrow = grant_base > word_time[7:0];
+  assign entry_time = {time_borrow ? word_time_high_less : word_time[23:8], grant_base};
+  assign queue_write_data = {27'd0, grant_number, grant_index, entry_time, grant_source};
+
+  // Read region (phase + 2) so that each dispatch register loads away from
+  // the ck_quarter edge. Region 0 is read last and passes a staging register.
+  assign read_region = quarter_phase + 2'd2;
+  assign queue_read = region_count[read_region] != '0 && !quarter_reset;
+
+  queue_ram u_queue (
+    .clock        (clk_lane),
+    .read_enable  (queue_read),
+    .read_address ({read_region, region_head[read_region]}),
+    .write_enable (queue_write),
+    .write_address({grant_engine, region_tail[grant_engine]}),
+    .write_data   (queue_write_data),
+    .read_data    (queue_read_data)
+  );
+
+  // Move the region pointers
+  always_comb begin
+    for (int region = 0; region < 4; region++) begin
+      region_push[region] = queue_write && grant_engine == 2'(region);
+      region_pop[region] = queue_read && read_region == 2'(region);
+    end
+  end
+
+  always_ff @(posedge clk_lane) begin
+    for (int region = 0; region < 4; region++) begin
+      if (lane_reset) begin
+        region_head[region] <= '0;
+        region_tail[region] <= '0;
+        region_count[region] <= '0;
+      end else begin
+        if (region_push[region]) begin
+          region_tail[region] <= region_tail[region] + 4'd1;
+        end
+
+        if (region_pop[region]) begin
+          region_head[region] <= region_head[region] + 4'd1;
+        end
+
+        if (region_push[region] && !region_pop[region]) begin
+          region_count[region] <= region_count[region] + 5'd1;
+        end else if (region_pop[region] && !region_push[region]) begin
+          region_count[region] <= region_count[region] - 5'd1;
+        end
+      end
+    end
+  end
+
+  // Count drops, pending ones per lane first
+  always_ff @(posedge clk_lane) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_drops[3*lane +: 3] <= 3'(dropped[8*0+4*(lane%2)+lane/2])
+                               + 3'(dropped[8*1+4*(lane%2)+lane/2])
+                               + 3'(dropped[8*2+4*(lane%2)+lane/2])
+                               + 3'(dropped[8*3+4*(lane%2)+lane/2]);
+    end
+  end
+
+  assign drops_low = (6'(lane_drops[2:0]) + 6'(lane_drops[5:3])) + (6'(lane_drops[8:6]) + 6'(lane_drops[11:9]));
+  assign drops_high = (6'(lane_drops[14:12]) + 6'(lane_drops[17:15])) + (6'(lane_drops[20:18]) + 6'(lane_drops[23:21]));
+  assign drops_now = drops_low + drops_high + 6'(full_drop);
+
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      drop_events <= '0;
+    end else begin
+      drop_events <= drops_now;
+    end
+  end
+
+  // Complete the candidate time as it leaves the queue
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= queue_read;
+    end
+  end
+
+  assign arrived_time = queue_read_data[28:5] + 24'(queue_read_data[31:29]);
+  assign arrived = {read_valid, queue_read_data[36:32], arrived_time, queue_read_data[2], queue_read_data[4:3]};
+
+  // Load the dispatch registers away from the ck_quarter edge
+  clock_gate u_stage_gate (
+    .clock      (clk_lane),
+    .enable     (quarter_phase == 2'd3 || lane_reset),
+    .test_enable(scan_en),
+    .gated_clock(stage_clock)
+  );
+
+  clock_gate u_dispatch_gate_0 (
+    .clock      (clk_lane),
+    .enable     (quarter_phase == 2'd0 || lane_reset),
+    .test_enable(scan_en),
+    .gated_clock(dispatch_clock_0)
+  );
+
+  clock_gate u_dispatch_gate_1 (
+    .clock      (clk_lane),
+    .enable     (quarter_phase == 2'd1 || lane_reset),
+    .test_enable(scan_en),
+    .gated_clock(dispatch_clock_1)
+  );
+
+  clock_gate u_dispatch_gate_2 (
+    .clock      (clk_lane),
+    .enable     (quarter_phase == 2'd2 || lane_reset),
+    .test_enable(scan_en),
+    .gated_clock(dispatch_clock_2)
+  );
+
+  // Stage region 0
+  always_ff @(posedge stage_clock) begin
+    if (lane_reset) begin
+      staged <= '0;
+    end else begin
+      staged <= arrived;
+    end
+  end
+
+  always_ff @(posedge dispatch_clock_0) begin
+    if (lane_reset) begin
+      dispatch_0 <= '0;
+      dispatch_1 <= '0;
+    end else begin
+      dispatch_0 <= staged;
+      dispatch_1 <= arrived;
+    end
+  end
+
+  always_ff @(posedge dispatch_clock_1) begin
+    if (lane_reset) begin
+      dispatch_2 <= '0;
+    end else begin
+      dispatch_2 <= arrived;
+    end
+  end
+
+  always_ff @(posedge dispatch_clock_2) begin
+    if (lane_reset) begin
+      dispatch_3 <= '0;
+    end else begin
+      dispatch_3 <= arrived;
+    end
+  end
+
+  // Check that the dispatch registers load only in their phases
+  always @(posedge stage_clock) begin
+    assert (quarter_phase == 2'd3 || lane_reset || scan_en);
+  end
+
+  always @(posedge dispatch_clock_0) begin
+    assert (quarter_phase == 2'd0 || lane_reset || scan_en);
+  end
+
+  always @(posedge dispatch_clock_1) begin
+    assert (quarter_phase == 2'd1 || lane_reset || scan_en);
+  end
+
+  always @(posedge dispatch_clock_2) begin
+    assert (quarter_phase == 2'd2 || lane_reset || scan_en);
+  end
+
+  assign dispatch[0] = dispatch_0;
+  assign dispatch[1] = dispatch_1;
+  assign dispatch[2] = dispatch_2;
+  assign dispatch[3] = dispatch_3;
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_dispatch
+    assign dispatch_valid[engine] = dispatch[engine][32];
+    assign dispatch_number[5*engine +: 5] = dispatch[engine][31:27];
+    assign dispatch_time[24*engine +: 24] = dispatch[engine][26:3];
+    assign dispatch_context[3*engine +: 3] = dispatch[engine][2:0];
+  end
+
+  // Mark every bit above the lowest set bit with a prefix OR
+  function automatic logic [31:0] below_set(input logic [31:0] value);
+    logic [31:0] below;
+
+    below = value << 1;
+
+    for (int step = 1; step < 32; step = step * 2) begin
+      below = below | (below << step);
+    end
+
+    return below;
+  endfunction
+
+endmodule

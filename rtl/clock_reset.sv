@@ -1,0 +1,159 @@
+// Clocks, resets and phase enables
+module clock_reset (
+  input  logic       ck_lane,
+  input  logic       aclk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       lane_rst_n,
+  input  logic       aresetn,
+  output logic       clk_lane,
+  output logic       clk_half,
+  output logic       clk_quarter,
+  output logic       clk_axi,
+  output logic       lane_reset,
+  output logic       half_reset,
+  output logic       quarter_reset,
+  output logic       axi_reset,
+  output logic       bridge_reset,
+  output logic       lane_reset_axi,
+  output logic       half_phase,
+  output logic [1:0] quarter_phase
+);
+
+  logic       lane_released_early;
+  logic       divider_clear;
+  logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic       half_clock_divided;
+  logic       quarter_clock_divided;
+  logic       axi_reset_in_half;
+  logic       unused_half_early;
+  logic       unused_quarter_early;
+  logic       unused_axi_early;
+  logic       unused_bridge_early;
+  logic       unused_lane_axi_early;
+
+  // Root clock muxes
+  clock_mux u_lane_mux (
+    .functional_clock(ck_lane),
+    .test_clock      (scan_clk),
+    .select_test     (scan_mode),
+    .clock           (clk_lane)
+  );
+
+  clock_mux u_axi_mux (
+    .functional_clock(aclk),
+    .test_clock      (scan_clk),
+    .select_test     (scan_mode),
+    .clock           (clk_axi)
+  );
+
+  // Lane domain reset
+  reset_sync u_lane_sync (
+    .clock         (clk_lane),
+    .async_reset_n (lane_rst_n),
+    .release_in    (1'b1),
+    .scan_mode     (scan_mode),
+    .reset         (lane_reset),
+    .released_early(lane_released_early)
+  );
+
+  // Phase clear one cycle before the lane domain releases
+  assign divider_clear = lane_released_early && lane_reset;
+
+  // Divider counter
+  assign phase_next = divider_clear ? 2'd0 : phase + 2'd1;
+
+  always_ff @(posedge clk_lane) begin
+    phase <= phase_next;
+  end
+
+  // Divided clock flops
+  // These toggle rather than decode phase, so that synthesis cannot merge
+  // them with the phase enables and hang data loads on a clock net.
+  always_ff @(posedge clk_lane) begin
+    if (divider_clear) begin
+      half_clock_divided <= 1'b1;
+      quarter_clock_divided <= 1'b1;
+    end else begin
+      half_clock_divided <= !half_clock_divided;
+      if (!half_clock_divided) begin
+        quarter_clock_divided <= !quarter_clock_divided;
+      end
+    end
+  end
+
+  // Phase enables
+  always_ff @(posedge clk_lane) begin
+    half_phase <= !phase_next[0];
+  end
+
+  assign quarter_phase = phase;
+
+  // Divided clock muxes
+  clock_mux u_half_mux (
+    .functional_clock(half_clock_divided),
+    .test_clock      (scan_clk),
+    .select_test     (scan_mode),
+    .clock           (clk_half)
+  );
+
+  clock_mux u_quarter_mux (
+    .functional_clock(quarter_clock_divided),
+    .test_clock      (scan_clk),
+    .select_test     (scan_mode),
+    .clock           (clk_quarter)
+  );
+
+  // Divided domains release after the lane domain
+  reset_sync u_half_sync (
+    .clock         (clk_half),
+    .async_reset_n (lane_rst_n),
+    .release_in    (!lane_reset),
+    .scan_mode     (scan_mode),
+    .reset         (half_reset),
+    .released_early(unused_half_early)
+  );
+
+  reset_sync u_quarter_sync (
+    .clock         (clk_quarter),
+    .async_reset_n (lane_rst_n),
+    .release_in    (!lane_reset),
+    .scan_mode     (scan_mode),
+    .reset         (quarter_reset),
+    .released_early(unused_quarter_early)
+  );
+
+  // AXI domain reset
+  reset_sync u_axi_sync (
+    .clock         (clk_axi),
+    .async_reset_n (aresetn),
+    .release_in    (1'b1),
+    .scan_mode     (scan_mode),
+    .reset         (axi_reset),
+    .released_early(unused_axi_early)
+  );
+
+  // Bridge half in ck_half, reset by either pin
+  reset_sync u_bridge_sync (
+    .clock         (clk_half),
+    .async_reset_n (aresetn),
+    .release_in    (1'b1),
+    .scan_mode     (scan_mode),
+    .reset         (axi_reset_in_half),
+    .released_early(unused_bridge_early)
+  );
+
+  assign bridge_reset = half_reset || axi_reset_in_half;
+
+  // Lane reset as seen by the AXI side
+  reset_sync u_lane_axi_sync (
+    .clock         (clk_axi),
+    .async_reset_n (lane_rst_n),
+    .release_in    (!half_reset),
+    .scan_mode     (scan_mode),
+    .reset         (lane_reset_axi),
+    .released_early(unused_lane_axi_early)
+  );
+
+endmodule

@@ -1,0 +1,108 @@
+// Context memories and posted results
+module context_store (
+  input  logic         clk_lane,
+  input  logic         lane_reset,
+  input  logic [1:0]   quarter_phase,
+  input  logic         scan_en,
+  input  logic [31:0]  context_clear,
+  input  logic [11:0]  read_context,
+  input  logic [3:0]   write_enable,
+  input  logic [11:0]  write_context,
+  input  logic [183:0] lock_write_data,
+  input  logic [183:0] skew_write_data,
+  input  logic [3:0]   write_valid,
+  input  logic [3:0]   post_locked,
+  input  logic [3:0]   post_active,
+  input  logic [3:0]   post_accept,
+  input  logic [19:0]  post_number,
+  input  logic [95:0]  post_time,
+  output logic [45:0]  lock_read_data,
+  output logic [45:0]  skew_read_data,
+  output logic [31:0]  context_valid,
+  output logic [31:0]  ctx_locked,
+  output logic [31:0]  ctx_active,
+  output logic [159:0] ctx_lane_number,
+  output logic [767:0] ctx_marker_time
+);
+
+  logic [1:0]  slot_engine;
+  logic [4:0]  read_address;
+  logic [4:0]  write_address;
+  logic        slot_write;
+  logic [31:0] posting;
+
+  // Give the macro ports to the engine whose slot this is
+  assign slot_engine = quarter_phase;
+  assign read_address = {slot_engine, read_context[3*slot_engine +: 3]};
+  assign write_address = {slot_engine, write_context[3*slot_engine +: 3]};
+  assign slot_write = write_enable[slot_engine];
+
+  context_ram u_lock_ram (
+    .clock        (clk_lane),
+    .read_address (read_address),
+    .write_enable (slot_write),
+    .write_address(write_address),
+    .write_data   (lock_write_data[46*slot_engine +: 46]),
+    .read_data    (lock_read_data)
+  );
+
+  context_ram u_skew_ram (
+    .clock        (clk_lane),
+    .read_address (read_address),
+    .write_enable (slot_write),
+    .write_address(write_address),
+    .write_data   (skew_write_data[46*slot_engine +: 46]),
+    .read_data    (skew_read_data)
+  );
+
+  // Find the context that the slot's write-back posts to
+  always_comb begin
+    for (int context_index = 0; context_index < 32; context_index++) begin
+      posting[context_index] = slot_write && write_address == 5'(context_index);
+    end
+  end
+
+  // Hold the context-valid flags, the lock states and the posted results
+  always_ff @(posedge clk_lane) begin
+    for (int context_index = 0; context_index < 32; context_index++) begin
+      if (context_clear[context_index]) begin
+        context_valid[context_index] <= 1'b0;
+        ctx_locked[context_index] <= 1'b0;
+        ctx_active[context_index] <= 1'b0;
+      end else if (posting[context_index]) begin
+        context_valid[context_index] <= write_valid[context_index/8];
+        ctx_locked[context_index] <= post_locked[context_index/8];
+        ctx_active[context_index] <= post_active[context_index/8];
+      end
+    end
+  end
+
+  for (genvar context_index = 0; context_index < 32; context_index++) begin : g_post
+    localparam int ENGINE = context_index / 8;
+
+    logic        post_clock;
+    logic [4:0]  lane_number;
+    logic [23:0] marker_time;
+
+    clock_gate u_post_gate (
+      .clock      (clk_lane),
+      .enable     ((posting[context_index] && post_accept[ENGINE]) || lane_reset),
+      .test_enable(scan_en),
+      .gated_clock(post_clock)
+    );
+
+    always_ff @(posedge post_clock) begin
+      if (lane_reset) begin
+        lane_number <= '0;
+        marker_time <= '0;
+      end else begin
+        lane_number <= post_number[5*ENGINE +: 5];
+        marker_time <= post_time[24*ENGINE +: 24];
+      end
+    end
+
+    assign ctx_lane_number[5*context_index +: 5] = lane_number;
+    assign ctx_marker_time[24*context_index +: 24] = marker_time;
+  end
+
+endmodule

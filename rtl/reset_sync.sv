@@ -1,0 +1,33 @@
+// Reset synchronizer
+module reset_sync (
+  input  logic clock,
+  input  logic async_reset_n,
+  input  logic release_in,
+  input  logic scan_mode,
+  output logic reset,
+  output logic released_early
+);
+
+  logic [1:0] async_stage;
+  logic [1:0] plain_stage;
+
+  // Assert at once, release through two stages
+  always_ff @(posedge clock or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      async_stage <= 2'b00;
+    end else begin
+      async_stage <= {async_stage[0], release_in};
+    end
+  end
+
+  // Two plain stages make assertion synchronous as well
+  always_ff @(posedge clock) begin
+    plain_stage <= {plain_stage[0], async_stage[1]};
+  end
+
+  // In test mode the pin drives the reset directly
+  assign reset = scan_mode ? !async_reset_n : !plain_stage[1];
+
+  assign released_early = plain_stage[0];
+
+endmodule

@@ -1,0 +1,1833 @@
+// Lane allocator testbench
+`timescale 1ns/1ps
+module rx_lane_allocator_tb;
+
+  import lane_reference_pkg::*;
+
+  // Design ports
+  logic          ck_lane;
+  logic [799:0]  pma_data;
+  logic [7:0]    pma_signal_ok;
+  logic          fec_ck_half;
+  logic [1599:0] fec_data;
+  logic [7:0]    fec_valid;
+  logic [23:0]   fec_port;
+  logic [7:0]    fec_marker;
+  logic [23:0]   fec_marker_pos;
+  logic          link_ck_half;
+  logic [7:0]    link_up;
+  logic [7:0]    link_fault;
+  logic          aclk;
+  logic          aresetn;
+  logic [15:0]   axi_awaddr;
+  logic [2:0]    axi_awprot;
+  logic          axi_awvalid;
+  logic          axi_awready;
+  logic [31:0]   axi_wdata;
+  logic [3:0]    axi_wstrb;
+  logic          axi_wvalid;
+  logic          axi_wready;
+  logic [1:0]    axi_bresp;
+  logic          axi_bvalid;
+  logic          axi_bready;
+  logic [15:0]   axi_araddr;
+  logic [2:0]    axi_arprot;
+  logic          axi_arvalid;
+  logic          axi_arready;
+  logic [31:0]   axi_rdata;
+  logic [1:0]    axi_rresp;
+  logic          axi_rvalid;
+  logic          axi_rready;
+  logic          lane_rst_n;
+  logic          scan_clk;
+  logic          scan_mode;
+  logic          scan_en;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  rx_lane_allocator dut (
+    .ck_lane       (ck_lane),
+    .pma_data      (pma_data),
+    .pma_signal_ok (pma_signal_ok),
+    .fec_ck_half   (fec_ck_half),
+    .fec_data      (fec_data),
+    .fec_valid     (fec_valid),
+    .fec_port      (fec_port),
+    .fec_marker    (fec_marker),
+    .fec_marker_pos(fec_marker_pos),
+    .link_ck_half  (link_ck_half),
+    .link_up       (link_up),
+    .link_fault    (link_fault),
+    .aclk          (aclk),
+    .aresetn       (aresetn),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awprot    (axi_awprot),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_araddr    (axi_araddr),
+    .axi_arprot    (axi_arprot),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .lane_rst_n    (lane_rst_n),
+    .scan_clk      (scan_clk),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Run settings
+  localparam real ACLK_PERIOD_NS = 1.882353;
+  localparam real ACLK_START_NS = 0.313;
+  localparam longint WATCHDOG_CYCLES = 40000;
+
+  string test_name;
+  real   period_ns;
+  real   half_ns;
+  bit    settings_done;
+  int    errors;
+
+  initial begin
+    settings_done = 1'b0;
+    errors = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9411765;
+    half_ns = 2.0 * period_ns;
+    settings_done = 1'b1;
+  end
+
+  // Count and print a failure
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 60) $display("[%0.3f ns] ERROR %s", $realtime, message);
+    if (errors == 60) $display("[%0.3f ns] further errors are counted but not printed", $realtime);
+  endfunction
+
+  // Lane clock from the run's period
+  longint lane_edges;
+
+  initial begin
+    ck_lane = 1'b0;
+    lane_edges = 0;
+    wait (settings_done);
+    forever begin
+      lane_edges++;
+      #(lane_edges * period_ns / 2.0 - $realtime);
+      ck_lane = ~ck_lane;
+    end
+  end
+
+  // AXI clock, unrelated in phase
+  longint axi_edges;
+
+  initial begin
+    aclk = 1'b0;
+    axi_edges = 0;
+    wait (settings_done);
+    forever begin
+      #(ACLK_START_NS + axi_edges * ACLK_PERIOD_NS / 2.0 - $realtime);
+      aclk = ~aclk;
+      axi_edges++;
+    end
+  end
+
+  // Scan held off
+  initial begin
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // Transmitter settings per physical lane
+  longint tx_delay [8];
+  int     tx_rotation [8];
+  int     tx_skew [8][4];
+  int     tx_group [8];
+  int     tx_first [8];
+  int     tx_size [8];
+  int     tx_spacing [8];
+  bit     tx_signal [8];
+  longint tx_change_cycle;
+  longint lane_cycle;
+  real    lane_edge_time [4096];
+
+  // Symbol m of a physical lane
+  function automatic logic [9:0] lane_symbol(int lane, longint symbol);
+    int     fec_lane;
+    longint index;
+    fec_lane = int'(floor_mod(symbol + tx_rotation[lane], 4));
+    index = floor_div(symbol, 4) - tx_skew[lane][fec_lane];
+    return source_symbol(port_key(tx_first[lane], tx_size[lane]), tx_spacing[lane], 4 * tx_group[lane] + fec_lane, index);
+  endfunction
+
+  // Bits of one lane cycle, first bit first
+  function automatic logic [99:0] lane_bits(int lane, longint cycle);
+    logic [99:0] bits;
+    longint      first_bit;
+    longint      position;
+    logic [9:0]  symbol_value;
+    if (!tx_signal[lane]) return noise_bits(stream_seed, lane, cycle);
+    bits = '0;
+    first_bit = 100 * cycle;
+    for (longint m = floor_div(first_bit - tx_delay[lane], 10); m <= floor_div(first_bit + 99 - tx_delay[lane], 10); m++) begin
+      symbol_value = lane_symbol(lane, m);
+      for (int j = 0; j < 10; j++) begin
+        position = symbol_bit_time(m, tx_delay[lane]) + j - first_bit;
+        if (position >= 0 && position < 100) bits[position] = symbol_value[j];
+      end
+    end
+    return bits;
+  endfunction
+
+  // Count lane cycles and keep their edge times
+  always @(posedge ck_lane) begin
+    lane_cycle = lane_cycle + 1;
+    lane_edge_time[lane_cycle % 4096] = $realtime;
+  end
+
+  // Drive the next cycle's bits away from the sampling edge
+  always @(negedge ck_lane) begin
+    for (int l = 0; l < LANES; l++) begin
+      pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
+      pma_signal_ok[l] <= tx_signal[l];
+    end
+  end
+
+  // Newest stream index on the transmitter side
+  function automatic longint source_index();
+    return floor_div(10 * lane_cycle, 4);
+  endfunction
+
+  // Checker settings per output lane
+  localparam int PORT_IDLE = 0;
+  localparam int PORT_FIRST = 1;
+  localparam int PORT_TRACK = 2;
+  localparam int PORT_BROKEN = 3;
+
+  logic [6:0] expected_map;
+  int     check_first [8];
+  int     check_size [8];
+  bit     move_pending [8];
+  real    move_deadline [8];
+  int     move_first [8];
+  int     move_size [8];
+  bit     judge;
+  real    port_check_resume;
+  int     reset_halves;
+
+  // Monitor state per port, indexed by first lane
+  int            port_state [8];
+  longint        port_next_index [8];
+  bit            drop_allowed [8];
+  bit            valid_forbidden [8];
+  bit            latency_pending [8];
+  int            port_rises [8];
+  int            port_falls [8];
+  longint        port_words [8];
+  logic [1599:0] held_data [8];
+  logic [7:0]    held_marker [8];
+  logic [23:0]   held_position [8];
+  real           held_edge [8];
+
+  // Measurements
+  bit     count_throughput;
+  longint throughput_bits;
+  longint throughput_halves;
+  int     latency_cycles;
+  int     latency_first_bit_cycles;
+  int     latency_count;
+  real    last_half_edge;
+  logic [7:0] seen_valid;
+  logic [7:0] seen_link_up;
+  logic [7:0] seen_link_fault;
+
+  // Pin edge time of a lane cycle, or a negative value when no longer kept
+  function automatic real cycle_edge_time(longint cycle);
+    if (cycle < 1 || cycle > lane_cycle || lane_cycle - cycle >= 4000) return -1.0;
+    return lane_edge_time[cycle % 4096];
+  endfunction
+
+  // Measure pin-to-pin latency of a port's latest FEC lane
+  function automatic void measure_latency(int first, int size, longint marker_index, real edge_time);
+    longint latest;
+    longint bit_time;
+    int     lane;
+    real    first_bit_edge;
+    real    last_bit_edge;
+    int     cycles;
+    latest = -1;
+    for (int n = 0; n < 4 * size; n++) begin
+      lane = -1;
+      for (int l = 0; l < LANES; l++) begin
+        if (tx_first[l] == first && tx_size[l] == size && tx_group[l] == n / 4 && tx_signal[l]) lane = l;
+      end
+      if (lane < 0) return;
+      bit_time = symbol_bit_time(physical_symbol(marker_index, n % 4, tx_rotation[lane], tx_skew[lane][n % 4]), tx_delay[lane]);
+      if (bit_time > latest) latest = bit_time;
+    end
+    first_bit_edge = cycle_edge_time(floor_div(latest, 100));
+    last_bit_edge = cycle_edge_time(floor_div(latest + 9, 100));
+    if (first_bit_edge < 0.0 || last_bit_edge < 0.0) return;
+    cycles = int'((edge_time - last_bit_edge) / period_ns + 0.5);
+    $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the last bit of the latest marker symbol, %0d from its first bit",
+             $realtime, first, cycles, int'((edge_time - first_bit_edge) / period_ns + 0.5));
+    if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
+    if (latency_count == 0 || cycles > latency_cycles) begin
+      latency_cycles = cycles;
+      latency_first_bit_cycles = int'((edge_time - first_bit_edge) / period_ns + 0.5);
+    end
+    latency_count++;
+  endfunction
+
+  // Check one valid word of a port against the transmitted streams
+  function automatic void check_word(int first, int size, longint index, logic [1599:0] data, logic [7:0] marker,
+                                     logic [23:0] position, real edge_time);
+    int          key;
+    int          spacing;
+    logic [199:0] expected;
+    logic [199:0] received;
+    int          differing;
+    int          first_wrong;
+    bit          marker_expected;
+    int          marker_at;
+    key = port_key(first, size);
+    spacing = tx_spacing[first];
+    for (int i = 0; i < size; i++) begin
+      expected = expected_word(key, spacing, i, index);
+      received = data[200*(first+i) +: 200];
+      if (expected != received) begin
+        differing = 0;
+        first_wrong = -1;
+        for (int q = 0; q < 20; q++) begin
+          if (expected[10*q +: 10] != received[10*q +: 10]) begin
+            differing++;
+            if (first_wrong < 0) first_wrong = q;
+          end
+        end
+        fail($sformatf("port %0d output lane %0d word at index %0d: %0d symbols differ, first at q=%0d (FEC lane %0d, t=%0d) got %h expected %h",
+                       first, first + i, index, differing, first_wrong, 4 * i + first_wrong % 4, first_wrong / 4,
+                       received[10*first_wrong +: 10], expected[10*first_wrong +: 10]));
+      end
+    end
+    marker_expected = expected_marker(spacing, index, marker_at);
+    if (!range_edited(key, index - 5, index + 9)) begin
+      for (int j = first; j < first + size; j++) begin
+        if (marker[j] != marker_expected) begin
+          fail($sformatf("port %0d output lane %0d word at index %0d: fec_marker %0d, expected %0d", first, j, index, marker[j], marker_expected));
+        end
+        else if (marker_expected && position[3*j +: 3] != 3'(marker_at)) begin
+          fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d", first, j, position[3*j +: 3], marker_at));
+        end
+      end
+      if (marker_expected && latency_pending[first] && cycle_edge_time(lane_cycle) > 0.0 && lane_cycle - tx_change_cycle > 400) begin
+        measure_latency(first, size, index + marker_at, edge_time);
+        latency_pending[first] = 1'b0;
+      end
+    end
+    port_words[first]++;
+  endfunction
+
+  // Tell whether held words match the streams from a given index
+  function automatic bit words_match(int first, int size, longint index, logic [1599:0] data0, logic [1599:0] data1, int count);
+    int key;
+    int spacing;
+    logic [9:0] received;
+    key = port_key(first, size);
+    spacing = tx_spacing[first];
+    for (int w = 0; w < count; w++) begin
+      for (int i = 0; i < size; i++) begin
+        for (int q = 0; q < 20; q++) begin
+          received = (w == 0) ? data0[200*(first+i) + 10*q +: 10] : data1[200*(first+i) + 10*q +: 10];
+          if (source_symbol(key, spacing, 4 * i + q % 4, index + 5 * w + q / 4) != received) return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Find where the first valid words sit in the streams, then check them
+  function automatic void resolve_port(int first, int size, logic [1599:0] data1, logic [7:0] marker1, logic [23:0] position1,
+                                       real edge1, int count);
+    longint newest;
+    longint found;
+    newest = source_index() + 10;
+    found = newest + 1;
+    for (longint index = newest; index > newest - 6000; index--) begin
+      if (words_match(first, size, index, held_data[first], data1, count)) begin
+        found = index;
+        break;
+      end
+    end
+    if (found > newest) begin
+      fail($sformatf("port %0d: valid data matches no stretch of the transmitted streams (lane %0d symbols %h %h %h %h)",
+                     first, first, held_data[first][200*first +: 10], held_data[first][200*first+10 +: 10],
+                     held_data[first][200*first+20 +: 10], held_data[first][200*first+30 +: 10]));
+      port_state[first] = PORT_BROKEN;
+      return;
+    end
+    check_word(first, size, found, held_data[first], held_marker[first], held_position[first], held_edge[first]);
+    if (count == 2) check_word(first, size, found + 5, data1, marker1, position1, edge1);
+    port_next_index[first] = found + 5 * count;
+    port_state[first] = PORT_TRACK;
+  endfunction
+
+  // Note a port that stops delivering
+  function automatic void port_fell(int first, int size);
+    if (!drop_allowed[first]) fail($sformatf("port %0d: fec_valid fell without a cause", first));
+    if (port_state[first] == PORT_FIRST) resolve_port(first, size, '0, '0, '0, 0.0, 1);
+    port_state[first] = PORT_IDLE;
+    port_falls[first]++;
+  endfunction
+
+  // Step one port's monitor by one word
+  function automatic void step_port(int first, int size, bit valid, logic [1599:0] data, logic [7:0] marker, logic [23:0] position,
+                                    real edge_time);
+    case (port_state[first])
+      PORT_IDLE: begin
+        if (valid) begin
+          if (valid_forbidden[first]) fail($sformatf("port %0d: fec_valid rose while the port cannot be aligned", first));
+          held_data[first] = data;
+          held_marker[first] = marker;
+          held_position[first] = position;
+          held_edge[first] = edge_time;
+          port_state[first] = PORT_FIRST;
+          port_rises[first]++;
+          latency_pending[first] = 1'b1;
+          $display("[%0.3f ns] port %0d (%0d lanes) valid", $realtime, first, size);
+        end
+      end
+      PORT_FIRST: begin
+        if (valid) resolve_port(first, size, data, marker, position, edge_time, 2);
+        else port_fell(first, size);
+      end
+      PORT_TRACK: begin
+        if (valid) begin
+          check_word(first, size, port_next_index[first], data, marker, position, edge_time);
+          port_next_index[first] += 5;
+        end
+        else begin
+          port_fell(first, size);
+        end
+      end
+      default: begin
+        if (!valid) begin
+          port_state[first] = PORT_IDLE;
+          port_falls[first]++;
+        end
+      end
+    endcase
+  endfunction
+
+  // Sample and check the outputs once per ck_half cycle
+  function automatic void sample_outputs(real edge_time);
+    logic [1599:0] data;
+    logic [7:0]    valid;
+    logic [7:0]    marker;
+    logic [23:0]   position;
+    logic [7:0]    up;
+    logic [7:0]    fault;
+    logic [23:0]   ports;
+    int            size;
+    bit            consistent;
+
+    data = fec_data;
+    valid = fec_valid;
+    marker = fec_marker;
+    position = fec_marker_pos;
+    up = link_up;
+    fault = link_fault;
+    ports = fec_port;
+    seen_valid = valid;
+    seen_link_up = up;
+    seen_link_fault = fault;
+
+    // Check the forwarded clocks
+    if (judge) begin
+      if (last_half_edge > 0.0 && (edge_time - last_half_edge > half_ns + 0.01 || edge_time - last_half_edge < half_ns - 0.01)) begin
+        fail($sformatf("fec_ck_half period %0.4f ns, expected %0.4f", edge_time - last_half_edge, half_ns));
+      end
+      if (edge_time - lane_edge_time[lane_cycle % 4096] > 0.002 || lane_edge_time[lane_cycle % 4096] - edge_time > 0.002) begin
+        fail("fec_ck_half does not rise with ck_lane");
+      end
+      if (link_ck_half !== 1'b1) fail("link_ck_half is not in phase with fec_ck_half");
+    end
+    last_half_edge = edge_time;
+
+    // Check outputs held low in lane reset
+    if (!lane_rst_n) reset_halves++;
+    else reset_halves = 0;
+    if (reset_halves >= 8 && (valid != '0 || marker != '0 || position != '0 || up != '0 || fault != '0)) begin
+      fail($sformatf("outputs not low in lane reset: valid %h marker %h pos %h up %h fault %h", valid, marker, position, up, fault));
+    end
+    if (!judge) return;
+
+    // Apply moves whose deadline has passed
+    for (int j = 0; j < LANES; j++) begin
+      if (move_pending[j] && edge_time > move_deadline[j]) begin
+        if (valid[j]) fail($sformatf("moved output lane %0d still valid two ck_half cycles after the map write's response", j));
+        check_first[j] = move_first[j];
+        check_size[j] = move_size[j];
+        move_pending[j] = 1'b0;
+        port_state[j] = PORT_IDLE;
+        drop_allowed[j] = 1'b0;
+        valid_forbidden[j] = 1'b0;
+      end
+    end
+
+    // Check port tags
+    if (edge_time > port_check_resume && ports != port_field(expected_map)) begin
+      fail($sformatf("fec_port %h, the map %h gives %h", ports, expected_map, port_field(expected_map)));
+    end
+
+    // Check each port
+    for (int first = 0; first < LANES; first++) begin
+      if (check_first[first] != first) continue;
+      size = check_size[first];
+      consistent = 1'b1;
+      for (int j = first; j < first + size; j++) begin
+        if (check_first[j] != first || check_size[j] != size) consistent = 1'b0;
+      end
+      if (!consistent) continue;
+      for (int j = first + 1; j < first + size; j++) begin
+        if (valid[j] != valid[first]) fail($sformatf("port %0d: fec_valid %b on its lanes differs", first, valid));
+        if (up[j] || fault[j]) fail($sformatf("link_up or link_fault on lane %0d, which is not the first lane of its port", j));
+      end
+      if (up[first] != valid[first]) fail($sformatf("port %0d: link_up %0d with fec_valid %0d", first, up[first], valid[first]));
+      if (fault[first] && valid[first]) fail($sformatf("port %0d: link_fault with fec_valid", first));
+      step_port(first, size, valid[first], data, marker, position, edge_time);
+    end
+
+    // Count delivered bits
+    if (count_throughput) begin
+      throughput_bits += 200 * $countones(valid);
+      throughput_halves++;
+    end
+  endfunction
+
+  always @(posedge fec_ck_half) begin : output_monitor
+    real edge_time;
+    edge_time = $realtime;
+    #(period_ns / 4.0);
+    sample_outputs(edge_time);
+  end
+
+  // AXI handshake state
+  int          write_accepts;
+  int          write_responses;
+  int          read_accepts;
+  int          read_responses;
+  bit          write_outstanding;
+  bit          read_outstanding;
+  logic [1:0]  last_bresp;
+  logic [1:0]  last_rresp;
+  logic [31:0] last_rdata;
+  real         last_response_time;
+  int          axi_samples;
+  int          write_accept_sample;
+  int          read_accept_sample;
+  int          aresetn_low_samples;
+  int          lane_low_samples;
+  bit          axi_judge;
+  event        axi_sampled;
+
+  // Check the AXI slave just before each aclk edge
+  function automatic void sample_axi();
+    bit write_accept;
+    bit read_accept;
+    axi_samples++;
+    if (!aresetn) begin
+      aresetn_low_samples++;
+      write_outstanding = 1'b0;
+      read_outstanding = 1'b0;
+      if (aresetn_low_samples > 4 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+        fail("AXI ready or response high while aresetn is low");
+      end
+      return;
+    end
+    aresetn_low_samples = 0;
+    if (!axi_judge) return;
+    if (!lane_rst_n) lane_low_samples++;
+    else lane_low_samples = 0;
+    if (lane_low_samples > 6 && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high while lane_rst_n is low");
+    if (axi_awready != axi_wready) fail("axi_awready and axi_wready differ");
+    if (axi_awready && !(axi_awvalid && axi_wvalid)) fail("axi_awready high without both write valids");
+    write_accept = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
+    read_accept = axi_arvalid && axi_arready;
+    if (axi_bvalid) begin
+      if (!write_outstanding) begin
+        fail("write response without an accepted write");
+      end
+      else if (axi_bready) begin
+        write_outstanding = 1'b0;
+        write_responses++;
+        last_bresp = axi_bresp;
+        last_response_time = $realtime;
+      end
+    end
+    if (axi_rvalid) begin
+      if (!read_outstanding) begin
+        fail("read response without an accepted read");
+      end
+      else if (axi_rready) begin
+        read_outstanding = 1'b0;
+        read_responses++;
+        last_rresp = axi_rresp;
+        last_rdata = axi_rdata;
+        last_response_time = $realtime;
+      end
+    end
+    if ((write_accept || read_accept) && (write_outstanding || read_outstanding)) fail("access accepted while another is outstanding");
+    if (write_accept && read_accept) fail("a read and a write accepted in the same cycle");
+    if (write_accept) begin
+      write_outstanding = 1'b1;
+      write_accepts++;
+      write_accept_sample = axi_samples;
+    end
+    if (read_accept) begin
+      read_outstanding = 1'b1;
+      read_accepts++;
+      read_accept_sample = axi_samples;
+    end
+  endfunction
+
+  always @(negedge aclk) begin
+    #(ACLK_PERIOD_NS / 2.0 - 0.03);
+    sample_axi();
+    -> axi_sampled;
+  end
+
+  // Raise a write and wait until it is accepted
+  task automatic axi_issue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    int accepts;
+    int waited;
+    accepts = write_accepts;
+    waited = 0;
+    @(negedge aclk);
+    axi_awaddr = address;
+    axi_awprot = 3'(address[4:2]);
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    while (write_accepts == accepts && waited < 3000 && aresetn) begin
+      @(axi_sampled);
+      waited++;
+    end
+    if (write_accepts == accepts && aresetn) fail($sformatf("write to %h not accepted", address));
+    @(negedge aclk);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+  endtask
+
+  // Raise a read and wait until it is accepted
+  task automatic axi_issue_read(logic [15:0] address);
+    int accepts;
+    int waited;
+    accepts = read_accepts;
+    waited = 0;
+    @(negedge aclk);
+    axi_araddr = address;
+    axi_arprot = 3'(address[4:2]);
+    axi_arvalid = 1'b1;
+    while (read_accepts == accepts && waited < 3000 && aresetn) begin
+      @(axi_sampled);
+      waited++;
+    end
+    if (read_accepts == accepts && aresetn) fail($sformatf("read of %h not accepted", address));
+    @(negedge aclk);
+    axi_arvalid = 1'b0;
+  endtask
+
+  // Wait for a write response
+  task automatic axi_wait_write(int responses, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    while (write_responses == responses && waited < 3000) begin
+      @(axi_sampled);
+      waited++;
+    end
+    if (write_responses == responses) fail("no write response");
+    response = last_bresp;
+  endtask
+
+  // Wait for a read response
+  task automatic axi_wait_read(int responses, output logic [1:0] response, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    while (read_responses == responses && waited < 3000) begin
+      @(axi_sampled);
+      waited++;
+    end
+    if (read_responses == responses) fail("no read response");
+    response = last_rresp;
+    data = last_rdata;
+  endtask
+
+  // Whole accesses
+  task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    int responses;
+    responses = write_responses;
+    axi_issue_write(address, data, strobe);
+    axi_wait_write(responses, response);
+  endtask
+
+  task automatic axi_read(logic [15:0] address, output logic [1:0] response, output logic [31:0] data);
+    int responses;
+    responses = read_responses;
+    axi_issue_read(address);
+    axi_wait_read(responses, response, data);
+  endtask
+
+  // Register model
+  logic [31:0] model_scratch;
+  int          model_spacing [8];
+
+  // Read a register and compare the bits it holds
+  task automatic read_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [1:0]  response;
+    logic [31:0] data;
+    axi_read(address, response, data);
+    if (response != RESP_OKAY) fail($sformatf("read of %s (%h) returned response %0d", what, address, response));
+    else if (data != expected) fail($sformatf("%s (%h) reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Read a register and return its value
+  task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, response, data);
+    if (response != RESP_OKAY) fail($sformatf("read of %h returned response %0d", address, response));
+  endtask
+
+  // Write and compare the response
+  task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected, string what);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response != expected) fail($sformatf("write of %h to %s (%h) returned %0d, expected %0d", data, what, address, response, expected));
+  endtask
+
+  // Write the map and follow the move it causes
+  task automatic write_map(logic [31:0] value, logic [3:0] strobe);
+    logic [1:0]  response;
+    logic [31:0] merged;
+    logic [6:0]  new_map;
+    bit          legal;
+    merged = merge_strobes({25'd0, expected_map}, value, strobe);
+    new_map = merged[6:0];
+    legal = map_legal(new_map);
+    port_check_resume = 1.0e30;
+
+    // Moved ports may stop before the response
+    for (int j = 0; j < LANES && legal; j++) begin
+      if (port_first(new_map, j) != port_first(expected_map, j) || port_size(new_map, j) != port_size(expected_map, j)) begin
+        drop_allowed[port_first(expected_map, j)] = 1'b1;
+      end
+    end
+
+    axi_write(ADDR_MAP, value, strobe, response);
+    if (response != (legal ? RESP_OKAY : RESP_SLVERR)) begin
+      fail($sformatf("map write %h (strobe %b) returned %0d, expected %0d", value, strobe, response, legal ? RESP_OKAY : RESP_SLVERR));
+    end
+    if (legal) apply_map(new_map, last_response_time);
+    port_check_resume = last_response_time + 3.0 * half_ns;
+  endtask
+
+  // Follow a new map in the checker
+  function automatic void apply_map(logic [6:0] new_map, real response_time);
+    for (int j = 0; j < LANES; j++) begin
+      if (port_first(new_map, j) != port_first(expected_map, j) || port_size(new_map, j) != port_size(expected_map, j)) begin
+        drop_allowed[port_first(expected_map, j)] = 1'b1;
+        move_pending[j] = 1'b1;
+        move_deadline[j] = response_time + 2.0 * half_ns + 0.05;
+        move_first[j] = port_first(new_map, j);
+        move_size[j] = port_size(new_map, j);
+      end
+    end
+    expected_map = new_map;
+  endfunction
+
+  // Program a port's spacing
+  task automatic write_spacing(int first, int spacing);
+    write_expect(ADDR_SPACING + 16'(4 * first), 32'(spacing), 4'hF, RESP_OKAY, "SPACING");
+    model_spacing[first] = spacing;
+  endtask
+
+  // Point the transmitter lanes of a port at its streams
+  function automatic void configure_port(int first, int size, int spacing);
+    for (int l = first; l < first + size; l++) begin
+      tx_first[l] = first;
+      tx_size[l] = size;
+      tx_group[l] = l - first;
+      tx_spacing[l] = spacing;
+    end
+    tx_change_cycle = lane_cycle;
+  endfunction
+
+  // Wait for ck_lane cycles
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge ck_lane);
+  endtask
+
+  // Wait until every move has reached its deadline
+  task automatic wait_moves_done();
+    bit pending;
+    do begin
+      @(posedge ck_lane);
+      pending = 1'b0;
+      for (int j = 0; j < LANES; j++) pending |= move_pending[j];
+    end while (pending);
+  endtask
+
+  // Wait until a port delivers checked data
+  task automatic wait_port_valid(int first, int timeout);
+    int waited;
+    waited = 0;
+    while (port_state[first] != PORT_TRACK && waited < timeout) begin
+      @(posedge ck_lane);
+      waited++;
+    end
+    if (port_state[first] != PORT_TRACK) fail($sformatf("port %0d did not align within %0d cycles", first, timeout));
+    else drop_allowed[first] = 1'b0;
+  endtask
+
+  // Wait until every port of the map delivers
+  task automatic wait_all_valid(int timeout);
+    for (int first = 0; first < LANES; first++) begin
+      if (port_first(expected_map, first) == first) wait_port_valid(first, timeout);
+    end
+  endtask
+
+  // Wait until a port raises link_fault
+  task automatic wait_port_fault(int first, int timeout);
+    int waited;
+    waited = 0;
+    while (!seen_link_fault[first] && waited < timeout) begin
+      @(posedge ck_lane);
+      waited++;
+    end
+    if (!seen_link_fault[first]) fail($sformatf("port %0d raised no link_fault within %0d cycles", first, timeout));
+  endtask
+
+  // Wait until symbol index has reached the pins on every lane
+  task automatic wait_pin_index(longint index);
+    longint latest_delay;
+    latest_delay = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (tx_delay[l] > latest_delay) latest_delay = tx_delay[l];
+    end
+    while (100 * lane_cycle < 40 * (index + 8) + latest_delay) @(posedge ck_lane);
+  endtask
+
+  // Check lock, lane numbers and applied deskew of an aligned port; returns the grid phase or -1
+  task automatic check_port_registers(int first, output int grid);
+    int          size;
+    logic [31:0] locked;
+    logic [31:0] numbers;
+    logic [31:0] deskew;
+    int          reported_rotation [8];
+    int          applied [8][4];
+    int          lane_grid;
+    longint      unit_time [8][4];
+    longint      latest;
+    int          fec_lane;
+    int          smallest;
+    size = port_size(expected_map, first);
+    grid = -1;
+    read_value(ADDR_LOCKED, locked);
+    for (int l = first; l < first + size; l++) begin
+      if (locked[4*l +: 4] != 4'hF) fail($sformatf("LOCKED %h: lane %0d of aligned port %0d not locked", locked, l, first));
+      read_value(ADDR_LANE_NUMBER + 16'(4 * l), numbers);
+      read_value(ADDR_DESKEW + 16'(4 * l), deskew);
+      if (numbers[31:20] != 0 || deskew[31:24] != 0) fail($sformatf("unlisted bits set in LANE_NUMBER or DESKEW of lane %0d", l));
+      reported_rotation[l] = int'(deskew[7:6]);
+      for (int s = 0; s < 4; s++) begin
+        if (int'(numbers[5*s +: 5]) != 4 * tx_group[l] + int'(floor_mod(s - reported_rotation[l], 4))) begin
+          fail($sformatf("LANE_NUMBER[%0d] %h with rotation %0d does not hold lanes %0d to %0d in cyclic order",
+                         l, numbers, reported_rotation[l], 4 * tx_group[l], 4 * tx_group[l] + 3));
+        end
+        applied[l][s] = 5 * int'(deskew[5:0]) + int'(deskew[8+4*s +: 4]);
+        if (int'(deskew[8+4*s +: 4]) > FINE_DEPTH) fail($sformatf("DESKEW[%0d] %h: fine delay beyond FINE_DEPTH", l, deskew));
+      end
+      lane_grid = grid_phase(reported_rotation[l], tx_rotation[l], tx_delay[l]);
+      if (grid < 0) grid = lane_grid;
+      else if (grid != lane_grid) grid = -2;
+      $display("[%0.3f ns] lane %0d: LANE_NUMBER %h DESKEW %h", $realtime, l, numbers, deskew);
+    end
+
+    // Compare applied delays with the delays the pins need
+    smallest = 1 << 30;
+    for (int l = first; l < first + size; l++) begin
+      for (int s = 0; s < 4; s++) if (applied[l][s] < smallest) smallest = applied[l][s];
+    end
+    if (smallest != 0) fail($sformatf("port %0d: the latest FEC lane is delayed by %0d symbols", first, smallest));
+    if (grid == -2) begin
+      fail($sformatf("port %0d: lanes report rotations that no common symbol grid explains", first));
+      grid = -1;
+      return;
+    end
+    latest = -(64'sd1 << 40);
+    for (int l = first; l < first + size; l++) begin
+      for (int s = 0; s < 4; s++) begin
+        fec_lane = int'(floor_mod(s - reported_rotation[l], 4));
+        unit_time[l][s] = marker_unit_time(0, fec_lane, tx_rotation[l], tx_skew[l][fec_lane], tx_delay[l], grid);
+        if (unit_time[l][s] > latest) latest = unit_time[l][s];
+      end
+    end
+    for (int l = first; l < first + size; l++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (longint'(applied[l][s]) != latest - unit_time[l][s]) begin
+          fail($sformatf("DESKEW[%0d] slot %0d applies %0d symbols, the pins need %0d", l, s, applied[l][s], latest - unit_time[l][s]));
+        end
+      end
+    end
+  endtask
+
+  // Read the counters of every lane
+  task automatic read_counters(output int drops, output int bad [8], output int losses [8]);
+    logic [31:0] value;
+    read_value(ADDR_CANDIDATE_DROPS, value);
+    drops = int'(value[15:0]);
+    if (value[31:16] != 0) fail("unlisted bits set in CANDIDATE_DROPS");
+    for (int l = 0; l < LANES; l++) begin
+      read_value(ADDR_BAD_MARKERS + 16'(4 * l), value);
+      bad[l] = int'(value[15:0]);
+      read_value(ADDR_LOCK_LOSSES + 16'(4 * l), value);
+      losses[l] = int'(value[15:0]);
+    end
+  endtask
+
+  // Expect every counter to be zero
+  task automatic expect_clean_counters(string phase);
+    int drops;
+    int bad [8];
+    int losses [8];
+    read_counters(drops, bad, losses);
+    if (drops != 0) fail($sformatf("%s: CANDIDATE_DROPS %0d", phase, drops));
+    for (int l = 0; l < LANES; l++) begin
+      if (bad[l] != 0) fail($sformatf("%s: BAD_MARKERS[%0d] %0d", phase, l, bad[l]));
+      if (losses[l] != 0) fail($sformatf("%s: LOCK_LOSSES[%0d] %0d", phase, l, losses[l]));
+    end
+  endtask
+
+  // Compare STATUS with the outputs
+  task automatic check_status(string phase);
+    logic [31:0] status;
+    logic [31:0] expected;
+    expected = {8'd0, pma_signal_ok, seen_link_fault, seen_link_up};
+    read_value(ADDR_STATUS, status);
+    if (status != expected) fail($sformatf("%s: STATUS %h, the outputs give %h", phase, status, expected));
+  endtask
+
+  // Reset and release both pins
+  task automatic start_run();
+    lane_rst_n = 1'b0;
+    aresetn = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_awprot = '0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_araddr = '0;
+    axi_arprot = '0;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    wait_cycles(30);
+    #(period_ns * 0.3);
+    aresetn = 1'b1;
+    wait_cycles(3);
+    #(period_ns * 0.6);
+    lane_rst_n = 1'b1;
+    wait_cycles(24);
+    judge = 1'b1;
+    axi_judge = 1'b1;
+  endtask
+
+  // Forget the lane-domain state after lane_rst_n
+  function automatic void lane_domain_cleared();
+    expected_map = 7'd0;
+    model_scratch = 32'd0;
+    for (int j = 0; j < LANES; j++) begin
+      model_spacing[j] = RESET_SPACING;
+      check_first[j] = 0;
+      check_size[j] = 8;
+      move_pending[j] = 1'b0;
+      port_state[j] = PORT_IDLE;
+      drop_allowed[j] = 1'b0;
+      valid_forbidden[j] = 1'b0;
+    end
+  endfunction
+
+  // Put the transmitter and the checker into their start state
+  function automatic void initialize_bench();
+    lane_cycle = 0;
+    tx_change_cycle = 0;
+    judge = 1'b0;
+    axi_judge = 1'b0;
+    port_check_resume = 0.0;
+    reset_halves = 0;
+    count_throughput = 1'b0;
+    throughput_bits = 0;
+    throughput_halves = 0;
+    latency_cycles = 0;
+    latency_first_bit_cycles = 0;
+    latency_count = 0;
+    last_half_edge = 0.0;
+    seen_valid = '0;
+    seen_link_up = '0;
+    seen_link_fault = '0;
+    write_accepts = 0;
+    write_responses = 0;
+    read_accepts = 0;
+    read_responses = 0;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
+    last_bresp = '0;
+    last_rresp = '0;
+    last_rdata = '0;
+    last_response_time = 0.0;
+    axi_samples = 0;
+    write_accept_sample = 0;
+    read_accept_sample = 0;
+    aresetn_low_samples = 0;
+    lane_low_samples = 0;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 0;
+      tx_rotation[l] = l % 4;
+      for (int f = 0; f < 4; f++) tx_skew[l][f] = 0;
+      tx_group[l] = l;
+      tx_first[l] = 0;
+      tx_size[l] = 8;
+      tx_spacing[l] = RESET_SPACING;
+      tx_signal[l] = 1'b1;
+      port_rises[l] = 0;
+      port_falls[l] = 0;
+      port_words[l] = 0;
+      latency_pending[l] = 1'b0;
+      port_next_index[l] = 0;
+    end
+    lane_domain_cleared();
+    pma_data = '0;
+    pma_signal_ok = '1;
+    lane_rst_n = 1'b0;
+    aresetn = 1'b0;
+  endfunction
+
+  // Workload: 1x800G with moderate skew, sustained
+  task automatic run_workload();
+    longint delays [8] = '{1200, 2, 2400, 3193, 560, 1801, 2950, 3340};
+    int     rotations [8] = '{2, 0, 3, 1, 1, 3, 0, 2};
+    int     grid;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = rotations[l];
+    end
+    configure_port(0, 8, 241);
+    start_run();
+    write_spacing(0, 241);
+    write_map(32'h0, 4'hF);
+    wait_all_valid(5000);
+    check_port_registers(0, grid);
+    count_throughput = 1'b1;
+    wait_cycles(3000);
+    count_throughput = 1'b0;
+    expect_clean_counters("workload");
+    check_status("workload");
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED");
+    if (throughput_halves == 0) fail("no throughput window");
+    else begin
+      $display("FIGURE lane_bits_per_cycle %0d", throughput_bits / (2 * throughput_halves));
+      if (throughput_bits != 800 * 2 * throughput_halves) fail($sformatf("%0d valid bits in %0d ck_lane cycles", throughput_bits, 2 * throughput_halves));
+    end
+    if (latency_count == 0) fail("no latency measured");
+    else $display("FIGURE latency_cycles %0d", latency_cycles);
+  endtask
+
+  // Breakout maps with a different spacing per port
+  task automatic run_breakout();
+    int         spacings [8] = '{163, 177, 171, 199, 222, 187, 240, 256};
+    longint     delays [8] = '{400, 1201, 0, 842, 1500, 90, 1010, 310};
+    logic [6:0] maps [4] = '{7'h01, 7'h07, 7'h7F, 7'h0B};
+    int         grid;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (3 * l + 1) % 4;
+    end
+    start_run();
+    for (int p = 0; p < LANES; p++) write_spacing(p, spacings[p]);
+    foreach (maps[m]) begin
+      $display("[%0.3f ns] breakout map %h", $realtime, maps[m]);
+      write_map({25'd0, maps[m]}, 4'hF);
+      wait_moves_done();
+      for (int first = 0; first < LANES; first++) begin
+        if (port_first(maps[m], first) == first) configure_port(first, port_size(maps[m], first), spacings[first]);
+      end
+      wait_all_valid(3000);
+      for (int first = 0; first < LANES; first++) begin
+        if (port_first(maps[m], first) == first) check_port_registers(first, grid);
+      end
+      check_status("breakout");
+      wait_cycles(320);
+    end
+    begin
+      int drops;
+      int bad [8];
+      int losses [8];
+      read_counters(drops, bad, losses);
+      if (drops != 0) fail($sformatf("breakout: CANDIDATE_DROPS %0d", drops));
+      for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("breakout: LOCK_LOSSES[%0d] %0d after moves only", l, losses[l]));
+    end
+  endtask
+
+  // Port moves while other ports run
+  task automatic run_port_move();
+    longint delays [8] = '{700, 21, 1403, 64, 980, 1200, 360, 1111};
+    int     grid;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 2) % 4;
+    end
+    start_run();
+    write_spacing(0, 173);
+    write_spacing(1, 167);
+    write_spacing(2, 181);
+    write_spacing(4, 233);
+    write_spacing(5, 191);
+    write_map(32'h0B, 4'hF);
+    wait_moves_done();
+    configure_port(0, 1, 173);
+    configure_port(1, 1, 167);
+    configure_port(2, 2, 181);
+    configure_port(4, 4, 233);
+    wait_all_valid(3000);
+    for (int first = 0; first < LANES; first++) begin
+      if (port_first(expected_map, first) == first) check_port_registers(first, grid);
+    end
+
+    // Writes that move nothing
+    $display("[%0.3f ns] writes that move nothing", $realtime);
+    write_spacing(6, 211);
+    write_map(32'h0B, 4'hF);
+    write_map(32'h19, 4'hF);
+    write_map(32'hFFFF_FF8B, 4'hF);
+    wait_cycles(200);
+
+    // Move 400G into 100G, 100G and 200G, the second write during the first move
+    $display("[%0.3f ns] move lanes 4 to 7", $realtime);
+    write_map(32'h0F, 4'hF);
+    write_map(32'h2F, 4'hF);
+    wait_moves_done();
+    configure_port(4, 1, 233);
+    configure_port(5, 1, 191);
+    configure_port(6, 2, 211);
+    wait_all_valid(3000);
+    for (int first = 4; first < LANES; first++) begin
+      if (port_first(expected_map, first) == first) check_port_registers(first, grid);
+    end
+    wait_cycles(200);
+
+    // Move them back while lanes 0 to 3 run
+    $display("[%0.3f ns] move lanes 4 to 7 back", $realtime);
+    write_map(32'h0B, 4'hF);
+    wait_moves_done();
+    configure_port(4, 4, 233);
+    wait_all_valid(3000);
+    check_port_registers(4, grid);
+
+    // Join lanes 0 and 1 while 2-3 and 4-7 run
+    $display("[%0.3f ns] join lanes 0 and 1", $realtime);
+    write_map(32'h03, 4'hF);
+    wait_moves_done();
+    configure_port(0, 2, 173);
+    wait_all_valid(3000);
+    check_port_registers(0, grid);
+    wait_cycles(300);
+    begin
+      int drops;
+      int bad [8];
+      int losses [8];
+      read_counters(drops, bad, losses);
+      if (drops != 0) fail($sformatf("port move: CANDIDATE_DROPS %0d", drops));
+      for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("port move: LOCK_LOSSES[%0d] %0d", l, losses[l]));
+      for (int l = 2; l < LANES; l++) if (bad[l] != 0) fail($sformatf("port move: BAD_MARKERS[%0d] %0d", l, bad[l]));
+    end
+    check_status("port move");
+  endtask
+
+  // Pulse aresetn while an access is outstanding
+  task automatic aresetn_during(bit write_access, logic [15:0] address, logic [31:0] data);
+    int responses;
+    responses = write_access ? write_responses : read_responses;
+    if (write_access) axi_issue_write(address, data, 4'hF);
+    else axi_issue_read(address);
+    if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before aresetn could interrupt it");
+    #(0.2);
+    aresetn = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    repeat (10) @(negedge aclk);
+    aresetn = 1'b1;
+  endtask
+
+  // Pulse lane_rst_n while an access is outstanding
+  task automatic lane_reset_during(bit write_access, logic [15:0] address);
+    int         responses;
+    logic [1:0] response;
+    logic [31:0] data;
+    responses = write_access ? write_responses : read_responses;
+    judge = 1'b0;
+    if (write_access) axi_issue_write(address, 32'h5A5A_0001, 4'hF);
+    else axi_issue_read(address);
+    #(0.2);
+    if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before lane_rst_n could interrupt it");
+    lane_rst_n = 1'b0;
+    if (write_access) axi_wait_write(responses, response);
+    else axi_wait_read(responses, response, data);
+    if (response != RESP_SLVERR) fail($sformatf("access accepted before lane_rst_n returned %0d, expected SLVERR", response));
+    wait_cycles(40);
+    #(period_ns * 0.45);
+    lane_rst_n = 1'b1;
+    lane_domain_cleared();
+  endtask
+
+  // Resets alone in mid-traffic
+  task automatic run_resets();
+    longint     delays [8] = '{13, 402, 91, 1002, 530, 3, 122, 700};
+    logic [1:0] response;
+    logic [31:0] data;
+    int         accesses;
+    int         drops;
+    int         bad [8];
+    int         losses [8];
+    int         grid;
+    int         key;
+    longint     period;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 3) % 4;
+    end
+    start_run();
+    write_spacing(0, 163);
+    write_spacing(4, 211);
+    write_map(32'h01, 4'hF);
+    wait_moves_done();
+    configure_port(0, 4, 163);
+    configure_port(4, 4, 211);
+    wait_all_valid(4000);
+    check_port_registers(0, grid);
+    check_port_registers(4, grid);
+
+    // Make one bad marker on lane 2
+    key = port_key(0, 4);
+    period = floor_div(source_index(), 163) + 2;
+    add_corruption(key, 9, period * 163, period * 163 + 4);
+    wait_pin_index(period * 163 + 300);
+    read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd1, "BAD_MARKERS[2] after one missed marker");
+    write_expect(ADDR_SCRATCH, 32'h1234_5678, 4'hF, RESP_OKAY, "SCRATCH");
+
+    // aresetn after an odd number of accesses since the last reset
+    accesses = write_responses + read_responses;
+    if (accesses % 2 == 0) read_expect(ADDR_ID, ID_VALUE, "ID");
+    $display("[%0.3f ns] aresetn during a write after %0d accesses", $realtime, write_responses + read_responses);
+    aresetn_during(1'b1, ADDR_SCRATCH, 32'hCAFE_0001);
+    accesses = write_responses + read_responses;
+    axi_read(ADDR_MAP, response, data);
+    if (response != RESP_OKAY || data != 32'h01) fail($sformatf("first read after aresetn: response %0d MAP %h", response, data));
+    read_value(ADDR_SCRATCH, data);
+    if (data != 32'h1234_5678 && data != 32'hCAFE_0001) fail($sformatf("SCRATCH %h after a discarded write", data));
+    read_expect(ADDR_SPACING, 32'd163, "SPACING[0] after aresetn");
+    read_expect(ADDR_SPACING + 16'd16, 32'd211, "SPACING[4] after aresetn");
+    read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd1, "BAD_MARKERS[2] after aresetn");
+
+    // aresetn after an even number of accesses since the last reset
+    if ((write_responses + read_responses - accesses) % 2 == 1) read_expect(ADDR_ID, ID_VALUE, "ID");
+    $display("[%0.3f ns] aresetn during a read after %0d accesses", $realtime, write_responses + read_responses - accesses);
+    aresetn_during(1'b0, ADDR_MAP, 32'd0);
+    write_expect(ADDR_SCRATCH, 32'h0BAD_F00D, 4'hF, RESP_OKAY, "SCRATCH, first write after aresetn");
+    read_expect(ADDR_SCRATCH, 32'h0BAD_F00D, "SCRATCH");
+    read_expect(ADDR_MAP, 32'h01, "MAP after aresetn");
+    read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd1, "BAD_MARKERS[2] after aresetn");
+    check_status("after aresetn");
+
+    // lane_rst_n with a write outstanding, then a write in the first aclk cycle after it
+    $display("[%0.3f ns] lane_rst_n during a write", $realtime);
+    lane_reset_during(1'b1, ADDR_SCRATCH);
+    write_expect(ADDR_SPACING, 32'd163, 4'hF, RESP_OKAY, "SPACING[0], first write after lane_rst_n");
+    model_spacing[0] = 163;
+    wait_cycles(12);
+    judge = 1'b1;
+    read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
+    read_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after lane_rst_n");
+    read_expect(ADDR_SPACING + 16'd16, RESET_SPACING, "SPACING[4] after lane_rst_n");
+    read_counters(drops, bad, losses);
+    for (int l = 0; l < LANES; l++) if (bad[l] != 0 || losses[l] != 0) fail($sformatf("lane %0d counters not cleared by lane_rst_n", l));
+    write_spacing(4, 211);
+    write_map(32'h01, 4'hF);
+    wait_all_valid(4000);
+    check_port_registers(0, grid);
+
+    // lane_rst_n with a read outstanding, and a read held through the reset
+    $display("[%0.3f ns] lane_rst_n during a read", $realtime);
+    begin
+      int responses;
+      int accepted;
+      responses = read_responses;
+      judge = 1'b0;
+      axi_issue_read(ADDR_ID);
+      #(0.2);
+      if (read_responses != responses) fail("the read answered before lane_rst_n could interrupt it");
+      lane_rst_n = 1'b0;
+      axi_wait_read(responses, response, data);
+      if (response != RESP_SLVERR) fail($sformatf("read accepted before lane_rst_n returned %0d, expected SLVERR", response));
+      repeat (10) @(negedge aclk);
+      responses = read_responses;
+      accepted = read_accepts;
+      fork
+        axi_issue_read(ADDR_ID);
+      join_none
+      wait_cycles(50);
+      if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
+      #(period_ns * 0.45);
+      lane_rst_n = 1'b1;
+      lane_domain_cleared();
+      axi_wait_read(responses, response, data);
+      if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("read held through lane_rst_n: response %0d data %h", response, data));
+    end
+    wait_cycles(12);
+    judge = 1'b1;
+    write_spacing(0, 163);
+    write_spacing(4, 211);
+    write_map(32'h01, 4'hF);
+    wait_all_valid(4000);
+    check_port_registers(0, grid);
+    check_port_registers(4, grid);
+    wait_cycles(200);
+    expect_clean_counters("after lane_rst_n");
+  endtask
+
+  // Skew up to 100 ns aligns, beyond 118.6 ns faults
+  task automatic run_skew();
+    longint delays [8] = '{0, 3000, 10620, 5000, 7770, 1230, 9990, 4440};
+    int     grid;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l * 5 + 2) % 4;
+    end
+    configure_port(0, 8, 701);
+    start_run();
+    write_spacing(0, 701);
+    write_map(32'h0, 4'hF);
+    wait_all_valid(4000);
+    check_port_registers(0, grid);
+    wait_cycles(600);
+    expect_clean_counters("skew 99.95 ns");
+
+    // Move lane 2 to 123 ns
+    $display("[%0.3f ns] lane 2 skew to 123 ns", $realtime);
+    drop_allowed[0] = 1'b1;
+    tx_signal[2] = 1'b0;
+    wait_cycles(24);
+    if (seen_valid[0]) fail("port still valid 24 cycles after pma_signal_ok fell");
+    valid_forbidden[0] = 1'b1;
+    tx_delay[2] = 13070;
+    tx_change_cycle = lane_cycle;
+    wait_cycles(20);
+    tx_signal[2] = 1'b1;
+    wait_port_fault(0, 4000);
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with link_fault");
+    for (int c = 0; c < 600; c++) begin
+      @(posedge ck_lane);
+      if (!seen_link_fault[0]) begin
+        fail("link_fault fell while every context stays locked");
+        break;
+      end
+    end
+    check_status("skew 123 ns");
+
+    // Fault clears once a context leaves lock
+    tx_signal[2] = 1'b0;
+    wait_cycles(40);
+    if (seen_link_fault[0]) fail("link_fault still high 40 cycles after contexts of the port left lock");
+    tx_signal[2] = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // Every bit offset, every marker position, marker errors, signal loss and duplicate lane numbers
+  task automatic run_robustness();
+    longint steps [8] = '{12, 150, 47, 88, 5, 130, 66, 101};
+    int     rotations [8] = '{3, 2, 1, 0, 0, 1, 2, 3};
+    int     spacing;
+    int     key;
+    int     grid;
+    longint period;
+    int     drops;
+    int     bad [8];
+    int     losses [8];
+    bit [9:0] positions [8];
+    spacing = 163;
+    key = port_key(0, 8);
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 10 * steps[l] + l;
+      tx_rotation[l] = rotations[l];
+    end
+    configure_port(0, 8, spacing);
+    start_run();
+    write_spacing(0, spacing);
+    wait_all_valid(6000);
+    check_port_registers(0, grid);
+
+    // Markers at every symbol position of a cycle
+    period = floor_div(source_index(), spacing) + 1;
+    for (int l = 0; l < LANES; l++) begin
+      positions[l] = '0;
+      for (longint m = period; m < period + 5; m++) begin
+        for (int f = 0; f < 4; f++) begin
+          positions[l][floor_mod(physical_symbol(m * spacing, f, tx_rotation[l], 0) + floor_div(tx_delay[l], 10), 10)] = 1'b1;
+        end
+      end
+      if (positions[l] != '1) fail($sformatf("stimulus: lane %0d markers cover positions %b only", l, positions[l]));
+    end
+    wait_pin_index((period + 5) * spacing + 300);
+    expect_clean_counters("all offsets and marker positions");
+
+    // Three missed markers in a row keep lock
+    $display("[%0.3f ns] three missed markers on FEC lane 9", $realtime);
+    period = floor_div(source_index(), spacing) + 2;
+    add_corruption(key, 9, period * spacing, (period + 2) * spacing + 4);
+    wait_pin_index((period + 3) * spacing + 300);
+    read_counters(drops, bad, losses);
+    if (bad[2] != 3 || losses[2] != 0) fail($sformatf("after three missed markers: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after three missed markers");
+    write_expect(ADDR_BAD_MARKERS + 16'd8, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "BAD_MARKERS[2] clear");
+    read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd0, "BAD_MARKERS[2] after clear");
+
+    // Four in a row lose lock
+    $display("[%0.3f ns] four missed markers on FEC lane 9", $realtime);
+    period = floor_div(source_index(), spacing) + 2;
+    add_corruption(key, 9, period * spacing, (period + 3) * spacing + 4);
+    drop_allowed[0] = 1'b1;
+    wait_pin_index((period + 4) * spacing + 300);
+    read_counters(drops, bad, losses);
+    if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after four missed markers: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
+    if (port_falls[0] == 0) fail("port kept fec_valid after a context lost lock");
+    wait_port_valid(0, 3000);
+    read_counters(drops, bad, losses);
+    if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after relock: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
+
+    // Signal loss and relock at a moved bit boundary, offsets 8 and 9
+    $display("[%0.3f ns] pma_signal_ok low on lanes 0 and 1, bit boundary moved", $realtime);
+    period = floor_div(source_index(), spacing) + 1;
+    wait_pin_index(period * spacing + spacing / 2);
+    drop_allowed[0] = 1'b1;
+    tx_signal[0] = 1'b0;
+    tx_signal[1] = 1'b0;
+    wait_cycles(24);
+    if (seen_valid[0]) fail("port still valid 24 cycles after pma_signal_ok fell");
+    check_status("signal loss");
+    tx_delay[0] = tx_delay[0] + 8;
+    tx_delay[1] = tx_delay[1] + 8;
+    tx_change_cycle = lane_cycle;
+    tx_signal[0] = 1'b1;
+    tx_signal[1] = 1'b1;
+    wait_port_valid(0, 5000);
+    check_port_registers(0, grid);
+    read_counters(drops, bad, losses);
+    if (bad[2] != 4 || losses[2] != 1 || losses[0] != 0 || losses[1] != 0 || bad[0] != 0 || bad[1] != 0) begin
+      fail($sformatf("after signal loss: BAD_MARKERS %0d %0d %0d LOCK_LOSSES %0d %0d %0d", bad[0], bad[1], bad[2], losses[0], losses[1], losses[2]));
+    end
+
+    // Duplicate lane numbers
+    $display("[%0.3f ns] lane 3 repeats lanes 8 to 11", $realtime);
+    drop_allowed[0] = 1'b1;
+    tx_signal[3] = 1'b0;
+    wait_cycles(24);
+    valid_forbidden[0] = 1'b1;
+    tx_group[3] = 2;
+    tx_change_cycle = lane_cycle;
+    tx_signal[3] = 1'b1;
+    wait_port_fault(0, 3000);
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with duplicate lane numbers");
+    begin
+      logic [31:0] numbers;
+      logic [31:0] deskew;
+      read_value(ADDR_LANE_NUMBER + 16'd12, numbers);
+      read_value(ADDR_DESKEW + 16'd12, deskew);
+      for (int s = 0; s < 4; s++) begin
+        if (int'(numbers[5*s +: 5]) != 8 + int'(floor_mod(s - int'(deskew[7:6]), 4))) fail($sformatf("LANE_NUMBER[3] %h with duplicates", numbers));
+      end
+    end
+    check_status("duplicate lane numbers");
+    tx_signal[3] = 1'b0;
+    wait_cycles(40);
+    if (seen_link_fault[0]) fail("link_fault still high 40 cycles after a context of the port left lock");
+    tx_group[3] = 3;
+    tx_change_cycle = lane_cycle;
+    valid_forbidden[0] = 1'b0;
+    tx_signal[3] = 1'b1;
+    wait_port_valid(0, 3000);
+    read_counters(drops, bad, losses);
+    if (drops != 0 || bad[3] != 0 || losses[3] != 0) fail($sformatf("after duplicates: drops %0d BAD_MARKERS[3] %0d LOCK_LOSSES[3] %0d", drops, bad[3], losses[3]));
+  endtask
+
+  // All 32 markers in one cycle, back-to-back candidates and queue overflow
+  task automatic run_markers();
+    int     spacing;
+    int     key;
+    int     grid;
+    longint period;
+    longint first_cycle;
+    int     drops;
+    int     bad [8];
+    int     losses [8];
+    int     drops_after;
+    int     bad_after [8];
+    int     losses_after [8];
+    int     lower;
+    int     upper;
+    int     count;
+    spacing = 160;
+    key = port_key(0, 8);
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 0;
+      tx_rotation[l] = (l < 4) ? l : 7 - l;
+    end
+    configure_port(0, 8, spacing);
+
+    // Stimulus: every first marker symbol in one pin cycle
+    first_cycle = -1;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4; f++) begin
+        if (first_cycle < 0) first_cycle = floor_div(symbol_bit_time(physical_symbol(0, f, tx_rotation[l], 0), tx_delay[l]), 100);
+        if (floor_div(symbol_bit_time(physical_symbol(0, f, tx_rotation[l], 0), tx_delay[l]), 100) != first_cycle) fail("stimulus: markers not in one cycle");
+      end
+    end
+    start_run();
+    write_spacing(0, spacing);
+    wait_all_valid(3000);
+    check_port_registers(0, grid);
+    wait_cycles(6 * 64);
+    expect_clean_counters("32 markers in one cycle");
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED");
+
+    // One extra marker right after the true one, on lanes 0 and 1 of engine 0
+    $display("[%0.3f ns] extra markers right after the true ones on lanes 0 and 1", $realtime);
+    period = floor_div(source_index(), spacing) + 2;
+    add_marker_run(key, 2, 2, period * spacing + 5, period * spacing + 9);
+    add_marker_run(key, 5, 5, period * spacing + 5, period * spacing + 9);
+    add_marker_run(key, 2, 2, (period + 3) * spacing + 5, (period + 3) * spacing + 9);
+    add_marker_run(key, 5, 5, (period + 3) * spacing + 5, (period + 3) * spacing + 9);
+    wait_pin_index((period + 4) * spacing + 300);
+    read_counters(drops, bad, losses);
+    if (drops + bad[0] + bad[1] != 4) fail($sformatf("four extra markers gave %0d drops and %0d + %0d bad markers", drops, bad[0], bad[1]));
+    for (int l = 0; l < LANES; l++) if (losses[l] != 0 || (l > 1 && bad[l] != 0)) fail($sformatf("extra markers: lane %0d BAD %0d LOSSES %0d", l, bad[l], losses[l]));
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
+
+    // Overflow engine 0 with a burst on lanes 0 and 1, away from the true markers
+    $display("[%0.3f ns] burst of marker patterns on lanes 0 and 1", $realtime);
+    write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
+    read_counters(drops, bad, losses);
+    period = floor_div(source_index(), spacing) + 2;
+    count = 8;
+    add_marker_run(key, 0, 7, period * spacing + 100, period * spacing + 100 + 5 * count - 1);
+    lower = drop_lower_bound(8 * count, 2 * (count - 1) + 4, 1, 2);
+    upper = 8 * count + 16;
+    drop_allowed[0] = 1'b1;
+    wait_pin_index((period + 3) * spacing + 300);
+    read_counters(drops_after, bad_after, losses_after);
+    $display("[%0.3f ns] burst of %0d candidates: %0d dropped, bounds %0d to %0d", $realtime, 8 * count, drops_after - drops, lower, upper);
+    if (drops_after - drops < lower || drops_after - drops > upper) fail($sformatf("CANDIDATE_DROPS rose by %0d, bounds %0d to %0d", drops_after - drops, lower, upper));
+    for (int l = 2; l < LANES; l++) begin
+      if (bad_after[l] != bad[l] || losses_after[l] != losses[l]) fail($sformatf("burst on lanes 0 and 1 disturbed lane %0d", l));
+    end
+    wait_port_valid(0, 3000);
+    read_counters(drops, bad, losses);
+    wait_cycles(6 * 64);
+    read_counters(drops_after, bad_after, losses_after);
+    if (drops_after != drops) fail($sformatf("CANDIDATE_DROPS rose from %0d to %0d in clean traffic", drops, drops_after));
+
+    // Flood every FEC lane with marker patterns, clear the counter midway, then saturate it
+    $display("[%0.3f ns] marker patterns on every FEC lane", $realtime);
+    period = floor_div(source_index(), spacing) + 2;
+    count = 2300;
+    add_marker_run(key, 0, 31, period * spacing + 20, period * spacing + 20 + 5 * count - 1);
+    drop_allowed[0] = 1'b1;
+    valid_forbidden[0] = 1'b1;
+    lower = drop_lower_bound(32 * count, 2 * count + 4, 4, LANES);
+    if (lower < 32'hFFFF) fail($sformatf("stimulus: the flood guarantees only %0d drops", lower));
+    wait_pin_index(period * spacing + 20 + 2500);
+    begin
+      logic [1:0]  response;
+      logic [31:0] data;
+      real         cleared;
+      real         accepted;
+      int          responses;
+      int          window;
+      int          span;
+      axi_write(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, response);
+      cleared = last_response_time;
+      wait_cycles(100);
+      responses = read_responses;
+      axi_issue_read(ADDR_CANDIDATE_DROPS);
+      accepted = $realtime;
+      axi_wait_read(responses, response, data);
+      window = int'((accepted - cleared) / period_ns) - 4;
+      span = int'((last_response_time - cleared) / period_ns) + 40;
+      lower = drop_lower_bound(16 * window, window, 4, LANES);
+      $display("[%0.3f ns] CANDIDATE_DROPS %0d after a clear in the flood, bounds %0d to %0d", $realtime, data, lower, 16 * span);
+      if (int'(data) < lower || int'(data) > 16 * span) fail($sformatf("CANDIDATE_DROPS %0d after a clear in the flood, bounds %0d to %0d", data, lower, 16 * span));
+    end
+    wait_pin_index(period * spacing + 20 + 5 * count + 1000);
+    read_expect(ADDR_CANDIDATE_DROPS, 32'h0000_FFFF, "CANDIDATE_DROPS after the flood");
+    write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
+    read_expect(ADDR_CANDIDATE_DROPS, 32'd0, "CANDIDATE_DROPS after clear");
+  endtask
+
+  // FINE_DEPTH: one symbol of skew beyond interleaving aligns, two fault
+  task automatic run_fine_depth();
+    int     spacings [4] = '{160, 173, 160, 187};
+    int     grid;
+    int     port_grid;
+    int     extra;
+    int     early;
+    int     latest;
+    int     early_steps;
+    int     coarse;
+    longint unit_time [2][4];
+    longint newest;
+    int     smallest;
+    int     largest;
+    for (int p = 0; p < 4; p++) begin
+      tx_delay[2*p] = 10 * (37 + 3 * p);
+      tx_delay[2*p+1] = 10 * (5 * p);
+      tx_rotation[2*p] = p % 4;
+      tx_rotation[2*p+1] = (p + 2) % 4;
+    end
+    start_run();
+    for (int p = 0; p < 4; p++) write_spacing(2 * p, spacings[p]);
+    write_map(32'h07, 4'hF);
+    wait_moves_done();
+    for (int p = 0; p < 4; p++) configure_port(2 * p, 2, spacings[p]);
+    wait_all_valid(3000);
+    grid = -1;
+    for (int p = 0; p < 4; p++) begin
+      check_port_registers(2 * p, port_grid);
+      if (grid < 0) grid = port_grid;
+      if (port_grid < 0 || port_grid != grid) fail("lanes do not share one symbol grid");
+    end
+    if (grid < 0) return;
+
+    // Worst case: early lane a residual of 4 symbols behind a whole word, interleave spread 1, plus extra skew
+    $display("[%0.3f ns] FEC-lane skew of 1 symbol on ports 0 and 4, 2 symbols on ports 2 and 6", $realtime);
+    for (int p = 0; p < 4; p++) drop_allowed[2*p] = 1'b1;
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b0;
+    wait_cycles(24);
+    for (int p = 0; p < 4; p++) begin
+      extra = (p % 2 == 0) ? 1 : 2;
+      latest = 2 * p;
+      early = 2 * p + 1;
+      early_steps = int'(floor_mod(1 - grid, 4)) + 4 * p;
+      tx_delay[early] = 10 * early_steps;
+      tx_delay[latest] = 10 * (early_steps + 4 * (10 + extra) - 1);
+      tx_skew[early][floor_mod(3 + tx_rotation[early], 4)] = extra;
+
+      // Check the stimulus with the model
+      newest = -(64'sd1 << 40);
+      for (int i = 0; i < 2; i++) begin
+        for (int f = 0; f < 4; f++) begin
+          unit_time[i][f] = marker_unit_time(0, f, tx_rotation[2*p+i], tx_skew[2*p+i][f], tx_delay[2*p+i], grid);
+          if (unit_time[i][f] > newest) newest = unit_time[i][f];
+        end
+      end
+      smallest = 1 << 30;
+      largest = 0;
+      for (int f = 0; f < 4; f++) begin
+        if (newest - unit_time[1][f] < smallest) smallest = int'(newest - unit_time[1][f]);
+        if (newest - unit_time[1][f] > largest) largest = int'(newest - unit_time[1][f]);
+      end
+      if (delays_fit(smallest, largest, coarse) != (extra == 1) || largest - 5 * (smallest / 5) != 5 + extra) begin
+        fail($sformatf("stimulus: port %0d needs delays %0d to %0d", 2 * p, smallest, largest));
+      end
+      if (extra == 2) valid_forbidden[2*p] = 1'b1;
+    end
+    tx_change_cycle = lane_cycle;
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
+    wait_port_valid(0, 3000);
+    wait_port_valid(4, 3000);
+    wait_port_fault(2, 3000);
+    wait_port_fault(6, 3000);
+    check_port_registers(0, port_grid);
+    check_port_registers(4, port_grid);
+    wait_cycles(300);
+    if (!seen_link_fault[2] || !seen_link_fault[6] || seen_link_fault[0] || seen_link_fault[4]) fail($sformatf("link_fault %b", seen_link_fault));
+    check_status("fine depth");
+  endtask
+
+  // Register access types, reset values and responses
+  task automatic run_registers();
+    logic [15:0] address;
+    logic [1:0]  response;
+    logic [31:0] data;
+    logic [15:0] unmapped [10] = '{16'h0014, 16'h0018, 16'h001C, 16'h0084, 16'h0090, 16'h009C, 16'h00E0, 16'h00FC, 16'h0100, 16'hFFFC};
+    logic [6:0]  illegal [9] = '{7'h02, 7'h04, 7'h08, 7'h10, 7'h20, 7'h40, 7'h0A, 7'h19, 7'h61};
+    logic [6:0]  legal [8] = '{7'h01, 7'h03, 7'h05, 7'h07, 7'h0B, 7'h1F, 7'h7F, 7'h00};
+    for (int l = 0; l < LANES; l++) tx_signal[l] = (8'hA5 >> l) & 1;
+    start_run();
+
+    // Reset values
+    for (int a = 0; a < 16'h00E0; a += 4) begin
+      address = 16'(a);
+      if (register_kind(address) == REG_UNMAPPED) continue;
+      if (address == ADDR_STATUS) read_expect(address, 32'h00A5_0000, "STATUS after reset");
+      else read_expect(address, register_reset(address), "reset value");
+    end
+
+    // Unmapped addresses
+    foreach (unmapped[u]) begin
+      axi_read(unmapped[u], response, data);
+      if (response != RESP_SLVERR || data != 0) fail($sformatf("read of unmapped %h: response %0d data %h", unmapped[u], response, data));
+      write_expect(unmapped[u], 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "unmapped");
+    end
+
+    // Read-only registers
+    write_expect(ADDR_ID, 32'h0, 4'hF, RESP_SLVERR, "ID");
+    write_expect(ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "STATUS");
+    write_expect(ADDR_LOCKED, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "LOCKED");
+    write_expect(ADDR_LANE_NUMBER + 16'd12, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "LANE_NUMBER[3]");
+    write_expect(ADDR_DESKEW + 16'd20, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR, "DESKEW[5]");
+    read_expect(ADDR_ID, ID_VALUE, "ID after write");
+    read_expect(ADDR_LANE_NUMBER + 16'd12, 32'd0, "LANE_NUMBER[3] after write");
+    read_expect(ADDR_DESKEW + 16'd20, 32'd0, "DESKEW[5] after write");
+
+    // Scratch, strobes and ignored address bits
+    write_expect(ADDR_SCRATCH, 32'hDEAD_BEEF, 4'hF, RESP_OKAY, "SCRATCH");
+    read_expect(ADDR_SCRATCH, 32'hDEAD_BEEF, "SCRATCH");
+    write_expect(ADDR_SCRATCH, 32'h1122_3344, 4'b0101, RESP_OKAY, "SCRATCH bytes 0 and 2");
+    read_expect(ADDR_SCRATCH, 32'hDE22_BE44, "SCRATCH after byte writes");
+    write_expect(ADDR_SCRATCH, 32'h0, 4'b0000, RESP_OKAY, "SCRATCH without strobes");
+    read_expect(ADDR_SCRATCH + 16'd3, 32'hDE22_BE44, "SCRATCH at byte address 7");
+    write_expect(ADDR_SCRATCH + 16'd2, 32'h7654_3210, 4'hF, RESP_OKAY, "SCRATCH at byte address 6");
+    read_expect(ADDR_SCRATCH, 32'h7654_3210, "SCRATCH");
+    read_expect(ADDR_ID + 16'd1, ID_VALUE, "ID at byte address 1");
+
+    // Map: rejected values leave it unchanged
+    write_map(32'h07, 4'hF);
+    foreach (illegal[v]) begin
+      write_map({25'd0, illegal[v]}, 4'hF);
+      read_expect(ADDR_MAP, 32'h07, "MAP after a rejected value");
+    end
+    foreach (legal[v]) begin
+      write_map({25'd0, legal[v]} | 32'hFFFF_FF80, 4'hF);
+      read_expect(ADDR_MAP, {25'd0, legal[v]}, "MAP");
+    end
+    write_map(32'h07, 4'hF);
+    write_map(32'h0, 4'b0000);
+    write_map(32'hFFFF_FF00, 4'b1110);
+    read_expect(ADDR_MAP, 32'h07, "MAP after writes that keep byte 0");
+    write_map(32'h02, 4'b0001);
+    read_expect(ADDR_MAP, 32'h07, "MAP after a rejected byte write");
+
+    // Spacing: lower limit, unlisted bits and merged strobes
+    for (int p = 0; p < LANES; p++) write_spacing(p, 200 + 17 * p);
+    for (int p = 0; p < LANES; p++) read_expect(ADDR_SPACING + 16'(4 * p), 32'(200 + 17 * p), "SPACING");
+    write_expect(ADDR_SPACING, 32'd159, 4'hF, RESP_SLVERR, "SPACING[0] below 160");
+    read_expect(ADDR_SPACING, 32'd200, "SPACING[0] after a rejected value");
+    write_expect(ADDR_SPACING, 32'd160, 4'hF, RESP_OKAY, "SPACING[0] at 160");
+    read_expect(ADDR_SPACING, 32'd160, "SPACING[0]");
+    write_expect(ADDR_SPACING + 16'd4, 32'hFFF0_00A0, 4'hF, RESP_OKAY, "SPACING[1] with unlisted bits");
+    read_expect(ADDR_SPACING + 16'd4, 32'h0000_00A0, "SPACING[1]");
+    write_expect(ADDR_SPACING + 16'd4, 32'hFFF0_009F, 4'hF, RESP_SLVERR, "SPACING[1] 159 with unlisted bits");
+    write_expect(ADDR_SPACING + 16'd8, 32'h0000_1234, 4'hF, RESP_OKAY, "SPACING[2]");
+    write_expect(ADDR_SPACING + 16'd8, 32'h0000_0000, 4'b0010, RESP_SLVERR, "SPACING[2] byte 1 cleared to 52");
+    read_expect(ADDR_SPACING + 16'd8, 32'h0000_1234, "SPACING[2] after a rejected byte write");
+    write_expect(ADDR_SPACING + 16'd8, 32'h0000_00FF, 4'b0001, RESP_OKAY, "SPACING[2] byte 0");
+    write_expect(ADDR_SPACING + 16'd8, 32'h0FF5_0000, 4'b0100, RESP_OKAY, "SPACING[2] byte 2");
+    read_expect(ADDR_SPACING + 16'd8, 32'h0005_12FF, "SPACING[2] after byte writes");
+
+    // Counters clear on any write
+    for (int l = 0; l < LANES; l++) begin
+      write_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'h0, 4'hF, RESP_OKAY, "BAD_MARKERS");
+      write_expect(ADDR_LOCK_LOSSES + 16'(4 * l), 32'hFFFF_FFFF, 4'hF, RESP_OKAY, "LOCK_LOSSES");
+    end
+    write_expect(ADDR_CANDIDATE_DROPS, 32'h1, 4'h1, RESP_OKAY, "CANDIDATE_DROPS");
+    expect_clean_counters("after counter writes");
+
+    // A read and a write raised together: the write goes first
+    begin
+      int write_count;
+      int read_count;
+      write_count = write_responses;
+      read_count = read_responses;
+      fork
+        axi_issue_write(ADDR_SCRATCH, 32'hA5A5_5A5A, 4'hF);
+        axi_issue_read(ADDR_SCRATCH);
+      join
+      axi_wait_write(write_count, response);
+      axi_wait_read(read_count, response, data);
+      if (read_accept_sample <= write_accept_sample) fail("read taken before the write raised with it");
+      if (data != 32'hA5A5_5A5A) fail($sformatf("read raised with a write returned %h", data));
+    end
+    check_status("registers");
+  endtask
+
+  // Run the test named on the command line
+  initial begin : run
+    initialize_bench();
+    wait (settings_done);
+    stream_seed = 17;
+    for (int c = 0; c < test_name.len(); c++) stream_seed = stream_seed * 31 + int'(test_name[c]);
+    $display("[%0.3f ns] test %s, ck_lane period %0.7f ns", $realtime, test_name, period_ns);
+    case (test_name)
+      "workload": run_workload();
+      "breakout": run_breakout();
+      "port_move": run_port_move();
+      "resets": run_resets();
+      "skew": run_skew();
+      "robustness": run_robustness();
+      "markers": run_markers();
+      "fine_depth": run_fine_depth();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Stop a run that hangs
+  initial begin : watchdog
+    wait (settings_done);
+    #(WATCHDOG_CYCLES * period_ns);
+    fail($sformatf("watchdog: run still going after %0d ck_lane cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  // Print the verdict as the last line
+  task automatic finish_run();
+    for (int first = 0; first < LANES; first++) begin
+      if (port_words[first] > 0 || port_rises[first] > 0) begin
+        $display("port %0d: %0d words checked, valid rose %0d and fell %0d times", first, port_words[first], port_rises[first], port_falls[first]);
+      end
+    end
+    $display("%0d ck_lane cycles, %0d errors", lane_cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endtask
+
+endmodule
