@@ -279,7 +279,7 @@ Both reset pins assert asynchronously and release synchronously. In every domain
      - The aclk side of the slave, and the ck_half half of the bridge
      - Map, spacing, counters, lock state and traffic
 
-While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access accepted before ``lane_rst_n`` asserted completes with SLVERR.
+While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access accepted before ``lane_rst_n`` asserted completes with SLVERR, unless the ck_half side had already performed it, in which case it completes with OKAY. Either way the lane reset then clears what it wrote.
 
 While ``aresetn`` is low, ``axi_bvalid`` and ``axi_rvalid`` are low and every ready is low. An access accepted before ``aresetn`` asserted is discarded: it either took effect completely or not at all, and no response is returned for it after release.
 

@@ -24,8 +24,9 @@ module axi_bridge_half (
   // Serve a request only after seeing the request low since the last reset
   assign access = half_ready && request_sync && !acknowledge && !bridge_reset && !half_reset;
 
+  // Reset on the lane reset too, so that the slave always sees this side go through its reset
   always_ff @(posedge clock) begin
-    if (bridge_reset) begin
+    if (bridge_reset || half_reset) begin
       acknowledge <= 1'b0;
       half_ready <= 1'b0;
     end else begin

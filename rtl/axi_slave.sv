@@ -65,7 +65,8 @@ module axi_slave (
     .data_out(ready_sync)
   );
 
-  // Wait after every reset until the ck_half side has been seen in reset and ready again
+  // Wait after every reset until the ck_half side has been seen in reset and then ready again. A
+  // ready left over from before its reset would let a request in that it then never serves.
   assign reset_episode = axi_reset || lane_reset_axi;
 
   always_ff @(posedge clock) begin

@@ -25,7 +25,9 @@ module fine_deskew #(
   logic [FINE_DEPTH-1:0] mark_history;
   logic [STREAM-1:0] mark_stream;
 
-  // Delay one bit plane by a whole number of symbols, oldest symbol in bit 0
+  // Delay one bit plane by a whole number of symbols, oldest symbol in bit 0. Each stage rotates
+  // rather than shifts, which needs no fill gates, and the wrapped bits are never selected at a
+  // delay up to FINE_DEPTH.
   function automatic logic [4:0] delay_plane(input logic [STREAM-1:0] plane, input logic [SHIFT_BITS-1:0] amount);
     logic [STREAM-1:0] stage;
 
@@ -48,7 +50,8 @@ module fine_deskew #(
     end
   end
 
-  // Rotate the slot of lane number 4i into column 0
+  // Rotate the slot of lane number 4i into column 0. This is done ahead of the word register, in
+  // the ck_lane to ck_half path, so that only column 0 needs its marks delayed.
   for (genvar column = 0; column < 4; column++) begin : g_turn
     assign half_data[column] = rotation[1] ? slot_data[(column+2)%4] : slot_data[column];
     assign turned_data[column] = rotation[0] ? half_data[(column+1)%4] : half_data[column];
