@@ -261,7 +261,7 @@ package lane_reference_pkg;
     return 1'b0;
   endfunction
 
-  // Physical lane model: FEC lane f sits at position (f - rotation) mod 4 of each group of four symbols
+  // Place FEC lane f at position (f - rotation) mod 4 of each group of four physical symbols
   function automatic int slot_position(int fec_lane, int rotation);
     return int'(floor_mod(fec_lane - rotation, 4));
   endfunction

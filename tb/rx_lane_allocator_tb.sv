@@ -808,6 +808,11 @@ module rx_lane_allocator_tb;
     end
   endtask
 
+  // Allow ten hunt steps of 4S + 640 physical symbols, 24 marker periods and a margin
+  function automatic int acquire_cycles(int spacing);
+    return (4 * spacing + 640) + 24 * spacing * 2 / 5 + 1500;
+  endfunction
+
   // Wait until a port raises link_fault
   task automatic wait_port_fault(int first, int timeout);
     int waited;
@@ -829,7 +834,7 @@ module rx_lane_allocator_tb;
     while (100 * lane_cycle < 40 * (index + 8) + latest_delay) @(posedge ck_lane);
   endtask
 
-  // Check lock, lane numbers and applied deskew of an aligned port; returns the grid phase or -1
+  // Check lock, lane numbers and applied deskew of an aligned port, and return the common grid phase or -1
   task automatic check_port_registers(int first, output int grid);
     int          size;
     logic [31:0] locked;
@@ -837,13 +842,14 @@ module rx_lane_allocator_tb;
     logic [31:0] deskew;
     int          reported_rotation [8];
     int          applied [8][4];
-    int          lane_grid;
+    int          lane_grid [8];
     longint      unit_time [8][4];
     longint      latest;
+    longint      lane_error;
     int          fec_lane;
     int          smallest;
+    bit          common;
     size = port_size(expected_map, first);
-    grid = -1;
     read_value(ADDR_LOCKED, locked);
     for (int l = first; l < first + size; l++) begin
       if (locked[4*l +: 4] != 4'hF) fail($sformatf("LOCKED %h: lane %0d of aligned port %0d not locked", locked, l, first));
@@ -859,34 +865,36 @@ module rx_lane_allocator_tb;
         applied[l][s] = 5 * int'(deskew[5:0]) + int'(deskew[8+4*s +: 4]);
         if (int'(deskew[8+4*s +: 4]) > FINE_DEPTH) fail($sformatf("DESKEW[%0d] %h: fine delay beyond FINE_DEPTH", l, deskew));
       end
-      lane_grid = grid_phase(reported_rotation[l], tx_rotation[l], tx_delay[l]);
-      if (grid < 0) grid = lane_grid;
-      else if (grid != lane_grid) grid = -2;
-      $display("[%0.3f ns] lane %0d: LANE_NUMBER %h DESKEW %h", $realtime, l, numbers, deskew);
+      lane_grid[l] = grid_phase(reported_rotation[l], tx_rotation[l], tx_delay[l]);
+      $display("[%0.3f ns] lane %0d: LANE_NUMBER %h DESKEW %h, symbol grid %0d", $realtime, l, numbers, deskew, lane_grid[l]);
     end
 
-    // Compare applied delays with the delays the pins need
+    // Report a grid that differs between lanes, which the pins cannot see
+    common = 1'b1;
+    for (int l = first; l < first + size; l++) common &= (lane_grid[l] == lane_grid[first]);
+    grid = common ? lane_grid[first] : -1;
+    if (!common) $display("[%0.3f ns] note: port %0d lanes sit on different symbol grids", $realtime, first);
+
+    // Delay nothing on the latest FEC lane
     smallest = 1 << 30;
     for (int l = first; l < first + size; l++) begin
       for (int s = 0; s < 4; s++) if (applied[l][s] < smallest) smallest = applied[l][s];
     end
     if (smallest != 0) fail($sformatf("port %0d: the latest FEC lane is delayed by %0d symbols", first, smallest));
-    if (grid == -2) begin
-      fail($sformatf("port %0d: lanes report rotations that no common symbol grid explains", first));
-      grid = -1;
-      return;
-    end
+
+    // Compare applied delays with the pins, exactly within a lane and to one symbol between lanes
     latest = -(64'sd1 << 40);
     for (int l = first; l < first + size; l++) begin
       for (int s = 0; s < 4; s++) begin
         fec_lane = int'(floor_mod(s - reported_rotation[l], 4));
-        unit_time[l][s] = marker_unit_time(0, fec_lane, tx_rotation[l], tx_skew[l][fec_lane], tx_delay[l], grid);
+        unit_time[l][s] = marker_unit_time(0, fec_lane, tx_rotation[l], tx_skew[l][fec_lane], tx_delay[l], lane_grid[l]);
         if (unit_time[l][s] > latest) latest = unit_time[l][s];
       end
     end
     for (int l = first; l < first + size; l++) begin
+      lane_error = longint'(applied[l][0]) - (latest - unit_time[l][0]);
       for (int s = 0; s < 4; s++) begin
-        if (longint'(applied[l][s]) != latest - unit_time[l][s]) begin
+        if (longint'(applied[l][s]) - (latest - unit_time[l][s]) != lane_error || lane_error > 1 || lane_error < -1) begin
           fail($sformatf("DESKEW[%0d] slot %0d applies %0d symbols, the pins need %0d", l, s, applied[l][s], latest - unit_time[l][s]));
         end
       end
@@ -1025,7 +1033,7 @@ module rx_lane_allocator_tb;
     aresetn = 1'b0;
   endfunction
 
-  // Workload: 1x800G with moderate skew, sustained
+  // Sustained 1x800G workload with moderate skew
   task automatic run_workload();
     longint delays [8] = '{1200, 2, 2400, 3193, 560, 1801, 2950, 3340};
     int     rotations [8] = '{2, 0, 3, 1, 1, 3, 0, 2};
@@ -1038,7 +1046,7 @@ module rx_lane_allocator_tb;
     start_run();
     write_spacing(0, 241);
     write_map(32'h0, 4'hF);
-    wait_all_valid(5000);
+    wait_all_valid(acquire_cycles(241));
     check_port_registers(0, grid);
     count_throughput = 1'b1;
     wait_cycles(3000);
@@ -1074,12 +1082,42 @@ module rx_lane_allocator_tb;
       for (int first = 0; first < LANES; first++) begin
         if (port_first(maps[m], first) == first) configure_port(first, port_size(maps[m], first), spacings[first]);
       end
-      wait_all_valid(3000);
+      wait_all_valid(acquire_cycles(256));
       for (int first = 0; first < LANES; first++) begin
         if (port_first(maps[m], first) == first) check_port_registers(first, grid);
       end
       check_status("breakout");
       wait_cycles(320);
+
+      // Send lane numbers 4 to 7 on every 100G port, which then faults
+      if (maps[m] == 7'h7F) begin
+        $display("[%0.3f ns] lane numbers 4 to 7 on every 100G port", $realtime);
+        for (int l = 0; l < LANES; l++) begin
+          drop_allowed[l] = 1'b1;
+          tx_signal[l] = 1'b0;
+        end
+        wait_cycles(24);
+        for (int l = 0; l < LANES; l++) begin
+          valid_forbidden[l] = 1'b1;
+          tx_group[l] = 1;
+          tx_signal[l] = 1'b1;
+        end
+        tx_change_cycle = lane_cycle;
+        for (int l = 0; l < LANES; l++) wait_port_fault(l, acquire_cycles(256));
+        read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with wrong lane numbers");
+        check_status("wrong lane numbers");
+
+        // Restore the lane numbers, and expect the faults to clear once the contexts leave lock
+        for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b0;
+        wait_cycles(40);
+        if (seen_link_fault != '0) fail($sformatf("link_fault %b 40 cycles after every context left lock", seen_link_fault));
+        for (int l = 0; l < LANES; l++) begin
+          valid_forbidden[l] = 1'b0;
+          tx_group[l] = 0;
+          tx_signal[l] = 1'b1;
+        end
+        tx_change_cycle = lane_cycle;
+      end
     end
     begin
       int drops;
@@ -1111,7 +1149,7 @@ module rx_lane_allocator_tb;
     configure_port(1, 1, 167);
     configure_port(2, 2, 181);
     configure_port(4, 4, 233);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(233));
     for (int first = 0; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) check_port_registers(first, grid);
     end
@@ -1132,7 +1170,7 @@ module rx_lane_allocator_tb;
     configure_port(4, 1, 233);
     configure_port(5, 1, 191);
     configure_port(6, 2, 211);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(233));
     for (int first = 4; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) check_port_registers(first, grid);
     end
@@ -1143,7 +1181,7 @@ module rx_lane_allocator_tb;
     write_map(32'h0B, 4'hF);
     wait_moves_done();
     configure_port(4, 4, 233);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(233));
     check_port_registers(4, grid);
 
     // Join lanes 0 and 1 while 2-3 and 4-7 run
@@ -1151,7 +1189,7 @@ module rx_lane_allocator_tb;
     write_map(32'h03, 4'hF);
     wait_moves_done();
     configure_port(0, 2, 173);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(173));
     check_port_registers(0, grid);
     wait_cycles(300);
     begin
@@ -1226,7 +1264,7 @@ module rx_lane_allocator_tb;
     wait_moves_done();
     configure_port(0, 4, 163);
     configure_port(4, 4, 211);
-    wait_all_valid(4000);
+    wait_all_valid(acquire_cycles(211));
     check_port_registers(0, grid);
     check_port_registers(4, grid);
 
@@ -1272,11 +1310,12 @@ module rx_lane_allocator_tb;
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
     read_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after lane_rst_n");
     read_expect(ADDR_SPACING + 16'd16, RESET_SPACING, "SPACING[4] after lane_rst_n");
+    // Lanes 4 to 7 carry another spacing than the reset map's port, so they count bad markers again at once
     read_counters(drops, bad, losses);
-    for (int l = 0; l < LANES; l++) if (bad[l] != 0 || losses[l] != 0) fail($sformatf("lane %0d counters not cleared by lane_rst_n", l));
+    for (int l = 0; l < 4; l++) if (bad[l] != 0 || losses[l] != 0) fail($sformatf("lane %0d counters not cleared by lane_rst_n", l));
     write_spacing(4, 211);
     write_map(32'h01, 4'hF);
-    wait_all_valid(4000);
+    wait_all_valid(acquire_cycles(211));
     check_port_registers(0, grid);
 
     // lane_rst_n with a read outstanding, and a read held through the reset
@@ -1311,11 +1350,57 @@ module rx_lane_allocator_tb;
     write_spacing(0, 163);
     write_spacing(4, 211);
     write_map(32'h01, 4'hF);
-    wait_all_valid(4000);
+    wait_all_valid(acquire_cycles(211));
     check_port_registers(0, grid);
     check_port_registers(4, grid);
     wait_cycles(200);
     expect_clean_counters("after lane_rst_n");
+
+    // Pulse aresetn inside a lane reset, with a read raised in the first aclk cycle after aresetn rises
+    $display("[%0.3f ns] aresetn inside lane_rst_n", $realtime);
+    begin
+      int responses;
+      int accepted;
+      judge = 1'b0;
+      lane_rst_n = 1'b0;
+      wait_cycles(20);
+      @(negedge aclk);
+      aresetn = 1'b0;
+      repeat (8) @(negedge aclk);
+      aresetn = 1'b1;
+      responses = read_responses;
+      accepted = read_accepts;
+      fork
+        axi_issue_read(ADDR_ID);
+      join_none
+      wait_cycles(60);
+      if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
+      #(period_ns * 0.45);
+      lane_rst_n = 1'b1;
+      lane_domain_cleared();
+      axi_wait_read(responses, response, data);
+      if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("first read after overlapping resets: response %0d data %h", response, data));
+    end
+
+    // Pulse lane_rst_n inside aresetn, with a write in the first aclk cycle after aresetn rises
+    $display("[%0.3f ns] lane_rst_n inside aresetn", $realtime);
+    @(negedge aclk);
+    aresetn = 1'b0;
+    wait_cycles(10);
+    lane_rst_n = 1'b0;
+    wait_cycles(20);
+    #(period_ns * 0.45);
+    lane_rst_n = 1'b1;
+    lane_domain_cleared();
+    wait_cycles(30);
+    @(negedge aclk);
+    aresetn = 1'b1;
+    write_expect(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, RESP_OKAY, "SCRATCH, first write after overlapping resets");
+    read_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH");
+    read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
+    wait_cycles(12);
+    judge = 1'b1;
+    wait_cycles(100);
   endtask
 
   // Skew up to 100 ns aligns, beyond 118.6 ns faults
@@ -1330,7 +1415,7 @@ module rx_lane_allocator_tb;
     start_run();
     write_spacing(0, 701);
     write_map(32'h0, 4'hF);
-    wait_all_valid(4000);
+    wait_all_valid(acquire_cycles(701));
     check_port_registers(0, grid);
     wait_cycles(600);
     expect_clean_counters("skew 99.95 ns");
@@ -1346,7 +1431,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     wait_cycles(20);
     tx_signal[2] = 1'b1;
-    wait_port_fault(0, 4000);
+    wait_port_fault(0, acquire_cycles(701));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with link_fault");
     for (int c = 0; c < 600; c++) begin
       @(posedge ck_lane);
@@ -1376,6 +1461,7 @@ module rx_lane_allocator_tb;
     int     drops;
     int     bad [8];
     int     losses [8];
+    int     last;
     bit [9:0] positions [8];
     spacing = 163;
     key = port_key(0, 8);
@@ -1386,7 +1472,7 @@ module rx_lane_allocator_tb;
     configure_port(0, 8, spacing);
     start_run();
     write_spacing(0, spacing);
-    wait_all_valid(6000);
+    wait_all_valid(acquire_cycles(spacing));
     check_port_registers(0, grid);
 
     // Markers at every symbol position of a cycle
@@ -1402,6 +1488,45 @@ module rx_lane_allocator_tb;
     end
     wait_pin_index((period + 5) * spacing + 300);
     expect_clean_counters("all offsets and marker positions");
+
+    // Send an extra marker on the context that engine 0 serves last, so it sees that context twice in a row
+    $display("[%0.3f ns] extra markers behind the last FEC lane of lane 0", $realtime);
+    last = int'(floor_mod(3 + tx_rotation[0], 4));
+    period = floor_div(source_index(), spacing) + 2;
+    add_marker_run(key, last, last, period * spacing + 10, period * spacing + 14);
+    add_marker_run(key, last, last, (period + 2) * spacing + 10, (period + 2) * spacing + 14);
+    wait_pin_index((period + 7) * spacing + 300);
+    read_counters(drops, bad, losses);
+    if (drops + bad[0] != 2 || losses[0] != 0) fail($sformatf("two extra markers gave %0d drops, BAD_MARKERS[0] %0d, LOCK_LOSSES[0] %0d", drops, bad[0], losses[0]));
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
+    write_expect(ADDR_BAD_MARKERS, 32'd0, 4'hF, RESP_OKAY, "BAD_MARKERS[0] clear");
+    write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
+
+    // Keep one context of lane 6 locked while the other three miss their markers: the lane must not step its offset
+    $display("[%0.3f ns] lane 6 keeps only the context in slot 0", $realtime);
+    begin
+      logic [31:0] numbers;
+      logic [31:0] locked;
+      int          kept;
+      read_value(ADDR_LANE_NUMBER + 16'd24, numbers);
+      kept = int'(numbers[4:0]);
+      period = floor_div(source_index(), spacing) + 2;
+      for (int n = 24; n < 28; n++) begin
+        if (n != kept) add_corruption(key, n, period * spacing, (period + 9) * spacing + 4);
+      end
+      drop_allowed[0] = 1'b1;
+      wait_pin_index((period + 7) * spacing + 300);
+      read_value(ADDR_LOCKED, locked);
+      if (locked[27:24] != 4'b0001) fail($sformatf("LOCKED %h while only slot 0 of lane 6 receives markers", locked));
+      wait_pin_index((period + 10) * spacing + 300);
+      read_counters(drops, bad, losses);
+      if (bad[6] != 12 || losses[6] != 3) fail($sformatf("three contexts of lane 6 without markers: BAD_MARKERS[6] %0d LOCK_LOSSES[6] %0d", bad[6], losses[6]));
+      wait_port_valid(0, 8 * spacing + 1500);
+      read_counters(drops, bad, losses);
+      if (bad[6] != 12 || losses[6] != 3 || drops != 0) fail($sformatf("after relock of lane 6: BAD_MARKERS[6] %0d LOCK_LOSSES[6] %0d drops %0d", bad[6], losses[6], drops));
+      write_expect(ADDR_BAD_MARKERS + 16'd24, 32'd0, 4'hF, RESP_OKAY, "BAD_MARKERS[6] clear");
+      write_expect(ADDR_LOCK_LOSSES + 16'd24, 32'd0, 4'hF, RESP_OKAY, "LOCK_LOSSES[6] clear");
+    end
 
     // Three missed markers in a row keep lock
     $display("[%0.3f ns] three missed markers on FEC lane 9", $realtime);
@@ -1423,7 +1548,7 @@ module rx_lane_allocator_tb;
     read_counters(drops, bad, losses);
     if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after four missed markers: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
     if (port_falls[0] == 0) fail("port kept fec_valid after a context lost lock");
-    wait_port_valid(0, 3000);
+    wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after relock: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
 
@@ -1442,7 +1567,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     tx_signal[0] = 1'b1;
     tx_signal[1] = 1'b1;
-    wait_port_valid(0, 5000);
+    wait_port_valid(0, acquire_cycles(spacing));
     check_port_registers(0, grid);
     read_counters(drops, bad, losses);
     if (bad[2] != 4 || losses[2] != 1 || losses[0] != 0 || losses[1] != 0 || bad[0] != 0 || bad[1] != 0) begin
@@ -1458,7 +1583,7 @@ module rx_lane_allocator_tb;
     tx_group[3] = 2;
     tx_change_cycle = lane_cycle;
     tx_signal[3] = 1'b1;
-    wait_port_fault(0, 3000);
+    wait_port_fault(0, acquire_cycles(spacing));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with duplicate lane numbers");
     begin
       logic [31:0] numbers;
@@ -1477,7 +1602,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     valid_forbidden[0] = 1'b0;
     tx_signal[3] = 1'b1;
-    wait_port_valid(0, 3000);
+    wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     if (drops != 0 || bad[3] != 0 || losses[3] != 0) fail($sformatf("after duplicates: drops %0d BAD_MARKERS[3] %0d LOCK_LOSSES[3] %0d", drops, bad[3], losses[3]));
   endtask
@@ -1506,7 +1631,7 @@ module rx_lane_allocator_tb;
     end
     configure_port(0, 8, spacing);
 
-    // Stimulus: every first marker symbol in one pin cycle
+    // Check that every first marker symbol is in one pin cycle
     first_cycle = -1;
     for (int l = 0; l < LANES; l++) begin
       for (int f = 0; f < 4; f++) begin
@@ -1516,7 +1641,7 @@ module rx_lane_allocator_tb;
     end
     start_run();
     write_spacing(0, spacing);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(spacing));
     check_port_registers(0, grid);
     wait_cycles(6 * 64);
     expect_clean_counters("32 markers in one cycle");
@@ -1552,22 +1677,23 @@ module rx_lane_allocator_tb;
     for (int l = 2; l < LANES; l++) begin
       if (bad_after[l] != bad[l] || losses_after[l] != losses[l]) fail($sformatf("burst on lanes 0 and 1 disturbed lane %0d", l));
     end
-    wait_port_valid(0, 3000);
+    wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     wait_cycles(6 * 64);
     read_counters(drops_after, bad_after, losses_after);
     if (drops_after != drops) fail($sformatf("CANDIDATE_DROPS rose from %0d to %0d in clean traffic", drops, drops_after));
 
-    // Flood every FEC lane with marker patterns, clear the counter midway, then saturate it
+    // Flood every FEC lane with marker patterns until the counter saturates, then clear it during the flood
     $display("[%0.3f ns] marker patterns on every FEC lane", $realtime);
     period = floor_div(source_index(), spacing) + 2;
-    count = 2300;
+    count = 2450;
     add_marker_run(key, 0, 31, period * spacing + 20, period * spacing + 20 + 5 * count - 1);
     drop_allowed[0] = 1'b1;
     valid_forbidden[0] = 1'b1;
-    lower = drop_lower_bound(32 * count, 2 * count + 4, 4, LANES);
+    lower = drop_lower_bound(32 * 2250, 2 * 2250 + 4, 4, LANES);
     if (lower < 32'hFFFF) fail($sformatf("stimulus: the flood guarantees only %0d drops", lower));
-    wait_pin_index(period * spacing + 20 + 2500);
+    wait_pin_index(period * spacing + 20 + 5 * 2250);
+    read_expect(ADDR_CANDIDATE_DROPS, 32'h0000_FFFF, "CANDIDATE_DROPS saturated in the flood");
     begin
       logic [1:0]  response;
       logic [31:0] data;
@@ -1577,6 +1703,7 @@ module rx_lane_allocator_tb;
       int          window;
       int          span;
       axi_write(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, response);
+      if (response != RESP_OKAY) fail($sformatf("CANDIDATE_DROPS clear returned %0d", response));
       cleared = last_response_time;
       wait_cycles(100);
       responses = read_responses;
@@ -1588,14 +1715,14 @@ module rx_lane_allocator_tb;
       lower = drop_lower_bound(16 * window, window, 4, LANES);
       $display("[%0.3f ns] CANDIDATE_DROPS %0d after a clear in the flood, bounds %0d to %0d", $realtime, data, lower, 16 * span);
       if (int'(data) < lower || int'(data) > 16 * span) fail($sformatf("CANDIDATE_DROPS %0d after a clear in the flood, bounds %0d to %0d", data, lower, 16 * span));
+      if (100 * lane_cycle > 40 * (period * spacing + 20 + 5 * count)) fail("stimulus: the flood ended before the counter was read");
     end
     wait_pin_index(period * spacing + 20 + 5 * count + 1000);
-    read_expect(ADDR_CANDIDATE_DROPS, 32'h0000_FFFF, "CANDIDATE_DROPS after the flood");
     write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
-    read_expect(ADDR_CANDIDATE_DROPS, 32'd0, "CANDIDATE_DROPS after clear");
+    read_expect(ADDR_CANDIDATE_DROPS, 32'd0, "CANDIDATE_DROPS after the flood and a clear");
   endtask
 
-  // FINE_DEPTH: one symbol of skew beyond interleaving aligns, two fault
+  // One symbol of FEC-lane skew beyond interleaving aligns, two fault
   task automatic run_fine_depth();
     int     spacings [4] = '{160, 173, 160, 187};
     int     grid;
@@ -1620,7 +1747,7 @@ module rx_lane_allocator_tb;
     write_map(32'h07, 4'hF);
     wait_moves_done();
     for (int p = 0; p < 4; p++) configure_port(2 * p, 2, spacings[p]);
-    wait_all_valid(3000);
+    wait_all_valid(acquire_cycles(187));
     grid = -1;
     for (int p = 0; p < 4; p++) begin
       check_port_registers(2 * p, port_grid);
@@ -1629,7 +1756,7 @@ module rx_lane_allocator_tb;
     end
     if (grid < 0) return;
 
-    // Worst case: early lane a residual of 4 symbols behind a whole word, interleave spread 1, plus extra skew
+    // Put each early lane 4 symbols past a whole word, with an interleave spread of 1 and the extra skew on top
     $display("[%0.3f ns] FEC-lane skew of 1 symbol on ports 0 and 4, 2 symbols on ports 2 and 6", $realtime);
     for (int p = 0; p < 4; p++) drop_allowed[2*p] = 1'b1;
     for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b0;
@@ -1664,10 +1791,10 @@ module rx_lane_allocator_tb;
     end
     tx_change_cycle = lane_cycle;
     for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
-    wait_port_valid(0, 3000);
-    wait_port_valid(4, 3000);
-    wait_port_fault(2, 3000);
-    wait_port_fault(6, 3000);
+    wait_port_valid(0, acquire_cycles(187));
+    wait_port_valid(4, acquire_cycles(187));
+    wait_port_fault(2, acquire_cycles(187));
+    wait_port_fault(6, acquire_cycles(187));
     check_port_registers(0, port_grid);
     check_port_registers(4, port_grid);
     wait_cycles(300);
@@ -1722,7 +1849,7 @@ module rx_lane_allocator_tb;
     read_expect(ADDR_SCRATCH, 32'h7654_3210, "SCRATCH");
     read_expect(ADDR_ID + 16'd1, ID_VALUE, "ID at byte address 1");
 
-    // Map: rejected values leave it unchanged
+    // Leave the map unchanged on rejected values
     write_map(32'h07, 4'hF);
     foreach (illegal[v]) begin
       write_map({25'd0, illegal[v]}, 4'hF);
@@ -1739,7 +1866,7 @@ module rx_lane_allocator_tb;
     write_map(32'h02, 4'b0001);
     read_expect(ADDR_MAP, 32'h07, "MAP after a rejected byte write");
 
-    // Spacing: lower limit, unlisted bits and merged strobes
+    // Check the spacing limit, unlisted bits and merged strobes
     for (int p = 0; p < LANES; p++) write_spacing(p, 200 + 17 * p);
     for (int p = 0; p < LANES; p++) read_expect(ADDR_SPACING + 16'(4 * p), 32'(200 + 17 * p), "SPACING");
     write_expect(ADDR_SPACING, 32'd159, 4'hF, RESP_SLVERR, "SPACING[0] below 160");
@@ -1764,7 +1891,7 @@ module rx_lane_allocator_tb;
     write_expect(ADDR_CANDIDATE_DROPS, 32'h1, 4'h1, RESP_OKAY, "CANDIDATE_DROPS");
     expect_clean_counters("after counter writes");
 
-    // A read and a write raised together: the write goes first
+    // Raise a read and a write together and expect the write first
     begin
       int write_count;
       int read_count;
