@@ -80,3 +80,40 @@ $(B)/reports/timing.txt: $(B)/report.sha256
 flow-ci: $(B)/3_1_global_place.odb
 	$(OPENROAD) -log $(B)/logs/flow_checks.log flow/checks.tcl
 	$(OPENROAD) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Verification outside the flow
+SIGNOFF_CONFIG := signoff/rx_lane_allocator.toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+.PHONY: bench model model-faults four-state four-state-fault early ci signoff
+
+bench:
+	$(SIGNOFF) --only design,bench --out build/checks/bench
+
+model:
+	$(MAKE) -C model model
+
+model-faults:
+	$(MAKE) -C model model-faults
+
+four-state:
+	scripts/four_state.sh
+
+# The four-state check must fail when the reset pulse is left out
+four-state-fault:
+	@if scripts/four_state.sh +bad_input; then echo "four-state: the bad input passed"; exit 1; else echo "four-state: the bad input failed, as it must"; fi
+
+# Constraints and taps of the placed database, before routing
+early: $(B)/3_1_global_place.odb
+	$(SIGNOFF) --early $(B)/3_1_global_place.odb --out build/checks/early
+
+# The test command
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/checks/function
+	$(MAKE) four-state four-state-fault
+	$(MAKE) flow-ci
+	$(MAKE) early
+
+# Every check on the routed design
+signoff:
+	$(SIGNOFF)

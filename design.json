@@ -59,7 +59,7 @@
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/func/clocks.sdc"]
+    "sdc": ["constraints/func/clocks.sdc", "constraints/func/ports.sdc", "constraints/func/exceptions.sdc"]
   },
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -157,44 +157,22 @@ source flow/pins.tcl
 scan_swap
 
 # Clock root
-# Pin the ck_lane, ck_half and ck_quarter muxes, their scan_clk gates and
-# the divider flops side by side just north of the keep-out, on the die's
-# centre line, so that these trees start from one point near the ck_lane
-# pin. The muxes are found from scan_clk, which each of them passes in
-# shift mode, and the aclk mux is left to sit with the AXI slave. A gap
-# between them leaves room for the resizer to upsize them in place.
-proc input_cells {net} {
-  lsort -unique [lmap iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm getInst
-  }]
-}
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-}
-set aclk_net [[$block findBTerm aclk] getNet]
+# Pin the ck_lane, ck_half and ck_quarter muxes and the divider flops side by
+# side just north of the keep-out, on the die's centre line, so that these
+# trees start from one point near the ck_lane pin. The muxes are kit cells
+# with fixed names in the RTL, and each divider flop is the driver of its
+# mux's functional input. The aclk mux is left to sit with the AXI slave. A
+# gap between them leaves room for the resizer to upsize them in place.
 set root_cells {}
-foreach gate [input_cells [[$block findBTerm scan_clk] getNet]] {
-  lappend root_cells $gate
-  foreach mux [input_cells [output_net $gate]] {
-    set nets [lmap iterm [$mux getITerms] {$iterm getNet}]
-    if {$aclk_net in $nets} {
-      continue
-    }
-    lappend root_cells $mux
-    foreach net $nets {
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend root_cells [$iterm getInst]
-        }
-      }
+foreach domain {lane half quarter} {
+  set mux [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+  if {$mux eq "NULL"} {
+    error "floorplan: no clock mux for $domain"
+  }
+  lappend root_cells $mux [$block findInst u_clock_reset.u_${domain}_mux.u_select_inverter]
+  foreach iterm [[[$mux findITerm A1] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend root_cells [$iterm getInst]
     }
   }
 }

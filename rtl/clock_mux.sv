@@ -6,6 +6,21 @@ module clock_mux (
   output logic clock
 );
 
-  assign clock = select_test ? test_clock : functional_clock;
+  logic select_functional;
+
+  // Kit cells with fixed names, so that the constraints can define the
+  // divided clocks on this output whatever synthesis and the tree do around it
+  INVx2_ASAP7_75t_L u_select_inverter (
+    .A(select_test),
+    .Y(select_functional)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(functional_clock),
+    .A2(select_functional),
+    .B1(test_clock),
+    .B2(select_test),
+    .Y (clock)
+  );
 
 endmodule

@@ -155,10 +155,20 @@ module lane_front_end (
     end
   end
 
+  // Note marks until the next half_phase update of the hunt timer. The timer
+  // sees a mark up to two cycles late, which keeps the compare out of its path
+  // and is small against the timeout.
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      marker_seen <= 1'b0;
+    end else begin
+      marker_seen <= (marker_seen && !half_phase) || (primed && mark_now != '0);
+    end
+  end
+
   // Step the bit offset while the lane finds no markers. The count starts at
   // -160 so that a step is due after S + 160 FEC-lane symbols (4S + 640
   // physical symbols) without a marker.
-  assign marker_seen = primed && (word_mark != '0);
   assign hunt_due = hunt_count >= $signed({2'b00, spacing});
 
   always_ff @(posedge clk_lane) begin

@@ -10,7 +10,7 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 echo "four-state: compiling"
 iverilog -g2012 -o "$out/tb.vvp" -s four_state_tb \
-  tests/models/ICGx2_ASAP7_75t_L.v models/*.sv $files tests/four_state/four_state_tb.sv \
+  tests/models/*.v models/*.sv $files tests/four_state/four_state_tb.sv \
   > "$out/compile.log" 2>&1 || { grep -v "sorry: constant selects" "$out/compile.log"; echo "four-state: compile failed"; exit 1; }
 
 # Run, and judge only what follows the reset release

@@ -219,6 +219,13 @@ package lane_reference_pkg;
     stream_edits.push_back(edit);
   endfunction
 
+  // Forget edits that end before a stream index, so that the symbol lookups stay short in long runs
+  function automatic void forget_edits_before(longint index);
+    for (int e = stream_edits.size() - 1; e >= 0; e--) begin
+      if (stream_edits[e].last_index < index) stream_edits.delete(e);
+    end
+  endfunction
+
   // Symbol of a FEC lane's own stream at the transmitter
   function automatic logic [9:0] source_symbol(int key, int spacing, int number, longint index);
     longint position;

@@ -159,6 +159,7 @@ module rx_lane_allocator_tb;
   int     tx_size [8];
   int     tx_spacing [8];
   bit     tx_signal [8];
+  bit     signal_drop [8];
   longint tx_change_cycle;
   longint lane_cycle;
   real    lane_edge_time [4096];
@@ -195,13 +196,14 @@ module rx_lane_allocator_tb;
   always @(posedge ck_lane) begin
     lane_cycle = lane_cycle + 1;
     lane_edge_time[lane_cycle % 4096] = $realtime;
+    if (lane_cycle % 1024 == 0) forget_edits_before(source_index() - 8000);
   end
 
   // Drive the next cycle's bits away from the sampling edge
   always @(negedge ck_lane) begin
     for (int l = 0; l < LANES; l++) begin
       pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
-      pma_signal_ok[l] <= tx_signal[l];
+      pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l];
     end
   end
 
@@ -232,6 +234,7 @@ module rx_lane_allocator_tb;
   longint        port_next_index [8];
   bit            drop_allowed [8];
   bit            valid_forbidden [8];
+  longint        rise_not_before [8];
   bit            latency_pending [8];
   int            port_rises [8];
   int            port_falls [8];
@@ -398,6 +401,9 @@ module rx_lane_allocator_tb;
       PORT_IDLE: begin
         if (valid) begin
           if (valid_forbidden[first]) fail($sformatf("port %0d: fec_valid rose while the port cannot be aligned", first));
+          if (lane_cycle < rise_not_before[first]) begin
+            fail($sformatf("port %0d: fec_valid rose %0d ck_lane cycles before its contexts can have locked again", first, rise_not_before[first] - lane_cycle));
+          end
           held_data[first] = data;
           held_marker[first] = marker;
           held_position[first] = position;
@@ -608,13 +614,18 @@ module rx_lane_allocator_tb;
     -> axi_sampled;
   end
 
-  // Raise a write and wait until it is accepted
+  // Raise a write at the next falling aclk edge and wait until it is accepted
   task automatic axi_issue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    @(negedge aclk);
+    axi_offer_write(address, data, strobe);
+  endtask
+
+  // Raise a write at once and wait until it is accepted
+  task automatic axi_offer_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
     int accepts;
     int waited;
     accepts = write_accepts;
     waited = 0;
-    @(negedge aclk);
     axi_awaddr = address;
     axi_awprot = 3'(address[4:2]);
     axi_wdata = data;
@@ -834,6 +845,37 @@ module rx_lane_allocator_tb;
     while (100 * lane_cycle < 40 * (index + 8) + latest_delay) @(posedge ck_lane);
   endtask
 
+  // Wait until a lane cycle has begun
+  task automatic wait_until_cycle(longint cycle);
+    while (lane_cycle < cycle) @(posedge ck_lane);
+  endtask
+
+  // First stream index of a FEC lane whose first bit reaches the pins in a given cycle or later
+  function automatic longint index_at_cycle(int lane, int fec_lane, longint cycle);
+    return floor_div(100 * cycle - tx_delay[lane] - 10 * slot_position(fec_lane, tx_rotation[lane]) + 39, 40) - tx_skew[lane][fec_lane];
+  endfunction
+
+  // Pin cycle of the last bit of the markers that start at a stream index on a lane
+  function automatic longint marker_end_cycle(int lane, longint index);
+    longint last_bit;
+    longint bit_time;
+    last_bit = 0;
+    for (int f = 0; f < 4; f++) begin
+      bit_time = symbol_bit_time(physical_symbol(index, f, tx_rotation[lane], tx_skew[lane][f]) + 16, tx_delay[lane]) + 9;
+      if (bit_time > last_bit) last_bit = bit_time;
+    end
+    return floor_div(last_bit, 100);
+  endfunction
+
+  // Pull pma_signal_ok of some lanes low in exactly one lane cycle, with the data left running
+  task automatic pulse_signal(logic [7:0] lanes, longint cycle);
+    if (lane_cycle >= cycle - 1) fail($sformatf("stimulus: pulse for cycle %0d requested in cycle %0d", cycle, lane_cycle));
+    while (lane_cycle < cycle - 1) @(posedge ck_lane);
+    for (int l = 0; l < LANES; l++) signal_drop[l] = lanes[l];
+    @(posedge ck_lane);
+    for (int l = 0; l < LANES; l++) signal_drop[l] = 1'b0;
+  endtask
+
   // Check lock, lane numbers and applied deskew of an aligned port, and return the common grid phase or -1
   task automatic check_port_registers(int first, output int grid);
     int          size;
@@ -975,6 +1017,7 @@ module rx_lane_allocator_tb;
       port_state[j] = PORT_IDLE;
       drop_allowed[j] = 1'b0;
       valid_forbidden[j] = 1'b0;
+      rise_not_before[j] = 0;
     end
   endfunction
 
@@ -1020,6 +1063,7 @@ module rx_lane_allocator_tb;
       tx_size[l] = 8;
       tx_spacing[l] = RESET_SPACING;
       tx_signal[l] = 1'b1;
+      signal_drop[l] = 1'b0;
       port_rises[l] = 0;
       port_falls[l] = 0;
       port_words[l] = 0;
@@ -1401,6 +1445,45 @@ module rx_lane_allocator_tb;
     wait_cycles(12);
     judge = 1'b1;
     wait_cycles(100);
+
+    // Pulse each reset for one to two aclk cycles at several aclk phases, and raise a write as it rises
+    $display("[%0.3f ns] short aresetn pulses", $realtime);
+    short_reset_pulses(1'b0, 32'hA5E7_0000);
+    $display("[%0.3f ns] short lane_rst_n pulses", $realtime);
+    judge = 1'b0;
+    short_reset_pulses(1'b1, 32'h1A7E_0000);
+    wait_cycles(12);
+    judge = 1'b1;
+    wait_cycles(100);
+  endtask
+
+  // Pulse one reset pin briefly and expect a write raised in the first aclk cycle after the release to be served.
+  // Every pulse spans a rising aclk edge: the interface gives no shortest pulse, and one between two edges
+  // reaches the slave only after the pin has risen, so it can take the write and then drop it.
+  task automatic short_reset_pulses(bit lane_pin, logic [31:0] tag);
+    int          responses;
+    logic [1:0]  response;
+    logic [31:0] value;
+    for (int p = 0; p < 30; p++) begin
+      value = tag + 32'(p);
+      @(posedge aclk);
+      #(ACLK_PERIOD_NS * (p % 5) / 5.0 + 0.05);
+      if (lane_pin) lane_rst_n = 1'b0;
+      else aresetn = 1'b0;
+      #(ACLK_PERIOD_NS * (1.0 + 0.2 * (p / 5)));
+      if (lane_pin) begin
+        lane_rst_n = 1'b1;
+        lane_domain_cleared();
+      end
+      else begin
+        aresetn = 1'b1;
+      end
+      responses = write_responses;
+      axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      axi_wait_write(responses, response);
+      if (response != RESP_OKAY) fail($sformatf("write raised as %s rose returned %0d", lane_pin ? "lane_rst_n" : "aresetn", response));
+      read_expect(ADDR_SCRATCH, value, lane_pin ? "SCRATCH written as lane_rst_n rose" : "SCRATCH written as aresetn rose");
+    end
   endtask
 
   // Skew up to 100 ns aligns, beyond 118.6 ns faults
@@ -1605,6 +1688,30 @@ module rx_lane_allocator_tb;
     wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     if (drops != 0 || bad[3] != 0 || losses[3] != 0) fail($sformatf("after duplicates: drops %0d BAD_MARKERS[3] %0d LOCK_LOSSES[3] %0d", drops, bad[3], losses[3]));
+
+    // Let the slot 0 context of lane 6 alone miss two markers once the others are in hunt: it must find the third at the same offset
+    $display("[%0.3f ns] lane 6 slot 0 alone in lock misses two markers", $realtime);
+    begin
+      logic [31:0] numbers;
+      logic [31:0] locked;
+      int          kept;
+      read_value(ADDR_LANE_NUMBER + 16'd24, numbers);
+      kept = int'(numbers[4:0]);
+      write_expect(ADDR_BAD_MARKERS + 16'd24, 32'd0, 4'hF, RESP_OKAY, "BAD_MARKERS[6] clear");
+      write_expect(ADDR_LOCK_LOSSES + 16'd24, 32'd0, 4'hF, RESP_OKAY, "LOCK_LOSSES[6] clear");
+      period = floor_div(source_index(), spacing) + 2;
+      for (int n = 24; n < 28; n++) begin
+        if (n != kept) add_corruption(key, n, period * spacing, (period + 9) * spacing + 4);
+      end
+      add_corruption(key, kept, (period + 5) * spacing, (period + 6) * spacing + 4);
+      drop_allowed[0] = 1'b1;
+      wait_pin_index((period + 8) * spacing + 300);
+      read_value(ADDR_LOCKED, locked);
+      if (locked[27:24] != 4'b0001) fail($sformatf("LOCKED %h after slot 0 of lane 6 missed two markers alone", locked));
+      read_counters(drops, bad, losses);
+      if (bad[6] != 14 || losses[6] != 3) fail($sformatf("slot 0 of lane 6 missed two markers alone: BAD_MARKERS[6] %0d LOCK_LOSSES[6] %0d", bad[6], losses[6]));
+      wait_port_valid(0, 8 * spacing + 1500);
+    end
   endtask
 
   // All 32 markers in one cycle, back-to-back candidates and queue overflow
@@ -1802,6 +1909,296 @@ module rx_lane_allocator_tb;
     check_status("fine depth");
   endtask
 
+  // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
+  task automatic run_context_pipeline();
+    int          spacing;
+    int          key;
+    int          grid;
+    longint      period;
+    longint      start;
+    longint      marker_cycle;
+    longint      index;
+    logic [31:0] value;
+    int          drops;
+    int          bad [8];
+    int          losses [8];
+    int          drops_after;
+    int          bad_after [8];
+    int          losses_after [8];
+    spacing = 2000;
+    key = port_key(0, 8);
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 70 * l + 1;
+      tx_rotation[l] = (3 * l + 2) % 4;
+    end
+    configure_port(0, 8, spacing);
+
+    // Send two markers ten symbols apart on one FEC lane of every odd lane as soon as the lane domain leaves reset.
+    // Markers on one FEC lane only five symbols apart would find the first still pending and drop the second.
+    fork
+      begin : place_pairs
+        longint pair_index;
+        @(posedge lane_rst_n);
+        for (int e = 0; e < 4; e++) begin
+          pair_index = index_at_cycle(2 * e + 1, e, lane_cycle + 14 + 4 * e);
+          add_marker_run(key, 8 * e + 4 + e, 8 * e + 4 + e, pair_index, pair_index + 4);
+          add_marker_run(key, 8 * e + 4 + e, 8 * e + 4 + e, pair_index + 10, pair_index + 14);
+        end
+      end
+    join_none
+    start_run();
+    wait_cycles(100);
+
+    // Count the second marker of each pair once, before the first true marker arrives
+    $display("[%0.3f ns] marker pairs from hunt on lanes 1, 3, 5 and 7", $realtime);
+    for (int l = 0; l < LANES; l++) begin
+      read_value(ADDR_BAD_MARKERS + 16'(4 * l), value);
+      if (value != 32'(l % 2)) fail($sformatf("BAD_MARKERS[%0d] %0d after %0d marker pairs from hunt", l, value, l % 2));
+    end
+    read_expect(ADDR_CANDIDATE_DROPS, 32'd0, "CANDIDATE_DROPS after the marker pairs");
+    if (lane_cycle >= marker_end_cycle(0, spacing)) fail("stimulus: the pair counts were read after the first true marker");
+    write_spacing(0, spacing);
+    wait_all_valid(acquire_cycles(spacing));
+    check_port_registers(0, grid);
+
+    // Send patterns on lanes 2e, 2e+1, 2e+1 and 2e of every engine a word or two apart, away from the true markers
+    $display("[%0.3f ns] back-to-back candidates on both lanes of every engine", $realtime);
+    read_counters(drops, bad, losses);
+    period = floor_div(source_index(), spacing) + 1;
+    start = marker_end_cycle(LANES - 1, period * spacing) + 100;
+    for (int e = 0; e < 4; e++) begin
+      index = index_at_cycle(2 * e, (e + 1) % 4, start + 24 * e);
+      add_marker_run(key, 8 * e + (e + 1) % 4, 8 * e + (e + 1) % 4, index, index + 4);
+      add_marker_run(key, 8 * e + (e + 1) % 4, 8 * e + (e + 1) % 4, index + 15, index + 19);
+      index = index_at_cycle(2 * e + 1, (e + 2) % 4, start + 24 * e + 2);
+      add_marker_run(key, 8 * e + 4 + (e + 2) % 4, 8 * e + 4 + (e + 2) % 4, index, index + 4);
+      add_marker_run(key, 8 * e + 4 + (e + 2) % 4, 8 * e + 4 + (e + 2) % 4, index + 10, index + 14);
+    end
+    wait_until_cycle(start + 200);
+    read_counters(drops_after, bad_after, losses_after);
+    if (drops_after != drops) fail($sformatf("back-to-back candidates: CANDIDATE_DROPS rose from %0d to %0d", drops, drops_after));
+    for (int l = 0; l < LANES; l++) begin
+      if (bad_after[l] - bad[l] != 2 || losses_after[l] != losses[l]) begin
+        fail($sformatf("two patterns on lane %0d gave %0d bad markers and %0d lock losses", l, bad_after[l] - bad[l], losses_after[l] - losses[l]));
+      end
+    end
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after back-to-back candidates");
+
+    // Fill engine 0's queue region from lane 1 alone, then send four patterns in a row on one context of engines 1 to 3.
+    // The bursts end one word apart, so that the region stays full for a cycle without a grant after one of them.
+    $display("[%0.3f ns] bursts on lane 1, four patterns in a row on lanes 2, 4 and 6", $realtime);
+    read_counters(drops, bad, losses);
+    period = floor_div(source_index(), spacing) + 1;
+    start = marker_end_cycle(LANES - 1, period * spacing) + 60;
+    for (int burst = 0; burst < 4; burst++) begin
+      index = index_at_cycle(1, 0, start + 100 * burst);
+      add_marker_run(key, 4, 7, index, index + 5 * (16 + burst) - 1);
+    end
+    for (int e = 1; e < 4; e++) begin
+      index = index_at_cycle(2 * e, 1, start + 400 + 24 * e);
+      for (int pattern = 0; pattern < 4; pattern++) add_marker_run(key, 8 * e + 1, 8 * e + 1, index + 10 * pattern, index + 10 * pattern + 4);
+    end
+    drop_allowed[0] = 1'b1;
+    wait_until_cycle(start + 560);
+    read_counters(drops_after, bad_after, losses_after);
+    if (bad_after[0] != bad[0] || losses_after[0] != losses[0]) begin
+      fail($sformatf("lane 0 counted %0d bad markers and %0d lock losses while lane 1 alone filled the queue region",
+                     bad_after[0] - bad[0], losses_after[0] - losses[0]));
+    end
+    for (int e = 1; e < 4; e++) begin
+      if (bad_after[2*e] - bad[2*e] != 4 || losses_after[2*e] - losses[2*e] != 1) begin
+        fail($sformatf("four patterns in a row on lane %0d gave %0d bad markers and %0d lock losses", 2 * e, bad_after[2*e] - bad[2*e], losses_after[2*e] - losses[2*e]));
+      end
+      if (bad_after[2*e+1] != bad[2*e+1] || losses_after[2*e+1] != losses[2*e+1]) fail($sformatf("lane %0d counted events without patterns", 2 * e + 1));
+    end
+    read_value(ADDR_LOCKED, value);
+    if (value[3:0] != 4'hF) fail($sformatf("LOCKED %h: lane 0 left lock while lane 1 filled the queue region", value));
+    for (int e = 1; e < 4; e++) begin
+      if ($countones(value[8*e +: 4]) != 3) fail($sformatf("LOCKED %h: lane %0d should have exactly one context out of lock", value, 2 * e));
+    end
+
+    // Move lane 3 by one bit as its contexts are cleared after a marker, and offer a marker that only an early offset step finds
+    $display("[%0.3f ns] lane 3 moved by one bit", $realtime);
+    read_counters(drops, bad, losses);
+    period = floor_div(source_index(), spacing) + 1;
+    marker_cycle = marker_end_cycle(3, period * spacing);
+    for (int n = 12; n < 16; n++) add_corruption(key, n, (period + 1) * spacing, (period + 1) * spacing + 4);
+    add_marker_run(key, 12, 15, (period + 1) * spacing + 100, (period + 1) * spacing + 104);
+    if (marker_end_cycle(3, (period + 1) * spacing + 100) >= marker_cycle + (4 * spacing + 640) / 10) fail("stimulus: the early marker comes too late");
+    drop_allowed[0] = 1'b1;
+    rise_not_before[0] = marker_cycle + (4 * spacing + 640) / 10 + 2 * spacing * 2 / 5;
+    pulse_signal(8'h08, marker_cycle + 60);
+    tx_delay[3] = tx_delay[3] + 1;
+    tx_change_cycle = lane_cycle;
+    wait_cycles(24);
+    if (seen_valid[0]) fail("port still valid 24 cycles after pma_signal_ok of lane 3 fell");
+    wait_port_valid(0, acquire_cycles(spacing));
+    check_port_registers(0, grid);
+    read_counters(drops_after, bad_after, losses_after);
+    if (bad_after[3] != bad[3] || losses_after[3] != losses[3]) begin
+      fail($sformatf("lane 3 found a marker before it can have stepped its bit offset: %0d bad markers, %0d lock losses",
+                     bad_after[3] - bad[3], losses_after[3] - losses[3]));
+    end
+    check_status("context pipeline");
+  endtask
+
+  // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
+  task automatic run_signal_pulse();
+    int          spacing;
+    int          grid;
+    longint      period;
+    longint      pulse_cycle;
+    logic [7:0]  pulsed;
+    logic [7:0]  was_valid;
+    logic [31:0] pulsed_bits;
+    logic [31:0] locked;
+    logic [6:0]  new_map;
+    int          polls;
+    spacing = 160;
+    pulsed = 8'h99;
+    for (int l = 0; l < LANES; l++) begin
+      pulsed_bits[4*l +: 4] = pulsed[l] ? 4'hF : 4'h0;
+      tx_delay[l] = 10 * ((3 * l) % 8) + 1;
+      tx_rotation[l] = (l + 1) % 4;
+    end
+    start_run();
+    for (int p = 0; p < LANES; p++) write_spacing(p, spacing);
+    write_map(32'h7F, 4'hF);
+    wait_moves_done();
+    for (int p = 0; p < LANES; p++) configure_port(p, 1, spacing);
+    wait_all_valid(acquire_cycles(spacing));
+    for (int p = 0; p < LANES; p++) check_port_registers(p, grid);
+
+    // Pulse lanes 0, 3, 4 and 7, one lane of every engine, and expect their contexts back in lock three markers later
+    $display("[%0.3f ns] one-cycle pma_signal_ok pulses on lanes 0, 3, 4 and 7", $realtime);
+    for (int offset = 0; offset < 48; offset++) begin
+      period = floor_div(source_index(), spacing) + 1;
+      if (marker_end_cycle(0, period * spacing) + offset <= lane_cycle + 2) period++;
+      pulse_cycle = marker_end_cycle(0, period * spacing) + offset;
+      for (int l = 0; l < LANES; l++) begin
+        if (pulsed[l]) drop_allowed[l] = 1'b1;
+      end
+      pulse_signal(pulsed, pulse_cycle);
+      was_valid = seen_valid;
+      for (int l = 0; l < LANES; l++) begin
+        if (pulsed[l]) rise_not_before[l] = pulse_cycle + 2 * spacing * 2 / 5;
+      end
+      wait_cycles(8);
+      read_value(ADDR_LOCKED, locked);
+      if ((locked & pulsed_bits) != 0 || (locked | pulsed_bits) != 32'hFFFF_FFFF) begin
+        fail($sformatf("LOCKED %h after a pma_signal_ok pulse %0d cycles after a marker on lanes %b", locked, offset, pulsed));
+      end
+      if ((was_valid & pulsed & seen_valid) != 0) fail($sformatf("fec_valid %b still high after a pma_signal_ok pulse on lanes %b", seen_valid, pulsed));
+      wait_until_cycle(marker_end_cycle(LANES - 1, (period + 3) * spacing) + 60);
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED three markers after a pma_signal_ok pulse");
+      if (offset % 8 == 7) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (pulsed[l]) wait_port_valid(l, acquire_cycles(spacing));
+        end
+      end
+    end
+    expect_clean_counters("pma_signal_ok pulses");
+
+    // Move every lane between 8x100G and 4x200G, the write swept over a marker
+    $display("[%0.3f ns] map writes that move every lane", $realtime);
+    for (int step = 0; step < 24; step++) begin
+      new_map = (step % 2 == 0) ? 7'h07 : 7'h7F;
+      period = floor_div(source_index(), spacing) + 1;
+      if (marker_end_cycle(0, period * spacing) - 12 + 2 * step <= lane_cycle) period++;
+      wait_until_cycle(marker_end_cycle(0, period * spacing) - 12 + 2 * step);
+      write_map({25'd0, new_map}, 4'hF);
+      for (int l = 0; l < LANES; l++) rise_not_before[l] = lane_cycle + 2 * spacing * 2 / 5;
+      wait_moves_done();
+      for (int first = 0; first < LANES; first++) begin
+        if (port_first(new_map, first) == first) configure_port(first, port_size(new_map, first), spacing);
+      end
+      read_value(ADDR_LOCKED, locked);
+      if (locked != 0) fail($sformatf("LOCKED %h after a map write that moved every lane", locked));
+      polls = 0;
+      do begin
+        wait_cycles(32);
+        read_value(ADDR_LOCKED, locked);
+        polls++;
+      end while (locked != 32'hFFFF_FFFF && polls < 40);
+      if (locked != 32'hFFFF_FFFF) fail($sformatf("LOCKED %h long after a map write", locked));
+    end
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < LANES; first++) begin
+      if (port_first(expected_map, first) == first) check_port_registers(first, grid);
+    end
+    begin
+      int drops;
+      int bad [8];
+      int losses [8];
+      read_counters(drops, bad, losses);
+      if (drops != 0) fail($sformatf("map writes: CANDIDATE_DROPS %0d", drops));
+      for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("map writes: LOCK_LOSSES[%0d] %0d", l, losses[l]));
+    end
+    check_status("signal pulses");
+  endtask
+
+  // MAP 0x13 and back to 0x1B at several points of the move, while lanes 2 to 7 keep delivering
+  task automatic run_map_bounce();
+    longint      delays [8] = '{321, 1, 151, 51, 11, 91, 31, 61};
+    int          spacing;
+    int          grid;
+    int          polls;
+    logic [31:0] locked;
+    int          drops;
+    int          bad [8];
+    int          losses [8];
+    spacing = 160;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 1) % 4;
+    end
+    start_run();
+    for (int p = 0; p < 5; p++) write_spacing(p, spacing);
+    write_map(32'h1B, 4'hF);
+    wait_moves_done();
+    for (int p = 0; p < 4; p++) configure_port(p, 1, spacing);
+    configure_port(4, 4, spacing);
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < 5; first++) check_port_registers(first, grid);
+
+    // Bounce -1 lets the 200G port come up, 0 writes 0x1B right behind 0x13, 1 once the move has taken effect,
+    // and the others a growing number of cycles after lanes 0 and 1 have locked under the 200G port
+    for (int bounce = -1; bounce < 10; bounce++) begin
+      write_map(32'h13, 4'hF);
+      if (bounce != 0) begin
+        wait_moves_done();
+        configure_port(0, 2, spacing);
+      end
+      if (bounce == -1) begin
+        wait_port_valid(0, acquire_cycles(spacing));
+        check_port_registers(0, grid);
+      end
+      else if (bounce >= 2) begin
+        polls = 0;
+        do begin
+          read_value(ADDR_LOCKED, locked);
+          polls++;
+        end while (locked[7:0] != 8'hFF && polls < 100);
+        if (locked[7:0] != 8'hFF) fail("lanes 0 and 1 did not lock under the 200G port");
+        wait_cycles(8 * (bounce - 2));
+      end
+      $display("[%0.3f ns] bounce %0d: MAP back to 0x1B", $realtime, bounce);
+      write_map(32'h1B, 4'hF);
+      wait_moves_done();
+      configure_port(0, 1, spacing);
+      configure_port(1, 1, spacing);
+      wait_port_valid(0, acquire_cycles(spacing));
+      wait_port_valid(1, acquire_cycles(spacing));
+      check_port_registers(0, grid);
+      check_port_registers(1, grid);
+    end
+    read_counters(drops, bad, losses);
+    if (drops != 0) fail($sformatf("map bounce: CANDIDATE_DROPS %0d", drops));
+    for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("map bounce: LOCK_LOSSES[%0d] %0d", l, losses[l]));
+    for (int l = 2; l < LANES; l++) if (bad[l] != 0) fail($sformatf("map bounce: BAD_MARKERS[%0d] %0d on an untouched lane", l, bad[l]));
+    check_status("map bounce");
+  endtask
+
   // Register access types, reset values and responses
   task automatic run_registers();
     logic [15:0] address;
@@ -1926,6 +2323,9 @@ module rx_lane_allocator_tb;
       "markers": run_markers();
       "fine_depth": run_fine_depth();
       "registers": run_registers();
+      "context_pipeline": run_context_pipeline();
+      "signal_pulse": run_signal_pulse();
+      "map_bounce": run_map_bounce();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -4,16 +4,14 @@
 create_clock -name ck_lane -period 941.1765 [get_ports ck_lane]
 
 # Divided clocks
-# Defined at the output of the clock mux that follows each divider flop,
-# because the tree builder crashes on a generated clock at a register
-# output. The mux is plain logic in the RTL, so its output is found as the
-# driver of the clock net, which carries the forwarded port's name for
-# ck_half. Rising edges of ck_half and ck_quarter coincide with the ck_lane
-# edge at which phase becomes 0.
-set half_root [get_pins -of_objects [get_nets fec_ck_half] -filter "direction == output"]
+# Defined at the output of the kit cell that forms the clock mux after each
+# divider flop, because the tree builder crashes on a generated clock at a
+# register output. Rising edges of ck_half and ck_quarter coincide with the
+# ck_lane edge at which phase becomes 0.
+set half_root [get_pins u_clock_reset.u_half_mux.u_mux/Y]
 create_generated_clock -name ck_half -source [get_ports ck_lane] -divide_by 2 $half_root
 # Divided by four at the quarter clock mux, for the same reason
-set quarter_root [get_pins -of_objects [get_nets clk_quarter] -filter "direction == output"]
+set quarter_root [get_pins u_clock_reset.u_quarter_mux.u_mux/Y]
 create_generated_clock -name ck_quarter -source [get_ports ck_lane] -divide_by 4 $quarter_root
 
 # Forwarded clocks

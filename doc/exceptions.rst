@@ -1,0 +1,102 @@
+Timing exceptions
+=================
+
+Every exception of the constraints is listed here with its mode and the structure that justifies it. The constraints carry the same reason in a comment above each command. The functional set is in ``constraints/func/`` and the shift set in ``constraints/shift/``. No exception is shared between the modes.
+
+Functional mode
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 24 16 34
+
+   * - No.
+     - Command
+     - From and to
+     - Proof
+     - Reason
+   * - 1
+     - ``set_max_delay 1882.353 -ignore_clock_latency`` with ``set_false_path -hold``
+     - ports ``lane_rst_n`` and ``aresetn``
+     - structure
+     - Both assert asynchronously at the first synchronizer stages and release through two more stages in each domain, so no clock edge applies. The bound keeps the pin-to-synchronizer delay within one ck_half period
+   * - 2
+     - the same pair
+     - ``u_axi_slave`` request toggle and held access registers to ck_half
+     - structure
+     - The toggle passes a two-flop synchronizer in ck_half, and the slave holds the access registers until the acknowledge returns
+   * - 3
+     - the same pair
+     - ``u_axi_bridge_half`` acknowledge, ready, held response, and the released lane reset, to aclk
+     - structure
+     - The flags and the reset pass two-flop synchronizers in aclk, and the response stays unchanged until the next access
+   * - 4
+     - ``set_multicycle_path 1 -hold -start``, hold only
+     - deskew read registers (``deskew_data``, ``deskew_mark``) and the event counts, to ck_half
+     - assertions in ``coarse_deskew`` and ``lane_align``
+     - ``half_phase`` loads these ck_lane registers at the edge in the middle of a ck_half period, so they never change at a ck_half edge. The hold check moves off the coincident edge. Setup keeps one ck_lane cycle, which is all the time the silicon has
+   * - 5
+     - ``set_multicycle_path 3 -setup -start`` and ``2 -hold -start``
+     - dispatch registers of engines 0 and 1, to ck_quarter
+     - assertion in ``candidate_path``
+     - Loaded when ``quarter_phase`` is 0, three ck_lane cycles before the ck_quarter edge that takes them
+   * - 6
+     - ``set_multicycle_path 2 -setup -start`` and ``1 -hold -start``
+     - dispatch register of engine 2, to ck_quarter
+     - assertion in ``candidate_path``
+     - Loaded when ``quarter_phase`` is 1, two cycles before the ck_quarter edge
+   * - 7
+     - ``set_multicycle_path e+1 -setup -end`` and ``e -hold -end``, engines 1 to 3
+     - ck_quarter candidate and sweep registers to the ck_lane working registers
+     - assertion in ``lock_engine``
+     - Engine e copies its candidate when ``quarter_phase`` equals e, e + 1 ck_lane cycles after the ck_quarter edge
+   * - 8
+     - ``set_multicycle_path 3 -setup`` and ``2 -hold``
+     - working registers to the write-back registers, within ck_lane
+     - assertions in ``lock_engine``
+     - The working registers load in the engine's read slot and the write-back registers three ck_lane cycles later in its write-back slot, both named by ``quarter_phase``
+   * - 9
+     - ``set_multicycle_path 2 -setup`` and ``1 -hold``
+     - captured context words to the write-back registers, within ck_lane
+     - assertions in ``lock_engine``
+     - The context words are captured one slot after the read, two cycles before the write-back
+   * - 10
+     - ``set_false_path``
+     - from ``scan_in[*]``, to ``scan_out[*]``
+     - case analysis
+     - ``scan_en`` is held low, so no flop takes its scan input and the chain outputs are read only in shift mode
+   * - 11
+     - ``set_case_analysis 0``
+     - ``scan_mode``, ``scan_en``
+     - mode definition
+     - Every clock mux selects its functional clock, the reset synchronizers are used, and every scan flop takes its D input
+   * - 12
+     - ``create_generated_clock`` on inner pins
+     - ck_half and ck_quarter at the output of their clock mux cells
+     - structure
+     - The divider flops feed kit-cell clock muxes with fixed names. The tree builder does not accept a generated clock on a register output
+
+Shift mode
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 24 16 34
+
+   * - No.
+     - Command
+     - From and to
+     - Proof
+     - Reason
+   * - 13
+     - ``set_case_analysis 1``
+     - ``scan_mode``, ``scan_en``
+     - mode definition
+     - Every clock mux selects ``scan_clk``, the reset pins bypass their synchronizers, and every clock gate passes the clock
+   * - 14
+     - ``create_generated_clock`` on the ports
+     - ``fec_ck_half``, ``link_ck_half``
+     - structure
+     - The ck_half mux passes ``scan_clk`` in shift mode, so both forwarded ports carry it. Defining them as clocks keeps them out of the data paths
+
+The multicycle paths inside one clock (rows 8 and 9) and between ratio domains (rows 4 to 7) are backed by assertions in the RTL, which every bench run evaluates. ``signoff --early`` reports them as not proved by the tool, as expected.

@@ -1,0 +1,63 @@
+# rx_lane_allocator
+
+The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes from the SerDes quad's digital PMA, each carrying four symbol-interleaved FEC lanes, locks the alignment markers of all 32 FEC lanes, removes up to 100 ns of skew, puts each port's FEC lanes in order and hands the RS(544,514) decoder 1,600 bits per ck_half cycle. The breakout map runs the eight lanes as 1x800G, 2x400G, 4x200G, 8x100G or a mix on aligned groups, and moves one port's lanes without touching the others. The block is hardened flat in ASAP7 at 1.0625 GHz with 11 SRAM macros.
+
+![Placed rx_lane_allocator](doc/images/placement.png)
+
+The picture shows the cell density after placement in run P5 (see `runs/`), as written by `flow/report.tcl`: the eight deskew macros in two mirrored banks, the context and queue macros in the centre column, and the keep-out for the SerDes PLL at the middle of the south edge.
+
+**Status: not signed off.** The design has been taken through placement only. Clock trees, routing, GDS and a whole `signoff` run are open (see Open items).
+
+## Targets and results
+
+Figures come from commit `FIGURES_COMMIT`. Each names the run that made it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
+| Bench runs | all pass | 9 of 9 | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants` |
+| Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
+| Synthesized cells | about 52,000 (ceiling 104,000) | 93,758 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`) | synthesis of P5 |
+| Setup at SS, ck_lane, after placement | WNS within about 5% of 941 ps (-47 ps) | -4.1 ps, TNS -8.4 ps, 3 endpoints | placement P5 |
+| Setup at SS, ck_half, ck_quarter, aclk | met | +116.6, +100.3, +520.6 ps | placement P5 |
+| Hold at SS and FF | met | SS +26.0 ps; FF -15.7 ps on 968 ck_lane endpoints, before clock trees and hold repair | placement P5 |
+| SLVT share of cells | at most 28% | 7.9% | placement P5 |
+| Starting utilization without the keep-out | 46% | 46.2% at the floorplan, 47.6% after placement | floorplan P5 |
+| Outline | 2:1 | 341.28 x 170.64 um | floorplan P5 |
+| Skew, insertion, crossing spread | 80 ps, 350/420 ps, 80 ps | not measured | needs clock trees |
+| Static IR drop | 3% per rail | not measured | needs routing |
+| Sign-off in every mode and corner | SIGNOFF PASS | not run | needs GDS |
+
+## Using it
+
+You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator and Icarus Verilog. `make model` also needs the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: `signoff` on lock, design, bench and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow/` |
+| `make model` | Both Murphi models (outside CI) |
+| `make four-state` | The four-state reset simulation in Icarus |
+
+The specification is in `doc/` (reStructuredText): `specification.rst` for the design, floorplan and clocking, `interface.rst` for ports and registers, `units.rst` for the boundaries inside the RTL, `exceptions.rst` for the timing exceptions, `model_checking.rst`, `design_review.rst` and `integration.rst`.
+
+## Closed and open
+
+Closed:
+
+- Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run.
+- Both Murphi models pass (`make model`), and each fault variant fails (`make model-faults`). Their three findings are in the RTL and the specification.
+- Full-size RTL of every unit, own models of the three macros, and the self-checking testbench with its reference model. All nine bench runs pass, coverage passes, and the four-state reset simulation passes and fails on a missing reset.
+- Constraints for the func and shift modes, with every exception in `doc/exceptions.rst`.
+- Synthesis, floorplan (2:1, keep-out, mirrored deskew banks, clock root north of the keep-out), pins with the pin order, power grid M1 and M5 to M9, scan swap and 16 per-domain chains, placement with repair. Placed setup at SS is within 5% of the period on ck_lane and met on every other clock. The flow checks and the floorplan check pass, and each was seen to fail on a bad input.
+
+Open:
+
+- Mutants: 23 of 30 caught in the all draw, against 26 (listed in `signoff/pending`). Better tests for the survivors are the next bench work.
+- The synthesized netlist has 93,758 cells against the plan's 52,000. ASAP7 has no 2:1 mux, and the crossbar, fine deskew and shifter selects take two to three cells per mux input (`runs/S1-first-synthesis.rst`). It is below the ceiling of 104,000.
+- ck_lane misses setup at SS by 4.1 ps on 3 endpoints after placement. Two RTL changes are planned before RTL freeze: register the event counts in ck_half before the saturating add, and release the divided domains' synchronizers from a dedicated flop.
+- FF hold on ck_lane (-15.7 ps, mostly the front ends' write data into the deskew macros) waits for the clock tree and hold repair.
+- The placer estimates 2.0% overflowed tiles, in the centre column where the two banks' deskew buses meet the crossbar. Global routing has not been run.
+- Not started: clock tree synthesis with the skew, insertion and spread scripts, routing, GDS, ECO, the scan shift simulation, the hand-off views and a whole `signoff` run. The block is flat, so there is one level and no hierarchical timing.
+- `signoff --early` on the placed database is run by `make ci`; its result is in the closing notes of the landing.
