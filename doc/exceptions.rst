@@ -61,10 +61,10 @@ Functional mode
      - assertions in ``lock_engine``
      - The context words are captured one slot after the read, two cycles before the write-back
    * - 10
-     - ``set_false_path``
+     - ``set_max_delay 1882.353 -ignore_clock_latency`` with ``set_false_path -hold``
      - from ``scan_in[*]``, to ``scan_out[*]``
      - case analysis
-     - ``scan_en`` is held low, so no flop takes its scan input and the chain outputs are read only in shift mode
+     - ``scan_en`` is held low, so no flop takes its scan input and the chain outputs are read only in shift mode. The chains reach flops of every domain, so the ports are bounded like asynchronous pins rather than cut
    * - 11
      - ``set_case_analysis 0``
      - ``scan_mode``, ``scan_en``

@@ -66,7 +66,7 @@ Writes and reads of the single-port macro alternate on ck_lane. The write addres
 Lock engines and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 32 contexts are 92 bits each. The lock word (state, good and bad counts, lane number, expected marker time) is in one 32x46 macro and the skew word (last marker time, bit offset, error state) in the other, at the same address. Engine e serves physical lanes 2e and 2e+1, so all candidates of one lane go to one engine. Each engine takes one candidate per ck_quarter cycle.
+Each of the 32 contexts has a lock word (state, verify and bad counts, lane number) in one 32x46 macro and a time word (expected marker time) in the other, at the same address. The two words use 34 of the 92 bits, and the rest are spare. Engine e serves physical lanes 2e and 2e+1, so all candidates of one lane go to one engine. Each engine takes one candidate per ck_quarter cycle.
 
 The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context.
 
@@ -192,25 +192,19 @@ Sizes and margins
 Latency
 ~~~~~~~
 
-The latest lane of a port passes the block with no coarse or fine delay. The budget in ck_lane cycles:
+The latest lane of a port passes the block with no coarse or fine delay. The plan's budget was 13 ck_lane cycles against the limit of 16. The RTL takes fewer:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - Input register, shifter
-     - 2
-   * - Compare window (two cycles) and gather
-     - 3
-   * - Write, then read in the next slot, and the read register
-     - 3
-   * - Wait for ck_half and fine deskew
-     - 2
-   * - Rotation, crossbar and output register
+   * - ``lane_align``: input register, shifter, compare window and gather, write and read in the next slot, read register
+     - 7, or 8 when the marker's first symbol started in the previous pin cycle
+   * - ``port_align``: word register at the next ck_half edge, fine deskew, rotation and crossbar into the output register
      - 3
    * - Total, against the limit of 16
-     - 13
+     - 10 or 11
 
 The testbench measures the latency on the workload and prints it as ``latency_cycles``.
 
@@ -227,7 +221,7 @@ Times are kept in FEC-lane symbols, so the real spacings of 557,056 (100G) and 2
 Missed-marker grace
 ~~~~~~~~~~~~~~~~~~~
 
-The grace after an expected marker time is 48 ck_lane cycles (120 FEC-lane symbols). It must exceed the longest delay of a candidate from the front end to its engine, and it must stay below the shortest spacing of 64 cycles, so that a missed marker is counted before the next one is due.
+The grace after an expected marker time is 48 ck_lane cycles (120 FEC-lane symbols). It must exceed the longest delay of a candidate from the front end to its engine, and it must stay below the shortest spacing of 64 cycles, so that a missed marker is counted before the next one is due. The longest delay comes from a burst of 32 candidates written in one cycle at the shortest spacing. The arbiter orders the 32 pending slots by slot, then lane, then engine, so a burst alternates between engines and each engine drains at its own rate. The last candidate enters the queue 32 cycles after its word is written, lands one cycle later, waits 1 to 4 cycles for its region's read slot, and reaches its engine's context read 6 cycles after dispatch, 43 cycles in all. When it is read, at most 110 FEC-lane symbols have passed since its marker time, and any sweep of that context comes at least one ck_quarter cycle earlier. A lane-by-lane arbiter order would have taken about 67 cycles, above the shortest spacing.
 
 Outline
 ~~~~~~~

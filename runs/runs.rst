@@ -77,7 +77,7 @@ One row for each run of the flow. Setup and hold are the worst slack at SS after
      - 105,630 placed
      - ``P4-hunt-timer-path.rst``
    * - P5
-     - FIGURES_COMMIT
+     - bd6e14f
      - placement
      - -4.1 / -8.4 (3 endpoints)
      - ck_half +116.6, ck_quarter +100.3, aclk +520.6

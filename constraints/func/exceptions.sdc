@@ -84,7 +84,14 @@ set_multicycle_path 2 -setup -from $captured -to $write_back
 set_multicycle_path 1 -hold -from $captured -to $write_back
 
 # Scan chain ports
-# Cut the chain ports. With scan_en held low no flop takes its scan input,
-# and scan_out is read only in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# Bound the chain inputs and outputs like asynchronous pins. scan_en is held
+# low, so no flop takes its scan input, and the chain outputs are read only in
+# shift mode, but the chains cross every domain at the ports.
+set scan_ports [get_ports {scan_in[*]}]
+set_max_delay 1882.353 -ignore_clock_latency -from $scan_ports
+# Drop the hold half of the same bound
+set_false_path -hold -from $scan_ports
+set scan_outputs [get_ports {scan_out[*]}]
+set_max_delay 1882.353 -ignore_clock_latency -to $scan_outputs
+# Drop the hold half of the same bound
+set_false_path -hold -to $scan_outputs

@@ -38,8 +38,4 @@ set link_edge [at_mean_arrival link_ck_half]
 set_output_delay {*}$link_edge -max 1000 $link_ports
 set_output_delay {*}$link_edge -min 0 $link_ports
 
-# Scan chain ports, cut in exceptions.sdc
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock ck_lane 0 $scan_inputs
-set_output_delay -clock ck_lane 0 $scan_outputs
+# Scan chain ports carry no clock in this mode, and exceptions.sdc bounds them

@@ -10,13 +10,13 @@ The picture shows the cell density after placement in run P5 (see `runs/`), as w
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT`. Each names the run that made it.
+Figures come from commit `bd6e14f`. Each names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
 | Bench runs | all pass | 9 of 9 | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff --only mutants` |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 24 of 30, passing | `make ci` |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,758 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`) | synthesis of P5 |
 | Setup at SS, ck_lane, after placement | WNS within about 5% of 941 ps (-47 ps) | -4.1 ps, TNS -8.4 ps, 3 endpoints | placement P5 |
@@ -49,15 +49,14 @@ Closed:
 - Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run.
 - Both Murphi models pass (`make model`), and each fault variant fails (`make model-faults`). Their three findings are in the RTL and the specification.
 - Full-size RTL of every unit, own models of the three macros, and the self-checking testbench with its reference model. All nine bench runs pass, coverage passes, and the four-state reset simulation passes and fails on a missing reset.
-- Constraints for the func and shift modes, with every exception in `doc/exceptions.rst`.
+- Constraints for the func and shift modes, with every exception in `doc/exceptions.rst`. `signoff --early` on the placed database passes lock, placement (taps), constrained, exceptions and sdc in both modes and at every corner (SIGNOFF PARTIAL, as an early run can give at best).
 - Synthesis, floorplan (2:1, keep-out, mirrored deskew banks, clock root north of the keep-out), pins with the pin order, power grid M1 and M5 to M9, scan swap and 16 per-domain chains, placement with repair. Placed setup at SS is within 5% of the period on ck_lane and met on every other clock. The flow checks and the floorplan check pass, and each was seen to fail on a bad input.
 
 Open:
 
-- Mutants: 23 of 30 caught in the all draw, against 26 (listed in `signoff/pending`). Better tests for the survivors are the next bench work.
+- Mutants: 24 of 30 caught in the all draw, against 26 (listed in `signoff/pending`). The control draw passes. Better tests for the survivors are the next bench work.
 - The synthesized netlist has 93,758 cells against the plan's 52,000. ASAP7 has no 2:1 mux, and the crossbar, fine deskew and shifter selects take two to three cells per mux input (`runs/S1-first-synthesis.rst`). It is below the ceiling of 104,000.
 - ck_lane misses setup at SS by 4.1 ps on 3 endpoints after placement. Two RTL changes are planned before RTL freeze: register the event counts in ck_half before the saturating add, and release the divided domains' synchronizers from a dedicated flop.
 - FF hold on ck_lane (-15.7 ps, mostly the front ends' write data into the deskew macros) waits for the clock tree and hold repair.
 - The placer estimates 2.0% overflowed tiles, in the centre column where the two banks' deskew buses meet the crossbar. Global routing has not been run.
 - Not started: clock tree synthesis with the skew, insertion and spread scripts, routing, GDS, ECO, the scan shift simulation, the hand-off views and a whole `signoff` run. The block is flat, so there is one level and no hierarchical timing.
-- `signoff --early` on the placed database is run by `make ci`; its result is in the closing notes of the landing.
