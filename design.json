@@ -50,7 +50,10 @@
       "+test=robustness",
       "+test=markers",
       "+test=fine_depth",
-      "+test=registers"
+      "+test=registers",
+      "+test=context_pipeline",
+      "+test=signal_pulse",
+      "+test=map_bounce"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,7 @@ Plan review
      - A lock engine's candidate changes in the middle of its own update, because the read-to-write window always holds a ck_quarter edge. Back-to-back candidates on one lane write a mix of both.
      - serious
      - Candidate copied into ck_lane working registers in the read slot, results posted into ck_lane holding registers in the write slot.
-     - Context pipeline model. ``markers``: back-to-back candidates on lanes 2e and 2e+1 of every engine
+     - Context pipeline model. ``context_pipeline``: back-to-back candidates on lanes 2e and 2e+1 of every engine
    * - 3
      - A lane with a wrong bit offset never posts a candidate, and nothing changes the offset. After a reset or a relock at a moved bit boundary the lane stays dark, or stays locked on misaligned data.
      - serious
@@ -130,14 +130,14 @@ Model checking
      - A map written back during a move lets a lock report from the abandoned port reach the port manager after the new relock, which would deskew and raise valid on a lane in hunt.
      - serious
      - The port manager ignores a moved lane's lock reports until it has seen all four contexts out of lock after the write.
-     - Port move model. ``port_move``
+     - Port move model. ``map_bounce``: 0x1B, 0x13 and back to 0x1B at several points of the move
    * - 19
      - Forcing hunt after the forwarding mux loses a back-to-back update on a context leaving hunt.
      - serious
      - Hunt forced on the macro's read data only.
-     - Context pipeline model. ``markers``
+     - Context pipeline model. ``context_pipeline``: two markers of one context ten symbols apart right after reset, and patterns on lanes 2e and 2e+1 of every engine
    * - 20
      - A lane cleared during an update is brought back by the write-back with data computed before the clear.
      - serious
      - Kill bit in the working and write-back registers. A clear wins over a write-back.
-     - Context pipeline model. ``robustness``
+     - Context pipeline model. ``signal_pulse``: a one-cycle ``pma_signal_ok`` low and moving map writes swept over the cycles after a marker, on lanes of all four engines

@@ -15,8 +15,9 @@ Figures come from commit `bd6e14f`. Each names the run that made it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
-| Bench runs | all pass | 9 of 9 | `make bench` |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 24 of 30, passing | `make ci` |
+| Bench runs | all pass, under 40 s together | 12 of 12, 8.1 s | `make bench` |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make ci` |
+| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage` |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,758 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`) | synthesis of P5 |
 | Setup at SS, ck_lane, after placement | WNS within about 5% of 941 ps (-47 ps) | -4.1 ps, TNS -8.4 ps, 3 endpoints | placement P5 |
@@ -48,13 +49,16 @@ Closed:
 
 - Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run.
 - Both Murphi models pass (`make model`), and each fault variant fails (`make model-faults`). Their three findings are in the RTL and the specification.
-- Full-size RTL of every unit, own models of the three macros, and the self-checking testbench with its reference model. All nine bench runs pass, coverage passes, and the four-state reset simulation passes and fails on a missing reset.
+- Full-size RTL of every unit, own models of the three macros, and the self-checking testbench with its reference model. All twelve bench runs pass, coverage and mutants pass, and the four-state reset simulation passes and fails on a missing reset.
 - Constraints for the func and shift modes, with every exception in `doc/exceptions.rst`. `signoff --early` on the placed database passes lock, placement (taps), constrained, exceptions and sdc in both modes and at every corner (SIGNOFF PARTIAL, as an early run can give at best).
 - Synthesis, floorplan (2:1, keep-out, mirrored deskew banks, clock root north of the keep-out), pins with the pin order, power grid M1 and M5 to M9, scan swap and 16 per-domain chains, placement with repair. Placed setup at SS is within 5% of the period on ck_lane and met on every other clock. The flow checks and the floorplan check pass, and each was seen to fail on a bad input.
 
 Open:
 
-- Mutants: 24 of 30 caught in the all draw, against 26 (listed in `signoff/pending`). The control draw passes. Better tests for the survivors are the next bench work.
+- Mutants pass (27 of 30 and 17 of 20). Of the survivors, the AXI slave's stale-ready guard cannot be reached while aclk and ck_half run at one frequency, a marker-time top bit needs 3.4 million cycles, and the word-time reset value shifts every time alike. Three control survivors change behaviour that the specification leaves open: how soon the slave accepts after a lane reset, whether a marker on the pins during reset is seen, and whether a port evaluation aborts in the cycle of a map write that does not concern it.
+- Design fault found by the bench: when a marker arrives late but on the next expected time, the lock engine counts the missed marker in `BAD_MARKERS` but clears its bad count, so four missed markers in a row can leave a context locked if the idle sweep misses its window. The bench's check of four missed markers passes at its present timing, which hides it. The fix belongs in `lock_engine` before RTL freeze.
+- `port_move` fails when every flop starts at one (as gate simulation starts): while lanes 4 to 7 relock they can catch a marker of the old stream, and the bench's `BAD_MARKERS` check on those lanes depends on that timing. The specification allows such counts, so the bench check needs the allowance before gate simulation runs.
+- The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, and the delay from a clear or a move to `LOCKED` and `fec_valid`. The bench allows 10 to 30 cycles for the last.
 - The synthesized netlist has 93,758 cells against the plan's 52,000. ASAP7 has no 2:1 mux, and the crossbar, fine deskew and shifter selects take two to three cells per mux input (`runs/S1-first-synthesis.rst`). It is below the ceiling of 104,000.
 - ck_lane misses setup at SS by 4.1 ps on 3 endpoints after placement. Two RTL changes are planned before RTL freeze: register the event counts in ck_half before the saturating add, and release the divided domains' synchronizers from a dedicated flop.
 - FF hold on ck_lane (-15.7 ps, mostly the front ends' write data into the deskew macros) waits for the clock tree and hold repair.
