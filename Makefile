@@ -85,7 +85,7 @@ flow-ci: $(B)/3_1_global_place.odb
 SIGNOFF_CONFIG := signoff/rx_lane_allocator.toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
-.PHONY: bench model model-faults four-state four-state-fault early ci signoff
+.PHONY: bench model model-faults four-state four-state-fault early ci ci-function ci-flow signoff
 
 bench:
 	$(SIGNOFF) --only design,bench --out build/checks/bench
@@ -107,10 +107,16 @@ four-state-fault:
 early: $(B)/3_1_global_place.odb
 	$(SIGNOFF) --early $(B)/3_1_global_place.odb --out build/checks/early
 
-# The test command
+# The test command. The function checks and the flow share no files, so they
+# run side by side.
 ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/checks/function
 	$(MAKE) four-state four-state-fault
+
+ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) early
 

@@ -84,7 +84,7 @@ All are ck_half registers.
    * - ``lane_spacing[159:0]``
      - Lane l on bits 20l+19 to 20l: marker spacing S of the lane's port, in FEC-lane symbols
    * - ``lane_relock[7:0]``
-     - While high, lane l's four contexts are held in hunt, and ``ctx_locked`` of the lane's contexts is low from at most 4 ck_lane cycles after the rise. The port manager holds it for at least 4 ck_half cycles on a port move, and ignores ``ctx_locked`` of a moved lane until it has seen all four bits low after the write that moved it
+     - While high, lane l's four contexts are held in hunt, and ``ctx_locked`` of the lane's contexts falls at the next ck_lane edge. On a port move the port manager raises it and holds it until it has seen all four ``ctx_locked`` bits of the lane low, and only then evaluates the lane again
 
 Latency budget
 --------------

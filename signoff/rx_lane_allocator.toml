@@ -1,5 +1,7 @@
 include = "signoff/rx_lane_allocator.limits.toml"
 design = "design.json"
+# The bench compiles for about ten minutes at full size, past the default time-outs
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
