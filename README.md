@@ -10,14 +10,14 @@ The picture shows the cell density after placement in run P5 (see `runs/`), as w
 
 ## Targets and results
 
-Figures come from commit `bd6e14f`. Each names the run that made it.
+Placement figures come from commit `bd6e14f` (run P5). Bench, mutant and `signoff --early` figures come from a clean CI run of commit `b554e91`, and coverage from a run of the same bench. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
 | Bench runs | all pass, under 40 s together | 12 of 12, 8.1 s | `make bench` |
 | Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make ci` |
-| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage` |
+| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage` (not in CI until RTL freeze) |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,758 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`) | synthesis of P5 |
 | Setup at SS, ck_lane, after placement | WNS within about 5% of 941 ps (-47 ps) | -4.1 ps, TNS -8.4 ps, 3 endpoints | placement P5 |
@@ -36,7 +36,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff` on lock, design, bench and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (about 26 minutes on this machine's 15 cores): `signoff` on lock, design, bench and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database under `build/flow/` |
 | `make model` | Both Murphi models (outside CI) |
 | `make four-state` | The four-state reset simulation in Icarus |
