@@ -217,7 +217,14 @@ module lock_engine #(
         end
 
         LOCK: begin
-          if (on_time && number_match) begin
+          // Count a marker missed since the last sweep before taking the
+          // good one, so that it can still be the fourth bad marker in a row
+          if (on_time && number_match && late && lost_swept) begin
+            next_state = HUNT;
+            next_bad = 2'd0;
+            events = 2'd1;
+            loss = 1'b1;
+          end else if (on_time && number_match) begin
             accept = 1'b1;
             next_bad = 2'd0;
             next_expected = time_next;

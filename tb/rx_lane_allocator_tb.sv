@@ -227,6 +227,8 @@ module rx_lane_allocator_tb;
   int     move_size [8];
   bit     judge;
   real    port_check_resume;
+  longint old_stream_from [8];
+  int     old_marker_allowance [8];
   int     reset_halves;
 
   // Monitor state per port, indexed by first lane
@@ -739,10 +741,12 @@ module rx_lane_allocator_tb;
     legal = map_legal(new_map);
     port_check_resume = 1.0e30;
 
-    // Moved ports may stop before the response
+    // Moved ports may stop before the response. A candidate reaches its engine within the missed-marker grace,
+    // so only markers that passed the pins at most 64 cycles before the write can reach a cleared context.
     for (int j = 0; j < LANES && legal; j++) begin
       if (port_first(new_map, j) != port_first(expected_map, j) || port_size(new_map, j) != port_size(expected_map, j)) begin
         drop_allowed[port_first(expected_map, j)] = 1'b1;
+        if (old_stream_from[j] < 0) old_stream_from[j] = lane_cycle - 64;
       end
     end
 
@@ -774,9 +778,28 @@ module rx_lane_allocator_tb;
     model_spacing[first] = spacing;
   endtask
 
+  // Count the markers of a lane's present streams whose first bit reaches the pins in a range of cycles
+  function automatic int markers_sent(int lane, longint first_cycle, longint last_cycle);
+    longint lowest;
+    longint highest;
+    int     count;
+    count = 0;
+    for (int f = 0; f < 4; f++) begin
+      lowest = index_at_cycle(lane, f, first_cycle);
+      highest = index_at_cycle(lane, f, last_cycle + 1) - 1;
+      count += int'(floor_div(highest, tx_spacing[lane]) - floor_div(lowest - 1, tx_spacing[lane]));
+    end
+    return count;
+  endfunction
+
   // Point the transmitter lanes of a port at its streams
   function automatic void configure_port(int first, int size, int spacing);
     for (int l = first; l < first + size; l++) begin
+      // Allow one bad marker for each old-stream marker that a moved context can still take
+      if (old_stream_from[l] >= 0) begin
+        old_marker_allowance[l] += markers_sent(l, old_stream_from[l], lane_cycle);
+        old_stream_from[l] = -1;
+      end
       tx_first[l] = first;
       tx_size[l] = size;
       tx_group[l] = l - first;
@@ -1018,6 +1041,8 @@ module rx_lane_allocator_tb;
       drop_allowed[j] = 1'b0;
       valid_forbidden[j] = 1'b0;
       rise_not_before[j] = 0;
+      old_stream_from[j] = -1;
+      old_marker_allowance[j] = 0;
     end
   endfunction
 
@@ -1243,7 +1268,14 @@ module rx_lane_allocator_tb;
       read_counters(drops, bad, losses);
       if (drops != 0) fail($sformatf("port move: CANDIDATE_DROPS %0d", drops));
       for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("port move: LOCK_LOSSES[%0d] %0d", l, losses[l]));
-      for (int l = 2; l < LANES; l++) if (bad[l] != 0) fail($sformatf("port move: BAD_MARKERS[%0d] %0d", l, bad[l]));
+
+      // Allow bad markers only on moved lanes, one for each marker of the old stream still on its way
+      for (int l = 0; l < LANES; l++) begin
+        $display("[%0.3f ns] port move: lane %0d BAD_MARKERS %0d, old-stream markers %0d", $realtime, l, bad[l], old_marker_allowance[l]);
+        if (bad[l] > old_marker_allowance[l]) begin
+          fail($sformatf("port move: BAD_MARKERS[%0d] %0d, but its moved contexts can take only %0d markers of the old streams", l, bad[l], old_marker_allowance[l]));
+        end
+      end
     end
     check_status("port move");
   endtask
@@ -1766,6 +1798,53 @@ module rx_lane_allocator_tb;
     if (drops + bad[0] + bad[1] != 4) fail($sformatf("four extra markers gave %0d drops and %0d + %0d bad markers", drops, bad[0], bad[1]));
     for (int l = 0; l < LANES; l++) if (losses[l] != 0 || (l > 1 && bad[l] != 0)) fail($sformatf("extra markers: lane %0d BAD %0d LOSSES %0d", l, bad[l], losses[l]));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
+
+    // Miss four markers in a row on one FEC lane of every engine, each context in turn. The other seven contexts keep
+    // their engine busy, so the sweep of a context can come before the grace has passed and only the next marker sees the miss.
+    $display("[%0.3f ns] four missed markers in a row on one FEC lane of each engine, every context in turn", $realtime);
+    begin
+      logic [31:0] numbers;
+      logic [31:0] locked;
+      logic [31:0] dropped;
+      int          context_of [32];
+      int          number;
+      int          falls;
+      int          hit;
+      for (int l = 0; l < LANES; l++) begin
+        read_value(ADDR_LANE_NUMBER + 16'(4 * l), numbers);
+        for (int s = 0; s < 4; s++) context_of[numbers[5*s +: 5]] = 4 * l + s;
+      end
+      for (int trial = 0; trial < 8; trial++) begin
+        read_counters(drops, bad, losses);
+        falls = port_falls[0];
+        period = floor_div(source_index(), spacing) + 2;
+        dropped = '0;
+        for (int e = 0; e < 4; e++) begin
+          number = 4 * (2 * e + trial / 4) + trial % 4;
+          add_corruption(key, number, period * spacing, (period + 3) * spacing + 4);
+          dropped[context_of[number]] = 1'b1;
+        end
+        drop_allowed[0] = 1'b1;
+
+        // Read LOCKED after the next good marker has been taken and before a context in hunt can lock again
+        wait_pin_index((period + 4) * spacing + 140);
+        read_value(ADDR_LOCKED, locked);
+        if (locked != ~dropped) fail($sformatf("LOCKED %h after four missed markers in a row, expected %h", locked, ~dropped));
+        wait_port_valid(0, acquire_cycles(spacing));
+        if (port_falls[0] == falls) fail("port kept fec_valid after contexts missed four markers in a row");
+
+        // Count four bad markers and one lock loss on every lane with a dropped context, nothing elsewhere
+        read_counters(drops_after, bad_after, losses_after);
+        if (drops_after != drops) fail($sformatf("CANDIDATE_DROPS rose from %0d to %0d with missed markers", drops, drops_after));
+        for (int l = 0; l < LANES; l++) begin
+          hit = (l % 2 == trial / 4) ? 1 : 0;
+          if (bad_after[l] - bad[l] != 4 * hit || losses_after[l] - losses[l] != hit) begin
+            fail($sformatf("four missed markers, context bits %h: lane %0d counted %0d bad markers and %0d lock losses, expected %0d and %0d",
+                           dropped, l, bad_after[l] - bad[l], losses_after[l] - losses[l], 4 * hit, hit));
+          end
+        end
+      end
+    end
 
     // Overflow engine 0 with a burst on lanes 0 and 1, away from the true markers
     $display("[%0.3f ns] burst of marker patterns on lanes 0 and 1", $realtime);
