@@ -169,7 +169,17 @@ module lane_front_end (
   // Step the bit offset while the lane finds no markers. The count starts at
   // -160 so that a step is due after S + 160 FEC-lane symbols (4S + 640
   // physical symbols) without a marker.
-  assign hunt_due = hunt_count >= $signed({2'b00, spacing});
+  //
+  // The count moves only on half_phase edges, so its compare with the
+  // spacing is registered in the cycle between. This takes the compare out of
+  // the path from the ck_half spacing register to the offset.
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      hunt_due <= 1'b0;
+    end else begin
+      hunt_due <= hunt_count >= $signed({2'b00, spacing});
+    end
+  end
 
   always_ff @(posedge clk_lane) begin
     if (lane_reset) begin
