@@ -23,11 +23,17 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 ORFS_RESULTS := $(B)/orfs/results/asap7/rx_lane_allocator/base
 ORFS_REPORTS := $(B)/orfs/reports/asap7/rx_lane_allocator/base
 
-.PHONY: synth floorplan place flow-ci FORCE
+.PHONY: synth floorplan place cts cts-tree grt route final gds views flow-ci FORCE
 
 synth: $(B)/1_synth.odb
 floorplan: $(B)/2_floorplan.odb
 place: $(B)/3_place.odb $(B)/reports/timing.txt
+cts: $(B)/4_cts.odb
+cts-tree: $(B)/4_1_cts_tree.odb
+grt: $(B)/5_1_grt.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/final.gds
 
 # A stage runs again only when the hash of its inputs changes. The hash file
 # is rewritten only then, so make sees its date move only then.
@@ -68,6 +74,76 @@ $(B)/place.sha256: $(B)/3_1_global_place.odb FORCE
 
 $(B)/3_place.odb: $(B)/place.sha256
 	PLACE_PART=detail $(TIMED) $(OPENROAD) -log $(B)/logs/3_place.log flow/place.tcl
+
+# Clock trees, with setup and hold repair on the built trees
+$(B)/cts.sha256: $(B)/3_place.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/4_1_cts_tree.odb: $(B)/cts.sha256
+	CTS_PART=tree $(TIMED) $(OPENROAD) -log $(B)/logs/4_1_cts_tree.log flow/cts.tcl
+
+$(B)/cts_setup.sha256: $(B)/4_1_cts_tree.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/4_2_cts_setup.odb: $(B)/cts_setup.sha256
+	CTS_PART=setup $(TIMED) $(OPENROAD) -log $(B)/logs/4_2_cts_setup.log flow/cts.tcl
+
+$(B)/cts_hold.sha256: $(B)/4_2_cts_setup.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/4_cts.odb: $(B)/cts_hold.sha256
+	CTS_PART=hold $(TIMED) $(OPENROAD) -log $(B)/logs/4_cts.log flow/cts.tcl
+
+# Global route with repair and antenna diodes
+$(B)/grt.sha256: $(B)/4_cts.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/route.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/5_1_grt_setup.odb: $(B)/grt.sha256
+	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt_setup.log flow/route.tcl
+
+$(B)/grt_hold.sha256: $(B)/5_1_grt_setup.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/route.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/5_1_grt.odb: $(B)/grt_hold.sha256
+	ROUTE_PART=hold $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt.log flow/route.tcl
+
+# Detailed route
+$(B)/route.sha256: $(B)/5_1_grt.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/route.tcl,$(TOOLS))
+
+$(B)/5_2_route.odb: $(B)/route.sha256
+	ROUTE_PART=detail $(TIMED) $(OPENROAD) -log $(B)/logs/5_2_route.log flow/route.tcl
+
+# Fill, then the final database, DEF and netlist
+$(B)/fill.sha256: $(B)/5_2_route.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/route.tcl,$(TOOLS))
+
+$(B)/6_final.odb: $(B)/fill.sha256
+	ROUTE_PART=fill $(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/route.tcl
+	cp $@ $(B)/final.odb
+
+# Stream out with the flow's own merge, which reads the DEF from its results
+$(B)/final.gds: $(B)/6_final.odb
+	cp $(B)/6_final.def $(ORFS_RESULTS)/6_final.def
+	$(TIMED) $(ORFS) do-klayout_tech do-klayout do-gds-merged
+	cp $(ORFS_RESULTS)/6_1_merged.gds $@
+
+# Hand-off views, one corner to a session
+VIEW_CORNERS := SS TT FF
+$(B)/views.sha256: $(B)/6_final.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/views.tcl $(FUNC_SDC),$(TOOLS))
+
+$(B)/views/done: $(B)/views.sha256
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(B)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	mkdir -p $(B)/views/func $(B)/views/shift
+	cp $(FUNC_SDC) $(B)/views/func/
+	cp $(SHIFT_SDC) $(B)/views/shift/
+	cp $(B)/pin_order.csv $(B)/views/
+	touch $@
+
+views: $(B)/views/done
 
 # Timing at both corners, utilization and a picture
 $(B)/report.sha256: $(B)/3_place.odb FORCE
@@ -120,6 +196,35 @@ ci-flow:
 	$(MAKE) flow-ci
 	$(MAKE) early
 
-# Every check on the routed design
-signoff:
-	$(SIGNOFF)
+# The project's own checks on the routed design, for what signoff does not
+# measure: SLVT share, utilization, routing layers, clock skew, insertion and
+# crossing spread at SS and FF, and a shift through every scan chain
+.PHONY: own-checks check-final clock-report scan-shift scan-shift-fault
+own-checks:
+	status=0; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) scan-shift-fault || status=1; \
+	$(MAKE) four-state four-state-fault || status=1; \
+	exit $$status
+
+check-final: $(B)/6_final.odb
+	$(OPENROAD) -log $(B)/logs/check_final.log scripts/check_final.tcl
+
+clock-report: $(B)/views/done
+	CLOCK_SPEF=$(B)/views/rx_lane_allocator_SS.spef scripts/clock_report.sh $(B)/final.odb
+
+scan-shift: $(B)/6_final.odb
+	SCAN_SHIFT_BUILD=$(B)/scan_shift scripts/scan_shift.sh $(B)/6_final.v
+
+# The shift check must fail on a broken chain
+scan-shift-fault: $(B)/6_final.odb
+	@if SCAN_SHIFT_BUILD=$(B)/scan_shift_fault scripts/scan_shift.sh --break-chain 9 $(B)/6_final.v; then echo "scan-shift: the broken chain passed"; exit 1; else echo "scan-shift: the broken chain failed, as it must"; fi
+
+# Every check on the routed design, then the project's own
+signoff: $(B)/final.gds $(B)/views/done
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -160,8 +160,8 @@ scan_swap
 # Pin the ck_lane, ck_half and ck_quarter muxes and the divider flops side by
 # side just north of the keep-out, on the die's centre line, so that these
 # trees start from one point near the ck_lane pin. The muxes are kit cells
-# with fixed names in the RTL, and each divider flop is the driver of its
-# mux's functional input. The aclk mux is left to sit with the AXI slave. A
+# with fixed names in the RTL, and each divider flop drives its mux's
+# functional input through the inverter that synthesis puts on QN. The aclk mux is left to sit with the AXI slave. A
 # gap between them leaves room for the resizer to upsize them in place.
 set root_cells {}
 foreach domain {lane half quarter} {
@@ -170,11 +170,18 @@ foreach domain {lane half quarter} {
     error "floorplan: no clock mux for $domain"
   }
   lappend root_cells $mux [$block findInst u_clock_reset.u_${domain}_mux.u_select_inverter]
-  foreach iterm [[[$mux findITerm A1] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend root_cells [$iterm getInst]
-    }
+  if {$domain eq "lane"} {
+    continue
   }
+  set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+  while {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+    lappend root_cells [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {![regexp {^(SDFH|DFF)} [[[$driver getInst] getMaster] getName]]} {
+    error "floorplan: no divider flop behind the $domain mux"
+  }
+  lappend root_cells [$driver getInst]
 }
 set root_gap 0.54
 set centre_dbu [expr {round($die_width / 2 * $dbu)}]

@@ -36,13 +36,10 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
   repair_tie_fanout -separation 1.0 [get_full_name [lindex [get_lib_cells */$cell] 0]]/$port
 }
 
-# Buffer every port. The forwarded clocks are left to the clock tree, and
-# their net keeps the mux output that defines ck_half. buffer_ports skips
+# Buffer every port, the forwarded clocks too, so that their long wires to
+# the north and east edges do not load the ck_half root. buffer_ports skips
 # the inputs held by case analysis, so those get their buffer by hand.
-set forwarded [get_nets {fec_ck_half link_ck_half}]
-set_dont_touch $forwarded
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-unset_dont_touch $forwarded
 foreach name {scan_mode scan_en} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \

@@ -1,0 +1,262 @@
+# Clock trees
+
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+
+# Load one corner: SS to build the tree and repair setup, FF to repair
+# hold. With both in one session the divided clocks take the slow latency
+# up to the divider at the fast corner too, and hold repair then chased
+# misses that do not exist (21,324 buffers in run C1).
+set part $::env(CTS_PART)
+set corner [dict get {tree SS setup SS hold FF} $part]
+source $platform/liberty_suppressions.tcl
+define_corners $corner
+foreach file [corner_libraries $corner] {
+  read_liberty -corner $corner $file
+}
+read_db $build/[dict get {tree 3_place setup 4_1_cts_tree hold 4_2_cts_setup} $part].odb
+foreach file $::env(FUNC_SDC) {
+  source $file
+}
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# Estimate clock wires on M5, where the trees are routed. The platform's
+# average clock resistance is that of M2 to M4.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+if {$part eq "tree"} {
+  # Take the macros' clock pins off the nets. The tree builder would otherwise
+  # give them a tree of their own, clocked well before the flops that they
+  # exchange data with.
+  set macro_clocks {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets"
+
+  # Take the forwarded clocks' port buffers off as well. The tree builder
+  # counts them with the clock gates and gave them a chain of 46 delay
+  # buffers (1.1 ns at SS), far behind the data that they clock out.
+  # Placement repair may have put a buffer ahead of a port buffer, so walk
+  # back to the one on the ck_half root net.
+  set half_root [[[$block findInst u_clock_reset.u_half_mux.u_mux] findITerm Y] getNet]
+  foreach port {fec_ck_half link_ck_half} {
+    set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+    while {[[[$buffer findITerm A] getNet] getName] ne [$half_root getName]} {
+      set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        error "cts: $port is not buffered from the ck_half root"
+      }
+    }
+    set input [$buffer findITerm A]
+    lappend macro_clocks [list $input [$half_root getName]]
+    $input disconnect
+  }
+
+  # Remove the forwarded clocks while the trees are built. They share the
+  # ck_half root net, which stops the tree builder (CTS-0114), and they come
+  # back when the constraints are read again below.
+  delete_generated_clock [get_clocks {fec_ck_half link_ck_half}]
+
+  # Size up the inverter between each divider flop and its mux, which the
+  # resizer leaves alone on a clock path
+  foreach domain {half quarter} {
+    set driver [[[[$block findInst u_clock_reset.u_${domain}_mux.u_mux] findITerm A1] getNet] getFirstOutput]
+    set inverter [$driver getInst]
+    if {[string match INV* [[$inverter getMaster] getName]]} {
+      $inverter swapMaster [[ord::get_db] findMaster INVx3_ASAP7_75t_SL]
+    }
+  }
+
+  # Build the trees with SLVT buffers, which take about an eighth off the
+  # insertion delay, and clusters of up to 30 sinks to save a level. The
+  # trunks get double width and spacing.
+  clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 40 \
+    -apply_ndr root_only \
+    -repair_clock_nets
+
+  # List the nets below a clock net that drive flops, passing through tree
+  # buffers but not through clock gates
+  proc leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set sinks 0
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif {[regexp {^S?DFF|^SDFH} [[$inst getMaster] getName]]} {
+          incr sinks
+        }
+      }
+      if {$sinks} {
+        lappend leaves $current
+      }
+    }
+    return $leaves
+  }
+
+  # Hang every macro clock pin and forwarded-clock buffer on the nearest
+  # leaf of its own clock's tree
+  foreach entry $macro_clocks {
+    lassign $entry iterm name
+    set root [$block findNet $name]
+    set pin_box [$iterm getBBox]
+    set best ""
+    foreach leaf [leaf_nets $root] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf of $name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+
+  # Clock the divider flops straight from the ck_lane root. The tree builder
+  # puts them at the leaves like any flop, and the divided trees would then
+  # start a whole ck_lane insertion late.
+  # The flop drives its mux through the inverter that synthesis adds on QN.
+  set lane_root [[[$block findInst u_clock_reset.u_lane_mux.u_mux] findITerm Y] getNet]
+  foreach domain {half quarter} {
+    set mux [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+    set driver [[[$mux findITerm A1] getNet] getFirstOutput]
+    while {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set flop [$driver getInst]
+    if {![regexp {^(SDFH|DFF)} [[$flop getMaster] getName]]} {
+      error "cts: no divider flop behind the $domain mux"
+    }
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $lane_root
+    $flop swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+    puts "cts: [$flop getName] clocked from [$lane_root getName], sized up"
+  }
+
+  # Drive each domain's trunk from a root buffer beside its mux, so that
+  # the mux sees only that buffer and, on ck_lane, the two divider flops.
+  # Without it the muxes drove the trunk wires with 110 to 140 ps slews,
+  # which slowed the divider flops and every divided tree behind them. The
+  # buffer goes in after the tree is built, because the tree builder
+  # balances a tree below a buffer against the one above it with long delay
+  # chains.
+  foreach domain {lane half quarter} {
+    set mux [$block findInst u_clock_reset.u_${domain}_mux.u_mux]
+    set net_name [[[$mux findITerm Y] getNet] getName]
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      if {![string match *_clock_divided* [get_full_name $pin]]} {
+        lappend loads $pin
+      }
+    }
+    set box [$mux getBBox]
+    insert_buffer -net [get_nets $net_name] -load_pins $loads \
+      -buffer_cell BUFx16f_ASAP7_75t_SL \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 0.27}]] \
+      -buffer_name clock_root_$domain -net_name clock_trunk_$domain
+    puts "cts: root buffer for $domain drives [llength $loads] pins"
+  }
+
+  # Delay the ck_lane trunk until its registers' mean arrival at SS is
+  # within 20 ps of ck_half's, which starts behind the divider flop and its
+  # mux. This is the ck_lane root delay, and it bounds the arrival spread on
+  # every crossing between the two.
+  set ::clock_tree_built 1
+  foreach file $::env(FUNC_SDC) {
+    source $file
+  }
+  source /opt/signoff/sdc.tcl
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    set lag [expr {[mean_clock_arrival ck_half SS] - [mean_clock_arrival ck_lane SS]}]
+    puts [format "cts: ck_half trails ck_lane by %.1f ps at SS with %d delay buffers" $lag $delays]
+    if {$lag < 20.0 || $delays >= 12} {
+      break
+    }
+    incr delays
+    set trunk [get_full_name [get_nets -of_objects [get_pins clock_root_lane*/Y]]]
+    insert_buffer -net [get_nets $trunk] \
+      -load_pins [get_pins -of_objects [get_nets $trunk] -filter "direction == input"] \
+      -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name clock_root_delay_$delays -net_name clock_root_delay_$delays
+  }
+
+  write_db $build/4_1_cts_tree.odb
+  exit
+}
+
+# Read the constraints again, so that port budgets follow the built tree
+set ::clock_tree_built 1
+foreach file $::env(FUNC_SDC) {
+  source $file
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: $corner before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair slew, load and setup at SS
+if {$part eq "setup"} {
+  repair_design
+  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+}
+
+# Repair hold at FF, keeping setup at FF
+if {$part eq "hold"} {
+  repair_timing -hold -hold_margin 5
+}
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "cts: $corner after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_design_area
+write_db $build/[dict get {setup 4_2_cts_setup hold 4_cts} $part].odb

@@ -1,0 +1,106 @@
+# Routing, fill and the final database
+
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set part $::env(ROUTE_PART)
+
+# Load one corner: SS for setup, FF for hold. With both in one session the
+# divided clocks take the slow latency up to the divider at the fast corner.
+set corner [dict get {global SS hold FF detail SS fill SS} $part]
+source $platform/liberty_suppressions.tcl
+define_corners $corner
+foreach file [corner_libraries $corner] {
+  read_liberty -corner $corner $file
+}
+set input [dict get {global 4_cts hold 5_1_grt_setup detail 5_1_grt fill 5_2_route} $part]
+read_db $build/$input.odb
+set ::clock_tree_built 1
+foreach file $::env(FUNC_SDC) {
+  source $file
+}
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# Signals on M2 to M7 and clocks on M5 to M7. Reserve a quarter of every
+# layer's tracks for the detailed router.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+if {$part eq "global"} {
+  pin_access
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/congestion.rpt
+
+  # Repair slew, load and setup at SS on the routed estimates
+  estimate_parasitics -global_routing
+  puts "route: SS after global route"
+  report_worst_slack -max -digits 1
+  repair_design
+  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+  detailed_placement
+  check_placement -verbose
+  write_db $build/5_1_grt_setup.odb
+  exit
+}
+
+if {$part eq "hold"} {
+  # Route again at FF and repair hold, keeping setup at FF
+  global_route -congestion_iterations 50
+  estimate_parasitics -global_routing
+  puts "route: FF before hold repair"
+  report_worst_slack -min -digits 1
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  check_placement -verbose
+
+  # Route the final placement and add antenna diodes
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/congestion_final.rpt
+  repair_antennas -iterations 5
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "route: FF after repair"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_design_area
+  write_db $build/5_1_grt.odb
+  exit
+}
+
+if {$part eq "detail"} {
+  detailed_route \
+    -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer M1 \
+    -top_routing_layer M7 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+  # Repair the antennas that detailed routing left, and route again
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route \
+      -output_drc $reports/route_drc.rpt \
+      -bottom_routing_layer M1 \
+      -top_routing_layer M7 \
+      -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $reports/antennas.txt
+  write_db $build/5_2_route.odb
+  exit
+}
+
+# Fill the empty sites with decaps where they fit and fillers elsewhere
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_L
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+report_design_area
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v

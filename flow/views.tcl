@@ -1,0 +1,40 @@
+# Hand-off views
+
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set views $build/views
+set corner $::env(VIEW_CORNER)
+file mkdir $views
+
+# Load one corner only. With several loaded, the fast view would take the
+# slow corner's clock-to-output delays and hide hold misses at the top.
+source $platform/liberty_suppressions.tcl
+foreach file [corner_libraries $corner] {
+  read_liberty $file
+}
+read_db $build/final.odb
+puts "views: $corner"
+
+# Read the functional constraints without the driving cells, which the
+# timing model would otherwise count into every arc from the clock port
+set ::clock_tree_built 1
+foreach file $::env(FUNC_SDC) {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^set_driving_cell .*$} $text "" text
+  eval $text
+}
+
+# Extract the parasitics of the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/rx_lane_allocator_$corner.spef
+
+# Write the timing model of this corner
+write_timing_model -library_name rx_lane_allocator_$corner $views/rx_lane_allocator_$corner.lib
+
+# Write the corner-free views once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/rx_lane_allocator.lef
+  write_verilog $views/rx_lane_allocator.v
+}

@@ -1,0 +1,98 @@
+# Final database check
+
+source flow/libraries.tcl
+set build $::env(FLOW_BUILD)
+set final [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build/final.odb"}]
+set drc_report [expr {[info exists ::env(DRC_REPORT)] ? $::env(DRC_REPORT) : "$build/reports/route_drc.rpt"}]
+set failures 0
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "pass  $message"
+  } else {
+    puts "FAIL  $message"
+    incr ::failures
+  }
+}
+
+# Read the routed database
+foreach file [list $final $drc_report] {
+  if {![file exists $file]} {
+    puts "FAIL  missing $file"
+    exit 1
+  }
+}
+read_db $final
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "check_final: read $final"
+
+# Count SLVT cells among the standard cells, fillers, decaps and taps left out
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  incr slvt [string match *_SL [$master getName]]
+  set cell_area [expr {$cell_area + $area}]
+}
+check {$cells > 0} "$cells standard cells"
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+check {$share <= 28.0} [format "SLVT share %.1f%% of cells (%d of %d), limit 28%%" $share $slvt $cells]
+
+# Report utilization outside the keep-out, which is the one hard blockage
+set core [$block getCoreArea]
+set blockages [$block getBlockages]
+check {[llength $blockages] == 1} "one placement blockage, the keep-out"
+set keepout [[lindex $blockages 0] getBBox]
+set free [expr {([$core dx] * [$core dy] - [$keepout getDX] * ([$keepout yMax] - [$core yMin])) / double($dbu * $dbu)}]
+set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
+puts [format "info  utilization outside the keep-out %.1f%% (cells %.1f um2, macros %.1f um2, free %.1f um2)" \
+  $utilization $cell_area $macro_area $free]
+check {$utilization < 75.0} [format "final utilization %.1f%% below 75%%" $utilization]
+
+# Check that every signal net is routed, and only on M1 to M7
+set unrouted {}
+set high {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend unrouted [$net getName]
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    set layer [[$shape getTechLayer] getName]
+    if {[regexp {^M[89]$|^V[78]$} $layer]} {
+      lappend high [$net getName]
+      break
+    }
+  }
+}
+check {[llength $unrouted] == 0} "every signal net routed ([llength $unrouted] unrouted: [lrange $unrouted 0 4])"
+check {[llength $high] == 0} "no signal on M8 or M9 ([llength $high] nets: [lrange $high 0 4])"
+
+# Count the detailed router's remaining violations
+set report [open $drc_report]
+set text [read $report]
+close $report
+set violations [regexp -all -line {^\s*violation type:} $text]
+check {$violations == 0} "detailed route DRC: $violations violations in [file tail $drc_report]"
+
+puts "check_final: $failures failures"
+exit [expr {$failures > 0}]
