@@ -98,14 +98,8 @@ $(B)/4_cts.odb: $(B)/cts_hold.sha256
 $(B)/grt.sha256: $(B)/4_cts.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/route.tcl $(FUNC_SDC),$(TOOLS))
 
-$(B)/5_1_grt_setup.odb: $(B)/grt.sha256
-	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt_setup.log flow/route.tcl
-
-$(B)/grt_hold.sha256: $(B)/5_1_grt_setup.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/route.tcl $(FUNC_SDC),$(TOOLS))
-
-$(B)/5_1_grt.odb: $(B)/grt_hold.sha256
-	ROUTE_PART=hold $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt.log flow/route.tcl
+$(B)/5_1_grt.odb: $(B)/grt.sha256
+	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt.log flow/route.tcl
 
 # Detailed route
 $(B)/route.sha256: $(B)/5_1_grt.odb FORCE

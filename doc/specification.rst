@@ -184,7 +184,18 @@ The outline is 2:1 with the long edges north and south. It is fixed from the syn
 
 Signals use M1 to M7. M8 and M9 carry the top straps of the power grid, which stand for the chip's grid and are the block's supply pins. M1 rails follow the rows, and straps on M5, M6 and M7 carry the current down. The macros' M4 supply pins are reached by M5 straps over them.
 
-The ``ck_lane`` pin is on the south edge just west of the keep-out. A trunk takes it to the root just north of the keep-out, at the die's horizontal centre, so that every tree starts from one point. The tree wires use M5 to M7, and the macros' clock pins are connected to the register tree after clock tree synthesis.
+The ``ck_lane`` pin is on the south edge just west of the keep-out. A trunk takes it to the root just north of the keep-out, at the die's horizontal centre, so that every tree starts from one point. The root holds the three clock muxes and the two divider flops. The tree wires use M5 to M7, with double width and spacing on the trunks.
+
+The trees are built in ``flow/cts.tcl`` in this order:
+
+1. The macros' clock pins and the forwarded-clock port buffers are taken off the clock nets, so that the tree builder does not give them trees of their own.
+2. The tree builder builds every tree from SLVT buffers, with clusters of up to 30 sinks.
+3. Each macro clock pin and port buffer is connected to the nearest leaf of the register tree of its clock.
+4. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
+5. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
+6. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay.
+
+Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone.
 
 Sizes and margins
 -----------------

@@ -226,6 +226,25 @@ if {$part eq "tree"} {
       -buffer_name clock_root_delay_$delays -net_name clock_root_delay_$delays
   }
 
+  # Delay the ck_quarter trunk the same way until its mean arrival is
+  # within 20 ps of ck_lane's. Its tree has about 150 sinks and is much
+  # shallower than the others.
+  set delays 0
+  while {1} {
+    estimate_parasitics -placement
+    set lead [expr {[mean_clock_arrival ck_lane SS] - [mean_clock_arrival ck_quarter SS]}]
+    puts [format "cts: ck_quarter leads ck_lane by %.1f ps at SS with %d delay buffers" $lead $delays]
+    if {$lead < 20.0 || $delays >= 12} {
+      break
+    }
+    incr delays
+    set trunk [get_full_name [get_nets -of_objects [get_pins clock_root_quarter*/Y]]]
+    insert_buffer -net [get_nets $trunk] \
+      -load_pins [get_pins -of_objects [get_nets $trunk] -filter "direction == input"] \
+      -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name clock_quarter_delay_$delays -net_name clock_quarter_delay_$delays
+  }
+
   write_db $build/4_1_cts_tree.odb
   exit
 }
@@ -243,6 +262,13 @@ report_worst_slack -min -digits 1
 
 # Repair slew, load and setup at SS
 if {$part eq "setup"} {
+  # Buffer the scan enable and test mode nets too, which reach every scan
+  # flop and clock gate. Case analysis holds them constant in these
+  # constraints, so repair_design would leave them alone.
+  set test_ports [get_ports {scan_en scan_mode}]
+  unset_case_analysis $test_ports
+  repair_design
+  set_case_analysis 0 $test_ports
   repair_design
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 }

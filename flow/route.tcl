@@ -5,15 +5,15 @@ set build $::env(FLOW_BUILD)
 set reports $build/reports
 set part $::env(ROUTE_PART)
 
-# Load one corner: SS for setup, FF for hold. With both in one session the
-# divided clocks take the slow latency up to the divider at the fast corner.
-set corner [dict get {global SS hold FF detail SS fill SS} $part]
+# Load the slow corner alone. With both in one session the divided clocks
+# take the slow latency up to the divider at the fast corner too.
+set corner SS
 source $platform/liberty_suppressions.tcl
 define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
-set input [dict get {global 4_cts hold 5_1_grt_setup detail 5_1_grt fill 5_2_route} $part]
+set input [dict get {global 4_cts detail 5_1_grt fill 5_2_route} $part]
 read_db $build/$input.odb
 set ::clock_tree_built 1
 foreach file $::env(FUNC_SDC) {
@@ -32,35 +32,25 @@ if {$part eq "global"} {
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/congestion.rpt
 
-  # Repair slew, load and setup at SS on the routed estimates
+  # Repair slew, load and setup at SS on the routed estimates, then route
+  # the moved cells again. Hold was repaired at FF after the clock tree, and
+  # what routing changes there is left to the ECO stage, because a second
+  # global route at FF alone costs as much as the first.
   estimate_parasitics -global_routing
   puts "route: SS after global route"
   report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  global_route -start_incremental
   repair_design
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
   detailed_placement
-  check_placement -verbose
-  write_db $build/5_1_grt_setup.odb
-  exit
-}
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-if {$part eq "hold"} {
-  # Route again at FF and repair hold, keeping setup at FF
-  global_route -congestion_iterations 50
-  estimate_parasitics -global_routing
-  puts "route: FF before hold repair"
-  report_worst_slack -min -digits 1
-  repair_timing -hold -hold_margin 5
-  detailed_placement
-  check_placement -verbose
-
-  # Route the final placement and add antenna diodes
-  global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports/congestion_final.rpt
+  # Add antenna diodes, which moves cells once more
   repair_antennas -iterations 5
   check_placement -verbose
   estimate_parasitics -global_routing
-  puts "route: FF after repair"
+  puts "route: SS after repair"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_design_area
