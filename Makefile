@@ -2,6 +2,8 @@
 
 FLOW_BUILD ?= build/flow
 NUM_CORES := 8
+# Detailed routing is most of the run, and nothing else runs beside it
+ROUTE_CORES := 12
 B := $(FLOW_BUILD)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -106,7 +108,7 @@ $(B)/route.sha256: $(B)/5_1_grt.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/route.tcl,$(TOOLS))
 
 $(B)/5_2_route.odb: $(B)/route.sha256
-	ROUTE_PART=detail $(TIMED) $(OPENROAD) -log $(B)/logs/5_2_route.log flow/route.tcl
+	ROUTE_PART=detail $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_route.log flow/route.tcl
 
 # Fill, then the final database, DEF and netlist
 $(B)/fill.sha256: $(B)/5_2_route.odb FORCE
