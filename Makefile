@@ -124,6 +124,11 @@ $(B)/final.gds: $(B)/6_final.odb
 	$(TIMED) $(ORFS) do-klayout_tech do-klayout do-gds-merged
 	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
+# Supply feed points for the IR-drop check, committed with their generator
+.PHONY: power-sources
+power-sources: $(B)/6_final.odb
+	$(OPENROAD) -log $(B)/logs/power_sources.log scripts/power_sources.tcl
+
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
 $(B)/views.sha256: $(B)/6_final.odb FORCE

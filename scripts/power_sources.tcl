@@ -8,7 +8,7 @@
 
 set build $::env(FLOW_BUILD)
 set output [expr {[info exists ::env(SOURCES_TOML)] ? $::env(SOURCES_TOML) : "signoff/power_sources.toml"}]
-read_db $build/final.odb
+read_db [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "$build/final.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,4 +1,4 @@
-include = "signoff/rx_lane_allocator.limits.toml"
+include = ["signoff/rx_lane_allocator.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # The bench compiles for about ten minutes at full size, past the default time-outs
 patience = 3
