@@ -190,7 +190,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/checks/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/function
 	$(MAKE) four-state four-state-fault
 
 ci-flow:

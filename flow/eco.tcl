@@ -80,8 +80,6 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco_$c
 # Route the changed nets, fill and connect the supplies
 detailed_route \
   -output_drc $reports/route_drc_eco_$corner.rpt \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -verbose 1
 set fill_cells {}
 foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

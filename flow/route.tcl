@@ -61,8 +61,6 @@ if {$part eq "global"} {
 if {$part eq "detail"} {
   detailed_route \
     -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer M1 \
-    -top_routing_layer M7 \
     -drc_report_iter_step 5 \
     -verbose 1
 
@@ -72,8 +70,6 @@ if {$part eq "detail"} {
     repair_antennas
     detailed_route \
       -output_drc $reports/route_drc.rpt \
-      -bottom_routing_layer M1 \
-      -top_routing_layer M7 \
       -verbose 1
     incr rounds
   }
