@@ -112,10 +112,10 @@ $(B)/5_2_route.odb: $(B)/route.sha256
 
 # Fill, then the final database, DEF and netlist
 $(B)/fill.sha256: $(B)/5_2_route.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/route.tcl,$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/fill.tcl,$(TOOLS))
 
 $(B)/6_final.odb: $(B)/fill.sha256
-	ROUTE_PART=fill $(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/route.tcl
+	$(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/fill.tcl
 	cp $@ $(B)/final.odb
 
 # Stream out with the flow's own merge, which reads the DEF from its results

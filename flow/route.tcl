@@ -1,4 +1,4 @@
-# Routing, fill and the final database
+# Routing
 
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
@@ -13,7 +13,7 @@ define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
-set input [dict get {global 4_cts detail 5_1_grt fill 5_2_route} $part]
+set input [dict get {global 4_cts detail 5_1_grt} $part]
 read_db $build/$input.odb
 set ::clock_tree_built 1
 foreach file $::env(FUNC_SDC) {
@@ -77,16 +77,3 @@ if {$part eq "detail"} {
   write_db $build/5_2_route.odb
   exit
 }
-
-# Fill the empty sites with decaps where they fit and fillers elsewhere
-set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_L
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-report_design_area
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run of the flow. Setup and hold are the worst slack at SS after placement, with ideal clocks, placement parasitics, 5% derates and 10% on the macros. Hold at FF is before any hold repair, which belongs after the clock tree. Overflow is the global placer's estimate of overflowed routing tiles. No run has reached routing, so there is no DRC count yet. Each run that decided something has a record beside this table.
+One row for each run of the flow. Up to P5, setup and hold are the worst slack at SS after placement, with ideal clocks, placement parasitics, 5% derates and 10% on the macros, and hold at FF is before any hold repair. From C1 on, the stage reached gives the database that the figures come from, and clocks are propagated. Overflow is the global placer's estimate of overflowed routing tiles up to P5 and the global router's total from C2 on. Each run that decided something has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,53 @@ One row for each run of the flow. Setup and hold are the worst slack at SS after
      - 
      - 105,368 placed, 13,849 um2 of cells
      - ``P4-hunt-timer-path.rst``
+   * - P6
+     - 337b136
+     - placement
+     - -23.0 / -198.0 (10 endpoints)
+     - ck_half +54.1, ck_quarter +138.7, aclk +468.7
+     - +28.6 / -14.3
+     - 
+     - 
+     - 105,672 placed, 13,894 um2 of cells
+     - 
+   * - C1
+     - 337b136 and edits up to f935c70
+     - clock trees (six attempts on one placement)
+     - -503.6 to -40.1 before repair
+     - 
+     - -689.6 to -258.8 before repair
+     - 
+     - 
+     - 21,324 hold buffers with SS and FF in one session
+     - ``C1-clock-trees.rst``
+   * - G1
+     - f935c70
+     - global route stopped
+     - 
+     - 
+     - 
+     - 132 (probe)
+     - 
+     - 
+     - ``G1-scan-enable-overflow.rst``
+   * - C2
+     - 9b2a8c6
+     - clock trees, setup at SS, hold at FF
+     - -0.2 (SS, after setup repair)
+     - 
+     - +2.7 at FF after hold repair
+     - 
+     - 
+     - 13,538 hold buffers, 28,178 um2
+     - ``C1-clock-trees.rst``
+   * - C2
+     - 765e138
+     - global route and repair at SS
+     - +1.1
+     - 
+     - -11.2 at SS
+     - 0
+     - 
+     - 28,245 um2, 49%
+     - ``G1-scan-enable-overflow.rst``
