@@ -200,10 +200,11 @@ ci-flow:
 # The project's own checks on the routed design, for what signoff does not
 # measure: SLVT share, utilization, routing layers, clock skew, insertion and
 # crossing spread at SS and FF, and a shift through every scan chain
-.PHONY: own-checks check-final clock-report scan-shift scan-shift-fault
+.PHONY: own-checks check-final check-final-fault clock-report scan-shift scan-shift-fault
 own-checks:
 	status=0; \
 	$(MAKE) check-final || status=1; \
+	$(MAKE) check-final-fault || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-fault || status=1; \
@@ -212,6 +213,11 @@ own-checks:
 
 check-final: $(B)/6_final.odb
 	$(OPENROAD) -log $(B)/logs/check_final.log scripts/check_final.tcl
+
+# The final check must fail on a router report with one short
+check-final-fault: $(B)/6_final.odb
+	@printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' > $(B)/reports/route_drc_fault.rpt
+	@if DRC_REPORT=$(B)/reports/route_drc_fault.rpt $(OPENROAD) scripts/check_final.tcl; then echo "check-final: the bad report passed"; exit 1; else echo "check-final: the bad report failed, as it must"; fi
 
 clock-report: $(B)/views/done
 	CLOCK_SPEF=$(B)/views/rx_lane_allocator_SS.spef scripts/clock_report.sh $(B)/final.odb

@@ -61,9 +61,8 @@ puts [format "info  utilization outside the keep-out %.1f%% (cells %.1f um2, mac
   $utilization $cell_area $macro_area $free]
 check {$utilization < 75.0} [format "final utilization %.1f%% below 75%%" $utilization]
 
-# Check that every signal net is routed, and only on M1 to M7
+# Check that every signal net is routed
 set unrouted {}
-set high {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -71,20 +70,47 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {[regexp {^M[89]$|^V[78]$} $layer]} {
-      lappend high [$net getName]
-      break
-    }
   }
 }
 check {[llength $unrouted] == 0} "every signal net routed ([llength $unrouted] unrouted: [lrange $unrouted 0 4])"
+
+# Read the signal wiring from the final DEF, whose NETS section holds the
+# routed segments layer by layer, and find any on M8 or M9
+set def_file [file rootname $final].def
+if {[file tail $def_file] eq "final.def"} {
+  set def_file [file dirname $final]/6_final.def
+}
+if {![file exists $def_file]} {
+  puts "FAIL  missing $def_file"
+  exit 1
+}
+set channel [open $def_file]
+set in_nets 0
+set net_name ""
+set segments 0
+set high {}
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net_name $name
+  }
+  if {[regexp {(ROUTED|NEW) (M\d)} $line -> kind layer]} {
+    incr segments
+    if {$layer in {M8 M9} && [lindex $high end] ne $net_name} {
+      lappend high $net_name
+    }
+  }
+}
+close $channel
+check {$segments > 0} "$segments routed segments read from [file tail $def_file]"
 check {[llength $high] == 0} "no signal on M8 or M9 ([llength $high] nets: [lrange $high 0 4])"
 
 # Count the detailed router's remaining violations

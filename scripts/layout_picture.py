@@ -1,7 +1,8 @@
 """Layout picture
 
-Draws the routed GDS with KLayout's default layer colours, all levels of
-hierarchy, and writes a small PNG for the README.
+Draws the signal metals M2 to M7 of the routed GDS, all levels of
+hierarchy, in KLayout's default colours, and writes a small PNG for the
+README. The cell layers and the M8 and M9 straps would cover the wiring.
 Usage: $PYTHON_EXE scripts/layout_picture.py GDS PNG [WIDTH]
 """
 
@@ -22,6 +23,15 @@ def main():
     view.load_layout(gds, True)
     view.max_hier()
     view.zoom_fit()
+
+    # Show only the signal metals (ASAP7 GDS layers 20 to 70)
+    shown = {20, 30, 40, 50, 60, 70}
+    layers = view.begin_layers()
+    while not layers.at_end():
+        properties = layers.current()
+        properties.visible = properties.source_layer in shown
+        view.set_layer_properties(layers, properties)
+        layers.next()
 
     # Keep the die's 2:1 shape
     box = view.active_cellview().cell.dbbox()

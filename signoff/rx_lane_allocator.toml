@@ -33,3 +33,53 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after global placement"
+
+# Outputs that no map or access can change
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["fec_port[0]", "fec_port[1]", "fec_port[2]", "fec_port[4]", "fec_port[5]", "fec_port[6]", "fec_port[8]", "fec_port[11]", "fec_port[12]", "fec_port[13]", "fec_port[16]", "fec_port[18]"]
+reason = "fec_port gives each output lane the first lane of its port, and ports start on aligned groups, so these bits are 0 under every map"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, and the two byte-address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "protection attributes are ignored: every register is open to every access"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port_align.u_axi_slave.request", "u_port_align.u_axi_bridge_half.acknowledge", "u_port_align.u_axi_bridge_half.half_ready"]
+reason = "toggle handshake of the AXI bridge between aclk and ck_half; each toggle passes a two-flop synchronizer before it is used"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_align.u_axi_slave.access_address", "u_port_align.u_axi_slave.access_data", "u_port_align.u_axi_slave.access_strobe", "u_port_align.u_axi_slave.access_write"]
+reason = "held in aclk from the request toggle until the acknowledge returns, and used in ck_half only after the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_align.u_axi_bridge_half.response_data", "u_port_align.u_axi_bridge_half.response_error"]
+reason = "held in ck_half from the acknowledge toggle until the next request, and loaded in aclk only after the synchronized acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins into the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_half_sync.plain_stage[1]"]
+modes = ["func"]
+reason = "the ck_half reset is released into the aclk domain through the lane_axi reset synchronizer"
