@@ -1744,6 +1744,42 @@ module rx_lane_allocator_tb;
       if (bad[6] != 14 || losses[6] != 3) fail($sformatf("slot 0 of lane 6 missed two markers alone: BAD_MARKERS[6] %0d LOCK_LOSSES[6] %0d", bad[6], losses[6]));
       wait_port_valid(0, 8 * spacing + 1500);
     end
+
+    // Move lane 6 by five bits behind a one-cycle signal drop. In either step direction the lane needs exactly five
+    // offset steps, then three markers, so its lock falls in a window of the hunt timer. The drop comes 56 cycles
+    // after a marker, so that no candidate of it can still reach a cleared context and start a verify.
+    $display("[%0.3f ns] lane 6 moved by five bits", $realtime);
+    begin
+      logic [31:0] locked;
+      longint      pulse_cycle;
+      longint      earliest;
+      longint      latest;
+      longint      marker_cycles;
+      marker_cycles = (2 * spacing + 4) / 5;
+      period = floor_div(source_index(), spacing) + 1;
+      pulse_cycle = marker_end_cycle(6, period * spacing) + 56;
+      earliest = pulse_cycle - 4 + 5 * (4 * spacing + 640) / 10 + 2 * (marker_cycles - 1);
+      latest = pulse_cycle + 10 + 5 * (4 * spacing + 680) / 10 + 3 * marker_cycles + 2 + 60;
+      drop_allowed[0] = 1'b1;
+      pulse_signal(8'h40, pulse_cycle);
+      tx_delay[6] = tx_delay[6] + 5;
+      tx_change_cycle = lane_cycle;
+
+      // Expect no context of lane 6 locked in a read that ends before the earliest lock
+      wait_until_cycle(earliest - 40);
+      read_value(ADDR_LOCKED, locked);
+      if (lane_cycle > earliest) fail("stimulus: LOCKED read before the earliest lock of lane 6 came too late");
+      if (locked[27:24] != 4'b0000) fail($sformatf("LOCKED %h: lane 6 locked within %0d cycles of a five-bit move, five hunt steps need %0d",
+                                                    locked, lane_cycle - pulse_cycle, earliest - pulse_cycle));
+
+      // Expect all four locked in a read that starts after the latest lock
+      wait_until_cycle(latest);
+      read_value(ADDR_LOCKED, locked);
+      if (locked[27:24] != 4'b1111) fail($sformatf("LOCKED %h: lane 6 not locked %0d cycles after a five-bit move, five hunt steps and three markers take at most %0d",
+                                                    locked, lane_cycle - pulse_cycle, latest - pulse_cycle));
+      wait_port_valid(0, acquire_cycles(spacing));
+      check_port_registers(0, grid);
+    end
   endtask
 
   // All 32 markers in one cycle, back-to-back candidates and queue overflow
@@ -2017,8 +2053,27 @@ module rx_lane_allocator_tb;
     fork
       begin : place_pairs
         longint pair_index;
+        longint early_index;
+        longint follow_index;
+        longint release_cycle;
+        longint last_bit;
         @(posedge lane_rst_n);
+        release_cycle = lane_cycle;
         for (int e = 0; e < 4; e++) begin
+          // Put markers on the FEC lanes of the lane whose last bit is on the pins before the lane domain can leave
+          // reset, and a later marker on each. A context that took the early one would count the later one as bad.
+          for (int f = 0; f < 4; f++) begin
+            early_index = index_at_cycle(2 * e + 1, f, release_cycle + 2);
+            last_bit = symbol_bit_time(physical_symbol(early_index, f, tx_rotation[2*e+1], tx_skew[2*e+1][f]) + 16, tx_delay[2*e+1]) + 9;
+            if (floor_div(last_bit, 100) > release_cycle + 3) continue;
+            add_marker_run(key, 8 * e + 4 + f, 8 * e + 4 + f, early_index, early_index + 4);
+            if (f != e) begin
+              follow_index = index_at_cycle(2 * e + 1, f, release_cycle + 40 + 4 * e);
+              add_marker_run(key, 8 * e + 4 + f, 8 * e + 4 + f, follow_index, follow_index + 4);
+            end
+            $display("[%0.3f ns] marker on FEC lane %0d ends in pin cycle %0d, lane_rst_n rose in cycle %0d", $realtime, 8 * e + 4 + f,
+                     floor_div(last_bit, 100), release_cycle);
+          end
           pair_index = index_at_cycle(2 * e + 1, e, lane_cycle + 14 + 4 * e);
           add_marker_run(key, 8 * e + 4 + e, 8 * e + 4 + e, pair_index, pair_index + 4);
           add_marker_run(key, 8 * e + 4 + e, 8 * e + 4 + e, pair_index + 10, pair_index + 14);
@@ -2028,7 +2083,8 @@ module rx_lane_allocator_tb;
     start_run();
     wait_cycles(100);
 
-    // Count the second marker of each pair once, before the first true marker arrives
+    // Count the second marker of each pair once, before the first true marker arrives, and no bad marker from the
+    // markers that reached the pins in reset
     $display("[%0.3f ns] marker pairs from hunt on lanes 1, 3, 5 and 7", $realtime);
     for (int l = 0; l < LANES; l++) begin
       read_value(ADDR_BAD_MARKERS + 16'(4 * l), value);
