@@ -136,3 +136,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 28,245 um2, 49%
      - ``G1-scan-enable-overflow.rst``
+   * - C2
+     - 765e138 (route), 823d14e (fill and GDS)
+     - detailed route, fill, GDS, signoff groups
+     - SS -5.6 (1 endpoint); TT and FF met
+     - ck_half, ck_quarter, aclk met at every corner
+     - func: SS -13.4, TT -30.3, FF -45.0 (208 endpoints); shift hold and removal fail
+     - 0
+     - 0 from the router; signoff drc below
+     - 114,480 cells, 50.0% without the keep-out
+     - ``C1-clock-trees.rst``

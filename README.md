@@ -2,33 +2,43 @@
 
 The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes from the SerDes quad's digital PMA, each carrying four symbol-interleaved FEC lanes, locks the alignment markers of all 32 FEC lanes, removes up to 100 ns of skew, puts each port's FEC lanes in order and hands the RS(544,514) decoder 1,600 bits per ck_half cycle. The breakout map runs the eight lanes as 1x800G, 2x400G, 4x200G, 8x100G or a mix on aligned groups, and moves one port's lanes without touching the others. The block is hardened flat in ASAP7 at 1.0625 GHz with 11 SRAM macros.
 
-![Placed rx_lane_allocator](doc/images/placement.png)
+![Routed rx_lane_allocator, signal metals M2 to M7](doc/images/layout.png)
 
-The picture shows the cell density after placement in run P5 (see `runs/`), as written by `flow/report.tcl`: the eight deskew macros in two mirrored banks, the context and queue macros in the centre column, and the keep-out for the SerDes PLL at the middle of the south edge.
+The picture shows the signal metals M2 to M7 of the routed GDS of run C2 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** The design has been taken through placement only. Clock trees, routing, GDS and a whole `signoff` run are open (see Open items).
+**Status: not signed off.** Run C2 (commit `765e138` for the flow through detailed routing, `823d14e` for fill and GDS) took the frozen RTL to a routed, filled GDS with no routing violation. Its sign-off checks ran in groups, each in its own folder, not as one whole `signoff run`, and several fail (see Closed and open). The block is flat, so there is one level and no hierarchical timing.
+
+**RTL freeze.** The RTL is frozen at commit `337b136`. Later changes to the bench, constraints and flow leave `rtl/` as it is there.
 
 ## Targets and results
 
-Placement figures come from commit `bd6e14f` (run P5). Bench, mutant and `signoff --early` figures come from a clean CI run of commit `b554e91`, and coverage from a run of the same bench. Each row names the run that made it.
+Layout figures come from run C2 and its sign-off groups, bench figures from `signoff --only design,bench` and coverage and mutant figures from `signoff --only coverage,mutants`, all on the frozen RTL. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
-| Bench runs | all pass, under 40 s together | 12 of 12, 8.1 s | `make bench` |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make ci` |
-| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage` (not in CI until RTL freeze) |
+| Bench runs | all pass, under 40 s together | 12 of 12, 4.5 s of simulation | `signoff --only design,bench` on commit `0ebe689` |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `signoff --only coverage,mutants` on the bench of commit `6b89a5d` |
+| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage,mutants` (in CI from RTL freeze) |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
-| Synthesized cells | about 52,000 (ceiling 104,000) | 93,758 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`) | synthesis of P5 |
-| Setup at SS, ck_lane, after placement | WNS within about 5% of 941 ps (-47 ps) | -4.1 ps, TNS -8.4 ps, 3 endpoints | placement P5 |
-| Setup at SS, ck_half, ck_quarter, aclk | met | +116.6, +100.3, +520.6 ps | placement P5 |
-| Hold at SS and FF | met | SS +26.0 ps; FF -15.7 ps on 968 ck_lane endpoints, before clock trees and hold repair | placement P5 |
-| SLVT share of cells | at most 28% | 7.9% | placement P5 |
-| Starting utilization without the keep-out | 46% | 46.2% at the floorplan, 47.6% after placement | floorplan P5 |
-| Outline | 2:1 | 341.28 x 170.64 um | floorplan P5 |
-| Skew, insertion, crossing spread | 80 ps, 350/420 ps, 80 ps | not measured | needs clock trees |
-| Static IR drop | 3% per rail | not measured | needs routing |
-| Sign-off in every mode and corner | SIGNOFF PASS | not run | needs GDS |
+| Synthesized cells | about 52,000 (ceiling 104,000) | 93,657 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`); signoff `size` passes | synthesis of C2 |
+| Outline | 2:1, 46% starting utilization without the keep-out | 341.28 x 170.64 um, 46.3% at the floorplan | floorplan of C2 |
+| Utilization without the keep-out, final | none | 50.0% (114,480 cells, 13,538 of them hold buffers) | `make check-final`, C2 |
+| SLVT share of cells | at most 28% | 8.1% | `make check-final`, C2 |
+| Global route overflow | none before detailed routing | 0 on every layer | C2 |
+| Detailed route violations | none | 0 after 7 passes (82 minutes, 12 threads) | C2 |
+| Setup, func mode | met at SS, TT, FF | SS -5.6 ps on 1 of 33,940 endpoints; TT and FF met | signoff `slack`, C2 |
+| Hold, func mode | met at SS, TT, FF | SS -13.4 ps (4 endpoints), TT -30.3 ps (18), FF -45.0 ps (208); the worst at each corner is a scan input of a front-end pin register | signoff `slack`, C2 |
+| Hold, shift mode | met | SS -275.6 ps (660 endpoints), TT -226.1 ps (858), FF -201.7 ps (1,666); output hold -175.7 ps (40 ports); removal -33.4 ps (4) | signoff `slack`, C2 |
+| Slew and capacitance | Liberty and SDC limits | slew over on 990 pins at SS (worst 495 ps against 320 ps), 33 at FF, 1 at TT; capacitance over on 1 pin (23.6 fF against 23.0 fF) | signoff `electrical`, C2 |
+| Skew within each domain | 80 ps | ck_lane 96.5 ps at SS and 92.6 ps at FF (the deskew macros' clock pins are the latest sinks; flops alone 77 ps at SS on the tree database); ck_half 66.0 / 44.5, ck_quarter 9.6 / 10.9, aclk 7.2 / 8.0 | `make clock-report`, C2 |
+| Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 425.8 ps, ck_half 432.7 ps, ck_quarter 360.7 ps; at FF 297.9, 273.9 and 222.2 ps | `make clock-report`, C2 |
+| Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | 69.4 ps at SS and 74.6 ps at FF, worst over 2,762 crossing endpoints (spread list in `build/flow/reports/clock_spread_SS.txt` and `_FF.txt`, a hand-off view) | `make clock-report`, C2 |
+| Static IR drop | 3% per rail | IR_LINE | signoff `ir`, C2 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC_LINE; LVS passes | signoff `drc`, `lvs`, C2 |
+| Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, C2 |
+| Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault` |
+| Sign-off in every mode and corner | SIGNOFF PASS | not run as one whole run; groups listed below | C2 |
 
 ## Using it
 
@@ -49,20 +59,20 @@ The specification is in `doc/` (reStructuredText): `specification.rst` for the d
 
 Closed:
 
-- Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run.
-- Both Murphi models pass (`make model`), and each fault variant fails (`make model-faults`). Their three findings are in the RTL and the specification.
-- Full-size RTL of every unit, own models of the three macros, and the self-checking testbench with its reference model. All twelve bench runs pass, coverage and mutants pass, and the four-state reset simulation passes and fails on a missing reset.
-- Constraints for the func and shift modes, with every exception in `doc/exceptions.rst`. `signoff --early` on the placed database passes lock, placement (taps), constrained, exceptions and sdc in both modes and at every corner (SIGNOFF PARTIAL, as an early run can give at best).
-- Synthesis, floorplan (2:1, keep-out, mirrored deskew banks, clock root north of the keep-out), pins with the pin order, power grid M1 and M5 to M9, scan swap and 16 per-domain chains, placement with repair. Placed setup at SS is within 5% of the period on ck_lane and met on every other clock. The flow checks and the floorplan check pass, and each was seen to fail on a bad input.
+- Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run, and both Murphi models with their fault variants (`make model`, `make model-faults`).
+- Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS). The two other planned changes (event counts and a dedicated release flop) were not made, because no report called for them: ck_half setup after routing is met.
+- The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 15 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
+- Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees (`runs/C1-clock-trees.rst`), global route with no overflow (`runs/G1-scan-enable-overflow.rst`), detailed route with no violation, fill, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
+- signoff groups that pass on run C2: size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, lvs, parasitics, corners, and the earlier lock, design and bench. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
-Open:
+Open (each miss stands in `signoff/pending`):
 
-- Mutants pass (27 of 30 and 17 of 20). Of the survivors, the AXI slave's stale-ready guard cannot be reached while aclk and ck_half run at one frequency, a marker-time top bit needs 3.4 million cycles, and the word-time reset value shifts every time alike. Three control survivors change behaviour that the specification leaves open: how soon the slave accepts after a lane reset, whether a marker on the pins during reset is seen, and whether a port evaluation aborts in the cycle of a map write that does not concern it.
-- Design fault found by the bench: when a marker arrives late but on the next expected time, the lock engine counts the missed marker in `BAD_MARKERS` but clears its bad count, so four missed markers in a row can leave a context locked if the idle sweep misses its window. The bench's check of four missed markers passes at its present timing, which hides it. The fix belongs in `lock_engine` before RTL freeze.
-- `port_move` fails when every flop starts at one (as gate simulation starts): while lanes 4 to 7 relock they can catch a marker of the old stream, and the bench's `BAD_MARKERS` check on those lanes depends on that timing. The specification allows such counts, so the bench check needs the allowance before gate simulation runs.
-- The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, and the delay from a clear or a move to `LOCKED` and `fec_valid`. The bench allows 10 to 30 cycles for the last.
-- The synthesized netlist has 93,758 cells against the plan's 52,000. ASAP7 has no 2:1 mux, and the crossbar, fine deskew and shifter selects take two to three cells per mux input (`runs/S1-first-synthesis.rst`). It is below the ceiling of 104,000.
-- ck_lane misses setup at SS by 4.1 ps on 3 endpoints after placement. Two RTL changes are planned before RTL freeze: register the event counts in ck_half before the saturating add, and release the divided domains' synchronizers from a dedicated flop.
-- FF hold on ck_lane (-15.7 ps, mostly the front ends' write data into the deskew macros) waits for the clock tree and hold repair.
-- The placer estimates 2.0% overflowed tiles, in the centre column where the two banks' deskew buses meet the crossbar. Global routing has not been run.
-- Not started: clock tree synthesis with the skew, insertion and spread scripts, routing, GDS, ECO, the scan shift simulation, the hand-off views and a whole `signoff` run. The block is flat, so there is one level and no hierarchical timing.
+- Not signed off. The sign-off checks ran as groups on one database; a whole `signoff run` has not been made, and `make signoff` has not been run from a clean checkout.
+- Setup at SS misses by 5.6 ps on one endpoint, and func hold misses at every corner (worst -45.0 ps on 208 endpoints at FF). Hold was repaired after the tree on placement estimates; the ECO stage (`flow/eco.tcl`, repair on extracted parasitics with incremental routing) is written but has not been run.
+- Shift mode: hold misses on 660 to 1,666 endpoints (worst -275.6 ps), output hold on 40 ports and removal on 4 reset-synchronizer pins. In shift mode every domain runs on scan_clk through trees balanced for their functional clocks, and the flow repairs hold in func mode only.
+- Slew over its Liberty limit on 990 pins at SS and capacitance on one pin: the flow's last repair_design ran on global-route estimates.
+- Clock targets: ck_lane skew 96.5 ps at SS and 92.6 ps at FF against 80 ps, because the deskew macros' clock pins are the latest sinks; insertion at SS 425.8 ps on ck_lane against 350 ps and 432.7 ps on ck_half against 420 ps. The crossing spread, which the timing depends on, is within 80 ps at both corners.
+- The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
+- The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, the delay from a clear or a move to `LOCKED` and `fec_valid`, how soon the AXI slave accepts after a lane reset, and whether a port whose alignment is in progress restarts on a map write that does not move it. Control mutants 99 and 106 change only these. Mutant 100 (a marker compare enabled before the word timer is primed) needs a lane delay that the bench does not yet use.
+- `LANE_NUMBER` is described in the interface as the number last locked, while the lock engine posts the number of every accepted marker, including the first in hunt. The specification and the RTL disagree here; mutant 94 changes only this.
+
