@@ -34,7 +34,8 @@ Layout figures come from run C2 and its sign-off groups, bench figures from `sig
 | Skew within each domain | 80 ps | ck_lane 96.5 ps at SS and 92.6 ps at FF (the deskew macros' clock pins are the latest sinks; flops alone 77 ps at SS on the tree database); ck_half 66.0 / 44.5, ck_quarter 9.6 / 10.9, aclk 7.2 / 8.0 | `make clock-report`, C2 |
 | Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 425.8 ps, ck_half 432.7 ps, ck_quarter 360.7 ps; at FF 297.9, 273.9 and 222.2 ps | `make clock-report`, C2 |
 | Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | 69.4 ps at SS and 74.6 ps at FF, worst over 2,762 crossing endpoints (spread list in `build/flow/reports/clock_spread_SS.txt` and `_FF.txt`, a hand-off view) | `make clock-report`, C2 |
-| Static IR drop | 3% per rail | IR_LINE | signoff `ir`, C2 |
+| Power on the workload, TT | none | 122.8 mW (macros 67.3, clock 10.6, leakage 1.6) | signoff `power`, C2 |
+| Static IR drop | 3% per rail | 22.4% on VDD and 22.2% on VSS at the lock-context macro's supply pin; 7.5% at the worst standard cell, 2.0% median | signoff `ir`, C2, fed at 31 points per rail (`signoff/power_sources.toml`) |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC_LINE; LVS passes | signoff `drc`, `lvs`, C2 |
 | Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, C2 |
 | Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault` |
@@ -63,7 +64,7 @@ Closed:
 - Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS). The two other planned changes (event counts and a dedicated release flop) were not made, because no report called for them: ck_half setup after routing is met.
 - The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 15 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
 - Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees (`runs/C1-clock-trees.rst`), global route with no overflow (`runs/G1-scan-enable-overflow.rst`), detailed route with no violation, fill, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
-- signoff groups that pass on run C2: size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, lvs, parasitics, corners, and the earlier lock, design and bench. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
+- signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, lvs, parasitics, corners, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
 Open (each miss stands in `signoff/pending`):
 
@@ -71,6 +72,7 @@ Open (each miss stands in `signoff/pending`):
 - Setup at SS misses by 5.6 ps on one endpoint, and func hold misses at every corner (worst -45.0 ps on 208 endpoints at FF). Hold was repaired after the tree on placement estimates; the ECO stage (`flow/eco.tcl`, repair on extracted parasitics with incremental routing) is written but has not been run.
 - Shift mode: hold misses on 660 to 1,666 endpoints (worst -275.6 ps), output hold on 40 ports and removal on 4 reset-synchronizer pins. In shift mode every domain runs on scan_clk through trees balanced for their functional clocks, and the flow repairs hold in func mode only.
 - Slew over its Liberty limit on 990 pins at SS and capacitance on one pin: the flow's last repair_design ran on global-route estimates.
+- Static IR drop of 22.4% at the lock-context macro and 7.5% at the worst cell, against 3%. The feed points are one per rail at every M8 and M9 crossing (43.2 um apart). The worst cells sit beside the queue and context macros in the centre column (near x = 180 um, y = 67 um), and each macro draws its current through one supply node in the analysis. The grid there and the macro grids are the first suspects; the cause has not been analysed yet, and any fix is a new floorplan stage.
 - Clock targets: ck_lane skew 96.5 ps at SS and 92.6 ps at FF against 80 ps, because the deskew macros' clock pins are the latest sinks; insertion at SS 425.8 ps on ck_lane against 350 ps and 432.7 ps on ck_half against 420 ps. The crossing spread, which the timing depends on, is within 80 ps at both corners.
 - The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, the delay from a clear or a move to `LOCKED` and `fec_valid`, how soon the AXI slave accepts after a lane reset, and whether a port whose alignment is in progress restarts on a map write that does not move it. Control mutants 99 and 106 change only these. Mutant 100 (a marker compare enabled before the word timer is primed) needs a lane delay that the bench does not yet use.
