@@ -30,6 +30,7 @@ Layout figures come from run C2 and its sign-off groups, bench figures from `sig
 | Setup, func mode | met at SS, TT, FF | SS -5.6 ps on 1 of 33,940 endpoints; TT and FF met | signoff `slack`, C2 |
 | Hold, func mode | met at SS, TT, FF | SS -13.4 ps (4 endpoints), TT -30.3 ps (18), FF -45.0 ps (208); the worst at each corner is a scan input of a front-end pin register | signoff `slack`, C2 |
 | Hold, shift mode | met | SS -275.6 ps (660 endpoints), TT -226.1 ps (858), FF -201.7 ps (1,666); output hold -175.7 ps (40 ports); removal -33.4 ps (4) | signoff `slack`, C2 |
+| Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | clock slew 154.9 ps on 39 pins at TT; port skew 47.8 ps against 47.1 ps on 16 of 808 ck_lane port registers at FF, and 317.0 ps against 250 ps on 99 scan_clk port registers in shift at SS | signoff `clocks`, C2 |
 | Slew and capacitance | Liberty and SDC limits | slew over on 990 pins at SS (worst 495 ps against 320 ps), 33 at FF, 1 at TT; capacitance over on 1 pin (23.6 fF against 23.0 fF) | signoff `electrical`, C2 |
 | Skew within each domain | 80 ps | ck_lane 96.5 ps at SS and 92.6 ps at FF (the deskew macros' clock pins are the latest sinks; flops alone 77 ps at SS on the tree database); ck_half 66.0 / 44.5, ck_quarter 9.6 / 10.9, aclk 7.2 / 8.0 | `make clock-report`, C2 |
 | Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 425.8 ps, ck_half 432.7 ps, ck_quarter 360.7 ps; at FF 297.9, 273.9 and 222.2 ps | `make clock-report`, C2 |
@@ -64,14 +65,14 @@ Closed:
 - Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS). The two other planned changes (event counts and a dedicated release flop) were not made, because no report called for them: ck_half setup after routing is met.
 - The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 15 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
 - Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees (`runs/C1-clock-trees.rst`), global route with no overflow (`runs/G1-scan-enable-overflow.rst`), detailed route with no violation, fill, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
-- signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, lvs, parasitics, corners, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
+- signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, lvs, parasitics, corners, sdc, constrained, exceptions, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
 Open (each miss stands in `signoff/pending`):
 
 - Not signed off. The sign-off checks ran as groups on one database; a whole `signoff run` has not been made, and `make signoff` has not been run from a clean checkout.
 - Setup at SS misses by 5.6 ps on one endpoint, and func hold misses at every corner (worst -45.0 ps on 208 endpoints at FF). Hold was repaired after the tree on placement estimates; the ECO stage (`flow/eco.tcl`, repair on extracted parasitics with incremental routing) is written but has not been run.
 - Shift mode: hold misses on 660 to 1,666 endpoints (worst -275.6 ps), output hold on 40 ports and removal on 4 reset-synchronizer pins. In shift mode every domain runs on scan_clk through trees balanced for their functional clocks, and the flow repairs hold in func mode only.
-- Slew over its Liberty limit on 990 pins at SS and capacitance on one pin: the flow's last repair_design ran on global-route estimates.
+- Slew over its Liberty limit on 990 pins at SS and capacitance on one pin: the flow's last repair_design ran on global-route estimates. Clock-pin slew is over 60 ps on 39 pins at TT (worst 154.9 ps), and port-register skew misses on 16 ck_lane port registers at FF (47.8 ps against 47.1 ps) and on 99 scan_clk port registers in shift mode (317.0 ps against 250 ps).
 - Static IR drop of 22.4% at the lock-context macro and 7.5% at the worst cell, against 3%. The feed points are one per rail at every M8 and M9 crossing (43.2 um apart). The worst cells sit beside the queue and context macros in the centre column (near x = 180 um, y = 67 um), and each macro draws its current through one supply node in the analysis. The grid there and the macro grids are the first suspects; the cause has not been analysed yet, and any fix is a new floorplan stage.
 - Clock targets: ck_lane skew 96.5 ps at SS and 92.6 ps at FF against 80 ps, because the deskew macros' clock pins are the latest sinks; insertion at SS 425.8 ps on ck_lane against 350 ps and 432.7 ps on ck_half against 420 ps. The crossing spread, which the timing depends on, is within 80 ps at both corners.
 - The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
