@@ -143,6 +143,6 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - ck_half, ck_quarter, aclk met at every corner
      - func: SS -13.4, TT -30.3, FF -45.0 (208 endpoints); shift hold and removal fail
      - 0
-     - 0 from the router; signoff drc below
+     - 0 from the router; signoff drc passes
      - 114,480 cells, 50.0% without the keep-out
      - ``C1-clock-trees.rst``

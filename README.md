@@ -37,10 +37,10 @@ Layout figures come from run C2 and its sign-off groups, bench figures from `sig
 | Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | 69.4 ps at SS and 74.6 ps at FF, worst over 2,762 crossing endpoints (spread list in `build/flow/reports/clock_spread_SS.txt` and `_FF.txt`, a hand-off view) | `make clock-report`, C2 |
 | Power on the workload, TT | none | 122.8 mW (macros 67.3, clock 10.6, leakage 1.6) | signoff `power`, C2 |
 | Static IR drop | 3% per rail | 22.4% on VDD and 22.2% on VSS at the lock-context macro's supply pin; 7.5% at the worst standard cell, 2.0% median | signoff `ir`, C2, fed at 31 points per rail (`signoff/power_sources.toml`) |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC_LINE; LVS passes | signoff `drc`, `lvs`, C2 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC passes on the 126 of 630 windows that the deck drew (41,330 markers in 18 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, C2 |
 | Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, C2 |
 | Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault` |
-| Sign-off in every mode and corner | SIGNOFF PASS | not run as one whole run; groups listed below | C2 |
+| Sign-off in every mode and corner | SIGNOFF PASS | not run as one whole run; by groups, slack, clocks, electrical and ir fail (see Closed and open) | C2 |
 
 ## Using it
 
@@ -65,7 +65,7 @@ Closed:
 - Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS). The two other planned changes (event counts and a dedicated release flop) were not made, because no report called for them: ck_half setup after routing is met.
 - The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 15 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
 - Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees (`runs/C1-clock-trees.rst`), global route with no overflow (`runs/G1-scan-enable-overflow.rst`), detailed route with no violation, fill, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
-- signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, lvs, parasitics, corners, sdc, constrained, exceptions, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
+- signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, drc, lvs, parasitics, corners, sdc, constrained, exceptions, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
 Open (each miss stands in `signoff/pending`):
 
