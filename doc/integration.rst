@@ -43,7 +43,27 @@ The port delays in these files use the mean clock arrival at the block's registe
 Hand-off views
 --------------
 
-The Makefile is to build the GDS, LEF, Liberty per corner, the netlist, SPEF and the per-mode SDC, together with the pin order and the crossing spread report. At this stage the flow ends at placement, so only the pin order exists. Until the block is routed, plan the chip with the outline and pin sides above and treat any timing figure as an estimate.
+``make gds`` writes ``build/flow/final.gds``, and ``make views`` writes the other views into ``build/flow/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Abstract
+     - ``rx_lane_allocator.lef``
+   * - Timing model, one per corner (SS, TT, FF), each written in a session with that corner alone
+     - ``rx_lane_allocator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - Parasitics of the routed wires, one per corner
+     - ``rx_lane_allocator_SS.spef``, ``_TT.spef``, ``_FF.spef``
+   * - Netlist
+     - ``rx_lane_allocator.v``
+   * - Constraints of each mode
+     - ``func/*.sdc``, ``shift/*.sdc``
+   * - Pin order
+     - ``pin_order.csv``
+
+The timing models are written from constraints without the driving cells, so that the clock port's driver is not counted into every arc. ``make clock-report`` writes the crossing spread list, one line per capture endpoint with its launch pin and both arrivals, to ``build/flow/reports/clock_spread_SS.txt`` and ``clock_spread_FF.txt``. The block is not signed off: use these views for planning, and read the open items in the README before you close timing at the top.
 
 Scan
 ----
