@@ -23,7 +23,7 @@ Layout figures come from run C2 and its sign-off groups, bench figures from `sig
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,657 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`); signoff `size` passes | synthesis of C2 |
 | Outline | 2:1, 46% starting utilization without the keep-out | 341.28 x 170.64 um, 46.3% at the floorplan | floorplan of C2 |
-| Utilization without the keep-out, final | none | 50.0% (114,480 cells, 13,538 of them hold buffers) | `make check-final`, C2 |
+| Utilization without the keep-out, final | none | 50.0% (114,480 cells, with the 13,538 hold buffers inserted after the clock tree) | `make check-final`, C2 |
 | SLVT share of cells | at most 28% | 8.1% | `make check-final`, C2 |
 | Global route overflow | none before detailed routing | 0 on every layer | C2 |
 | Detailed route violations | none | 0 after 7 passes (82 minutes, 12 threads) | C2 |
@@ -32,11 +32,11 @@ Layout figures come from run C2 and its sign-off groups, bench figures from `sig
 | Hold, shift mode | met | SS -275.6 ps (660 endpoints), TT -226.1 ps (858), FF -201.7 ps (1,666); output hold -175.7 ps (40 ports); removal -33.4 ps (4) | signoff `slack`, C2 |
 | Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | clock slew 154.9 ps on 39 pins at TT; port skew 47.8 ps against 47.1 ps on 16 of 808 ck_lane port registers at FF, and 317.0 ps against 250 ps on 99 scan_clk port registers in shift at SS | signoff `clocks`, C2 |
 | Slew and capacitance | Liberty and SDC limits | slew over on 990 pins at SS (worst 495 ps against 320 ps), 33 at FF, 1 at TT; capacitance over on 1 pin (23.6 fF against 23.0 fF) | signoff `electrical`, C2 |
-| Skew within each domain | 80 ps | ck_lane 96.5 ps at SS and 92.6 ps at FF (the deskew macros' clock pins are the latest sinks; flops alone 77 ps at SS on the tree database); ck_half 66.0 / 44.5, ck_quarter 9.6 / 10.9, aclk 7.2 / 8.0 | `make clock-report`, C2 |
+| Skew within each domain | 80 ps | ck_lane 96.5 ps at SS and 92.6 ps at FF (the deskew macros' clock pins are the latest sinks); ck_half 66.0 / 44.5, ck_quarter 9.6 / 10.9, aclk 7.2 / 8.0 | `make clock-report`, C2 |
 | Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 425.8 ps, ck_half 432.7 ps, ck_quarter 360.7 ps; at FF 297.9, 273.9 and 222.2 ps | `make clock-report`, C2 |
 | Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | 69.4 ps at SS and 74.6 ps at FF, worst over 2,762 crossing endpoints (spread list in `build/flow/reports/clock_spread_SS.txt` and `_FF.txt`, a hand-off view) | `make clock-report`, C2 |
 | Power on the workload, TT | none | 122.8 mW (macros 67.3, clock 10.6, leakage 1.6) | signoff `power`, C2 |
-| Static IR drop | 3% per rail | 22.4% on VDD and 22.2% on VSS at the lock-context macro's supply pin; 7.5% at the worst standard cell, 2.0% median | signoff `ir`, C2, fed at 31 points per rail (`signoff/power_sources.toml`) |
+| Static IR drop | 3% per rail | 22.4% on VDD and 22.2% on VSS at the lock-context macro's supply node; 7.5% at the worst standard cell, 2.0% median | signoff `ir`, C2, fed at 31 points per rail (`signoff/power_sources.toml`) |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | DRC passes on the 126 of 630 windows that the deck drew (41,330 markers in 18 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, C2 |
 | Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, C2 |
 | Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault` |
@@ -77,5 +77,5 @@ Open (each miss stands in `signoff/pending`):
 - Clock targets: ck_lane skew 96.5 ps at SS and 92.6 ps at FF against 80 ps, because the deskew macros' clock pins are the latest sinks; insertion at SS 425.8 ps on ck_lane against 350 ps and 432.7 ps on ck_half against 420 ps. The crossing spread, which the timing depends on, is within 80 ps at both corners.
 - The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, the delay from a clear or a move to `LOCKED` and `fec_valid`, how soon the AXI slave accepts after a lane reset, and whether a port whose alignment is in progress restarts on a map write that does not move it. Control mutants 99 and 106 change only these. Mutant 100 (a marker compare enabled before the word timer is primed) needs a lane delay that the bench does not yet use.
-- `LANE_NUMBER` is described in the interface as the number last locked, while the lock engine posts the number of every accepted marker, including the first in hunt. The specification and the RTL disagree here; mutant 94 changes only this.
+- `LANE_NUMBER` is described in the interface as the number last locked, but in a bench probe it followed the number of every accepted marker, including the first one in hunt, about 45 to 90 cycles after a lane's numbers changed. The specification and the RTL disagree here, and control mutant 94 changes only this. The RTL is frozen, so the decision is open.
 
