@@ -146,3 +146,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 from the router; signoff drc passes
      - 114,480 cells, 50.0% without the keep-out
      - ``C1-clock-trees.rst``
+   * - E1
+     - 89a13ac
+     - ECO at FF on the C2 database, stopped
+     - 
+     - 
+     - FF -28.0 before (OpenROAD's own extraction; signoff gives -45.0)
+     - incremental global route failed (GRT-0116)
+     - 
+     - 29 hold buffers, 1,000 nets to route again
+     - 

@@ -70,7 +70,7 @@ Closed:
 Open (each miss stands in `signoff/pending`):
 
 - Not signed off. The sign-off checks ran as groups on one database; a whole `signoff run` has not been made, and `make signoff` has not been run from a clean checkout.
-- Setup at SS misses by 5.6 ps on one endpoint, and func hold misses at every corner (worst -45.0 ps on 208 endpoints at FF). Hold was repaired after the tree on placement estimates; the ECO stage (`flow/eco.tcl`, repair on extracted parasitics with incremental routing) is written but has not been run.
+- Setup at SS misses by 5.6 ps on one endpoint, and func hold misses at every corner (worst -45.0 ps on 208 endpoints at FF). Hold was repaired after the tree on placement estimates; the ECO stage (`flow/eco.tcl`, repair on extracted parasitics with incremental routing) was tried once at FF (run E1): it inserted 29 hold buffers for 642 endpoints, and its incremental global route then stopped with congestion (GRT-0116) on the 1,000 nets it had torn up, so no ECO database exists yet.
 - Shift mode: hold misses on 660 to 1,666 endpoints (worst -275.6 ps), output hold on 40 ports and removal on 4 reset-synchronizer pins. In shift mode every domain runs on scan_clk through trees balanced for their functional clocks, and the flow repairs hold in func mode only.
 - Slew over its Liberty limit on 990 pins at SS and capacitance on one pin: the flow's last repair_design ran on global-route estimates. Clock-pin slew is over 60 ps on 39 pins at TT (worst 154.9 ps), and port-register skew misses on 16 ck_lane port registers at FF (47.8 ps against 47.1 ps) and on 99 scan_clk port registers in shift mode (317.0 ps against 250 ps).
 - Static IR drop of 22.4% at the lock-context macro and 7.5% at the worst cell, against 3%. The feed points are one per rail at every M8 and M9 crossing (43.2 um apart). The worst cells sit beside the queue and context macros in the centre column (near x = 180 um, y = 67 um), and each macro draws its current through one supply node in the analysis. The grid there and the macro grids are the first suspects; the cause has not been analysed yet, and any fix is a new floorplan stage.
