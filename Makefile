@@ -191,7 +191,8 @@ ci:
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/checks/function
-	$(MAKE) four-state four-state-fault
+	$(MAKE) four-state
+	$(MAKE) four-state-fault
 
 ci-flow:
 	$(MAKE) flow-ci
@@ -208,7 +209,8 @@ own-checks:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) scan-shift-fault || status=1; \
-	$(MAKE) four-state four-state-fault || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) four-state-fault || status=1; \
 	exit $$status
 
 check-final: $(B)/6_final.odb

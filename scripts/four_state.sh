@@ -3,7 +3,8 @@
 # Usage: scripts/four_state.sh [+bad_input]
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/four_state
+# Keep the bad-input run in a folder of its own, so that both can run at once
+out=build/four_state${1:+_bad_input}
 mkdir -p "$out"
 
 # Compile the RTL with the macro and clock-gate models
