@@ -20,7 +20,7 @@ done
 out=$(realpath -m "${SCAN_SHIFT_BUILD:-$(dirname "$0")/../build/scan_shift}")
 cd "$(dirname "$0")/.."
 netlist=${netlist:-build/flow/6_final.v}
-helper=scripts/scan_shift
+scan_tools=scripts/scan_shift
 start=$SECONDS
 
 fail() {
@@ -42,7 +42,7 @@ rm -rf "$out/verilator" "$out/sim.vvp" "$out/sim.log" "$out/record.txt"
 echo "scan-shift: netlist $netlist"
 
 # List the cells that the netlist uses
-python3 $helper/chains.py cells "$netlist" "$out/cells.txt" "$out/physical.txt" || fail "cannot read the netlist"
+python3 $scan_tools/chains.py cells "$netlist" "$out/cells.txt" "$out/physical.txt" || fail "cannot read the netlist"
 
 # Write models of the logic cells from the slow-corner Liberty. The clock
 # gate has no function there, so it comes from the hand-written models.
@@ -69,7 +69,7 @@ for cell in $(comm -23 "$out/physical.txt" <(echo "$written")); do
 done
 
 # Trace the chains and write the shift patterns
-python3 $helper/chains.py trace "$netlist" "$out" --chains $chains "${broken[@]}" \
+python3 $scan_tools/chains.py trace "$netlist" "$out" --chains $chains "${broken[@]}" \
   --models "$out/cell_models.v" tests/models/*.v models/*.sv || fail "cannot trace the chains"
 cycles=$(cat "$out/cycles")
 simulated=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["netlist"])' "$out/expected.json")
@@ -79,7 +79,7 @@ simulated=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["ne
 # scan enable is suspected.
 echo "scan-shift: compiling $simulated in $simulator"
 compiled=$SECONDS
-sources=(tests/models/*.v models/*.sv "$out/cell_models.v" "$simulated" $helper/scan_shift_tb.sv)
+sources=(tests/models/*.v models/*.sv "$out/cell_models.v" "$simulated" $scan_tools/scan_shift_tb.sv)
 if [ "$simulator" = verilator ]; then
   # Build the C++ without optimization, and skip the DFG pass, which costs
   # more time than it saves on a flat gate netlist
@@ -105,7 +105,7 @@ grep -q "^scan-shift: shift done" "$out/sim.log" || fail "the simulation did not
 echo "scan-shift: simulated in $((SECONDS - simulation)) s"
 
 # Judge each chain
-if python3 $helper/chains.py check "$out"; then
+if python3 $scan_tools/chains.py check "$out"; then
   echo "scan-shift: PASS, $chains chains in $((SECONDS - start)) s"
 else
   fail "one or more chains failed, $((SECONDS - start)) s"
