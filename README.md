@@ -12,14 +12,14 @@ The picture shows the signal metals M2 to M7 of the routed GDS of run C2 (see `r
 
 ## Targets and results
 
-Layout figures come from run C2 and its sign-off groups, bench figures from `signoff --only design,bench` and coverage and mutant figures from `signoff --only coverage,mutants`, all on the frozen RTL. Each row names the run that made it.
+Layout figures come from run C2 and its sign-off groups, bench figures from `signoff --only design,bench`, and coverage and mutant figures from a clean CI rehearsal of commit `2d459fa` (about 25 minutes), all on the frozen RTL. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
 | Bench runs | all pass, under 40 s together | 12 of 12, 4.5 s of simulation | `signoff --only design,bench` on commit `0ebe689` |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `signoff --only coverage,mutants` on the bench of commit `6b89a5d` |
-| Line and branch coverage | 90% each | 99.87%, 99.07% | `signoff --only coverage,mutants` (in CI from RTL freeze) |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | clean CI rehearsal of commit `2d459fa` |
+| Line and branch coverage | 90% each | 99.87%, 99.07% | clean CI rehearsal of commit `2d459fa` (in CI from RTL freeze) |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,657 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`); signoff `size` passes | synthesis of C2 |
 | Outline | 2:1, 46% starting utilization without the keep-out | 341.28 x 170.64 um, 46.3% at the floorplan | floorplan of C2 |
@@ -63,7 +63,7 @@ Closed:
 
 - Specification (`doc/specification.rst`), interface and register map (`doc/interface.rst`), unit boundaries, design review table with every finding and its covering test or run, and both Murphi models with their fault variants (`make model`, `make model-faults`).
 - Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS). The two other planned changes (event counts and a dedicated release flop) were not made, because no report called for them: ck_half setup after routing is met.
-- The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 15 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
+- The bench (12 runs, 4.5 s), its reference model, coverage (99.87% of lines, 99.07% of branches) and mutants (27 of 30, 16 of 20). Coverage runs in CI from the freeze. The `port_move` check now allows the old-stream markers that relocking lanes may count from an all-ones start, and still holds untouched lanes at zero.
 - Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees (`runs/C1-clock-trees.rst`), global route with no overflow (`runs/G1-scan-enable-overflow.rst`), detailed route with no violation, fill, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
 - signoff groups that pass on run C2: gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings (after the entries in `signoff/rx_lane_allocator.toml`), placement, macros, grid, routing, power, drc, lvs, parasitics, corners, sdc, constrained, exceptions, and lock, design and bench. antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass: SLVT share, utilization, routing layers, router DRC, the crossing spread at SS and FF, the scan shift through all 16 chains, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
