@@ -34,7 +34,7 @@ cts: $(B)/4_cts.odb
 cts-tree: $(B)/4_1_cts_tree.odb
 grt: $(B)/5_1_grt.odb
 route: $(B)/5_2_route.odb
-final: $(B)/6_final.odb
+final: $(B)/final.odb
 gds: $(B)/final.gds
 
 # A stage runs again only when the hash of its inputs changes. The hash file
@@ -79,22 +79,34 @@ $(B)/3_place.odb: $(B)/place.sha256
 
 # Clock trees, with setup and hold repair on the built trees
 $(B)/cts.sha256: $(B)/3_place.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
 $(B)/4_1_cts_tree.odb: $(B)/cts.sha256
 	CTS_PART=tree $(TIMED) $(OPENROAD) -log $(B)/logs/4_1_cts_tree.log flow/cts.tcl
 
-$(B)/cts_setup.sha256: $(B)/4_1_cts_tree.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+$(B)/cts_shift.sha256: $(B)/4_1_cts_tree.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
+
+$(B)/4_1_cts_shift.odb: $(B)/cts_shift.sha256
+	CTS_PART=shift $(TIMED) $(OPENROAD) -log $(B)/logs/4_1_cts_shift.log flow/cts.tcl
+
+$(B)/cts_setup.sha256: $(B)/4_1_cts_shift.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
 $(B)/4_2_cts_setup.odb: $(B)/cts_setup.sha256
 	CTS_PART=setup $(TIMED) $(OPENROAD) -log $(B)/logs/4_2_cts_setup.log flow/cts.tcl
 
 $(B)/cts_hold.sha256: $(B)/4_2_cts_setup.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC),$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
-$(B)/4_cts.odb: $(B)/cts_hold.sha256
-	CTS_PART=hold $(TIMED) $(OPENROAD) -log $(B)/logs/4_cts.log flow/cts.tcl
+$(B)/4_3_cts_hold.odb: $(B)/cts_hold.sha256
+	CTS_PART=hold $(TIMED) $(OPENROAD) -log $(B)/logs/4_3_cts_hold.log flow/cts.tcl
+
+$(B)/cts_shift_hold.sha256: $(B)/4_3_cts_hold.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/cts.tcl $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
+
+$(B)/4_cts.odb: $(B)/cts_shift_hold.sha256
+	CTS_PART=shift_hold $(TIMED) $(OPENROAD) -log $(B)/logs/4_cts.log flow/cts.tcl
 
 # Global route with repair and antenna diodes
 $(B)/grt.sha256: $(B)/4_cts.odb FORCE
@@ -110,28 +122,59 @@ $(B)/route.sha256: $(B)/5_1_grt.odb FORCE
 $(B)/5_2_route.odb: $(B)/route.sha256
 	ROUTE_PART=detail $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_route.log flow/route.tcl
 
-# Fill, then the final database, DEF and netlist
+# Fill
 $(B)/fill.sha256: $(B)/5_2_route.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/fill.tcl,$(TOOLS))
 
 $(B)/6_final.odb: $(B)/fill.sha256
 	$(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/fill.tcl
-	cp $@ $(B)/final.odb
+
+# ECO rounds on the routed database: hold at FF in each mode, then slew,
+# load and setup at SS. The last gives the final database, DEF and netlist.
+ECO_SDC := $(FUNC_SDC) $(SHIFT_SDC)
+$(B)/eco_hold.sha256: $(B)/6_final.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
+
+$(B)/7_1_eco_hold.odb: $(B)/eco_hold.sha256
+	ECO_CORNER=FF ECO_MODE=func ECO_INPUT=6_final ECO_OUTPUT=7_1_eco_hold \
+	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_1_eco_hold.log flow/eco.tcl
+
+$(B)/eco_shift.sha256: $(B)/7_1_eco_hold.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
+
+$(B)/7_2_eco_shift.odb: $(B)/eco_shift.sha256
+	ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=7_1_eco_hold ECO_OUTPUT=7_2_eco_shift \
+	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_2_eco_shift.log flow/eco.tcl
+
+$(B)/eco_design.sha256: $(B)/7_2_eco_shift.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
+
+$(B)/7_3_eco_design.odb: $(B)/eco_design.sha256
+	ECO_CORNER=SS ECO_MODE=func ECO_INPUT=7_2_eco_shift ECO_OUTPUT=7_3_eco_design \
+	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_3_eco_design.log flow/eco.tcl
+
+# FINAL_INPUT=6_final takes the filled database without the ECO rounds
+FINAL_INPUT ?= 7_3_eco_design
+$(B)/final.sha256: $(B)/$(FINAL_INPUT).odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/final.tcl,$(FINAL_INPUT) $(TOOLS))
+
+$(B)/final.odb: $(B)/final.sha256
+	FINAL_INPUT=$(FINAL_INPUT) $(TIMED) $(OPENROAD) -log $(B)/logs/final.log flow/final.tcl
 
 # Stream out with the flow's own merge, which reads the DEF from its results
-$(B)/final.gds: $(B)/6_final.odb
-	cp $(B)/6_final.def $(ORFS_RESULTS)/6_final.def
+$(B)/final.gds: $(B)/final.odb
+	cp $(B)/final.def $(ORFS_RESULTS)/6_final.def
 	$(TIMED) $(ORFS) do-klayout_tech do-klayout do-gds-merged
 	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
 # Supply feed points for the IR-drop check, committed with their generator
 .PHONY: power-sources
-power-sources: $(B)/6_final.odb
+power-sources: $(B)/final.odb
 	$(OPENROAD) -log $(B)/logs/power_sources.log scripts/power_sources.tcl
 
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
-$(B)/views.sha256: $(B)/6_final.odb FORCE
+$(B)/views.sha256: $(B)/final.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/views.tcl $(FUNC_SDC),$(TOOLS))
 
 $(B)/views/done: $(B)/views.sha256
@@ -213,23 +256,23 @@ own-checks:
 	$(MAKE) four-state-fault || status=1; \
 	exit $$status
 
-check-final: $(B)/6_final.odb
+check-final: $(B)/final.odb
 	$(OPENROAD) -log $(B)/logs/check_final.log scripts/check_final.tcl
 
 # The final check must fail on a router report with one short
-check-final-fault: $(B)/6_final.odb
+check-final-fault: $(B)/final.odb
 	@printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M2\n' > $(B)/reports/route_drc_fault.rpt
 	@if DRC_REPORT=$(B)/reports/route_drc_fault.rpt $(OPENROAD) scripts/check_final.tcl; then echo "check-final: the bad report passed"; exit 1; else echo "check-final: the bad report failed, as it must"; fi
 
 clock-report: $(B)/views/done
 	CLOCK_SPEF=$(B)/views/rx_lane_allocator_SS.spef scripts/clock_report.sh $(B)/final.odb
 
-scan-shift: $(B)/6_final.odb
-	SCAN_SHIFT_BUILD=$(B)/scan_shift scripts/scan_shift.sh $(B)/6_final.v
+scan-shift: $(B)/final.odb
+	SCAN_SHIFT_BUILD=$(B)/scan_shift scripts/scan_shift.sh $(B)/final.v
 
 # The shift check must fail on a broken chain
-scan-shift-fault: $(B)/6_final.odb
-	@if SCAN_SHIFT_BUILD=$(B)/scan_shift_fault scripts/scan_shift.sh --break-chain 9 $(B)/6_final.v; then echo "scan-shift: the broken chain passed"; exit 1; else echo "scan-shift: the broken chain failed, as it must"; fi
+scan-shift-fault: $(B)/final.odb
+	@if SCAN_SHIFT_BUILD=$(B)/scan_shift_fault scripts/scan_shift.sh --break-chain 9 $(B)/final.v; then echo "scan-shift: the broken chain passed"; exit 1; else echo "scan-shift: the broken chain failed, as it must"; fi
 
 # Every check on the routed design, then the project's own
 signoff: $(B)/final.gds $(B)/views/done

@@ -8,15 +8,20 @@ set build $::env(FLOW_BUILD)
 # up to the divider at the fast corner too, and hold repair then chased
 # misses that do not exist (21,324 buffers in run C1).
 set part $::env(CTS_PART)
-set corner [dict get {tree SS setup SS hold FF} $part]
+set corner [dict get {tree SS shift SS setup SS hold FF shift_hold FF} $part]
 source $platform/liberty_suppressions.tcl
 define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
-read_db $build/[dict get {tree 3_place setup 4_1_cts_tree hold 4_2_cts_setup} $part].odb
-foreach file $::env(FUNC_SDC) {
-  source $file
+read_db $build/[dict get {tree 3_place shift 4_1_cts_tree setup 4_1_cts_shift hold 4_2_cts_setup shift_hold 4_3_cts_hold} $part].odb
+
+# Time the scan clock parts in shift mode and the rest in functional mode
+set sdc_files [expr {$part in {shift shift_hold} ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+if {$part eq "tree"} {
+  foreach file $sdc_files {
+    source $file
+  }
 }
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
@@ -128,14 +133,67 @@ if {$part eq "tree"} {
     return $leaves
   }
 
-  # Hang every macro clock pin and forwarded-clock buffer on the nearest
-  # leaf of its own clock's tree
-  foreach entry $macro_clocks {
-    lassign $entry iterm name
-    set root [$block findNet $name]
+  # Give the flops that the tree builder left on an inner tree net a buffer
+  # of their own beside them. Such a net runs between the next level's
+  # buffers, and its flops had clock slews up to 155 ps at TT against 60
+  # (run C2).
+  set inner 0
+  foreach domain {lane half quarter axi} {
+    set pending [list [[[$block findInst u_clock_reset.u_${domain}_mux.u_mux] findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set flops {}
+      set buffers 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+              # Count tree buffers only, not clock gates or the tree's
+              # unloaded balancing cells
+              if {[string match BUF* $master] && [llength [[$output getNet] getITerms]] > 1} {
+                incr buffers
+              }
+            }
+          }
+        } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend flops $iterm
+        }
+      }
+      if {$buffers == 0 || [llength $flops] == 0} {
+        continue
+      }
+      set x 0
+      set y 0
+      set pins {}
+      foreach iterm $flops {
+        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+        lappend pins [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == CLK"]
+      }
+      set count [llength $flops]
+      insert_buffer -net [get_nets [$net getName]] -load_pins $pins \
+        -buffer_cell BUFx8_ASAP7_75t_SL \
+        -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+        -buffer_name clock_inner_$inner -net_name clock_inner_$inner
+      puts "cts: $count flops on [$net getName] moved to clock_inner_$inner"
+      incr inner
+    }
+  }
+
+  # Find the leaf of a clock's tree whose driver is nearest a pin
+  proc nearest_leaf {iterm name} {
+    set block [ord::get_db_block]
     set pin_box [$iterm getBBox]
     set best ""
-    foreach leaf [leaf_nets $root] {
+    foreach leaf [leaf_nets [$block findNet $name]] {
       set driver [$leaf getFirstOutput]
       if {$driver eq "NULL"} {
         continue
@@ -150,9 +208,51 @@ if {$part eq "tree"} {
     if {$best eq ""} {
       error "cts: no leaf of $name for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm connect $best
+    return [list $best $best_distance]
+  }
+
+  # Give each macro a clock buffer of its own, placed beside the nearest
+  # leaf's driver and fed from the same net, so that it starts at the
+  # leaves' level. Hung on a leaf as a plain load (run C2), a macro's pin
+  # and the 14 to 32 um of wire to it were on that leaf's flops too, which
+  # then had clock slews up to 155 ps at TT against 60.
+  set macro_buffers {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm name
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $macro_buffers [$inst getName]]} {
+      lassign [nearest_leaf $iterm $name] leaf distance
+      set leaf_driver [[$leaf getFirstOutput] getInst]
+      set parent [[$leaf_driver findITerm A] getNet]
+      set index [dict size $macro_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clock_macro_$index]
+      set net [odb::dbNet_create $block clock_macro_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      lassign [$leaf_driver getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set macro_buffers [$inst getName] $net
+      puts [format "cts: %s clocked by clock_macro_%d beside %s, %.1f um away" [$inst getName] $index \
+        [$leaf_driver getName] [expr {$distance / double($dbu)}]]
+    }
+    $iterm connect [dict get $macro_buffers [$inst getName]]
+  }
+
+  # Hang each forwarded-clock port buffer on the nearest leaf of ck_half
+  foreach entry $macro_clocks {
+    lassign $entry iterm name
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [nearest_leaf $iterm $name] leaf distance
+    $iterm connect $leaf
     puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+      [[$iterm getMTerm] getName] [$leaf getName] [expr {$distance / double($dbu)}]]
   }
 
   # Clock the divider flops straight from the ck_lane root. The tree builder
@@ -251,7 +351,7 @@ if {$part eq "tree"} {
 
 # Read the constraints again, so that port budgets follow the built tree
 set ::clock_tree_built 1
-foreach file $::env(FUNC_SDC) {
+foreach file $sdc_files {
   source $file
 }
 set_propagated_clock [all_clocks]
@@ -259,6 +359,117 @@ estimate_parasitics -placement
 puts "cts: $corner before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Balance the scan clock's legs into the clock muxes. In shift mode every
+# tree hangs on scan_clk, but each was built for its functional clock: the
+# divided trees lack the divider's delay and the aclk tree is far shallower,
+# so shift paths between domains missed hold by up to 276 ps (run C2). A
+# chain of buffers on each early leg, which only scan_clk passes, brings the
+# domain's mean register arrival at SS to within 20 ps of ck_lane's.
+if {$part eq "shift"} {
+  # List a domain's register clock pins, below its mux through buffers,
+  # inverters and clock gates
+  proc domain_clock_pins {mux} {
+    set block [ord::get_db_block]
+    set pending [list [[[$block findInst $mux] findITerm Y] getNet]]
+    set seen {}
+    set pins {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [sta::find_pin "[$inst getName]/CLK"]
+        }
+      }
+    }
+    return $pins
+  }
+
+  # Mean scan_clk arrival of each domain's registers, in ps
+  proc shift_arrivals {domain_pins} {
+    estimate_parasitics -placement
+    set latencies [dict get [::clock_arrival::latencies] scan_clk]
+    set means {}
+    dict for {domain pins} $domain_pins {
+      set sum 0.0
+      set count 0
+      foreach pin $pins {
+        if {[dict exists $latencies $pin]} {
+          set sum [expr {$sum + [lindex [dict values [dict get $latencies $pin]] 0]}]
+          incr count
+        }
+      }
+      if {$count == 0} {
+        error "cts: no timed register below the $domain mux in shift mode"
+      }
+      dict set means $domain [expr {$sum / $count * 1e12}]
+    }
+    return $means
+  }
+
+  set domain_pins {}
+  foreach domain {lane half quarter axi} {
+    dict set domain_pins $domain [domain_clock_pins u_clock_reset.u_${domain}_mux.u_mux]
+  }
+
+  # Add one buffer to each early leg in the first round, which measures
+  # the step, and as many as the gap still allows in later rounds
+  set chain_cell BUFx2_ASAP7_75t_R
+  set added {half 0 quarter 0 axi 0}
+  set step {}
+  set previous {}
+  for {set round 0} {$round < 12} {incr round} {
+    set means [shift_arrivals $domain_pins]
+    dict for {domain count} $previous {
+      dict set step $domain [expr {([dict get $means $domain] - [lindex $count 1]) / [lindex $count 0]}]
+      puts [format "cts: shift, one buffer on the %s leg adds %.1f ps at SS" $domain [dict get $step $domain]]
+    }
+    set previous {}
+    set target [dict get $means lane]
+    foreach domain {half quarter axi} {
+      set gap [expr {$target - [dict get $means $domain]}]
+      puts [format "cts: shift, %s leads lane by %.1f ps at SS with %d buffers" $domain $gap [dict get $added $domain]]
+      if {$gap < 20.0} {
+        continue
+      }
+      set count 1
+      if {[dict exists $step $domain] && [dict get $step $domain] > 1.0} {
+        set count [expr {max(1, int(($gap - 10.0) / [dict get $step $domain]))}]
+      }
+      dict set previous $domain [list $count [dict get $means $domain]]
+      for {set index 0} {$index < $count} {incr index} {
+        set pin [get_pins u_clock_reset.u_${domain}_mux.u_mux/B1]
+        set number [expr {[dict get $added $domain] + 1}]
+        insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+          -buffer_cell $chain_cell \
+          -buffer_name scan_leg_${domain}_$number -net_name scan_leg_${domain}_$number
+        dict set added $domain $number
+      }
+    }
+    if {[dict size $previous] == 0} {
+      break
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  write_db $build/4_1_cts_shift.odb
+  exit
+}
 
 # Repair slew, load and setup at SS
 if {$part eq "setup"} {
@@ -278,6 +489,13 @@ if {$part eq "hold"} {
   repair_timing -hold -hold_margin 5
 }
 
+# Repair what is left of shift-mode hold at FF, which the functional
+# constraints cannot see: paths between domains clocked apart by the
+# balanced legs' remaining spread
+if {$part eq "shift_hold"} {
+  repair_timing -hold -hold_margin 5
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -285,4 +503,4 @@ puts "cts: $corner after repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_design_area
-write_db $build/[dict get {setup 4_2_cts_setup hold 4_cts} $part].odb
+write_db $build/[dict get {setup 4_2_cts_setup hold 4_3_cts_hold shift_hold 4_cts} $part].odb

@@ -18,3 +18,20 @@ proc corner_libraries {corner} {
   }
   return $files
 }
+
+# Give the cut layers the platform's via resistances before extraction.
+# The technology LEF has none, so extract_parasitics would count every via
+# as a short.
+proc set_cut_resistances {} {
+  set channel [open $::platform/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "set_cut_resistances: no via resistance in setRC.tcl"
+  }
+}

@@ -7,28 +7,41 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: rails on the rows, wide-pitch straps on M5 to M7 to leave the
-# crossbar its tracks, and top straps on M8 and M9 as the block's pins
+# crossbar its tracks, and dense top straps on M8 and M9 as the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+
+# Place the M5 pairs just outside the lane RAM halos (x 35.4 and 305.9), because
+# the rows there are fed from one end only and drop most where that end is far
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.06
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 43.2 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 43.2 -offset 2.0
+
+# Keep M8 and M9 on the 43.2 um bump grid, with every eighth pair under a bump
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
+
+# Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+# Stack vias from M5 straight up to M8, so the cells do not depend on the sparse
+# M6 and M7 straps. Space their cuts like the M6 to M7 vias below, and keep each
+# stack to four cuts so that its M6 landing blocks few crossbar tracks.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 # Space the M6 to M7 and M8 to M9 cuts apart, because the default arrays break the kit's via spacing rules
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids: M5 straps across each macro reach its M4 supply pins
+# Macro grids: M5 straps across each macro reach its M4 supply pins and stack up
+# to M8. The halo is half the placement halo, so that the core M5 straps at the
+# row ends are not trimmed.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64} \
-  -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen

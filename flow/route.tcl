@@ -40,9 +40,11 @@ if {$part eq "global"} {
   puts "route: SS after global route"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  # Leave margins, because extracted wires came out slower than these
+  # estimates: 990 pins over the slew limit at SS in run C2
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 10 -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -27,8 +27,13 @@ foreach file $::env(FUNC_SDC) {
 }
 
 # Extract the parasitics of the routed wires
+set_cut_resistances
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/rx_lane_allocator_$corner.spef
+
+# Time the model on the written SPEF, because the extraction held in
+# memory gave hold 17 ps better than the same wires read back (run C2, FF)
+read_spef $views/rx_lane_allocator_$corner.spef
 
 # Write the timing model of this corner
 write_timing_model -library_name rx_lane_allocator_$corner $views/rx_lane_allocator_$corner.lib

@@ -3,7 +3,12 @@
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
 set final [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build/final.odb"}]
-set drc_report [expr {[info exists ::env(DRC_REPORT)] ? $::env(DRC_REPORT) : "$build/reports/route_drc.rpt"}]
+# The main route's report and those of the ECO rounds that routed
+if {[info exists ::env(DRC_REPORT)]} {
+  set drc_reports [list $::env(DRC_REPORT)]
+} else {
+  set drc_reports [concat [list $build/reports/route_drc.rpt] [lsort [glob -nocomplain $build/reports/route_drc_eco_*.rpt]]]
+}
 set failures 0
 
 proc check {condition message} {
@@ -16,7 +21,7 @@ proc check {condition message} {
 }
 
 # Read the routed database
-foreach file [list $final $drc_report] {
+foreach file [concat [list $final] $drc_reports] {
   if {![file exists $file]} {
     puts "FAIL  missing $file"
     exit 1
@@ -79,9 +84,6 @@ check {[llength $unrouted] == 0} "every signal net routed ([llength $unrouted] u
 # Read the signal wiring from the final DEF, whose NETS section holds the
 # routed segments layer by layer, and find any on M8 or M9
 set def_file [file rootname $final].def
-if {[file tail $def_file] eq "final.def"} {
-  set def_file [file dirname $final]/6_final.def
-}
 if {![file exists $def_file]} {
   puts "FAIL  missing $def_file"
   exit 1
@@ -114,11 +116,13 @@ check {$segments > 0} "$segments routed segments read from [file tail $def_file]
 check {[llength $high] == 0} "no signal on M8 or M9 ([llength $high] nets: [lrange $high 0 4])"
 
 # Count the detailed router's remaining violations
-set report [open $drc_report]
-set text [read $report]
-close $report
-set violations [regexp -all -line {^\s*violation type:} $text]
-check {$violations == 0} "detailed route DRC: $violations violations in [file tail $drc_report]"
+foreach drc_report $drc_reports {
+  set report [open $drc_report]
+  set text [read $report]
+  close $report
+  set violations [regexp -all -line {^\s*violation type:} $text]
+  check {$violations == 0} "detailed route DRC: $violations violations in [file tail $drc_report]"
+}
 
 puts "check_final: $failures failures"
 exit [expr {$failures > 0}]

@@ -2,9 +2,10 @@
 
 # Writes signoff/power_sources.toml, which signoff/rx_lane_allocator.toml
 # includes. A chip feeds the block from bumps above its M9 straps, not
-# along the whole length of every strap, so each rail gets one feed point
-# wherever its M9 strap crosses its M8 strap: a 43.2 um grid per rail,
-# about the bump pitch of a flip-chip die.
+# along the whole length of every strap. The bumps of each rail stand on a
+# 43.2 um grid, about the bump pitch of a flip-chip die, at every eighth
+# M9 and M8 strap of that rail (the straps are 5.4 um apart), and each bump
+# gives one feed point where those two straps cross.
 
 set build $::env(FLOW_BUILD)
 set output [expr {[info exists ::env(SOURCES_TOML)] ? $::env(SOURCES_TOML) : "signoff/power_sources.toml"}]
@@ -32,15 +33,40 @@ foreach name {VDD VSS} {
   if {$net eq "NULL"} {
     error "power_sources: no net $name"
   }
+  # Take every eighth strap centre of the rail on each layer
+  set bump_pitch 8
+  set columns {}
+  foreach box [straps $net M9] {
+    lappend columns [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+  }
+  set rows {}
+  foreach box [straps $net M8] {
+    lappend rows [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  }
+  set columns [lsort -integer -unique $columns]
+  set rows [lsort -integer -unique $rows]
+
+  # Keep each bump whose two straps really cross, which drops the one over
+  # the keep-out
   set points {}
-  foreach top [straps $net M9] {
-    foreach lower [straps $net M8] {
-      set x0 [expr {max([lindex $top 0], [lindex $lower 0])}]
-      set y0 [expr {max([lindex $top 1], [lindex $lower 1])}]
-      set x1 [expr {min([lindex $top 2], [lindex $lower 2])}]
-      set y1 [expr {min([lindex $top 3], [lindex $lower 3])}]
-      if {$x0 < $x1 && $y0 < $y1} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  for {set i 0} {$i < [llength $columns]} {incr i $bump_pitch} {
+    set x [lindex $columns $i]
+    for {set j 0} {$j < [llength $rows]} {incr j $bump_pitch} {
+      set y [lindex $rows $j]
+      set on_top 0
+      foreach box [straps $net M9] {
+        if {[lindex $box 0] <= $x && $x <= [lindex $box 2] && [lindex $box 1] <= $y && $y <= [lindex $box 3]} {
+          set on_top 1
+        }
+      }
+      set on_lower 0
+      foreach box [straps $net M8] {
+        if {[lindex $box 0] <= $x && $x <= [lindex $box 2] && [lindex $box 1] <= $y && $y <= [lindex $box 3]} {
+          set on_lower 1
+        }
+      }
+      if {$on_top && $on_lower} {
+        lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
     }
   }

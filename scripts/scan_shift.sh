@@ -19,7 +19,7 @@ done
 [ -n "$netlist" ] && netlist=$(realpath -m "$netlist")
 out=$(realpath -m "${SCAN_SHIFT_BUILD:-$(dirname "$0")/../build/scan_shift}")
 cd "$(dirname "$0")/.."
-netlist=${netlist:-build/flow/6_final.v}
+netlist=${netlist:-build/flow/final.v}
 scan_tools=scripts/scan_shift
 start=$SECONDS
 
