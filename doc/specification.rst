@@ -182,7 +182,7 @@ The outline is 2:1 with the long edges north and south. It is fixed from the syn
 - The north band holds the crossbar bit slices and the output registers. The lane buses cross the macros on M5 to M7, which the macros leave free.
 - The AXI slave is placed at the west edge and the link status logic at the east edge.
 
-Signals use M1 to M7. M8 and M9 carry the top straps of the power grid, which stand for the chip's grid and are the block's supply pins. M1 rails follow the rows, and straps on M5, M6 and M7 carry the current down. The macros' M4 supply pins are reached by M5 straps over them.
+Signals use M1 to M7. M8 and M9 carry the top straps of the power grid, 1.6 um wide pairs every 5.4 um, which stand for the chip's grid and are the block's supply pins. The chip's bumps are taken to stand on every eighth strap of each rail, a 43.2 um grid. M1 rails follow the rows. Straps on M5 (10.8 um), M6 (10.8 um) and M7 (21.6 um) carry the current down, and each M5 strap also has a stacked via to every M8 strap of its rail that it crosses, so that the sparse M6 and M7 straps, which leave the crossbar its tracks, are not the only path. The macros' M4 supply pins are reached by M5 straps every 2.16 um over them, which stack up to M8 in the same way.
 
 The ``ck_lane`` pin is on the south edge just west of the keep-out. A trunk takes it to the root just north of the keep-out, at the die's horizontal centre, so that every tree starts from one point. The root holds the three clock muxes and the two divider flops. The tree wires use M5 to M7, with double width and spacing on the trunks.
 
@@ -190,12 +190,14 @@ The trees are built in ``flow/cts.tcl`` in this order:
 
 1. The macros' clock pins and the forwarded-clock port buffers are taken off the clock nets, so that the tree builder does not give them trees of their own.
 2. The tree builder builds every tree from SLVT buffers, with clusters of up to 30 sinks.
-3. Each macro clock pin and port buffer is connected to the nearest leaf of the register tree of its clock.
-4. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
-5. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
-6. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay.
+3. Flops that the tree builder left on an inner tree net, beside the next level's buffers, get a buffer of their own.
+4. Each macro gets a clock buffer of its own beside the driver of the nearest leaf, fed from the same net as that driver, and each forwarded-clock port buffer is connected to the nearest leaf of ck_half.
+5. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
+6. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
+7. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay. The ck_quarter trunk gets stages in the same way until it is within 20 ps of ck_lane.
+8. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
 
-Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone.
+Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode. After routing, ECO rounds repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again.
 
 Sizes and margins
 -----------------
