@@ -130,7 +130,7 @@ $(B)/6_final.odb: $(B)/fill.sha256
 	$(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/fill.tcl
 
 # ECO rounds on the routed database: hold at FF in each mode, then slew,
-# load and setup at SS. The last gives the final database, DEF and netlist.
+# load and setup at SS
 ECO_SDC := $(FUNC_SDC) $(SHIFT_SDC)
 $(B)/eco_hold.sha256: $(B)/6_final.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
@@ -153,8 +153,9 @@ $(B)/7_3_eco_design.odb: $(B)/eco_design.sha256
 	ECO_CORNER=SS ECO_MODE=func ECO_INPUT=7_2_eco_shift ECO_OUTPUT=7_3_eco_design \
 	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_3_eco_design.log flow/eco.tcl
 
-# FINAL_INPUT=6_final takes the filled database without the ECO rounds
-FINAL_INPUT ?= 7_3_eco_design
+# The final database is the filled one until the ECO rounds have run
+# through once; FINAL_INPUT=7_3_eco_design takes them in
+FINAL_INPUT ?= 6_final
 $(B)/final.sha256: $(B)/$(FINAL_INPUT).odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/final.tcl,$(FINAL_INPUT) $(TOOLS))
 

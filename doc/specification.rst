@@ -197,7 +197,7 @@ The trees are built in ``flow/cts.tcl`` in this order:
 7. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay. The ck_quarter trunk gets stages in the same way until it is within 20 ps of ck_lane.
 8. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
 
-Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode. After routing, ECO rounds repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again.
+Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode. After routing, the ECO rounds in ``flow/eco.tcl`` repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again. They are not yet part of the default flow (``make FINAL_INPUT=7_3_eco_design`` takes them in).
 
 Sizes and margins
 -----------------

@@ -156,3 +156,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 29 hold buffers, 1,000 nets to route again
      - 
+   * - E2
+     - 4af4fd2 (ECO script before commit)
+     - ECO at FF on the C2 database, stopped by hand
+     - 
+     - 
+     - FF -28.0 before, on the extraction held in memory (the same SPEF read back gives -45.0)
+     - global route finished with congestion allowed
+     - 
+     - 38 hold buffers for 744 endpoints, 1,172 nets to route again; detailed route at 40 GB on 4 threads
+     - ``D1-grid-and-shift-clocks.rst``
+   * - D1
+     - 4af4fd2
+     - clock trees (tree, shift balance, setup at SS, hold at FF in func and in shift mode)
+     - -8.3 (SS, after setup repair)
+     - 
+     - +5.0 at FF after shift-mode hold repair
+     - 
+     - 
+     - 13,562 func and 2,293 shift hold buffers, 28,387 um2, 50%
+     - ``D1-grid-and-shift-clocks.rst``
+   * - D1
+     - 4af4fd2
+     - global route and repair at SS (slew margin 20%, setup margin 10 ps)
+     - +5.5
+     - 
+     - -22.4 at SS
+     - 0
+     - 
+     - 1,456 buffers in 750 nets for slew, 28,616 um2, 50%
+     - ``D1-grid-and-shift-clocks.rst``
