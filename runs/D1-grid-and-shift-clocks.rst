@@ -58,3 +58,38 @@ Timing on the routed wires
 OpenROAD's extraction held in memory read hold at FF on the C2 database as -28.0 ps. The same extraction written to SPEF and read back read -45.0 ps, as sign-off did. The ECO rounds and the hand-off timing models now use the SPEF read back.
 
 An ECO round at FF on the C2 database (E2) inserted 38 hold buffers for 744 endpoints and routed globally with the congestion allowed. Its detailed route used 40 GB on 4 threads and was stopped by hand at 10% of its first pass, so that the D1 clock-tree trial could run. Detailed routing needs most of the machine's memory at any thread count, so nothing else can run beside it.
+
+Routing and sign-off
+--------------------
+
+Global route needed 13 extra iterations and ended with no overflow. Repair there, with a 20% slew margin and a 10 ps setup margin, inserted 1,456 buffers in 750 nets and left setup at +5.5 ps on the estimates. Detailed routing was killed by the kernel at 46.7 GB in its second pass on the first try, and ran through on the second with a 24 GB swap file (1.3 GB of it used): 0 violations after 7 passes in 112 minutes, peak 48 GB. The first netlist written had a net and a cell of the same name (``clock_macro_0``), which the sign-off netlist reader rejects, so the final stage now renames such nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2
+     - D1
+   * - Setup, worst
+     - SS -5.6 ps (1 endpoint)
+     - met in both modes at every corner
+   * - Hold, func mode, FF
+     - -45.0 ps (208)
+     - -76.9 ps (686)
+   * - Hold, shift mode, SS
+     - -275.6 ps (660)
+     - -98.2 ps (73)
+   * - Output hold, shift mode
+     - -175.7 ps (40 ports)
+     - met
+   * - Slew, SS
+     - 990 pins, worst 495 ps
+     - 19 pins, worst 383.8 ps
+   * - ck_lane skew at SS (own script)
+     - 96.5 ps
+     - 137.9 ps
+   * - ck_half to ck_lane spread at SS
+     - 67.7 ps
+     - 102.3 ps
+
+The macros' own clock buffers were a step back. Fed from the net above the nearest leaf but placed beside that leaf's driver, they leave a 5 to 33 um wire to each macro behind one more buffer, and the macros became the latest ck_lane sinks (475.0 ps at SS). Hold at their write-data inputs and the spread into their address pins moved the wrong way. The next run should hang the macros on a leaf again.

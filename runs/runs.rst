@@ -186,3 +186,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 1,456 buffers in 750 nets for slew, 28,616 um2, 50%
      - ``D1-grid-and-shift-clocks.rst``
+   * - D1
+     - 4af4fd2 (route), b5f5498 (final database and GDS)
+     - detailed route, fill, GDS, whole signoff run
+     - setup met in both modes at every corner
+     - ck_half, ck_quarter, aclk met at every corner
+     - func: SS -21.0, TT -46.6, FF -76.9 (686 endpoints); shift: SS -98.2 (73), FF -84.3 (816)
+     - 0
+     - 0 from the router after 7 passes (112 minutes, peak 48 GB)
+     - 118,104 cells, 50.6% without the keep-out
+     - ``D1-grid-and-shift-clocks.rst``
