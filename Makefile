@@ -112,8 +112,26 @@ $(B)/4_cts.odb: $(B)/cts_shift_hold.sha256
 $(B)/grt.sha256: $(B)/4_cts.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/route.tcl $(FUNC_SDC),$(TOOLS))
 
-$(B)/5_1_grt.odb: $(B)/grt.sha256
-	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_grt.log flow/route.tcl
+$(B)/5_1_1_grt.odb: $(B)/grt.sha256
+	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_1_grt.log flow/route.tcl
+
+# Repair rounds on the global routes, one corner and one mode each: hold at
+# FF in each mode, then hold, removal and slew in shift mode at SS, and last
+# hold, slew and setup in functional mode at SS
+ROUTE_SDC := $(FUNC_SDC) $(SHIFT_SDC)
+ROUTE_HOLD_MARGIN := 10
+define route_round
+$(B)/$(2).sha256: $(B)/$(1).odb FORCE
+	$$(call input_hash,$$< flow/libraries.tcl flow/route.tcl $(ROUTE_SDC),$(3) $(4) $(ROUTE_HOLD_MARGIN) $(TOOLS))
+
+$(B)/$(2).odb: $(B)/$(2).sha256
+	ROUTE_PART=repair ROUTE_CORNER=$(3) ROUTE_MODE=$(4) ROUTE_INPUT=$(1) ROUTE_OUTPUT=$(2) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
+	  $$(TIMED) $$(OPENROAD) -log $(B)/logs/$(2).log flow/route.tcl
+endef
+$(eval $(call route_round,5_1_1_grt,5_1_2_grt_hold,FF,func))
+$(eval $(call route_round,5_1_2_grt_hold,5_1_3_grt_shift,FF,shift))
+$(eval $(call route_round,5_1_3_grt_shift,5_1_4_grt_shift_ss,SS,shift))
+$(eval $(call route_round,5_1_4_grt_shift_ss,5_1_grt,SS,func))
 
 # Detailed route
 $(B)/route.sha256: $(B)/5_1_grt.odb FORCE

@@ -102,6 +102,114 @@ if {$part eq "tree"} {
     -apply_ndr root_only \
     -repair_clock_nets
 
+  # Split the long nets of the trees. The tree builder clusters by sink
+  # count, and left 57 leaf and 23 upper-level nets of run D1 spanning over
+  # 40 um (half-perimeter) and up to 140 um. Routed, such a net had a 255 ps
+  # slew at its far loads at SS and added 85 ps there, and the flops on the
+  # far end of long leaf nets had clock slews up to 169 ps at TT against 60.
+  # Each long net's loads are cut along its longer side into groups about
+  # 25 um long; the group nearest the driver stays, and each other group
+  # gets a copy of the driver at its centre, fed from the driver's own input
+  # net, so that every load keeps its number of buffers from the root.
+  proc split_long_clock_nets {limit length} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set driver [$output getInst]
+      if {[string match clkbuf_* [$driver getName]] && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend nets $net
+      }
+    }
+    set copies 0
+    foreach net $nets {
+      set driver [[$net getFirstOutput] getInst]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      if {[llength $loads] < 4} {
+        continue
+      }
+      set box [$driver getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set xs [list $driver_x]
+      set ys [list $driver_y]
+      foreach load $loads {
+        lappend xs [lindex $load 1]
+        lappend ys [lindex $load 2]
+      }
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set dbu [$block getDbUnitsPerMicron]
+      set span [expr {($width + $height) / double($dbu)}]
+      if {$span <= $limit} {
+        continue
+      }
+      set groups [expr {min(int(ceil(max($width, $height) / double($dbu) / $length)), [llength $loads] / 2)}]
+      if {$groups < 2} {
+        continue
+      }
+      set index [expr {$width >= $height ? 1 : 2}]
+      set loads [lsort -integer -index $index $loads]
+      set size [expr {int(ceil([llength $loads] / double($groups)))}]
+      set nearest -1
+      set centres {}
+      for {set group 0} {$group * $size < [llength $loads]} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        foreach load $members {
+          set x [expr {$x + [lindex $load 1]}]
+          set y [expr {$y + [lindex $load 2]}]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+          set nearest $group
+          set nearest_distance $distance
+        }
+        lappend centres [list $members $x $y]
+      }
+      set input [[$driver findITerm A] getNet]
+      for {set group 0} {$group < [llength $centres]} {incr group} {
+        if {$group == $nearest} {
+          continue
+        }
+        lassign [lindex $centres $group] members x y
+        set name clkbuf_split_$copies
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block clknet_split_$copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach load $members {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        set master [$driver getMaster]
+        $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      puts [format "cts: %s, %.1f um across, split in %d" [$net getName] $span [llength $centres]]
+    }
+    puts "cts: $copies tree buffers copied onto long nets"
+  }
+  split_long_clock_nets 40.0 25.0
+
   # List the nets below a clock net that drive flops, passing through tree
   # buffers but not through clock gates
   proc leaf_nets {net} {
@@ -228,7 +336,7 @@ if {$part eq "tree"} {
       set leaf_driver [[$leaf getFirstOutput] getInst]
       set parent [[$leaf_driver findITerm A] getNet]
       set index [dict size $macro_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] clock_macro_$index]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_macro_$index]
       set net [odb::dbNet_create $block clock_macro_$index]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $parent

@@ -42,6 +42,9 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_64x25
   -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+# Keep these stacks to four cuts as well: with full arrays their M6 landings
+# were as tall as the M8 straps (1.6 um) and broke the M6 width limit
+# (M6.W.2, 172 markers in run D1), and their M7 landings the V7 enclosure
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
