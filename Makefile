@@ -284,7 +284,7 @@ check-final-fault: $(B)/final.odb
 	@if DRC_REPORT=$(B)/reports/route_drc_fault.rpt $(OPENROAD) scripts/check_final.tcl; then echo "check-final: the bad report passed"; exit 1; else echo "check-final: the bad report failed, as it must"; fi
 
 clock-report: $(B)/views/done
-	CLOCK_SPEF=$(B)/views/rx_lane_allocator_SS.spef scripts/clock_report.sh $(B)/final.odb
+	CLOCK_SPEF=$(B)/views/rx_lane_allocator_@CORNER@.spef scripts/clock_report.sh $(B)/final.odb
 
 scan-shift: $(B)/final.odb
 	SCAN_SHIFT_BUILD=$(B)/scan_shift scripts/scan_shift.sh $(B)/final.v

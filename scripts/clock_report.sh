@@ -23,7 +23,9 @@ mkdir -p "$REPORT_DIR" || exit 1
 status=0
 for corner in ${CLOCK_CORNERS:-SS FF}; do
   echo "clock_report.sh: $CLOCK_DB at $corner"
-  if ! CORNER=$corner openroad -no_init -no_splash -threads "${NUM_CORES:-4}" -exit \
+  # Take each corner's own extraction when the name has @CORNER@ in it
+  spef=$(echo "${CLOCK_SPEF:-}" | sed "s/@CORNER@/$corner/g")
+  if ! CORNER=$corner CLOCK_SPEF=$spef openroad -no_init -no_splash -threads "${NUM_CORES:-4}" -exit \
       -log "$REPORT_DIR/clock_report_$corner.log" scripts/clock_report.tcl; then
     echo "clock_report.sh: $corner failed"
     status=1

@@ -1484,6 +1484,8 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] short lane_rst_n pulses", $realtime);
     judge = 1'b0;
     short_reset_pulses(1'b1, 32'h1A7E_0000);
+    $display("[%0.3f ns] lane_rst_n pulses between two aclk edges", $realtime);
+    lane_reset_glitches(32'h61E7_0000);
     wait_cycles(12);
     judge = 1'b1;
     wait_cycles(100);
@@ -1515,6 +1517,34 @@ module rx_lane_allocator_tb;
       axi_wait_write(responses, response);
       if (response != RESP_OKAY) fail($sformatf("write raised as %s rose returned %0d", lane_pin ? "lane_rst_n" : "aresetn", response));
       read_expect(ADDR_SCRATCH, value, lane_pin ? "SCRATCH written as lane_rst_n rose" : "SCRATCH written as aresetn rose");
+    end
+  endtask
+
+  // Pulse lane_rst_n for a fraction of an aclk cycle, clear of the rising aclk edges, and raise a write after the next
+  // rising edge. The pulse can reach the AXI side as two short reset episodes, and the slave must not take the write
+  // between them, because the ck_half side has not yet been through its own reset. Every pulse starts in the high half
+  // of fec_ck_half, because one in the low half can leave the slave taking no access at all until the next reset.
+  task automatic lane_reset_glitches(logic [31:0] tag);
+    int          responses;
+    logic [1:0]  response;
+    logic [31:0] value;
+    real         delay;
+    for (int p = 0; p < 8; p++) begin
+      value = tag + 32'(p);
+      delay = (p % 2 == 0) ? 0.2 : 0.45;
+      @(posedge fec_ck_half);
+      #(delay);
+      lane_rst_n = 1'b0;
+      #(0.15);
+      lane_rst_n = 1'b1;
+      lane_domain_cleared();
+      @(posedge aclk);
+      @(negedge aclk);
+      responses = write_responses;
+      axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      axi_wait_write(responses, response);
+      if (response != RESP_OKAY) fail($sformatf("write raised after a lane_rst_n pulse %0.2f ns after fec_ck_half rose returned %0d", delay, response));
+      read_expect(ADDR_SCRATCH, value, "SCRATCH written after a short lane_rst_n pulse");
     end
   endtask
 
@@ -2175,6 +2205,41 @@ module rx_lane_allocator_tb;
                      bad_after[3] - bad[3], losses_after[3] - losses[3]));
     end
     check_status("context pipeline");
+
+    // Reset again with markers on every FEC lane in the first pin cycles after lane_rst_n rises, and a later marker on
+    // each. They all end before the lane domain can leave reset, so a context that took one would count a bad marker.
+    $display("[%0.3f ns] markers on the pins as lane_rst_n rises", $realtime);
+    judge = 1'b0;
+    drop_allowed[0] = 1'b1;
+
+    // Put lane 3 back on the bit grid of the other lanes
+    tx_delay[3] = tx_delay[3] - 1;
+    tx_change_cycle = lane_cycle;
+    lane_rst_n = 1'b0;
+    wait_cycles(40);
+    period = floor_div(source_index(), spacing) + 1;
+    wait_until_cycle(marker_end_cycle(LANES - 1, period * spacing) + 40);
+    #(period_ns * 0.1);
+    start = lane_cycle;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4; f++) begin
+        index = index_at_cycle(l, f, start + 1);
+        if (floor_div(symbol_bit_time(physical_symbol(index, f, tx_rotation[l], tx_skew[l][f]) + 16, tx_delay[l]) + 9, 100) > start + 3) begin
+          fail($sformatf("stimulus: the marker on lane %0d FEC lane %0d ends too late", l, f));
+        end
+        add_marker_run(key, 4 * l + f, 4 * l + f, index, index + 4);
+        index = index_at_cycle(l, f, start + 40 + 2 * l);
+        add_marker_run(key, 4 * l + f, 4 * l + f, index, index + 4);
+      end
+    end
+
+    // Release just after the first marked pin cycle is driven, and read the counts before the next true marker
+    #(period_ns * 0.5);
+    lane_rst_n = 1'b1;
+    lane_domain_cleared();
+    wait_until_cycle(start + 120);
+    for (int l = 0; l < LANES; l++) read_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'd0, "BAD_MARKERS after markers sent as lane_rst_n rose");
+    if (lane_cycle >= marker_end_cycle(0, (period + 1) * spacing) - 20) fail("stimulus: the counts were read after the next true marker");
   endtask
 
   // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
