@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and a second time later by reading the plan and the requirements again. Each review worked concrete cases through the plan and reported only faults it could show. The model checking of :doc:`model_checking` found three more. The table lists every finding with its fix and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan came with a design review that lists faults found in it before any design work, and a second review of the plan against the requirements followed later. Each review worked concrete cases through the plan and reported only faults it could show. The model checking of :doc:`model_checking` found three more. The table lists every finding with its fix and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 Plan review
 -----------

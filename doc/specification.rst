@@ -190,14 +190,19 @@ The trees are built in ``flow/cts.tcl`` in this order:
 
 1. The macros' clock pins and the forwarded-clock port buffers are taken off the clock nets, so that the tree builder does not give them trees of their own.
 2. The tree builder builds every tree from SLVT buffers, with clusters of up to 30 sinks.
-3. Flops that the tree builder left on an inner tree net, beside the next level's buffers, get a buffer of their own.
-4. Each macro gets a clock buffer of its own beside the driver of the nearest leaf, fed from the same net as that driver, and each forwarded-clock port buffer is connected to the nearest leaf of ck_half.
-5. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
-6. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
-7. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay. The ck_quarter trunk gets stages in the same way until it is within 20 ps of ck_lane.
-8. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
+3. Every tree net that spans more than 40 um (half-perimeter) is cut along its longer side into groups about 25 um long. The group nearest the driver stays on it, and each other group gets a copy of the driver at its centre, fed from the driver's own input net, so that every sink keeps its number of buffers from the root.
+4. Flops that the tree builder left on an inner tree net, beside the next level's buffers, get a buffer of their own.
+5. Each macro gets a BUFx16f clock buffer of its own beside the driver of the nearest leaf, fed from the same net as that driver, and each forwarded-clock port buffer is connected to the nearest leaf of ck_half.
+6. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
+7. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
+8. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay. The ck_quarter trunk gets stages in the same way until it is within 20 ps of ck_lane.
+9. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
 
-Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode. After routing, the ECO rounds in ``flow/eco.tcl`` repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again. They are not yet part of the default flow (``make FINAL_INPUT=7_3_eco_design`` takes them in).
+Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode.
+
+After global routing, slew, load and setup are repaired at SS on the routed estimates, with the scan enable included. Hold is then repaired on the global routes in four more sessions of one corner and one mode each: FF in func mode, FF in shift mode, SS in shift mode (which also covers removal at the reset synchronizers), and last SS in func mode, which also repairs setup again. Hold at FF is repaired to a 10 ps margin, which covers the change from global to detailed routes and the few picoseconds that flat timing at the chip level adds. The moved cells' nets are routed again incrementally after each session.
+
+After detailed routing, the ECO rounds in ``flow/eco.tcl`` repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again. They are not part of the default flow (``make FINAL_INPUT=7_3_eco_design`` takes them in).
 
 Sizes and margins
 -----------------
