@@ -196,3 +196,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 from the router after 7 passes (112 minutes, peak 48 GB)
      - 118,104 cells, 50.6% without the keep-out
      - ``D1-grid-and-shift-clocks.rst``
+   * - T1 to T4
+     - a1d16d7 (scripts before commit)
+     - clock-tree step alone on the D2 placement, TT on placement estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ck_lane p99 / max arrival: T1 (as D1) 348.0 / 372.5 ps, T2 (clusters of 20, 20 um) 370.1 / 398.2, T3 (T2 and repair_clock_nets at 40 um) 412.5 / 432.3, T4 (long nets split) 325.7 / 353.3
+     - ``D2-tree-nets-and-route-repair.rst``
+   * - D2
+     - a1d16d7
+     - clock trees (tree with long nets split, shift balance, setup at SS, hold at FF in func and in shift mode)
+     - -8.6 (SS, after setup repair)
+     - 
+     - +1.9 at FF after func hold repair
+     - 
+     - 
+     - 12,897 func and 1,868 shift hold buffers, 28,359 um2, 50%
+     - ``D2-tree-nets-and-route-repair.rst``
+   * - D2
+     - a1d16d7
+     - global route, repair at SS, then hold rounds at FF func, FF shift, SS shift and SS func
+     - +9.7
+     - 
+     - FF func -36.1 before, -3.3 (1 endpoint) after; FF shift -20.3 before, +10.0 after; SS shift -61.6 before, +12.7 after; SS func +28.3
+     - 0
+     - 
+     - 5,391, 123 and 142 hold buffers in the rounds, 28,967 um2, 51%
+     - ``D2-tree-nets-and-route-repair.rst``
