@@ -293,6 +293,38 @@ scan-shift: $(B)/final.odb
 scan-shift-fault: $(B)/final.odb
 	@if SCAN_SHIFT_BUILD=$(B)/scan_shift_fault scripts/scan_shift.sh --break-chain 9 $(B)/final.v; then echo "scan-shift: the broken chain passed"; exit 1; else echo "scan-shift: the broken chain failed, as it must"; fi
 
+# Short lane_rst_n pulses swept over an aclk cycle, kept out of the bench runs
+# in design.json. The present RTL fails it, because a pulse in the low half of
+# ck_half can leave the slave taking no access until the next reset. The C++
+# is built without optimization, in about a minute and a half rather than ten,
+# and the run still takes seconds.
+RESET_GLITCH_BUILD := $(B)/../reset_glitch
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
+
+.PHONY: reset-glitch
+reset-glitch:
+	@mkdir -p $(RESET_GLITCH_BUILD)
+	@echo "reset-glitch: building in $(RESET_GLITCH_BUILD)"
+	@start=$$(date +%s); \
+	verilator --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(RESET_GLITCH_BUILD)/obj \
+	  --top-module $(BENCH_TOP) -o bench models/*.sv tests/models/*.v $(RTL_FILES) $(BENCH_FILES) \
+	  > $(RESET_GLITCH_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(RESET_GLITCH_BUILD)/build.log; echo "reset-glitch: build failed"; exit 1; }; \
+	echo "reset-glitch: built in $$(( $$(date +%s) - start )) s"
+	@echo "reset-glitch: running +test=reset_glitch"
+	@start=$$(date +%s); status=0; \
+	timeout 600 $(RESET_GLITCH_BUILD)/obj/bench +test=reset_glitch +period_ns=0.9411765 \
+	  > $(RESET_GLITCH_BUILD)/run.log 2>&1 || status=$$?; \
+	grep "^reset_glitch:" $(RESET_GLITCH_BUILD)/run.log || true; \
+	verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(RESET_GLITCH_BUILD)/run.log | tail -n 1); \
+	echo "reset-glitch: ran in $$(( $$(date +%s) - start )) s, log in $(RESET_GLITCH_BUILD)/run.log"; \
+	if [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "reset-glitch: PASS"; \
+	else echo "reset-glitch: FAIL (verdict '$$verdict', exit status $$status)"; exit 1; fi
+
 # Every check on the routed design, then the project's own
 signoff: $(B)/final.gds $(B)/views/done
 	status=0; \

@@ -1548,6 +1548,178 @@ module rx_lane_allocator_tb;
     end
   endtask
 
+  // Glitch sweep settings
+  localparam real GLITCH_WIDTH_NS = 0.15;
+  localparam real GLITCH_STEP_NS = 0.05;
+  localparam int  GLITCH_ACCESS_LIMIT = 100;
+
+  // Offer one access and give up after GLITCH_ACCESS_LIMIT aclk cycles, both for the accept and for the response.
+  // A slave that never takes the access is then reported by its case, and the valids stay up until the next reset.
+  task automatic bounded_access(bit write_access, logic [15:0] address, logic [31:0] value, output int taken_after,
+                                output bit answered, output logic [1:0] response, output logic [31:0] data);
+    int accepts;
+    int responses;
+    int waited;
+    accepts = write_access ? write_accepts : read_accepts;
+    responses = write_access ? write_responses : read_responses;
+    taken_after = -1;
+    answered = 1'b0;
+    response = '0;
+    data = '0;
+
+    // Raise the valids
+    @(negedge aclk);
+    if (write_access) begin
+      axi_awaddr = address;
+      axi_awprot = 3'(address[4:2]);
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end
+    else begin
+      axi_araddr = address;
+      axi_arprot = 3'(address[4:2]);
+      axi_arvalid = 1'b1;
+    end
+
+    // Wait for the accept
+    waited = 0;
+    while ((write_access ? write_accepts : read_accepts) == accepts && waited < GLITCH_ACCESS_LIMIT) begin
+      @(axi_sampled);
+      waited++;
+    end
+
+    // Drop the valids and wait for the response
+    if ((write_access ? write_accepts : read_accepts) != accepts) begin
+      taken_after = waited;
+      @(negedge aclk);
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      waited = 0;
+      while ((write_access ? write_responses : read_responses) == responses && waited < GLITCH_ACCESS_LIMIT) begin
+        @(axi_sampled);
+        waited++;
+      end
+      answered = (write_access ? write_responses : read_responses) != responses;
+      response = write_access ? last_bresp : last_rresp;
+      data = last_rdata;
+    end
+  endtask
+
+  // Sweep a short lane_rst_n pulse over one aclk cycle at both ck_half phases, with a full reset before every case,
+  // and expect a write to SCRATCH once the lane domains are out of reset to be taken, answered OKAY and read back
+  task automatic run_reset_glitch();
+    real         half_delay [2];
+    real         separation;
+    real         delay;
+    real         offset;
+    real         aclk_edge;
+    string       half_level;
+    logic [31:0] value;
+    int          taken_after;
+    bit          answered;
+    logic [1:0]  response;
+    logic [31:0] data;
+    int          errors_before;
+    int          cases;
+    int          failed_cases;
+    string       failed_offsets [2];
+    string       outcome;
+
+    cases = 0;
+    failed_cases = 0;
+    failed_offsets[0] = "";
+    failed_offsets[1] = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int step = 0; step * GLITCH_STEP_NS < ACLK_PERIOD_NS; step++) begin
+        offset = step * GLITCH_STEP_NS;
+        value = {16'h5EED, 8'(phase), 8'(step)};
+        errors_before = errors;
+
+        // Reset both pins. Starting one ck_lane cycle later moves the release, and with it the ck_half phase.
+        judge = 1'b0;
+        @(posedge aclk);
+        if (phase == 1) @(posedge ck_lane);
+        start_run();
+        judge = 1'b0;
+
+        // Measure where ck_half rises in the aclk cycle
+        @(posedge aclk);
+        aclk_edge = $realtime;
+        @(posedge fec_ck_half);
+        delay = $realtime - aclk_edge;
+        if (step == 0) half_delay[phase] = delay;
+        else if (delay > half_delay[phase] + 0.01 || delay < half_delay[phase] - 0.01) begin
+          fail($sformatf("stimulus: ck_half rose %0.3f ns after aclk, earlier cases of this phase %0.3f ns", delay, half_delay[phase]));
+        end
+
+        // Pulse lane_rst_n at the offset after a rising aclk edge. At 0.00 ns the pulse falls in the time step of the
+        // edge itself, so that case follows the simulator's event order.
+        @(posedge aclk);
+        #(offset);
+        if (fec_ck_half) half_level = "high";
+        else half_level = "low";
+        lane_rst_n = 1'b0;
+        #(GLITCH_WIDTH_NS);
+        lane_rst_n = 1'b1;
+        lane_domain_cleared();
+
+        // Let the lane domains and the slave's copy of the lane reset leave reset
+        wait_cycles(40);
+
+        // Write SCRATCH and read it back
+        bounded_access(1'b1, ADDR_SCRATCH, value, taken_after, answered, response, data);
+        if (taken_after < 0) begin
+          outcome = $sformatf("write not taken within %0d aclk cycles", GLITCH_ACCESS_LIMIT);
+        end
+        else if (!answered) begin
+          outcome = $sformatf("write taken after %0d aclk cycles, no response within %0d", taken_after, GLITCH_ACCESS_LIMIT);
+        end
+        else if (response != RESP_OKAY) begin
+          outcome = $sformatf("write answered %0d", response);
+        end
+        else begin
+          outcome = $sformatf("write taken after %0d aclk cycles, OKAY", taken_after);
+          bounded_access(1'b0, ADDR_SCRATCH, 32'd0, taken_after, answered, response, data);
+          if (taken_after < 0) outcome = {outcome, $sformatf(", read not taken within %0d aclk cycles", GLITCH_ACCESS_LIMIT)};
+          else if (!answered) outcome = {outcome, $sformatf(", read without response within %0d aclk cycles", GLITCH_ACCESS_LIMIT)};
+          else if (response != RESP_OKAY) outcome = {outcome, $sformatf(", read answered %0d", response)};
+          else if (data != value) outcome = {outcome, $sformatf(", SCRATCH reads %h, expected %h", data, value)};
+          else outcome = "";
+        end
+        if (outcome != "") begin
+          fail($sformatf("lane_rst_n pulse %0.2f ns after aclk, ck_half %0.3f ns after aclk: %s", offset, half_delay[phase], outcome));
+        end
+
+        // Report the case
+        cases++;
+        if (errors != errors_before) begin
+          failed_cases++;
+          failed_offsets[phase] = {failed_offsets[phase], $sformatf(" %0.2f", offset)};
+        end
+        $display("[%0.3f ns] reset_glitch: ck_half %0.3f ns after aclk, pulse %0.2f ns after aclk in the %s half of ck_half: %s",
+                 $realtime, half_delay[phase], offset, half_level, errors != errors_before ? "FAIL" : "pass");
+      end
+    end
+
+    // Check that the two phases differ by one ck_lane cycle
+    separation = half_delay[1] - half_delay[0];
+    if (separation < 0.0) separation = -separation;
+    if (separation > period_ns + 0.01 || separation < period_ns - 0.01) begin
+      fail($sformatf("stimulus: ck_half phases %0.3f and %0.3f ns after aclk are not one ck_lane cycle apart", half_delay[0], half_delay[1]));
+    end
+
+    // Summarize the failing cases
+    $display("reset_glitch: %0d of %0d cases failed", failed_cases, cases);
+    for (int phase = 0; phase < 2; phase++) begin
+      if (failed_offsets[phase] != "") begin
+        $display("reset_glitch: ck_half %0.3f ns after aclk, failing pulse offsets after aclk (ns):%s", half_delay[phase], failed_offsets[phase]);
+      end
+    end
+  endtask
+
   // Skew up to 100 ns aligns, beyond 118.6 ns faults
   task automatic run_skew();
     longint delays [8] = '{0, 3000, 10620, 5000, 7770, 1230, 9990, 4440};
@@ -2526,6 +2698,7 @@ module rx_lane_allocator_tb;
       "context_pipeline": run_context_pipeline();
       "signal_pulse": run_signal_pulse();
       "map_bounce": run_map_bounce();
+      "reset_glitch": run_reset_glitch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
