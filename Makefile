@@ -262,7 +262,8 @@ ci-flow:
 
 # The project's own checks on the routed design, for what signoff does not
 # measure: SLVT share, utilization, routing layers, clock skew, insertion and
-# crossing spread at SS and FF, and a shift through every scan chain
+# crossing spread at SS and FF, a shift through every scan chain, the
+# four-state reset and the short lane_rst_n pulses
 .PHONY: own-checks check-final check-final-fault clock-report scan-shift scan-shift-fault
 own-checks:
 	status=0; \
@@ -273,6 +274,7 @@ own-checks:
 	$(MAKE) scan-shift-fault || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) four-state-fault || status=1; \
+	$(MAKE) reset-glitch || status=1; \
 	exit $$status
 
 check-final: $(B)/final.odb
