@@ -6,20 +6,21 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run D1 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** Run D1 (commit `4af4fd2` for the flow through detailed routing, `b5f5498` for the final database and GDS, whose stage renames nets that share a cell's name) took the frozen RTL through a new power grid, shift-mode clock balancing and hold repair in both modes to a routed, filled GDS with no routing violation. One whole `signoff run` was made on it (figures in `runs/signoff.csv`, which `signoff run --record` writes), and it fails on slack, electrical, clocks and drc (see Closed and open). The block is flat, so there is one level and no hierarchical timing.
+**Status: not signed off.** Run D1 (commit `4af4fd2` for the flow through detailed routing, `b5f5498` for the final database and GDS, whose stage renames nets that share a cell's name) took the frozen RTL through a new power grid, shift-mode clock balancing and hold repair in both modes to a routed, filled GDS with no routing violation. One whole `signoff run` was made on it (figures in `runs/signoff.csv`, which `signoff run --record` writes), and it fails on slack, electrical, clocks and drc (see Closed and open). Run D2 (commit `a1d16d7` for the flow) answers those failures with split clock-tree nets, hold repair on the global routes and a row limit on the macro grid's via stacks. D2 has reached global route with repair, where hold and setup are met on the estimates at both corners in both modes (`runs/D2-tree-nets-and-route-repair.rst`). Its detailed route had one violation left and was still running when these figures were written, so D2 has no GDS and no sign-off run yet. The block is flat, so there is one level and no hierarchical timing.
 
 **RTL freeze.** The RTL is frozen at commit `337b136`. Later changes to the bench, constraints and flow leave `rtl/` as it is there.
 
 ## Targets and results
 
-Layout figures come from run D1 and its whole `signoff run`, the project's own checks on the D1 database, and bench, coverage and mutant figures from the whole run too, all on the frozen RTL. Each row names the run that made it.
+Layout figures come from run D1 and its whole `signoff run`, and from the project's own checks on the D1 database, all on the frozen RTL. Bench, coverage and mutant figures come from `make ci` on commit `e983323`, whose bench catches two more mutants. Rows that D2 has already changed give its figures at global route beside D1's. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | bench `workload` |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs), 6.3 s of simulation | signoff run, D1 |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff run, D1 |
-| Line and branch coverage | 90% each | 99.87%, 99.07% | signoff run, D1 |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs) | `make ci`, `e983323` |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make ci`, `e983323` |
+| Line and branch coverage | 90% each | 99.87%, 99.07% | `make ci`, `e983323` |
+| Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | fails: 32 of 76 pulse positions leave the slave taking no access until the next reset | `make reset-glitch`, frozen RTL |
 | Latency, pin to pin, latest lane | 16 ck_lane cycles | 10 | bench `workload` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,657 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`); signoff `size` passes | synthesis of C2, reused by D1 |
 | Outline | 2:1, 46% starting utilization without the keep-out | 341.28 x 170.64 um | floorplan of D1 |
@@ -28,8 +29,8 @@ Layout figures come from run D1 and its whole `signoff run`, the project's own c
 | Global route overflow | none before detailed routing | 0 on every layer | D1 |
 | Detailed route violations | none | 0 after 7 passes (112 minutes with pin access, 12 threads, peak 48 GB) | D1 |
 | Setup | met at SS, TT, FF in both modes | met | signoff `slack`, D1 |
-| Hold, func mode | met at SS, TT, FF | SS -21.0 ps (11 endpoints), TT -46.6 ps (269), FF -76.9 ps (686); the worst are the deskew macros' write-data inputs | signoff `slack`, D1 |
-| Hold, shift mode | met | SS -98.2 ps (73 endpoints), TT -48.1 ps (325), FF -84.3 ps (816); output hold met; removal -68.5 ps at SS on 4 aclk reset-synchronizer pins | signoff `slack`, D1 |
+| Hold, func mode | met at SS, TT, FF | SS -21.0 ps (11 endpoints), TT -46.6 ps (269), FF -76.9 ps (686); the worst are the deskew macros' write-data inputs. D2 on the global routes: FF -3.3 ps on one endpoint, SS +28.3 ps | signoff `slack`, D1; OpenROAD at global route, D2 |
+| Hold, shift mode | met | SS -98.2 ps (73 endpoints), TT -48.1 ps (325), FF -84.3 ps (816); output hold met; removal -68.5 ps at SS on 4 aclk reset-synchronizer pins. D2 on the global routes: FF +10.0 ps, SS +12.7 ps with removal | signoff `slack`, D1; OpenROAD at global route, D2 |
 | Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | clock slew 169.0 ps on 80 pins at TT; port skew met in func mode; 279.1 ps against 250 ps on 2 scan_clk port registers in shift at SS (the divider flops) | signoff `clocks`, D1 |
 | Slew and capacitance | Liberty and SDC limits | slew over on 19 pins at SS (worst 383.8 ps against 320 ps) and 16 scan-enable pins at FF (331.4 ps); capacitance met | signoff `electrical`, D1 |
 | Skew within each domain | 80 ps | ck_lane 137.9 ps at SS and 127.3 ps at FF (the deskew macros' clock pins are the latest sinks); ck_half 59.2 / 55.3, ck_quarter 8.4 / 8.9, aclk 7.1 / 7.7 | `make clock-report`, D1 |
@@ -44,7 +45,7 @@ Layout figures come from run D1 and its whole `signoff run`, the project's own c
 
 ## Using it
 
-You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing peaks at about 48 GB whatever the thread count (run D1), so on this 48 GB machine it needs swap (run D1 had a 24 GB swap file, of which it used about 1.3 GB), and nothing else should run beside it.
+You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing peaks at about 48 GB whatever the thread count (runs D1 and D2), so on this 48 GB machine it needs swap (run D1 had a 24 GB swap file, of which it used about 1.3 GB), and nothing else should run beside it. It took 112 minutes in D1 and over three hours in D2, whose last violation kept the router iterating.
 
 | Command | What it does |
 |---|---|
@@ -52,7 +53,8 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `final.odb` is the filled database; `make gds FINAL_INPUT=7_3_eco_design` runs the three ECO rounds of `flow/eco.tcl` first, which have not yet run through once |
 | `make views` | Hand-off views of the final database: LEF, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), the netlist, the constraints of both modes and the pin order |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
-| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion and crossing spread at SS and FF (`scripts/clock_report.sh`, whose spread list is a hand-off view), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, and the four-state simulation |
+| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion and crossing spread at SS and FF (`scripts/clock_report.sh`, whose spread list is a hand-off view, each corner on its own SPEF), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, the four-state simulation and `make reset-glitch` |
+| `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served. It fails on the frozen RTL and is a listed miss |
 | `make model` | Both Murphi models (outside CI) |
 
 The specification is in `doc/` (reStructuredText): `specification.rst` for the design, floorplan and clocking, `interface.rst` for ports and registers, `units.rst` for the boundaries inside the RTL, `exceptions.rst` for the timing exceptions, `model_checking.rst`, `design_review.rst` and `integration.rst`. Every run of the flow has a row in `runs/runs.rst`, and the runs that decided something have a record beside it.
@@ -71,14 +73,18 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- Not signed off. The whole `signoff run` on D1 gives SIGNOFF FAIL: 23 checks pass; ir, drc, slack, clocks and electrical fail (ir only on its stale pending row, now removed), and `make signoff` has not been run from a clean checkout.
-- Hold in func mode fails at every corner (FF -76.9 ps on 686 endpoints), worse than C2 (-45.0 ps on 208): the worst paths end at the deskew macros' write-data inputs. In D1 each macro's clock pin got a buffer of its own beside the nearest leaf driver, which made the macros the latest ck_lane sinks (insertion 475.0 ps at SS, ck_lane skew 137.9 ps) and moved their hold and the ck_half to ck_lane spread (102.3 ps) the wrong way. That change should be taken back in the next run, with the macros hung on a leaf as in C2.
-- Hold in shift mode still fails on 73 to 816 endpoints (worst -98.2 ps at SS), and removal on the aclk reset synchronizers (-68.5 ps at SS), now that the aclk tree is delayed to the others in shift mode and aresetn reaches them directly.
-- Slew over its limit on 19 pins at SS and 16 scan-enable pins at FF.
+- Not signed off. The whole `signoff run` on D1 gives SIGNOFF FAIL: 23 checks pass; ir, drc, slack, clocks and electrical fail (ir only on its stale pending row, now removed). D2 has not reached sign-off.
+- Hold in func mode fails at every corner in D1 (FF -76.9 ps on 686 endpoints): the worst paths end at the deskew macros' write-data inputs, whose clock pins were the latest ck_lane sinks (insertion 475.0 ps at SS, ck_lane skew 137.9 ps). The cause was not the macros' own buffers but the upper-level tree nets that fed them and the leaf drivers beside them: up to 50 um long, with 255 ps of slew and 85 ps of extra delay at their far ends. D2 splits every tree net over 40 um and repairs hold on the global routes, which reads FF -3.3 ps on one endpoint there. Sign-off on D2's routed wires has not been run.
+- Hold in shift mode fails in D1 on 73 to 816 endpoints (worst -98.2 ps at SS), and removal on the aclk reset synchronizers (-68.5 ps at SS), now that the aclk tree is delayed to the others in shift mode and aresetn reaches them directly. D2 repairs shift-mode hold at FF and at SS, removal included, on the global routes (+10.0 and +12.7 ps there).
+- Slew over its limit in D1 on 19 pins at SS and 16 scan-enable pins at FF. D2 buffers the scan enable at global route as well.
+- Run D2 has no routed database yet. Its detailed route ran for over three hours (61,176 violations after the first pass against 45,308 in D1, and one left from about the 15th pass on), and `make signoff` has not been run on it or from a clean checkout.
 - The ECO rounds (`flow/eco.tcl`, hold at FF in each mode, then slew, load and setup at SS, each timed on SPEF written and read back) have not run through. A first round on the C2 database (run E2) placed 38 hold buffers for 744 endpoints and routed globally, and its detailed route was stopped by hand. Detailed routing needs about 48 GB at any thread count, so each round needs the whole machine and swap.
-- Clock-pin slew over 60 ps on 80 pins at TT (worst 169.0 ps), and port skew in shift mode on the two divider flops (279.1 ps against 250 ps), which are clocked from the ck_lane root.
-- DRC: the macro grid's stacked vias leave M6 landings as tall as the M8 straps, which breaks M6.W.2 on 172 markers, and 22 V7.M7.EN.1 markers sit at stacked supply vias. The macro stacks need a row limit like the core ones. The drop itself is met (2.17% on VDD against 3%).
-- Clock targets: ck_lane insertion 475.0 ps at SS against 350 ps and ck_half 426.2 ps against 420 ps; ck_lane skew and the ck_half to ck_lane spread as above.
+- Clock-pin slew over 60 ps on 80 pins at TT in D1 (worst 169.0 ps), on leaf nets 45 to 90 um long that D2 now splits, and port skew in shift mode on the two divider flops (279.1 ps against 250 ps), which are clocked from the ck_lane root so that the divided trees start early. No change addresses the second yet.
+- DRC in D1: the macro grid's stacked vias leave M6 landings as tall as the M8 straps, which breaks M6.W.2 on 172 markers, and 22 V7.M7.EN.1 markers sit at stacked supply vias of the macro grid. D2 limits those stacks to four cuts, as in the core, where D1 had no marker. The drop itself is met (2.17% on VDD against 3%).
+- Clock targets in D1: ck_lane insertion 475.0 ps at SS against 350 ps and ck_half 426.2 ps against 420 ps; ck_lane skew and the ck_half to ck_lane spread as above. In the tree trials on the D2 placement the split nets took the latest ck_lane arrival at TT from 372.5 to 353.3 ps, but the ck_lane flops alone already reach about 400 ps at SS, so the 350 ps insertion target is likely to stay open with this tree depth and root delay.
 - The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, the delay from a clear or a move to `LOCKED` and `fec_valid`, how soon the AXI slave accepts after a lane reset, and whether a port whose alignment is in progress restarts on a map write that does not move it. Control mutants 99 and 106 change only these. Mutant 100 (a marker compare enabled before the word timer is primed) needs a lane delay that the bench does not yet use.
+- A `lane_rst_n` pulse shorter than an aclk period can leave the AXI slave taking no access until the next reset (`make reset-glitch`: 32 of 76 pulse positions, all starting in the low half of ck_half). The ck_half reset synchronizer releases from `!lane_reset`, so such a pulse makes the ck_half reset stutter, and the aclk copy of the lane reset then shows one extra short episode after the bridge has finished its own. The slave clears its fresh flag there with the ready still high and waits for a low ready that never comes. The specification leaves the shortest reset pulse open, the RTL is frozen, and the run stays a failing, listed miss. The bench's `resets` run places its short pulses in the high half of ck_half, where the slave recovers.
+- Two mutants of the all draw survive in `make ci` on `e983323`. Mutant 14 inverts one bit of the word timer's reset value, which shifts every marker time by the same 32 symbols. Every use of the time is a difference or an equality modulo 2^24, so no output changes (all twelve runs gave identical logs in a hand-made copy). Mutant 3 holds bit 23 of one posted marker time at 0, which shows only after about 3.4 million ck_lane cycles, far past the bench's 40 s budget.
+- The `workload` run reports a latency of 10 ck_lane cycles with the period that sign-off passes (0.941176 ns) and 9 with 0.9411765 ns. The figure depends on where the bench's sampling falls against the clock, and the README gives 10.
 - `LANE_NUMBER` is described in the interface as the number last locked, but in a bench probe it followed the number of every accepted marker, including the first one in hunt, about 45 to 90 cycles after a lane's numbers changed. The specification and the RTL disagree here, and control mutant 94 changes only this. The RTL is frozen, so the decision is open.
