@@ -89,7 +89,7 @@ The 172 M6.W.2 and 22 V7.M7.EN.1 markers of D1 sat at the macro grid's stacked v
 Detailed routing
 ----------------
 
-Detailed routing started from 5,800 more cells than D1's and took longer to settle:
+Detailed routing started with about 4,600 more hold buffers than D1 (20,421 against 15,855) and took longer to settle:
 
 .. list-table::
    :header-rows: 1
@@ -110,4 +110,4 @@ Detailed routing started from 5,800 more cells than D1's and took longer to sett
      - 397
      - 2,061
 
-D1 reached 0 after its 10th pass, in 112 minutes. D2 was down to one violation after about 15 passes and was still iterating on it, past 3 hours and at a peak of 47.7 GB, when these notes were written, so D2 has no routed database, GDS or sign-off run yet. The router's own report of that violation and the sign-off figures on D2 are still to come.
+D1 reached 0 after its 9th pass, in 112 minutes. D2 was down to one violation after about 15 passes and was still iterating on it, past 3 hours and at a peak of 47.7 GB, when these notes were written, so D2 has no routed database, GDS or sign-off run yet. The router's own report of that violation and the sign-off figures on D2 are still to come.
