@@ -226,3 +226,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 5,391, 123 and 142 hold buffers in the rounds, 28,967 um2, 51%
      - ``D2-tree-nets-and-route-repair.rst``
+   * - D2
+     - a1d16d7
+     - detailed route, still iterating on one violation when recorded
+     - 
+     - 
+     - 
+     - 0
+     - 61,176 after the first pass, 1 from about the 15th pass on (over 3 hours, 12 threads, peak 47.7 GB)
+     - 20,421 hold buffers in all
+     - ``D2-tree-nets-and-route-repair.rst``
