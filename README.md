@@ -85,6 +85,6 @@ Open (each miss stands in `signoff/pending`):
 - The synthesized netlist has 93,657 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - The specification leaves open the shortest reset pulse, how long a candidate stays pending, which spacing a context in verify uses when `SPACING` is written, the delay from a clear or a move to `LOCKED` and `fec_valid`, how soon the AXI slave accepts after a lane reset, and whether a port whose alignment is in progress restarts on a map write that does not move it. Control mutants 99 and 106 change only these. Mutant 100 (a marker compare enabled before the word timer is primed) needs a lane delay that the bench does not yet use.
 - A `lane_rst_n` pulse shorter than an aclk period can leave the AXI slave taking no access until the next reset (`make reset-glitch`: 32 of 76 pulse positions, all starting in the low half of ck_half). The ck_half reset synchronizer releases from `!lane_reset`, so such a pulse makes the ck_half reset stutter, and the aclk copy of the lane reset then shows one extra short episode after the bridge has finished its own. The slave clears its fresh flag there with the ready still high and waits for a low ready that never comes. The specification leaves the shortest reset pulse open, the RTL is frozen, and the run stays a failing, listed miss. The bench's `resets` run places its short pulses in the high half of ck_half, where the slave recovers.
-- Two mutants of the all draw survive in `make ci` on `e983323`. Mutant 14 inverts one bit of the word timer's reset value, which shifts every marker time by the same 32 symbols. Every use of the time is a difference or an equality modulo 2^24, so no output changes (all twelve runs gave identical logs in a hand-made copy). Mutant 3 holds bit 23 of one posted marker time at 0, which shows only after about 3.4 million ck_lane cycles, far past the bench's 40 s budget.
-- The `workload` run reports a latency of 10 ck_lane cycles with the period that sign-off passes (0.941176 ns) and 9 with 0.9411765 ns. The figure depends on where the bench's sampling falls against the clock, and the README gives 10.
+- Two mutants of the all draw survive in `make ci` on `e983323`. Mutant 14 inverts one bit of the word timer's reset value, which shifts every marker time by the same 32 symbols. Every use of the time is a difference or an equality modulo 2^24, so by reasoning no output changes. On a hand-made copy all twelve runs pass, and the five compared (`workload`, `resets`, `markers`, `context_pipeline`, `skew`) print the same logs as on the RTL. Mutant 3 holds bit 23 of one posted marker time at 0, which shows only after about 3.4 million ck_lane cycles, far past the bench's 40 s budget.
+- The `workload` run reports a latency of 10 ck_lane cycles with the period that sign-off passes (0.941176 ns) and 9 with 0.9411765 ns. The cause has not been looked into, and the table gives 10.
 - `LANE_NUMBER` is described in the interface as the number last locked, but in a bench probe it followed the number of every accepted marker, including the first one in hunt, about 45 to 90 cycles after a lane's numbers changed. The specification and the RTL disagree here, and control mutant 94 changes only this. The RTL is frozen, so the decision is open.
