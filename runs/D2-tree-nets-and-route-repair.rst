@@ -110,4 +110,4 @@ Detailed routing started with about 4,600 more hold buffers than D1 (20,421 agai
      - 397
      - 2,061
 
-D1 reached 0 after its 9th pass, in 112 minutes. D2 was down to one violation after about 15 passes and was still iterating on it, past 3 hours and at a peak of 47.7 GB, when these notes were written, so D2 has no routed database, GDS or sign-off run yet. The router's own report of that violation and the sign-off figures on D2 are still to come.
+D1 reached 0 after its 9th pass, in 112 minutes. D2 was down to one violation after about 15 passes and was still iterating on it, past 4 hours and at a peak of 47.7 GB, with its log stalled for an hour in the 49th pass, when these notes were written, so D2 has no routed database, GDS or sign-off run yet. The router's own report of that violation and the sign-off figures on D2 are still to come.

@@ -233,6 +233,6 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 
      - 0
-     - 61,176 after the first pass, 1 from about the 15th pass on (over 3 hours, 12 threads, peak 47.7 GB)
+     - 61,176 after the first pass, 1 from about the 15th pass on (over 4 hours, 12 threads, peak 47.7 GB)
      - 20,421 hold buffers in all
      - ``D2-tree-nets-and-route-repair.rst``

@@ -45,7 +45,7 @@ Layout figures come from run D1 and its whole `signoff run`, and from the projec
 
 ## Using it
 
-You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing peaks at about 48 GB whatever the thread count (runs D1 and D2), so on this 48 GB machine it needs swap (run D1 had a 24 GB swap file, of which it used about 1.3 GB), and nothing else should run beside it. It took 112 minutes in D1 and over three hours in D2, whose last violation kept the router iterating.
+You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing peaks at about 48 GB whatever the thread count (runs D1 and D2), so on this 48 GB machine it needs swap (run D1 had a 24 GB swap file, of which it used about 1.3 GB), and nothing else should run beside it. It took 112 minutes in D1 and over four hours in D2, whose last violation kept the router iterating (its log stalled for an hour in the 49th pass).
 
 | Command | What it does |
 |---|---|
@@ -77,7 +77,7 @@ Open (each miss stands in `signoff/pending`):
 - Hold in func mode fails at every corner in D1 (FF -76.9 ps on 686 endpoints): the worst paths end at the deskew macros' write-data inputs, whose clock pins were the latest ck_lane sinks (insertion 475.0 ps at SS, ck_lane skew 137.9 ps). The cause was not the macros' own buffers but the upper-level tree nets that fed them and the leaf drivers beside them: up to 50 um long, with 255 ps of slew and 85 ps of extra delay at their far ends. D2 splits every tree net over 40 um and repairs hold on the global routes, which reads FF -3.3 ps on one endpoint there. Sign-off on D2's routed wires has not been run.
 - Hold in shift mode fails in D1 on 73 to 816 endpoints (worst -98.2 ps at SS), and removal on the aclk reset synchronizers (-68.5 ps at SS), now that the aclk tree is delayed to the others in shift mode and aresetn reaches them directly. D2 repairs shift-mode hold at FF and at SS, removal included, on the global routes (+10.0 and +12.7 ps there).
 - Slew over its limit in D1 on 19 pins at SS and 16 scan-enable pins at FF. D2 buffers the scan enable at global route as well.
-- Run D2 has no routed database yet. Its detailed route ran for over three hours (61,176 violations after the first pass against 45,308 in D1, and one left from about the 15th pass on), and `make signoff` has not been run on it or from a clean checkout.
+- Run D2 has no routed database yet. Its detailed route ran for over four hours (61,176 violations after the first pass against 45,308 in D1, and one left from about the 15th pass on), and `make signoff` has not been run on it or from a clean checkout.
 - The ECO rounds (`flow/eco.tcl`, hold at FF in each mode, then slew, load and setup at SS, each timed on SPEF written and read back) have not run through. A first round on the C2 database (run E2) placed 38 hold buffers for 744 endpoints and routed globally, and its detailed route was stopped by hand. Detailed routing needs about 48 GB at any thread count, so each round needs the whole machine and swap.
 - Clock-pin slew over 60 ps on 80 pins at TT in D1 (worst 169.0 ps), on leaf nets 45 to 90 um long that D2 now splits, and port skew in shift mode on the two divider flops (279.1 ps against 250 ps), which are clocked from the ck_lane root so that the divided trees start early. No change addresses the second yet.
 - DRC in D1: the macro grid's stacked vias leave M6 landings as tall as the M8 straps, which breaks M6.W.2 on 172 markers, and 22 V7.M7.EN.1 markers sit at stacked supply vias of the macro grid. D2 limits those stacks to four cuts, as in the core, where D1 had no marker. The drop itself is met (2.17% on VDD against 3%).
