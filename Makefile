@@ -133,12 +133,20 @@ $(eval $(call route_round,5_1_2_grt_hold,5_1_3_grt_shift,FF,shift))
 $(eval $(call route_round,5_1_3_grt_shift,5_1_4_grt_shift_ss,SS,shift))
 $(eval $(call route_round,5_1_4_grt_shift_ss,5_1_grt,SS,func))
 
-# Detailed route
+# Detailed route, capped at ROUTE_END_ITER passes, then a repair of the
+# markers left at the cap and of the antennas
+ROUTE_END_ITER := 16
 $(B)/route.sha256: $(B)/5_1_grt.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/route.tcl,$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/detail.tcl,$(ROUTE_END_ITER) $(TOOLS))
 
-$(B)/5_2_route.odb: $(B)/route.sha256
-	ROUTE_PART=detail $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_route.log flow/route.tcl
+$(B)/5_2_1_route.odb: $(B)/route.sha256
+	ROUTE_END_ITER=$(ROUTE_END_ITER) $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_1_route.log flow/detail.tcl
+
+$(B)/route_repair.sha256: $(B)/5_2_1_route.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/detail_repair.tcl,$(TOOLS))
+
+$(B)/5_2_route.odb: $(B)/route_repair.sha256
+	$(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_route.log flow/detail_repair.tcl
 
 # Fill
 $(B)/fill.sha256: $(B)/5_2_route.odb FORCE

@@ -16,7 +16,7 @@ define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
-set input [expr {$part eq "repair" ? $::env(ROUTE_INPUT) : [dict get {global 4_cts detail 5_1_grt} $part]}]
+set input [expr {$part eq "repair" ? $::env(ROUTE_INPUT) : "4_cts"}]
 read_db $build/$input.odb
 set ::clock_tree_built 1
 foreach file [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}] {
@@ -111,25 +111,5 @@ if {$part eq "repair"} {
   report_check_types -max_slew -max_capacitance -violators
   report_design_area
   write_db $build/$::env(ROUTE_OUTPUT).odb
-  exit
-}
-
-if {$part eq "detail"} {
-  detailed_route \
-    -output_drc $reports/route_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-  # Repair the antennas that detailed routing left, and route again
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route \
-      -output_drc $reports/route_drc.rpt \
-      -verbose 1
-    incr rounds
-  }
-  check_antennas -report_file $reports/antennas.txt
-  write_db $build/5_2_route.odb
   exit
 }
