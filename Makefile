@@ -143,7 +143,7 @@ $(B)/5_2_1_route.odb: $(B)/route.sha256
 	ROUTE_END_ITER=$(ROUTE_END_ITER) $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_1_route.log flow/detail.tcl
 
 $(B)/route_repair.sha256: $(B)/5_2_1_route.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/detail_repair.tcl,$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/markers.tcl flow/detail_repair.tcl,$(TOOLS))
 
 $(B)/5_2_route.odb: $(B)/route_repair.sha256
 	$(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/5_2_route.log flow/detail_repair.tcl
@@ -155,33 +155,44 @@ $(B)/fill.sha256: $(B)/5_2_route.odb FORCE
 $(B)/6_final.odb: $(B)/fill.sha256
 	$(TIMED) $(OPENROAD) -log $(B)/logs/6_final.log flow/fill.tcl
 
-# ECO rounds on the routed database: hold at FF in each mode, then slew,
-# load and setup at SS
+# Timing ECO on the routed database by threshold-voltage swaps, which need
+# no routing (flow/eco.tcl): one extraction with the cells' setup guards at
+# SS, hold rounds at FF, TT and SS in each mode, and a setup check at SS
 ECO_SDC := $(FUNC_SDC) $(SHIFT_SDC)
-$(B)/eco_hold.sha256: $(B)/6_final.odb FORCE
+ECO_HOLD_MARGIN := 5
+ECO_SETUP_GUARD := 25
+ECO_ENV = FLOW_BUILD=$(B) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
+$(B)/eco_extract.sha256: $(B)/6_final.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
 
-$(B)/7_1_eco_hold.odb: $(B)/eco_hold.sha256
-	ECO_CORNER=FF ECO_MODE=func ECO_INPUT=6_final ECO_OUTPUT=7_1_eco_hold \
-	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_1_eco_hold.log flow/eco.tcl
+$(B)/eco_guard.txt: $(B)/eco_extract.sha256
+	ECO_PART=extract ECO_INPUT=6_final $(TIMED) $(OPENROAD) -log $(B)/logs/7_0_eco_extract.log flow/eco.tcl
 
-$(B)/eco_shift.sha256: $(B)/7_1_eco_hold.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
+define eco_round
+$(B)/$(2).sha256: $(B)/$(1).odb $(B)/eco_guard.txt FORCE
+	$$(call input_hash,$$< $(B)/eco_guard.txt flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(3) $(4) $$(ECO_HOLD_MARGIN) $$(ECO_SETUP_GUARD) $(TOOLS))
 
-$(B)/7_2_eco_shift.odb: $(B)/eco_shift.sha256
-	ECO_CORNER=FF ECO_MODE=shift ECO_INPUT=7_1_eco_hold ECO_OUTPUT=7_2_eco_shift \
-	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_2_eco_shift.log flow/eco.tcl
+$(B)/$(2).odb: $(B)/$(2).sha256
+	ECO_PART=hold ECO_CORNER=$(3) ECO_MODE=$(4) ECO_INPUT=$(1) ECO_OUTPUT=$(2) $$(ECO_ENV) \
+	  $$(TIMED) $$(OPENROAD) -log $(B)/logs/$(2).log flow/eco.tcl
+endef
+$(eval $(call eco_round,6_final,7_1_eco_ff,FF,func))
+$(eval $(call eco_round,7_1_eco_ff,7_2_eco_ff_shift,FF,shift))
+$(eval $(call eco_round,7_2_eco_ff_shift,7_3_eco_tt,TT,func))
+$(eval $(call eco_round,7_3_eco_tt,7_4_eco_tt_shift,TT,shift))
+$(eval $(call eco_round,7_4_eco_tt_shift,7_5_eco_ss_shift,SS,shift))
+$(eval $(call eco_round,7_5_eco_ss_shift,7_6_eco_ss,SS,func))
 
-$(B)/eco_design.sha256: $(B)/7_2_eco_shift.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
+$(B)/eco_check.sha256: $(B)/7_6_eco_ss.odb FORCE
+	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(FUNC_SDC),$(TOOLS))
 
-$(B)/7_3_eco_design.odb: $(B)/eco_design.sha256
-	ECO_CORNER=SS ECO_MODE=func ECO_INPUT=7_2_eco_shift ECO_OUTPUT=7_3_eco_design \
-	  $(TIMED) openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit -log $(B)/logs/7_3_eco_design.log flow/eco.tcl
+$(B)/7_eco.odb: $(B)/eco_check.sha256
+	ECO_PART=check ECO_INPUT=7_6_eco_ss ECO_OUTPUT=7_eco $(ECO_ENV) \
+	  $(TIMED) $(OPENROAD) -log $(B)/logs/7_eco.log flow/eco.tcl
 
-# The final database is the filled one until the ECO rounds have run
-# through once; FINAL_INPUT=7_3_eco_design takes them in
-FINAL_INPUT ?= 6_final
+# The final database is the ECO's; FINAL_INPUT=6_final takes the filled
+# database without it
+FINAL_INPUT ?= 7_eco
 $(B)/final.sha256: $(B)/$(FINAL_INPUT).odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/final.tcl,$(FINAL_INPUT) $(TOOLS))
 

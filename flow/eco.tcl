@@ -1,129 +1,244 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database by threshold-voltage swaps. The L, R
+# and SL flavours of a cell share one footprint and one set of pin shapes
+# and differ only in their implant layers, so a swap leaves every wire and
+# via in place and needs no routing. Each detailed route of this block
+# takes two hours or more, so the last hold misses are repaired this way.
+#
+# ECO_PART=extract: extract the routed wires once (a swap changes no wire),
+#   and note each cell's worst setup slack at SS in func mode as its guard
+# ECO_PART=hold:    one corner and one mode; slow the cells on each path that
+#   misses hold by ECO_HOLD_MARGIN (SL to L, L to R), taking the cells with
+#   the most setup slack first and none whose guard is under ECO_SETUP_GUARD
+# ECO_PART=check:   SS in func mode; put back the swaps on any path that
+#   misses setup, fill again (a filler takes its neighbours' implant), and
+#   write the ECO's database
 
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
 set reports $build/reports
-set corner $::env(ECO_CORNER)
-set mode $::env(ECO_MODE)
-set input $::env(ECO_INPUT)
-set output $::env(ECO_OUTPUT)
+set part $::env(ECO_PART)
+set corner [expr {$part eq "hold" ? $::env(ECO_CORNER) : "SS"}]
+set mode [expr {$part eq "hold" ? $::env(ECO_MODE) : "func"}]
 set step $corner-$mode
 
-# Drop a stale router report from an earlier run of this round
-file delete -force $reports/route_drc_eco_$step.rpt
-
-# Load one corner and one mode: FF to repair hold, SS to repair slew,
-# load and setup
 source $platform/liberty_suppressions.tcl
 define_corners $corner
 foreach file [corner_libraries $corner] {
   read_liberty -corner $corner $file
 }
-read_db $build/$input.odb
+read_db $build/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 foreach file [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}] {
   source $file
 }
-source $platform/setRC.tcl
-set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 set block [ord::get_db_block]
 
-# Time the routed wires from a written SPEF. Timed on the extraction in
-# memory, hold at FF read -28.0 ps on run C2, and -45.0 ps from the same
-# extraction written and read back, as sign-off reads it.
-proc extract_and_read {name} {
+# Read the wires as sign-off reads them: from a written SPEF. Timed on the
+# extraction in memory, hold at FF read -28.0 ps on run C2, and -45.0 ps
+# from the same extraction written and read back.
+set spef $build/eco.spef
+if {$part eq "extract"} {
   set_cut_resistances
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef $::build/$name.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
 }
-extract_and_read eco_$step
-puts "eco: $step before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
+read_spef $spef
 
-# Note every cell's master and place, and lock them, so that only new and
-# resized cells move when the repairs are legalized
-remove_fillers
-array set before {}
-set statuses {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-  dict incr statuses [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+proc report_step {label} {
+  puts "eco: $::step $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
 }
-puts "eco: placement status of the cells: $statuses"
 
-# Repair on the extracted parasitics
-global_route -start_incremental
-if {$corner eq "FF"} {
-  repair_timing -hold -hold_margin 3
-} else {
-  repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 2 -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+# The slower twin of a master, or nothing: SL to L, L to R
+proc slower_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"
+      || [get_lib_cells -quiet $stem$next] eq ""} {
+    return ""
+  }
+  return $stem$next
 }
-detailed_placement
 
-# Release the locks, and tear up the wires of every net whose pins are
-# new, resized or moved
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+# The cells on a path's data part, from the endpoint back to the launching
+# register or port: the drivers of its output pins, with the clock network,
+# the macros and the registers left out (a slower register has a longer
+# hold time at its own data pins). Cells go by their database names.
+proc path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[sta::is_clock $pin]} {
+      break
+    }
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+      continue
+    }
+    lappend cells [$inst getName]
   }
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  return $cells
+}
+
+proc swap {name master} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+
+if {$part eq "extract"} {
+  # Each cell's worst setup slack at SS in func mode, over its output pins
+  report_step "routed"
+  set channel [open $build/eco_guard.txt w]
+  set count 0
+  foreach inst [get_cells *] {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      puts $channel "[list [[sta::sta_to_db_inst $inst] getName] $worst]"
+      incr count
     }
   }
+  close $channel
+  puts "eco: setup guards for $count cells"
+  exit
 }
-puts "eco: $step changed $changed cells, [dict size $touched] nets to route again"
 
-# Route the changed nets. The global router counts the routed wires as
-# full, and stopped on congestion (GRT-0116, run E1), so it may leave
-# overflow for the detailed router to settle.
-if {$changed > 0} {
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# The setup guards and the swaps of the rounds before
+set guard [dict create]
+set channel [open $build/eco_guard.txt]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2} {
+    dict set guard [lindex $line 0] [lindex $line 1]
+  } elseif {$line ne ""} {
+    error "eco: unparsed guard line: $line"
+  }
+}
+close $channel
+
+if {$part eq "hold"} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set limit $::env(ECO_SETUP_GUARD)
+  report_step "before"
+  set log [open $build/eco_swaps_$step.txt w]
+  set swaps 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    # Take each path's endpoint and cells before the first swap: a swap
+    # updates the timing graph, and the paths found before it are then stale
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      lappend misses [list [get_property $path_end endpoint] [lsort -unique [path_cells $path_end]]]
+    }
+    set missing [llength $misses]
+    set mended 0
+    set before_pass $swaps
+    foreach miss $misses {
+      lassign $miss endpoint cells
+      if {[get_property $endpoint slack_min] >= $margin} {
+        incr mended
+        continue
+      }
+      # The cells with the most setup slack first
+      set candidates {}
+      foreach name $cells {
+        if {[dict exists $guard $name] && [dict get $guard $name] >= $limit} {
+          lappend candidates [list $name [dict get $guard $name]]
+        }
+      }
+      foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set name [lindex $candidate 0]
+        set from [[[$block findInst $name] getMaster] getName]
+        set to [slower_twin $from]
+        if {$to eq ""} {
+          continue
+        }
+        swap $name $to
+        puts $log [list $name $from $to]
+        incr swaps
+        if {[get_property $endpoint slack_min] >= $margin} {
+          incr mended
+          break
+        }
+      }
+    }
+    puts "eco: $step pass $pass: $missing endpoints under the margin, $mended mended, $swaps swaps in all"
+    if {$swaps == $before_pass} {
+      break
     }
   }
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/congestion_eco_$step.rpt
-  detailed_route \
-    -output_drc $reports/route_drc_eco_$step.rpt \
-    -verbose 1
-} else {
-  global_route -end_incremental
-}
-
-# Fill and connect the supplies
-set fill_cells {}
-foreach flavour {L R SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  close $log
+  report_step "after"
+  set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $left {
+    puts "eco: $step left [format %.1f [get_property $path_end slack]] at [get_full_name [get_property $path_end endpoint]]"
   }
+  write_db $build/$::env(ECO_OUTPUT).odb
+  exit
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
-extract_and_read eco_${step}_after
-puts "eco: $step after"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
-write_db $build/$output.odb
+if {$part eq "check"} {
+  # Put back the swaps on every path that misses setup
+  set original [dict create]
+  foreach file [lsort [glob -nocomplain $build/eco_swaps_*.txt]] {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {[llength $line] == 3} {
+        if {![dict exists $original [lindex $line 0]]} {
+          dict set original [lindex $line 0] [lindex $line 1]
+        }
+      } elseif {$line ne ""} {
+        error "eco: unparsed swap line in $file: $line"
+      }
+    }
+    close $channel
+  }
+  puts "eco: [dict size $original] cells swapped by the rounds"
+  report_step "after the swaps"
+  set restored 0
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend failing [path_cells $path_end]
+  }
+  foreach cells $failing {
+    foreach name $cells {
+      if {[dict exists $original $name]} {
+        swap $name [dict get $original $name]
+        dict unset original $name
+        incr restored
+      }
+    }
+  }
+  puts "eco: $restored swaps put back on paths that missed setup"
+  report_step "final"
+  remove_fillers
+  set fill_cells {}
+  foreach flavour {L R SL} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  report_design_area
+  write_db $build/$::env(ECO_OUTPUT).odb
+  exit
+}
+error "eco: unknown ECO_PART $part"
