@@ -202,7 +202,9 @@ Setup is then repaired in a session with the SS corner alone, and hold in one wi
 
 After global routing, slew, load and setup are repaired at SS on the routed estimates, with the scan enable included. Hold is then repaired on the global routes in four more sessions of one corner and one mode each: FF in func mode, FF in shift mode, SS in shift mode (which also covers removal at the reset synchronizers), and last SS in func mode, which also repairs setup again. Hold at FF is repaired to a 10 ps margin, which covers the change from global to detailed routes and the few picoseconds that flat timing at the chip level adds. The moved cells' nets are routed again incrementally after each session.
 
-After detailed routing, the ECO rounds in ``flow/eco.tcl`` repair hold at FF in each mode and then slew, load and setup at SS, each on the extracted wires and with the changed nets routed again. They are not part of the default flow (``make FINAL_INPUT=7_3_eco_design`` takes them in).
+Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt`` and left to sign-off's DRC, because a repair would take another detailed route of the whole block.
+
+The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, registers (a slower register has a longer hold time at its own inputs), macros and the clock network are left alone. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
 
 Sizes and margins
 -----------------

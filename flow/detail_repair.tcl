@@ -10,6 +10,10 @@ set reports $build/reports
 
 read_db $build/5_2_1_route.odb
 set last $reports/route_drc.rpt
+# A report older than the route's input is left from an earlier run
+if {[file exists $last] && [file mtime $last] < [file mtime $build/5_1_grt.odb]} {
+  error "detail_repair: $last is older than 5_1_grt.odb"
+}
 set markers [count_markers $last]
 
 # Repair the antennas that detailed routing left, and route again

@@ -3,11 +3,12 @@
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
 set final [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build/final.odb"}]
-# The main route's report and those of the ECO rounds that routed
+# The detailed router's last report: the markers left at its cap, after
+# any antenna round (the ECO swaps cells and routes nothing)
 if {[info exists ::env(DRC_REPORT)]} {
   set drc_reports [list $::env(DRC_REPORT)]
 } else {
-  set drc_reports [concat [list $build/reports/route_drc.rpt] [lsort [glob -nocomplain $build/reports/route_drc_eco_*.rpt]]]
+  set drc_reports [list $build/reports/route_markers.rpt]
 }
 set failures 0
 
