@@ -8,7 +8,8 @@
 #   and note each cell's worst setup slack at SS in func mode as its guard
 # ECO_PART=hold:    one corner and one mode; slow the cells on each path that
 #   misses hold by ECO_HOLD_MARGIN (SL to L, L to R), taking the cells with
-#   the most setup slack first and none whose guard is under ECO_SETUP_GUARD
+#   the most setup slack first and none whose guard is under ECO_SETUP_GUARD;
+#   a register only while hold at its own data inputs keeps the margin
 # ECO_PART=check:   SS in func mode; put back the swaps on any path that
 #   misses setup, fill again (a filler takes its neighbours' implant), and
 #   write the ECO's database
@@ -32,6 +33,19 @@ foreach file [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}] {
   source $file
 }
 set block [ord::get_db_block]
+
+# Rename each net that shares its name with a cell, as flow/final.tcl does:
+# a SPEF reader takes such a net's nodes (clock_macro_5:24) for the cell's
+# pins and drops its parasitics
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed"
 
 # Read the wires as sign-off reads them: from a written SPEF. Timed on the
 # extraction in memory, hold at FF read -28.0 ps on run C2, and -45.0 ps
@@ -66,9 +80,8 @@ proc slower_twin {master} {
 }
 
 # The cells on a path's data part, from the endpoint back to the launching
-# register or port: the drivers of its output pins, with the clock network,
-# the macros and the registers left out (a slower register has a longer
-# hold time at its own data pins). Cells go by their database names.
+# register or port: the drivers of its output pins, with the clock network
+# and the macros left out. Cells go by their database names.
 proc path_cells {path_end} {
   set cells {}
   foreach pin [[$path_end path] pins] {
@@ -79,13 +92,32 @@ proc path_cells {path_end} {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     lappend cells [$inst getName]
   }
   return $cells
+}
+
+# A slower register has a longer hold time at its own inputs, so a register
+# is swapped only while hold at each of its data inputs keeps the margin
+proc is_register {name} {
+  return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [[[$::block findInst $name] getMaster] getName]]
+}
+
+proc input_hold_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 proc swap {name master} {
@@ -168,7 +200,15 @@ if {$part eq "hold"} {
         if {$to eq ""} {
           continue
         }
+        set register [is_register $name]
+        if {$register && [input_hold_slack $name] < $margin} {
+          continue
+        }
         swap $name $to
+        if {$register && [input_hold_slack $name] < $margin} {
+          swap $name $from
+          continue
+        }
         puts $log [list $name $from $to]
         incr swaps
         if {[get_property $endpoint slack_min] >= $margin} {
