@@ -236,3 +236,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 61,176 after the first pass, 1 from about the 15th pass on (over 4 hours, 12 threads, peak 47.7 GB)
      - 20,421 hold buffers in all
      - ``D2-tree-nets-and-route-repair.rst``
+   * - D2
+     - e74cd96
+     - detailed route again from the same global routes, capped at 16 passes
+     - 
+     - 
+     - 
+     - 0
+     - 61,176 after the first pass, 1 after the 14th and 15th (126 minutes, 12 threads, peak 48.8 GB): an M3 spacing to a VDD via landing
+     - 
+     - ``D2-tree-nets-and-route-repair.rst``
+   * - E3
+     - (scripts before d04ac41)
+     - buffer ECO trial on D1's routed database, one round at FF in func mode, stopped after its global route
+     - 
+     - 
+     - FF -66.2 before, -6.6 after (OpenROAD, 5 ps margin)
+     - 
+     - 
+     - 2,510 hold buffers, 4,756 nets torn up; 19 minutes of incremental global routing
+     - ``D2-tree-nets-and-route-repair.rst``
+   * - D2
+     - 3b71449
+     - fill, swap ECO (6 rounds, 73 swaps), final, GDS, views
+     - +11.2 (SS, OpenROAD on the written SPEF)
+     - 
+     - +17.8 / +3.9 func; SS -4.5 in shift (OpenROAD)
+     - 0
+     - 1 router marker
+     - 122,548 cells, 28,967 um2, 51.3% outside the keep-out
+     - ``D2-tree-nets-and-route-repair.rst``
