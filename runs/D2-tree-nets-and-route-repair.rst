@@ -221,3 +221,51 @@ One whole ``signoff run signoff/rx_lane_allocator.toml -j 12 --record`` on the d
 The project's own clock report on D2 (``make clock-report``): ck_lane skew 92.6 ps at SS and 85.4 ps at FF (D1 137.9 and 127.3), ck_lane insertion 422.2 ps at SS (D1 475.0), ck_half 428.1 ps (D1 426.2), and every crossing spread within 80 ps (75.7 ps at SS, D1 102.3).
 
 The hold misses left in shift mode at FF run from the port manager's spacing registers, on the ck_half leg of scan_clk (clock at 296 ps), to the lock engines' work registers behind their clock gates on ck_lane (386 ps). OpenROAD had read no such path: the ECO's FF round in shift mode saw +0.5 ps before its swaps. The ASAP7 clock gates' CLK to GCLK arcs carry the condition ``(ENA) + (!ENA * SE)``, and OpenSTA passes no edge through them when SE is held at 1 by case analysis, so the registers behind the gates were timed as unclocked in every shift-mode repair. ``flow/eco.tcl`` now reads a run-time copy of the register libraries with that condition taken off the gates' timing arcs (not their power and pulse-width groups). Its FF round in shift mode then read -12.5 ps on 66 endpoints, as sign-off did, and swapped 194 cells, to -5.6 ps on 12 endpoints; the rest of these paths' cells were already R or had too little setup slack.
+
+D2b: the ECO again, with the clock gates timed
+----------------------------------------------
+
+The ECO of commit 49565d1 ran again on D2's filled database (the same detailed routes). Its rounds, each in a fresh session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Worst hold before (ps)
+     - Endpoints under 5 ps
+     - Swaps
+     - Worst hold after (ps)
+   * - FF, func
+     - -9.9
+     - 41
+     - 48
+     - +3.9
+   * - FF, shift
+     - -12.5 (258.7 in all)
+     - 170
+     - 194
+     - -5.6 (12 endpoints, 30.4 in all)
+   * - TT, func
+     - +11.2
+     - 0
+     - 0
+     - +11.2
+   * - TT, shift
+     - +11.7
+     - 0
+     - 0
+     - +11.7
+   * - SS, shift
+     - -18.8
+     - 7
+     - 7
+     - +5.5
+   * - SS, func
+     - +17.8
+     - 0
+     - 0
+     - +17.8
+
+249 swaps changed 245 cells (a few went from SL to L and then to R), and the check at SS put none back (setup +11.2 ps). The whole sign-off run on this database (D2b) read hold in shift mode at FF as -5.6 ps on 12 endpoints, 30.4 ps in all, the ECO's own figures to the tenth of a picosecond.
+
+The whole run on D2b (``signoff run ... -j 12 --record``, 54 minutes) gives SIGNOFF OPEN with 24 checks passing: routing (the router's M3 marker), slack (hold in shift mode at FF, -5.6 ps on 12 endpoints), clocks (shift-mode port skew of the divider flops at SS, 276.8 ps) and electrical (slew on 8, 4 and 36 pins at SS, TT and FF) are open, each only on its pending row. drc passes, now that D1's pending rows are gone.

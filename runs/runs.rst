@@ -266,3 +266,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 1 router marker
      - 122,548 cells, 28,967 um2, 51.3% outside the keep-out
      - ``D2-tree-nets-and-route-repair.rst``
+   * - D2b
+     - 49565d1
+     - the swap ECO again on D2's filled database, with the clock gates' arcs unconditioned in its libraries (245 swaps), final, GDS, views
+     - +11.2 (SS, sign-off)
+     - 
+     - func met at every corner; shift FF -5.6 on 12 endpoints (sign-off)
+     - 0
+     - 1 router marker (the same as D2)
+     - 122,548 cells, 51.3% outside the keep-out, SLVT 7.8%
+     - ``D2-tree-nets-and-route-repair.rst``

@@ -6,11 +6,11 @@ rx_lane_allocator,core_area_um2,57134.9
 rx_lane_allocator,die_area_um2,58236
 rx_lane_allocator,excepted_endpoints,4616
 rx_lane_allocator,exceptions,25
-rx_lane_allocator,hold_slack_ns,-0.012473
+rx_lane_allocator,hold_slack_ns,-0.005636
 rx_lane_allocator,max_delays_ns,1.88235
 rx_lane_allocator,multicycles,15
 rx_lane_allocator,period_ns,0.941176
-rx_lane_allocator,power_mw,125.499
+rx_lane_allocator,power_mw,125.496
 rx_lane_allocator,setup_slack_ns,0.011221
 rx_lane_allocator,synth_cells,93646
 rx_lane_allocator,timed_endpoints,71347

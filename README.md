@@ -6,13 +6,13 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run D2 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** Run D2 took the frozen RTL to a routed, filled GDS with split clock-tree nets, hold repair on the global routes, a detailed route capped at 16 passes and a timing ECO by threshold-voltage swaps (flow commits `a1d16d7` to `e74cd96` for the stages through detailed routing, `3b71449` for the ECO, final database and GDS). The whole `signoff run` on it (figures in `runs/signoff.csv`, which `signoff run --record` writes) gives SIGNOFF FAIL with 23 checks passing. Setup and hold in func mode are met at SS, TT and FF, hold and removal in shift mode at SS and TT, clock-pin slew, the func-mode port budgets, DRC (no marker in a rule that stock blocks keep), LVS and IR drop. Left: hold in shift mode at FF (-12.5 ps on 66 endpoints), slew on 5 to 36 pins per corner, shift-mode port skew on the two divider flops at SS, one M3 spacing marker that the router left, and four stale rows of the pending list that the run asks to remove (now removed). A second ECO pass that times the registers behind clock gates in shift mode (commit `49565d1`) is described under Closed and open with its own partial run. The block is flat, so there is one level and no hierarchical timing.
+**Status: not signed off.** Run D2 took the frozen RTL to a routed, filled GDS with split clock-tree nets, hold repair on the global routes, a detailed route capped at 16 passes and a timing ECO by threshold-voltage swaps (flow commits `a1d16d7` to `e74cd96` for the stages through detailed routing). Two whole `signoff run`s were made on it (figures of the later one in `runs/signoff.csv`, which `signoff run --record` writes): D2 with the ECO of commit `3b71449` (SIGNOFF FAIL, 23 checks passing), and D2b with the ECO of commit `49565d1`, which also times the registers behind clock gates in shift mode (SIGNOFF OPEN: 24 checks pass, and every failing item stands on the pending list). In D2b setup and hold are met at SS, TT and FF in func mode and at SS and TT in shift mode, with removal, clock-pin slew, the func-mode port budgets, DRC (no marker in a rule that stock blocks keep), LVS and IR drop. Left, each on the pending list: hold in shift mode at FF (-5.6 ps on 12 endpoints), slew on 4 to 36 pins per corner, shift-mode port skew on the two divider flops at SS, and one M3 spacing marker that the router left. The block is flat, so there is one level and no hierarchical timing.
 
 **RTL freeze.** The RTL is frozen at commit `337b136`. Later changes to the bench, constraints and flow leave `rtl/` as it is there.
 
 ## Targets and results
 
-Layout figures come from run D2 and its whole `signoff run` (commit `3b71449`), and from the project's own checks on the D2 database, all on the frozen RTL. Bench, coverage and mutant figures come from `make ci` on commit `e983323`; the sign-off run on D2 repeated them (bench 17 of 17, coverage and mutants pass). Each row names the run that made it.
+Layout figures come from run D2b and its whole `signoff run` (commit `49565d1`; the ECO's swaps touch no wire and no clock cell, so the clock report, utilization and routing figures are those of D2 as well), and from the project's own checks on the D2b database, all on the frozen RTL. Bench, coverage and mutant figures come from `make ci` on commit `e983323`; the sign-off run on D2 repeated them (bench 17 of 17, coverage and mutants pass). Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -25,23 +25,23 @@ Layout figures come from run D2 and its whole `signoff run` (commit `3b71449`), 
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,657 at `FINE_DEPTH` 6 (see `runs/S1-first-synthesis.rst`); signoff `size` passes | synthesis of C2, reused by D1 |
 | Outline | 2:1, 46% starting utilization without the keep-out | 341.28 x 170.64 um | floorplan of D1 |
 | Utilization without the keep-out, final | none | 51.3% (122,548 cells) | `make check-final`, D2 |
-| SLVT share of cells | at most 28% | 7.8% | `make check-final`, D2 |
+| SLVT share of cells | at most 28% | 7.8% | `make check-final`, D2b |
 | Global route overflow | none before detailed routing | 0 on every layer | D2 |
 | Detailed route violations | none | 1: an M3 spacing to a VDD via landing, left at the 16-pass cap (126 minutes with pin access, 12 threads, peak 48.8 GB); signoff `routing` fails on it | D2, signoff `routing` |
-| Setup | met at SS, TT, FF in both modes | met: +11.2 ps at SS in func mode, the worst | signoff `slack`, D2 |
-| Hold, func mode | met at SS, TT, FF | met: SS +17.8 ps, TT +11.2, FF +3.9 (D1: -21.0, -46.6, -76.9) | signoff `slack`, D2 |
-| Hold, shift mode | met | SS +8.5 ps and TT +2.4 ps, met; FF -12.5 ps on 66 endpoints, from the port manager's spacing registers into the lock engines' work registers behind their clock gates; removal met (+30.4 ps at SS) | signoff `slack`, D2 |
+| Setup | met at SS, TT, FF in both modes | met: +11.2 ps at SS in func mode, the worst | signoff `slack`, D2b and D2 |
+| Hold, func mode | met at SS, TT, FF | met at every corner (D2: SS +17.8 ps, TT +11.2, FF +3.9; D1: -21.0, -46.6, -76.9) | signoff `slack`, D2b and D2 |
+| Hold, shift mode | met | SS and TT met; FF -5.6 ps on 12 endpoints (D2: -12.5 ps on 66; D1: -84.3 ps on 816), from the port manager's spacing registers into the lock engines' work registers behind their clock gates; removal met | signoff `slack`, D2b |
 | Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | clock slew met (53.4 ps, D1: 169.0); port skew met in func mode and in shift mode at TT and FF; 276.8 ps against 250 ps at SS in shift mode on the 2 divider flops | signoff `clocks`, D2 |
-| Slew and capacitance | Liberty and SDC limits | slew over on 8 pins at SS (worst 342.3 ps against 320 ps), 5 at TT (320.3 ps) and 36 scan-enable pins at FF (335.8 ps); capacitance met | signoff `electrical`, D2 |
+| Slew and capacitance | Liberty and SDC limits | slew over on 8 pins at SS (worst 342.3 ps against 320 ps), 4 at TT (320.2 ps) and 36 scan-enable pins at FF (335.8 ps); capacitance met | signoff `electrical`, D2b |
 | Skew within each domain | 80 ps | ck_lane 92.6 ps at SS and 85.4 ps at FF (the lane 5 deskew macro's clock pin is the latest sink; D1: 137.9 and 127.3); ck_half 63.2 / 53.7, ck_quarter 7.1 / 8.0, aclk 6.6 / 7.5 | `make clock-report`, D2 |
 | Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 422.2 ps (the lane 5 deskew macro), ck_half 428.1 ps, ck_quarter 357.4 ps; at FF 291.5, 283.6 and 219.0 ps | `make clock-report`, D2 |
 | Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | met: 75.7 ps at SS (ck_lane to ck_half) and 56.5 ps at FF, over 2,762 crossing endpoints (D1: 102.3 and 105.0) | `make clock-report`, D2 |
 | Power on the workload, TT | none | 125.5 mW | signoff `power`, D2 |
 | Static IR drop | 3% per rail | 2.83% on VDD and 2.67% on VSS (19.8 mV, at the context store's macros), met; D1 had 2.17% and 1.98% | signoff `ir`, D2, fed at 31 points per rail (`signoff/power_sources.toml`) |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | no marker in a judged rule on 126 of 630 windows (70,819 markers in 19 rules that stock blocks break too); D1's 172 M6.W.2 and 22 V7.M7.EN.1 markers are gone; LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, D2 |
-| Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, D2 |
+| Scan shift through every chain | all 16 chains | 16 of 16, and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, D2b |
 | Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault` (clean CI rehearsal of `64a79b0`) |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, drc, slack and clocks fail, electrical is open (drc and the clock-slew item only on stale pending rows, now removed) | signoff run, D2 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; routing, slack, clocks and electrical are open on their pending rows | signoff run, D2b (D2: SIGNOFF FAIL, 23 pass) |
 
 ## Using it
 
@@ -67,17 +67,17 @@ Closed:
 - Full-size RTL, frozen at commit `337b136`. Two changes went in before the freeze: the lock engine now counts a marker missed between sweeps before the next good one, so a fourth miss ends lock (the `markers` run fails on the old engine in six of eight trials), and the front end registers its hunt-timer compare, which set the worst setup path after placement (-23.0 ps at SS).
 - The bench, its reference model, coverage and mutants, with coverage in CI from the freeze.
 - Flow to GDS as the project's own stages (`flow/`): synthesis, floorplan, pins and power grid, scan swap and 16 chains, placement, clock trees with split tree nets and shift-mode balancing (`runs/C1-clock-trees.rst`, `runs/D1-grid-and-shift-clocks.rst`, `runs/D2-tree-nets-and-route-repair.rst`), global route with no overflow and four hold-repair rounds on the global routes (`runs/G1-scan-enable-overflow.rst`), detailed route capped at 16 passes, fill, a scripted timing ECO on the routed database, GDS, and hand-off views (`make views`: LEF, Liberty and SPEF at SS, TT and FF, the Liberty timed on the SPEF read back, netlist, SDC of both modes, pin order; the spread list comes from `make clock-report`).
-- Hold in func mode at every corner, and in shift mode at SS and TT, with removal (run D2, whole sign-off run): the split tree nets took the deskew macros' clocks from 475.0 to 422.2 ps at SS, the hold rounds on the global routes and the swap ECO did the rest, and setup stayed met (+11.2 ps at SS). In D1 hold failed on 686 endpoints at FF in func mode (-76.9 ps) and on 816 in shift mode.
+- Hold in func mode at every corner, and in shift mode at SS and TT, with removal (runs D2 and D2b, whole sign-off runs): the split tree nets took the deskew macros' clocks from 475.0 to 422.2 ps at SS, the hold rounds on the global routes and the swap ECO did the rest, and setup stayed met (+11.2 ps at SS). In D1 hold failed on 686 endpoints at FF in func mode (-76.9 ps) and on 816 in shift mode.
 - Clock-pin slew (53.4 ps against 60 ps at TT, D1 169.0 ps on 80 pins) and the crossing spread (75.7 ps at SS, D1 105.0 ps), both from the split tree nets.
-- DRC: the macro grid's via stacks limited to four cuts took away D1's 172 M6.W.2 and 22 V7.M7.EN.1 markers; no judged rule has a marker on the sampled windows.
+- DRC (signoff `drc` passes in D2b): the macro grid's via stacks limited to four cuts took away D1's 172 M6.W.2 and 22 V7.M7.EN.1 markers; no judged rule has a marker on the sampled windows.
 - Power grid (run D1): M8 and M9 straps every 5.4 um, stacked vias from every core M5 strap to M8, and M5 every 2.16 um over the macros with stacked vias to M8. IR drop 2.83% on VDD in D2 (3% allowed), up from 2.17% in D1 now that the macro grid's stacks have four cuts.
-- The checks of the whole `signoff run` on D2 that pass: lock, design, bench, coverage, mutants, gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, lvs, parasitics, corners, sdc, constrained, exceptions and goals; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on D2: SLVT share, utilization, routing layers, every signal net routed, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, the spread on every crossing, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
+- The checks of the whole `signoff run` on D2b that pass: lock, design, bench, coverage, mutants, gatesim (the bench on the synthesized and final netlists, from three random starts and all ones), size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, sdc, constrained, exceptions and goals; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on D2b: SLVT share, utilization, routing layers, every signal net routed, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, the spread on every crossing, and the four-state simulation. Each of these scripts was seen to fail on a bad input.
 
 Open (each miss stands in `signoff/pending`):
 
-- Not signed off. The whole `signoff run` on D2 gives SIGNOFF FAIL: 23 checks pass; routing, drc, slack and clocks fail and electrical is open. drc and the clock-slew item fail only on pending rows that nothing fails under any more, and the rows are now removed.
-- Hold in shift mode at FF: -12.5 ps on 66 endpoints (whole run on D2), from the port manager's spacing registers, on the ck_half leg of scan_clk, into the lock engines' work registers behind their clock gates. OpenSTA passes no clock edge through a clock gate whose arc is conditioned on an enable held by case analysis (SE at 1 in shift mode), so the hold rounds at global route and the first swap ECO timed those registers as unclocked. The ECO now reads a run-time copy of the register libraries with that condition taken off the gates' CLK to GCLK arcs (commit `49565d1`): its FF round in shift mode then read the same -12.5 ps and 66 endpoints as sign-off, and brought them to -5.6 ps on 12 (OpenROAD); the partial sign-off run on that database is in `runs/D2-tree-nets-and-route-repair.rst`. The rest needs hold buffers and so a detailed route.
-- Slew over 320 ps on 8 pins at SS (342.3 ps), 5 at TT (320.3 ps) and 36 scan-enable pins at FF (335.8 ps), run D2.
+- Not signed off. The whole `signoff run` on D2b gives SIGNOFF OPEN: 24 checks pass, and routing, slack, clocks and electrical are open, each only on its pending row. The one on D2 gave SIGNOFF FAIL with 23 checks passing; its drc and clock-slew failures were only pending rows that nothing failed under any more, now removed.
+- Hold in shift mode at FF: -5.6 ps on 12 endpoints (D2b), from the port manager's spacing registers, on the ck_half leg of scan_clk, into the lock engines' work registers behind their clock gates on ck_lane, about 90 ps later. OpenSTA passes no clock edge through a clock gate whose arc is conditioned on an enable held by case analysis (SE at 1 in shift mode), so the hold rounds at global route and the first swap ECO (D2) timed those registers as unclocked, and sign-off found -12.5 ps on 66 endpoints. The ECO now reads a run-time copy of the register libraries with that condition taken off the gates' CLK to GCLK arcs (commit `49565d1`), and reads the same figures as sign-off. The cells left on these paths are already R or hold too little setup slack, so the rest needs hold buffers and a detailed route.
+- Slew over 320 ps on 8 pins at SS (342.3 ps), 4 at TT (320.2 ps) and 36 scan-enable pins at FF (335.8 ps), run D2b. The scan-enable pins are over at FF and not at SS, which has not been looked into.
 - Port skew in shift mode at SS on the two divider flops (276.8 ps against 250 ps), which are clocked from the ck_lane root so that the divided trees start early. Met at TT and FF. No change addresses it yet.
 - One M3 spacing marker between `net5250` and a VDD via landing at (251.78, 112.59) um, which the detailed router kept from its 14th pass on; signoff `routing` and `make check-final` fail on it. A repair needs another detailed route of the whole block (two hours or more); the swap ECO routes nothing.
 - Clock targets (`make clock-report`, D2): ck_lane skew 92.6 ps at SS and 85.4 ps at FF against 80 ps, with the lane 5 deskew macro's clock pin the latest sink; ck_lane insertion 422.2 ps at SS against 350 ps and ck_half 428.1 ps against 420 ps (both met at FF). The ck_lane flops alone reach about 400 ps at SS, so the 350 ps insertion target is likely to stay open with this tree depth and root delay.
