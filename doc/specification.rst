@@ -204,7 +204,7 @@ After global routing, slew, load and setup are repaired at SS on the routed esti
 
 Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt`` and left to sign-off's DRC, because a repair would take another detailed route of the whole block.
 
-The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, registers (a slower register has a longer hold time at its own inputs), macros and the clock network are left alone. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
+The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, macros and the clock network are left alone, and a register is swapped only while hold at its own data inputs keeps the margin, since a slower register has a longer hold time there. The rounds read a run-time copy of the register libraries in which the clock gates' CLK to GCLK arcs carry no enable condition: with the condition, OpenSTA passes no edge through a gate whose SE is held at 1 in shift mode, and the registers behind the gates would go untimed. The nets that share a cell's name are renamed before extraction, as the final stage renames them, since a SPEF reader takes their nodes for that cell's pins. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
 
 Sizes and margins
 -----------------
