@@ -97,5 +97,11 @@ figure = "bench_lane_bits_per_cycle"
 min = 800
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 341.28 x 170.64 um, 2:1, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58230
+max = 58240
