@@ -264,7 +264,7 @@ The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready
 Resets
 ------
 
-Both reset pins assert asynchronously and release synchronously. In every domain the reset first passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge.
+Both reset pins assert asynchronously and release synchronously. In every domain the reset passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge. A domain therefore enters reset at the second or third rising edge of its clock after the pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +279,53 @@ Both reset pins assert asynchronously and release synchronously. In every domain
      - The aclk side of the slave, and the ck_half half of the bridge
      - Map, spacing, counters, lock state and traffic
 
-While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access accepted before ``lane_rst_n`` asserted completes with SLVERR, unless the ck_half side had already performed it, in which case it completes with OKAY. Either way the lane reset then clears what it wrote.
+The lane domains start in hunt with the map at 1x800G.
 
-While ``aresetn`` is low, ``axi_bvalid`` and ``axi_rvalid`` are low and every ready is low. An access accepted before ``aresetn`` asserted is discarded: it either took effect completely or not at all, and no response is returned for it after release.
+Lane reset
+~~~~~~~~~~
 
-After either reset, the first access that the slave accepts is served normally, even when its valid was raised in the first aclk cycle after the release. The lane domains start in hunt with the map at 1x800G.
+A ``lane_rst_n`` pulse of any length, including one shorter than a ck_lane cycle, gives the ck_lane, ck_half and ck_quarter domains and the slave's copy of the lane reset exactly one reset episode each. The episodes end in that order:
 
-The divider that makes ck_half and ck_quarter runs through reset. Two ck_lane cycles before the ck_lane domain leaves reset, its phase is set, so ck_half and ck_quarter rise together with ck_lane and with each other from then on. The ck_half and ck_quarter domains leave reset after the ck_lane domain.
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Leaves reset at most
+   * - ck_lane
+     - 5 ck_lane cycles after ``lane_rst_n`` rises
+   * - ck_half
+     - 8 ck_lane cycles after ck_lane
+   * - ck_quarter
+     - 16 ck_lane cycles after ck_lane
+   * - Slave (aclk)
+     - 5 aclk cycles after ck_quarter
+
+The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops.
+
+From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access with its valids up is accepted at most 18 aclk cycles after ``lane_rst_n`` rises, and every access raised after ``lane_rst_n`` rises is served with OKAY. An access that the slave has accepted when the pin falls ends as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accepted
+     - Outcome
+   * - Before ``lane_rst_n`` falls, and already performed by the ck_half side
+     - OKAY. The lane reset then clears what it wrote
+   * - Before ``lane_rst_n`` falls, not yet performed
+     - SLVERR, read data 0
+   * - One aclk cycle or more after ``lane_rst_n`` falls, which the two-cycle lag allows
+     - Held through the reset, performed after it, OKAY
+   * - Within one aclk cycle after ``lane_rst_n`` falls
+     - Either of the rows above
+
+AXI reset
+~~~~~~~~~
+
+While the slave's copy of ``aresetn`` is asserted, ``axi_bvalid``, ``axi_rvalid`` and every ready are low. The copy ends 4 to 5 aclk cycles after ``aresetn`` rises. An access that the slave has accepted when its copy asserts is discarded: it either took effect completely or not at all, and no response is returned for it after release.
+
+``aresetn`` must be low across at least one rising aclk edge, as AXI requires of its reset. When the master raises its valids at or after the first rising aclk edge after ``aresetn`` rises, the first access is served with OKAY and is accepted at most 11 aclk cycles after ``aresetn`` rises.
+
+Divider
+~~~~~~~
+
+The divider that makes ck_half and ck_quarter runs through reset. Two ck_lane cycles before the ck_lane domain leaves reset, its phase is set, so ck_half and ck_quarter rise together with ck_lane and with each other from then on.

@@ -24,7 +24,9 @@ The divider is a two-bit counter ``phase`` on ck_lane. In the ck_lane cycle afte
 
 Every register that crosses from ck_lane into ck_half or ck_quarter is loaded only with its phase enable, and an assertion in the RTL checks it. The timing exceptions name these enables.
 
-Reset outputs of ``clock_reset`` are active high and synchronous to their domain: ``lane_reset`` (ck_lane), ``half_reset`` (ck_half), ``quarter_reset`` (ck_quarter), ``axi_reset`` (aclk, from ``aresetn`` only), ``bridge_reset`` (ck_half, from either pin), and ``lane_reset_axi`` (ck_half's ``half_reset`` synchronized into aclk, high while the lane domains are in reset).
+Reset outputs of ``clock_reset`` are active high and synchronous to their domain: ``lane_reset`` (ck_lane), ``half_reset`` (ck_half), ``quarter_reset`` (ck_quarter), ``axi_reset`` (aclk, from ``aresetn`` only), ``bridge_reset`` (ck_half, from either pin), and ``lane_reset_axi`` (aclk, high while the lane domains are in reset).
+
+Each synchronizer also gives a release flag, which clears with its pin and sets as its reset releases. The next domain's synchronizer takes that flag as its release input: ck_half and ck_quarter take the ck_lane flag, and ``lane_reset_axi`` takes the ck_quarter flag, because ck_quarter releases after ck_half. So a pulse of any length reaches every domain as one reset episode, and the episodes end in the order ck_lane, ck_half, ck_quarter, aclk. The ck_lane flag is the one register that crosses into ck_half and ck_quarter without a phase enable. It sets at an edge where both divided clocks rise, and their synchronizers take it at that edge or their next, which moves their release by one of their cycles at most.
 
 lane_align to port_align
 ------------------------

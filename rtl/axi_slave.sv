@@ -42,8 +42,6 @@ module axi_slave (
   logic acknowledge_sync;
   logic ready_sync;
   logic reset_episode;
-  logic reset_episode_seen;
-  logic fresh;
   logic start_ok;
   logic write_offer;
   logic read_offer;
@@ -52,6 +50,7 @@ module axi_slave (
   logic write_valid;
   logic read_valid;
   logic error;
+  logic [1:0] accepted_recently;
 
   sync_bit u_acknowledge_sync (
     .clock   (clock),
@@ -65,21 +64,9 @@ module axi_slave (
     .data_out(ready_sync)
   );
 
-  // Wait after every reset until the ck_half side has been seen in reset and then ready again. A
-  // ready left over from before its reset would let a request in that it then never serves.
   assign reset_episode = axi_reset || lane_reset_axi;
 
-  always_ff @(posedge clock) begin
-    reset_episode_seen <= reset_episode;
-
-    if (reset_episode && !reset_episode_seen) begin
-      fresh <= !ready_sync;
-    end else begin
-      fresh <= fresh || !ready_sync;
-    end
-  end
-
-  assign start_ok = fresh && ready_sync && !acknowledge_sync && !reset_episode;
+  assign start_ok = ready_sync && !acknowledge_sync && !reset_episode;
 
   // Take one access at a time, writes first
   always_ff @(posedge clock) begin
@@ -92,7 +79,13 @@ module axi_slave (
       read_valid <= 1'b0;
       axi_rdata <= '0;
       error <= 1'b0;
+      accepted_recently <= 2'b00;
     end else begin
+      // Age the accept while no lane reset is seen
+      if (!lane_reset_axi) begin
+        accepted_recently <= {1'b0, accepted_recently[1]};
+      end
+
       case (state)
         IDLE: begin
           if (start_ok && axi_awvalid && axi_wvalid) begin
@@ -108,31 +101,41 @@ module axi_slave (
           read_offer <= 1'b0;
           state <= IDLE;
 
-          if (write_ready && axi_awvalid && axi_wvalid) begin
+          if ((write_ready && axi_awvalid && axi_wvalid) || (read_ready && axi_arvalid)) begin
             request <= 1'b1;
-            state <= WAIT;
-          end
-
-          if (read_ready && axi_arvalid) begin
-            request <= 1'b1;
+            accepted_recently <= 2'b11;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (lane_reset_axi) begin
+          // The lane reset reaches the slave two aclk edges after the pin falls.
+          // One seen in the first two cycles after the accept fell before it, so
+          // the access can have been raised after a short pulse. Hold such an
+          // access through the reset and serve it afterwards. An older access
+          // was accepted before the pin fell and ends with SLVERR.
+          if (lane_reset_axi && !accepted_recently[0]) begin
             request <= 1'b0;
             error <= 1'b1;
             axi_rdata <= '0;
             write_valid <= access_write;
             read_valid <= !access_write;
             state <= RESPOND;
-          end else if (acknowledge_sync) begin
+          end else if (lane_reset_axi) begin
+            request <= 1'b0;
+          end else if (request && acknowledge_sync) begin
             request <= 1'b0;
             error <= response_error;
             axi_rdata <= access_write ? 32'd0 : response_data;
             write_valid <= access_write;
             read_valid <= !access_write;
             state <= RESPOND;
+          end else if (!ready_sync) begin
+            // A ready left over from before a reset of the ck_half side let the
+            // request in, and that reset dropped it. Withdraw the request, so
+            // that the ready returns, and raise it again below.
+            request <= 1'b0;
+          end else if (!request && !acknowledge_sync) begin
+            request <= 1'b1;
           end
         end
         default: begin

@@ -21,6 +21,8 @@ module clock_reset (
 );
 
   logic       lane_released_early;
+  logic       lane_released;
+  logic       quarter_released;
   logic       divider_clear;
   logic [1:0] phase;
   logic [1:0] phase_next;
@@ -32,6 +34,10 @@ module clock_reset (
   logic       unused_axi_early;
   logic       unused_bridge_early;
   logic       unused_lane_axi_early;
+  logic       unused_half_released;
+  logic       unused_axi_released;
+  logic       unused_bridge_released;
+  logic       unused_lane_axi_released;
 
   // Root clock muxes
   clock_mux u_lane_mux (
@@ -55,7 +61,8 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (lane_reset),
-    .released_early(lane_released_early)
+    .released_early(lane_released_early),
+    .released      (lane_released)
   );
 
   // Phase clear one cycle before the lane domain releases
@@ -109,19 +116,21 @@ module clock_reset (
   reset_sync u_half_sync (
     .clock         (clk_half),
     .async_reset_n (lane_rst_n),
-    .release_in    (!lane_reset),
+    .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (half_reset),
-    .released_early(unused_half_early)
+    .released_early(unused_half_early),
+    .released      (unused_half_released)
   );
 
   reset_sync u_quarter_sync (
     .clock         (clk_quarter),
     .async_reset_n (lane_rst_n),
-    .release_in    (!lane_reset),
+    .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (quarter_reset),
-    .released_early(unused_quarter_early)
+    .released_early(unused_quarter_early),
+    .released      (quarter_released)
   );
 
   // AXI domain reset
@@ -131,7 +140,8 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset),
-    .released_early(unused_axi_early)
+    .released_early(unused_axi_early),
+    .released      (unused_axi_released)
   );
 
   // Bridge half in ck_half, reset by either pin
@@ -141,19 +151,23 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset_in_half),
-    .released_early(unused_bridge_early)
+    .released_early(unused_bridge_early),
+    .released      (unused_bridge_released)
   );
 
   assign bridge_reset = half_reset || axi_reset_in_half;
 
   // Lane reset as seen by the AXI side
+  // Release it from the ck_quarter flag. ck_quarter releases after ck_half,
+  // so the slave sees the lane domains out of reset only once all three are.
   reset_sync u_lane_axi_sync (
     .clock         (clk_axi),
     .async_reset_n (lane_rst_n),
-    .release_in    (!half_reset),
+    .release_in    (quarter_released),
     .scan_mode     (scan_mode),
     .reset         (lane_reset_axi),
-    .released_early(unused_lane_axi_early)
+    .released_early(unused_lane_axi_early),
+    .released      (unused_lane_axi_released)
   );
 
 endmodule

@@ -5,7 +5,8 @@ module reset_sync (
   input  logic release_in,
   input  logic scan_mode,
   output logic reset,
-  output logic released_early
+  output logic released_early,
+  output logic released
 );
 
   logic [1:0] async_stage;
@@ -29,5 +30,17 @@ module reset_sync (
   assign reset = scan_mode ? !async_reset_n : !plain_stage[1];
 
   assign released_early = plain_stage[0];
+
+  // Release flag for the next domain's synchronizer. It clears with the pin,
+  // before the plain stages pass the reset on, and sets in the cycle the reset
+  // releases, so that a pulse of any length reaches the next domain as one
+  // episode that ends after this one.
+  always_ff @(posedge clock or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= plain_stage[0] && async_stage[1];
+    end
+  end
 
 endmodule

@@ -80,6 +80,6 @@ reason = "asynchronous reset pins into the reset synchronizers of their domains"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_half_sync.plain_stage[1]"]
+from = ["u_clock_reset.u_quarter_sync.released"]
 modes = ["func"]
-reason = "the ck_half reset is released into the aclk domain through the lane_axi reset synchronizer"
+reason = "the lane reset's ck_quarter release flag enters the aclk domain through the lane_axi reset synchronizer"

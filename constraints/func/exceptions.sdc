@@ -19,11 +19,12 @@ set_max_delay 1882.353 -ignore_clock_latency -from $slave_to_bridge -to [get_clo
 set_false_path -hold -from $slave_to_bridge -to [get_clocks ck_half]
 
 # AXI bridge, ck_half to aclk
-# Bound the acknowledge, the ready flag, the held response and the lane reset
-# to one aclk period. The flags and the reset pass synchronizers in aclk, and
-# the response stays unchanged until the next access.
+# Bound the acknowledge, the ready flag, the held response and the ck_quarter
+# release flag of the lane reset to one aclk period. The flags pass
+# synchronizers in aclk, and the response stays unchanged until the next
+# access.
 set bridge_to_slave [get_cells {u_port_align.u_axi_bridge_half.acknowledge$* u_port_align.u_axi_bridge_half.half_ready$*
-  u_port_align.u_axi_bridge_half.response_* u_clock_reset.u_half_sync.plain_stage[1]*}]
+  u_port_align.u_axi_bridge_half.response_* u_clock_reset.u_quarter_sync.released$*}]
 set_max_delay 1882.353 -ignore_clock_latency -from $bridge_to_slave -to [get_clocks aclk]
 # Drop the hold half of the same bound
 set_false_path -hold -from $bridge_to_slave -to [get_clocks aclk]
