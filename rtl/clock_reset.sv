@@ -20,7 +20,6 @@ module clock_reset (
   output logic [1:0] quarter_phase
 );
 
-  logic       lane_released_early;
   logic       lane_released;
   logic       quarter_released;
   logic       divider_clear;
@@ -29,11 +28,11 @@ module clock_reset (
   logic       half_clock_divided;
   logic       quarter_clock_divided;
   logic       axi_reset_in_half;
-  logic       unused_half_early;
-  logic       unused_quarter_early;
-  logic       unused_axi_early;
-  logic       unused_bridge_early;
-  logic       unused_lane_axi_early;
+  logic       unused_half_releasing;
+  logic       unused_quarter_releasing;
+  logic       unused_axi_releasing;
+  logic       unused_bridge_releasing;
+  logic       unused_lane_axi_releasing;
   logic       unused_half_released;
   logic       unused_axi_released;
   logic       unused_bridge_released;
@@ -61,14 +60,11 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (lane_reset),
-    .released_early(lane_released_early),
+    .releasing     (divider_clear),
     .released      (lane_released)
   );
 
-  // Phase clear one cycle before the lane domain releases
-  assign divider_clear = lane_released_early && lane_reset;
-
-  // Divider counter
+  // Divider counter, cleared one cycle before the lane domain releases
   assign phase_next = divider_clear ? 2'd0 : phase + 2'd1;
 
   always_ff @(posedge clk_lane) begin
@@ -119,7 +115,7 @@ module clock_reset (
     .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (half_reset),
-    .released_early(unused_half_early),
+    .releasing     (unused_half_releasing),
     .released      (unused_half_released)
   );
 
@@ -129,7 +125,7 @@ module clock_reset (
     .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (quarter_reset),
-    .released_early(unused_quarter_early),
+    .releasing     (unused_quarter_releasing),
     .released      (quarter_released)
   );
 
@@ -140,7 +136,7 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset),
-    .released_early(unused_axi_early),
+    .releasing     (unused_axi_releasing),
     .released      (unused_axi_released)
   );
 
@@ -151,7 +147,7 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset_in_half),
-    .released_early(unused_bridge_early),
+    .releasing     (unused_bridge_releasing),
     .released      (unused_bridge_released)
   );
 
@@ -166,7 +162,7 @@ module clock_reset (
     .release_in    (quarter_released),
     .scan_mode     (scan_mode),
     .reset         (lane_reset_axi),
-    .released_early(unused_lane_axi_early),
+    .releasing     (unused_lane_axi_releasing),
     .released      (unused_lane_axi_released)
   );
 

@@ -5,7 +5,7 @@ module reset_sync (
   input  logic release_in,
   input  logic scan_mode,
   output logic reset,
-  output logic released_early,
+  output logic releasing,
   output logic released
 );
 
@@ -29,7 +29,9 @@ module reset_sync (
   // In test mode the pin drives the reset directly
   assign reset = scan_mode ? !async_reset_n : !plain_stage[1];
 
-  assign released_early = plain_stage[0];
+  // Last cycle of the reset, from the plain stages alone, so that no path
+  // runs from the pin to its loads when the pin bypasses the synchronizer
+  assign releasing = plain_stage[0] && !plain_stage[1];
 
   // Release flag for the next domain's synchronizer. It clears with the pin,
   // before the plain stages pass the reset on, and sets in the cycle the reset
