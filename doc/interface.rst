@@ -226,7 +226,7 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
      - ``LANE_NUMBER[l]``
      - RO
      - 0
-     - Bits 5s+4 to 5s: lane number of context 4l+s, as last locked
+     - Bits 5s+4 to 5s: lane number of context 4l+s, as last locked (see below)
    * - 0x0060 + 4l
      - ``DESKEW[l]``
      - RO
@@ -251,6 +251,8 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
 ``MAP`` rejects a value that splits a group whose parent group is not split (bit 1 or 2 set with bit 0 clear, bit 3 or 4 set with bit 1 clear, bit 5 or 6 with bit 2 clear): the write returns SLVERR and the map is unchanged. So 0x00 is 1x800G, 0x01 is 2x400G, 0x07 is 4x200G, 0x7F is 8x100G, and 0x0B is a mix of 100G, 100G, 200G and 400G.
 
 ``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
+
+A ``LANE_NUMBER`` field takes the context's lane number in the ck_lane cycle in which the context enters lock, up to one ck_half cycle before ``LOCKED`` shows the bit, so a read after ``LOCKED`` has shown the lock returns the number. The field keeps that number while the context is out of lock, whatever took it out (bad markers, a low ``pma_signal_ok``, a port move), until the context locks again. Markers taken in hunt and verify do not change it. After ``lane_rst_n`` it reads 0 until the first lock.
 
 The counters saturate at 0xFFFF. Events in one ck_half cycle from all sources are added together. A write to a counter clears it: the counter then holds the events of that same cycle, and a read returns the value before that cycle's events.
 

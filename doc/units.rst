@@ -51,10 +51,10 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - Context c is in lock
    * - ``ctx_lane_number[159:0]``
      - 
-     - Bits 5c+4 to 5c: the lane number of context c
+     - Bits 5c+4 to 5c: the lane number with which context c last entered lock, 0 after reset. It changes in the same cycle as ``ctx_locked`` rises
    * - ``ctx_marker_time[767:0]``
      - 
-     - Bits 24c+23 to 24c: time u of context c's last good marker, in FEC-lane symbols, modulo 2^24. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
+     - Bits 24c+23 to 24c: time u of context c's last marker accepted in lock, in FEC-lane symbols, modulo 2^24. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
    * - ``lane_signal_ok[7:0]``
      - 
      - ``pma_signal_ok`` registered

@@ -305,9 +305,11 @@ module lock_engine #(
   assign skew_write_data = {22'd0, write_expected};
 
   // Post the results with the write
+  // The posted number and time follow accepted markers in lock only, so that
+  // they keep the values of the last lock while the context hunts or verifies
   assign post_locked = write_valid && write_state == LOCK;
   assign post_active = write_valid && write_state != HUNT;
-  assign post_accept = write_valid && write_accept;
+  assign post_accept = write_valid && write_accept && write_state == LOCK;
   assign post_number = write_number;
   assign post_time = work_time;
 
