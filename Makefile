@@ -212,17 +212,22 @@ power-sources: $(B)/final.odb
 
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
-$(B)/views.sha256: $(B)/final.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/views.tcl $(FUNC_SDC),$(TOOLS))
+VIEW_SCRIPTS := flow/libraries.tcl flow/views.tcl scripts/lef_keepout.py scripts/check_lef_keepout.py
+$(B)/views.sha256: $(B)/final.odb $(B)/final.gds FORCE
+	$(call input_hash,$(B)/final.odb $(B)/final.gds $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
 $(B)/views/done: $(B)/views.sha256
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(B)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	python3 scripts/check_lef_keepout.py $(B)/views/rx_lane_allocator.lef
+	cp $(B)/pin_order.csv $(B)/views/
+	cp $(B)/final.gds $(B)/views/rx_lane_allocator.gds
+	rm -rf $(B)/views/func $(B)/views/shift
 	mkdir -p $(B)/views/func $(B)/views/shift
 	cp $(FUNC_SDC) $(B)/views/func/
 	cp $(SHIFT_SDC) $(B)/views/shift/
-	cp $(B)/pin_order.csv $(B)/views/
+	cp doc/exceptions.rst $(B)/views/
 	touch $@
 
 views: $(B)/views/done

@@ -38,8 +38,21 @@ read_spef $views/rx_lane_allocator_$corner.spef
 # Write the timing model of this corner
 write_timing_model -library_name rx_lane_allocator_$corner $views/rx_lane_allocator_$corner.lib
 
-# Write the corner-free views once, with the slow corner
+# Write the corner-free views once, with the slow corner. The abstract is
+# written with whole layers blocked and the keep-out then cut out of every
+# layer, so that the chip can place the PLL and route to it there.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rx_lane_allocator.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keepout [[lindex [$block getBlockages] 0] getBBox]
+  write_abstract_lef -bloat_occupied_layers $views/rx_lane_allocator.raw.lef
+  exec python3 scripts/lef_keepout.py --keepout \
+    [expr {[$keepout xMin] / double($dbu)}] [expr {[$keepout yMin] / double($dbu)}] \
+    [expr {[$keepout xMax] / double($dbu)}] [expr {[$keepout yMax] / double($dbu)}] \
+    $views/rx_lane_allocator.raw.lef $views/rx_lane_allocator.lef >@ stdout
+  file delete $views/rx_lane_allocator.raw.lef
+
+  # Write the netlist without and with the supply pins
   write_verilog $views/rx_lane_allocator.v
+  write_verilog -include_pwr_gnd $views/rx_lane_allocator_power.v
 }
