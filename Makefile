@@ -212,7 +212,8 @@ power-sources: $(B)/final.odb
 
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
-VIEW_SCRIPTS := flow/libraries.tcl flow/views.tcl scripts/lef_keepout.py scripts/check_lef_keepout.py
+VIEW_SCRIPTS := flow/libraries.tcl flow/views.tcl scripts/lef_keepout.py scripts/check_lef_keepout.py \
+  scripts/pin_order.tcl
 $(B)/views.sha256: $(B)/final.odb $(B)/final.gds FORCE
 	$(call input_hash,$(B)/final.odb $(B)/final.gds $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
@@ -221,7 +222,8 @@ $(B)/views/done: $(B)/views.sha256
 	  VIEW_CORNER=$$corner $(TIMED) $(OPENROAD) -log $(B)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	python3 scripts/check_lef_keepout.py $(B)/views/rx_lane_allocator.lef
-	cp $(B)/pin_order.csv $(B)/views/
+	PIN_ORDER_DB=$(B)/final.odb PIN_ORDER_CSV=$(B)/views/pin_order.csv \
+	  $(OPENROAD) -log $(B)/logs/pin_order.log scripts/pin_order.tcl
 	cp $(B)/final.gds $(B)/views/rx_lane_allocator.gds
 	rm -rf $(B)/views/func $(B)/views/shift
 	mkdir -p $(B)/views/func $(B)/views/shift
