@@ -213,7 +213,7 @@ power-sources: $(B)/final.odb
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/libraries.tcl flow/views.tcl scripts/lef_keepout.py scripts/check_lef_keepout.py \
-  scripts/pin_order.tcl
+  scripts/pin_order.tcl scripts/compare_timing_model.sh scripts/compare_timing_model.tcl
 $(B)/views.sha256: $(B)/final.odb $(B)/final.gds FORCE
 	$(call input_hash,$(B)/final.odb $(B)/final.gds $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
@@ -230,6 +230,7 @@ $(B)/views/done: $(B)/views.sha256
 	cp $(FUNC_SDC) $(B)/views/func/
 	cp $(SHIFT_SDC) $(B)/views/shift/
 	cp doc/exceptions.rst $(B)/views/
+	scripts/compare_timing_model.sh $(B)
 	touch $@
 
 views: $(B)/views/done

@@ -36,7 +36,142 @@ write_spef $views/rx_lane_allocator_$corner.spef
 read_spef $views/rx_lane_allocator_$corner.spef
 
 # Write the timing model of this corner
-write_timing_model -library_name rx_lane_allocator_$corner $views/rx_lane_allocator_$corner.lib
+set model $views/rx_lane_allocator_$corner
+write_timing_model -library_name rx_lane_allocator_$corner $model.raw.lib
+
+# The model writer gives an output arcs only from clocks defined on ports and
+# only its latest clock-to-output. ck_half and ck_quarter are defined inside
+# the block, so their outputs got no arc and the forwarded clocks arcs from
+# themselves, and the top would time hold at every output on the latest
+# delay. Time every clocked output again and write its arcs from ck_lane or
+# aclk, latest into the model and earliest into a second library for the
+# top's min analysis. Every divided edge is a ck_lane rising edge.
+
+# Take the derates off, as the writer does
+set macro_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_32x46 */fakeregfile_64x64}]
+foreach side {-early -late} {
+  set_timing_derate $side -cell_delay 1.0
+  set_timing_derate $side -net_delay 1.0
+  set_timing_derate $side -cell_delay 1.0 $macro_cells
+}
+
+# Name the model port and edge times of every launching clock
+set launches {}
+foreach {clock port} {ck_lane ck_lane ck_half ck_lane ck_quarter ck_lane fec_ck_half ck_lane link_ck_half ck_lane aclk aclk} {
+  dict set launches $clock port $port
+  dict set launches $clock rise [[sta::find_clock $clock] time rise]
+  dict set launches $clock fall [[sta::find_clock $clock] time fall]
+}
+
+# Read the load axis of the writer's table template
+set channel [open $model.raw.lib]
+set text [read $channel]
+close $channel
+if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)} $text -> axis]} {
+  error "views: no load template in $model.raw.lib"
+}
+set loads [split [string map {" " ""} $axis] ,]
+
+# Time every clocked output at each load of the axis
+set outputs [lmap port [get_ports * -filter "direction == output"] {get_full_name $port}]
+foreach load $loads {
+  set_load $load [get_ports $outputs]
+  # Drop the arrivals by hand, because a new port load alone left them stale
+  sta::arrivals_invalid
+  sta::find_timing_cmd 0
+  foreach name $outputs {
+    set pin [sta::get_port_pin [get_ports $name]]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set delay ""
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> clock mark]} continue
+          if {![dict exists $launches $clock]} continue
+          if {$clock eq "ck_lane" && $mark eq "v"} {
+            error "views: $name is launched by a falling ck_lane edge"
+          }
+          set port [dict get $launches $clock port]
+          if {[info exists related($name)] && $related($name) ne $port} {
+            error "views: $name is launched from both $related($name) and $port"
+          }
+          set related($name) $port
+          set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+          set value [sta::time_sta_ui [expr {[$path arrival] - [dict get $launches $clock $edge]}]]
+          if {$delay eq "" || ($side eq "max" ? $value > $delay : $value < $delay)} {
+            set delay $value
+          }
+        }
+        $paths finish
+        if {$delay ne ""} {
+          lappend arcs($name,$side,delay_$rf) [format %.5f $delay]
+          lappend arcs($name,$side,slew_$rf) [format %.5f [get_property $pin slew_${side}_$rf]]
+        }
+      }
+    }
+  }
+}
+set clocked [lsort [array names related]]
+foreach name $clocked {
+  foreach key [array names arcs $name,*] {
+    if {[llength $arcs($key)] != [llength $loads]} {
+      error "views: $key has [llength $arcs($key)] of [llength $loads] values"
+    }
+  }
+}
+puts "views: [llength $clocked] of [llength $outputs] outputs clocked"
+
+# Write both libraries, with the new arcs in place of the writer's
+foreach side {max min} {
+  set suffix [expr {$side eq "max" ? "" : "_min"}]
+  set patched {}
+  set inside ""
+  foreach line [split $text \n] {
+    if {[regexp {^library \((\S+)\) \{$} $line -> library_name]} {
+      set line "library (${library_name}$suffix) \{"
+    }
+    if {$inside eq "" && [regexp {^\s*pin\("(.+)"\) \{$} $line -> name] && [info exists related($name)]} {
+      set inside $name
+      set depth 0
+      set skipping 0
+    }
+    if {$inside eq ""} {
+      lappend patched $line
+      continue
+    }
+    if {$depth == 1 && [regexp {^\s*timing\(\) \{} $line]} {
+      set skipping 1
+    }
+    set depth [expr {$depth + [regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      lappend patched "      timing() {" "        related_pin : \"$related($inside)\";" "        timing_type : rising_edge;"
+      foreach {group key} {cell_rise delay_rise rise_transition slew_rise cell_fall delay_fall fall_transition slew_fall} {
+        if {![info exists arcs($inside,$side,$key)]} continue
+        lappend patched "        $group\(template_1\) {" "          index_1(\"$axis\");" \
+          "          values(\"[join $arcs($inside,$side,$key) ,]\");" "        }"
+      }
+      lappend patched "      }" $line
+      set inside ""
+      continue
+    }
+    if {!$skipping} {
+      lappend patched $line
+    }
+    if {$skipping && $depth == 1} {
+      set skipping 0
+    }
+  }
+  if {$inside ne ""} {
+    error "views: pin $inside of $model.raw.lib does not close"
+  }
+  set channel [open $model$suffix.lib w]
+  puts -nonewline $channel [join $patched \n]
+  close $channel
+  puts "views: $side clock-to-output arcs written to $model$suffix.lib"
+}
+file delete $model.raw.lib
 
 # Write the corner-free views once, with the slow corner. The abstract is
 # written with whole layers blocked and the keep-out then cut out of every
