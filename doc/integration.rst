@@ -1,71 +1,307 @@
 Integration notes
 =================
 
-This page is for the chip team that places ``rx_lane_allocator`` beside the SerDes quad and the FEC decoder. The block is hardened flat and delivered as one macro.
+``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run D2b is the routed database behind the views (D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), so layout and clock figures of D2 hold for it too.
 
-Placement in the chip
----------------------
-
-The block abuts the SerDes quad's digital PMA on its south edge. The PMA bus, ``pma_signal_ok`` and ``ck_lane`` enter there, lanes 0 to 3 west of the keep-out and lanes 4 to 7 east of it. The keep-out of 25 x 40 um at the centre of the south edge is left for the quad's PLL and reference buffer: the block has no cells, wires or power grid in it, and the chip may route the PLL's own wiring through it.
-
-The FEC decoder sits on the north edge. ``fec_data`` leaves interleaved by bit, so bit b of the eight output lanes stands side by side, followed by ``fec_valid``, ``fec_port``, ``fec_marker``, ``fec_marker_pos`` and the forwarded clock ``fec_ck_half``. The flow writes the pin order into ``build/flow/pin_order.csv``. The MAC's link status input is on the east edge (``link_up``, ``link_fault``, ``link_ck_half``), and AXI4-Lite, the resets and the scan pins are on the west edge.
-
-Clocks
-------
-
-Drive ``ck_lane`` from the quad's PLL at 1.0625 GHz and ``aclk`` from the fabric at 531.25 MHz. They are asynchronous to each other. The block divides ck_lane by two and four itself and forwards ck_half on ``fec_ck_half`` and ``link_ck_half``. Time the FEC and MAC inputs against these forwarded clocks: the block's output budgets (850 ps and 1,000 ps) count from them. ``scan_clk`` is used only with ``scan_mode`` high.
-
-Resets and bring-up
--------------------
-
-Assert ``lane_rst_n`` and ``aresetn`` together at power-up. Both may be asserted at any time without a clock, and each releases synchronously inside the block. After ``lane_rst_n`` releases, program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``. With real markers a port needs up to ten marker periods to find its bit offsets and three more to lock. See :doc:`interface` for everything that software and the decoder see.
-
-Timing constraints
-------------------
-
-The constraints are kept per mode:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Files
-     - Case analysis
-   * - func
-     - ``constraints/func/clocks.sdc``, ``ports.sdc``, ``exceptions.sdc``
-     - ``scan_mode`` = 0, ``scan_en`` = 0
-   * - shift
-     - ``constraints/shift/clocks.sdc``, ``ports.sdc``
-     - ``scan_mode`` = 1, ``scan_en`` = 1
-
-The port delays in these files use the mean clock arrival at the block's registers, so read them after the clock tree is built. The exceptions and their reasons are listed in :doc:`exceptions`.
-
-Hand-off views
---------------
-
-``make gds`` writes ``build/flow/final.gds``, and ``make views`` writes the other views into ``build/flow/views/``:
+``make views`` writes the views into ``build/flow/views/``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Contents
+   * - Layout
+     - ``rx_lane_allocator.gds``
+     - A copy of ``build/flow/final.gds``, the routed and filled block
    * - Abstract
      - ``rx_lane_allocator.lef``
-   * - Timing model, one per corner (SS, TT, FF), each written in a session with that corner alone
-     - ``rx_lane_allocator_SS.lib``, ``_TT.lib``, ``_FF.lib``
-   * - Parasitics of the routed wires, one per corner
-     - ``rx_lane_allocator_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Outline, every signal pin on its edge and layer, ``VDD`` and ``VSS`` on their M8 and M9 straps, obstructions on M1 to M7 and the implant layers everywhere except the keep-out, no obstruction on M8 and M9
    * - Netlist
-     - ``rx_lane_allocator.v``
-   * - Constraints of each mode
-     - ``func/*.sdc``, ``shift/*.sdc``
+     - ``rx_lane_allocator.v``, ``rx_lane_allocator_power.v``
+     - The final netlist, without and with the supply pins
+   * - Timing model
+     - ``rx_lane_allocator_SS.lib``, ``_TT.lib``, ``_FF.lib``, each with a ``_min.lib`` beside it
+     - Functional mode, one corner each, timed on the SPEF read back. The ``_min`` library holds the earliest clock-to-output of every output for min analysis
+   * - Parasitics
+     - ``rx_lane_allocator_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - The routed wires, extracted in each corner's session
+   * - Constraints
+     - ``func/*.sdc``, ``shift/*.sdc``, ``exceptions.rst``
+     - The sign-off constraints of both modes and the table of their exceptions
    * - Pin order
      - ``pin_order.csv``
+     - Every pin shape with its direction, edge, layer, centre and size, also committed as ``doc/pin_order.csv``
+   * - Model check
+     - ``compare_SS.txt``, ``_TT.txt``, ``_FF.txt``
+     - Port slacks of the model and of the block, port by port (see Timing model)
 
-The timing models are written from constraints without the driving cells, so that the clock port's driver is not counted into every arc. ``make clock-report`` writes the crossing spread list, one line per capture endpoint with its launch pin and both arrivals, to ``build/flow/reports/clock_spread_SS.txt`` and ``clock_spread_FF.txt``. The block is not signed off: use these views for planning, and read the open items in the README before you close timing at the top.
+The block is not signed off (see the README). Use these views for planning and read the open items before you close timing at the top.
+
+Placement and orientation
+-------------------------
+
+Place the block with its long edges north and south, in R0 or mirrored about the vertical axis (MY). The PMA pins are on the south edge and the FEC pins on the north edge, so no rotation is possible, and the keep-out stays at the middle of the south edge in either orientation. Choose MY only for a cage whose quad is mirrored in the same way, because the lane order along the south edge is reversed with it.
+
+The supply straps are the chip's grid over the block (see Power). In R0 the first ``VDD`` strap on M9 starts 4.68 um from the west edge and the first ``VSS`` strap 2.28 um from it, with a pitch of 5.4 um per rail. In MY the ``VDD`` straps start 5.60 um from the west edge, so the chip's M9 grid must follow that offset over a mirrored instance. Place the two instances a multiple of 5.4 um apart in x and in y, so that both line up with one chip grid.
+
+Neighbours
+----------
+
+The SerDes quad's digital PMA abuts the south edge. ``pma_data`` and ``pma_signal_ok`` leave the south edge on M5, each lane's 101 pins in bit order under its front end, lanes 0 to 3 west of the keep-out and lanes 4 to 7 east of it. ``ck_lane`` is on M5 at x = 156.156 um, 2 um west of the keep-out, so the PLL's output reaches it from the quad's side of the edge.
+
+The FEC decoder sits on the north edge. ``fec_data`` leaves on M5 interleaved by bit, so that bit b of the eight output lanes stands side by side. ``fec_valid``, ``fec_marker``, ``fec_port``, ``fec_marker_pos`` and the forwarded clock ``fec_ck_half`` (x = 177.132 um) take the middle of the edge. The MAC's link status input is on the east edge (``link_up``, ``link_fault`` and ``link_ck_half`` on M4), and AXI4-Lite, the resets and the scan pins are on the west edge on M4.
+
+``doc/pin_order.csv`` gives every pin with its direction, edge, layer, centre and size in um. It is written by ``scripts/pin_order.tcl`` from the final database of run D2b (``make views`` writes the same table into the views), and it holds 2,649 signal pins (south 809, east 17, north 1,665, west 158) and the 202 strap shapes of ``VDD`` and ``VSS``.
+
+Keep-out
+--------
+
+The keep-out is 25 x 40 um at the centre of the south edge, from x = 158.14 to 183.14 um and y = 0 to 40 um. It holds the quad's PLL and reference buffer. The block has a placement blockage and routing blockages on M1 to M9 there, and its power grid stops 1 um short of it on every side.
+
+The chip places the PLL's devices there, routes the PLL's clock and reference wiring there on any signal layer, and feeds the PLL from its own grid on M8 and M9. The abstract therefore leaves the keep-out free on every layer it describes: M1 to M9 and the threshold-voltage implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``). ``write_abstract_lef -bloat_occupied_layers`` blocks whole layers, so ``scripts/lef_keepout.py`` cuts the keep-out, taken from the database's blockage, out of every obstruction and drops the M8 and M9 obstructions, where the block has only its straps (``make check-final`` on D2b: no signal on M8 or M9).
+
+``scripts/check_lef_keepout.py`` checks the written abstract. It places the keep-out from the outline and the 25 x 40 um of the floorplan, fails if any pin or obstruction overlaps it on any of the layers above, and fails if the obstructions leave any part of M1 to M7 outside the keep-out open. ``make views`` runs it. On the abstract that the views target wrote before this change (whole layers) it failed on all 15 layers, and on the abstract of D2b that ``make views`` now writes it passes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Source and use
+   * - ``ck_lane``
+     - south edge
+     - 1.0625 GHz
+     - From the quad's PLL. The block divides it by two (ck_half) and four (ck_quarter)
+   * - ``fec_ck_half``
+     - north edge, output
+     - 531.25 MHz
+     - ck_half forwarded beside the FEC bus
+   * - ``link_ck_half``
+     - east edge, output
+     - 531.25 MHz
+     - ck_half forwarded beside the link status
+   * - ``aclk``
+     - west edge
+     - 531.25 MHz
+     - From the fabric, asynchronous to ``ck_lane``
+   * - ``scan_clk``
+     - west edge
+     - 200 MHz
+     - Shift clock, used only while ``scan_mode`` is high
+
+The FEC bus, ``fec_valid``, ``fec_port``, ``fec_marker`` and ``fec_marker_pos`` are launched by rising ck_half edges in the output registers, and ``fec_ck_half`` is the same clock taken from a leaf of the ck_half tree through a port buffer. The decoder must capture the bus with the rising edge of ``fec_ck_half`` one ck_half period after the edge that launched it. The block changes the bus only between the forwarded edge at its pins (output delay minimum 0) and 850 ps before the next one (output delay maximum 850 ps). The decoder's own wiring, clock tree and setup time must therefore fit in the 850 ps, and its data path from the pins must be at least as slow as its clock path from ``fec_ck_half`` plus its hold time. The link status is captured with ``link_ck_half`` in the same way, with 1,000 ps.
+
+At SS the rising edge at ``fec_ck_half`` comes 404.9 ps after the one at ``ck_lane`` with 2.88 fF on the pin, and at ``link_ck_half`` 440.4 ps after it (``rx_lane_allocator_SS.lib``, D2b, no derate). The ck_lane registers see their clock 329.6 to 422.2 ps after the pin (late arrivals with the sign-off derates, ``make clock-report``, D2). The model's clock-tree arcs on ``ck_lane`` start at 32.0 ps, because its earliest sinks are the two divider flops at the root.
+
+Timing model
+------------
+
+``write_timing_model`` gives an output arcs only from the clocks that are defined on ports, and only its latest clock-to-output. ck_half and ck_quarter are defined inside the block, so on its own it gave the ck_half outputs no arc at all and the forwarded clock ports arcs from themselves (``fec_ck_half`` to ``fec_ck_half``, with negative delays on the falling edge), and the top would have timed hold at every output on the latest delay. ``flow/views.tcl`` therefore times every clocked output again after the model is written, at each load of the model's table and with no derate as the writer does. Each gets a ``rising_edge`` arc from ``ck_lane`` (``aclk`` for the AXI outputs), because every ck_half and ck_quarter edge is a ck_lane rising edge. The latest delays go into ``rx_lane_allocator_<corner>.lib`` and the earliest into ``rx_lane_allocator_<corner>_min.lib``. The forwarded clock ports get the same kind of arc, whose delays are the clock's insertion to the pin. 14 outputs are tied to a constant and have no arc (``fec_port`` bits 0, 1, 2, 4, 5, 6, 8, 11, 12, 13, 16 and 18, ``axi_bresp[0]`` and ``axi_rresp[0]``).
+
+To time the model at the top, read both libraries of a corner, define the forwarded clocks on the instance pins and tell the tool which ck_lane edges launch the divided outputs:
+
+.. code-block:: tcl
+
+   read_liberty -max rx_lane_allocator_SS.lib
+   read_liberty -min rx_lane_allocator_SS_min.lib
+   create_generated_clock -name fec_ck_half -source [get_pins u_lane_allocator/ck_lane] \
+     -divide_by 2 [get_pins u_lane_allocator/fec_ck_half]
+   create_generated_clock -name link_ck_half -source [get_pins u_lane_allocator/ck_lane] \
+     -divide_by 2 [get_pins u_lane_allocator/link_ck_half]
+   set_multicycle_path 2 -setup -start -from [get_clocks ck_lane] -to [get_clocks {fec_ck_half link_ck_half}]
+   set_multicycle_path 1 -hold -start -from [get_clocks ck_lane] -to [get_clocks {fec_ck_half link_ck_half}]
+
+The generated clocks take their latency through the model's ``ck_lane`` to ``fec_ck_half`` arc. The model check below uses the same commands on the ports of a top level that holds nothing but the block. Without the multicycle pair the tool would launch the bus on every ck_lane edge and leave it half a ck_half period.
+
+``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS), and a model arc carries none.
+
+The largest differences on the views of run D2b, model slack less block slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs, setup and hold
+     - Outputs, setup
+     - Outputs, hold
+     - Model against the block with sign-off derates
+   * - SS
+     - 0.00 ps
+     - +0.70 ps (``axi_rdata[17]``), -23.08 ps (``fec_marker[3]``)
+     - -23.07 ps (``fec_marker_pos[19]``)
+     - up to 30.26 ps optimistic
+   * - TT
+     - 0.00 ps
+     - +0.66 ps (``axi_rdata[28]``), -17.41 ps (``fec_marker[3]``)
+     - -17.39 ps (``fec_marker_pos[19]``)
+     - up to 22.54 ps optimistic
+   * - FF
+     - 0.00 ps
+     - +0.64 ps (``axi_rdata[17]``), -14.44 ps (``fec_marker[3]``)
+     - -14.41 ps (``fec_marker_pos[19]``)
+     - up to 18.96 ps optimistic
+
+The check passes at all three corners. On the model that ``write_timing_model`` wrote alone (the views of D2b before this change, read as both libraries) it failed at SS with 3,336 port checks timed in the block only and 241.29 ps of hold optimism at ``axi_arready``.
+
+The model carries no on-chip variation. With the block's sign-off derates (5% on cells and nets, 10% on the macros) the block's port slacks are smaller than the model's by up to the figures in the last column, so keep that much margin on the block's ports at the top, or time the top with the block's netlist and SPEF.
+
+Port budgets
+------------
+
+The top must honour the budgets of ``constraints/func/ports.sdc``. The budgets of the PMA and AXI ports count from the mean arrival of their clock at the block's registers (the register nearest the mean, at every corner), so add the block's insertion when you turn them into budgets at the pins. Those of the FEC and link outputs count from the forwarded clock at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, maximum and minimum (ps)
+     - Load
+   * - ``pma_data``, ``pma_signal_ok`` (inputs)
+     - ck_lane
+     - 380, 0
+     - 5 fF
+   * - ``fec_data``, ``fec_valid``, ``fec_port``, ``fec_marker``, ``fec_marker_pos`` (outputs)
+     - ``fec_ck_half``, at the pin
+     - 850, 0
+     - 5 fF
+   * - AXI4-Lite inputs and outputs
+     - aclk
+     - 940, 0
+     - 10 fF on outputs
+   * - ``link_up``, ``link_fault`` (outputs)
+     - ``link_ck_half``, at the pin
+     - 1,000, 0
+     - 10 fF
+
+Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R``. In shift mode every port has 2,000 ps against the mean arrival of ``scan_clk`` (``constraints/shift/ports.sdc``). The func-mode budgets were met in run D2b.
+
+Exceptions at the top
+---------------------
+
+Of the exceptions in :doc:`exceptions`, the top carries those that reach the block's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Mode
+     - What the top carries
+   * - 1
+     - func
+     - ``lane_rst_n`` and ``aresetn`` have no clock. The block bounds its own part, from the pin to its synchronizers, by 1,882.353 ps. Give the chip's part a bound of its own and time no hold on them
+   * - 10
+     - func
+     - ``scan_in`` and ``scan_out`` are bounded the same way, with no hold
+   * - 11
+     - func
+     - ``scan_mode`` and ``scan_en`` are held at 0
+   * - 13
+     - shift
+     - ``scan_mode`` and ``scan_en`` are held at 1
+   * - 14
+     - shift
+     - ``fec_ck_half`` and ``link_ck_half`` carry ``scan_clk``, so define them as clocks generated from it
+
+The model turns the reset bound into setup arcs (``lane_rst_n`` from ``ck_lane`` and ``aclk``, ``aresetn`` from ``aclk``) and gives ``scan_in`` none, and the model check leaves these ports out. Rows 2 to 9 and row 12 lie inside the block. The model already contains their effect, so the top needs them only when it times the block from its netlist and SPEF, and then it reads ``func/exceptions.sdc`` as it is. The multicycle pair from ``ck_lane`` to the forwarded clocks belongs to the model and is no exception of the block.
+
+Resets
+------
+
+Both reset pins are active low, assert asynchronously and release synchronously: each domain's synchronizer has two asynchronous stages and then two plain flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Leaves
+   * - ``lane_rst_n``
+     - The ck_lane, ck_half and ck_quarter domains (contexts, map, spacing, counters, deskew settings, outputs) and the ck_half half of the AXI bridge
+     - The divider, which keeps running, and the aclk side of the AXI slave
+   * - ``aresetn``
+     - The aclk side of the slave and the ck_half half of the bridge
+     - Map, spacing, counters, lock state and traffic
+
+Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low: the divider sets its phase two ck_lane cycles before the ck_lane domain leaves reset, and the ck_half and ck_quarter domains leave reset after it. While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While ``aresetn`` is low every ready and ``axi_bvalid`` and ``axi_rvalid`` are low. After either reset the first access the slave accepts is served normally, even when its valid rises in the first aclk cycle after the release. The lane domains then start in hunt with the map at 1x800G: program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``.
+
+Never give ``lane_rst_n`` a pulse shorter than one aclk period (1.88 ns). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle, and in 32 of its 76 positions the slave then takes no access until the next reset. The specification leaves the shortest reset pulse open, and the RTL is frozen, so this stays an open miss.
 
 Scan
 ----
 
-There are 16 chains, each within one clock domain, so no lockup latch is needed. ASAP7's scan flop has only an inverted output, so each chain inverts at every stage. The reset synchronizers are outside the chains and are bypassed by the reset pins while ``scan_mode`` is high.
+There are 16 chains, each within one clock domain, so no chain has a lockup latch. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. In shift mode (``scan_mode`` and ``scan_en`` high) every flop runs on ``scan_clk`` and the reset synchronizers, which are in no chain, are bypassed by the reset pins. ASAP7's scan flop has only an inverted output, so a chain's data arrives inverted when its length is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain in func mode
+     - Length (flops)
+     - Data at ``scan_out``
+   * - 0 to 5
+     - ck_half
+     - 1,079 each
+     - inverted
+   * - 6
+     - aclk
+     - 99
+     - inverted
+   * - 7 to 13
+     - ck_lane
+     - 1,153 each
+     - inverted
+   * - 14
+     - ck_lane
+     - 1,154
+     - true
+   * - 15
+     - ck_quarter
+     - 144
+     - true
+
+The figures come from ``make scan-shift`` on the final netlist of D2b (15,942 scan flops, all in chains), which shifted a pattern through every chain in 1,410 cycles. Connect each pair to your test controller. A shift of all chains at once takes 1,154 cycles, set by chain 14. In shift mode hold at FF is not met inside the block (-5.6 ps on 12 endpoints, D2b, signoff ``slack``), which is on the block's open list.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the only supply pins. Their straps are 1.6 um wide pairs every 5.4 um, horizontal on M8 and vertical on M9, and they stand for the chip's grid over the block, so connect the chip's bumps and grid to them. The block assumes the chip's bumps on every eighth strap of each rail, a 43.2 um grid, and was analysed fed at 31 points per rail. There is no strap over the keep-out. The 11 SRAM macros take their supply through their M4 pins from M5 straps every 2.16 um above them, stacked up to M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power on the workload, TT
+     - 125.5 mW
+     - signoff ``power``, D2 (D2b the same)
+   * - Of which the 11 macros
+     - 41.8 mW: 3.03 mW for each 64x256 macro, 5.86 mW for each 32x46 register file and 5.85 mW for the 64x64 register file
+     - signoff ``power``, D2
+   * - Static IR drop inside the block
+     - 2.83% on ``VDD`` and 2.67% on ``VSS`` (19.8 and 18.7 mV), against 3% per rail
+     - signoff ``ir``, D2 (D2b the same)
+
+The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, that leaves 0.17% on ``VDD`` and 0.33% on ``VSS`` to the chip.
+
+Latency
+-------
+
+The MAC's timestamp correction counts the latency from the ``ck_lane`` edge at which a marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``, for the port's latest FEC lane. The correction must assume LATENCY_CYCLES ck_lane cycles, the latency that the bench's ``workload`` run prints as ``latency_cycles``. The interface allows at most 16 ck_lane cycles.
+
+Estimates
+---------
+
+These figures are estimates, not measurements:
+
+- Every timing figure that passes through a macro, at every corner, because the fakeram views have a typical corner only. Sign-off derates them by 10%, and the models at SS and FF take their typical timing unchanged.
+- The macros' share of the power, for the same reason.
+- The IR drop, which rests on the assumed bump grid and on the power of the typical macro views.
+- The SPEF of all three corners, which come from one extraction rule set (the kit's ``rcx_patterns.rules``) and differ only in their header.
+- The timing model's port timing, within the differences given above and without on-chip variation. The model is written in functional mode only.
