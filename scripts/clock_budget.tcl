@@ -193,6 +193,7 @@ proc stage_role {inst cell level_name} {
     clock_root_* { return "root buffer" }
     scan_leg_* { return "scan leg" }
     clock_macro_* { return "macro buffer" }
+    delaybuf_* { return "tree delay" }
   }
   if {[string match ICG* $cell]} {
     return "clock gate"
