@@ -249,7 +249,7 @@ Sign-off on D2b found 36 scan-enable pins over the 320 ps slew limit at FF and n
      - 318.4 / 334.4
      - 14
 
-These two nets hold all 36 pins, which matches sign-off's count and its worst pin (335.8 ps at ``fec_data[1534]``). At SS the same nets are within 1 to 2 ps of the limit. Splitting each of them in two, or a tighter slew target on the scan enable in the repair at global route, would clear both corners.
+At FF, ``report_net`` gives ``net5633`` 83.4 to 103.3 fF of pin capacitance against 12.7 fF of wire, so the pins are most of its load. These two nets hold all 36 pins, which matches sign-off's count and its worst pin (335.8 ps at ``fec_data[1534]``). At SS the same nets are within 1 to 2 ps of the limit. Splitting each of them in two, or a tighter slew target on the scan enable in the repair at global route, would clear both corners.
 
 Commands
 --------
