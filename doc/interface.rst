@@ -173,10 +173,27 @@ A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) w
 
 Latency from the pins, for the port's latest FEC lane (no coarse or fine delay), is at most 16 ck_lane cycles: from the ck_lane edge at which the marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``.
 
+A context locks with its third marker. With markers on every FEC lane of a port at its lane's present bit offset, the port comes up within these bounds, in ck_lane cycles, where S is the port's spacing (one marker period is 0.4S cycles), k the number of lanes of the port and C the sum of their coarse delays in words (``DESKEW`` bits 5 to 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - At most
+   * - Contexts released to hunt
+     - ``LOCKED`` bit of each context
+     - 1.2S + 70
+   * - ``LOCKED`` showing the port's last context
+     - ``fec_valid`` and ``link_up`` of the port
+     - 2(41k + C + 24), so at most 2(104k + 24)
+
+Contexts are released to hunt when the ck_lane domain leaves reset, 4 ck_lane cycles after the response to a ``MAP`` write that moves their lane, and 2 cycles after ``pma_signal_ok`` of their lane rises. The port manager evaluates one port at a time, so a port that becomes ready while another is evaluated also waits for that evaluation. After ``lane_rst_n`` a lane's bit offset starts at 0, and a lane that needs b offset steps adds b(0.4S + 68) cycles to the first bound. Moves and a low ``pma_signal_ok`` keep the offset. Counter clears leave lock state alone.
+
 Breakout map and port moves
 ---------------------------
 
-The ``MAP`` register splits the eight lanes into ports on aligned groups. A port move is any write that changes the port of some lanes. Lanes whose port (first lane and size) changes are moved: their output lanes' ``fec_valid`` falls within two ck_half cycles of the write's response, their contexts are forced back to hunt, and the new ports come up as above. Lanes whose port does not change keep their settings, and their output lanes keep ``fec_valid`` high with no symbol lost, repeated or changed. A write that leaves every lane's port as it is changes nothing. A map write during a move applies at once: lanes that the new value moves again restart.
+The ``MAP`` register splits the eight lanes into ports on aligned groups. A port move is any write that changes the port of some lanes. Lanes whose port (first lane and size) changes are moved: their output lanes' ``fec_valid`` falls within two ck_half cycles of the write's response, their contexts are forced back to hunt, and the new ports come up as above. Lanes whose port does not change keep their settings, and their output lanes keep ``fec_valid`` high with no symbol lost, repeated or changed. A write that leaves every lane's port as it is changes nothing. So does a write for every port that it does not move, including a port whose alignment is in progress: its evaluation goes on. A map write during a move applies at once: lanes that the new value moves again restart.
 
 Registers
 ---------
@@ -252,6 +269,10 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
 
 ``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
 
+A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes.
+
+A marker candidate waits in its front end at most 33 ck_lane cycles. By then the queue has taken it or, when its engine's region already holds 16 candidates, dropped it. ``CANDIDATE_DROPS`` counts a candidate as it is dropped: at once when the slot's pending candidate is still there (the new candidate is dropped and the pending one stays), or when the queue refuses it. A drop reaches the counter within 3 ck_half cycles.
+
 A ``LANE_NUMBER`` field takes the context's lane number in the ck_lane cycle in which the context enters lock, up to one ck_half cycle before ``LOCKED`` shows the bit, so a read after ``LOCKED`` has shown the lock returns the number. The field keeps that number while the context is out of lock, whatever took it out (bad markers, a low ``pma_signal_ok``, a port move), until the context locks again. Markers taken in hunt and verify do not change it. After ``lane_rst_n`` it reads 0 until the first lock.
 
 The counters saturate at 0xFFFF. Events in one ck_half cycle from all sources are added together. A write to a counter clears it: the counter then holds the events of that same cycle, and a read returns the value before that cycle's events.
@@ -262,6 +283,39 @@ Accesses
 --------
 
 The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are requested in the same cycle, the write is taken first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
+
+An access is performed in one ck_half cycle. Where it meets other activity on the same register or resource, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests that meet
+     - Outcome
+   * - A counter read in a cycle with events
+     - The read returns the count before that cycle's events, and the events are counted
+   * - A counter write in a cycle with events
+     - The counter holds that cycle's events afterwards
+   * - A read of ``LOCKED``, ``STATUS``, ``LANE_NUMBER`` or ``DESKEW`` while it changes
+     - The value in the cycle of the read. An evaluation sets the ``DESKEW`` fields one after another, so a read during it can mix old and new fields
+   * - A ``MAP`` write during a move
+     - Applies at once, and lanes that it moves again restart
+   * - A ``MAP`` write during the evaluation of a port that it does not move
+     - The evaluation goes on
+   * - A ``SPACING`` write while contexts verify or lock, or while a port is evaluated
+     - As given under Registers: the spacing changes between markers, and the evaluation restarts
+   * - A read and a write raised in the same cycle
+     - The write is taken first
+   * - A second access raised before the first one's response
+     - Its ready stays low until the first response's handshake, and it is accepted 2 aclk cycles after it at the earliest
+   * - A candidate offered while its slot's candidate is pending
+     - The new candidate is dropped and counted
+   * - ``lane_rst_n`` during any of these
+     - The lane domains clear everything listed under Resets, a move or evaluation included, and an access ends as given there
+   * - ``aresetn`` during any of these
+     - Map, spacing, counters, moves and evaluations go on. An access ends as given under Resets
+
+Which of two ports that become ready together is evaluated first depends on where the port manager's scan stands, and is free. Every other order above is fixed.
 
 Resets
 ------

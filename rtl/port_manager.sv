@@ -52,7 +52,6 @@ module port_manager #(
   } engine_pass_t;
 
   logic [6:0] map_next;
-  logic map_change;
   logic [2:0] current_first [8];
   logic [1:0] current_size [8];
   logic [2:0] next_first [8];
@@ -136,7 +135,6 @@ module port_manager #(
   endfunction
 
   assign map_next = map_write ? map_write_value : map;
-  assign map_change = map_next != map;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_map
     assign {current_first[lane], current_size[lane]} = port_of(map, 3'(lane));
@@ -357,7 +355,9 @@ module port_manager #(
   // Step through the port, and raise it 16 cycles after its last setting, once the deskew memory
   // read, the word register and the delay lines hold only aligned data
   assign candidate = (current_first[scan] == scan) && port_ready[scan] && !up[scan] && !fault[scan];
-  assign abort = map_change || spacing_write || !port_ready[port_first];
+
+  // A map write restarts the evaluation only when it moves the port under evaluation
+  assign abort = moved[port_first] || spacing_write || !port_ready[port_first];
   assign finish_up = (engine_state == SETTLE) && (settle_count == 4'hF) && !abort;
   assign finish_fault = !abort && (((engine_state == PROCESS) && process_fault) || ((engine_state == DIVIDE) && (lane_min >= COARSE_LIMIT)));
 
@@ -368,7 +368,7 @@ module port_manager #(
     end else if (engine_state == IDLE) begin
       scan <= scan + 3'd1;
 
-      if (candidate && !map_change && !spacing_write) begin
+      if (candidate && !moved[scan] && !spacing_write) begin
         engine_state <= READ_REFERENCE;
       end
     end else if (abort || finish_fault || finish_up) begin
