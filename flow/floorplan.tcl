@@ -20,29 +20,26 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   set twin [scan_twin [$master getName]]
-  if {$twin ne "" && ![is_reset_synchronizer [$inst getName]]} {
+  if {$twin ne "" && ![stays_plain [$inst getName]]} {
     set twin_master [[ord::get_db] findMaster $twin]
     set scan_area [expr {$scan_area + [$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu) - $area}]
   }
 }
 
-# Size a 2:1 die for 46% utilization of the core outside the keep-out. With
-# die height h and core margin m, that area is (2h - 2m)(h - 2m) less the
-# keep-out's part of the core. Heights are whole pairs of rows.
-set utilization 0.46
+# The die is fixed at RTL freeze: 341.28 x 170.64 um (2:1), sized then for
+# 46% utilization of the core outside the keep-out. Later netlists keep it,
+# and the utilization that results is reported below.
+set die_width 341.28
+set die_height 170.64
 set keepout_width 25.0
 set keepout_height 40.0
 set margin 1.08
-set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set keepout_in_core [expr {$keepout_width * ($keepout_height - $margin)}]
-set constant [expr {4 * $margin * $margin - $needed - $keepout_in_core}]
-set die_height [expr {(6 * $margin + sqrt(36 * $margin * $margin - 8 * $constant)) / 4}]
-set die_height [expr {round($die_height / 0.54) * 0.54}]
-set die_width [expr {2 * $die_height}]
+set free_core [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - $keepout_in_core}]
 puts [format "outline: cells %.1f um2 + scan %.1f um2 + macros %.1f um2 = %.1f um2" \
   $cell_area $scan_area $macro_area [expr {$cell_area + $scan_area + $macro_area}]]
-puts [format "outline: / %.2f = %.1f um2 outside the keep-out, + %.1f um2 of keep-out in the core" \
-  $utilization $needed $keepout_in_core]
+puts [format "outline: %.1f um2 of core outside the keep-out, %.1f%% with the scan flops" \
+  $free_core [expr {100 * ($cell_area + $scan_area + $macro_area) / $free_core}]]
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width - 2 * $margin}] [expr {$die_height - 2 * $margin}]]
 
