@@ -2,10 +2,13 @@
 
 set scan_chains 16
 
-# Reset synchronizers stay plain flops and out of the chains. The first
+# Reset synchronizers stay plain flops and out of the chains, and so do the
+# two divider flops: they are clocked at the ck_lane root, about 330 ps ahead
+# of the leaves at SS, and a chain hop from them missed hold by that much
+# (run D2). The clock muxes bypass them in shift mode. The first
 # stage of every data synchronizer is stitched straight into its own second
 # stage, so that its output never fans out to another flop or a port.
-set reset_synchronizer_patterns {u_clock_reset.u_*_sync.*}
+set plain_flop_patterns {u_clock_reset.u_*_sync.* u_clock_reset.*_clock_divided*}
 set synchronizer_first_stage_pattern {*first_stage*}
 
 # Name the scan twin of a plain flop master, or nothing
@@ -16,8 +19,8 @@ proc scan_twin {master_name} {
   return SDFHx${drive}_ASAP7_75t_$flavour
 }
 
-proc is_reset_synchronizer {name} {
-  foreach pattern $::reset_synchronizer_patterns {
+proc stays_plain {name} {
+  foreach pattern $::plain_flop_patterns {
     if {[string match $pattern $name]} {
       return 1
     }
@@ -48,7 +51,7 @@ proc scan_swap {} {
       continue
     }
     set name [$inst getName]
-    if {[is_reset_synchronizer $name]} {
+    if {[stays_plain $name]} {
       incr kept
       continue
     }
@@ -67,7 +70,7 @@ proc scan_swap {} {
     [$scan_flop findITerm SE] connect $enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped to SDFH, $kept reset synchronizer flops kept"
+  puts "scan: $swapped flops swapped to SDFH, $kept plain flops kept (reset synchronizers and dividers)"
 }
 
 # Follow a clock pin back through buffers and clock gates to its root net,
@@ -232,4 +235,160 @@ proc scan_stitch {} {
       incr chain
     }
   }
+}
+
+# The next flop on a chain from a net, looking through the buffers that
+# placement repair put on a hop, and those buffers
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      return [list [$iterm getInst] {}]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lassign [scan_successor [[$inst findITerm Y] getNet]] next buffers
+      if {$next ne ""} {
+        return [list $next [linsert $buffers 0 $inst]]
+      }
+    }
+  }
+  return {"" {}}
+}
+
+# The pin that ends a chain at its output port, seen from the last flop's
+# net through buffers, and those buffers
+proc scan_end {net out} {
+  if {[$out getNet] eq $net} {
+    return [list $out {}]
+  }
+  set port_driver [[$out getNet] getFirstOutput]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$port_driver ne "NULL" && [$port_driver getInst] eq $inst} {
+      return [list $iterm {}]
+    }
+    lassign [scan_end [[$inst findITerm Y] getNet] $out] end_pin buffers
+    if {$end_pin ne ""} {
+      return [list $end_pin [linsert $buffers 0 $inst]]
+    }
+  }
+  return {"" {}}
+}
+
+# Stitch every chain again once the clock tree is built, keeping its flops
+# and its ends. Stitched by placement alone, neighbours on a chain often sat
+# on different leaves or behind a clock gate, and 859 scan inputs missed
+# hold at FF before repair (run D2). The flops of one leaf now follow one
+# another, and the leaves follow each other along serpentine bands.
+proc scan_restitch {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hops 0
+  set leaf_changes 0
+  set removed 0
+  for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    # Walk the chain from its input port, keeping synchronizer pairs whole
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set start_net $net
+    set hop_buffers {}
+    set units {}
+    set pending {}
+    set out [$block findBTerm scan_out\[$chain\]]
+    while {1} {
+      lassign [scan_successor $net] next buffers
+      if {$next eq ""} {
+        break
+      }
+      lappend hop_buffers {*}$buffers
+      lappend pending $next
+      if {![string match $::synchronizer_first_stage_pattern [$next getName]]} {
+        lappend units $pending
+        set pending {}
+      }
+      set net [[$next findITerm QN] getNet]
+    }
+    # The chain ends on the port, or on the port buffer that placement put
+    # ahead of it, through any repair buffers
+    lassign [scan_end $net $out] end_pin buffers
+    lappend hop_buffers {*}$buffers
+    if {[llength $pending] || $end_pin eq ""} {
+      error "scan: chain $chain does not end on scan_out\[$chain\]"
+    }
+
+    # Group the units by the clock net at their first flop
+    set leaves {}
+    foreach unit $units {
+      dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set sum_x 0
+      set sum_y 0
+      foreach unit $members {
+        lassign [flop_center [lindex $unit 0]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $members]
+      lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+    }
+
+    # Order the leaves along 20 um bands, and the units of each leaf along 5 um bands
+    set rows {}
+    foreach group $groups {
+      lassign $group x y members
+      dict lappend rows [expr {$y / (20 * $dbu)}] [list $x $members]
+    }
+    set ordered {}
+    set turn 0
+    foreach row [lsort -integer [dict keys $rows]] {
+      set sorted [lsort -integer -index 0 [dict get $rows $row]]
+      if {$turn} {
+        set sorted [lreverse $sorted]
+      }
+      foreach entry $sorted {
+        lappend ordered {*}[serpentine [lindex $entry 1] [expr {5 * $dbu}]]
+      }
+      set turn [expr {!$turn}]
+    }
+
+    # Connect the scan inputs in the new order, and scan_out to the last flop
+    set previous $start_net
+    set previous_leaf ""
+    foreach unit $ordered {
+      foreach flop $unit {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        incr hops
+      }
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      if {$leaf ne $previous_leaf} {
+        incr leaf_changes
+        set previous_leaf $leaf
+      }
+    }
+    $end_pin disconnect
+    $end_pin connect $previous
+
+    # Remove the repair buffers of the old hops that now drive nothing
+    foreach buffer $hop_buffers {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+  puts "scan: chains stitched again by clock leaf, $hops flops, $leaf_changes leaf changes, $removed hop buffers removed"
 }
