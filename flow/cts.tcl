@@ -90,6 +90,12 @@ if {$part eq "tree"} {
     }
   }
 
+  # Take the clock muxes to SLVT. The LVT mux took 41 ps of the ck_lane
+  # insertion at SS (run D2), ahead of every register.
+  foreach domain {lane half quarter axi} {
+    [$block findInst u_clock_reset.u_${domain}_mux.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+  }
+
   # Build the trees with SLVT buffers, which take about an eighth off the
   # insertion delay, and clusters of up to 30 sinks to save a level. The
   # trunks get double width and spacing.
@@ -188,9 +194,10 @@ if {$part eq "tree"} {
           continue
         }
         lassign [lindex $centres $group] members x y
-        set name clkbuf_split_$copies
+        set name clkbuf_split_$::split_copies
         set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set copy_net [odb::dbNet_create $block clknet_split_$copies]
+        set copy_net [odb::dbNet_create $block clknet_split_$::split_copies]
+        incr ::split_copies
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect $input
         [$copy findITerm Y] connect $copy_net
@@ -207,7 +214,14 @@ if {$part eq "tree"} {
       puts [format "cts: %s, %.1f um across, split in %d" [$net getName] $span [llength $centres]]
     }
     puts "cts: $copies tree buffers copied onto long nets"
+    return $copies
   }
+
+  # One pass only. The copies lengthen the nets above them (a level 5 net
+  # of run D2 spanned 121 um to the copies of its leaves, run A1), but
+  # splitting those too in three more passes took the ck_lane flops' mean
+  # arrival at SS from 395 to 418 ps on the estimates (trial t6)
+  set ::split_copies 0
   split_long_clock_nets 40.0 25.0
 
   # List the nets below a clock net that drive flops, passing through tree
@@ -319,38 +333,6 @@ if {$part eq "tree"} {
     return [list $best $best_distance]
   }
 
-  # Give each macro a clock buffer of its own, placed beside the nearest
-  # leaf's driver and fed from the same net, so that it starts at the
-  # leaves' level. Hung on a leaf as a plain load (run C2), a macro's pin
-  # and the 14 to 32 um of wire to it were on that leaf's flops too, which
-  # then had clock slews up to 155 ps at TT against 60.
-  set macro_buffers {}
-  foreach entry $macro_clocks {
-    lassign $entry iterm name
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {![dict exists $macro_buffers [$inst getName]]} {
-      lassign [nearest_leaf $iterm $name] leaf distance
-      set leaf_driver [[$leaf getFirstOutput] getInst]
-      set parent [[$leaf_driver findITerm A] getNet]
-      set index [dict size $macro_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_macro_$index]
-      set net [odb::dbNet_create $block clock_macro_$index]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $net
-      lassign [$leaf_driver getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      dict set macro_buffers [$inst getName] $net
-      puts [format "cts: %s clocked by clock_macro_%d beside %s, %.1f um away" [$inst getName] $index \
-        [$leaf_driver getName] [expr {$distance / double($dbu)}]]
-    }
-    $iterm connect [dict get $macro_buffers [$inst getName]]
-  }
-
   # Hang each forwarded-clock port buffer on the nearest leaf of ck_half
   foreach entry $macro_clocks {
     lassign $entry iterm name
@@ -375,13 +357,13 @@ if {$part eq "tree"} {
       set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     set flop [$driver getInst]
-    if {![regexp {^(SDFH|DFF)} [[$flop getMaster] getName]]} {
-      error "cts: no divider flop behind the $domain mux"
+    if {![regexp {^DFFHQN} [[$flop getMaster] getName]]} {
+      error "cts: no plain divider flop behind the $domain mux"
     }
     set clock [$flop findITerm CLK]
     $clock disconnect
     $clock connect $lane_root
-    $flop swapMaster [[ord::get_db] findMaster SDFHx4_ASAP7_75t_SL]
+    $flop swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_SL]
     puts "cts: [$flop getName] clocked from [$lane_root getName], sized up"
   }
 
@@ -434,6 +416,129 @@ if {$part eq "tree"} {
       -buffer_name clock_root_delay_$delays -net_name clock_root_delay_$delays
   }
 
+  # Clock the macros from branches of their own off the ck_lane trunk,
+  # ahead of the flops around them. The kit's macro views ask 50 ps of hold
+  # at every input, and at the leaves' level (run D2) about 1,640 macro
+  # inputs missed hold at FF before repair, and the lane 5 deskew macro was
+  # the domain's latest sink. Fed from upper tree nets instead (trial
+  # t4a), the stubs to the macros slowed the flops below those nets. Each
+  # bank (west, centre, east) gets a chain of repeaters from the trunk to
+  # the middle of its macros' clock pins, and each macro a buffer beside its
+  # pin. The branch is then delayed until its macros arrive 30 ps
+  # before the mean of the ck_lane flops at SS.
+  set macro_lead 30.0
+  # The trunk net at the end of the root delay chain (insert_buffer adds a
+  # number to the names that it is given)
+  set lane_top [get_full_name [get_nets -of_objects [get_pins clock_root_lane*/Y]]]
+  while {1} {
+    set loads [get_pins -of_objects [get_nets $lane_top] -filter "direction == input"]
+    if {[llength $loads] != 1 || ![string match clock_root_delay* [get_full_name $loads]]} {
+      break
+    }
+    set lane_top [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]]
+  }
+  set top_driver [[[$block findNet $lane_top] getFirstOutput] getInst]
+  lassign [$top_driver getLocation] start_x start_y
+  set die_width [[$block getDieArea] dx]
+  set banks {}
+  foreach entry $macro_clocks {
+    lassign $entry iterm name
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set bank [expr {$middle < $die_width / 3 ? "west" : ($middle > 2 * $die_width / 3 ? "east" : "centre")}]
+    dict lappend banks $bank $iterm
+  }
+  set macro_groups {}
+  dict for {bank iterms} $banks {
+    # Repeaters every 60 um from the trunk to the middle of the bank's pins
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      incr sum_x [$box xMin]
+      incr sum_y [$box yMin]
+    }
+    set end_x [expr {$sum_x / [llength $iterms]}]
+    set end_y [expr {$sum_y / [llength $iterms]}]
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    set repeaters [expr {max(1, int(ceil($length / (60.0 * $dbu))))}]
+    set feed [$block findNet $lane_top]
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_macro_${bank}_$index]
+      set net [odb::dbNet_create $block clock_macro_${bank}_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$start_x + ($end_x - $start_x) * $index / $repeaters}] \
+        [expr {$start_y + ($end_y - $start_y) * $index / $repeaters}]
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    set bank_net $feed
+    set pins {}
+    set first_buffer ""
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_macro_pin_[llength [dict keys $macro_groups]]_[llength $pins]]
+      set net [odb::dbNet_create $block [$buffer getName]]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $bank_net
+      [$buffer findITerm Y] connect $net
+      set pin_box [$iterm getBBox]
+      set macro_box [$inst getBBox]
+      set x [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + $dbu}]
+      $buffer setLocation $x [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      $iterm connect $net
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$first_buffer eq ""} {
+        set first_buffer [$buffer getName]
+      }
+    }
+    dict set macro_groups $bank [list [$bank_net getName] $pins $first_buffer]
+    puts [format "cts: %s macro bank, %d clock pins, %d repeaters over %.0f um" $bank [llength $pins] $repeaters [expr {$length / double($dbu)}]]
+  }
+
+  # Mean arrival of a list of pins at SS, midway between early and late
+  proc mean_pin_arrival {pins} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach name $pins {
+      set vertex [lindex [[get_pins $name] vertices] 0]
+      set times [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $times ck_lane SS]} {
+        error "cts: no ck_lane arrival at $name"
+      }
+      set sum [expr {$sum + [dict get $times ck_lane SS]}]
+    }
+    return [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
+  }
+
+  estimate_parasitics -placement
+  set macro_target [expr {[mean_clock_arrival ck_lane SS] - $macro_lead}]
+  dict for {bank group} $macro_groups {
+    lassign $group bank_net pins first_buffer
+    set delays_here 0
+    while {1} {
+      estimate_parasitics -placement
+      set arrival [mean_pin_arrival $pins]
+      puts [format "cts: %s macros at %.1f ps at SS against %.1f with %d delay buffers" $bank $arrival $macro_target $delays_here]
+      if {$arrival > $macro_target - 10.0 || $delays_here >= 12} {
+        break
+      }
+      incr delays_here
+      insert_buffer -net [get_nets $bank_net] \
+        -load_pins [get_pins -of_objects [get_nets $bank_net] -filter "direction == input"] \
+        -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -buffer_name clock_macro_${bank}_delay_$delays_here -net_name clock_macro_${bank}_delay_$delays_here
+      set bank_net [[[[$block findInst $first_buffer] findITerm A] getNet] getName]
+    }
+  }
+
   # Delay the ck_quarter trunk the same way until its mean arrival is
   # within 20 ps of ck_lane's. Its tree has about 150 sinks and is much
   # shallower than the others.
@@ -452,6 +557,10 @@ if {$part eq "tree"} {
       -buffer_cell BUFx4_ASAP7_75t_SL \
       -buffer_name clock_quarter_delay_$delays -net_name clock_quarter_delay_$delays
   }
+
+  # Stitch the chains again by clock leaf, now that the leaves are known
+  source flow/scan.tcl
+  scan_restitch
 
   write_db $build/4_1_cts_tree.odb
   exit
