@@ -199,10 +199,19 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
+# Slew and capacitance violations at this corner. A slower flavour drives
+# its net more weakly, so a swap that adds a violation is put back.
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 if {$part eq "hold"} {
   set margin $::env(ECO_HOLD_MARGIN)
   set limit $::env(ECO_SETUP_GUARD)
   report_step "before"
+  set electrical [electrical_violations]
+  set electrical_reverts 0
+  puts "eco: $step $electrical slew and capacitance violations before the swaps"
   set log [open $build/eco_swaps_$step.txt w]
   set swaps 0
   for {set pass 1} {$pass <= 3} {incr pass} {
@@ -245,6 +254,11 @@ if {$part eq "hold"} {
           swap $name $from
           continue
         }
+        if {[electrical_violations] > $electrical} {
+          swap $name $from
+          incr electrical_reverts
+          continue
+        }
         puts $log [list $name $from $to]
         incr swaps
         if {[get_property $endpoint slack_min] >= $margin} {
@@ -259,6 +273,7 @@ if {$part eq "hold"} {
     }
   }
   close $log
+  puts "eco: $step $electrical_reverts swaps put back for slew or capacitance, [electrical_violations] violations after the swaps"
   report_step "after"
   set left [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
   foreach path_end $left {

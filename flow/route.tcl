@@ -87,6 +87,12 @@ if {$part eq "repair"} {
   if {$corner eq "FF"} {
     # Leave a margin for the detailed routes and for flat timing at the top
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+    if {$mode eq "shift"} {
+      # Slew on the scan enable at FF as well, where the scan flops' SE pins
+      # load it 14% more than at SS: two nets of 66 and 86 SE pins were
+      # 319 ps at SS and 336 ps at FF against 320 (run D2b)
+      repair_design -slew_margin 20 -cap_margin 10
+    }
   } elseif {$mode eq "shift"} {
     # Shift mode at SS: hold and the reset synchronizers' removal, where
     # the delayed scan-clock legs clock the registers late, then slew on
