@@ -144,7 +144,7 @@ Each domain has its own reset synchronizer: two asynchronous stages, then two pl
      - ``scan_mode`` = 1, ``scan_en`` = 1
      - ``scan_clk`` at every flop, dividers bypassed
 
-There are 16 scan chains, each within one clock domain so that no chain needs a lockup latch. The chains are stitched by location after global placement.
+There are 16 scan chains, each within one clock domain so that no chain needs a lockup latch. The chains are stitched by location after global placement, and again by clock leaf once the clock trees are built. The reset synchronizers and the two divider flops stay plain flops outside the chains.
 
 Memories
 --------
@@ -174,7 +174,7 @@ All three run on ck_lane. The kit ships no simulation model for fakeram7_64x256 
 Floorplan
 ---------
 
-The outline is 2:1 with the long edges north and south. It is fixed from the synthesized area at 46% starting utilization (see Sizes and margins). A 25 x 40 um keep-out at the centre of the south edge holds the SerDes quad's PLL and reference buffer. It has placement and routing blockages on every layer and no power grid.
+The outline is 2:1 with the long edges north and south: 341.28 x 170.64 um, fixed at the RTL freeze from the synthesized area at 46% starting utilization (see Sizes and margins). Later netlists keep this die, and the floorplan reports the utilization that results (46.3% for the RTL of commit ``4b7cb42``). A 25 x 40 um keep-out at the centre of the south edge holds the SerDes quad's PLL and reference buffer. It has placement and routing blockages on every layer and no power grid.
 
 - The south band, as tall as the keep-out, holds the eight front ends under their pins, lanes 0 to 3 west of the keep-out and 4 to 7 east of it.
 - The deskew macros stand in two banks of 2 x 2 west and east of a centre column. Their M4 pin edges face logic channels that hold each lane's write gather and read register. The west bank is mirrored so that its pins face east.
@@ -192,19 +192,22 @@ The trees are built in ``flow/cts.tcl`` in this order:
 2. The tree builder builds every tree from SLVT buffers, with clusters of up to 30 sinks.
 3. Every tree net that spans more than 40 um (half-perimeter) is cut along its longer side into groups about 25 um long. The group nearest the driver stays on it, and each other group gets a copy of the driver at its centre, fed from the driver's own input net, so that every sink keeps its number of buffers from the root.
 4. Flops that the tree builder left on an inner tree net, beside the next level's buffers, get a buffer of their own.
-5. Each macro gets a BUFx16f clock buffer of its own beside the driver of the nearest leaf, fed from the same net as that driver, and each forwarded-clock port buffer is connected to the nearest leaf of ck_half.
-6. The divider flops are connected to the ck_lane mux output and sized up to SDFHx4, so that the divided trees start one clock-to-output delay after the ck_lane root.
+5. Each forwarded-clock port buffer is connected to the nearest leaf of ck_half. The four clock muxes are taken to SLVT.
+6. The divider flops are connected to the ck_lane mux output and sized up to DFFHQNx3 in SLVT, so that the divided trees start one clock-to-output delay after the ck_lane root. They are plain flops outside the scan chains, because a chain hop from a flop clocked at the root to one at the leaves misses hold by about 330 ps at SS.
 7. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
-8. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay. The ck_quarter trunk gets stages in the same way until it is within 20 ps of ck_lane.
-9. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
+8. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay.
+9. The macros are clocked from three branches of their own, tapped at the ck_lane root buffer ahead of the root delay stages, one for each bank (west, centre column, east). Each branch is a chain of BUFx16f repeaters, the first beside the root buffer and the rest about 60 um apart to the middle of its bank's clock pins, and each macro has a BUFx16f beside its clock pin. A branch is delayed by BUFx16f stages until its macros' mean arrival at SS is within 10 ps of 30 ps before the mean of the ck_lane flops. The macro views ask 50 ps of hold at every input, so an early macro clock trades that hold for setup margin on the write side, which has most of a cycle to spare, and gives the read side more time. 30 ps keeps the macros inside the domain's 80 ps skew.
+10. The ck_quarter trunk gets stages in the same way as ck_lane's until it is within 20 ps of ck_lane.
+11. The scan chains are stitched again, keeping each chain's flops and ends: the flops on one clock leaf follow one another, and the leaves follow each other along serpentine bands 20 um tall. Stitched by placement alone, neighbours on a chain often sat on different leaves or behind a clock gate, and their hops missed hold.
+12. In shift mode every tree hangs on ``scan_clk``, but the divided trees lack the divider's delay and the aclk tree is far shallower. The ``scan_clk`` leg into the ck_half, ck_quarter and aclk muxes gets a chain of buffers until each domain's mean register arrival at SS, in shift mode, is within 20 ps of ck_lane's. Only ``scan_clk`` passes these chains.
 
 Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode.
 
-After global routing, slew, load and setup are repaired at SS on the routed estimates, with the scan enable included. Hold is then repaired on the global routes in four more sessions of one corner and one mode each: FF in func mode, FF in shift mode, SS in shift mode (which also covers removal at the reset synchronizers), and last SS in func mode, which also repairs setup again. Hold at FF is repaired to a 10 ps margin, which covers the change from global to detailed routes and the few picoseconds that flat timing at the chip level adds. The moved cells' nets are routed again incrementally after each session.
+After global routing, slew, load and setup are repaired at SS on the routed estimates, with the scan enable included. Hold is then repaired on the global routes in four more sessions of one corner and one mode each: FF in func mode, FF in shift mode (which also repairs slew on the scan enable, whose SE pins load it 14% more at FF than at SS), SS in shift mode (which also covers removal at the reset synchronizers), and last SS in func mode, which also repairs setup again. Hold at FF is repaired to a 10 ps margin, which covers the change from global to detailed routes and the few picoseconds that flat timing at the chip level adds. The moved cells' nets are routed again incrementally after each session.
 
 Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt`` and left to sign-off's DRC, because a repair would take another detailed route of the whole block.
 
-The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, macros and the clock network are left alone, and a register is swapped only while hold at its own data inputs keeps the margin, since a slower register has a longer hold time there. The rounds read a run-time copy of the register libraries in which the clock gates' CLK to GCLK arcs carry no enable condition: with the condition, OpenSTA passes no edge through a gate whose SE is held at 1 in shift mode, and the registers behind the gates would go untimed. The nets that share a cell's name are renamed before extraction, as the final stage renames them, since a SPEF reader takes their nodes for that cell's pins. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
+The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, macros and the clock network are left alone, and a register is swapped only while hold at its own data inputs keeps the margin, since a slower register has a longer hold time there. A swap that adds a slew or capacitance violation at the session's corner is put back. The rounds read a run-time copy of the register libraries in which the clock gates' CLK to GCLK arcs carry no enable condition: with the condition, OpenSTA passes no edge through a gate whose SE is held at 1 in shift mode, and the registers behind the gates would go untimed. The nets that share a cell's name are renamed before extraction, as the final stage renames them, since a SPEF reader takes their nodes for that cell's pins. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
 
 Sizes and margins
 -----------------

@@ -422,21 +422,16 @@ if {$part eq "tree"} {
   # inputs missed hold at FF before repair, and the lane 5 deskew macro was
   # the domain's latest sink. Fed from upper tree nets instead (trial
   # t4a), the stubs to the macros slowed the flops below those nets. Each
-  # bank (west, centre, east) gets a chain of repeaters from the trunk to
+  # bank (west, centre, east) gets a chain of repeaters from the root to
   # the middle of its macros' clock pins, and each macro a buffer beside its
   # pin. The branch is then delayed until its macros arrive 30 ps
   # before the mean of the ck_lane flops at SS.
   set macro_lead 30.0
-  # The trunk net at the end of the root delay chain (insert_buffer adds a
-  # number to the names that it is given)
+  # Tap the branches at the ck_lane root buffer, ahead of the root delay
+  # stages. Tapped after them (trial t6, run F1's first tree), the branches'
+  # wires loaded the last BUFx4 stage, and the ck_lane flops came 20 ps
+  # later than the delay loop had set them.
   set lane_top [get_full_name [get_nets -of_objects [get_pins clock_root_lane*/Y]]]
-  while {1} {
-    set loads [get_pins -of_objects [get_nets $lane_top] -filter "direction == input"]
-    if {[llength $loads] != 1 || ![string match clock_root_delay* [get_full_name $loads]]} {
-      break
-    }
-    set lane_top [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]]
-  }
   set top_driver [[[$block findNet $lane_top] getFirstOutput] getInst]
   lassign [$top_driver getLocation] start_x start_y
   set die_width [[$block getDieArea] dx]
@@ -465,9 +460,11 @@ if {$part eq "tree"} {
     set end_x [expr {$sum_x / [llength $iterms]}]
     set end_y [expr {$sum_y / [llength $iterms]}]
     set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    # The first repeater stands beside the root buffer, so that the trunk
+    # sees one pin and no wire
     set repeaters [expr {max(1, int(ceil($length / (60.0 * $dbu))))}]
     set feed [$block findNet $lane_top]
-    for {set index 1} {$index <= $repeaters} {incr index} {
+    for {set index 0} {$index <= $repeaters} {incr index} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] clock_macro_${bank}_$index]
       set net [odb::dbNet_create $block clock_macro_${bank}_$index]
       $net setSigType CLOCK
@@ -500,7 +497,7 @@ if {$part eq "tree"} {
       }
     }
     dict set macro_groups $bank [list [$bank_net getName] $pins $first_buffer]
-    puts [format "cts: %s macro bank, %d clock pins, %d repeaters over %.0f um" $bank [llength $pins] $repeaters [expr {$length / double($dbu)}]]
+    puts [format "cts: %s macro bank, %d clock pins, %d repeaters over %.0f um" $bank [llength $pins] [expr {$repeaters + 1}] [expr {$length / double($dbu)}]]
   }
 
   # Mean arrival of a list of pins at SS, midway between early and late
