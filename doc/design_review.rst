@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan came with a design review that lists faults found in it before any design work, and a second review of the plan against the requirements followed later. Each review worked concrete cases through the plan and reported only faults it could show. The model checking of :doc:`model_checking` found three more. The table lists every finding with its fix and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan came with a design review that lists faults found in it before any design work, and a second review of the plan against the requirements followed later. When the clock plan changed after the RTL freeze (macro branches, plain divider flops, scan chains stitched again by leaf), the changed plan was reviewed once more against the requirements alone. Each review worked concrete cases through the plan and reported only faults it could show. The model checking of :doc:`model_checking` found three more. The table lists every finding with its fix and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 Plan review
 -----------
@@ -38,7 +38,7 @@ Plan review
    * - 5
      - The two halves of the AXI bridge are reset by different pins, so a stale request is performed or replayed after one reset alone.
      - serious
-     - Both halves reset by either pin through their own synchronizers, readys low until the handshake is idle, SLVERR for an access cut by a lane reset.
+     - Both halves reset by either pin through their own synchronizers, readys low until the handshake is idle, SLVERR for an access that was accepted before ``lane_rst_n`` fell and not yet performed.
      - ``resets``: each reset alone during an access, after odd and even access counts, and an access in the first cycle after each reset
    * - 6
      - A setup half of the read-bus exception lets STA allow two or three ck_lane cycles where the silicon has one.
@@ -141,3 +141,63 @@ Model checking
      - serious
      - Kill bit in the working and write-back registers. A clear wins over a write-back.
      - Context pipeline model. ``signal_pulse``: a one-cycle ``pma_signal_ok`` low and moving map writes swept over the cycles after a marker, on lanes of all four engines
+
+Clock plan review
+-----------------
+
+This review read only the requirements and the clock plan of :doc:`specification` (tree steps 1 to 12 and the repairs after them). Where a finding does not hold for the flow as built, the reason is given, and the plan's wording was corrected where it had caused the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The insertion estimate counts one clock mux on the divided paths, but a divided clock passes the ck_lane mux before the divider and its own mux after it, about 30 ps more. With the root buffers, step 8 cannot bring ck_lane to 350 ps while it follows ck_half.
+     - serious
+     - Not fixed. The measured budget (run A1) counts both muxes, the root buffers and the trunk. The ck_lane insertion target stays open, with the attempts and the best figure in the run records.
+     - ``make clock-report`` (insertion at SS and FF), runs A1 and F2
+   * - 22
+     - Steps 8 and 10 balance domain means at SS only, while the spread limit applies to each launch and capture pair at SS and FF. Step 9 loads the root buffer after step 8 has set the balance.
+     - moderate
+     - The balance stays on means. Step 9 taps the root buffer with one repeater pin beside it, so its load is fixed before step 8 measures. The spread is checked on every crossing at both corners after the ECO.
+     - ``make clock-report`` (spread on every ck_lane to divided-clock crossing, SS and FF)
+   * - 23
+     - A forwarded-clock port buffer hung on the nearest ck_half leaf can be behind a clock gate and then stops with the gate.
+     - serious
+     - Does not hold for the flow: its leaf search passes tree buffers only and never a clock gate. The plan now says so.
+     - Traced once on the tree of run F2 (both port buffers on ungated leaves); no standing check
+   * - 24
+     - The last ECO session at SS puts back swaps on setup misses, which can reopen hold misses that those swaps mended, and nothing times hold again.
+     - serious
+     - The whole sign-off run times hold at every corner and mode after the ECO, on the final database.
+     - signoff ``slack``
+   * - 25
+     - The AXI slave accepts writes while the registers behind it are held in lane reset.
+     - moderate
+     - Does not hold: the slave's readys are low from its view of the lane reset until that ends, and an access raised after ``lane_rst_n`` rises is served (:doc:`interface`, Resets).
+     - ``resets``, ``make reset-glitch``
+   * - 26
+     - A ck_quarter event is sampled at two ck_half edges and counted twice.
+     - moderate
+     - Does not hold: the lock engines' events are one-cycle ck_lane pulses taken in their engine's write slot, and each ck_half window sums its two ck_lane cycles.
+     - ``markers``: counters compared with the reference model
+   * - 27
+     - Step 3 would copy a clock gate or a mux that drives a long net and leave the copy's enable or select unconnected.
+     - moderate
+     - Does not hold for the flow: only nets driven by tree buffers are split. The plan now says so.
+     - signoff ``equiv`` and ``lvs``, ``make scan-shift``
+   * - 28
+     - Step 4 gives a flop on an inner tree net one buffer, which leaves a flop several levels above the leaves early by the levels it skips.
+     - minor
+     - Not changed. How far above the leaves such flops sit was not measured.
+     - ``make clock-report`` (skew within each domain)
+   * - 29
+     - The divider flops could stand at the tail of a ck_lane chain, where their hop is from a leaf to the root and has hold to spare, so their exclusion from the chains is not needed for hold.
+     - minor
+     - Not changed. The divider flops stay plain and are not tested by scan. Listed as open in the README.
+     - none

@@ -190,9 +190,9 @@ The trees are built in ``flow/cts.tcl`` in this order:
 
 1. The macros' clock pins and the forwarded-clock port buffers are taken off the clock nets, so that the tree builder does not give them trees of their own.
 2. The tree builder builds every tree from SLVT buffers, with clusters of up to 30 sinks.
-3. Every tree net that spans more than 40 um (half-perimeter) is cut along its longer side into groups about 25 um long. The group nearest the driver stays on it, and each other group gets a copy of the driver at its centre, fed from the driver's own input net, so that every sink keeps its number of buffers from the root.
+3. Every net driven by a tree buffer that spans more than 40 um (half-perimeter) is cut along its longer side into groups about 25 um long. The group nearest the driver stays on it, and each other group gets a copy of the driver at its centre, fed from the driver's own input net, so that every sink keeps its number of buffers from the root.
 4. Flops that the tree builder left on an inner tree net, beside the next level's buffers, get a buffer of their own.
-5. Each forwarded-clock port buffer is connected to the nearest leaf of ck_half. The four clock muxes are taken to SLVT.
+5. Each forwarded-clock port buffer is connected to the nearest leaf of ck_half that no clock gate feeds. The four clock muxes are taken to SLVT.
 6. The divider flops are connected to the ck_lane mux output and sized up to DFFHQNx3 in SLVT, so that the divided trees start one clock-to-output delay after the ck_lane root. They are plain flops outside the scan chains, because a chain hop from a flop clocked at the root to one at the leaves misses hold by about 330 ps at SS.
 7. Each domain gets a root buffer beside its mux, which drives the trunk so that the mux sees a light load.
 8. The ck_lane trunk gets BUFx4 delay stages until the mean register arrival of ck_lane at SS is within 20 ps of ck_half's. These stages are the ck_lane root delay.
