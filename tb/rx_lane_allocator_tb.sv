@@ -162,7 +162,7 @@ module rx_lane_allocator_tb;
   bit     signal_drop [8];
   longint tx_change_cycle;
   longint lane_cycle;
-  real    lane_edge_time [4096];
+  real    lane_edge_time;
 
   // Symbol m of a physical lane
   function automatic logic [9:0] lane_symbol(int lane, longint symbol);
@@ -192,10 +192,10 @@ module rx_lane_allocator_tb;
     return bits;
   endfunction
 
-  // Count lane cycles and keep their edge times
+  // Count lane cycles and note the time of the last edge
   always @(posedge ck_lane) begin
     lane_cycle = lane_cycle + 1;
-    lane_edge_time[lane_cycle % 4096] = $realtime;
+    lane_edge_time = $realtime;
     if (lane_cycle % 1024 == 0) forget_edits_before(source_index() - 8000);
   end
 
@@ -244,34 +244,30 @@ module rx_lane_allocator_tb;
   logic [1599:0] held_data [8];
   logic [7:0]    held_marker [8];
   logic [23:0]   held_position [8];
-  real           held_edge [8];
+  longint        held_edge [8];
 
   // Measurements
   bit     count_throughput;
   longint throughput_bits;
   longint throughput_halves;
   int     latency_cycles;
-  int     latency_first_bit_cycles;
   int     latency_count;
   real    last_half_edge;
   logic [7:0] seen_valid;
   logic [7:0] seen_link_up;
   logic [7:0] seen_link_fault;
 
-  // Pin edge time of a lane cycle, or a negative value when no longer kept
-  function automatic real cycle_edge_time(longint cycle);
-    if (cycle < 1 || cycle > lane_cycle || lane_cycle - cycle >= 4000) return -1.0;
-    return lane_edge_time[cycle % 4096];
-  endfunction
-
-  // Measure pin-to-pin latency of a port's latest FEC lane
-  function automatic void measure_latency(int first, int size, longint marker_index, real edge_time);
+  // Measure pin-to-pin latency of a port's latest FEC lane in ck_lane edges. The bits of lane cycle k are on pma_data
+  // at edge k, and a word is on fec_data from the fec_ck_half edge that rises with the ck_lane edge given. Edges are
+  // counted rather than times divided by the period, which rounded either way with the period's last digit.
+  function automatic void measure_latency(int first, int size, longint marker_index, longint output_edge);
     longint latest;
     longint bit_time;
     int     lane;
-    real    first_bit_edge;
-    real    last_bit_edge;
+    longint first_bit_edge;
+    longint last_bit_edge;
     int     cycles;
+    int     last_bit_cycles;
     latest = -1;
     for (int n = 0; n < 4 * size; n++) begin
       lane = -1;
@@ -282,23 +278,27 @@ module rx_lane_allocator_tb;
       bit_time = symbol_bit_time(physical_symbol(marker_index, n % 4, tx_rotation[lane], tx_skew[lane][n % 4]), tx_delay[lane]);
       if (bit_time > latest) latest = bit_time;
     end
-    first_bit_edge = cycle_edge_time(floor_div(latest, 100));
-    last_bit_edge = cycle_edge_time(floor_div(latest + 9, 100));
-    if (first_bit_edge < 0.0 || last_bit_edge < 0.0) return;
-    cycles = int'((edge_time - last_bit_edge) / period_ns + 0.5);
-    $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the last bit of the latest marker symbol, %0d from its first bit",
-             $realtime, first, cycles, int'((edge_time - first_bit_edge) / period_ns + 0.5));
-    if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
-    if (latency_count == 0 || cycles > latency_cycles) begin
-      latency_cycles = cycles;
-      latency_first_bit_cycles = int'((edge_time - first_bit_edge) / period_ns + 0.5);
+    first_bit_edge = floor_div(latest, 100);
+    last_bit_edge = floor_div(latest + 9, 100);
+    if (output_edge < last_bit_edge) begin
+      fail($sformatf("port %0d: marker on fec_data at ck_lane edge %0d, before its first symbol reached the pins at edge %0d",
+                     first, output_edge, last_bit_edge));
+      return;
     end
+
+    // Judge the count from the symbol's first bit, the larger when the symbol spans two lane cycles
+    cycles = int'(output_edge - first_bit_edge);
+    last_bit_cycles = int'(output_edge - last_bit_edge);
+    $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the first bit of the latest marker symbol (edge %0d to %0d), %0d from its last bit",
+             $realtime, first, cycles, first_bit_edge, output_edge, last_bit_cycles);
+    if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
+    if (latency_count == 0 || cycles > latency_cycles) latency_cycles = cycles;
     latency_count++;
   endfunction
 
   // Check one valid word of a port against the transmitted streams
   function automatic void check_word(int first, int size, longint index, logic [1599:0] data, logic [7:0] marker,
-                                     logic [23:0] position, real edge_time);
+                                     logic [23:0] position, longint output_edge);
     int          key;
     int          spacing;
     logic [199:0] expected;
@@ -336,8 +336,8 @@ module rx_lane_allocator_tb;
           fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d", first, j, position[3*j +: 3], marker_at));
         end
       end
-      if (marker_expected && latency_pending[first] && cycle_edge_time(lane_cycle) > 0.0 && lane_cycle - tx_change_cycle > 400) begin
-        measure_latency(first, size, index + marker_at, edge_time);
+      if (marker_expected && latency_pending[first] && lane_cycle - tx_change_cycle > 400) begin
+        measure_latency(first, size, index + marker_at, output_edge);
         latency_pending[first] = 1'b0;
       end
     end
@@ -364,7 +364,7 @@ module rx_lane_allocator_tb;
 
   // Find where the first valid words sit in the streams, then check them
   function automatic void resolve_port(int first, int size, logic [1599:0] data1, logic [7:0] marker1, logic [23:0] position1,
-                                       real edge1, int count);
+                                       longint edge1, int count);
     longint newest;
     longint found;
     newest = source_index() + 10;
@@ -391,14 +391,14 @@ module rx_lane_allocator_tb;
   // Note a port that stops delivering
   function automatic void port_fell(int first, int size);
     if (!drop_allowed[first]) fail($sformatf("port %0d: fec_valid fell without a cause", first));
-    if (port_state[first] == PORT_FIRST) resolve_port(first, size, '0, '0, '0, 0.0, 1);
+    if (port_state[first] == PORT_FIRST) resolve_port(first, size, '0, '0, '0, 0, 1);
     port_state[first] = PORT_IDLE;
     port_falls[first]++;
   endfunction
 
   // Step one port's monitor by one word
   function automatic void step_port(int first, int size, bit valid, logic [1599:0] data, logic [7:0] marker, logic [23:0] position,
-                                    real edge_time);
+                                    longint output_edge);
     case (port_state[first])
       PORT_IDLE: begin
         if (valid) begin
@@ -409,7 +409,7 @@ module rx_lane_allocator_tb;
           held_data[first] = data;
           held_marker[first] = marker;
           held_position[first] = position;
-          held_edge[first] = edge_time;
+          held_edge[first] = output_edge;
           port_state[first] = PORT_FIRST;
           port_rises[first]++;
           latency_pending[first] = 1'b1;
@@ -417,12 +417,12 @@ module rx_lane_allocator_tb;
         end
       end
       PORT_FIRST: begin
-        if (valid) resolve_port(first, size, data, marker, position, edge_time, 2);
+        if (valid) resolve_port(first, size, data, marker, position, output_edge, 2);
         else port_fell(first, size);
       end
       PORT_TRACK: begin
         if (valid) begin
-          check_word(first, size, port_next_index[first], data, marker, position, edge_time);
+          check_word(first, size, port_next_index[first], data, marker, position, output_edge);
           port_next_index[first] += 5;
         end
         else begin
@@ -466,7 +466,7 @@ module rx_lane_allocator_tb;
       if (last_half_edge > 0.0 && (edge_time - last_half_edge > half_ns + 0.01 || edge_time - last_half_edge < half_ns - 0.01)) begin
         fail($sformatf("fec_ck_half period %0.4f ns, expected %0.4f", edge_time - last_half_edge, half_ns));
       end
-      if (edge_time - lane_edge_time[lane_cycle % 4096] > 0.002 || lane_edge_time[lane_cycle % 4096] - edge_time > 0.002) begin
+      if (edge_time - lane_edge_time > 0.002 || lane_edge_time - edge_time > 0.002) begin
         fail("fec_ck_half does not rise with ck_lane");
       end
       if (link_ck_half !== 1'b1) fail("link_ck_half is not in phase with fec_ck_half");
@@ -514,7 +514,7 @@ module rx_lane_allocator_tb;
       end
       if (up[first] != valid[first]) fail($sformatf("port %0d: link_up %0d with fec_valid %0d", first, up[first], valid[first]));
       if (fault[first] && valid[first]) fail($sformatf("port %0d: link_fault with fec_valid", first));
-      step_port(first, size, valid[first], data, marker, position, edge_time);
+      step_port(first, size, valid[first], data, marker, position, lane_cycle);
     end
 
     // Count delivered bits
@@ -1058,7 +1058,6 @@ module rx_lane_allocator_tb;
     throughput_bits = 0;
     throughput_halves = 0;
     latency_cycles = 0;
-    latency_first_bit_cycles = 0;
     latency_count = 0;
     last_half_edge = 0.0;
     seen_valid = '0;
@@ -1129,7 +1128,6 @@ module rx_lane_allocator_tb;
       if (throughput_bits != 800 * 2 * throughput_halves) fail($sformatf("%0d valid bits in %0d ck_lane cycles", throughput_bits, 2 * throughput_halves));
     end
     if (latency_count == 0) fail("no latency measured");
-    else $display("FIGURE latency_cycles %0d", latency_cycles);
   endtask
 
   // Breakout maps with a different spacing per port
@@ -2719,6 +2717,7 @@ module rx_lane_allocator_tb;
         $display("port %0d: %0d words checked, valid rose %0d and fell %0d times", first, port_words[first], port_rises[first], port_falls[first]);
       end
     end
+    if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_cycles);
     $display("%0d ck_lane cycles, %0d errors", lane_cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
