@@ -316,9 +316,7 @@ scan-shift-fault: $(B)/final.odb
 
 # Short lane_rst_n pulses swept over an aclk cycle, kept out of the bench runs
 # in design.json. The present RTL fails it, because a pulse in the low half of
-# ck_half can leave the slave taking no access until the next reset. The C++
-# is built without optimization, in about a minute and a half rather than ten,
-# and the run still takes seconds.
+# ck_half can leave the slave taking no access until the next reset.
 RESET_GLITCH_BUILD := $(B)/../reset_glitch
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -331,7 +329,7 @@ reset-glitch:
 	@start=$$(date +%s); \
 	verilator --binary --timing --timescale $(BENCH_TIMESCALE) -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
-	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(RESET_GLITCH_BUILD)/obj \
+	  --Mdir $(RESET_GLITCH_BUILD)/obj \
 	  --top-module $(BENCH_TOP) -o bench models/*.sv tests/models/*.v $(RTL_FILES) $(BENCH_FILES) \
 	  > $(RESET_GLITCH_BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(RESET_GLITCH_BUILD)/build.log; echo "reset-glitch: build failed"; exit 1; }; \

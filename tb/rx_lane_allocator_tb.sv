@@ -150,6 +150,87 @@ module rx_lane_allocator_tb;
     scan_in = '0;
   end
 
+  // Reset and AXI pin values requested by the tasks. Every task is kept out of line in Verilator's C++
+  // (no_inline_task), because inlining each call made one coroutine too large to compile in reasonable time. A design
+  // input written inside such a task does not wake the combinational logic that reads it, so the tasks only set
+  // requested and raise pins_requested, and the process below alone writes these pins.
+  /*verilator lint_off IMPURE*/
+  typedef struct {
+    logic        lane_rst_n;
+    logic        aresetn;
+    logic [15:0] awaddr;
+    logic [2:0]  awprot;
+    logic        awvalid;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    logic        wvalid;
+    logic        bready;
+    logic [15:0] araddr;
+    logic [2:0]  arprot;
+    logic        arvalid;
+    logic        rready;
+  } pin_request_t;
+
+  pin_request_t requested;
+  event         pins_requested;
+
+  // Apply the pin requests
+  initial forever begin
+    lane_rst_n = requested.lane_rst_n;
+    aresetn = requested.aresetn;
+    axi_awaddr = requested.awaddr;
+    axi_awprot = requested.awprot;
+    axi_awvalid = requested.awvalid;
+    axi_wdata = requested.wdata;
+    axi_wstrb = requested.wstrb;
+    axi_wvalid = requested.wvalid;
+    axi_bready = requested.bready;
+    axi_araddr = requested.araddr;
+    axi_arprot = requested.arprot;
+    axi_arvalid = requested.arvalid;
+    axi_rready = requested.rready;
+    @(pins_requested);
+  end
+
+  // Request pin levels
+  function automatic void drive_lane_reset(logic level);
+    requested.lane_rst_n = level;
+    -> pins_requested;
+  endfunction
+
+  function automatic void drive_axi_reset(logic level);
+    requested.aresetn = level;
+    -> pins_requested;
+  endfunction
+
+  function automatic void offer_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    requested.awaddr = address;
+    requested.awprot = 3'(address[4:2]);
+    requested.wdata = data;
+    requested.wstrb = strobe;
+    requested.awvalid = 1'b1;
+    requested.wvalid = 1'b1;
+    -> pins_requested;
+  endfunction
+
+  function automatic void withdraw_write();
+    requested.awvalid = 1'b0;
+    requested.wvalid = 1'b0;
+    -> pins_requested;
+  endfunction
+
+  function automatic void offer_read(logic [15:0] address);
+    requested.araddr = address;
+    requested.arprot = 3'(address[4:2]);
+    requested.arvalid = 1'b1;
+    -> pins_requested;
+  endfunction
+
+  function automatic void withdraw_read();
+    requested.arvalid = 1'b0;
+    -> pins_requested;
+  endfunction
+
   // Transmitter settings per physical lane
   longint tx_delay [8];
   int     tx_rotation [8];
@@ -618,53 +699,49 @@ module rx_lane_allocator_tb;
 
   // Raise a write at the next falling aclk edge and wait until it is accepted
   task automatic axi_issue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     @(negedge aclk);
     axi_offer_write(address, data, strobe);
   endtask
 
   // Raise a write at once and wait until it is accepted
   task automatic axi_offer_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     int accepts;
     int waited;
     accepts = write_accepts;
     waited = 0;
-    axi_awaddr = address;
-    axi_awprot = 3'(address[4:2]);
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    axi_awvalid = 1'b1;
-    axi_wvalid = 1'b1;
-    while (write_accepts == accepts && waited < 3000 && aresetn) begin
+    offer_write(address, data, strobe);
+    while (write_accepts == accepts && waited < 3000 && requested.aresetn) begin
       @(axi_sampled);
       waited++;
     end
-    if (write_accepts == accepts && aresetn) fail($sformatf("write to %h not accepted", address));
+    if (write_accepts == accepts && requested.aresetn) fail($sformatf("write to %h not accepted", address));
     @(negedge aclk);
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
+    withdraw_write();
   endtask
 
   // Raise a read and wait until it is accepted
   task automatic axi_issue_read(logic [15:0] address);
+    /*verilator no_inline_task*/
     int accepts;
     int waited;
     accepts = read_accepts;
     waited = 0;
     @(negedge aclk);
-    axi_araddr = address;
-    axi_arprot = 3'(address[4:2]);
-    axi_arvalid = 1'b1;
-    while (read_accepts == accepts && waited < 3000 && aresetn) begin
+    offer_read(address);
+    while (read_accepts == accepts && waited < 3000 && requested.aresetn) begin
       @(axi_sampled);
       waited++;
     end
-    if (read_accepts == accepts && aresetn) fail($sformatf("read of %h not accepted", address));
+    if (read_accepts == accepts && requested.aresetn) fail($sformatf("read of %h not accepted", address));
     @(negedge aclk);
-    axi_arvalid = 1'b0;
+    withdraw_read();
   endtask
 
   // Wait for a write response
   task automatic axi_wait_write(int responses, output logic [1:0] response);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (write_responses == responses && waited < 3000) begin
@@ -677,6 +754,7 @@ module rx_lane_allocator_tb;
 
   // Wait for a read response
   task automatic axi_wait_read(int responses, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (read_responses == responses && waited < 3000) begin
@@ -690,6 +768,7 @@ module rx_lane_allocator_tb;
 
   // Whole accesses
   task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    /*verilator no_inline_task*/
     int responses;
     responses = write_responses;
     axi_issue_write(address, data, strobe);
@@ -697,6 +776,7 @@ module rx_lane_allocator_tb;
   endtask
 
   task automatic axi_read(logic [15:0] address, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int responses;
     responses = read_responses;
     axi_issue_read(address);
@@ -709,6 +789,7 @@ module rx_lane_allocator_tb;
 
   // Read a register and compare the bits it holds
   task automatic read_expect(logic [15:0] address, logic [31:0] expected, string what);
+    /*verilator no_inline_task*/
     logic [1:0]  response;
     logic [31:0] data;
     axi_read(address, response, data);
@@ -718,6 +799,7 @@ module rx_lane_allocator_tb;
 
   // Read a register and return its value
   task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [1:0] response;
     axi_read(address, response, data);
     if (response != RESP_OKAY) fail($sformatf("read of %h returned response %0d", address, response));
@@ -725,6 +807,7 @@ module rx_lane_allocator_tb;
 
   // Write and compare the response
   task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected, string what);
+    /*verilator no_inline_task*/
     logic [1:0] response;
     axi_write(address, data, strobe, response);
     if (response != expected) fail($sformatf("write of %h to %s (%h) returned %0d, expected %0d", data, what, address, response, expected));
@@ -732,6 +815,7 @@ module rx_lane_allocator_tb;
 
   // Write the map and follow the move it causes
   task automatic write_map(logic [31:0] value, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     logic [1:0]  response;
     logic [31:0] merged;
     logic [6:0]  new_map;
@@ -774,6 +858,7 @@ module rx_lane_allocator_tb;
 
   // Program a port's spacing
   task automatic write_spacing(int first, int spacing);
+    /*verilator no_inline_task*/
     write_expect(ADDR_SPACING + 16'(4 * first), 32'(spacing), 4'hF, RESP_OKAY, "SPACING");
     model_spacing[first] = spacing;
   endtask
@@ -810,11 +895,13 @@ module rx_lane_allocator_tb;
 
   // Wait for ck_lane cycles
   task automatic wait_cycles(int cycles);
+    /*verilator no_inline_task*/
     repeat (cycles) @(posedge ck_lane);
   endtask
 
   // Wait until every move has reached its deadline
   task automatic wait_moves_done();
+    /*verilator no_inline_task*/
     bit pending;
     do begin
       @(posedge ck_lane);
@@ -825,6 +912,7 @@ module rx_lane_allocator_tb;
 
   // Wait until a port delivers checked data
   task automatic wait_port_valid(int first, int timeout);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (port_state[first] != PORT_TRACK && waited < timeout) begin
@@ -837,6 +925,7 @@ module rx_lane_allocator_tb;
 
   // Wait until every port of the map delivers
   task automatic wait_all_valid(int timeout);
+    /*verilator no_inline_task*/
     for (int first = 0; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) wait_port_valid(first, timeout);
     end
@@ -849,6 +938,7 @@ module rx_lane_allocator_tb;
 
   // Wait until a port raises link_fault
   task automatic wait_port_fault(int first, int timeout);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!seen_link_fault[first] && waited < timeout) begin
@@ -860,6 +950,7 @@ module rx_lane_allocator_tb;
 
   // Wait until symbol index has reached the pins on every lane
   task automatic wait_pin_index(longint index);
+    /*verilator no_inline_task*/
     longint latest_delay;
     latest_delay = 0;
     for (int l = 0; l < LANES; l++) begin
@@ -870,6 +961,7 @@ module rx_lane_allocator_tb;
 
   // Wait until a lane cycle has begun
   task automatic wait_until_cycle(longint cycle);
+    /*verilator no_inline_task*/
     while (lane_cycle < cycle) @(posedge ck_lane);
   endtask
 
@@ -892,6 +984,7 @@ module rx_lane_allocator_tb;
 
   // Pull pma_signal_ok of some lanes low in exactly one lane cycle, with the data left running
   task automatic pulse_signal(logic [7:0] lanes, longint cycle);
+    /*verilator no_inline_task*/
     if (lane_cycle >= cycle - 1) fail($sformatf("stimulus: pulse for cycle %0d requested in cycle %0d", cycle, lane_cycle));
     while (lane_cycle < cycle - 1) @(posedge ck_lane);
     for (int l = 0; l < LANES; l++) signal_drop[l] = lanes[l];
@@ -901,6 +994,7 @@ module rx_lane_allocator_tb;
 
   // Check lock, lane numbers and applied deskew of an aligned port, and return the common grid phase or -1
   task automatic check_port_registers(int first, output int grid);
+    /*verilator no_inline_task*/
     int          size;
     logic [31:0] locked;
     logic [31:0] numbers;
@@ -968,6 +1062,7 @@ module rx_lane_allocator_tb;
 
   // Read the counters of every lane
   task automatic read_counters(output int drops, output int bad [8], output int losses [8]);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     read_value(ADDR_CANDIDATE_DROPS, value);
     drops = int'(value[15:0]);
@@ -982,6 +1077,7 @@ module rx_lane_allocator_tb;
 
   // Expect every counter to be zero
   task automatic expect_clean_counters(string phase);
+    /*verilator no_inline_task*/
     int drops;
     int bad [8];
     int losses [8];
@@ -995,6 +1091,7 @@ module rx_lane_allocator_tb;
 
   // Compare STATUS with the outputs
   task automatic check_status(string phase);
+    /*verilator no_inline_task*/
     logic [31:0] status;
     logic [31:0] expected;
     expected = {8'd0, pma_signal_ok, seen_link_fault, seen_link_up};
@@ -1004,25 +1101,15 @@ module rx_lane_allocator_tb;
 
   // Reset and release both pins
   task automatic start_run();
-    lane_rst_n = 1'b0;
-    aresetn = 1'b0;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_awaddr = '0;
-    axi_awprot = '0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_araddr = '0;
-    axi_arprot = '0;
-    axi_bready = 1'b1;
-    axi_rready = 1'b1;
+    /*verilator no_inline_task*/
+    requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, bready: 1'b1, rready: 1'b1, default: '0};
+    -> pins_requested;
     wait_cycles(30);
     #(period_ns * 0.3);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
     wait_cycles(3);
     #(period_ns * 0.6);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     wait_cycles(24);
     judge = 1'b1;
     axi_judge = 1'b1;
@@ -1097,12 +1184,13 @@ module rx_lane_allocator_tb;
     lane_domain_cleared();
     pma_data = '0;
     pma_signal_ok = '1;
-    lane_rst_n = 1'b0;
-    aresetn = 1'b0;
+    requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, default: '0};
+    -> pins_requested;
   endfunction
 
   // Sustained 1x800G workload with moderate skew
   task automatic run_workload();
+    /*verilator no_inline_task*/
     longint delays [8] = '{1200, 2, 2400, 3193, 560, 1801, 2950, 3340};
     int     rotations [8] = '{2, 0, 3, 1, 1, 3, 0, 2};
     int     grid;
@@ -1132,6 +1220,7 @@ module rx_lane_allocator_tb;
 
   // Breakout maps with a different spacing per port
   task automatic run_breakout();
+    /*verilator no_inline_task*/
     int         spacings [8] = '{163, 177, 171, 199, 222, 187, 240, 256};
     longint     delays [8] = '{400, 1201, 0, 842, 1500, 90, 1010, 310};
     logic [6:0] maps [4] = '{7'h01, 7'h07, 7'h7F, 7'h0B};
@@ -1198,6 +1287,7 @@ module rx_lane_allocator_tb;
 
   // Port moves while other ports run
   task automatic run_port_move();
+    /*verilator no_inline_task*/
     longint delays [8] = '{700, 21, 1403, 64, 980, 1200, 360, 1111};
     int     grid;
     for (int l = 0; l < LANES; l++) begin
@@ -1280,22 +1370,23 @@ module rx_lane_allocator_tb;
 
   // Pulse aresetn while an access is outstanding
   task automatic aresetn_during(bit write_access, logic [15:0] address, logic [31:0] data);
+    /*verilator no_inline_task*/
     int responses;
     responses = write_access ? write_responses : read_responses;
     if (write_access) axi_issue_write(address, data, 4'hF);
     else axi_issue_read(address);
     if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before aresetn could interrupt it");
     #(0.2);
-    aresetn = 1'b0;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
+    drive_axi_reset(1'b0);
+    withdraw_write();
+    withdraw_read();
     repeat (10) @(negedge aclk);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
   endtask
 
   // Pulse lane_rst_n while an access is outstanding
   task automatic lane_reset_during(bit write_access, logic [15:0] address);
+    /*verilator no_inline_task*/
     int         responses;
     logic [1:0] response;
     logic [31:0] data;
@@ -1305,18 +1396,19 @@ module rx_lane_allocator_tb;
     else axi_issue_read(address);
     #(0.2);
     if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before lane_rst_n could interrupt it");
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     if (write_access) axi_wait_write(responses, response);
     else axi_wait_read(responses, response, data);
     if (response != RESP_SLVERR) fail($sformatf("access accepted before lane_rst_n returned %0d, expected SLVERR", response));
     wait_cycles(40);
     #(period_ns * 0.45);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
   endtask
 
   // Resets alone in mid-traffic
   task automatic run_resets();
+    /*verilator no_inline_task*/
     longint     delays [8] = '{13, 402, 91, 1002, 530, 3, 122, 700};
     logic [1:0] response;
     logic [31:0] data;
@@ -1402,7 +1494,7 @@ module rx_lane_allocator_tb;
       axi_issue_read(ADDR_ID);
       #(0.2);
       if (read_responses != responses) fail("the read answered before lane_rst_n could interrupt it");
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       axi_wait_read(responses, response, data);
       if (response != RESP_SLVERR) fail($sformatf("read accepted before lane_rst_n returned %0d, expected SLVERR", response));
       repeat (10) @(negedge aclk);
@@ -1414,7 +1506,7 @@ module rx_lane_allocator_tb;
       wait_cycles(50);
       if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
       #(period_ns * 0.45);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("read held through lane_rst_n: response %0d data %h", response, data));
@@ -1436,12 +1528,12 @@ module rx_lane_allocator_tb;
       int responses;
       int accepted;
       judge = 1'b0;
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       wait_cycles(20);
       @(negedge aclk);
-      aresetn = 1'b0;
+      drive_axi_reset(1'b0);
       repeat (8) @(negedge aclk);
-      aresetn = 1'b1;
+      drive_axi_reset(1'b1);
       responses = read_responses;
       accepted = read_accepts;
       fork
@@ -1450,7 +1542,7 @@ module rx_lane_allocator_tb;
       wait_cycles(60);
       if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
       #(period_ns * 0.45);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("first read after overlapping resets: response %0d data %h", response, data));
@@ -1459,16 +1551,16 @@ module rx_lane_allocator_tb;
     // Pulse lane_rst_n inside aresetn, with a write in the first aclk cycle after aresetn rises
     $display("[%0.3f ns] lane_rst_n inside aresetn", $realtime);
     @(negedge aclk);
-    aresetn = 1'b0;
+    drive_axi_reset(1'b0);
     wait_cycles(10);
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     wait_cycles(20);
     #(period_ns * 0.45);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
     wait_cycles(30);
     @(negedge aclk);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
     write_expect(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, RESP_OKAY, "SCRATCH, first write after overlapping resets");
     read_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH");
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
@@ -1493,6 +1585,7 @@ module rx_lane_allocator_tb;
   // Every pulse spans a rising aclk edge: the interface gives no shortest pulse, and one between two edges
   // reaches the slave only after the pin has risen, so it can take the write and then drop it.
   task automatic short_reset_pulses(bit lane_pin, logic [31:0] tag);
+    /*verilator no_inline_task*/
     int          responses;
     logic [1:0]  response;
     logic [31:0] value;
@@ -1500,15 +1593,15 @@ module rx_lane_allocator_tb;
       value = tag + 32'(p);
       @(posedge aclk);
       #(ACLK_PERIOD_NS * (p % 5) / 5.0 + 0.05);
-      if (lane_pin) lane_rst_n = 1'b0;
-      else aresetn = 1'b0;
+      if (lane_pin) drive_lane_reset(1'b0);
+      else drive_axi_reset(1'b0);
       #(ACLK_PERIOD_NS * (1.0 + 0.2 * (p / 5)));
       if (lane_pin) begin
-        lane_rst_n = 1'b1;
+        drive_lane_reset(1'b1);
         lane_domain_cleared();
       end
       else begin
-        aresetn = 1'b1;
+        drive_axi_reset(1'b1);
       end
       responses = write_responses;
       axi_offer_write(ADDR_SCRATCH, value, 4'hF);
@@ -1523,6 +1616,7 @@ module rx_lane_allocator_tb;
   // between them, because the ck_half side has not yet been through its own reset. Every pulse starts in the high half
   // of fec_ck_half, because one in the low half can leave the slave taking no access at all until the next reset.
   task automatic lane_reset_glitches(logic [31:0] tag);
+    /*verilator no_inline_task*/
     int          responses;
     logic [1:0]  response;
     logic [31:0] value;
@@ -1532,9 +1626,9 @@ module rx_lane_allocator_tb;
       delay = (p % 2 == 0) ? 0.2 : 0.45;
       @(posedge fec_ck_half);
       #(delay);
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       #(0.15);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       @(posedge aclk);
       @(negedge aclk);
@@ -1555,6 +1649,7 @@ module rx_lane_allocator_tb;
   // A slave that never takes the access is then reported by its case, and the valids stay up until the next reset.
   task automatic bounded_access(bit write_access, logic [15:0] address, logic [31:0] value, output int taken_after,
                                 output bit answered, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int accepts;
     int responses;
     int waited;
@@ -1568,17 +1663,10 @@ module rx_lane_allocator_tb;
     // Raise the valids
     @(negedge aclk);
     if (write_access) begin
-      axi_awaddr = address;
-      axi_awprot = 3'(address[4:2]);
-      axi_wdata = value;
-      axi_wstrb = 4'hF;
-      axi_awvalid = 1'b1;
-      axi_wvalid = 1'b1;
+      offer_write(address, value, 4'hF);
     end
     else begin
-      axi_araddr = address;
-      axi_arprot = 3'(address[4:2]);
-      axi_arvalid = 1'b1;
+      offer_read(address);
     end
 
     // Wait for the accept
@@ -1592,9 +1680,8 @@ module rx_lane_allocator_tb;
     if ((write_access ? write_accepts : read_accepts) != accepts) begin
       taken_after = waited;
       @(negedge aclk);
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
-      axi_arvalid = 1'b0;
+      withdraw_write();
+      withdraw_read();
       waited = 0;
       while ((write_access ? write_responses : read_responses) == responses && waited < GLITCH_ACCESS_LIMIT) begin
         @(axi_sampled);
@@ -1609,6 +1696,7 @@ module rx_lane_allocator_tb;
   // Sweep a short lane_rst_n pulse over one aclk cycle at both ck_half phases, with a full reset before every case,
   // and expect a write to SCRATCH once the lane domains are out of reset to be taken, answered OKAY and read back
   task automatic run_reset_glitch();
+    /*verilator no_inline_task*/
     real         half_delay [2];
     real         separation;
     real         delay;
@@ -1621,15 +1709,18 @@ module rx_lane_allocator_tb;
     logic [1:0]  response;
     logic [31:0] data;
     int          errors_before;
-    int          cases;
-    int          failed_cases;
+    int          cases [2];
+    int          failed_cases [2];
     string       failed_offsets [2];
     string       outcome;
 
-    cases = 0;
-    failed_cases = 0;
-    failed_offsets[0] = "";
-    failed_offsets[1] = "";
+    // Count in arrays. Verilator 5.046 replaces a scalar that is counted inside a timed inner loop by its value before
+    // the loops when it is read after them, which printed 0 of 0 cases here.
+    for (int phase = 0; phase < 2; phase++) begin
+      cases[phase] = 0;
+      failed_cases[phase] = 0;
+      failed_offsets[phase] = "";
+    end
     for (int phase = 0; phase < 2; phase++) begin
       for (int step = 0; step * GLITCH_STEP_NS < ACLK_PERIOD_NS; step++) begin
         offset = step * GLITCH_STEP_NS;
@@ -1659,9 +1750,9 @@ module rx_lane_allocator_tb;
         #(offset);
         if (fec_ck_half) half_level = "high";
         else half_level = "low";
-        lane_rst_n = 1'b0;
+        drive_lane_reset(1'b0);
         #(GLITCH_WIDTH_NS);
-        lane_rst_n = 1'b1;
+        drive_lane_reset(1'b1);
         lane_domain_cleared();
 
         // Let the lane domains and the slave's copy of the lane reset leave reset
@@ -1692,9 +1783,9 @@ module rx_lane_allocator_tb;
         end
 
         // Report the case
-        cases++;
+        cases[phase]++;
         if (errors != errors_before) begin
-          failed_cases++;
+          failed_cases[phase]++;
           failed_offsets[phase] = {failed_offsets[phase], $sformatf(" %0.2f", offset)};
         end
         $display("[%0.3f ns] reset_glitch: ck_half %0.3f ns after aclk, pulse %0.2f ns after aclk in the %s half of ck_half: %s",
@@ -1710,7 +1801,7 @@ module rx_lane_allocator_tb;
     end
 
     // Summarize the failing cases
-    $display("reset_glitch: %0d of %0d cases failed", failed_cases, cases);
+    $display("reset_glitch: %0d of %0d cases failed", failed_cases[0] + failed_cases[1], cases[0] + cases[1]);
     for (int phase = 0; phase < 2; phase++) begin
       if (failed_offsets[phase] != "") begin
         $display("reset_glitch: ck_half %0.3f ns after aclk, failing pulse offsets after aclk (ns):%s", half_delay[phase], failed_offsets[phase]);
@@ -1720,6 +1811,7 @@ module rx_lane_allocator_tb;
 
   // Skew up to 100 ns aligns, beyond 118.6 ns faults
   task automatic run_skew();
+    /*verilator no_inline_task*/
     longint delays [8] = '{0, 3000, 10620, 5000, 7770, 1230, 9990, 4440};
     int     grid;
     for (int l = 0; l < LANES; l++) begin
@@ -1767,6 +1859,7 @@ module rx_lane_allocator_tb;
 
   // Every bit offset, every marker position, marker errors, signal loss and duplicate lane numbers
   task automatic run_robustness();
+    /*verilator no_inline_task*/
     longint steps [8] = '{12, 150, 47, 88, 5, 130, 66, 101};
     int     rotations [8] = '{3, 2, 1, 0, 0, 1, 2, 3};
     int     spacing;
@@ -1984,6 +2077,7 @@ module rx_lane_allocator_tb;
 
   // All 32 markers in one cycle, back-to-back candidates and queue overflow
   task automatic run_markers();
+    /*verilator no_inline_task*/
     int     spacing;
     int     key;
     int     grid;
@@ -2146,6 +2240,7 @@ module rx_lane_allocator_tb;
 
   // One symbol of FEC-lane skew beyond interleaving aligns, two fault
   task automatic run_fine_depth();
+    /*verilator no_inline_task*/
     int     spacings [4] = '{160, 173, 160, 187};
     int     grid;
     int     port_grid;
@@ -2226,6 +2321,7 @@ module rx_lane_allocator_tb;
 
   // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
   task automatic run_context_pipeline();
+    /*verilator no_inline_task*/
     int          spacing;
     int          key;
     int          grid;
@@ -2385,7 +2481,7 @@ module rx_lane_allocator_tb;
     // Put lane 3 back on the bit grid of the other lanes
     tx_delay[3] = tx_delay[3] - 1;
     tx_change_cycle = lane_cycle;
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     wait_cycles(40);
     period = floor_div(source_index(), spacing) + 1;
     wait_until_cycle(marker_end_cycle(LANES - 1, period * spacing) + 40);
@@ -2405,7 +2501,7 @@ module rx_lane_allocator_tb;
 
     // Release just after the first marked pin cycle is driven, and read the counts before the next true marker
     #(period_ns * 0.5);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
     wait_until_cycle(start + 120);
     for (int l = 0; l < LANES; l++) read_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'd0, "BAD_MARKERS after markers sent as lane_rst_n rose");
@@ -2414,6 +2510,7 @@ module rx_lane_allocator_tb;
 
   // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
   task automatic run_signal_pulse();
+    /*verilator no_inline_task*/
     int          spacing;
     int          grid;
     longint      period;
@@ -2509,6 +2606,7 @@ module rx_lane_allocator_tb;
 
   // MAP 0x13 and back to 0x1B at several points of the move, while lanes 2 to 7 keep delivering
   task automatic run_map_bounce();
+    /*verilator no_inline_task*/
     longint      delays [8] = '{321, 1, 151, 51, 11, 91, 31, 61};
     int          spacing;
     int          grid;
@@ -2571,6 +2669,7 @@ module rx_lane_allocator_tb;
 
   // Register access types, reset values and responses
   task automatic run_registers();
+    /*verilator no_inline_task*/
     logic [15:0] address;
     logic [1:0]  response;
     logic [31:0] data;
@@ -2712,6 +2811,7 @@ module rx_lane_allocator_tb;
 
   // Print the verdict as the last line
   task automatic finish_run();
+    /*verilator no_inline_task*/
     for (int first = 0; first < LANES; first++) begin
       if (port_words[first] > 0 || port_rises[first] > 0) begin
         $display("port %0d: %0d words checked, valid rose %0d and fell %0d times", first, port_words[first], port_rises[first], port_falls[first]);
