@@ -20,18 +20,23 @@ module clock_reset (
   output logic [1:0] quarter_phase
 );
 
-  logic       lane_released_early;
+  logic       lane_released;
+  logic       quarter_released;
   logic       divider_clear;
   logic [1:0] phase;
   logic [1:0] phase_next;
   logic       half_clock_divided;
   logic       quarter_clock_divided;
   logic       axi_reset_in_half;
-  logic       unused_half_early;
-  logic       unused_quarter_early;
-  logic       unused_axi_early;
-  logic       unused_bridge_early;
-  logic       unused_lane_axi_early;
+  logic       unused_half_releasing;
+  logic       unused_quarter_releasing;
+  logic       unused_axi_releasing;
+  logic       unused_bridge_releasing;
+  logic       unused_lane_axi_releasing;
+  logic       unused_half_released;
+  logic       unused_axi_released;
+  logic       unused_bridge_released;
+  logic       unused_lane_axi_released;
 
   // Root clock muxes
   clock_mux u_lane_mux (
@@ -55,13 +60,11 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (lane_reset),
-    .released_early(lane_released_early)
+    .releasing     (divider_clear),
+    .released      (lane_released)
   );
 
-  // Phase clear one cycle before the lane domain releases
-  assign divider_clear = lane_released_early && lane_reset;
-
-  // Divider counter
+  // Divider counter, cleared one cycle before the lane domain releases
   assign phase_next = divider_clear ? 2'd0 : phase + 2'd1;
 
   always_ff @(posedge clk_lane) begin
@@ -109,19 +112,21 @@ module clock_reset (
   reset_sync u_half_sync (
     .clock         (clk_half),
     .async_reset_n (lane_rst_n),
-    .release_in    (!lane_reset),
+    .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (half_reset),
-    .released_early(unused_half_early)
+    .releasing     (unused_half_releasing),
+    .released      (unused_half_released)
   );
 
   reset_sync u_quarter_sync (
     .clock         (clk_quarter),
     .async_reset_n (lane_rst_n),
-    .release_in    (!lane_reset),
+    .release_in    (lane_released),
     .scan_mode     (scan_mode),
     .reset         (quarter_reset),
-    .released_early(unused_quarter_early)
+    .releasing     (unused_quarter_releasing),
+    .released      (quarter_released)
   );
 
   // AXI domain reset
@@ -131,7 +136,8 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset),
-    .released_early(unused_axi_early)
+    .releasing     (unused_axi_releasing),
+    .released      (unused_axi_released)
   );
 
   // Bridge half in ck_half, reset by either pin
@@ -141,19 +147,23 @@ module clock_reset (
     .release_in    (1'b1),
     .scan_mode     (scan_mode),
     .reset         (axi_reset_in_half),
-    .released_early(unused_bridge_early)
+    .releasing     (unused_bridge_releasing),
+    .released      (unused_bridge_released)
   );
 
   assign bridge_reset = half_reset || axi_reset_in_half;
 
   // Lane reset as seen by the AXI side
+  // Release it from the ck_quarter flag. ck_quarter releases after ck_half,
+  // so the slave sees the lane domains out of reset only once all three are.
   reset_sync u_lane_axi_sync (
     .clock         (clk_axi),
     .async_reset_n (lane_rst_n),
-    .release_in    (!half_reset),
+    .release_in    (quarter_released),
     .scan_mode     (scan_mode),
     .reset         (lane_reset_axi),
-    .released_early(unused_lane_axi_early)
+    .releasing     (unused_lane_axi_releasing),
+    .released      (unused_lane_axi_released)
   );
 
 endmodule
