@@ -91,6 +91,7 @@ module rx_lane_allocator_tb;
   localparam real ACLK_PERIOD_NS = 1.882353;
   localparam real ACLK_START_NS = 0.313;
   localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint TIME_WRAP_WATCHDOG_CYCLES = 3400000;
 
   string test_name;
   real   period_ns;
@@ -241,6 +242,7 @@ module rx_lane_allocator_tb;
   int     tx_spacing [8];
   bit     tx_signal [8];
   bit     signal_drop [8];
+  bit     long_wait;
   longint tx_change_cycle;
   longint lane_cycle;
   real    lane_edge_time;
@@ -280,11 +282,11 @@ module rx_lane_allocator_tb;
     if (lane_cycle % 1024 == 0) forget_edits_before(source_index() - 8000);
   end
 
-  // Drive the next cycle's bits away from the sampling edge
+  // Drive the next cycle's bits away from the sampling edge. A long wait holds the data with the signal low.
   always @(negedge ck_lane) begin
     for (int l = 0; l < LANES; l++) begin
-      pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
-      pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l];
+      if (!long_wait) pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
+      pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l] && !long_wait;
     end
   end
 
@@ -605,11 +607,17 @@ module rx_lane_allocator_tb;
     end
   endfunction
 
+  // Pause the checks during a long wait, to save simulation time
   always @(posedge fec_ck_half) begin : output_monitor
     real edge_time;
     edge_time = $realtime;
-    #(period_ns / 4.0);
-    sample_outputs(edge_time);
+    if (long_wait) begin
+      last_half_edge = 0.0;
+    end
+    else begin
+      #(period_ns / 4.0);
+      sample_outputs(edge_time);
+    end
   end
 
   // AXI handshake state
@@ -692,9 +700,11 @@ module rx_lane_allocator_tb;
   endfunction
 
   always @(negedge aclk) begin
-    #(ACLK_PERIOD_NS / 2.0 - 0.03);
-    sample_axi();
-    -> axi_sampled;
+    if (!long_wait) begin
+      #(ACLK_PERIOD_NS / 2.0 - 0.03);
+      sample_axi();
+      -> axi_sampled;
+    end
   end
 
   // Raise a write at the next falling aclk edge and wait until it is accepted
@@ -1182,6 +1192,7 @@ module rx_lane_allocator_tb;
       port_next_index[l] = 0;
     end
     lane_domain_cleared();
+    long_wait = 1'b0;
     pma_data = '0;
     pma_signal_ok = '1;
     requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, default: '0};
@@ -2667,6 +2678,58 @@ module rx_lane_allocator_tb;
     check_status("map bounce");
   endtask
 
+  // Marker times with bit 23 set, which the word time reaches about 3.36 million ck_lane cycles after the lane reset.
+  // A 1x800G port aligns shortly before bit 23 is set and delivers across it, then every lane drops its signal and the
+  // port aligns again from marker times that all have bit 23 set.
+  task automatic run_time_wrap();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{900, 41, 1730, 2260, 380, 1333, 2702, 615};
+    int     spacing;
+    int     grid;
+    longint release_cycle;
+    longint flip_cycle;
+    spacing = 160;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (3 * l + 1) % 4;
+      tx_signal[l] = 1'b0;
+    end
+    configure_port(0, 8, spacing);
+    start_run();
+    write_spacing(0, spacing);
+
+    // Count the word time from the release, 5 symbols every two ck_lane cycles
+    release_cycle = lane_cycle - 24;
+    flip_cycle = release_cycle + (longint'(1) << 23) * 2 / 5;
+    $display("[%0.3f ns] bit 23 of the word time is set near ck_lane cycle %0d", $realtime, flip_cycle);
+
+    // Align before bit 23 is set and deliver across it
+    long_wait = 1'b1;
+    wait_until_cycle(flip_cycle - 12000);
+    long_wait = 1'b0;
+    $display("[%0.3f ns] lanes carry their streams", $realtime);
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
+    tx_change_cycle = lane_cycle;
+    wait_all_valid(acquire_cycles(spacing));
+    check_port_registers(0, grid);
+    if (lane_cycle > flip_cycle - 1000) fail("stimulus: the port aligned after bit 23 of the word time was set");
+    wait_until_cycle(flip_cycle + 2000);
+
+    // Drop every lane and align again
+    $display("[%0.3f ns] every lane drops its signal after bit 23 is set", $realtime);
+    drop_allowed[0] = 1'b1;
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b0;
+    wait_cycles(24);
+    if (seen_valid[0]) fail("port still valid 24 cycles after pma_signal_ok fell");
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
+    tx_change_cycle = lane_cycle;
+    wait_port_valid(0, acquire_cycles(spacing));
+    check_port_registers(0, grid);
+    wait_cycles(1000);
+    expect_clean_counters("after bit 23 of the word time");
+    check_status("time wrap");
+  endtask
+
   // Register access types, reset values and responses
   task automatic run_registers();
     /*verilator no_inline_task*/
@@ -2795,6 +2858,7 @@ module rx_lane_allocator_tb;
       "context_pipeline": run_context_pipeline();
       "signal_pulse": run_signal_pulse();
       "map_bounce": run_map_bounce();
+      "time_wrap": run_time_wrap();
       "reset_glitch": run_reset_glitch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2803,9 +2867,11 @@ module rx_lane_allocator_tb;
 
   // Stop a run that hangs
   initial begin : watchdog
+    longint limit;
     wait (settings_done);
-    #(WATCHDOG_CYCLES * period_ns);
-    fail($sformatf("watchdog: run still going after %0d ck_lane cycles", WATCHDOG_CYCLES));
+    limit = (test_name == "time_wrap") ? TIME_WRAP_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    #(limit * period_ns);
+    fail($sformatf("watchdog: run still going after %0d ck_lane cycles", limit));
     finish_run();
   end
 
