@@ -29,8 +29,8 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # Marker times past bit 23 of the word time, 3.36 million ck_lane cycles after
-# the lane reset. The run takes about 50 s, more than the 40 s that the twelve
-# runs of design.json share.
+# the lane reset. The run takes about 57 s on the RTL, more than the 40 s that
+# the twelve runs of design.json share.
 [[extra_bench]]
 top = "rx_lane_allocator_tb"
 files = ["tb/reference_model.sv", "tb/rx_lane_allocator_tb.sv"]

@@ -97,6 +97,7 @@ module rx_lane_allocator_tb;
   real   period_ns;
   real   half_ns;
   bit    settings_done;
+  bit    long_wait;
   int    errors;
 
   initial begin
@@ -129,7 +130,7 @@ module rx_lane_allocator_tb;
     end
   end
 
-  // AXI clock, unrelated in phase
+  // AXI clock, unrelated in phase. It stays low through a long wait, which makes no access, to save simulation time.
   longint axi_edges;
 
   initial begin
@@ -138,7 +139,7 @@ module rx_lane_allocator_tb;
     wait (settings_done);
     forever begin
       #(ACLK_START_NS + axi_edges * ACLK_PERIOD_NS / 2.0 - $realtime);
-      aclk = ~aclk;
+      if (!long_wait || aclk) aclk = ~aclk;
       axi_edges++;
     end
   end
@@ -242,7 +243,6 @@ module rx_lane_allocator_tb;
   int     tx_spacing [8];
   bit     tx_signal [8];
   bit     signal_drop [8];
-  bit     long_wait;
   longint tx_change_cycle;
   longint lane_cycle;
   real    lane_edge_time;
@@ -284,9 +284,11 @@ module rx_lane_allocator_tb;
 
   // Drive the next cycle's bits away from the sampling edge. A long wait holds the data with the signal low.
   always @(negedge ck_lane) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (!long_wait) pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
-      pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l] && !long_wait;
+    if (!long_wait || pma_signal_ok != '0) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!long_wait) pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
+        pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l] && !long_wait;
+      end
     end
   end
 
@@ -2703,10 +2705,13 @@ module rx_lane_allocator_tb;
     flip_cycle = release_cycle + (longint'(1) << 23) * 2 / 5;
     $display("[%0.3f ns] bit 23 of the word time is set near ck_lane cycle %0d", $realtime, flip_cycle);
 
-    // Align before bit 23 is set and deliver across it
+    // Wait with the lanes idle, mostly in one delay rather than a wake-up at every edge
     long_wait = 1'b1;
+    #((flip_cycle - 12000 - lane_cycle) * period_ns - period_ns / 2.0);
     wait_until_cycle(flip_cycle - 12000);
     long_wait = 1'b0;
+
+    // Align before bit 23 is set and deliver across it
     $display("[%0.3f ns] lanes carry their streams", $realtime);
     for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
     tx_change_cycle = lane_cycle;
