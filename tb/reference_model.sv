@@ -16,6 +16,13 @@ package lane_reference_pkg;
   localparam int QUEUE_REGION = 16;
   localparam int ENGINE_CYCLES = 4;
 
+  // Access bounds after the resets, in aclk cycles
+  localparam int LANE_RESET_ACCEPT_CYCLES = 18;
+  localparam int AXI_RESET_ACCEPT_CYCLES = 11;
+  localparam int AXI_RESET_ENTRY_EDGES = 3;
+  localparam int AXI_RESET_HOLD_CYCLES = 4;
+  localparam int RESPONSE_TO_ACCEPT_CYCLES = 2;
+
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_SCRATCH = 16'h0004;

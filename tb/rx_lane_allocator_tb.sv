@@ -194,13 +194,19 @@ module rx_lane_allocator_tb;
     @(pins_requested);
   end
 
-  // Request pin levels
+  // Request pin levels, and note the last aclk sample before a reset pin rises
+  int axi_samples;
+  int lane_release_sample;
+  int axi_release_sample;
+
   function automatic void drive_lane_reset(logic level);
+    if (level && !requested.lane_rst_n) lane_release_sample = axi_samples;
     requested.lane_rst_n = level;
     -> pins_requested;
   endfunction
 
   function automatic void drive_axi_reset(logic level);
+    if (level && !requested.aresetn) axi_release_sample = axi_samples;
     requested.aresetn = level;
     -> pins_requested;
   endfunction
@@ -633,11 +639,13 @@ module rx_lane_allocator_tb;
   logic [1:0]  last_rresp;
   logic [31:0] last_rdata;
   real         last_response_time;
-  int          axi_samples;
   int          write_accept_sample;
   int          read_accept_sample;
   int          aresetn_low_samples;
+  int          aresetn_high_samples;
   int          lane_low_samples;
+  int          response_sample;
+  bit          raised_at_response;
   bit          axi_judge;
   event        axi_sampled;
 
@@ -646,20 +654,31 @@ module rx_lane_allocator_tb;
     bit write_accept;
     bit read_accept;
     axi_samples++;
+
+    // Expect the slave's copy of aresetn from the third rising edge after the fall until four cycles after the rise
     if (!aresetn) begin
       aresetn_low_samples++;
+      aresetn_high_samples = 0;
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
-      if (aresetn_low_samples > 4 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      raised_at_response = 1'b0;
+      if (aresetn_low_samples > AXI_RESET_ENTRY_EDGES && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
         fail("AXI ready or response high while aresetn is low");
       end
       return;
     end
     aresetn_low_samples = 0;
+    aresetn_high_samples++;
+    if (aresetn_high_samples <= AXI_RESET_HOLD_CYCLES && axi_samples > aresetn_high_samples
+        && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      fail($sformatf("AXI ready or response high %0d aclk cycles after aresetn rose", aresetn_high_samples));
+    end
     if (!axi_judge) return;
+
+    // Expect the readies low from the third rising edge after lane_rst_n falls
     if (!lane_rst_n) lane_low_samples++;
     else lane_low_samples = 0;
-    if (lane_low_samples > 6 && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high while lane_rst_n is low");
+    if (lane_low_samples > AXI_RESET_ENTRY_EDGES && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high while lane_rst_n is low");
     if (axi_awready != axi_wready) fail("axi_awready and axi_wready differ");
     if (axi_awready && !(axi_awvalid && axi_wvalid)) fail("axi_awready high without both write valids");
     write_accept = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
@@ -673,6 +692,8 @@ module rx_lane_allocator_tb;
         write_responses++;
         last_bresp = axi_bresp;
         last_response_time = $realtime;
+        response_sample = axi_samples;
+        raised_at_response = (axi_awvalid && axi_wvalid) || axi_arvalid;
       end
     end
     if (axi_rvalid) begin
@@ -685,10 +706,16 @@ module rx_lane_allocator_tb;
         last_rresp = axi_rresp;
         last_rdata = axi_rdata;
         last_response_time = $realtime;
+        response_sample = axi_samples;
+        raised_at_response = (axi_awvalid && axi_wvalid) || axi_arvalid;
       end
     end
     if ((write_accept || read_accept) && (write_outstanding || read_outstanding)) fail("access accepted while another is outstanding");
     if (write_accept && read_accept) fail("a read and a write accepted in the same cycle");
+    if ((write_accept || read_accept) && raised_at_response && axi_samples - response_sample < RESPONSE_TO_ACCEPT_CYCLES) begin
+      fail($sformatf("access raised before the previous response accepted %0d aclk cycles after its handshake", axi_samples - response_sample));
+    end
+    if (write_accept || read_accept) raised_at_response = 1'b0;
     if (write_accept) begin
       write_outstanding = 1'b1;
       write_accepts++;
@@ -1176,7 +1203,12 @@ module rx_lane_allocator_tb;
     write_accept_sample = 0;
     read_accept_sample = 0;
     aresetn_low_samples = 0;
+    aresetn_high_samples = 0;
     lane_low_samples = 0;
+    response_sample = 0;
+    raised_at_response = 1'b0;
+    lane_release_sample = 0;
+    axi_release_sample = 0;
     for (int l = 0; l < LANES; l++) begin
       tx_delay[l] = 0;
       tx_rotation[l] = l % 4;
@@ -1463,6 +1495,7 @@ module rx_lane_allocator_tb;
     accesses = write_responses + read_responses;
     axi_read(ADDR_MAP, response, data);
     if (response != RESP_OKAY || data != 32'h01) fail($sformatf("first read after aresetn: response %0d MAP %h", response, data));
+    check_accept_after(1'b0, read_accept_sample, "first read after aresetn");
     read_value(ADDR_SCRATCH, data);
     if (data != 32'h1234_5678 && data != 32'hCAFE_0001) fail($sformatf("SCRATCH %h after a discarded write", data));
     read_expect(ADDR_SPACING, 32'd163, "SPACING[0] after aresetn");
@@ -1474,6 +1507,7 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] aresetn during a read after %0d accesses", $realtime, write_responses + read_responses - accesses);
     aresetn_during(1'b0, ADDR_MAP, 32'd0);
     write_expect(ADDR_SCRATCH, 32'h0BAD_F00D, 4'hF, RESP_OKAY, "SCRATCH, first write after aresetn");
+    check_accept_after(1'b0, write_accept_sample, "first write after aresetn");
     read_expect(ADDR_SCRATCH, 32'h0BAD_F00D, "SCRATCH");
     read_expect(ADDR_MAP, 32'h01, "MAP after aresetn");
     read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd1, "BAD_MARKERS[2] after aresetn");
@@ -1483,6 +1517,7 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] lane_rst_n during a write", $realtime);
     lane_reset_during(1'b1, ADDR_SCRATCH);
     write_expect(ADDR_SPACING, 32'd163, 4'hF, RESP_OKAY, "SPACING[0], first write after lane_rst_n");
+    check_accept_after(1'b1, write_accept_sample, "first write after lane_rst_n");
     model_spacing[0] = 163;
     wait_cycles(12);
     judge = 1'b1;
@@ -1509,7 +1544,7 @@ module rx_lane_allocator_tb;
       if (read_responses != responses) fail("the read answered before lane_rst_n could interrupt it");
       drive_lane_reset(1'b0);
       axi_wait_read(responses, response, data);
-      if (response != RESP_SLVERR) fail($sformatf("read accepted before lane_rst_n returned %0d, expected SLVERR", response));
+      if (response != RESP_SLVERR || data != 0) fail($sformatf("read accepted before lane_rst_n returned %0d with data %h, expected SLVERR and 0", response, data));
       repeat (10) @(negedge aclk);
       responses = read_responses;
       accepted = read_accepts;
@@ -1523,6 +1558,44 @@ module rx_lane_allocator_tb;
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("read held through lane_rst_n: response %0d data %h", response, data));
+      check_accept_after(1'b1, read_accept_sample, "read held through lane_rst_n");
+    end
+
+    // Raise a write as lane_rst_n falls, at a falling aclk edge. A write accepted one aclk cycle or more after the fall
+    // is held through the reset, performed after it and answered OKAY. One accepted at the first rising edge may end
+    // either way.
+    $display("[%0.3f ns] write raised as lane_rst_n falls", $realtime);
+    begin
+      int          responses;
+      int          fall_sample;
+      int          taken_after;
+      real         released;
+      logic [31:0] data;
+      wait_cycles(12);
+      @(negedge aclk);
+      drive_lane_reset(1'b0);
+      fall_sample = axi_samples;
+      responses = write_responses;
+      fork
+        axi_offer_write(ADDR_SCRATCH, 32'h4E1D_0001, 4'hF);
+      join_none
+      wait_cycles(40);
+      #(period_ns * 0.45);
+      drive_lane_reset(1'b1);
+      lane_domain_cleared();
+      released = $realtime;
+      axi_wait_write(responses, response);
+      taken_after = write_accept_sample - fall_sample;
+      $display("[%0.3f ns] write raised as lane_rst_n fell: accepted at rising aclk edge %0d after the fall, answered %0d",
+               $realtime, taken_after, response);
+      read_value(ADDR_SCRATCH, data);
+      if (taken_after >= 2) begin
+        if (response != RESP_OKAY || last_response_time < released) fail($sformatf("write held through lane_rst_n answered %0d before the release", response));
+        if (data != 32'h4E1D_0001) fail($sformatf("SCRATCH %h after a write held through lane_rst_n", data));
+      end
+      else if (data != 32'h4E1D_0001 && data != 32'd0) begin
+        fail($sformatf("SCRATCH %h after a write accepted as lane_rst_n fell", data));
+      end
     end
     wait_cycles(12);
     judge = 1'b1;
@@ -1559,6 +1632,7 @@ module rx_lane_allocator_tb;
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("first read after overlapping resets: response %0d data %h", response, data));
+      check_accept_after(1'b1, read_accept_sample, "first read after overlapping resets");
     end
 
     // Pulse lane_rst_n inside aresetn, with a write in the first aclk cycle after aresetn rises
@@ -1575,6 +1649,7 @@ module rx_lane_allocator_tb;
     @(negedge aclk);
     drive_axi_reset(1'b1);
     write_expect(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, RESP_OKAY, "SCRATCH, first write after overlapping resets");
+    check_accept_after(1'b0, write_accept_sample, "first write after overlapping resets");
     read_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH");
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
     wait_cycles(12);
@@ -1594,9 +1669,29 @@ module rx_lane_allocator_tb;
     wait_cycles(100);
   endtask
 
-  // Pulse one reset pin briefly and expect a write raised in the first aclk cycle after the release to be served.
-  // Every pulse spans a rising aclk edge: the interface gives no shortest pulse, and one between two edges
-  // reaches the slave only after the pin has risen, so it can take the write and then drop it.
+  // Check the aclk cycles from a reset pin's rise to an accept, and keep the range seen for each pin
+  int accept_delay_least [2] = '{1000, 1000};
+  int accept_delay_most [2] = '{0, 0};
+
+  function automatic void check_accept_after(bit lane_pin, int accept_sample, string what);
+    int pin;
+    int delay;
+    int limit;
+    pin = lane_pin ? 0 : 1;
+    delay = accept_sample - (lane_pin ? lane_release_sample : axi_release_sample);
+    limit = lane_pin ? LANE_RESET_ACCEPT_CYCLES : AXI_RESET_ACCEPT_CYCLES;
+    if (delay < accept_delay_least[pin]) accept_delay_least[pin] = delay;
+    if (delay > accept_delay_most[pin]) accept_delay_most[pin] = delay;
+    if (delay > limit) fail($sformatf("%s accepted %0d aclk cycles after the reset pin rose, at most %0d allowed", what, delay, limit));
+  endfunction
+
+  function automatic void report_accept_delays();
+    if (accept_delay_most[0] > 0) $display("accepts after lane_rst_n rose: %0d to %0d aclk cycles", accept_delay_least[0], accept_delay_most[0]);
+    if (accept_delay_most[1] > 0) $display("accepts after aresetn rose: %0d to %0d aclk cycles", accept_delay_least[1], accept_delay_most[1]);
+  endfunction
+
+  // Pulse one reset pin for one to two aclk cycles at several aclk phases, and expect a write raised as it rises to be
+  // served. Every pulse spans a rising aclk edge, as AXI requires of aresetn.
   task automatic short_reset_pulses(bit lane_pin, logic [31:0] tag);
     /*verilator no_inline_task*/
     int          responses;
@@ -1618,16 +1713,15 @@ module rx_lane_allocator_tb;
       end
       responses = write_responses;
       axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      if (lane_pin) check_accept_after(1'b1, write_accept_sample, "write raised as lane_rst_n rose");
       axi_wait_write(responses, response);
       if (response != RESP_OKAY) fail($sformatf("write raised as %s rose returned %0d", lane_pin ? "lane_rst_n" : "aresetn", response));
       read_expect(ADDR_SCRATCH, value, lane_pin ? "SCRATCH written as lane_rst_n rose" : "SCRATCH written as aresetn rose");
     end
   endtask
 
-  // Pulse lane_rst_n for a fraction of an aclk cycle, clear of the rising aclk edges, and raise a write after the next
-  // rising edge. The pulse can reach the AXI side as two short reset episodes, and the slave must not take the write
-  // between them, because the ck_half side has not yet been through its own reset. Every pulse starts in the high half
-  // of fec_ck_half, because one in the low half can leave the slave taking no access at all until the next reset.
+  // Pulse lane_rst_n for 0.15 ns, clear of the rising aclk edges, in both halves of fec_ck_half, and raise a write after
+  // the next rising aclk edge. The pulse must give every domain one reset episode, and the slave must serve the write.
   task automatic lane_reset_glitches(logic [31:0] tag);
     /*verilator no_inline_task*/
     int          responses;
@@ -1636,7 +1730,7 @@ module rx_lane_allocator_tb;
     real         delay;
     for (int p = 0; p < 8; p++) begin
       value = tag + 32'(p);
-      delay = (p % 2 == 0) ? 0.2 : 0.45;
+      delay = 0.2 + 0.25 * (p % 2) + 0.9 * ((p / 2) % 2);
       @(posedge fec_ck_half);
       #(delay);
       drive_lane_reset(1'b0);
@@ -1647,6 +1741,7 @@ module rx_lane_allocator_tb;
       @(negedge aclk);
       responses = write_responses;
       axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      check_accept_after(1'b1, write_accept_sample, "write raised after a short lane_rst_n pulse");
       axi_wait_write(responses, response);
       if (response != RESP_OKAY) fail($sformatf("write raised after a lane_rst_n pulse %0.2f ns after fec_ck_half rose returned %0d", delay, response));
       read_expect(ADDR_SCRATCH, value, "SCRATCH written after a short lane_rst_n pulse");
@@ -1707,7 +1802,8 @@ module rx_lane_allocator_tb;
   endtask
 
   // Sweep a short lane_rst_n pulse over one aclk cycle at both ck_half phases, with a full reset before every case,
-  // and expect a write to SCRATCH once the lane domains are out of reset to be taken, answered OKAY and read back
+  // and expect a write to SCRATCH raised after the pulse to be taken within the interface's bound, answered OKAY and
+  // read back
   task automatic run_reset_glitch();
     /*verilator no_inline_task*/
     real         half_delay [2];
@@ -1768,11 +1864,9 @@ module rx_lane_allocator_tb;
         drive_lane_reset(1'b1);
         lane_domain_cleared();
 
-        // Let the lane domains and the slave's copy of the lane reset leave reset
-        wait_cycles(40);
-
-        // Write SCRATCH and read it back
+        // Write SCRATCH at once and read it back
         bounded_access(1'b1, ADDR_SCRATCH, value, taken_after, answered, response, data);
+        if (taken_after >= 0) check_accept_after(1'b1, write_accept_sample, "write after a short lane_rst_n pulse");
         if (taken_after < 0) begin
           outcome = $sformatf("write not taken within %0d aclk cycles", GLITCH_ACCESS_LIMIT);
         end
@@ -2889,6 +2983,7 @@ module rx_lane_allocator_tb;
       end
     end
     if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_cycles);
+    report_accept_delays();
     $display("%0d ck_lane cycles, %0d errors", lane_cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
