@@ -15,6 +15,8 @@ package lane_reference_pkg;
   localparam int PENDING_PER_FRONT_END = 4;
   localparam int QUEUE_REGION = 16;
   localparam int ENGINE_CYCLES = 4;
+  localparam int PENDING_LIMIT_CYCLES = 33;
+  localparam int DROP_COUNT_HALVES = 3;
 
   // Access bounds after the resets, in aclk cycles
   localparam int LANE_RESET_ACCEPT_CYCLES = 18;

@@ -1021,6 +1021,29 @@ module rx_lane_allocator_tb;
     return floor_div(last_bit, 100);
   endfunction
 
+  // Pin cycles of the first bit of the earliest and the last bit of the latest marker at a stream index, over some lanes
+  function automatic longint markers_begin(logic [7:0] lanes, longint index);
+    longint first_bit;
+    longint bit_time;
+    first_bit = -1;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4 && lanes[l]; f++) begin
+        bit_time = symbol_bit_time(physical_symbol(index, f, tx_rotation[l], tx_skew[l][f]), tx_delay[l]);
+        if (first_bit < 0 || bit_time < first_bit) first_bit = bit_time;
+      end
+    end
+    return floor_div(first_bit, 100);
+  endfunction
+
+  function automatic longint markers_end(logic [7:0] lanes, longint index);
+    longint last_cycle;
+    last_cycle = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l] && marker_end_cycle(l, index) > last_cycle) last_cycle = marker_end_cycle(l, index);
+    end
+    return last_cycle;
+  endfunction
+
   // Pull pma_signal_ok of some lanes low in exactly one lane cycle, with the data left running
   task automatic pulse_signal(logic [7:0] lanes, longint cycle);
     /*verilator no_inline_task*/
@@ -1029,6 +1052,21 @@ module rx_lane_allocator_tb;
     for (int l = 0; l < LANES; l++) signal_drop[l] = lanes[l];
     @(posedge ck_lane);
     for (int l = 0; l < LANES; l++) signal_drop[l] = 1'b0;
+  endtask
+
+  // LANE_NUMBER of each lane as last seen with all its contexts locked
+  logic [31:0] locked_numbers [8];
+
+  // Expect LANE_NUMBER of a lane to keep the numbers of the last lock while some of its contexts are out of lock.
+  // LOCKED is read afterwards, and those contexts must not have locked again by then.
+  task automatic expect_numbers_kept(int lane, logic [3:0] slots, string what);
+    /*verilator no_inline_task*/
+    logic [31:0] numbers;
+    logic [31:0] locked;
+    read_value(ADDR_LANE_NUMBER + 16'(4 * lane), numbers);
+    read_value(ADDR_LOCKED, locked);
+    if ((locked[4*lane +: 4] & slots) != 0) fail($sformatf("stimulus: %s read after lane %0d locked again (LOCKED %h)", what, lane, locked));
+    else if (numbers != locked_numbers[lane]) fail($sformatf("%s: LANE_NUMBER[%0d] %h, the last lock gave %h", what, lane, numbers, locked_numbers[lane]));
   endtask
 
   // Check lock, lane numbers and applied deskew of an aligned port, and return the common grid phase or -1
@@ -1055,6 +1093,7 @@ module rx_lane_allocator_tb;
       read_value(ADDR_DESKEW + 16'(4 * l), deskew);
       if (numbers[31:20] != 0 || deskew[31:24] != 0) fail($sformatf("unlisted bits set in LANE_NUMBER or DESKEW of lane %0d", l));
       reported_rotation[l] = int'(deskew[7:6]);
+      locked_numbers[l] = numbers;
       for (int s = 0; s < 4; s++) begin
         if (int'(numbers[5*s +: 5]) != 4 * tx_group[l] + int'(floor_mod(s - reported_rotation[l], 4))) begin
           fail($sformatf("LANE_NUMBER[%0d] %h with rotation %0d does not hold lanes %0d to %0d in cyclic order",
@@ -1169,6 +1208,7 @@ module rx_lane_allocator_tb;
       rise_not_before[j] = 0;
       old_stream_from[j] = -1;
       old_marker_allowance[j] = 0;
+      locked_numbers[j] = '0;
     end
   endfunction
 
@@ -1386,11 +1426,19 @@ module rx_lane_allocator_tb;
     wait_all_valid(acquire_cycles(233));
     check_port_registers(4, grid);
 
-    // Join lanes 0 and 1 while 2-3 and 4-7 run
+    // Join lanes 0 and 1 while 2-3 and 4-7 run. Lane 1 keeps the numbers of its last lock, as port 1, while its contexts
+    // take markers of the new port in hunt and verify.
     $display("[%0.3f ns] join lanes 0 and 1", $realtime);
     write_map(32'h03, 4'hF);
     wait_moves_done();
     configure_port(0, 2, 173);
+    begin
+      longint period;
+      period = floor_div(index_at_cycle(1, 0, lane_cycle + 4), 173) + 1;
+      wait_until_cycle(markers_end(8'h02, period * 173) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h02, (period + 2) * 173)) fail("stimulus: LANE_NUMBER[1] checked too late");
+      expect_numbers_kept(1, 4'hF, "LANE_NUMBER[1] after a move, before the lane locks again");
+    end
     wait_all_valid(acquire_cycles(173));
     check_port_registers(0, grid);
     wait_cycles(300);
@@ -1521,6 +1569,8 @@ module rx_lane_allocator_tb;
     model_spacing[0] = 163;
     wait_cycles(12);
     judge = 1'b1;
+    expect_numbers_kept(0, 4'hF, "LANE_NUMBER[0] after lane_rst_n");
+    expect_numbers_kept(7, 4'hF, "LANE_NUMBER[7] after lane_rst_n");
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
     read_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after lane_rst_n");
     read_expect(ADDR_SPACING + 16'd16, RESET_SPACING, "SPACING[4] after lane_rst_n");
@@ -2059,6 +2109,15 @@ module rx_lane_allocator_tb;
     period = floor_div(source_index(), spacing) + 2;
     add_corruption(key, 9, period * spacing, (period + 3) * spacing + 4);
     drop_allowed[0] = 1'b1;
+
+    // Expect the context of FEC lane 9 to keep its number out of lock, before it can lock again two markers later
+    begin
+      logic [3:0] slot;
+      for (int s = 0; s < 4; s++) slot[s] = (locked_numbers[2][5*s +: 5] == 5'd9);
+      wait_until_cycle(markers_end(8'h04, (period + 4) * spacing) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h04, (period + 6) * spacing)) fail("stimulus: LANE_NUMBER[2] checked too late");
+      expect_numbers_kept(2, slot, "LANE_NUMBER[2] after FEC lane 9 lost lock through missed markers");
+    end
     wait_pin_index((period + 4) * spacing + 300);
     read_counters(drops, bad, losses);
     if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after four missed markers: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
@@ -2098,6 +2157,15 @@ module rx_lane_allocator_tb;
     tx_group[3] = 2;
     tx_change_cycle = lane_cycle;
     tx_signal[3] = 1'b1;
+
+    // Expect LANE_NUMBER[3] to keep lanes 12 to 15 while its contexts take markers of lanes 8 to 11 in hunt and verify
+    begin
+      longint first_period;
+      first_period = floor_div(index_at_cycle(3, 0, lane_cycle + 4), spacing) + 1;
+      wait_until_cycle(markers_end(8'h08, first_period * spacing) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h08, (first_period + 2) * spacing)) fail("stimulus: LANE_NUMBER[3] checked too late");
+      expect_numbers_kept(3, 4'hF, "LANE_NUMBER[3] while lane 3 takes markers of lanes 8 to 11");
+    end
     wait_port_fault(0, acquire_cycles(spacing));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with duplicate lane numbers");
     begin
@@ -2108,6 +2176,7 @@ module rx_lane_allocator_tb;
       for (int s = 0; s < 4; s++) begin
         if (int'(numbers[5*s +: 5]) != 8 + int'(floor_mod(s - int'(deskew[7:6]), 4))) fail($sformatf("LANE_NUMBER[3] %h with duplicates", numbers));
       end
+      locked_numbers[3] = numbers;
     end
     check_status("duplicate lane numbers");
     tx_signal[3] = 1'b0;
@@ -2235,6 +2304,53 @@ module rx_lane_allocator_tb;
     if (drops + bad[0] + bad[1] != 4) fail($sformatf("four extra markers gave %0d drops and %0d + %0d bad markers", drops, bad[0], bad[1]));
     for (int l = 0; l < LANES; l++) if (losses[l] != 0 || (l > 1 && bad[l] != 0)) fail($sformatf("extra markers: lane %0d BAD %0d LOSSES %0d", l, bad[l], losses[l]));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
+
+    // Send an extra marker on every FEC lane two cycles after the true ones. One candidate a cycle enters the queue, so
+    // at least 29 slots still hold their true candidate and drop the extra one. Every extra marker is dropped or is a
+    // bad marker, and the drops are counted within 3 ck_half cycles of the candidates, well before the early read.
+    $display("[%0.3f ns] extra markers on every FEC lane two cycles after the true ones", $realtime);
+    begin
+      logic [31:0] early;
+      longint      extra_end;
+      int          bad_total;
+      int          late_offset;
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), spacing) + 2;
+      add_marker_run(key, 0, 31, period * spacing + 5, period * spacing + 9);
+      extra_end = 0;
+      for (int l = 0; l < LANES; l++) if (marker_end_cycle(l, period * spacing + 5) > extra_end) extra_end = marker_end_cycle(l, period * spacing + 5);
+      wait_until_cycle(extra_end + LATENCY_LIMIT + 2 * DROP_COUNT_HALVES);
+      read_value(ADDR_CANDIDATE_DROPS, early);
+      wait_pin_index((period + 2) * spacing + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      bad_total = 0;
+      for (int l = 0; l < LANES; l++) bad_total += bad_after[l] - bad[l];
+      $display("[%0.3f ns] 32 extra markers two cycles after the true ones: %0d dropped, %0d bad", $realtime, drops_after - drops, bad_total);
+      if (drops_after - drops < 32 - 3 || drops_after - drops + bad_total != 32) begin
+        fail($sformatf("32 extra markers two cycles after the true ones gave %0d drops and %0d bad markers", drops_after - drops, bad_total));
+      end
+      if (int'(early[15:0]) != drops_after) fail($sformatf("CANDIDATE_DROPS %0d soon after the extra markers, %0d later", early, drops_after));
+      for (int l = 0; l < LANES; l++) if (losses_after[l] != losses[l]) fail($sformatf("extra markers two cycles late: LOCK_LOSSES[%0d] rose", l));
+
+      // Send extra markers on lanes 0 to 3 only, 5 cycles past the pending limit after the true ones. Every true
+      // candidate has left its slot by then, so none of the 16 extra candidates is dropped and each context of lanes 0
+      // to 3 counts one bad marker.
+      late_offset = 5 * (PENDING_LIMIT_CYCLES + 5) / 2;
+      $display("[%0.3f ns] extra markers on lanes 0 to 3, %0d cycles after the true ones", $realtime, 2 * late_offset / 5);
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), spacing) + 2;
+      add_marker_run(key, 0, 15, period * spacing + late_offset, period * spacing + late_offset + 4);
+      wait_pin_index((period + 1) * spacing + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      if (drops_after != drops) fail($sformatf("extra markers past the pending limit: CANDIDATE_DROPS rose by %0d", drops_after - drops));
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] - bad[l] != ((l < 4) ? 4 : 0) || losses_after[l] != losses[l]) begin
+          fail($sformatf("extra markers past the pending limit: lane %0d counted %0d bad markers and %0d lock losses, expected %0d and 0",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l], (l < 4) ? 4 : 0));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers on lanes 0 to 3");
+    end
 
     // Miss four markers in a row on one FEC lane of every engine, each context in turn. The other seven contexts keep
     // their engine busy, so the sweep of a context can come before the grace has passed and only the next marker sees the miss.
