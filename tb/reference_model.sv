@@ -18,6 +18,10 @@ package lane_reference_pkg;
   localparam int PENDING_LIMIT_CYCLES = 33;
   localparam int DROP_COUNT_HALVES = 3;
 
+  // Spacing writes: markers this long before the accept take the old spacing, this long after the response the new
+  localparam int SPACING_OLD_CYCLES = 55;
+  localparam int SPACING_NEW_CYCLES = 16;
+
   // Access bounds after the resets, in aclk cycles
   localparam int LANE_RESET_ACCEPT_CYCLES = 18;
   localparam int AXI_RESET_ACCEPT_CYCLES = 11;
@@ -307,6 +311,16 @@ package lane_reference_pkg;
     coarse = min_delay / 5;
     if (coarse > MAX_COARSE_WORDS) coarse = MAX_COARSE_WORDS;
     return (max_delay - 5 * coarse <= FINE_DEPTH) && (min_delay >= 5 * coarse);
+  endfunction
+
+  // Most ck_lane cycles from the release of contexts to hunt until every one of them is locked, with offset steps
+  function automatic int lock_bound(int spacing, int offset_steps);
+    return (12 * spacing + 9) / 10 + 70 + offset_steps * ((4 * spacing + 9) / 10 + 68);
+  endfunction
+
+  // Most ck_lane cycles from LOCKED showing a port's last context until fec_valid, at any coarse delay
+  function automatic int evaluation_bound(int lanes);
+    return 2 * (104 * lanes + 24);
   endfunction
 
   // Fewest drops when candidates for some engines arrive within a window of ck_lane cycles

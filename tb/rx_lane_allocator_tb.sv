@@ -328,6 +328,7 @@ module rx_lane_allocator_tb;
   bit            drop_allowed [8];
   bit            valid_forbidden [8];
   longint        rise_not_before [8];
+  longint        rise_deadline [8];
   bit            latency_pending [8];
   int            port_rises [8];
   int            port_falls [8];
@@ -497,6 +498,10 @@ module rx_lane_allocator_tb;
           if (lane_cycle < rise_not_before[first]) begin
             fail($sformatf("port %0d: fec_valid rose %0d ck_lane cycles before its contexts can have locked again", first, rise_not_before[first] - lane_cycle));
           end
+          if (rise_deadline[first] > 0 && lane_cycle > rise_deadline[first]) begin
+            fail($sformatf("port %0d: fec_valid rose %0d ck_lane cycles after the interface's bound", first, lane_cycle - rise_deadline[first]));
+          end
+          rise_deadline[first] = 0;
           held_data[first] = data;
           held_marker[first] = marker;
           held_position[first] = position;
@@ -886,6 +891,8 @@ module rx_lane_allocator_tb;
     for (int j = 0; j < LANES; j++) begin
       if (port_first(new_map, j) != port_first(expected_map, j) || port_size(new_map, j) != port_size(expected_map, j)) begin
         drop_allowed[port_first(expected_map, j)] = 1'b1;
+        rise_deadline[port_first(expected_map, j)] = 0;
+        rise_deadline[port_first(new_map, j)] = 0;
         move_pending[j] = 1'b1;
         move_deadline[j] = response_time + 2.0 * half_ns + 0.05;
         move_first[j] = port_first(new_map, j);
@@ -974,6 +981,31 @@ module rx_lane_allocator_tb;
   function automatic int acquire_cycles(int spacing);
     return (4 * spacing + 640) + 24 * spacing * 2 / 5 + 1500;
   endfunction
+
+  // Set the latest fec_valid rise of some ports from the release of their contexts to hunt: every context locked within
+  // lock_bound, then the ports evaluated one after another
+  function automatic void expect_rise_by(logic [7:0] ports, longint release_cycle, int spacing, int offset_steps);
+    longint deadline;
+    deadline = release_cycle + lock_bound(spacing, offset_steps);
+    for (int first = 0; first < LANES; first++) begin
+      if (ports[first]) deadline += evaluation_bound(port_size(expected_map, first));
+    end
+    for (int first = 0; first < LANES; first++) begin
+      if (ports[first]) rise_deadline[first] = deadline;
+    end
+  endfunction
+
+  // Expect every context of some lanes locked by a given cycle
+  task automatic expect_locked_by(logic [7:0] lanes, longint cycle, string what);
+    /*verilator no_inline_task*/
+    logic [31:0] locked;
+    logic [31:0] expected;
+    for (int l = 0; l < LANES; l++) expected[4*l +: 4] = lanes[l] ? 4'hF : 4'h0;
+    if (lane_cycle > cycle) fail($sformatf("stimulus: %s checked %0d cycles late", what, lane_cycle - cycle));
+    wait_until_cycle(cycle);
+    read_value(ADDR_LOCKED, locked);
+    if ((locked & expected) != expected) fail($sformatf("%s: LOCKED %h, lock_bound allows no context of %h unlocked", what, locked, expected));
+  endtask
 
   // Wait until a port raises link_fault
   task automatic wait_port_fault(int first, int timeout);
@@ -1206,6 +1238,7 @@ module rx_lane_allocator_tb;
       drop_allowed[j] = 1'b0;
       valid_forbidden[j] = 1'b0;
       rise_not_before[j] = 0;
+      rise_deadline[j] = 0;
       old_stream_from[j] = -1;
       old_marker_allowance[j] = 0;
       locked_numbers[j] = '0;
@@ -1286,6 +1319,7 @@ module rx_lane_allocator_tb;
     configure_port(0, 8, 241);
     start_run();
     write_spacing(0, 241);
+    expect_rise_by(8'h01, lane_cycle + SPACING_NEW_CYCLES, 241, 9);
     write_map(32'h0, 4'hF);
     wait_all_valid(acquire_cycles(241));
     check_port_registers(0, grid);
@@ -1412,19 +1446,28 @@ module rx_lane_allocator_tb;
     configure_port(4, 1, 233);
     configure_port(5, 1, 191);
     configure_port(6, 2, 211);
+    expect_rise_by(8'h70, lane_cycle, 233, 0);
     wait_all_valid(acquire_cycles(233));
     for (int first = 4; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) check_port_registers(first, grid);
     end
     wait_cycles(200);
 
-    // Move them back while lanes 0 to 3 run
-    $display("[%0.3f ns] move lanes 4 to 7 back", $realtime);
+    // Move them back while lanes 0 to 3 run, and pulse aresetn during the move. The AXI reset leaves the move and the
+    // alignment going, and the port comes up within its bound.
+    $display("[%0.3f ns] move lanes 4 to 7 back, with aresetn pulsed during the move", $realtime);
     write_map(32'h0B, 4'hF);
+    @(negedge aclk);
+    drive_axi_reset(1'b0);
+    repeat (4) @(negedge aclk);
+    drive_axi_reset(1'b1);
     wait_moves_done();
     configure_port(4, 4, 233);
+    expect_rise_by(8'h10, lane_cycle, 233, 0);
     wait_all_valid(acquire_cycles(233));
     check_port_registers(4, grid);
+    read_expect(ADDR_MAP, 32'h0B, "MAP after aresetn during a move");
+    read_expect(ADDR_SPACING + 16'd16, 32'd233, "SPACING[4] after aresetn during a move");
 
     // Join lanes 0 and 1 while 2-3 and 4-7 run. Lane 1 keeps the numbers of its last lock, as port 1, while its contexts
     // take markers of the new port in hunt and verify.
@@ -1432,6 +1475,7 @@ module rx_lane_allocator_tb;
     write_map(32'h03, 4'hF);
     wait_moves_done();
     configure_port(0, 2, 173);
+    expect_rise_by(8'h01, lane_cycle, 173, 0);
     begin
       longint period;
       period = floor_div(index_at_cycle(1, 0, lane_cycle + 4), 173) + 1;
@@ -2066,6 +2110,7 @@ module rx_lane_allocator_tb;
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
     write_expect(ADDR_BAD_MARKERS, 32'd0, 4'hF, RESP_OKAY, "BAD_MARKERS[0] clear");
     write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after counter clears");
 
     // Keep one context of lane 6 locked while the other three miss their markers: the lane must not step its offset
     $display("[%0.3f ns] lane 6 keeps only the context in slot 0", $realtime);
@@ -2141,6 +2186,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     tx_signal[0] = 1'b1;
     tx_signal[1] = 1'b1;
+    expect_rise_by(8'h01, lane_cycle + 2, spacing, 9);
     wait_port_valid(0, acquire_cycles(spacing));
     check_port_registers(0, grid);
     read_counters(drops, bad, losses);
@@ -2186,6 +2232,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     valid_forbidden[0] = 1'b0;
     tx_signal[3] = 1'b1;
+    expect_rise_by(8'h01, lane_cycle + 2, spacing, 0);
     wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     if (drops != 0 || bad[3] != 0 || losses[3] != 0) fail($sformatf("after duplicates: drops %0d BAD_MARKERS[3] %0d LOCK_LOSSES[3] %0d", drops, bad[3], losses[3]));
@@ -2743,7 +2790,7 @@ module rx_lane_allocator_tb;
     logic [31:0] pulsed_bits;
     logic [31:0] locked;
     logic [6:0]  new_map;
-    int          polls;
+    longint      response_cycle;
     spacing = 160;
     pulsed = 8'h99;
     for (int l = 0; l < LANES; l++) begin
@@ -2773,6 +2820,7 @@ module rx_lane_allocator_tb;
       for (int l = 0; l < LANES; l++) begin
         if (pulsed[l]) rise_not_before[l] = pulse_cycle + 2 * spacing * 2 / 5;
       end
+      expect_rise_by(pulsed, pulse_cycle + 3, spacing, 0);
       wait_cycles(8);
       read_value(ADDR_LOCKED, locked);
       if ((locked & pulsed_bits) != 0 || (locked | pulsed_bits) != 32'hFFFF_FFFF) begin
@@ -2797,20 +2845,18 @@ module rx_lane_allocator_tb;
       if (marker_end_cycle(0, period * spacing) - 12 + 2 * step <= lane_cycle) period++;
       wait_until_cycle(marker_end_cycle(0, period * spacing) - 12 + 2 * step);
       write_map({25'd0, new_map}, 4'hF);
+      response_cycle = lane_cycle;
       for (int l = 0; l < LANES; l++) rise_not_before[l] = lane_cycle + 2 * spacing * 2 / 5;
       wait_moves_done();
       for (int first = 0; first < LANES; first++) begin
         if (port_first(new_map, first) == first) configure_port(first, port_size(new_map, first), spacing);
       end
+      // Count from the later of the release and the change of the transmitted streams
+      if (lane_cycle > response_cycle + 4) response_cycle = lane_cycle - 4;
+      expect_rise_by((new_map == 7'h07) ? 8'h55 : 8'hFF, response_cycle + 4, spacing, 0);
       read_value(ADDR_LOCKED, locked);
       if (locked != 0) fail($sformatf("LOCKED %h after a map write that moved every lane", locked));
-      polls = 0;
-      do begin
-        wait_cycles(32);
-        read_value(ADDR_LOCKED, locked);
-        polls++;
-      end while (locked != 32'hFFFF_FFFF && polls < 40);
-      if (locked != 32'hFFFF_FFFF) fail($sformatf("LOCKED %h long after a map write", locked));
+      expect_locked_by(8'hFF, response_cycle + 4 + lock_bound(spacing, 0), "LOCKED after a map write that moved every lane");
     end
     wait_all_valid(acquire_cycles(spacing));
     for (int first = 0; first < LANES; first++) begin
@@ -2861,6 +2907,7 @@ module rx_lane_allocator_tb;
         configure_port(0, 2, spacing);
       end
       if (bounce == -1) begin
+        expect_rise_by(8'h01, lane_cycle, spacing, 0);
         wait_port_valid(0, acquire_cycles(spacing));
         check_port_registers(0, grid);
       end
@@ -2878,6 +2925,7 @@ module rx_lane_allocator_tb;
       wait_moves_done();
       configure_port(0, 1, spacing);
       configure_port(1, 1, spacing);
+      expect_rise_by(8'h03, lane_cycle, spacing, 0);
       wait_port_valid(0, acquire_cycles(spacing));
       wait_port_valid(1, acquire_cycles(spacing));
       check_port_registers(0, grid);
@@ -2888,6 +2936,37 @@ module rx_lane_allocator_tb;
     for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("map bounce: LOCK_LOSSES[%0d] %0d", l, losses[l]));
     for (int l = 2; l < LANES; l++) if (bad[l] != 0) fail($sformatf("map bounce: BAD_MARKERS[%0d] %0d on an untouched lane", l, bad[l]));
     check_status("map bounce");
+
+    // Join lanes 0 and 1 again, and move lanes 2 and 3 between two 100G ports and one 200G port every few dozen cycles
+    // until the 200G port on lanes 0 and 1 is up. The writes do not move that port, so its evaluation goes on and it
+    // comes up within its bound, while the toggled lanes keep restarting.
+    $display("[%0.3f ns] lanes 2 and 3 moved to and fro while the port on lanes 0 and 1 aligns", $realtime);
+    begin
+      longint deadline;
+      int     toggles;
+      write_map(32'h13, 4'hF);
+      wait_moves_done();
+      configure_port(0, 2, spacing);
+      expect_rise_by(8'h01, lane_cycle, spacing, 0);
+      deadline = rise_deadline[0];
+      toggles = 0;
+      while (port_state[0] == PORT_IDLE && lane_cycle < deadline + 100) begin
+        write_map((toggles % 2 == 0) ? 32'h03 : 32'h13, 4'hF);
+        toggles++;
+        wait_cycles(20);
+      end
+      $display("[%0.3f ns] %0d map writes moved lanes 2 and 3 while the port on lanes 0 and 1 aligned", $realtime, toggles);
+      if (toggles < 4) fail($sformatf("stimulus: only %0d map writes during the alignment", toggles));
+      wait_port_valid(0, acquire_cycles(spacing));
+      check_port_registers(0, grid);
+      if (expected_map != 7'h13) write_map(32'h13, 4'hF);
+      wait_moves_done();
+      configure_port(2, 1, spacing);
+      configure_port(3, 1, spacing);
+      wait_all_valid(acquire_cycles(spacing));
+      check_port_registers(2, grid);
+      check_port_registers(3, grid);
+    end
   endtask
 
   // Marker times with bit 23 set, which the word time reaches about 3.36 million ck_lane cycles after the lane reset.
