@@ -208,6 +208,38 @@ package lane_reference_pkg;
   stream_edit_t stream_edits[$];
   int stream_seed = 1;
 
+  // Spacing changes of a port's streams: from a marker at first_index on, markers stand spacing apart
+  typedef struct {
+    int     key;
+    longint first_index;
+    int     spacing;
+  } spacing_change_t;
+
+  spacing_change_t spacing_changes[$];
+
+  function automatic void add_spacing_change(int key, longint first_index, int spacing);
+    spacing_change_t change;
+    change.key = key;
+    change.first_index = first_index;
+    change.spacing = spacing;
+    spacing_changes.push_back(change);
+  endfunction
+
+  // Position of a stream index within its marker period, after the last spacing change at or before it
+  function automatic longint stream_position(int key, int spacing, longint index);
+    longint start;
+    int     period;
+    start = 0;
+    period = spacing;
+    foreach (spacing_changes[c]) begin
+      if (spacing_changes[c].key == key && spacing_changes[c].first_index <= index && spacing_changes[c].first_index >= start) begin
+        start = spacing_changes[c].first_index;
+        period = spacing_changes[c].spacing;
+      end
+    end
+    return floor_mod(index - start, period);
+  endfunction
+
   // Replace marker symbol 1 of the markers in an index range, so they are missed
   function automatic void add_corruption(int key, int number, longint first_index, longint last_index);
     stream_edit_t edit;
@@ -242,7 +274,7 @@ package lane_reference_pkg;
   // Symbol of a FEC lane's own stream at the transmitter
   function automatic logic [9:0] source_symbol(int key, int spacing, int number, longint index);
     longint position;
-    position = floor_mod(index, spacing);
+    position = stream_position(key, spacing, index);
     foreach (stream_edits[e]) begin
       if (stream_edits[e].key == key && number >= stream_edits[e].first_number && number <= stream_edits[e].last_number
           && index >= stream_edits[e].first_index && index <= stream_edits[e].last_index) begin
@@ -270,10 +302,10 @@ package lane_reference_pkg;
   endfunction
 
   // Tell whether a word holds a marker's first symbol, and where
-  function automatic bit expected_marker(int spacing, longint index, output int position);
+  function automatic bit expected_marker(int key, int spacing, longint index, output int position);
     position = 0;
     for (int t = 0; t < 5; t++) begin
-      if (floor_mod(index + t, spacing) == 0) begin
+      if (stream_position(key, spacing, index + t) == 0) begin
         position = t;
         return 1'b1;
       end

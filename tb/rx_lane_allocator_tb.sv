@@ -418,7 +418,7 @@ module rx_lane_allocator_tb;
                        received[10*first_wrong +: 10], expected[10*first_wrong +: 10]));
       end
     end
-    marker_expected = expected_marker(spacing, index, marker_at);
+    marker_expected = expected_marker(key, spacing, index, marker_at);
     if (!range_edited(key, index - 5, index + 9)) begin
       for (int j = first; j < first + size; j++) begin
         if (marker[j] != marker_expected) begin
@@ -2027,6 +2027,100 @@ module rx_lane_allocator_tb;
     check_port_registers(0, grid);
     wait_cycles(600);
     expect_clean_counters("skew 99.95 ns");
+
+    // Double SPACING[0] between two markers and restore it two markers later, with the transmitter unchanged. A context
+    // expects its next marker one old spacing after its last, and each later one the spacing in force when it handled
+    // the marker before, so every context counts the marker between as its only bad marker and the port stays up.
+    $display("[%0.3f ns] SPACING[0] doubled for two marker periods", $realtime);
+    begin
+      int     drops;
+      int     bad [8];
+      int     losses [8];
+      int     drops_after;
+      int     bad_after [8];
+      int     losses_after [8];
+      longint period;
+      longint change_index;
+      longint release_cycle;
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), 701) + 1;
+      wait_until_cycle(markers_end(8'hFF, period * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 2 * 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, (period + 1) * 701)) fail("stimulus: SPACING[0] doubled too late");
+      wait_until_cycle(markers_end(8'hFF, (period + 2) * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, (period + 3) * 701)) fail("stimulus: SPACING[0] restored too late");
+      wait_until_cycle(markers_end(8'hFF, (period + 5) * 701) + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      if (drops_after != drops) fail($sformatf("SPACING doubled: CANDIDATE_DROPS rose by %0d", drops_after - drops));
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] - bad[l] != 4 || losses_after[l] != losses[l]) begin
+          fail($sformatf("SPACING doubled for two periods: lane %0d counted %0d bad markers and %0d lock losses, expected 4 and 0",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l]));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after SPACING was doubled for two periods");
+
+      // Change the spacing to 750 together with the transmitter, whose markers stand 750 apart from the one after the
+      // write on. The write falls between two markers as above, so no context counts a bad marker and the port keeps
+      // delivering. Lane 5 then drops its signal, and the port aligns again from the marker times of lane 5, taken at
+      // the new spacing, and of the other lanes, which must follow every marker in lock.
+      $display("[%0.3f ns] spacing changed to 750 with the transmitter", $realtime);
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), 701) + 1;
+      change_index = (period + 1) * 701;
+      add_spacing_change(port_key(0, 8), change_index, 750);
+      wait_until_cycle(markers_end(8'hFF, period * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 750);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, change_index)) fail("stimulus: SPACING[0] changed too late");
+      wait_until_cycle(markers_end(8'hFF, change_index + 3 * 750) + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] != bad[l] || losses_after[l] != losses[l] || drops_after != drops) begin
+          fail($sformatf("spacing changed with the transmitter: lane %0d counted %0d bad markers, %0d lock losses and %0d drops",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l], drops_after - drops));
+        end
+      end
+      $display("[%0.3f ns] lane 5 drops its signal at spacing 750", $realtime);
+      drop_allowed[0] = 1'b1;
+      tx_signal[5] = 1'b0;
+      wait_cycles(24);
+      tx_signal[5] = 1'b1;
+      expect_rise_by(8'h01, lane_cycle + 2, 750, 0);
+      wait_port_valid(0, acquire_cycles(750));
+      check_port_registers(0, grid);
+
+      // Change back to 701 in the same way, with lane 5 in verify. The lane drops its signal after one marker and takes
+      // the next in hunt. The write falls between that marker and the next, which the lane must still expect one old
+      // spacing later, and the marker after that, 701 later, locks it with no bad marker.
+      $display("[%0.3f ns] spacing changed back to 701 with the transmitter, lane 5 in verify", $realtime);
+      period = floor_div(source_index() - change_index, 750) + 2;
+      wait_until_cycle(markers_end(8'h20, change_index + (period - 1) * 750) + 8);
+      drop_allowed[0] = 1'b1;
+      tx_signal[5] = 1'b0;
+      wait_cycles(24);
+      tx_signal[5] = 1'b1;
+      release_cycle = lane_cycle + 2;
+      if (release_cycle + 8 > markers_begin(8'h20, change_index + period * 750)) fail("stimulus: lane 5 released too late");
+      add_spacing_change(port_key(0, 8), change_index + (period + 1) * 750, 701);
+      wait_until_cycle(markers_end(8'hFF, change_index + period * 750) + SPACING_OLD_CYCLES + 1);
+      change_index = change_index + (period + 1) * 750;
+      write_spacing(0, 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, change_index)) fail("stimulus: SPACING[0] changed back too late");
+      expect_rise_by(8'h01, release_cycle, 750, 0);
+      expect_locked_by(8'hFF, release_cycle + lock_bound(750, 0), "LOCKED after lane 5 verified across the write");
+      wait_port_valid(0, acquire_cycles(701));
+      check_port_registers(0, grid);
+      wait_until_cycle(markers_end(8'hFF, change_index + 3 * 701) + 100);
+      read_counters(drops, bad, losses);
+      for (int l = 0; l < LANES; l++) begin
+        if (bad[l] != bad_after[l] || losses[l] != losses_after[l] || drops != drops_after) begin
+          fail($sformatf("spacing changed back with the transmitter: lane %0d counted %0d bad markers, %0d lock losses and %0d drops",
+                         l, bad[l] - bad_after[l], losses[l] - losses_after[l], drops - drops_after));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after the spacing changes");
+    end
 
     // Move lane 2 to 123 ns
     $display("[%0.3f ns] lane 2 skew to 123 ns", $realtime);
