@@ -37,6 +37,31 @@ files = ["tb/reference_model.sv", "tb/rx_lane_allocator_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=time_wrap"]
 
+# Faults in the behaviours that the interface settles, each caught by one run
+[[fault]]
+patch = "tests/faults/lane_number_follows_markers.patch"
+fails = "bench:run/test=port_move"
+
+[[fault]]
+patch = "tests/faults/map_write_restarts_every_port.patch"
+fails = "bench:run/test=map_bounce"
+
+[[fault]]
+patch = "tests/faults/late_slot_release.patch"
+fails = "bench:run/test=markers"
+
+[[fault]]
+patch = "tests/faults/late_spacing_refresh.patch"
+fails = "bench:run/test=skew"
+
+[[fault]]
+patch = "tests/faults/slow_accept_after_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/early_accept_after_response.patch"
+fails = "bench:run/test=registers"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
