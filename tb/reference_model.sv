@@ -15,6 +15,19 @@ package lane_reference_pkg;
   localparam int PENDING_PER_FRONT_END = 4;
   localparam int QUEUE_REGION = 16;
   localparam int ENGINE_CYCLES = 4;
+  localparam int PENDING_LIMIT_CYCLES = 33;
+  localparam int DROP_COUNT_HALVES = 3;
+
+  // Spacing writes: markers this long before the accept take the old spacing, this long after the response the new
+  localparam int SPACING_OLD_CYCLES = 55;
+  localparam int SPACING_NEW_CYCLES = 16;
+
+  // Access bounds after the resets, in aclk cycles
+  localparam int LANE_RESET_ACCEPT_CYCLES = 18;
+  localparam int AXI_RESET_ACCEPT_CYCLES = 11;
+  localparam int AXI_RESET_ENTRY_EDGES = 3;
+  localparam int AXI_RESET_HOLD_CYCLES = 4;
+  localparam int RESPONSE_TO_ACCEPT_CYCLES = 2;
 
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -195,6 +208,38 @@ package lane_reference_pkg;
   stream_edit_t stream_edits[$];
   int stream_seed = 1;
 
+  // Spacing changes of a port's streams: from a marker at first_index on, markers stand spacing apart
+  typedef struct {
+    int     key;
+    longint first_index;
+    int     spacing;
+  } spacing_change_t;
+
+  spacing_change_t spacing_changes[$];
+
+  function automatic void add_spacing_change(int key, longint first_index, int spacing);
+    spacing_change_t change;
+    change.key = key;
+    change.first_index = first_index;
+    change.spacing = spacing;
+    spacing_changes.push_back(change);
+  endfunction
+
+  // Position of a stream index within its marker period, after the last spacing change at or before it
+  function automatic longint stream_position(int key, int spacing, longint index);
+    longint start;
+    int     period;
+    start = 0;
+    period = spacing;
+    foreach (spacing_changes[c]) begin
+      if (spacing_changes[c].key == key && spacing_changes[c].first_index <= index && spacing_changes[c].first_index >= start) begin
+        start = spacing_changes[c].first_index;
+        period = spacing_changes[c].spacing;
+      end
+    end
+    return floor_mod(index - start, period);
+  endfunction
+
   // Replace marker symbol 1 of the markers in an index range, so they are missed
   function automatic void add_corruption(int key, int number, longint first_index, longint last_index);
     stream_edit_t edit;
@@ -229,7 +274,7 @@ package lane_reference_pkg;
   // Symbol of a FEC lane's own stream at the transmitter
   function automatic logic [9:0] source_symbol(int key, int spacing, int number, longint index);
     longint position;
-    position = floor_mod(index, spacing);
+    position = stream_position(key, spacing, index);
     foreach (stream_edits[e]) begin
       if (stream_edits[e].key == key && number >= stream_edits[e].first_number && number <= stream_edits[e].last_number
           && index >= stream_edits[e].first_index && index <= stream_edits[e].last_index) begin
@@ -257,10 +302,10 @@ package lane_reference_pkg;
   endfunction
 
   // Tell whether a word holds a marker's first symbol, and where
-  function automatic bit expected_marker(int spacing, longint index, output int position);
+  function automatic bit expected_marker(int key, int spacing, longint index, output int position);
     position = 0;
     for (int t = 0; t < 5; t++) begin
-      if (floor_mod(index + t, spacing) == 0) begin
+      if (stream_position(key, spacing, index + t) == 0) begin
         position = t;
         return 1'b1;
       end
@@ -298,6 +343,16 @@ package lane_reference_pkg;
     coarse = min_delay / 5;
     if (coarse > MAX_COARSE_WORDS) coarse = MAX_COARSE_WORDS;
     return (max_delay - 5 * coarse <= FINE_DEPTH) && (min_delay >= 5 * coarse);
+  endfunction
+
+  // Most ck_lane cycles from the release of contexts to hunt until every one of them is locked, with offset steps
+  function automatic int lock_bound(int spacing, int offset_steps);
+    return (12 * spacing + 9) / 10 + 70 + offset_steps * ((4 * spacing + 9) / 10 + 68);
+  endfunction
+
+  // Most ck_lane cycles from LOCKED showing a port's last context until fec_valid, at any coarse delay
+  function automatic int evaluation_bound(int lanes);
+    return 2 * (104 * lanes + 24);
   endfunction
 
   // Fewest drops when candidates for some engines arrive within a window of ck_lane cycles

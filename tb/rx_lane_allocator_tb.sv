@@ -91,11 +91,13 @@ module rx_lane_allocator_tb;
   localparam real ACLK_PERIOD_NS = 1.882353;
   localparam real ACLK_START_NS = 0.313;
   localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint TIME_WRAP_WATCHDOG_CYCLES = 3400000;
 
   string test_name;
   real   period_ns;
   real   half_ns;
   bit    settings_done;
+  bit    long_wait;
   int    errors;
 
   initial begin
@@ -128,7 +130,7 @@ module rx_lane_allocator_tb;
     end
   end
 
-  // AXI clock, unrelated in phase
+  // AXI clock, unrelated in phase. It stays low through a long wait, which makes no access, to save simulation time.
   longint axi_edges;
 
   initial begin
@@ -137,7 +139,7 @@ module rx_lane_allocator_tb;
     wait (settings_done);
     forever begin
       #(ACLK_START_NS + axi_edges * ACLK_PERIOD_NS / 2.0 - $realtime);
-      aclk = ~aclk;
+      if (!long_wait || aclk) aclk = ~aclk;
       axi_edges++;
     end
   end
@@ -149,6 +151,93 @@ module rx_lane_allocator_tb;
     scan_en = 1'b0;
     scan_in = '0;
   end
+
+  // Reset and AXI pin values requested by the tasks. Every task is kept out of line in Verilator's C++
+  // (no_inline_task), because inlining each call made one coroutine too large to compile in reasonable time. A design
+  // input written inside such a task does not wake the combinational logic that reads it, so the tasks only set
+  // requested and raise pins_requested, and the process below alone writes these pins.
+  /*verilator lint_off IMPURE*/
+  typedef struct {
+    logic        lane_rst_n;
+    logic        aresetn;
+    logic [15:0] awaddr;
+    logic [2:0]  awprot;
+    logic        awvalid;
+    logic [31:0] wdata;
+    logic [3:0]  wstrb;
+    logic        wvalid;
+    logic        bready;
+    logic [15:0] araddr;
+    logic [2:0]  arprot;
+    logic        arvalid;
+    logic        rready;
+  } pin_request_t;
+
+  pin_request_t requested;
+  event         pins_requested;
+
+  // Apply the pin requests
+  initial forever begin
+    lane_rst_n = requested.lane_rst_n;
+    aresetn = requested.aresetn;
+    axi_awaddr = requested.awaddr;
+    axi_awprot = requested.awprot;
+    axi_awvalid = requested.awvalid;
+    axi_wdata = requested.wdata;
+    axi_wstrb = requested.wstrb;
+    axi_wvalid = requested.wvalid;
+    axi_bready = requested.bready;
+    axi_araddr = requested.araddr;
+    axi_arprot = requested.arprot;
+    axi_arvalid = requested.arvalid;
+    axi_rready = requested.rready;
+    @(pins_requested);
+  end
+
+  // Request pin levels, and note the last aclk sample before a reset pin rises
+  int axi_samples;
+  int lane_release_sample;
+  int axi_release_sample;
+
+  function automatic void drive_lane_reset(logic level);
+    if (level && !requested.lane_rst_n) lane_release_sample = axi_samples;
+    requested.lane_rst_n = level;
+    -> pins_requested;
+  endfunction
+
+  function automatic void drive_axi_reset(logic level);
+    if (level && !requested.aresetn) axi_release_sample = axi_samples;
+    requested.aresetn = level;
+    -> pins_requested;
+  endfunction
+
+  function automatic void offer_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    requested.awaddr = address;
+    requested.awprot = 3'(address[4:2]);
+    requested.wdata = data;
+    requested.wstrb = strobe;
+    requested.awvalid = 1'b1;
+    requested.wvalid = 1'b1;
+    -> pins_requested;
+  endfunction
+
+  function automatic void withdraw_write();
+    requested.awvalid = 1'b0;
+    requested.wvalid = 1'b0;
+    -> pins_requested;
+  endfunction
+
+  function automatic void offer_read(logic [15:0] address);
+    requested.araddr = address;
+    requested.arprot = 3'(address[4:2]);
+    requested.arvalid = 1'b1;
+    -> pins_requested;
+  endfunction
+
+  function automatic void withdraw_read();
+    requested.arvalid = 1'b0;
+    -> pins_requested;
+  endfunction
 
   // Transmitter settings per physical lane
   longint tx_delay [8];
@@ -162,7 +251,7 @@ module rx_lane_allocator_tb;
   bit     signal_drop [8];
   longint tx_change_cycle;
   longint lane_cycle;
-  real    lane_edge_time [4096];
+  real    lane_edge_time;
 
   // Symbol m of a physical lane
   function automatic logic [9:0] lane_symbol(int lane, longint symbol);
@@ -192,18 +281,20 @@ module rx_lane_allocator_tb;
     return bits;
   endfunction
 
-  // Count lane cycles and keep their edge times
+  // Count lane cycles and note the time of the last edge
   always @(posedge ck_lane) begin
     lane_cycle = lane_cycle + 1;
-    lane_edge_time[lane_cycle % 4096] = $realtime;
+    lane_edge_time = $realtime;
     if (lane_cycle % 1024 == 0) forget_edits_before(source_index() - 8000);
   end
 
-  // Drive the next cycle's bits away from the sampling edge
+  // Drive the next cycle's bits away from the sampling edge. A long wait holds the data with the signal low.
   always @(negedge ck_lane) begin
-    for (int l = 0; l < LANES; l++) begin
-      pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
-      pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l];
+    if (!long_wait || pma_signal_ok != '0) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (!long_wait) pma_data[100*l +: 100] <= lane_bits(l, lane_cycle + 1);
+        pma_signal_ok[l] <= tx_signal[l] && !signal_drop[l] && !long_wait;
+      end
     end
   end
 
@@ -237,6 +328,7 @@ module rx_lane_allocator_tb;
   bit            drop_allowed [8];
   bit            valid_forbidden [8];
   longint        rise_not_before [8];
+  longint        rise_deadline [8];
   bit            latency_pending [8];
   int            port_rises [8];
   int            port_falls [8];
@@ -244,34 +336,30 @@ module rx_lane_allocator_tb;
   logic [1599:0] held_data [8];
   logic [7:0]    held_marker [8];
   logic [23:0]   held_position [8];
-  real           held_edge [8];
+  longint        held_edge [8];
 
   // Measurements
   bit     count_throughput;
   longint throughput_bits;
   longint throughput_halves;
   int     latency_cycles;
-  int     latency_first_bit_cycles;
   int     latency_count;
   real    last_half_edge;
   logic [7:0] seen_valid;
   logic [7:0] seen_link_up;
   logic [7:0] seen_link_fault;
 
-  // Pin edge time of a lane cycle, or a negative value when no longer kept
-  function automatic real cycle_edge_time(longint cycle);
-    if (cycle < 1 || cycle > lane_cycle || lane_cycle - cycle >= 4000) return -1.0;
-    return lane_edge_time[cycle % 4096];
-  endfunction
-
-  // Measure pin-to-pin latency of a port's latest FEC lane
-  function automatic void measure_latency(int first, int size, longint marker_index, real edge_time);
+  // Measure pin-to-pin latency of a port's latest FEC lane in ck_lane edges. The bits of lane cycle k are on pma_data
+  // at edge k, and a word is on fec_data from the fec_ck_half edge that rises with the ck_lane edge given. Edges are
+  // counted rather than times divided by the period, which rounded either way with the period's last digit.
+  function automatic void measure_latency(int first, int size, longint marker_index, longint output_edge);
     longint latest;
     longint bit_time;
     int     lane;
-    real    first_bit_edge;
-    real    last_bit_edge;
+    longint first_bit_edge;
+    longint last_bit_edge;
     int     cycles;
+    int     last_bit_cycles;
     latest = -1;
     for (int n = 0; n < 4 * size; n++) begin
       lane = -1;
@@ -282,23 +370,27 @@ module rx_lane_allocator_tb;
       bit_time = symbol_bit_time(physical_symbol(marker_index, n % 4, tx_rotation[lane], tx_skew[lane][n % 4]), tx_delay[lane]);
       if (bit_time > latest) latest = bit_time;
     end
-    first_bit_edge = cycle_edge_time(floor_div(latest, 100));
-    last_bit_edge = cycle_edge_time(floor_div(latest + 9, 100));
-    if (first_bit_edge < 0.0 || last_bit_edge < 0.0) return;
-    cycles = int'((edge_time - last_bit_edge) / period_ns + 0.5);
-    $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the last bit of the latest marker symbol, %0d from its first bit",
-             $realtime, first, cycles, int'((edge_time - first_bit_edge) / period_ns + 0.5));
-    if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
-    if (latency_count == 0 || cycles > latency_cycles) begin
-      latency_cycles = cycles;
-      latency_first_bit_cycles = int'((edge_time - first_bit_edge) / period_ns + 0.5);
+    first_bit_edge = floor_div(latest, 100);
+    last_bit_edge = floor_div(latest + 9, 100);
+    if (output_edge < last_bit_edge) begin
+      fail($sformatf("port %0d: marker on fec_data at ck_lane edge %0d, before its first symbol reached the pins at edge %0d",
+                     first, output_edge, last_bit_edge));
+      return;
     end
+
+    // Judge the count from the symbol's first bit, the larger when the symbol spans two lane cycles
+    cycles = int'(output_edge - first_bit_edge);
+    last_bit_cycles = int'(output_edge - last_bit_edge);
+    $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the first bit of the latest marker symbol (edge %0d to %0d), %0d from its last bit",
+             $realtime, first, cycles, first_bit_edge, output_edge, last_bit_cycles);
+    if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
+    if (latency_count == 0 || cycles > latency_cycles) latency_cycles = cycles;
     latency_count++;
   endfunction
 
   // Check one valid word of a port against the transmitted streams
   function automatic void check_word(int first, int size, longint index, logic [1599:0] data, logic [7:0] marker,
-                                     logic [23:0] position, real edge_time);
+                                     logic [23:0] position, longint output_edge);
     int          key;
     int          spacing;
     logic [199:0] expected;
@@ -326,7 +418,7 @@ module rx_lane_allocator_tb;
                        received[10*first_wrong +: 10], expected[10*first_wrong +: 10]));
       end
     end
-    marker_expected = expected_marker(spacing, index, marker_at);
+    marker_expected = expected_marker(key, spacing, index, marker_at);
     if (!range_edited(key, index - 5, index + 9)) begin
       for (int j = first; j < first + size; j++) begin
         if (marker[j] != marker_expected) begin
@@ -336,8 +428,8 @@ module rx_lane_allocator_tb;
           fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d", first, j, position[3*j +: 3], marker_at));
         end
       end
-      if (marker_expected && latency_pending[first] && cycle_edge_time(lane_cycle) > 0.0 && lane_cycle - tx_change_cycle > 400) begin
-        measure_latency(first, size, index + marker_at, edge_time);
+      if (marker_expected && latency_pending[first] && lane_cycle - tx_change_cycle > 400) begin
+        measure_latency(first, size, index + marker_at, output_edge);
         latency_pending[first] = 1'b0;
       end
     end
@@ -364,7 +456,7 @@ module rx_lane_allocator_tb;
 
   // Find where the first valid words sit in the streams, then check them
   function automatic void resolve_port(int first, int size, logic [1599:0] data1, logic [7:0] marker1, logic [23:0] position1,
-                                       real edge1, int count);
+                                       longint edge1, int count);
     longint newest;
     longint found;
     newest = source_index() + 10;
@@ -391,14 +483,14 @@ module rx_lane_allocator_tb;
   // Note a port that stops delivering
   function automatic void port_fell(int first, int size);
     if (!drop_allowed[first]) fail($sformatf("port %0d: fec_valid fell without a cause", first));
-    if (port_state[first] == PORT_FIRST) resolve_port(first, size, '0, '0, '0, 0.0, 1);
+    if (port_state[first] == PORT_FIRST) resolve_port(first, size, '0, '0, '0, 0, 1);
     port_state[first] = PORT_IDLE;
     port_falls[first]++;
   endfunction
 
   // Step one port's monitor by one word
   function automatic void step_port(int first, int size, bit valid, logic [1599:0] data, logic [7:0] marker, logic [23:0] position,
-                                    real edge_time);
+                                    longint output_edge);
     case (port_state[first])
       PORT_IDLE: begin
         if (valid) begin
@@ -406,10 +498,14 @@ module rx_lane_allocator_tb;
           if (lane_cycle < rise_not_before[first]) begin
             fail($sformatf("port %0d: fec_valid rose %0d ck_lane cycles before its contexts can have locked again", first, rise_not_before[first] - lane_cycle));
           end
+          if (rise_deadline[first] > 0 && lane_cycle > rise_deadline[first]) begin
+            fail($sformatf("port %0d: fec_valid rose %0d ck_lane cycles after the interface's bound", first, lane_cycle - rise_deadline[first]));
+          end
+          rise_deadline[first] = 0;
           held_data[first] = data;
           held_marker[first] = marker;
           held_position[first] = position;
-          held_edge[first] = edge_time;
+          held_edge[first] = output_edge;
           port_state[first] = PORT_FIRST;
           port_rises[first]++;
           latency_pending[first] = 1'b1;
@@ -417,12 +513,12 @@ module rx_lane_allocator_tb;
         end
       end
       PORT_FIRST: begin
-        if (valid) resolve_port(first, size, data, marker, position, edge_time, 2);
+        if (valid) resolve_port(first, size, data, marker, position, output_edge, 2);
         else port_fell(first, size);
       end
       PORT_TRACK: begin
         if (valid) begin
-          check_word(first, size, port_next_index[first], data, marker, position, edge_time);
+          check_word(first, size, port_next_index[first], data, marker, position, output_edge);
           port_next_index[first] += 5;
         end
         else begin
@@ -466,7 +562,7 @@ module rx_lane_allocator_tb;
       if (last_half_edge > 0.0 && (edge_time - last_half_edge > half_ns + 0.01 || edge_time - last_half_edge < half_ns - 0.01)) begin
         fail($sformatf("fec_ck_half period %0.4f ns, expected %0.4f", edge_time - last_half_edge, half_ns));
       end
-      if (edge_time - lane_edge_time[lane_cycle % 4096] > 0.002 || lane_edge_time[lane_cycle % 4096] - edge_time > 0.002) begin
+      if (edge_time - lane_edge_time > 0.002 || lane_edge_time - edge_time > 0.002) begin
         fail("fec_ck_half does not rise with ck_lane");
       end
       if (link_ck_half !== 1'b1) fail("link_ck_half is not in phase with fec_ck_half");
@@ -514,7 +610,7 @@ module rx_lane_allocator_tb;
       end
       if (up[first] != valid[first]) fail($sformatf("port %0d: link_up %0d with fec_valid %0d", first, up[first], valid[first]));
       if (fault[first] && valid[first]) fail($sformatf("port %0d: link_fault with fec_valid", first));
-      step_port(first, size, valid[first], data, marker, position, edge_time);
+      step_port(first, size, valid[first], data, marker, position, lane_cycle);
     end
 
     // Count delivered bits
@@ -524,11 +620,17 @@ module rx_lane_allocator_tb;
     end
   endfunction
 
+  // Pause the checks during a long wait, to save simulation time
   always @(posedge fec_ck_half) begin : output_monitor
     real edge_time;
     edge_time = $realtime;
-    #(period_ns / 4.0);
-    sample_outputs(edge_time);
+    if (long_wait) begin
+      last_half_edge = 0.0;
+    end
+    else begin
+      #(period_ns / 4.0);
+      sample_outputs(edge_time);
+    end
   end
 
   // AXI handshake state
@@ -542,11 +644,13 @@ module rx_lane_allocator_tb;
   logic [1:0]  last_rresp;
   logic [31:0] last_rdata;
   real         last_response_time;
-  int          axi_samples;
   int          write_accept_sample;
   int          read_accept_sample;
   int          aresetn_low_samples;
+  int          aresetn_high_samples;
   int          lane_low_samples;
+  int          response_sample;
+  bit          raised_at_response;
   bit          axi_judge;
   event        axi_sampled;
 
@@ -555,20 +659,31 @@ module rx_lane_allocator_tb;
     bit write_accept;
     bit read_accept;
     axi_samples++;
+
+    // Expect the slave's copy of aresetn from the third rising edge after the fall until four cycles after the rise
     if (!aresetn) begin
       aresetn_low_samples++;
+      aresetn_high_samples = 0;
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
-      if (aresetn_low_samples > 4 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      raised_at_response = 1'b0;
+      if (aresetn_low_samples > AXI_RESET_ENTRY_EDGES && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
         fail("AXI ready or response high while aresetn is low");
       end
       return;
     end
     aresetn_low_samples = 0;
+    aresetn_high_samples++;
+    if (aresetn_high_samples <= AXI_RESET_HOLD_CYCLES && axi_samples > aresetn_high_samples
+        && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
+      fail($sformatf("AXI ready or response high %0d aclk cycles after aresetn rose", aresetn_high_samples));
+    end
     if (!axi_judge) return;
+
+    // Expect the readies low from the third rising edge after lane_rst_n falls
     if (!lane_rst_n) lane_low_samples++;
     else lane_low_samples = 0;
-    if (lane_low_samples > 6 && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high while lane_rst_n is low");
+    if (lane_low_samples > AXI_RESET_ENTRY_EDGES && (axi_awready || axi_wready || axi_arready)) fail("AXI ready high while lane_rst_n is low");
     if (axi_awready != axi_wready) fail("axi_awready and axi_wready differ");
     if (axi_awready && !(axi_awvalid && axi_wvalid)) fail("axi_awready high without both write valids");
     write_accept = axi_awvalid && axi_awready && axi_wvalid && axi_wready;
@@ -582,6 +697,8 @@ module rx_lane_allocator_tb;
         write_responses++;
         last_bresp = axi_bresp;
         last_response_time = $realtime;
+        response_sample = axi_samples;
+        raised_at_response = (axi_awvalid && axi_wvalid) || axi_arvalid;
       end
     end
     if (axi_rvalid) begin
@@ -594,10 +711,16 @@ module rx_lane_allocator_tb;
         last_rresp = axi_rresp;
         last_rdata = axi_rdata;
         last_response_time = $realtime;
+        response_sample = axi_samples;
+        raised_at_response = (axi_awvalid && axi_wvalid) || axi_arvalid;
       end
     end
     if ((write_accept || read_accept) && (write_outstanding || read_outstanding)) fail("access accepted while another is outstanding");
     if (write_accept && read_accept) fail("a read and a write accepted in the same cycle");
+    if ((write_accept || read_accept) && raised_at_response && axi_samples - response_sample < RESPONSE_TO_ACCEPT_CYCLES) begin
+      fail($sformatf("access raised before the previous response accepted %0d aclk cycles after its handshake", axi_samples - response_sample));
+    end
+    if (write_accept || read_accept) raised_at_response = 1'b0;
     if (write_accept) begin
       write_outstanding = 1'b1;
       write_accepts++;
@@ -611,60 +734,58 @@ module rx_lane_allocator_tb;
   endfunction
 
   always @(negedge aclk) begin
-    #(ACLK_PERIOD_NS / 2.0 - 0.03);
-    sample_axi();
-    -> axi_sampled;
+    if (!long_wait) begin
+      #(ACLK_PERIOD_NS / 2.0 - 0.03);
+      sample_axi();
+      -> axi_sampled;
+    end
   end
 
   // Raise a write at the next falling aclk edge and wait until it is accepted
   task automatic axi_issue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     @(negedge aclk);
     axi_offer_write(address, data, strobe);
   endtask
 
   // Raise a write at once and wait until it is accepted
   task automatic axi_offer_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     int accepts;
     int waited;
     accepts = write_accepts;
     waited = 0;
-    axi_awaddr = address;
-    axi_awprot = 3'(address[4:2]);
-    axi_wdata = data;
-    axi_wstrb = strobe;
-    axi_awvalid = 1'b1;
-    axi_wvalid = 1'b1;
-    while (write_accepts == accepts && waited < 3000 && aresetn) begin
+    offer_write(address, data, strobe);
+    while (write_accepts == accepts && waited < 3000 && requested.aresetn) begin
       @(axi_sampled);
       waited++;
     end
-    if (write_accepts == accepts && aresetn) fail($sformatf("write to %h not accepted", address));
+    if (write_accepts == accepts && requested.aresetn) fail($sformatf("write to %h not accepted", address));
     @(negedge aclk);
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
+    withdraw_write();
   endtask
 
   // Raise a read and wait until it is accepted
   task automatic axi_issue_read(logic [15:0] address);
+    /*verilator no_inline_task*/
     int accepts;
     int waited;
     accepts = read_accepts;
     waited = 0;
     @(negedge aclk);
-    axi_araddr = address;
-    axi_arprot = 3'(address[4:2]);
-    axi_arvalid = 1'b1;
-    while (read_accepts == accepts && waited < 3000 && aresetn) begin
+    offer_read(address);
+    while (read_accepts == accepts && waited < 3000 && requested.aresetn) begin
       @(axi_sampled);
       waited++;
     end
-    if (read_accepts == accepts && aresetn) fail($sformatf("read of %h not accepted", address));
+    if (read_accepts == accepts && requested.aresetn) fail($sformatf("read of %h not accepted", address));
     @(negedge aclk);
-    axi_arvalid = 1'b0;
+    withdraw_read();
   endtask
 
   // Wait for a write response
   task automatic axi_wait_write(int responses, output logic [1:0] response);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (write_responses == responses && waited < 3000) begin
@@ -677,6 +798,7 @@ module rx_lane_allocator_tb;
 
   // Wait for a read response
   task automatic axi_wait_read(int responses, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (read_responses == responses && waited < 3000) begin
@@ -690,6 +812,7 @@ module rx_lane_allocator_tb;
 
   // Whole accesses
   task automatic axi_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    /*verilator no_inline_task*/
     int responses;
     responses = write_responses;
     axi_issue_write(address, data, strobe);
@@ -697,6 +820,7 @@ module rx_lane_allocator_tb;
   endtask
 
   task automatic axi_read(logic [15:0] address, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int responses;
     responses = read_responses;
     axi_issue_read(address);
@@ -709,6 +833,7 @@ module rx_lane_allocator_tb;
 
   // Read a register and compare the bits it holds
   task automatic read_expect(logic [15:0] address, logic [31:0] expected, string what);
+    /*verilator no_inline_task*/
     logic [1:0]  response;
     logic [31:0] data;
     axi_read(address, response, data);
@@ -718,6 +843,7 @@ module rx_lane_allocator_tb;
 
   // Read a register and return its value
   task automatic read_value(logic [15:0] address, output logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [1:0] response;
     axi_read(address, response, data);
     if (response != RESP_OKAY) fail($sformatf("read of %h returned response %0d", address, response));
@@ -725,6 +851,7 @@ module rx_lane_allocator_tb;
 
   // Write and compare the response
   task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected, string what);
+    /*verilator no_inline_task*/
     logic [1:0] response;
     axi_write(address, data, strobe, response);
     if (response != expected) fail($sformatf("write of %h to %s (%h) returned %0d, expected %0d", data, what, address, response, expected));
@@ -732,6 +859,7 @@ module rx_lane_allocator_tb;
 
   // Write the map and follow the move it causes
   task automatic write_map(logic [31:0] value, logic [3:0] strobe);
+    /*verilator no_inline_task*/
     logic [1:0]  response;
     logic [31:0] merged;
     logic [6:0]  new_map;
@@ -763,6 +891,8 @@ module rx_lane_allocator_tb;
     for (int j = 0; j < LANES; j++) begin
       if (port_first(new_map, j) != port_first(expected_map, j) || port_size(new_map, j) != port_size(expected_map, j)) begin
         drop_allowed[port_first(expected_map, j)] = 1'b1;
+        rise_deadline[port_first(expected_map, j)] = 0;
+        rise_deadline[port_first(new_map, j)] = 0;
         move_pending[j] = 1'b1;
         move_deadline[j] = response_time + 2.0 * half_ns + 0.05;
         move_first[j] = port_first(new_map, j);
@@ -774,6 +904,7 @@ module rx_lane_allocator_tb;
 
   // Program a port's spacing
   task automatic write_spacing(int first, int spacing);
+    /*verilator no_inline_task*/
     write_expect(ADDR_SPACING + 16'(4 * first), 32'(spacing), 4'hF, RESP_OKAY, "SPACING");
     model_spacing[first] = spacing;
   endtask
@@ -810,11 +941,13 @@ module rx_lane_allocator_tb;
 
   // Wait for ck_lane cycles
   task automatic wait_cycles(int cycles);
+    /*verilator no_inline_task*/
     repeat (cycles) @(posedge ck_lane);
   endtask
 
   // Wait until every move has reached its deadline
   task automatic wait_moves_done();
+    /*verilator no_inline_task*/
     bit pending;
     do begin
       @(posedge ck_lane);
@@ -825,6 +958,7 @@ module rx_lane_allocator_tb;
 
   // Wait until a port delivers checked data
   task automatic wait_port_valid(int first, int timeout);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (port_state[first] != PORT_TRACK && waited < timeout) begin
@@ -837,6 +971,7 @@ module rx_lane_allocator_tb;
 
   // Wait until every port of the map delivers
   task automatic wait_all_valid(int timeout);
+    /*verilator no_inline_task*/
     for (int first = 0; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) wait_port_valid(first, timeout);
     end
@@ -847,8 +982,34 @@ module rx_lane_allocator_tb;
     return (4 * spacing + 640) + 24 * spacing * 2 / 5 + 1500;
   endfunction
 
+  // Set the latest fec_valid rise of some ports from the release of their contexts to hunt: every context locked within
+  // lock_bound, then the ports evaluated one after another
+  function automatic void expect_rise_by(logic [7:0] ports, longint release_cycle, int spacing, int offset_steps);
+    longint deadline;
+    deadline = release_cycle + lock_bound(spacing, offset_steps);
+    for (int first = 0; first < LANES; first++) begin
+      if (ports[first]) deadline += evaluation_bound(port_size(expected_map, first));
+    end
+    for (int first = 0; first < LANES; first++) begin
+      if (ports[first]) rise_deadline[first] = deadline;
+    end
+  endfunction
+
+  // Expect every context of some lanes locked by a given cycle
+  task automatic expect_locked_by(logic [7:0] lanes, longint cycle, string what);
+    /*verilator no_inline_task*/
+    logic [31:0] locked;
+    logic [31:0] expected;
+    for (int l = 0; l < LANES; l++) expected[4*l +: 4] = lanes[l] ? 4'hF : 4'h0;
+    if (lane_cycle > cycle) fail($sformatf("stimulus: %s checked %0d cycles late", what, lane_cycle - cycle));
+    wait_until_cycle(cycle);
+    read_value(ADDR_LOCKED, locked);
+    if ((locked & expected) != expected) fail($sformatf("%s: LOCKED %h, lock_bound allows no context of %h unlocked", what, locked, expected));
+  endtask
+
   // Wait until a port raises link_fault
   task automatic wait_port_fault(int first, int timeout);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!seen_link_fault[first] && waited < timeout) begin
@@ -860,6 +1021,7 @@ module rx_lane_allocator_tb;
 
   // Wait until symbol index has reached the pins on every lane
   task automatic wait_pin_index(longint index);
+    /*verilator no_inline_task*/
     longint latest_delay;
     latest_delay = 0;
     for (int l = 0; l < LANES; l++) begin
@@ -870,6 +1032,7 @@ module rx_lane_allocator_tb;
 
   // Wait until a lane cycle has begun
   task automatic wait_until_cycle(longint cycle);
+    /*verilator no_inline_task*/
     while (lane_cycle < cycle) @(posedge ck_lane);
   endtask
 
@@ -890,8 +1053,32 @@ module rx_lane_allocator_tb;
     return floor_div(last_bit, 100);
   endfunction
 
+  // Pin cycles of the first bit of the earliest and the last bit of the latest marker at a stream index, over some lanes
+  function automatic longint markers_begin(logic [7:0] lanes, longint index);
+    longint first_bit;
+    longint bit_time;
+    first_bit = -1;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4 && lanes[l]; f++) begin
+        bit_time = symbol_bit_time(physical_symbol(index, f, tx_rotation[l], tx_skew[l][f]), tx_delay[l]);
+        if (first_bit < 0 || bit_time < first_bit) first_bit = bit_time;
+      end
+    end
+    return floor_div(first_bit, 100);
+  endfunction
+
+  function automatic longint markers_end(logic [7:0] lanes, longint index);
+    longint last_cycle;
+    last_cycle = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lanes[l] && marker_end_cycle(l, index) > last_cycle) last_cycle = marker_end_cycle(l, index);
+    end
+    return last_cycle;
+  endfunction
+
   // Pull pma_signal_ok of some lanes low in exactly one lane cycle, with the data left running
   task automatic pulse_signal(logic [7:0] lanes, longint cycle);
+    /*verilator no_inline_task*/
     if (lane_cycle >= cycle - 1) fail($sformatf("stimulus: pulse for cycle %0d requested in cycle %0d", cycle, lane_cycle));
     while (lane_cycle < cycle - 1) @(posedge ck_lane);
     for (int l = 0; l < LANES; l++) signal_drop[l] = lanes[l];
@@ -899,8 +1086,24 @@ module rx_lane_allocator_tb;
     for (int l = 0; l < LANES; l++) signal_drop[l] = 1'b0;
   endtask
 
+  // LANE_NUMBER of each lane as last seen with all its contexts locked
+  logic [31:0] locked_numbers [8];
+
+  // Expect LANE_NUMBER of a lane to keep the numbers of the last lock while some of its contexts are out of lock.
+  // LOCKED is read afterwards, and those contexts must not have locked again by then.
+  task automatic expect_numbers_kept(int lane, logic [3:0] slots, string what);
+    /*verilator no_inline_task*/
+    logic [31:0] numbers;
+    logic [31:0] locked;
+    read_value(ADDR_LANE_NUMBER + 16'(4 * lane), numbers);
+    read_value(ADDR_LOCKED, locked);
+    if ((locked[4*lane +: 4] & slots) != 0) fail($sformatf("stimulus: %s read after lane %0d locked again (LOCKED %h)", what, lane, locked));
+    else if (numbers != locked_numbers[lane]) fail($sformatf("%s: LANE_NUMBER[%0d] %h, the last lock gave %h", what, lane, numbers, locked_numbers[lane]));
+  endtask
+
   // Check lock, lane numbers and applied deskew of an aligned port, and return the common grid phase or -1
   task automatic check_port_registers(int first, output int grid);
+    /*verilator no_inline_task*/
     int          size;
     logic [31:0] locked;
     logic [31:0] numbers;
@@ -922,6 +1125,7 @@ module rx_lane_allocator_tb;
       read_value(ADDR_DESKEW + 16'(4 * l), deskew);
       if (numbers[31:20] != 0 || deskew[31:24] != 0) fail($sformatf("unlisted bits set in LANE_NUMBER or DESKEW of lane %0d", l));
       reported_rotation[l] = int'(deskew[7:6]);
+      locked_numbers[l] = numbers;
       for (int s = 0; s < 4; s++) begin
         if (int'(numbers[5*s +: 5]) != 4 * tx_group[l] + int'(floor_mod(s - reported_rotation[l], 4))) begin
           fail($sformatf("LANE_NUMBER[%0d] %h with rotation %0d does not hold lanes %0d to %0d in cyclic order",
@@ -968,6 +1172,7 @@ module rx_lane_allocator_tb;
 
   // Read the counters of every lane
   task automatic read_counters(output int drops, output int bad [8], output int losses [8]);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     read_value(ADDR_CANDIDATE_DROPS, value);
     drops = int'(value[15:0]);
@@ -982,6 +1187,7 @@ module rx_lane_allocator_tb;
 
   // Expect every counter to be zero
   task automatic expect_clean_counters(string phase);
+    /*verilator no_inline_task*/
     int drops;
     int bad [8];
     int losses [8];
@@ -995,6 +1201,7 @@ module rx_lane_allocator_tb;
 
   // Compare STATUS with the outputs
   task automatic check_status(string phase);
+    /*verilator no_inline_task*/
     logic [31:0] status;
     logic [31:0] expected;
     expected = {8'd0, pma_signal_ok, seen_link_fault, seen_link_up};
@@ -1004,25 +1211,15 @@ module rx_lane_allocator_tb;
 
   // Reset and release both pins
   task automatic start_run();
-    lane_rst_n = 1'b0;
-    aresetn = 1'b0;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
-    axi_awaddr = '0;
-    axi_awprot = '0;
-    axi_wdata = '0;
-    axi_wstrb = '0;
-    axi_araddr = '0;
-    axi_arprot = '0;
-    axi_bready = 1'b1;
-    axi_rready = 1'b1;
+    /*verilator no_inline_task*/
+    requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, bready: 1'b1, rready: 1'b1, default: '0};
+    -> pins_requested;
     wait_cycles(30);
     #(period_ns * 0.3);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
     wait_cycles(3);
     #(period_ns * 0.6);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     wait_cycles(24);
     judge = 1'b1;
     axi_judge = 1'b1;
@@ -1041,8 +1238,10 @@ module rx_lane_allocator_tb;
       drop_allowed[j] = 1'b0;
       valid_forbidden[j] = 1'b0;
       rise_not_before[j] = 0;
+      rise_deadline[j] = 0;
       old_stream_from[j] = -1;
       old_marker_allowance[j] = 0;
+      locked_numbers[j] = '0;
     end
   endfunction
 
@@ -1058,7 +1257,6 @@ module rx_lane_allocator_tb;
     throughput_bits = 0;
     throughput_halves = 0;
     latency_cycles = 0;
-    latency_first_bit_cycles = 0;
     latency_count = 0;
     last_half_edge = 0.0;
     seen_valid = '0;
@@ -1078,7 +1276,12 @@ module rx_lane_allocator_tb;
     write_accept_sample = 0;
     read_accept_sample = 0;
     aresetn_low_samples = 0;
+    aresetn_high_samples = 0;
     lane_low_samples = 0;
+    response_sample = 0;
+    raised_at_response = 1'b0;
+    lane_release_sample = 0;
+    axi_release_sample = 0;
     for (int l = 0; l < LANES; l++) begin
       tx_delay[l] = 0;
       tx_rotation[l] = l % 4;
@@ -1096,14 +1299,16 @@ module rx_lane_allocator_tb;
       port_next_index[l] = 0;
     end
     lane_domain_cleared();
+    long_wait = 1'b0;
     pma_data = '0;
     pma_signal_ok = '1;
-    lane_rst_n = 1'b0;
-    aresetn = 1'b0;
+    requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, default: '0};
+    -> pins_requested;
   endfunction
 
   // Sustained 1x800G workload with moderate skew
   task automatic run_workload();
+    /*verilator no_inline_task*/
     longint delays [8] = '{1200, 2, 2400, 3193, 560, 1801, 2950, 3340};
     int     rotations [8] = '{2, 0, 3, 1, 1, 3, 0, 2};
     int     grid;
@@ -1114,6 +1319,7 @@ module rx_lane_allocator_tb;
     configure_port(0, 8, 241);
     start_run();
     write_spacing(0, 241);
+    expect_rise_by(8'h01, lane_cycle + SPACING_NEW_CYCLES, 241, 9);
     write_map(32'h0, 4'hF);
     wait_all_valid(acquire_cycles(241));
     check_port_registers(0, grid);
@@ -1129,11 +1335,11 @@ module rx_lane_allocator_tb;
       if (throughput_bits != 800 * 2 * throughput_halves) fail($sformatf("%0d valid bits in %0d ck_lane cycles", throughput_bits, 2 * throughput_halves));
     end
     if (latency_count == 0) fail("no latency measured");
-    else $display("FIGURE latency_cycles %0d", latency_cycles);
   endtask
 
   // Breakout maps with a different spacing per port
   task automatic run_breakout();
+    /*verilator no_inline_task*/
     int         spacings [8] = '{163, 177, 171, 199, 222, 187, 240, 256};
     longint     delays [8] = '{400, 1201, 0, 842, 1500, 90, 1010, 310};
     logic [6:0] maps [4] = '{7'h01, 7'h07, 7'h7F, 7'h0B};
@@ -1200,6 +1406,7 @@ module rx_lane_allocator_tb;
 
   // Port moves while other ports run
   task automatic run_port_move();
+    /*verilator no_inline_task*/
     longint delays [8] = '{700, 21, 1403, 64, 980, 1200, 360, 1111};
     int     grid;
     for (int l = 0; l < LANES; l++) begin
@@ -1239,25 +1446,43 @@ module rx_lane_allocator_tb;
     configure_port(4, 1, 233);
     configure_port(5, 1, 191);
     configure_port(6, 2, 211);
+    expect_rise_by(8'h70, lane_cycle, 233, 0);
     wait_all_valid(acquire_cycles(233));
     for (int first = 4; first < LANES; first++) begin
       if (port_first(expected_map, first) == first) check_port_registers(first, grid);
     end
     wait_cycles(200);
 
-    // Move them back while lanes 0 to 3 run
-    $display("[%0.3f ns] move lanes 4 to 7 back", $realtime);
+    // Move them back while lanes 0 to 3 run, and pulse aresetn during the move. The AXI reset leaves the move and the
+    // alignment going, and the port comes up within its bound.
+    $display("[%0.3f ns] move lanes 4 to 7 back, with aresetn pulsed during the move", $realtime);
     write_map(32'h0B, 4'hF);
+    @(negedge aclk);
+    drive_axi_reset(1'b0);
+    repeat (4) @(negedge aclk);
+    drive_axi_reset(1'b1);
     wait_moves_done();
     configure_port(4, 4, 233);
+    expect_rise_by(8'h10, lane_cycle, 233, 0);
     wait_all_valid(acquire_cycles(233));
     check_port_registers(4, grid);
+    read_expect(ADDR_MAP, 32'h0B, "MAP after aresetn during a move");
+    read_expect(ADDR_SPACING + 16'd16, 32'd233, "SPACING[4] after aresetn during a move");
 
-    // Join lanes 0 and 1 while 2-3 and 4-7 run
+    // Join lanes 0 and 1 while 2-3 and 4-7 run. Lane 1 keeps the numbers of its last lock, as port 1, while its contexts
+    // take markers of the new port in hunt and verify.
     $display("[%0.3f ns] join lanes 0 and 1", $realtime);
     write_map(32'h03, 4'hF);
     wait_moves_done();
     configure_port(0, 2, 173);
+    expect_rise_by(8'h01, lane_cycle, 173, 0);
+    begin
+      longint period;
+      period = floor_div(index_at_cycle(1, 0, lane_cycle + 4), 173) + 1;
+      wait_until_cycle(markers_end(8'h02, period * 173) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h02, (period + 2) * 173)) fail("stimulus: LANE_NUMBER[1] checked too late");
+      expect_numbers_kept(1, 4'hF, "LANE_NUMBER[1] after a move, before the lane locks again");
+    end
     wait_all_valid(acquire_cycles(173));
     check_port_registers(0, grid);
     wait_cycles(300);
@@ -1282,22 +1507,23 @@ module rx_lane_allocator_tb;
 
   // Pulse aresetn while an access is outstanding
   task automatic aresetn_during(bit write_access, logic [15:0] address, logic [31:0] data);
+    /*verilator no_inline_task*/
     int responses;
     responses = write_access ? write_responses : read_responses;
     if (write_access) axi_issue_write(address, data, 4'hF);
     else axi_issue_read(address);
     if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before aresetn could interrupt it");
     #(0.2);
-    aresetn = 1'b0;
-    axi_awvalid = 1'b0;
-    axi_wvalid = 1'b0;
-    axi_arvalid = 1'b0;
+    drive_axi_reset(1'b0);
+    withdraw_write();
+    withdraw_read();
     repeat (10) @(negedge aclk);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
   endtask
 
   // Pulse lane_rst_n while an access is outstanding
   task automatic lane_reset_during(bit write_access, logic [15:0] address);
+    /*verilator no_inline_task*/
     int         responses;
     logic [1:0] response;
     logic [31:0] data;
@@ -1307,18 +1533,19 @@ module rx_lane_allocator_tb;
     else axi_issue_read(address);
     #(0.2);
     if ((write_access ? write_responses : read_responses) != responses) fail("the access answered before lane_rst_n could interrupt it");
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     if (write_access) axi_wait_write(responses, response);
     else axi_wait_read(responses, response, data);
     if (response != RESP_SLVERR) fail($sformatf("access accepted before lane_rst_n returned %0d, expected SLVERR", response));
     wait_cycles(40);
     #(period_ns * 0.45);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
   endtask
 
   // Resets alone in mid-traffic
   task automatic run_resets();
+    /*verilator no_inline_task*/
     longint     delays [8] = '{13, 402, 91, 1002, 530, 3, 122, 700};
     logic [1:0] response;
     logic [31:0] data;
@@ -1360,6 +1587,7 @@ module rx_lane_allocator_tb;
     accesses = write_responses + read_responses;
     axi_read(ADDR_MAP, response, data);
     if (response != RESP_OKAY || data != 32'h01) fail($sformatf("first read after aresetn: response %0d MAP %h", response, data));
+    check_accept_after(1'b0, read_accept_sample, "first read after aresetn");
     read_value(ADDR_SCRATCH, data);
     if (data != 32'h1234_5678 && data != 32'hCAFE_0001) fail($sformatf("SCRATCH %h after a discarded write", data));
     read_expect(ADDR_SPACING, 32'd163, "SPACING[0] after aresetn");
@@ -1371,6 +1599,7 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] aresetn during a read after %0d accesses", $realtime, write_responses + read_responses - accesses);
     aresetn_during(1'b0, ADDR_MAP, 32'd0);
     write_expect(ADDR_SCRATCH, 32'h0BAD_F00D, 4'hF, RESP_OKAY, "SCRATCH, first write after aresetn");
+    check_accept_after(1'b0, write_accept_sample, "first write after aresetn");
     read_expect(ADDR_SCRATCH, 32'h0BAD_F00D, "SCRATCH");
     read_expect(ADDR_MAP, 32'h01, "MAP after aresetn");
     read_expect(ADDR_BAD_MARKERS + 16'd8, 32'd1, "BAD_MARKERS[2] after aresetn");
@@ -1380,9 +1609,12 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] lane_rst_n during a write", $realtime);
     lane_reset_during(1'b1, ADDR_SCRATCH);
     write_expect(ADDR_SPACING, 32'd163, 4'hF, RESP_OKAY, "SPACING[0], first write after lane_rst_n");
+    check_accept_after(1'b1, write_accept_sample, "first write after lane_rst_n");
     model_spacing[0] = 163;
     wait_cycles(12);
     judge = 1'b1;
+    expect_numbers_kept(0, 4'hF, "LANE_NUMBER[0] after lane_rst_n");
+    expect_numbers_kept(7, 4'hF, "LANE_NUMBER[7] after lane_rst_n");
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
     read_expect(ADDR_SCRATCH, 32'd0, "SCRATCH after lane_rst_n");
     read_expect(ADDR_SPACING + 16'd16, RESET_SPACING, "SPACING[4] after lane_rst_n");
@@ -1404,9 +1636,9 @@ module rx_lane_allocator_tb;
       axi_issue_read(ADDR_ID);
       #(0.2);
       if (read_responses != responses) fail("the read answered before lane_rst_n could interrupt it");
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       axi_wait_read(responses, response, data);
-      if (response != RESP_SLVERR) fail($sformatf("read accepted before lane_rst_n returned %0d, expected SLVERR", response));
+      if (response != RESP_SLVERR || data != 0) fail($sformatf("read accepted before lane_rst_n returned %0d with data %h, expected SLVERR and 0", response, data));
       repeat (10) @(negedge aclk);
       responses = read_responses;
       accepted = read_accepts;
@@ -1416,10 +1648,48 @@ module rx_lane_allocator_tb;
       wait_cycles(50);
       if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
       #(period_ns * 0.45);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("read held through lane_rst_n: response %0d data %h", response, data));
+      check_accept_after(1'b1, read_accept_sample, "read held through lane_rst_n");
+    end
+
+    // Raise a write as lane_rst_n falls, at a falling aclk edge. A write accepted one aclk cycle or more after the fall
+    // is held through the reset, performed after it and answered OKAY. One accepted at the first rising edge may end
+    // either way.
+    $display("[%0.3f ns] write raised as lane_rst_n falls", $realtime);
+    begin
+      int          responses;
+      int          fall_sample;
+      int          taken_after;
+      real         released;
+      logic [31:0] data;
+      wait_cycles(12);
+      @(negedge aclk);
+      drive_lane_reset(1'b0);
+      fall_sample = axi_samples;
+      responses = write_responses;
+      fork
+        axi_offer_write(ADDR_SCRATCH, 32'h4E1D_0001, 4'hF);
+      join_none
+      wait_cycles(40);
+      #(period_ns * 0.45);
+      drive_lane_reset(1'b1);
+      lane_domain_cleared();
+      released = $realtime;
+      axi_wait_write(responses, response);
+      taken_after = write_accept_sample - fall_sample;
+      $display("[%0.3f ns] write raised as lane_rst_n fell: accepted at rising aclk edge %0d after the fall, answered %0d",
+               $realtime, taken_after, response);
+      read_value(ADDR_SCRATCH, data);
+      if (taken_after >= 2) begin
+        if (response != RESP_OKAY || last_response_time < released) fail($sformatf("write held through lane_rst_n answered %0d before the release", response));
+        if (data != 32'h4E1D_0001) fail($sformatf("SCRATCH %h after a write held through lane_rst_n", data));
+      end
+      else if (data != 32'h4E1D_0001 && data != 32'd0) begin
+        fail($sformatf("SCRATCH %h after a write accepted as lane_rst_n fell", data));
+      end
     end
     wait_cycles(12);
     judge = 1'b1;
@@ -1438,12 +1708,12 @@ module rx_lane_allocator_tb;
       int responses;
       int accepted;
       judge = 1'b0;
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       wait_cycles(20);
       @(negedge aclk);
-      aresetn = 1'b0;
+      drive_axi_reset(1'b0);
       repeat (8) @(negedge aclk);
-      aresetn = 1'b1;
+      drive_axi_reset(1'b1);
       responses = read_responses;
       accepted = read_accepts;
       fork
@@ -1452,26 +1722,28 @@ module rx_lane_allocator_tb;
       wait_cycles(60);
       if (read_accepts != accepted) fail("read accepted while lane_rst_n is low");
       #(period_ns * 0.45);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       axi_wait_read(responses, response, data);
       if (response != RESP_OKAY || data != ID_VALUE) fail($sformatf("first read after overlapping resets: response %0d data %h", response, data));
+      check_accept_after(1'b1, read_accept_sample, "first read after overlapping resets");
     end
 
     // Pulse lane_rst_n inside aresetn, with a write in the first aclk cycle after aresetn rises
     $display("[%0.3f ns] lane_rst_n inside aresetn", $realtime);
     @(negedge aclk);
-    aresetn = 1'b0;
+    drive_axi_reset(1'b0);
     wait_cycles(10);
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     wait_cycles(20);
     #(period_ns * 0.45);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
     wait_cycles(30);
     @(negedge aclk);
-    aresetn = 1'b1;
+    drive_axi_reset(1'b1);
     write_expect(ADDR_SCRATCH, 32'h600D_CAFE, 4'hF, RESP_OKAY, "SCRATCH, first write after overlapping resets");
+    check_accept_after(1'b0, write_accept_sample, "first write after overlapping resets");
     read_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH");
     read_expect(ADDR_MAP, 32'd0, "MAP after lane_rst_n");
     wait_cycles(12);
@@ -1491,10 +1763,31 @@ module rx_lane_allocator_tb;
     wait_cycles(100);
   endtask
 
-  // Pulse one reset pin briefly and expect a write raised in the first aclk cycle after the release to be served.
-  // Every pulse spans a rising aclk edge: the interface gives no shortest pulse, and one between two edges
-  // reaches the slave only after the pin has risen, so it can take the write and then drop it.
+  // Check the aclk cycles from a reset pin's rise to an accept, and keep the range seen for each pin
+  int accept_delay_least [2] = '{1000, 1000};
+  int accept_delay_most [2] = '{0, 0};
+
+  function automatic void check_accept_after(bit lane_pin, int accept_sample, string what);
+    int pin;
+    int delay;
+    int limit;
+    pin = lane_pin ? 0 : 1;
+    delay = accept_sample - (lane_pin ? lane_release_sample : axi_release_sample);
+    limit = lane_pin ? LANE_RESET_ACCEPT_CYCLES : AXI_RESET_ACCEPT_CYCLES;
+    if (delay < accept_delay_least[pin]) accept_delay_least[pin] = delay;
+    if (delay > accept_delay_most[pin]) accept_delay_most[pin] = delay;
+    if (delay > limit) fail($sformatf("%s accepted %0d aclk cycles after the reset pin rose, at most %0d allowed", what, delay, limit));
+  endfunction
+
+  function automatic void report_accept_delays();
+    if (accept_delay_most[0] > 0) $display("accepts after lane_rst_n rose: %0d to %0d aclk cycles", accept_delay_least[0], accept_delay_most[0]);
+    if (accept_delay_most[1] > 0) $display("accepts after aresetn rose: %0d to %0d aclk cycles", accept_delay_least[1], accept_delay_most[1]);
+  endfunction
+
+  // Pulse one reset pin for one to two aclk cycles at several aclk phases, and expect a write raised as it rises to be
+  // served. Every pulse spans a rising aclk edge, as AXI requires of aresetn.
   task automatic short_reset_pulses(bit lane_pin, logic [31:0] tag);
+    /*verilator no_inline_task*/
     int          responses;
     logic [1:0]  response;
     logic [31:0] value;
@@ -1502,46 +1795,47 @@ module rx_lane_allocator_tb;
       value = tag + 32'(p);
       @(posedge aclk);
       #(ACLK_PERIOD_NS * (p % 5) / 5.0 + 0.05);
-      if (lane_pin) lane_rst_n = 1'b0;
-      else aresetn = 1'b0;
+      if (lane_pin) drive_lane_reset(1'b0);
+      else drive_axi_reset(1'b0);
       #(ACLK_PERIOD_NS * (1.0 + 0.2 * (p / 5)));
       if (lane_pin) begin
-        lane_rst_n = 1'b1;
+        drive_lane_reset(1'b1);
         lane_domain_cleared();
       end
       else begin
-        aresetn = 1'b1;
+        drive_axi_reset(1'b1);
       end
       responses = write_responses;
       axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      if (lane_pin) check_accept_after(1'b1, write_accept_sample, "write raised as lane_rst_n rose");
       axi_wait_write(responses, response);
       if (response != RESP_OKAY) fail($sformatf("write raised as %s rose returned %0d", lane_pin ? "lane_rst_n" : "aresetn", response));
       read_expect(ADDR_SCRATCH, value, lane_pin ? "SCRATCH written as lane_rst_n rose" : "SCRATCH written as aresetn rose");
     end
   endtask
 
-  // Pulse lane_rst_n for a fraction of an aclk cycle, clear of the rising aclk edges, and raise a write after the next
-  // rising edge. The pulse can reach the AXI side as two short reset episodes, and the slave must not take the write
-  // between them, because the ck_half side has not yet been through its own reset. Every pulse starts in the high half
-  // of fec_ck_half, because one in the low half can leave the slave taking no access at all until the next reset.
+  // Pulse lane_rst_n for 0.15 ns, clear of the rising aclk edges, in both halves of fec_ck_half, and raise a write after
+  // the next rising aclk edge. The pulse must give every domain one reset episode, and the slave must serve the write.
   task automatic lane_reset_glitches(logic [31:0] tag);
+    /*verilator no_inline_task*/
     int          responses;
     logic [1:0]  response;
     logic [31:0] value;
     real         delay;
     for (int p = 0; p < 8; p++) begin
       value = tag + 32'(p);
-      delay = (p % 2 == 0) ? 0.2 : 0.45;
+      delay = 0.2 + 0.25 * (p % 2) + 0.9 * ((p / 2) % 2);
       @(posedge fec_ck_half);
       #(delay);
-      lane_rst_n = 1'b0;
+      drive_lane_reset(1'b0);
       #(0.15);
-      lane_rst_n = 1'b1;
+      drive_lane_reset(1'b1);
       lane_domain_cleared();
       @(posedge aclk);
       @(negedge aclk);
       responses = write_responses;
       axi_offer_write(ADDR_SCRATCH, value, 4'hF);
+      check_accept_after(1'b1, write_accept_sample, "write raised after a short lane_rst_n pulse");
       axi_wait_write(responses, response);
       if (response != RESP_OKAY) fail($sformatf("write raised after a lane_rst_n pulse %0.2f ns after fec_ck_half rose returned %0d", delay, response));
       read_expect(ADDR_SCRATCH, value, "SCRATCH written after a short lane_rst_n pulse");
@@ -1557,6 +1851,7 @@ module rx_lane_allocator_tb;
   // A slave that never takes the access is then reported by its case, and the valids stay up until the next reset.
   task automatic bounded_access(bit write_access, logic [15:0] address, logic [31:0] value, output int taken_after,
                                 output bit answered, output logic [1:0] response, output logic [31:0] data);
+    /*verilator no_inline_task*/
     int accepts;
     int responses;
     int waited;
@@ -1570,17 +1865,10 @@ module rx_lane_allocator_tb;
     // Raise the valids
     @(negedge aclk);
     if (write_access) begin
-      axi_awaddr = address;
-      axi_awprot = 3'(address[4:2]);
-      axi_wdata = value;
-      axi_wstrb = 4'hF;
-      axi_awvalid = 1'b1;
-      axi_wvalid = 1'b1;
+      offer_write(address, value, 4'hF);
     end
     else begin
-      axi_araddr = address;
-      axi_arprot = 3'(address[4:2]);
-      axi_arvalid = 1'b1;
+      offer_read(address);
     end
 
     // Wait for the accept
@@ -1594,9 +1882,8 @@ module rx_lane_allocator_tb;
     if ((write_access ? write_accepts : read_accepts) != accepts) begin
       taken_after = waited;
       @(negedge aclk);
-      axi_awvalid = 1'b0;
-      axi_wvalid = 1'b0;
-      axi_arvalid = 1'b0;
+      withdraw_write();
+      withdraw_read();
       waited = 0;
       while ((write_access ? write_responses : read_responses) == responses && waited < GLITCH_ACCESS_LIMIT) begin
         @(axi_sampled);
@@ -1609,8 +1896,10 @@ module rx_lane_allocator_tb;
   endtask
 
   // Sweep a short lane_rst_n pulse over one aclk cycle at both ck_half phases, with a full reset before every case,
-  // and expect a write to SCRATCH once the lane domains are out of reset to be taken, answered OKAY and read back
+  // and expect a write to SCRATCH raised after the pulse to be taken within the interface's bound, answered OKAY and
+  // read back
   task automatic run_reset_glitch();
+    /*verilator no_inline_task*/
     real         half_delay [2];
     real         separation;
     real         delay;
@@ -1623,15 +1912,18 @@ module rx_lane_allocator_tb;
     logic [1:0]  response;
     logic [31:0] data;
     int          errors_before;
-    int          cases;
-    int          failed_cases;
+    int          cases [2];
+    int          failed_cases [2];
     string       failed_offsets [2];
     string       outcome;
 
-    cases = 0;
-    failed_cases = 0;
-    failed_offsets[0] = "";
-    failed_offsets[1] = "";
+    // Count in arrays. Verilator 5.046 replaces a scalar that is counted inside a timed inner loop by its value before
+    // the loops when it is read after them, which printed 0 of 0 cases here.
+    for (int phase = 0; phase < 2; phase++) begin
+      cases[phase] = 0;
+      failed_cases[phase] = 0;
+      failed_offsets[phase] = "";
+    end
     for (int phase = 0; phase < 2; phase++) begin
       for (int step = 0; step * GLITCH_STEP_NS < ACLK_PERIOD_NS; step++) begin
         offset = step * GLITCH_STEP_NS;
@@ -1661,16 +1953,14 @@ module rx_lane_allocator_tb;
         #(offset);
         if (fec_ck_half) half_level = "high";
         else half_level = "low";
-        lane_rst_n = 1'b0;
+        drive_lane_reset(1'b0);
         #(GLITCH_WIDTH_NS);
-        lane_rst_n = 1'b1;
+        drive_lane_reset(1'b1);
         lane_domain_cleared();
 
-        // Let the lane domains and the slave's copy of the lane reset leave reset
-        wait_cycles(40);
-
-        // Write SCRATCH and read it back
+        // Write SCRATCH at once and read it back
         bounded_access(1'b1, ADDR_SCRATCH, value, taken_after, answered, response, data);
+        if (taken_after >= 0) check_accept_after(1'b1, write_accept_sample, "write after a short lane_rst_n pulse");
         if (taken_after < 0) begin
           outcome = $sformatf("write not taken within %0d aclk cycles", GLITCH_ACCESS_LIMIT);
         end
@@ -1694,9 +1984,9 @@ module rx_lane_allocator_tb;
         end
 
         // Report the case
-        cases++;
+        cases[phase]++;
         if (errors != errors_before) begin
-          failed_cases++;
+          failed_cases[phase]++;
           failed_offsets[phase] = {failed_offsets[phase], $sformatf(" %0.2f", offset)};
         end
         $display("[%0.3f ns] reset_glitch: ck_half %0.3f ns after aclk, pulse %0.2f ns after aclk in the %s half of ck_half: %s",
@@ -1712,7 +2002,7 @@ module rx_lane_allocator_tb;
     end
 
     // Summarize the failing cases
-    $display("reset_glitch: %0d of %0d cases failed", failed_cases, cases);
+    $display("reset_glitch: %0d of %0d cases failed", failed_cases[0] + failed_cases[1], cases[0] + cases[1]);
     for (int phase = 0; phase < 2; phase++) begin
       if (failed_offsets[phase] != "") begin
         $display("reset_glitch: ck_half %0.3f ns after aclk, failing pulse offsets after aclk (ns):%s", half_delay[phase], failed_offsets[phase]);
@@ -1722,6 +2012,7 @@ module rx_lane_allocator_tb;
 
   // Skew up to 100 ns aligns, beyond 118.6 ns faults
   task automatic run_skew();
+    /*verilator no_inline_task*/
     longint delays [8] = '{0, 3000, 10620, 5000, 7770, 1230, 9990, 4440};
     int     grid;
     for (int l = 0; l < LANES; l++) begin
@@ -1736,6 +2027,100 @@ module rx_lane_allocator_tb;
     check_port_registers(0, grid);
     wait_cycles(600);
     expect_clean_counters("skew 99.95 ns");
+
+    // Double SPACING[0] between two markers and restore it two markers later, with the transmitter unchanged. A context
+    // expects its next marker one old spacing after its last, and each later one the spacing in force when it handled
+    // the marker before, so every context counts the marker between as its only bad marker and the port stays up.
+    $display("[%0.3f ns] SPACING[0] doubled for two marker periods", $realtime);
+    begin
+      int     drops;
+      int     bad [8];
+      int     losses [8];
+      int     drops_after;
+      int     bad_after [8];
+      int     losses_after [8];
+      longint period;
+      longint change_index;
+      longint release_cycle;
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), 701) + 1;
+      wait_until_cycle(markers_end(8'hFF, period * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 2 * 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, (period + 1) * 701)) fail("stimulus: SPACING[0] doubled too late");
+      wait_until_cycle(markers_end(8'hFF, (period + 2) * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, (period + 3) * 701)) fail("stimulus: SPACING[0] restored too late");
+      wait_until_cycle(markers_end(8'hFF, (period + 5) * 701) + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      if (drops_after != drops) fail($sformatf("SPACING doubled: CANDIDATE_DROPS rose by %0d", drops_after - drops));
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] - bad[l] != 4 || losses_after[l] != losses[l]) begin
+          fail($sformatf("SPACING doubled for two periods: lane %0d counted %0d bad markers and %0d lock losses, expected 4 and 0",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l]));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after SPACING was doubled for two periods");
+
+      // Change the spacing to 750 together with the transmitter, whose markers stand 750 apart from the one after the
+      // write on. The write falls between two markers as above, so no context counts a bad marker and the port keeps
+      // delivering. Lane 5 then drops its signal, and the port aligns again from the marker times of lane 5, taken at
+      // the new spacing, and of the other lanes, which must follow every marker in lock.
+      $display("[%0.3f ns] spacing changed to 750 with the transmitter", $realtime);
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), 701) + 1;
+      change_index = (period + 1) * 701;
+      add_spacing_change(port_key(0, 8), change_index, 750);
+      wait_until_cycle(markers_end(8'hFF, period * 701) + SPACING_OLD_CYCLES + 1);
+      write_spacing(0, 750);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, change_index)) fail("stimulus: SPACING[0] changed too late");
+      wait_until_cycle(markers_end(8'hFF, change_index + 3 * 750) + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] != bad[l] || losses_after[l] != losses[l] || drops_after != drops) begin
+          fail($sformatf("spacing changed with the transmitter: lane %0d counted %0d bad markers, %0d lock losses and %0d drops",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l], drops_after - drops));
+        end
+      end
+      $display("[%0.3f ns] lane 5 drops its signal at spacing 750", $realtime);
+      drop_allowed[0] = 1'b1;
+      tx_signal[5] = 1'b0;
+      wait_cycles(24);
+      tx_signal[5] = 1'b1;
+      expect_rise_by(8'h01, lane_cycle + 2, 750, 0);
+      wait_port_valid(0, acquire_cycles(750));
+      check_port_registers(0, grid);
+
+      // Change back to 701 in the same way, with lane 5 in verify. The lane drops its signal after one marker and takes
+      // the next in hunt. The write falls between that marker and the next, which the lane must still expect one old
+      // spacing later, and the marker after that, 701 later, locks it with no bad marker.
+      $display("[%0.3f ns] spacing changed back to 701 with the transmitter, lane 5 in verify", $realtime);
+      period = floor_div(source_index() - change_index, 750) + 2;
+      wait_until_cycle(markers_end(8'h20, change_index + (period - 1) * 750) + 8);
+      drop_allowed[0] = 1'b1;
+      tx_signal[5] = 1'b0;
+      wait_cycles(24);
+      tx_signal[5] = 1'b1;
+      release_cycle = lane_cycle + 2;
+      if (release_cycle + 8 > markers_begin(8'h20, change_index + period * 750)) fail("stimulus: lane 5 released too late");
+      add_spacing_change(port_key(0, 8), change_index + (period + 1) * 750, 701);
+      wait_until_cycle(markers_end(8'hFF, change_index + period * 750) + SPACING_OLD_CYCLES + 1);
+      change_index = change_index + (period + 1) * 750;
+      write_spacing(0, 701);
+      if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, change_index)) fail("stimulus: SPACING[0] changed back too late");
+      expect_rise_by(8'h01, release_cycle, 750, 0);
+      expect_locked_by(8'hFF, release_cycle + lock_bound(750, 0), "LOCKED after lane 5 verified across the write");
+      wait_port_valid(0, acquire_cycles(701));
+      check_port_registers(0, grid);
+      wait_until_cycle(markers_end(8'hFF, change_index + 3 * 701) + 100);
+      read_counters(drops, bad, losses);
+      for (int l = 0; l < LANES; l++) begin
+        if (bad[l] != bad_after[l] || losses[l] != losses_after[l] || drops != drops_after) begin
+          fail($sformatf("spacing changed back with the transmitter: lane %0d counted %0d bad markers, %0d lock losses and %0d drops",
+                         l, bad[l] - bad_after[l], losses[l] - losses_after[l], drops - drops_after));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after the spacing changes");
+    end
 
     // Move lane 2 to 123 ns
     $display("[%0.3f ns] lane 2 skew to 123 ns", $realtime);
@@ -1769,6 +2154,7 @@ module rx_lane_allocator_tb;
 
   // Every bit offset, every marker position, marker errors, signal loss and duplicate lane numbers
   task automatic run_robustness();
+    /*verilator no_inline_task*/
     longint steps [8] = '{12, 150, 47, 88, 5, 130, 66, 101};
     int     rotations [8] = '{3, 2, 1, 0, 0, 1, 2, 3};
     int     spacing;
@@ -1818,6 +2204,7 @@ module rx_lane_allocator_tb;
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
     write_expect(ADDR_BAD_MARKERS, 32'd0, 4'hF, RESP_OKAY, "BAD_MARKERS[0] clear");
     write_expect(ADDR_CANDIDATE_DROPS, 32'd0, 4'hF, RESP_OKAY, "CANDIDATE_DROPS clear");
+    read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after counter clears");
 
     // Keep one context of lane 6 locked while the other three miss their markers: the lane must not step its offset
     $display("[%0.3f ns] lane 6 keeps only the context in slot 0", $realtime);
@@ -1861,6 +2248,15 @@ module rx_lane_allocator_tb;
     period = floor_div(source_index(), spacing) + 2;
     add_corruption(key, 9, period * spacing, (period + 3) * spacing + 4);
     drop_allowed[0] = 1'b1;
+
+    // Expect the context of FEC lane 9 to keep its number out of lock, before it can lock again two markers later
+    begin
+      logic [3:0] slot;
+      for (int s = 0; s < 4; s++) slot[s] = (locked_numbers[2][5*s +: 5] == 5'd9);
+      wait_until_cycle(markers_end(8'h04, (period + 4) * spacing) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h04, (period + 6) * spacing)) fail("stimulus: LANE_NUMBER[2] checked too late");
+      expect_numbers_kept(2, slot, "LANE_NUMBER[2] after FEC lane 9 lost lock through missed markers");
+    end
     wait_pin_index((period + 4) * spacing + 300);
     read_counters(drops, bad, losses);
     if (bad[2] != 4 || losses[2] != 1) fail($sformatf("after four missed markers: BAD_MARKERS[2] %0d LOCK_LOSSES[2] %0d", bad[2], losses[2]));
@@ -1884,6 +2280,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     tx_signal[0] = 1'b1;
     tx_signal[1] = 1'b1;
+    expect_rise_by(8'h01, lane_cycle + 2, spacing, 9);
     wait_port_valid(0, acquire_cycles(spacing));
     check_port_registers(0, grid);
     read_counters(drops, bad, losses);
@@ -1900,6 +2297,15 @@ module rx_lane_allocator_tb;
     tx_group[3] = 2;
     tx_change_cycle = lane_cycle;
     tx_signal[3] = 1'b1;
+
+    // Expect LANE_NUMBER[3] to keep lanes 12 to 15 while its contexts take markers of lanes 8 to 11 in hunt and verify
+    begin
+      longint first_period;
+      first_period = floor_div(index_at_cycle(3, 0, lane_cycle + 4), spacing) + 1;
+      wait_until_cycle(markers_end(8'h08, first_period * spacing) + 40);
+      if (lane_cycle + 60 > markers_begin(8'h08, (first_period + 2) * spacing)) fail("stimulus: LANE_NUMBER[3] checked too late");
+      expect_numbers_kept(3, 4'hF, "LANE_NUMBER[3] while lane 3 takes markers of lanes 8 to 11");
+    end
     wait_port_fault(0, acquire_cycles(spacing));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED with duplicate lane numbers");
     begin
@@ -1910,6 +2316,7 @@ module rx_lane_allocator_tb;
       for (int s = 0; s < 4; s++) begin
         if (int'(numbers[5*s +: 5]) != 8 + int'(floor_mod(s - int'(deskew[7:6]), 4))) fail($sformatf("LANE_NUMBER[3] %h with duplicates", numbers));
       end
+      locked_numbers[3] = numbers;
     end
     check_status("duplicate lane numbers");
     tx_signal[3] = 1'b0;
@@ -1919,6 +2326,7 @@ module rx_lane_allocator_tb;
     tx_change_cycle = lane_cycle;
     valid_forbidden[0] = 1'b0;
     tx_signal[3] = 1'b1;
+    expect_rise_by(8'h01, lane_cycle + 2, spacing, 0);
     wait_port_valid(0, acquire_cycles(spacing));
     read_counters(drops, bad, losses);
     if (drops != 0 || bad[3] != 0 || losses[3] != 0) fail($sformatf("after duplicates: drops %0d BAD_MARKERS[3] %0d LOCK_LOSSES[3] %0d", drops, bad[3], losses[3]));
@@ -1986,6 +2394,7 @@ module rx_lane_allocator_tb;
 
   // All 32 markers in one cycle, back-to-back candidates and queue overflow
   task automatic run_markers();
+    /*verilator no_inline_task*/
     int     spacing;
     int     key;
     int     grid;
@@ -2036,6 +2445,53 @@ module rx_lane_allocator_tb;
     if (drops + bad[0] + bad[1] != 4) fail($sformatf("four extra markers gave %0d drops and %0d + %0d bad markers", drops, bad[0], bad[1]));
     for (int l = 0; l < LANES; l++) if (losses[l] != 0 || (l > 1 && bad[l] != 0)) fail($sformatf("extra markers: lane %0d BAD %0d LOSSES %0d", l, bad[l], losses[l]));
     read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers");
+
+    // Send an extra marker on every FEC lane two cycles after the true ones. One candidate a cycle enters the queue, so
+    // at least 29 slots still hold their true candidate and drop the extra one. Every extra marker is dropped or is a
+    // bad marker, and the drops are counted within 3 ck_half cycles of the candidates, well before the early read.
+    $display("[%0.3f ns] extra markers on every FEC lane two cycles after the true ones", $realtime);
+    begin
+      logic [31:0] early;
+      longint      extra_end;
+      int          bad_total;
+      int          late_offset;
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), spacing) + 2;
+      add_marker_run(key, 0, 31, period * spacing + 5, period * spacing + 9);
+      extra_end = 0;
+      for (int l = 0; l < LANES; l++) if (marker_end_cycle(l, period * spacing + 5) > extra_end) extra_end = marker_end_cycle(l, period * spacing + 5);
+      wait_until_cycle(extra_end + LATENCY_LIMIT + 2 * DROP_COUNT_HALVES);
+      read_value(ADDR_CANDIDATE_DROPS, early);
+      wait_pin_index((period + 2) * spacing + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      bad_total = 0;
+      for (int l = 0; l < LANES; l++) bad_total += bad_after[l] - bad[l];
+      $display("[%0.3f ns] 32 extra markers two cycles after the true ones: %0d dropped, %0d bad", $realtime, drops_after - drops, bad_total);
+      if (drops_after - drops < 32 - 3 || drops_after - drops + bad_total != 32) begin
+        fail($sformatf("32 extra markers two cycles after the true ones gave %0d drops and %0d bad markers", drops_after - drops, bad_total));
+      end
+      if (int'(early[15:0]) != drops_after) fail($sformatf("CANDIDATE_DROPS %0d soon after the extra markers, %0d later", early, drops_after));
+      for (int l = 0; l < LANES; l++) if (losses_after[l] != losses[l]) fail($sformatf("extra markers two cycles late: LOCK_LOSSES[%0d] rose", l));
+
+      // Send extra markers on lanes 0 to 3 only, 5 cycles past the pending limit after the true ones. Every true
+      // candidate has left its slot by then, so none of the 16 extra candidates is dropped and each context of lanes 0
+      // to 3 counts one bad marker.
+      late_offset = 5 * (PENDING_LIMIT_CYCLES + 5) / 2;
+      $display("[%0.3f ns] extra markers on lanes 0 to 3, %0d cycles after the true ones", $realtime, 2 * late_offset / 5);
+      read_counters(drops, bad, losses);
+      period = floor_div(source_index(), spacing) + 2;
+      add_marker_run(key, 0, 15, period * spacing + late_offset, period * spacing + late_offset + 4);
+      wait_pin_index((period + 1) * spacing + 100);
+      read_counters(drops_after, bad_after, losses_after);
+      if (drops_after != drops) fail($sformatf("extra markers past the pending limit: CANDIDATE_DROPS rose by %0d", drops_after - drops));
+      for (int l = 0; l < LANES; l++) begin
+        if (bad_after[l] - bad[l] != ((l < 4) ? 4 : 0) || losses_after[l] != losses[l]) begin
+          fail($sformatf("extra markers past the pending limit: lane %0d counted %0d bad markers and %0d lock losses, expected %0d and 0",
+                         l, bad_after[l] - bad[l], losses_after[l] - losses[l], (l < 4) ? 4 : 0));
+        end
+      end
+      read_expect(ADDR_LOCKED, 32'hFFFF_FFFF, "LOCKED after extra markers on lanes 0 to 3");
+    end
 
     // Miss four markers in a row on one FEC lane of every engine, each context in turn. The other seven contexts keep
     // their engine busy, so the sweep of a context can come before the grace has passed and only the next marker sees the miss.
@@ -2148,6 +2604,7 @@ module rx_lane_allocator_tb;
 
   // One symbol of FEC-lane skew beyond interleaving aligns, two fault
   task automatic run_fine_depth();
+    /*verilator no_inline_task*/
     int     spacings [4] = '{160, 173, 160, 187};
     int     grid;
     int     port_grid;
@@ -2228,6 +2685,7 @@ module rx_lane_allocator_tb;
 
   // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
   task automatic run_context_pipeline();
+    /*verilator no_inline_task*/
     int          spacing;
     int          key;
     int          grid;
@@ -2387,7 +2845,7 @@ module rx_lane_allocator_tb;
     // Put lane 3 back on the bit grid of the other lanes
     tx_delay[3] = tx_delay[3] - 1;
     tx_change_cycle = lane_cycle;
-    lane_rst_n = 1'b0;
+    drive_lane_reset(1'b0);
     wait_cycles(40);
     period = floor_div(source_index(), spacing) + 1;
     wait_until_cycle(marker_end_cycle(LANES - 1, period * spacing) + 40);
@@ -2407,7 +2865,7 @@ module rx_lane_allocator_tb;
 
     // Release just after the first marked pin cycle is driven, and read the counts before the next true marker
     #(period_ns * 0.5);
-    lane_rst_n = 1'b1;
+    drive_lane_reset(1'b1);
     lane_domain_cleared();
     wait_until_cycle(start + 120);
     for (int l = 0; l < LANES; l++) read_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'd0, "BAD_MARKERS after markers sent as lane_rst_n rose");
@@ -2416,6 +2874,7 @@ module rx_lane_allocator_tb;
 
   // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
   task automatic run_signal_pulse();
+    /*verilator no_inline_task*/
     int          spacing;
     int          grid;
     longint      period;
@@ -2425,7 +2884,7 @@ module rx_lane_allocator_tb;
     logic [31:0] pulsed_bits;
     logic [31:0] locked;
     logic [6:0]  new_map;
-    int          polls;
+    longint      response_cycle;
     spacing = 160;
     pulsed = 8'h99;
     for (int l = 0; l < LANES; l++) begin
@@ -2455,6 +2914,7 @@ module rx_lane_allocator_tb;
       for (int l = 0; l < LANES; l++) begin
         if (pulsed[l]) rise_not_before[l] = pulse_cycle + 2 * spacing * 2 / 5;
       end
+      expect_rise_by(pulsed, pulse_cycle + 3, spacing, 0);
       wait_cycles(8);
       read_value(ADDR_LOCKED, locked);
       if ((locked & pulsed_bits) != 0 || (locked | pulsed_bits) != 32'hFFFF_FFFF) begin
@@ -2479,20 +2939,18 @@ module rx_lane_allocator_tb;
       if (marker_end_cycle(0, period * spacing) - 12 + 2 * step <= lane_cycle) period++;
       wait_until_cycle(marker_end_cycle(0, period * spacing) - 12 + 2 * step);
       write_map({25'd0, new_map}, 4'hF);
+      response_cycle = lane_cycle;
       for (int l = 0; l < LANES; l++) rise_not_before[l] = lane_cycle + 2 * spacing * 2 / 5;
       wait_moves_done();
       for (int first = 0; first < LANES; first++) begin
         if (port_first(new_map, first) == first) configure_port(first, port_size(new_map, first), spacing);
       end
+      // Count from the later of the release and the change of the transmitted streams
+      if (lane_cycle > response_cycle + 4) response_cycle = lane_cycle - 4;
+      expect_rise_by((new_map == 7'h07) ? 8'h55 : 8'hFF, response_cycle + 4, spacing, 0);
       read_value(ADDR_LOCKED, locked);
       if (locked != 0) fail($sformatf("LOCKED %h after a map write that moved every lane", locked));
-      polls = 0;
-      do begin
-        wait_cycles(32);
-        read_value(ADDR_LOCKED, locked);
-        polls++;
-      end while (locked != 32'hFFFF_FFFF && polls < 40);
-      if (locked != 32'hFFFF_FFFF) fail($sformatf("LOCKED %h long after a map write", locked));
+      expect_locked_by(8'hFF, response_cycle + 4 + lock_bound(spacing, 0), "LOCKED after a map write that moved every lane");
     end
     wait_all_valid(acquire_cycles(spacing));
     for (int first = 0; first < LANES; first++) begin
@@ -2511,6 +2969,7 @@ module rx_lane_allocator_tb;
 
   // MAP 0x13 and back to 0x1B at several points of the move, while lanes 2 to 7 keep delivering
   task automatic run_map_bounce();
+    /*verilator no_inline_task*/
     longint      delays [8] = '{321, 1, 151, 51, 11, 91, 31, 61};
     int          spacing;
     int          grid;
@@ -2542,6 +3001,7 @@ module rx_lane_allocator_tb;
         configure_port(0, 2, spacing);
       end
       if (bounce == -1) begin
+        expect_rise_by(8'h01, lane_cycle, spacing, 0);
         wait_port_valid(0, acquire_cycles(spacing));
         check_port_registers(0, grid);
       end
@@ -2559,6 +3019,7 @@ module rx_lane_allocator_tb;
       wait_moves_done();
       configure_port(0, 1, spacing);
       configure_port(1, 1, spacing);
+      expect_rise_by(8'h03, lane_cycle, spacing, 0);
       wait_port_valid(0, acquire_cycles(spacing));
       wait_port_valid(1, acquire_cycles(spacing));
       check_port_registers(0, grid);
@@ -2569,10 +3030,97 @@ module rx_lane_allocator_tb;
     for (int l = 0; l < LANES; l++) if (losses[l] != 0) fail($sformatf("map bounce: LOCK_LOSSES[%0d] %0d", l, losses[l]));
     for (int l = 2; l < LANES; l++) if (bad[l] != 0) fail($sformatf("map bounce: BAD_MARKERS[%0d] %0d on an untouched lane", l, bad[l]));
     check_status("map bounce");
+
+    // Join lanes 0 and 1 again, and move lanes 2 and 3 between two 100G ports and one 200G port every few dozen cycles
+    // until the 200G port on lanes 0 and 1 is up. The writes do not move that port, so its evaluation goes on and it
+    // comes up within its bound, while the toggled lanes keep restarting.
+    $display("[%0.3f ns] lanes 2 and 3 moved to and fro while the port on lanes 0 and 1 aligns", $realtime);
+    begin
+      longint deadline;
+      int     toggles;
+      write_map(32'h13, 4'hF);
+      wait_moves_done();
+      configure_port(0, 2, spacing);
+      expect_rise_by(8'h01, lane_cycle, spacing, 0);
+      deadline = rise_deadline[0];
+      toggles = 0;
+      while (port_state[0] == PORT_IDLE && lane_cycle < deadline + 100) begin
+        write_map((toggles % 2 == 0) ? 32'h03 : 32'h13, 4'hF);
+        toggles++;
+        wait_cycles(20);
+      end
+      $display("[%0.3f ns] %0d map writes moved lanes 2 and 3 while the port on lanes 0 and 1 aligned", $realtime, toggles);
+      if (toggles < 4) fail($sformatf("stimulus: only %0d map writes during the alignment", toggles));
+      wait_port_valid(0, acquire_cycles(spacing));
+      check_port_registers(0, grid);
+      if (expected_map != 7'h13) write_map(32'h13, 4'hF);
+      wait_moves_done();
+      configure_port(2, 1, spacing);
+      configure_port(3, 1, spacing);
+      wait_all_valid(acquire_cycles(spacing));
+      check_port_registers(2, grid);
+      check_port_registers(3, grid);
+    end
+  endtask
+
+  // Marker times with bit 23 set, which the word time reaches about 3.36 million ck_lane cycles after the lane reset.
+  // A 1x800G port aligns shortly before bit 23 is set and delivers across it, then every lane drops its signal and the
+  // port aligns again from marker times that all have bit 23 set.
+  task automatic run_time_wrap();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{900, 41, 1730, 2260, 380, 1333, 2702, 615};
+    int     spacing;
+    int     grid;
+    longint release_cycle;
+    longint flip_cycle;
+    spacing = 160;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (3 * l + 1) % 4;
+      tx_signal[l] = 1'b0;
+    end
+    configure_port(0, 8, spacing);
+    start_run();
+    write_spacing(0, spacing);
+
+    // Count the word time from the release, 5 symbols every two ck_lane cycles
+    release_cycle = lane_cycle - 24;
+    flip_cycle = release_cycle + (longint'(1) << 23) * 2 / 5;
+    $display("[%0.3f ns] bit 23 of the word time is set near ck_lane cycle %0d", $realtime, flip_cycle);
+
+    // Wait with the lanes idle, mostly in one delay rather than a wake-up at every edge
+    long_wait = 1'b1;
+    #((flip_cycle - 12000 - lane_cycle) * period_ns - period_ns / 2.0);
+    wait_until_cycle(flip_cycle - 12000);
+    long_wait = 1'b0;
+
+    // Align before bit 23 is set and deliver across it
+    $display("[%0.3f ns] lanes carry their streams", $realtime);
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
+    tx_change_cycle = lane_cycle;
+    wait_all_valid(acquire_cycles(spacing));
+    check_port_registers(0, grid);
+    if (lane_cycle > flip_cycle - 1000) fail("stimulus: the port aligned after bit 23 of the word time was set");
+    wait_until_cycle(flip_cycle + 2000);
+
+    // Drop every lane and align again
+    $display("[%0.3f ns] every lane drops its signal after bit 23 is set", $realtime);
+    drop_allowed[0] = 1'b1;
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b0;
+    wait_cycles(24);
+    if (seen_valid[0]) fail("port still valid 24 cycles after pma_signal_ok fell");
+    for (int l = 0; l < LANES; l++) tx_signal[l] = 1'b1;
+    tx_change_cycle = lane_cycle;
+    wait_port_valid(0, acquire_cycles(spacing));
+    check_port_registers(0, grid);
+    wait_cycles(1000);
+    expect_clean_counters("after bit 23 of the word time");
+    check_status("time wrap");
   endtask
 
   // Register access types, reset values and responses
   task automatic run_registers();
+    /*verilator no_inline_task*/
     logic [15:0] address;
     logic [1:0]  response;
     logic [31:0] data;
@@ -2698,6 +3246,7 @@ module rx_lane_allocator_tb;
       "context_pipeline": run_context_pipeline();
       "signal_pulse": run_signal_pulse();
       "map_bounce": run_map_bounce();
+      "time_wrap": run_time_wrap();
       "reset_glitch": run_reset_glitch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -2706,19 +3255,24 @@ module rx_lane_allocator_tb;
 
   // Stop a run that hangs
   initial begin : watchdog
+    longint limit;
     wait (settings_done);
-    #(WATCHDOG_CYCLES * period_ns);
-    fail($sformatf("watchdog: run still going after %0d ck_lane cycles", WATCHDOG_CYCLES));
+    limit = (test_name == "time_wrap") ? TIME_WRAP_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    #(limit * period_ns);
+    fail($sformatf("watchdog: run still going after %0d ck_lane cycles", limit));
     finish_run();
   end
 
   // Print the verdict as the last line
   task automatic finish_run();
+    /*verilator no_inline_task*/
     for (int first = 0; first < LANES; first++) begin
       if (port_words[first] > 0 || port_rises[first] > 0) begin
         $display("port %0d: %0d words checked, valid rose %0d and fell %0d times", first, port_words[first], port_rises[first], port_falls[first]);
       end
     end
+    if (latency_count > 0) $display("FIGURE latency_cycles %0d", latency_cycles);
+    report_accept_delays();
     $display("%0d ck_lane cycles, %0d errors", lane_cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
