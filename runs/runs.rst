@@ -276,3 +276,43 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 1 router marker (the same as D2)
      - 122,548 cells, 51.3% outside the keep-out, SLVT 7.8%
      - ``D2-tree-nets-and-route-repair.rst``
+   * - A1
+     - 6098e14 to 7b94466 (scripts)
+     - analysis of D2's final and tree databases: insertion budget stage by stage, hold classes before and after the repair at the tree
+     - 
+     - 
+     - func FF before repair: 3,593 endpoints, -201.8
+     - 
+     - 
+     - D2's cells by kind: 20,397 hold buffers of 122,559
+     - ``A1-clock-budget-and-hold-classes.rst``
+   * - K1 to K4
+     - (scripts before b2354e7)
+     - clock-tree step alone on the D2 placement, SS on placement estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ck_lane latest arrival and skew: K1 (macro buffer one level up) 448.4 / 84.6 ps, K2 (beside the pin, fed one level up) 446.4 / 82.7, K3 (two levels up) 453.4 / 89.7, K4 (macro branches after the root delay, SLVT muxes) 454.5 / 76.7; D2's tree 442.0 / 78.2
+     - ``F2-clock-trees-and-hold-at-cause.rst``
+   * - F1
+     - b2354e7
+     - new RTL (4b7cb42), fixed die, macro branches after the root delay; cut off during global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - tree at SS: ck_lane 375.7 to 450.6 ps, ck_half up to 431.8; hold buffers at the tree 6,357 and 2,634
+     - ``F2-clock-trees-and-hold-at-cause.rst``
+   * - F2
+     - 6f1421a
+     - from an empty build folder to global route: macro branches at the ck_lane root buffer
+     - +10.6 (SS, global routes)
+     - 
+     - SS +26.8 after the last round; FF func -34.0 before its round, -0.7 after
+     - 0
+     - 
+     - 93,818 synthesized cells; 114,547 at global route (12,333 hold buffers), 46.3% at the floorplan
+     - ``F2-clock-trees-and-hold-at-cause.rst``
