@@ -293,7 +293,7 @@ The drop of the chip's grid down to the block's straps adds to the block's own. 
 Latency
 -------
 
-The MAC's timestamp correction counts the latency from the ``ck_lane`` edge at which a marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``, for the port's latest FEC lane. The correction must assume LATENCY_CYCLES ck_lane cycles, the latency that the bench's ``workload`` run prints as ``latency_cycles``. The interface allows at most 16 ck_lane cycles.
+The MAC's timestamp correction counts the latency from the ``ck_lane`` edge at which a marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``, for the port's latest FEC lane. The bench's ``workload`` run prints 9 ck_lane cycles as ``latency_cycles``, and the bench's runs together print 9 to 11 (``make ci-function``, commit ``44b18e0``). The runs differ in skew, spacing and breakout, and which of these sets the 10 and 11 was not broken down, so take 9 as the figure of the workload and allow for 11. The interface allows at most 16 ck_lane cycles.
 
 Estimates
 ---------
