@@ -142,3 +142,50 @@ Hold buffers added by the repairs at the tree stage:
      - 862, 2,660
 
 Figures from ``RSZ-0046`` and ``RSZ-0032`` in the stage logs. F1's first tree gave 2,611 and 6,357 in func mode and 875 and 2,634 in shift mode.
+
+Global and detailed routing
+---------------------------
+
+Global routing had no overflow on any layer. Setup at SS read -115.1 ps on the global routes before repair (730 slew and 18 capacitance violations, repaired with 1,072 buffers and 262 resized cells) and +10.6 ps after the last round. The four hold rounds added 2,880 buffers at FF in func mode (1,214 endpoints, worst -34.0 ps before), 30 at FF in shift mode, 100 at SS in shift mode and none at SS in func mode. The database then held 114,547 cells, against 122,548 in D2's final database.
+
+Detailed routing (12 threads, pass cap 16) reached no violation in its 13th pass, in 7,237 s with pin access. Violations after each pass:
+
+.. code-block:: text
+
+   pass        0      1     2     3    4    5   6   7   8  9  10  11  12  13
+   markers 48941   8764  7389  1010  424  171  85  44  44  4   3   3   1   0
+
+D2 had needed the cap: one M3 spacing marker between a signal and a VDD via landing stood from its 14th pass. F2 has none, so ``route_markers.rpt`` is empty and nothing was repaired after the route. The cause of D2's marker was not changed, and it was not proven gone. In the power grid every M5 strap has a via stack down to the M2 rails. Each stack leaves on M3 a 90 x 28 nm and an 80 x 34 nm landing at every row boundary under the strap. Measured on ``2_floorplan.odb``, the VDD landings start 2 nm past an M3 track's wire edge and the VSS landings 26 nm past one, so each blocks four M3 tracks. A VDD landing also ends 7 nm short of the next track's wire, below the 18 nm spacing. A router that ends a wire beside such a landing has no legal neighbour track there. Centring the straps' stacks on M3 tracks would leave 18 nm to both neighbours and block three tracks. That was not tried, because it changes the floorplan stage and every stage after it.
+
+Router memory
+-------------
+
+The router's own memory lines, and the peak resident set that ``/usr/bin/time`` measured for the whole stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Memory (MB)
+   * - pin access
+     - 839
+   * - guides read
+     - 1,303
+   * - track assignment
+     - 2,670
+   * - pass 0, 10% of its workers
+     - 14,132
+   * - pass 0, 20%
+     - 27,536
+   * - pass 0, 30% to 100%
+     - 31,680 to 40,100
+   * - end of pass 1
+     - 42,807 (peak 46,950)
+   * - passes 2 to 13
+     - 41,919 falling to 40,908
+   * - whole stage, peak resident set
+     - 48,077 (45.8 GiB)
+
+The growth is in the workers of the first two passes, and a fifth of pass 0's workers took 24.7 GB of it. It is not track assignment, nor the grid's shapes as such (the fixed-shape query held 2.29 million M1 and 4.58 million V1 shapes, most of them the V1 arrays between the M1 and M2 rails). The memory held after a worker ends stays in use through the later passes, which suggests that it is what the workers leave in the design rather than their own graphs. Which part of the die the first fifth of the workers covers was not mapped, and no trial varied the hold buffers, the rails' V1 arrays or the thread count on this database.
+
+The machine has 47.2 GiB. The stage ran without swap until 14:35, when a watchdog turned on a standby swap file at 2.4 GB of free memory, and no swap was used after that (under 1 MB in every sample, taken every 20 s). The peak is over the target of about 36 GB, and a clean ``make signoff`` on this machine without swap is at risk of being stopped at this stage.
