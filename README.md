@@ -21,7 +21,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze, e
 
 ## Targets and results
 
-Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a`, its whole `signoff run` on commit `2f643fa` (38 minutes at `-j 10`, started at 16:12 beside the views and own checks), and the project's own checks on the F2 database (`make own-checks`). Bench, coverage and mutant figures come from the same sign-off run, and `make ci` figures from a clean CI rehearsal of commit `2f643fa`. Each row names the run that made it.
+Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a`, its whole `signoff run` on commit `2f643fa` (38 minutes at `-j 10`, beside the views and own checks), and the project's own checks on the F2 database (`make own-checks`). Bench, coverage and mutant figures come from the same sign-off run, and `make ci` figures from a clean CI rehearsal of commit `2f643fa`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
