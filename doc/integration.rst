@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run D2b is the routed database behind the views (D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), so layout and clock figures of D2 hold for it too.
+``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run F2 (commit ``2f643fa``, on the RTL as changed after the freeze) is the routed database behind the views that ``make views`` writes now. Figures that name D2 or D2b come from the earlier routed database on the RTL of the freeze (D2b is D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), and have not all been measured again on F2.
 
 ``make views`` writes the views into ``build/flow/views/``:
 
@@ -120,7 +120,7 @@ The generated clocks take their latency through the model's ``ck_lane`` to ``fec
 
 ``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS), and a model arc carries none.
 
-The largest differences on the views of run D2b, model slack less block slack:
+The largest differences on the views of run F2, model slack less block slack (D2b's differed from these by at most 1.8 ps):
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +132,19 @@ The largest differences on the views of run D2b, model slack less block slack:
      - Model against the block with sign-off derates
    * - SS
      - 0.00 ps
-     - +0.70 ps (``axi_rdata[17]``), -23.08 ps (``fec_marker[3]``)
-     - -23.07 ps (``fec_marker_pos[19]``)
-     - up to 30.26 ps optimistic
+     - +0.70 ps (``axi_rdata[17]``), -21.31 ps (``fec_data[210]``)
+     - -21.38 ps (``fec_data[1305]``)
+     - up to 29.49 ps optimistic
    * - TT
      - 0.00 ps
-     - +0.66 ps (``axi_rdata[28]``), -17.41 ps (``fec_marker[3]``)
-     - -17.39 ps (``fec_marker_pos[19]``)
-     - up to 22.54 ps optimistic
+     - +0.70 ps (``axi_rdata[17]``), -16.45 ps (``fec_data[210]``)
+     - -16.50 ps (``fec_data[1305]``)
+     - up to 22.04 ps optimistic
    * - FF
      - 0.00 ps
-     - +0.64 ps (``axi_rdata[17]``), -14.44 ps (``fec_marker[3]``)
-     - -14.41 ps (``fec_marker_pos[19]``)
-     - up to 18.96 ps optimistic
+     - +0.65 ps (``axi_rdata[17]``), -13.78 ps (``fec_data[210]``)
+     - -13.83 ps (``fec_data[1305]``)
+     - up to 18.44 ps optimistic
 
 The check passes at all three corners. On the model that ``write_timing_model`` wrote alone (the views of D2b before this change, read as both libraries) it failed at SS with 3,336 port checks timed in the block only and 241.29 ps of hold optimism at ``axi_arready``.
 
