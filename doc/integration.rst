@@ -230,7 +230,7 @@ Both reset pins are active low, assert asynchronously and release synchronously:
 
 Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low: the divider sets its phase two ck_lane cycles before the ck_lane domain leaves reset, and the ck_half and ck_quarter domains leave reset after it. While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While ``aresetn`` is low every ready and ``axi_bvalid`` and ``axi_rvalid`` are low. After either reset the first access the slave accepts is served normally, even when its valid rises in the first aclk cycle after the release. The lane domains then start in hunt with the map at 1x800G: program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``.
 
-Never give ``lane_rst_n`` a pulse shorter than one aclk period (1.88 ns). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle, and in 32 of its 76 positions the slave then takes no access until the next reset. The specification leaves the shortest reset pulse open, and the RTL is frozen, so this stays an open miss.
+A ``lane_rst_n`` pulse of any length, even one shorter than a ck_lane cycle, gives each domain one reset episode, and the slave serves the first access after it (:doc:`interface`, Resets). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases, and all 76 positions pass (run F2; the RTL of the freeze failed 32).
 
 Scan
 ----
@@ -252,20 +252,20 @@ There are 16 chains, each within one clock domain, so no chain has a lockup latc
      - aclk
      - 99
      - inverted
-   * - 7 to 13
+   * - 7
+     - ck_lane
+     - 1,152
+     - true
+   * - 8 to 14
      - ck_lane
      - 1,153 each
      - inverted
-   * - 14
-     - ck_lane
-     - 1,154
-     - true
    * - 15
      - ck_quarter
      - 144
      - true
 
-The figures come from ``make scan-shift`` on the final netlist of D2b (15,942 scan flops, all in chains), which shifted a pattern through every chain in 1,410 cycles. Connect each pair to your test controller. A shift of all chains at once takes 1,154 cycles, set by chain 14. In shift mode hold at FF is not met inside the block (-5.6 ps on 12 endpoints, D2b, signoff ``slack``), which is on the block's open list.
+The figures come from ``make scan-shift`` on the final netlist of F2 (15,940 scan flops, all in chains), which shifted a pattern through every chain in 1,409 cycles. The chains are stitched again by clock leaf after the tree, so their lengths and order differ from run to run. Connect each pair to your test controller. A shift of all chains at once takes 1,153 cycles. In shift mode hold is not met inside the block at FF (-40.8 ps on 174 endpoints) and TT (-5.7 ps on 6), run F2, signoff ``slack``, which is on the block's open list.
 
 Power
 -----
@@ -279,16 +279,16 @@ Power
      - Value
      - Run
    * - Power on the workload, TT
-     - 125.5 mW
-     - signoff ``power``, D2 (D2b the same)
+     - 123.5 mW
+     - signoff ``power``, F2 (D2 125.5 mW)
    * - Of which the 11 macros
      - 41.8 mW: 3.03 mW for each 64x256 macro, 5.86 mW for each 32x46 register file and 5.85 mW for the 64x64 register file
      - signoff ``power``, D2
    * - Static IR drop inside the block
-     - 2.83% on ``VDD`` and 2.67% on ``VSS`` (19.8 and 18.7 mV), against 3% per rail
-     - signoff ``ir``, D2 (D2b the same)
+     - 2.84% on ``VDD`` and 2.67% on ``VSS`` (19.9 and 18.7 mV), against 3% per rail
+     - signoff ``ir``, F2
 
-The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, that leaves 0.17% on ``VDD`` and 0.33% on ``VSS`` to the chip.
+The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, that leaves 0.16% on ``VDD`` and 0.33% on ``VSS`` to the chip.
 
 Latency
 -------
