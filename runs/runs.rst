@@ -316,3 +316,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 93,818 synthesized cells; 114,547 at global route (12,333 hold buffers), 46.3% at the floorplan
      - ``F2-clock-trees-and-hold-at-cause.rst``
+   * - F2
+     - 6f1421a (flow), 2f643fa and 3e626fa (sign-off)
+     - detailed route (13 passes, 7,237 s, peak 48.1 GB), fill, swap ECO (45 swaps at FF func, 449 at FF shift, 1 at TT shift, 21 at SS shift, 1 put back), final, GDS, views; two whole sign-off runs
+     - +17.0 (SS, sign-off)
+     - 
+     - func met at every corner; shift TT -5.7 on 6, FF -40.8 on 174 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 114,557 cells, 50.2% outside the keep-out, SLVT 8.7%; SIGNOFF OPEN with 27 checks passing
+     - ``F2-clock-trees-and-hold-at-cause.rst``

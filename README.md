@@ -6,7 +6,7 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run F2 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** Run F2 took the RTL as changed after the freeze (see below) from an empty build folder to a routed, filled GDS, with the ECO and the hand-off views (flow commit `6f1421a`). The detailed route converged to no violation in 13 passes, without reaching its cap. Its whole `signoff run` (commit `2f643fa`) gave SIGNOFF FAIL with 25 checks passing. Routing and clocks failed only on two pending rows that nothing failed under any more (the M3 marker and the divider flops' port skew, both mended), and slack failed on hold in shift mode at TT, which had no row. Those rows are now updated. Setup is met at every corner in both modes, and hold in func mode at every corner. Left, each on the pending list: hold in shift mode at FF (-40.8 ps on 174 endpoints) and TT (-5.7 ps on 6), slew on 28 to 71 pins per corner, clock-pin slew at TT on 8 pins, and the project's own clock targets (ck_lane skew and insertion, ck_half insertion and the crossing spread at SS). Detailed routing peaked at 48.1 GB on this 48 GB machine, so `make signoff` from a clean checkout without swap has not been shown. The block is flat, so there is one level and no hierarchical timing.
+**Status: not signed off.** Run F2 took the RTL as changed after the freeze (see below) from an empty build folder to a routed, filled GDS, with the ECO and the hand-off views (flow commit `6f1421a`). The detailed route converged to no violation in 13 passes, without reaching its cap. Its first whole `signoff run` (commit `2f643fa`) gave SIGNOFF FAIL with 25 checks passing: routing and clocks failed only on two pending rows that nothing failed under any more (the M3 marker and the divider flops' port skew, both mended), and slack on hold in shift mode at TT, which had no row. With the pending list updated, the second whole run (commit `3e626fa`) gives SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical are open, each only on its pending rows. Setup is met at every corner in both modes, and hold in func mode at every corner. Left, each on the pending list: hold in shift mode at FF (-40.8 ps on 174 endpoints) and TT (-5.7 ps on 6), slew on 28 to 71 pins per corner, clock-pin slew at TT on 8 pins, and the project's own clock targets (ck_lane skew and insertion, ck_half insertion and the crossing spread at SS). Detailed routing peaked at 48.1 GB on this 48 GB machine, so `make signoff` from a clean checkout without swap has not been shown. The block is flat, so there is one level and no hierarchical timing.
 
 ## RTL freeze and the changes after it
 
@@ -21,7 +21,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze, e
 
 ## Targets and results
 
-Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a`, its whole `signoff run` on commit `2f643fa` (38 minutes at `-j 10`, beside the views and own checks), and the project's own checks on the F2 database (`make own-checks`). Bench, coverage and mutant figures come from the same sign-off run, and `make ci` figures from a clean CI rehearsal of commit `2f643fa`. Each row names the run that made it.
+Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a`, its two whole `signoff run`s on commits `2f643fa` (38 minutes at `-j 10`, beside the views and own checks) and `3e626fa` (36 minutes at `-j 12`, with the pending list updated), and the project's own checks on the F2 database (`make own-checks`). Bench, coverage and mutant figures come from the same sign-off run, and `make ci` figures from a clean CI rehearsal of commit `2f643fa`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a
 | Scan shift through every chain | all 16 chains | 16 of 16 (15,940 scan flops, 1,409 cycles), and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, F2 |
 | Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault`, F2 |
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.4 ps pessimistic at SS | `scripts/compare_timing_model.sh`, F2 views |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; routing and clocks failed on stale pending rows (since updated), slack on hold in shift mode at TT and FF, electrical open | signoff run, F2 |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, clocks and electrical are open on their pending rows (the first run on F2 gave SIGNOFF FAIL, on two stale rows and hold in shift mode at TT) | signoff run, F2 (`3e626fa`) |
 
 ## Using it
 
@@ -104,11 +104,11 @@ Closed:
 - Hold at its cause (`runs/F2-clock-trees-and-hold-at-cause.rst`): with the divider flops out of the chains, the chains stitched again by leaf and the macros on their own branches, the hold misses before repair at FF in func mode fell from 3,593 to 2,087 endpoints (scan inputs 859 to 127, macro inputs 1,640 to 1,000, ports 70 to 7), and the hold buffers at the tree from 14,765 to 9,323. F2 has 114,557 cells against D2's 122,548.
 - The M3 router marker of D2 did not recur: F2's route converged without its cap. The grid's M3 landings were measured against the M3 tracks, and the cause is described in the F2 record, but the grid was not changed.
 - Setup at every corner in both modes, hold in func mode at every corner, removal, port skew, DRC, LVS, IR drop and power (signoff, F2).
-- The checks of the whole `signoff run` on F2 that pass: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, sdc, constrained, exceptions and goals; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on F2: SLVT share, utilization, routing layers, every signal net routed, no router marker, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, everything at FF, the four-state simulation and the short reset pulses. Each of these scripts was seen to fail on a bad input.
+- The checks of the second whole `signoff run` on F2 that pass: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, routing, sdc, constrained, exceptions, goals and record; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on F2: SLVT share, utilization, routing layers, every signal net routed, no router marker, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, everything at FF, the four-state simulation and the short reset pulses. Each of these scripts was seen to fail on a bad input.
 
 Open (each sign-off miss stands in `signoff/pending`):
 
-- Not signed off. The whole `signoff run` on F2 gave SIGNOFF FAIL with 25 checks passing. The pending list now has a row for every item that failed, and the stale rows are gone, but no whole run has been made on the updated list.
+- Not signed off. The second whole `signoff run` on F2 gives SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical are open on the rows below.
 - Hold in shift mode at FF: -40.8 ps on 174 endpoints (F2), worst from the AXI slave's `access_data` registers into the register block's ck_half registers, and at TT -5.7 ps on 6. The scan_clk legs into the divided and aclk trees are balanced at SS with chains of RVT buffers, which do not track the SLVT trees at FF. The hold rounds after global routing time the registers behind clock gates as unclocked in shift mode (OpenSTA passes no edge through a gate whose arc is conditioned on an enable held by case analysis), so only the swap ECO, which reads libraries without that condition, sees these paths, and its cells ran out. The next run needs those libraries in the global-route rounds and the shift legs balanced at both corners.
 - Slew over 320 ps on 40 pins at SS (356.9 ps), 28 at TT and 71 at FF (343.0 ps), run F2. At TT and FF the worst are scan-enable pins of the fine-deskew history registers, whose SE pins load the net more at FF. Slew is repaired on the global routes (with a 20 ps margin in the FF round of shift mode) and not again after the detailed route. The swap ECO keeps from adding any, but cannot remove them.
 - Clock-pin slew 95.4 ps at TT against 60 ps on 8 pins of the lane 2 front end (F2), the same leaf that sets the ck_lane insertion. The long-net split ran one pass in F2.
