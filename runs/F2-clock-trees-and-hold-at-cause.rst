@@ -189,3 +189,33 @@ The router's own memory lines, and the peak resident set that ``/usr/bin/time`` 
 The growth is in the workers of the first two passes, and a fifth of pass 0's workers took 24.7 GB of it. It is not track assignment, nor the grid's shapes as such (the fixed-shape query held 2.29 million M1 and 4.58 million V1 shapes, most of them the V1 arrays between the M1 and M2 rails). The memory held after a worker ends stays in use through the later passes, which suggests that it is what the workers leave in the design rather than their own graphs. Which part of the die the first fifth of the workers covers was not mapped, and no trial varied the hold buffers, the rails' V1 arrays or the thread count on this database.
 
 The machine has 47.2 GiB. The stage ran without swap until 14:35, when a watchdog turned on a standby swap file at 2.4 GB of free memory, and no swap was used after that (under 1 MB in every sample, taken every 20 s). The peak is over the target of about 36 GB, and a clean ``make signoff`` on this machine without swap is at risk of being stopped at this stage.
+
+Sign-off and what it leaves
+---------------------------
+
+The second whole ``signoff run`` (commit ``3e626fa``) gives SIGNOFF OPEN with 27 checks passing. Setup is met at every corner in both modes (+17.0 ps at SS), hold in func mode at every corner (+5.1 ps at FF), and the divider flops no longer fail port skew in shift mode. What is left, with its cause as far as it was traced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F2
+     - Cause
+   * - Hold, shift mode, FF
+     - -40.8 ps on 174 endpoints (D2b: -5.6 ps on 12)
+     - Worst from the AXI slave's ``access_data`` into the register block. The scan_clk legs into the divided and aclk trees are balanced at SS by RVT buffer chains, which do not track the SLVT trees at FF, and the hold rounds on the global routes time the registers behind clock gates as unclocked in shift mode, so only the swap ECO saw these paths.
+   * - Hold, shift mode, TT
+     - -5.7 ps on 6 endpoints
+     - Lane 7 deskew read registers (ck_lane leg) into the fine-deskew word registers (ck_half leg).
+   * - Slew
+     - 40 pins at SS (356.9 ps), 28 at TT, 71 at FF (343.0 ps)
+     - No slew repair after the detailed route. At TT and FF the worst are scan-enable pins of the fine-deskew history registers.
+   * - Clock-pin slew at TT
+     - 95.4 ps on 8 pins
+     - One lane 2 front-end leaf, which also sets the ck_lane insertion.
+   * - ck_lane skew, SS
+     - 86.0 ps (D2: 92.6)
+     - The macro branches arrive at 321.6 ps against 407.7 ps for the latest flop. Their delay was set 30 ps ahead of the flop mean on placement estimates, and the branches came out faster on the routed wires.
+   * - Crossing spread, SS
+     - 98.5 ps ck_half to ck_lane, 83.2 ps ck_lane to ck_half (D2: 75.7)
+     - The same early macros capture the port manager's coarse-delay registers on ck_half at 420.1 ps.
