@@ -3,7 +3,7 @@
 FLOW_BUILD ?= build/flow
 NUM_CORES := 8
 # Detailed routing is most of the run, and nothing else runs beside it
-ROUTE_CORES := 12
+ROUTE_CORES := 14
 B := $(FLOW_BUILD)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -124,7 +124,7 @@ $(B)/4_cts.odb: $(B)/cts_shift_hold.sha256
 
 # Global route with repair and antenna diodes
 $(B)/grt.sha256: $(B)/4_cts.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/clock_branches.tcl $(FUNC_SDC),$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/route_layers.tcl flow/clock_branches.tcl $(FUNC_SDC),$(TOOLS))
 
 $(B)/5_1_1_grt.odb: $(B)/grt.sha256
 	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_0_grt.log flow/route.tcl
@@ -137,7 +137,7 @@ ROUTE_SDC := $(FUNC_SDC) $(SHIFT_SDC)
 ROUTE_HOLD_MARGIN := 10
 define route_round
 $(B)/$(2).sha256: $(B)/$(1).odb FORCE
-	$$(call input_hash,$$< flow/libraries.tcl flow/split.tcl flow/route.tcl $(ROUTE_SDC),$(3) $(4) $(ROUTE_HOLD_MARGIN) $(TOOLS))
+	$$(call input_hash,$$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/route_layers.tcl $(ROUTE_SDC),$(3) $(4) $(ROUTE_HOLD_MARGIN) $(TOOLS))
 
 $(B)/$(2).odb: $(B)/$(2).sha256
 	ROUTE_PART=repair ROUTE_CORNER=$(3) ROUTE_MODE=$(4) ROUTE_INPUT=$(1) ROUTE_OUTPUT=$(2) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
@@ -170,7 +170,7 @@ $(B)/5_2_route.odb: $(B)/route_repair.sha256
 ROUTE_SLEW_MARGIN := 5
 define route_slew_round
 $(B)/$(2).sha256: $(B)/$(1).odb FORCE
-	$$(call input_hash,$$< flow/libraries.tcl flow/markers.tcl flow/split.tcl flow/route_slew.tcl $(FUNC_SDC),$(3) $(ROUTE_SLEW_MARGIN) $(TOOLS))
+	$$(call input_hash,$$< flow/libraries.tcl flow/markers.tcl flow/split.tcl flow/route_slew.tcl flow/route_layers.tcl $(FUNC_SDC),$(3) $(ROUTE_SLEW_MARGIN) $(TOOLS))
 
 $(B)/$(2).odb: $(B)/$(2).sha256
 	ROUTE_SLEW_PART=repair ROUTE_SLEW_CORNER=$(3) ROUTE_SLEW_INPUT=$(1) ROUTE_SLEW_OUTPUT=$(2) ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \

@@ -30,10 +30,15 @@ foreach file [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}] {
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
-# Signals on M2 to M7 and clocks on M5 to M7. Reserve a quarter of every
-# layer's tracks for the detailed router.
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals on M2 to M7 and clocks on M5 to M7. Reserve more of the lower
+# layers' tracks for the detailed router than of the upper ones. With a
+# quarter reserved on every layer, run F3's global routes used 38% of M2 and
+# M3 but 18%, 20% and 2% of M5 to M7, and the router's first pass ended with
+# 54,819 markers, 30,676 of them on M2 (end-of-line keep-out, shorts and
+# spacing between pins and the wires beside them) and 47 min at 12 threads
+# for that pass alone. Moving wiring off M2 and M3 leaves the router room at
+# the pins (flow/route_layers.tcl).
+source flow/route_layers.tcl
 
 # Slew margins on these estimates. On F2 the extracted routed wires gave
 # signal nets up to 29% more slew than the estimates at SS (99th

@@ -22,8 +22,7 @@ foreach file $::env(FUNC_SDC) {
 }
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
-set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+source flow/route_layers.tcl
 set block [ord::get_db_block]
 
 # Rename each net that shares its name with a cell, as flow/eco.tcl does,
