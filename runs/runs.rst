@@ -406,3 +406,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - router at 10,772 violations when stopped
      - 1 h 38 min to global route, first two route passes 1 h 49 min at 12 threads; router peak 36.3 GB resident (F2 48.1); global-route estimates at SS: ck_lane 458.8, ck_half 445.7, skew 84.2 ps
      - ``F3-clean-run-stopped.rst``
+   * - L1
+     - 3c9ee0d
+     - global route and its four rounds on F3's ``4_cts.odb`` with the lower layers reserved more (A: 60, 45, 30% on M2 to M4, 15% above; B: 50, 40, 25%, 15%), and A's detailed route to 40% of its first pass at 6 threads
+     - A +8.9, B -0.1 (SS, after the last round; F3 +9.8)
+     - 
+     - A: FF func -16.6 to +9.1, FF shift -21.6 to +8.9
+     - 0
+     - A at 30% of the first pass: 9,150 violations (F3 12,051)
+     - M2 demand 428,416 (F3) to 251,176 (A) and 311,553 (B) edges, wire 1,316,450 um (A) against 1,284,730; A is the flow's setting from 3c9ee0d
+     - ``L1-route-layer-reserve.rst``
