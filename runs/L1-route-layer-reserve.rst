@@ -109,4 +109,4 @@ A's ``5_1_grt.odb`` was routed with ``ROUTE_END_ITER=1`` at 6 threads beside F4'
 
 At 30% A had 24% fewer markers than F3, at half the threads, in 1.6 times F3's time (its 30 to 40% stretch ran while F4's global route and pin access shared the cores). B was not detail routed.
 
-A went into the flow (``3c9ee0d``) before its route was seen, because the clean run F4 had to start early in the session to end within it, and the global-route figures above and the notes of ``signoff help closing`` (sky130hd at size, ihp-sg13g2 at size), where the same kind of change, more reserved on the lower layers and less on the upper ones, halved the detailed route, were the evidence at hand. F4's own route is the measure of it: see its record.
+A went into the flow (``3c9ee0d``) before its route was seen, because the clean run F4 had to start early in the session to end within it, and the global-route figures above and the notes of ``signoff help closing`` (sky130hd at size, ihp-sg13g2 at size), where the same kind of change, more reserved on the lower layers and less on the upper ones, halved the detailed route, were the evidence at hand. F4's own route is the measure of it: see its record. F4's ``4_cts.odb`` is byte for byte F3's, and its ``5_1_grt.odb`` byte for byte trial A's (same MD5 sums), so A's global-route figures above are F4's.
