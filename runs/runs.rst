@@ -416,3 +416,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - A at 30% of the first pass: 9,150 violations (F3 12,051)
      - M2 demand 428,416 (F3) to 251,176 (A) and 311,553 (B) edges, wire 1,316,450 um (A) against 1,284,730; A is the flow's setting from 3c9ee0d
      - ``L1-route-layer-reserve.rst``
+   * - F4
+     - 3c9ee0d
+     - one ``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone, no swap, to its end in 6 h 31 min: route, ECO, GDS, views, sign-off run and own checks
+     - +13.5 (SS, sign-off)
+     - 
+     - sign-off: FF -0.9 on 1 endpoint in each mode; SS and TT met
+     - 0
+     - 0 router markers after 16 passes (3 h 26 min at 14 threads); sign-off DRC and LVS pass
+     - 117,542 cells, 50.7%; router peak 36.4 GB resident; SIGNOFF FAIL (the 0.9 ps hold miss and three stale pending rows); clock-report at SS: ck_lane 423.6, ck_half 432.6, skew 70.7, spread 50.2 ps
+     - ``F4-clean-run.rst``

@@ -4,11 +4,11 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 ![Routed rx_lane_allocator, signal metals M2 to M7](doc/images/layout.png)
 
-The picture shows the signal metals M2 to M7 of the routed GDS of run F2 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
+The picture shows the signal metals M2 to M7 of the routed GDS of run F4 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** The last whole run is still F2: RTL as changed after the freeze (see below) from an empty build folder to a routed, filled GDS, with the ECO and the hand-off views (flow commit `6f1421a`), and a whole `signoff run` on commit `3e626fa` that gives SIGNOFF OPEN with 27 checks passing. Setup is met at every corner in both modes, and hold in func mode at every corner. Left on the pending list from F2: hold in shift mode at FF and TT, slew on 28 to 71 pins per corner, clock-pin slew at TT, and the project's own clock targets. The flow has since changed at each of these causes (shift-mode hold, slew margins and the scan-enable split, the macro branches set again on the global routes, the rails' V1 pitch, the grid's M3 landings), and a designed clock trunk is ready as a setting. Those changes have been judged on F2's databases and at global route only.
+**Status: not signed off.** Run F4 is the first clean run to reach sign-off: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `3c9ee0d`, with an empty build folder and no swap, that ran to its end in 6 h 31 min on this machine (15 cores, 47.2 GiB), with the router's resident memory at 36.4 GB at most (runs/F4-clean-run.rst). Its `signoff run` gives SIGNOFF FAIL with 26 checks passing: one hold path misses by 0.9 ps at FF in both modes (the word timer into the candidate queue macro's `wdata_in[27]`), and three rows of that commit's pending list were stale, because slew at every corner, clock-pin slew at TT and hold in shift mode at TT now pass. Setup is met at every corner (+13.5 ps at SS), the route ended with no marker, and the project's own checks pass except the two clock insertion targets at SS, which stand as missed after three attempts. The pending list has since been brought in line with F4 (the stale rows removed, the 0.9 ps miss listed), and no whole `signoff run` has run on it yet. The block is flat, so there is one level and no hierarchical timing.
 
-Run F3 is the clean run that would sign them off: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `5dff353`, with an empty build folder and no swap. It reached global route with no overflow and every round's hold and setup met on the global routes (+9.8 ps setup at SS), then started the detailed route, and was stopped there, because on this machine the whole run does not fit in one working session: the stages to global route took 1 h 38 min and the router's first two passes another 1 h 49 min at 12 threads, about 2.4 times as long as at F3's first start on the previous machine, with the fill, the ECO, the views and the sign-off run still to come (runs/F3-clean-run-stopped.rst). `make signoff` from a clean checkout has therefore still not run to its end. The block is flat, so there is one level and no hierarchical timing.
+Unless a row says otherwise, the figures below are F4's. F4's route fitted in the session because the global router now leaves more of M2 to M4 to the detailed router (run L1) and the router runs at 14 threads: its first two passes took 88 min where F3's took 109.
 
 ## RTL freeze and the changes after it
 
@@ -23,46 +23,46 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze, e
 
 ## Targets and results
 
-Layout and sign-off figures come from run F2: its stages on flow commit `6f1421a`, its two whole `signoff run`s on commits `2f643fa` (38 minutes at `-j 10`, beside the views and own checks) and `3e626fa` (36 minutes at `-j 12`, with the pending list updated), and the project's own checks on the F2 database (`make own-checks`). Bench, coverage and mutant figures come from the same sign-off run, and `make ci` figures from a clean CI rehearsal of commit `4f01f22`. Figures of the stopped clean run F3 (commit `5dff353`, to global route) and of the tree trials T1, T2 and S4 are added where they bear on a row, each named. Each row names the run that made it.
+Layout and sign-off figures come from run F4, the clean `make signoff` of commit `3c9ee0d` (runs/F4-clean-run.rst, `runs/signoff.csv`), and the project's own checks that it ran. Where F4 only passed a check whose detailed figures were read on run F2, the row gives F2's figures and says so. `make ci` figures come from a clean CI rehearsal of commit `3c9ee0d`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 800 bits per ck_lane cycle | 800 | signoff `bench` (`workload`), F2 |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs and `time_wrap`) | signoff `bench`, F2 |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F2 |
-| Line and branch coverage | 90% each | 99.6%, 98.5% | signoff `coverage`, F2 |
-| Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F2 |
-| Latency, pin to pin, latest lane | 16 ck_lane cycles | 9 (`bench_latency_cycles`, the `workload` run), 9 to 11 over all runs | signoff `goals`, F2 |
-| Synthesized cells | about 52,000 (ceiling 104,000) | 93,807 (84,608 without buffers and ties); signoff `size` passes | synthesis of F2 |
-| Outline | 341.28 x 170.64 um (die 58,230 to 58,240 um2) | 58,236 um2, 46.3% utilization without the keep-out at the floorplan | signoff `goals`, F2 |
-| Utilization without the keep-out, final | none | 50.2% (114,557 cells) | `make check-final`, F2 |
-| SLVT share of cells | at most 28% | 8.7% | `make check-final`, F2 |
-| Global route overflow | none before detailed routing | 0 on every layer | F2 |
-| Detailed route violations | none | 0 after 13 of at most 16 passes (121 minutes with pin access, 12 threads) | F2, signoff `routing` |
-| Detailed route memory | about 36 GB, no swap | F2 48.1 GB peak resident; F3, with one V1 cut every 0.54 um on the rails: 36.3 GB peak resident through the router's first two passes (35.7 GB by the router's own count), where F2 peaked; the route was stopped in its third pass | F2, F3 (memory sampled once a minute) |
-| Setup | met at SS, TT, FF in both modes | met: +17.0 ps at SS in func mode, the worst | signoff `slack`, F2 |
-| Hold, func mode | met at SS, TT, FF | met (SS +27.4 ps, TT +14.9, FF +5.1) | signoff `slack`, F2 |
-| Hold, shift mode | met | F2: SS met; TT -5.7 ps on 6 endpoints; FF -40.8 ps on 174 endpoints (1,826 ps in all), worst from the AXI slave's registers into the register block; removal met. F3 on the global routes, with the clock gates' arcs read unconditioned in every round: FF -43.4 ps before the FF shift round and +10.0 ps after, SS +10.4 ps after its round (not routed) | signoff `slack`, F2; route logs, F3 |
-| Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | port skew met in both modes at every corner, the divider flops included (D2: 276.8 ps against 250 ps at SS in shift mode); clock slew 95.4 ps on 8 pins at TT | signoff `clocks`, F2 |
-| Slew and capacitance | Liberty and SDC limits | slew over on 40 pins at SS (356.9 ps against 320 ps), 28 at TT (326.3 ps) and 71 at FF (343.0 ps); capacitance met | signoff `electrical`, F2 |
-| Skew within each domain | 80 ps | F2: ck_lane 86.0 ps at SS and 67.8 ps at FF; ck_half 60.1 / 56.9, ck_quarter 11.5 / 12.4, aclk 15.5 / 15.2. F3 on global-route estimates: ck_lane 84.2 ps at SS; designed trunk with the RTL's dividers (T4): 90.7 ps | `make clock-report`, F2; F3 and T4 on `5_1_grt.odb` |
-| Insertion from the pin | 350 ps ck_lane, 420 ps divided | F2: at SS ck_lane 407.7 ps, ck_half 426.8 ps, ck_quarter 366.8 ps; at FF 279.3, 288.5 and 230.4 ps. Missed after three attempts (designed trunk, clock gates copied by location, the divider flops' clock): best ck_lane 380.7 ps at SS on placement estimates (T1, trunk 1g), and with the RTL's dividers on F3's global routes 408.8 ps against the stock tree's 458.8 ps (T4); ck_half 433.5 ps with the RTL's dividers (T1, stock tree 435.6 ps on the same estimates) and 403.0 ps on global-route estimates only with a divider clock that the RTL cannot have (T2) | `make clock-report`, F2, T1, T2, S4 |
-| Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | F2: at SS 98.5 ps from ck_half to ck_lane and 83.2 ps from ck_lane to ck_half; at FF 67.2 and 62.1 ps. F3 on global-route estimates: 53.4 ps at SS, with the macro branches set again on the routed clock nets; designed trunk (T4): 72.3 ps | `make clock-report`, F2; F3 and T4 on `5_1_grt.odb` |
-| Power on the workload, TT | none | 123.5 mW | signoff `power`, F2 |
-| Static IR drop | 3% per rail | 2.84% on VDD and 2.67% on VSS (19.9 mV, at the context store's macros) | signoff `ir`, F2, fed at 31 points per rail (`signoff/power_sources.toml`) |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | no marker in a judged rule on 126 of 630 windows (67,760 markers in 19 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, F2 |
-| Scan shift through every chain | all 16 chains | 16 of 16 (15,940 scan flops, 1,409 cycles), and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, F2 |
-| Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault`, F2 |
-| Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.4 ps pessimistic at SS | `scripts/compare_timing_model.sh`, F2 views |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, clocks and electrical are open on their pending rows (the first run on F2 gave SIGNOFF FAIL, on two stale rows and hold in shift mode at TT) | signoff run, F2 (`3e626fa`) |
+| Throughput | 800 bits per ck_lane cycle | 800 | signoff `bench` (`workload`), F4 |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs and `time_wrap`) | signoff `bench`, F4 |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | check passes in F4; F2 read 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F4 and F2 |
+| Line and branch coverage | 90% each | check passes in F4; F2 read 99.6%, 98.5% | signoff `coverage`, F4 and F2 |
+| Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F4 |
+| Latency, pin to pin, latest lane | 16 ck_lane cycles | 9 (`bench_latency_cycles`, the `workload` run), 9 to 11 over all runs | signoff `goals`, F4 |
+| Synthesized cells | about 52,000 (ceiling 104,000) | 93,807 (84,608 without buffers and ties in F2); signoff `size` passes | synthesis of F4 |
+| Outline | 341.28 x 170.64 um (die 58,230 to 58,240 um2) | 58,236 um2 | signoff `goals`, F4 |
+| Utilization without the keep-out, final | none | 50.7% (117,542 cells) | `make check-final`, F4 |
+| SLVT share of cells | at most 28% | 8.6% | `make check-final`, F4 |
+| Global route overflow | none before detailed routing | 0 on every layer | F4 |
+| Detailed route violations | none | 0 after 16 of at most 16 passes (3 h 26 min with pin access, 14 threads) | F4, signoff `routing` |
+| Detailed route memory | about 36 GB, no swap | 36.4 GB peak resident (35.6 GB by the router's own count), in its third pass; F2 48.1 GB | F4 (sampled once a minute) |
+| Setup | met at SS, TT, FF in both modes | met: +13.5 ps at SS, the worst | signoff `slack`, F4 |
+| Hold, func mode | met at SS, TT, FF | met at SS and TT; FF -0.9 ps on 1 endpoint (`word_time_high_less[14]` into the candidate queue macro's `wdata_in[27]`) | signoff `slack`, F4 |
+| Hold, shift mode | met | met at SS and TT (TT was -5.7 ps in F2); FF -0.9 ps on the same endpoint (F2: -40.8 ps on 174) | signoff `slack`, F4 |
+| Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | met in both modes at every corner (F2: clock slew 95.4 ps on 8 pins at TT) | signoff `clocks`, F4 |
+| Slew and capacitance | Liberty and SDC limits | met at every corner (F2: 40, 28 and 71 pins over at SS, TT and FF) | signoff `electrical`, F4 |
+| Skew within each domain | 80 ps | met: ck_lane 70.7 ps at SS and 65.8 ps at FF; ck_half 59.2 / 49.1, ck_quarter 11.7 / 12.6, aclk 15.7 / 15.3 | `make clock-report`, F4 |
+| Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 423.6 ps, ck_half 432.6 ps, ck_quarter 378.2 ps; at FF 291.5, 286.7 and 235.2 ps. Missed after three attempts (designed trunk, clock gates copied by location, the divider flops' clock): best ck_lane 380.7 ps at SS on placement estimates (T1, trunk 1g); ck_half 403.0 ps on global-route estimates only with a divider clock that the RTL cannot have (T2) | `make clock-report`, F4; T1, T2, S4 |
+| Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | met: 50.2 ps at SS, 39.8 ps at FF | `make clock-report`, F4 |
+| Power on the workload, TT | none | 125.4 mW | signoff `power`, F4 |
+| Static IR drop | 3% per rail | check passes in F4; F2 read 2.84% on VDD and 2.67% on VSS | signoff `ir`, F4 and F2, fed at 31 points per rail (`signoff/power_sources.toml`) |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | no marker in a judged rule (73,193 markers in 19 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, F4 |
+| Scan shift through every chain | all 16 chains | 16 of 16 (15,940 scan flops, 1,409 cycles), and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, F4 |
+| Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault`, F4 |
+| Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F4 views |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails on the 0.9 ps hold miss and a stale row, clocks and electrical only on stale rows of `3c9ee0d`'s pending list. The list is now updated and not yet judged by a whole run | signoff run, F4 (`3c9ee0d`) |
 
 ## Using it
 
-You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing runs at 12 threads (`ROUTE_CORES`) and peaked at 48.1 GB of resident memory in run F2, on a machine with 47.2 GiB. Since commit `407f676` the rails' V1 cuts are 0.54 um apart, and on F2's global routes the router's first pass then held 17.4 GB at 20% against 27.5 GB (runs/M1-router-memory.rst); F3's figure is in the table above. Nothing else should run beside the route. On this machine the stages to global route took 1 h 38 min in F3 and the router's first two passes 1 h 49 min, so a whole `make signoff` takes longer than one working session, and a stage is only rebuilt when the content of its inputs changes: `make signoff` again in the same checkout and build folder goes on from the last stage saved.
+You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing runs at 14 threads (`ROUTE_CORES`) and peaked at 36.4 GB of resident memory in run F4, on a machine with 47.2 GiB; nothing else should run beside it. On this machine a whole `make signoff` from an empty build folder took 6 h 31 min in F4: 1 h 22 min to the detailed route, 3 h 26 min in it, and about 1 h 43 min for the ECO, the GDS, the views, the sign-off run and the own checks. A stage is only rebuilt when the content of its inputs changes, so `make signoff` again in the same checkout and build folder goes on from the last stage saved.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (19 minutes in a clean rehearsal of commit `4f01f22` on this machine's 15 cores; 22 minutes for commit `013403e` beside a detailed route): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (23 minutes in a clean rehearsal of commit `3c9ee0d` beside two global-route trials and a synthesis; 19 minutes for commit `4f01f22` alone): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` (one extraction, hold rounds at FF, TT and SS in each mode, a setup check at SS and fill again) on the filled database; `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, and `scripts/check_lef_keepout.py` checks the abstract |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
@@ -114,17 +114,22 @@ Closed:
 - Clock insertion: three attempts on the trees (runs/T1-designed-clock-trunk.rst, runs/T2-designed-trunk-to-global-route.rst, runs/S4-divider-flops-on-the-pin.rst), each judged at the tree stage and the trunk through global route. The designed trunk (`CTS_TRUNK=designed`) took the latest ck_lane sink at SS from 458.8 to 408.8 ps and the latest ck_half sink from 445.7 to 429.2 ps on F3's placement, on global-route estimates, kept every crossing spread within 80 ps, and saved 17% of the hold buffers (T4). Its detailed route ran about 44% slower than F3's and had a third more violations at 80% of the first pass, so the stock tree stays the default, and with its defaults the merged tree part gives a tree identical to F3's. The gate copies are a setting too (`CTS_GATE_CLONE=1`).
 - The checks of the second whole `signoff run` on F2 that pass: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, routing, sdc, constrained, exceptions, goals and record; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on F2: SLVT share, utilization, routing layers, every signal net routed, no router marker, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, everything at FF, the four-state simulation and the short reset pulses. Each of these scripts was seen to fail on a bad input.
 
+- Route time (runs/L1-route-layer-reserve.rst): the global router leaves 60, 45 and 30% of M2, M3 and M4 to the detailed router and 15% of M5 to M7 (`flow/route_layers.tcl`). On F3's tree database that moved 41% of M2's demand to higher layers for 2.5% more wire, and in F4 the router's first two passes ended with a quarter fewer markers; with 14 threads they took 88 min against F3's 109, and the route converged to no marker in its 16th pass. The whole run fitted in one session for the first time.
+- Run F4 cleared what F2 left open at slew (every corner), clock-pin slew at TT, hold in shift mode at TT, ck_lane skew (70.7 ps at SS) and the crossing spread (50.2 ps at SS).
+
 Open (each sign-off miss stands in `signoff/pending`):
 
-- Not signed off. The last whole `signoff run` (F2) gives SIGNOFF OPEN: 27 checks pass, and slack, clocks and electrical are open on their pending rows. Those rows still give F2's figures, because no run since has reached sign-off.
-- `make signoff` from a clean checkout has not run to its end. F3 was stopped in its detailed route, because on this machine the whole run takes longer than one working session (runs/F3-clean-run-stopped.rst). Until a run reaches sign-off, the fixes for shift-mode hold, slew, clock-pin slew and the clock targets are judged on global routes and on F2's databases only, and release 1.0 waits.
-- Clock targets, missed after three attempts: ck_lane insertion (F2 407.7 ps at SS against 350 ps; best attempt 380.7 ps on estimates, trunk 1g), ck_half insertion (F2 426.8 ps against 420 ps), ck_lane skew (F2 86.0 ps against 80 ps) and the crossing spread at SS (F2 98.5 and 83.2 ps against 80 ps). What limits them: the far ck_half taps are four 60 um repeater stages from the root, which with the divider flop (about 70 ps to its clock pin and 70 ps clock to output) puts the latest ck_half sinks at about 435 ps, and ck_lane must then be delayed to about 320 ps on average to keep the spread, which puts its latest sinks (behind clock gates of the candidate path and the context store) at 380 to 410 ps. Clocking the divider flops from the pin would take 30 ps off every divided sink, but in shift mode every flop must run on `scan_clk`, and a divider mux of their own gave nothing. The designed trunk is not the default, because its first detailed-route pass was slower and had more violations than the stock tree's (T4), and on its global routes the ck_lane skew is 90.7 ps (F3's stock tree 84.2 ps), set by the clock-gate trees. Why it routes worse was not found.
-- Hold in shift mode (F2: FF -40.8 ps on 174 endpoints, TT -5.7 ps on 6), slew (F2: 40, 28 and 71 pins at SS, TT and FF) and clock-pin slew (F2: 95.4 ps at TT on 8 pins): fixed at their causes as above. On F3's global routes shift-mode hold is met at FF and SS after the rounds. Slew and clock-pin slew were not measured there, and none of the three is yet shown after routing. The global-route rounds repair hold at FF and SS only, and leave 5.5 to 6.5 ps at TT (H1).
-- The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1).
-- Router memory: F3's route was stopped in its third pass, so its peak after the first two passes (36.3 GB) is not known to be its last.
-- The synthesized netlist has 93,818 cells (F3) against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
+- Not signed off. F4's `signoff run` gives SIGNOFF FAIL: one hold path misses by 0.9 ps at FF in both modes (the word timer's `word_time_high_less[14]` into the candidate queue macro's `wdata_in[27]`), which the ECO, on its own extraction, saw above its 5 ps margin; and three rows of the pending list of `3c9ee0d` were stale. The list now names the miss and drops the stale rows, but no whole `signoff run` has judged it, and the hold ECO on sign-off's parasitics that the miss needs was not run.
+- Clock insertion targets at SS, missed after three attempts: ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F4; met at FF). What limits them: the far ck_half taps are four 60 um repeater stages from the root, which with the divider flop (about 70 ps to its clock pin and 70 ps clock to output) puts the latest ck_half sinks at about 435 ps, and ck_lane is delayed to keep the spread, which puts its latest sinks (behind clock gates of the candidate path and the context store) at 380 to 425 ps. Clocking the divider flops from the pin would take 30 ps off every divided sink, but in shift mode every flop must run on `scan_clk`, and a divider mux of their own gave nothing. The designed trunk is not the default, because its first detailed-route pass was slower and had more violations than the stock tree's (T4); why it routes worse was not found.
+- Release 1.0 waits: see its section below.
+- The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
+- The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
 - The divider is not tested by scan: the divider flops are plain and outside the chains, and in shift mode every divided mux selects `scan_clk`, so a fault in the divider, its clear or the functional leg of the divided muxes is seen by the functional bench only (design review findings 29 and 32).
 - A `lane_rst_n` pulse shorter than about 8 ck_lane cycles clears the divider before the ck_quarter logic has seen the reset, which can give ck_quarter a short period while its logic is live (finding 33). Whether the reset that follows clears everything such an edge can corrupt was not worked through, and no test runs the shortest such pulse in traffic.
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- The hand-off notes in `doc/integration.rst` still give most figures of run D2b, and release 1.0 waits for sign-off.
+- The hand-off notes in `doc/integration.rst` still give most figures of runs F2 and D2b; F4's views exist in its build folder and were checked by the model comparison and the abstract check, but the notes were not rewritten from them.
+
+## Release 1.0
+
+Not cut. Release 1.0 is to be cut from a clean `make signoff` run. F4 is that run, but it leaves a hold miss of 0.9 ps at FF that is neither a target missed after three attempts nor a tool fault, so the block is not signed off and the release does not go on: there is no `v1.0` tag and `signoff run --release` was not run. What it needs: the hold ECO on sign-off's parasitics, a whole `signoff run` on the updated pending list, the integration notes from the run's views, and a new CI rehearsal. The pin order did not change: the `pin_order.csv` that F4's `make views` wrote equals the committed `doc/pin_order.csv` line for line (2,649 signal pins and 202 strap shapes).
