@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run F2 (commit ``2f643fa``, on the RTL as changed after the freeze) is the routed database behind the views that ``make views`` writes now. Figures that name D2 or D2b come from the earlier routed database on the RTL of the freeze (D2b is D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), and have not all been measured again on F2.
+``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run F4 (the clean ``make signoff`` of commit ``3c9ee0d``) is the routed database behind the views that ``make views`` writes now; its timing-model check and pin order are given below. The other figures were read on run F2 (commit ``2f643fa``) or on D2 and D2b, the earlier routed database on the RTL of the freeze (D2b is D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), and have not been measured again on F4's views. F4's sign-off figures are in the README.
 
 ``make views`` writes the views into ``build/flow/views/``:
 
@@ -52,7 +52,7 @@ The SerDes quad's digital PMA abuts the south edge. ``pma_data`` and ``pma_signa
 
 The FEC decoder sits on the north edge. ``fec_data`` leaves on M5 interleaved by bit, so that bit b of the eight output lanes stands side by side. ``fec_valid``, ``fec_marker``, ``fec_port``, ``fec_marker_pos`` and the forwarded clock ``fec_ck_half`` (x = 177.132 um) take the middle of the edge. The MAC's link status input is on the east edge (``link_up``, ``link_fault`` and ``link_ck_half`` on M4), and AXI4-Lite, the resets and the scan pins are on the west edge on M4.
 
-``doc/pin_order.csv`` gives every pin with its direction, edge, layer, centre and size in um. It is written by ``scripts/pin_order.tcl`` from the final database of run D2b (``make views`` writes the same table into the views), and it holds 2,649 signal pins (south 809, east 17, north 1,665, west 158) and the 202 strap shapes of ``VDD`` and ``VSS``.
+``doc/pin_order.csv`` gives every pin with its direction, edge, layer, centre and size in um. It was written by ``scripts/pin_order.tcl`` from the final database of run D2b, and the table that ``make views`` wrote from F4's final database is the same line for line. It holds 2,649 signal pins (south 809, east 17, north 1,665, west 158) and the 202 strap shapes of ``VDD`` and ``VSS``.
 
 Keep-out
 --------
@@ -120,7 +120,7 @@ The generated clocks take their latency through the model's ``ck_lane`` to ``fec
 
 ``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS), and a model arc carries none.
 
-The largest differences on the views of run F2, model slack less block slack (D2b's differed from these by at most 1.8 ps):
+The largest differences on the views of run F4, model slack less block slack (the check's summary lines; F2's differed from these by at most 0.3 ps on outputs):
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +132,19 @@ The largest differences on the views of run F2, model slack less block slack (D2
      - Model against the block with sign-off derates
    * - SS
      - 0.00 ps
-     - +0.70 ps (``axi_rdata[17]``), -21.31 ps (``fec_data[210]``)
-     - -21.38 ps (``fec_data[1305]``)
-     - up to 29.49 ps optimistic
+     - 0.67 ps optimistic (``axi_rdata[28]``), 21.41 ps pessimistic (``fec_data[22]``)
+     - 21.57 ps pessimistic (``fec_data[307]``), nowhere optimistic
+     - up to 28.12 ps optimistic
    * - TT
      - 0.00 ps
-     - +0.70 ps (``axi_rdata[17]``), -16.45 ps (``fec_data[210]``)
-     - -16.50 ps (``fec_data[1305]``)
-     - up to 22.04 ps optimistic
+     - 0.66 ps optimistic (``axi_rdata[28]``), 16.27 ps pessimistic (``fec_data[22]``)
+     - 16.41 ps pessimistic (``fec_data[307]``), nowhere optimistic
+     - up to 21.45 ps optimistic
    * - FF
      - 0.00 ps
-     - +0.65 ps (``axi_rdata[17]``), -13.78 ps (``fec_data[210]``)
-     - -13.83 ps (``fec_data[1305]``)
-     - up to 18.44 ps optimistic
+     - 0.61 ps optimistic (``axi_rdata[28]``), 13.61 ps pessimistic (``fec_data[22]``)
+     - 13.74 ps pessimistic (``fec_data[307]``), nowhere optimistic
+     - up to 18.18 ps optimistic
 
 The check passes at all three corners. On the model that ``write_timing_model`` wrote alone (the views of D2b before this change, read as both libraries) it failed at SS with 3,336 port checks timed in the block only and 241.29 ps of hold optimism at ``axi_arready``.
 

@@ -128,8 +128,8 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The divider is not tested by scan: the divider flops are plain and outside the chains, and in shift mode every divided mux selects `scan_clk`, so a fault in the divider, its clear or the functional leg of the divided muxes is seen by the functional bench only (design review findings 29 and 32).
 - A `lane_rst_n` pulse shorter than about 8 ck_lane cycles clears the divider before the ck_quarter logic has seen the reset, which can give ck_quarter a short period while its logic is live (finding 33). Whether the reset that follows clears everything such an edge can corrupt was not worked through, and no test runs the shortest such pulse in traffic.
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- The hand-off notes in `doc/integration.rst` still give most figures of runs F2 and D2b; F4's views exist in its build folder and were checked by the model comparison and the abstract check, but the notes were not rewritten from them.
+- The hand-off notes in `doc/integration.rst` give the timing-model check and the pin order from F4's views, and still give the other figures (forwarded-clock edges, port budgets, IR and power, scan chain lengths) from runs F2 and D2b.
 
 ## Release 1.0
 
-Not cut. Release 1.0 is to be cut from a clean `make signoff` run. F4 is that run, but it leaves a hold miss of 0.9 ps at FF that is neither a target missed after three attempts nor a tool fault, so the block is not signed off and the release does not go on: there is no `v1.0` tag and `signoff run --release` was not run. What it needs: the hold ECO on sign-off's parasitics, a whole `signoff run` on the updated pending list, the integration notes from the run's views, and a new CI rehearsal. The pin order did not change: the `pin_order.csv` that F4's `make views` wrote equals the committed `doc/pin_order.csv` line for line (2,649 signal pins and 202 strap shapes).
+Not cut. Release 1.0 is to be cut from a clean `make signoff` run. F4 is that run, but it leaves a hold miss of 0.9 ps at FF that is neither a target missed after three attempts nor a tool fault, so the block is not signed off and the release does not go on: there is no `v1.0` tag and `signoff run --release` was not run. What it needs: the hold ECO on sign-off's parasitics, a whole `signoff run` on the updated pending list, and the rest of the integration notes from the run's views. The pin order did not change: the `pin_order.csv` that F4's `make views` wrote equals the committed `doc/pin_order.csv` line for line (2,649 signal pins and 202 strap shapes).
