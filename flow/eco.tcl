@@ -9,9 +9,13 @@
 # ECO_PART=hold:    one corner and one mode; slow the cells on each path that
 #   misses hold by ECO_HOLD_MARGIN (SL to L, L to R), taking the cells with
 #   the most setup slack first and none whose guard is under ECO_SETUP_GUARD;
-#   a register only while hold at its own data inputs keeps the margin
+#   a register only while hold at its own data inputs keeps the margin; then,
+#   for a path that its data cells leave under the margin, the clock buffer
+#   that drives its launching register (a later launch), while every cell on
+#   that leaf keeps its guard and the hold margin at its data inputs
 # ECO_PART=check:   SS in func mode; put back the swaps on any path that
-#   misses setup, fill again (a filler takes its neighbours' implant), and
+#   misses setup, its launching clock leaf too, fill again (a filler takes
+#   its neighbours' implant), and
 #   write the ECO's database
 
 source flow/libraries.tcl
@@ -105,6 +109,45 @@ proc path_cells {path_end} {
     lappend cells [$inst getName]
   }
   return $cells
+}
+
+# The clock buffer that drives the launching register's clock pin, or
+# nothing: a buffer or inverter whose loads are all clock pins. A slower
+# flavour of it launches every register on that leaf later, which helps
+# hold on the paths that they launch and costs hold on the paths that they
+# capture. Run F4 left one path at -0.9 ps at FF whose data cells were all
+# of the slowest flavour already.
+proc launch_leaf {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[$start is_top_level_port] || ![sta::is_clock $start]} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects $start]
+  if {$net eq ""} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    if {![sta::is_clock $load]} {
+      return ""
+    }
+  }
+  return [$inst getName]
+}
+
+# The cells whose clock pins a leaf drives
+proc leaf_loads {name} {
+  set net [get_nets -of_objects [get_pins $name/Y]]
+  return [lsort -unique [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+    [sta::sta_to_db_inst [$pin instance]] getName
+  }]]
 }
 
 # A slower register has a longer hold time at its own inputs, so a register
@@ -243,6 +286,55 @@ if {$part eq "hold"} {
       break
     }
   }
+  # What the data paths could not mend: slow the launching register's clock
+  # leaf, while every cell on that leaf keeps its setup guard and the hold
+  # margin at its own data inputs
+  set leaf_swaps 0
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+    lappend misses [list [get_property $path_end endpoint] [launch_leaf $path_end]]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint leaf
+    if {$leaf eq ""} {
+      continue
+    }
+    set loads [leaf_loads $leaf]
+    set guarded 1
+    foreach name $loads {
+      if {![dict exists $guard $name] || [dict get $guard $name] < $limit} {
+        set guarded 0
+        break
+      }
+    }
+    while {$guarded && [get_property $endpoint slack_min] < $margin} {
+      set from [[[$block findInst $leaf] getMaster] getName]
+      set to [slower_twin $from]
+      if {$to eq ""} {
+        break
+      }
+      set before_slack [get_property $endpoint slack_min]
+      swap $leaf $to
+      set kept 1
+      foreach name $loads {
+        if {[input_hold_slack $name] < $margin} {
+          set kept 0
+          break
+        }
+      }
+      if {!$kept || [electrical_violations] > $electrical
+          || [get_property $endpoint slack_min] <= $before_slack} {
+        swap $leaf $from
+        break
+      }
+      puts $log [list $leaf $from $to]
+      puts "eco: $step clock leaf $leaf $from to $to ([llength $loads] clock pins): [format %.1f $before_slack] to [format %.1f [get_property $endpoint slack_min]] at [get_full_name $endpoint]"
+      incr swaps
+      incr leaf_swaps
+    }
+  }
+  puts "eco: $step $leaf_swaps clock leaf swaps"
   close $log
   puts "eco: $step $electrical_reverts swaps put back for slew or capacitance, [electrical_violations] violations after the swaps"
   report_step "after"
@@ -276,7 +368,7 @@ if {$part eq "check"} {
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
                       -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend failing [path_cells $path_end]
+    lappend failing [concat [path_cells $path_end] [launch_leaf $path_end]]
   }
   foreach cells $failing {
     foreach name $cells {
