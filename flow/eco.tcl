@@ -118,11 +118,22 @@ proc path_cells {path_end} {
 # capture. Run F4 left one path at -0.9 ps at FF whose data cells were all
 # of the slowest flavour already.
 proc launch_leaf {path_end} {
+  # The path starts at the register's output; its clock pin is the input
+  # of that cell that lies on the clock network
   set start [get_property $path_end startpoint]
-  if {[$start is_top_level_port] || ![sta::is_clock $start]} {
+  if {[$start is_top_level_port]} {
     return ""
   }
-  set net [get_nets -quiet -of_objects $start]
+  set clocks {}
+  foreach pin [get_pins -of_objects [$start instance] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      lappend clocks $pin
+    }
+  }
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  set net [get_nets -quiet -of_objects [lindex $clocks 0]]
   if {$net eq ""} {
     return ""
   }
