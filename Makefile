@@ -267,7 +267,8 @@ power-sources: $(B)/final.odb
 # Hand-off views, one corner to a session
 VIEW_CORNERS := SS TT FF
 VIEW_SCRIPTS := flow/libraries.tcl flow/views.tcl scripts/lef_keepout.py scripts/check_lef_keepout.py \
-  scripts/pin_order.tcl scripts/compare_timing_model.sh scripts/compare_timing_model.tcl
+  scripts/pin_order.tcl scripts/compare_timing_model.sh scripts/compare_timing_model.tcl \
+  scripts/forwarded_edges.py
 $(B)/views.sha256: $(B)/final.odb $(B)/final.gds FORCE
 	$(call input_hash,$(B)/final.odb $(B)/final.gds $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),$(TOOLS))
 
@@ -285,6 +286,11 @@ $(B)/views/done: $(B)/views.sha256
 	cp $(SHIFT_SDC) $(B)/views/shift/
 	cp doc/exceptions.rst $(B)/views/
 	scripts/compare_timing_model.sh $(B)
+	rm -f $(B)/views/forwarded_edges.txt
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/forwarded_edges.py $(B)/views/rx_lane_allocator_$$corner.lib >> $(B)/views/forwarded_edges.txt || exit 1; \
+	done
+	cat $(B)/views/forwarded_edges.txt
 	touch $@
 
 views: $(B)/views/done
