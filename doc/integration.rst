@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run F4 (the clean ``make signoff`` of commit ``3c9ee0d``) is the routed database behind the views that ``make views`` writes now; its timing-model check and pin order are given below. The other figures were read on run F2 (commit ``2f643fa``) or on D2 and D2b, the earlier routed database on the RTL of the freeze (D2b is D2 with the swap ECO of commit ``49565d1``, which changes no wire and no clock cell), and have not been measured again on F4's views. F4's sign-off figures are in the README.
+``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it. Run F5 is the routed database behind the views that ``make views`` writes now. It is the clean ``make signoff`` run F4 of commit ``3c9ee0d``, taken on from its ECO stage at commit ``fa6dfe8``: one clock leaf was swapped to a slower flavour to mend a 0.9 ps hold miss, and no wire was changed. The views' figures below (forwarded-clock edges, timing-model check, pin order, port budgets, scan chains, power and IR drop) come from F5. The latency comes from the bench, and the reset-glitch sweep from F2, F4 and F5. The earlier runs are named where they are compared: F2 (commit ``2f643fa``), and D2 and D2b, the routed database on the RTL of the freeze. Sign-off figures and the release are in the README.
 
 ``make views`` writes the views into ``build/flow/views/``:
 
@@ -52,16 +52,16 @@ The SerDes quad's digital PMA abuts the south edge. ``pma_data`` and ``pma_signa
 
 The FEC decoder sits on the north edge. ``fec_data`` leaves on M5 interleaved by bit, so that bit b of the eight output lanes stands side by side. ``fec_valid``, ``fec_marker``, ``fec_port``, ``fec_marker_pos`` and the forwarded clock ``fec_ck_half`` (x = 177.132 um) take the middle of the edge. The MAC's link status input is on the east edge (``link_up``, ``link_fault`` and ``link_ck_half`` on M4), and AXI4-Lite, the resets and the scan pins are on the west edge on M4.
 
-``doc/pin_order.csv`` gives every pin with its direction, edge, layer, centre and size in um. It was written by ``scripts/pin_order.tcl`` from the final database of run D2b, and the table that ``make views`` wrote from F4's final database is the same line for line. It holds 2,649 signal pins (south 809, east 17, north 1,665, west 158) and the 202 strap shapes of ``VDD`` and ``VSS``.
+``doc/pin_order.csv`` gives every pin with its direction, edge, layer, centre and size in um. It was written by ``scripts/pin_order.tcl`` from the final database of run D2b. The tables that ``make views`` wrote from the final databases of F4 and F5 are the same line for line, so the pin order has not changed. It holds 2,649 signal pins (south 809, east 17, north 1,665, west 158) and the 202 strap shapes of ``VDD`` and ``VSS``.
 
 Keep-out
 --------
 
 The keep-out is 25 x 40 um at the centre of the south edge, from x = 158.14 to 183.14 um and y = 0 to 40 um. It holds the quad's PLL and reference buffer. The block has a placement blockage and routing blockages on M1 to M9 there, and its power grid stops 1 um short of it on every side.
 
-The chip places the PLL's devices there, routes the PLL's clock and reference wiring there on any signal layer, and feeds the PLL from its own grid on M8 and M9. The abstract therefore leaves the keep-out free on every layer it describes: M1 to M9 and the threshold-voltage implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``). ``write_abstract_lef -bloat_occupied_layers`` blocks whole layers, so ``scripts/lef_keepout.py`` cuts the keep-out, taken from the database's blockage, out of every obstruction and drops the M8 and M9 obstructions, where the block has only its straps (``make check-final`` on D2b: no signal on M8 or M9).
+The chip places the PLL's devices there, routes the PLL's clock and reference wiring there on any signal layer, and feeds the PLL from its own grid on M8 and M9. The abstract therefore leaves the keep-out free on every layer it describes: M1 to M9 and the threshold-voltage implant layers (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN``, ``SLVTP``). ``write_abstract_lef -bloat_occupied_layers`` blocks whole layers, so ``scripts/lef_keepout.py`` cuts the keep-out, taken from the database's blockage, out of every obstruction and drops the M8 and M9 obstructions, where the block has only its straps (``make check-final`` on F5: no signal on M8 or M9).
 
-``scripts/check_lef_keepout.py`` checks the written abstract. It places the keep-out from the outline and the 25 x 40 um of the floorplan, fails if any pin or obstruction overlaps it on any of the layers above, and fails if the obstructions leave any part of M1 to M7 outside the keep-out open. ``make views`` runs it. On the abstract that the views target wrote before this change (whole layers) it failed on all 15 layers, and on the abstract of D2b that ``make views`` now writes it passes.
+``scripts/check_lef_keepout.py`` checks the written abstract. It places the keep-out from the outline and the 25 x 40 um of the floorplan, fails if any pin or obstruction overlaps it on any of the layers above, and fails if the obstructions leave any part of M1 to M7 outside the keep-out open. ``make views`` runs it. On the abstract that the views target wrote before this change (whole layers) it failed on all 15 layers, and on the abstracts of D2b, F4 and F5 that ``make views`` wrote it passes.
 
 Clocks
 ------
@@ -96,7 +96,25 @@ Clocks
 
 The FEC bus, ``fec_valid``, ``fec_port``, ``fec_marker`` and ``fec_marker_pos`` are launched by rising ck_half edges in the output registers, and ``fec_ck_half`` is the same clock taken from a leaf of the ck_half tree through a port buffer. The decoder must capture the bus with the rising edge of ``fec_ck_half`` one ck_half period after the edge that launched it. The block changes the bus only between the forwarded edge at its pins (output delay minimum 0) and 850 ps before the next one (output delay maximum 850 ps). The decoder's own wiring, clock tree and setup time must therefore fit in the 850 ps, and its data path from the pins must be at least as slow as its clock path from ``fec_ck_half`` plus its hold time. The link status is captured with ``link_ck_half`` in the same way, with 1,000 ps.
 
-At SS the rising edge at ``fec_ck_half`` comes 404.9 ps after the one at ``ck_lane`` with 2.88 fF on the pin, and at ``link_ck_half`` 440.4 ps after it (``rx_lane_allocator_SS.lib``, D2b, no derate). The ck_lane registers see their clock 329.6 to 422.2 ps after the pin (late arrivals with the sign-off derates, ``make clock-report``, D2). The model's clock-tree arcs on ``ck_lane`` start at 32.0 ps, because its earliest sinks are the two divider flops at the root.
+The rising edges at the forwarded clock ports come after the one at ``ck_lane`` by these amounts (``views/forwarded_edges.txt``, which ``scripts/forwarded_edges.py`` reads from each corner's timing model at the loads of ``ports.sdc``: 5 fF on ``fec_ck_half`` and 10 fF on ``link_ck_half``; no derate; run F5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``fec_ck_half``
+     - ``link_ck_half``
+   * - SS
+     - 403.1 ps
+     - 424.6 ps
+   * - TT
+     - 314.6 ps
+     - 325.2 ps
+   * - FF
+     - 268.4 ps
+     - 272.9 ps
+
+At SS the ck_lane registers see their clock 352.9 to 423.6 ps after the pin, and at FF up to 291.5 ps (late arrivals with the sign-off derates, ``make clock-report``, F5). The SS model's clock-tree arcs on ``ck_lane`` run from 28.5 to 373.6 ps with no derate. The earliest sinks are the two divider flops at the root.
 
 Timing model
 ------------
@@ -118,9 +136,9 @@ To time the model at the top, read both libraries of a corner, define the forwar
 
 The generated clocks take their latency through the model's ``ck_lane`` to ``fec_ck_half`` arc. The model check below uses the same commands on the ports of a top level that holds nothing but the block. Without the multicycle pair the tool would launch the bus on every ck_lane edge and leave it half a ck_half period.
 
-``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS), and a model arc carries none.
+``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS in run D2b), and a model arc carries none.
 
-The largest differences on the views of run F4, model slack less block slack (the check's summary lines; F2's differed from these by at most 0.3 ps on outputs):
+The largest differences on the views of runs F4 and F5, which gave the same figures, model slack less block slack (the check's summary lines; F2's differed from these by at most 0.3 ps on outputs):
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +197,7 @@ The top must honour the budgets of ``constraints/func/ports.sdc``. The budgets o
      - 1,000, 0
      - 10 fF
 
-Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R``. In shift mode every port has 2,000 ps against the mean arrival of ``scan_clk`` (``constraints/shift/ports.sdc``). The func-mode budgets were met in run D2b.
+Every input is taken to be driven by a ``BUFx4_ASAP7_75t_R``. In shift mode every port has 2,000 ps against the mean arrival of ``scan_clk`` (``constraints/shift/ports.sdc``). The budgets of both modes are met at SS, TT and FF: sign-off's ``slack`` check, which times them, passes in run F5.
 
 Exceptions at the top
 ---------------------
@@ -230,7 +248,7 @@ Both reset pins are active low, assert asynchronously and release synchronously:
 
 Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low: the divider sets its phase two ck_lane cycles before the ck_lane domain leaves reset, and the ck_half and ck_quarter domains leave reset after it. While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While ``aresetn`` is low every ready and ``axi_bvalid`` and ``axi_rvalid`` are low. After either reset the first access the slave accepts is served normally, even when its valid rises in the first aclk cycle after the release. The lane domains then start in hunt with the map at 1x800G: program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``.
 
-A ``lane_rst_n`` pulse of any length, even one shorter than a ck_lane cycle, gives each domain one reset episode, and the slave serves the first access after it (:doc:`interface`, Resets). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases, and all 76 positions pass (run F2; the RTL of the freeze failed 32).
+A ``lane_rst_n`` pulse of any length, even one shorter than a ck_lane cycle, gives each domain one reset episode, and the slave serves the first access after it (:doc:`interface`, Resets). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases, and all 76 positions pass (runs F2, F4 and F5; the RTL of the freeze failed 32).
 
 Scan
 ----
@@ -267,7 +285,7 @@ A shift scrambles the divider's counter and every lane register, so leave shift 
      - 144
      - true
 
-The figures come from ``make scan-shift`` on the final netlist of F2 (15,940 scan flops, all in chains), which shifted a pattern through every chain in 1,409 cycles. The chains are stitched again by clock leaf after the tree, so their lengths and order differ from run to run. Connect each pair to your test controller. A shift of all chains at once takes 1,153 cycles. In shift mode hold is not met inside the block at FF (-40.8 ps on 174 endpoints) and TT (-5.7 ps on 6), run F2, signoff ``slack``, which is on the block's open list.
+The figures come from ``make scan-shift`` on the final netlist of F5 (15,940 scan flops, all in chains; F2 and F4 gave the same lengths), which shifted a pattern through every chain in 1,409 cycles. The chains are stitched again by clock leaf after the tree, so their lengths and order differ from run to run. Connect each pair to your test controller. A shift of all chains at once takes 1,153 cycles. In shift mode hold is met inside the block at every corner (run F5, signoff ``slack``; worst +0.04 ps at FF, from ``axi_awvalid``). F2 had missed it at FF by 40.8 ps on 174 endpoints.
 
 Power
 -----
@@ -281,16 +299,16 @@ Power
      - Value
      - Run
    * - Power on the workload, TT
-     - 123.5 mW
-     - signoff ``power``, F2 (D2 125.5 mW)
+     - 125.4 mW
+     - signoff ``power``, F5 (F4 125.4 mW, F2 123.5 mW)
    * - Of which the 11 macros
-     - 41.8 mW: 3.03 mW for each 64x256 macro, 5.86 mW for each 32x46 register file and 5.85 mW for the 64x64 register file
-     - signoff ``power``, D2
+     - 41.9 mW: 3.03 to 3.06 mW for each 64x256 macro, 5.85 to 5.86 mW for each 32x46 register file and 5.85 mW for the 64x64 register file, the macros' own rows of sign-off's instance table; sign-off's summary figure ``macro_power_mw`` reads 67.4 mW, and what it counts beyond those rows was not broken down
+     - signoff ``power``, F5
    * - Static IR drop inside the block
-     - 2.84% on ``VDD`` and 2.67% on ``VSS`` (19.9 and 18.7 mV), against 3% per rail
-     - signoff ``ir``, F2
+     - 2.84% on ``VDD`` and 2.68% on ``VSS`` (19.9 and 18.7 mV), against 3% per rail
+     - signoff ``ir``, F5
 
-The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, that leaves 0.16% on ``VDD`` and 0.33% on ``VSS`` to the chip.
+The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, that leaves 0.16% on ``VDD`` and 0.32% on ``VSS`` to the chip.
 
 Latency
 -------

@@ -426,3 +426,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 router markers after 16 passes (3 h 26 min at 14 threads); sign-off DRC and LVS pass
      - 117,542 cells, 50.7%; router peak 36.4 GB resident; SIGNOFF FAIL (the 0.9 ps hold miss and three stale pending rows); clock-report at SS: ck_lane 423.6, ck_half 432.6, skew 70.7, spread 50.2 ps
      - ``F4-clean-run.rst``
+   * - F5
+     - fa6dfe8
+     - F4's build from the ECO stage: the clock-leaf hold step (``flow/eco.tcl``), final, GDS, views, sign-off run and own checks
+     - +9.2 (SS, sign-off)
+     - 
+     - sign-off: met at every corner in both modes; worst +0.04 (shift, FF), +0.6 at F4's miss
+     - 0
+     - as F4; sign-off DRC and LVS pass
+     - 71 cells swapped, one of them a clock leaf (SL to L); SIGNOFF FAIL only on the two pending hold rows that F5 made stale, removed after it; clock-report as F4
+     - ``F5-hold-eco.rst``
