@@ -53,4 +53,17 @@ Sign-off
 
 Setup at SS lost 4.3 ps on ``grant[6]``, one of the leaf's registers, and is still met. The rows were then removed from ``signoff/pending``. Power is 125.394 mW at TT on the workload, the static drop is 2.84% on VDD and 2.68% on VSS, DRC has no marker in a judged rule (73,193 in 19 stock rules), and LVS passes. Own checks: check-final passes (SLVT 8.6%, utilization 50.7%). The scan shift passes on 16 chains, and the broken chain fails. The four-state simulation passes, and fails without reset. The reset-glitch sweep passes. The clock report gives F4's figures to 0.1 ps, with insertion missed at SS only (ck_lane 423.6 ps, ck_half 432.6 ps). The timing model passes at SS, TT and FF (worst 21.57 ps pessimistic at SS, ``fec_data[307]``). The pin order is unchanged, and the layout picture drawn from F5's GDS equals F4's byte for byte.
 
-The release run that followed on the updated pending list is recorded in the README's "Release 1.0" section.
+Release run
+-----------
+
+With the two rows removed (commit ``849d0d2``), ``signoff run signoff/rx_lane_allocator.toml -j 8 --release --out build/signoff-release`` ran on F5's database from 14:13 to 15:25 UTC:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rx_lane_allocator: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own rows for the clock insertion targets stay in ``signoff/pending``. ``signoff`` does not judge them, and the release bars did not count them as open.

@@ -4,11 +4,13 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 ![Routed rx_lane_allocator, signal metals M2 to M7](doc/images/layout.png)
 
-The picture shows the signal metals M2 to M7 of the routed GDS of run F4 (see `runs/`), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
+The picture shows the signal metals M2 to M7 of the routed GDS of run F4 (see `runs/`; F5's GDS draws the same picture byte for byte), drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off.** Run F4 is the first clean run to reach sign-off: one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `3c9ee0d`, with an empty build folder and no swap, that ran to its end in 6 h 31 min on this machine (15 cores, 47.2 GiB), with the router's resident memory at 36.4 GB at most (runs/F4-clean-run.rst). Its `signoff run` gives SIGNOFF FAIL with 26 checks passing: one hold path misses by 0.9 ps at FF in both modes (the word timer into the candidate queue macro's `wdata_in[27]`), and three rows of that commit's pending list were stale, because slew at every corner, clock-pin slew at TT and hold in shift mode at TT now pass. Setup is met at every corner (+13.5 ps at SS), the route ended with no marker, and the project's own checks pass except the two clock insertion targets at SS, which stand as missed after three attempts. The pending list has since been brought in line with F4 (the stale rows removed, the 0.9 ps miss listed), and no whole `signoff run` has run on it yet. The block is flat, so there is one level and no hierarchical timing.
+**Status: SIGNOFF PASS, release 1.0.** `signoff run --release` gives SIGNOFF PASS with the release bars applied: 30 checks pass, and frozen, antenna, rebuilt and levels do not apply. It ran at commit `849d0d2` on the database of run F5, 14:13 to 15:25 UTC on 2026-12-22. F5 is run F4, the clean `make signoff` of commit `3c9ee0d`, taken on from its ECO stage with the ECO of commit `fa6dfe8` (runs/F5-hold-eco.rst). F4 ran from a fresh clone and an empty build folder, with no swap, in 6 h 31 min on this machine (15 cores, 47.2 GiB), and the router's resident memory peaked at 36.4 GB (runs/F4-clean-run.rst). F4 missed hold by 0.9 ps at FF on one path whose data cells were all of the slowest flavour already. F5's ECO slowed the clock leaf of the launching register instead, and changed no wire. Setup is met at every corner (+9.2 ps at SS, the worst) and hold too (+0.04 ps, the worst, in shift mode at FF). The route ended with no marker.
 
-Unless a row says otherwise, the figures below are F4's. F4's route fitted in the session because the global router now leaves more of M2 to M4 to the detailed router (run L1) and the router runs at 14 threads: its first two passes took 88 min where F3's took 109.
+Two targets of the specification are not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
+
+Unless a row says otherwise, the figures below are F5's. F4's route fitted in the session because the global router now leaves more of M2 to M4 to the detailed router (run L1) and the router runs at 14 threads: its first two passes took 88 min where F3's took 109.
 
 ## RTL freeze and the changes after it
 
@@ -23,50 +25,50 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze, e
 
 ## Targets and results
 
-Layout and sign-off figures come from run F4, the clean `make signoff` of commit `3c9ee0d` (runs/F4-clean-run.rst, `runs/signoff.csv`), and the project's own checks that it ran. Where F4 only passed a check whose detailed figures were read on run F2, the row gives F2's figures and says so. `make ci` figures come from a clean CI rehearsal of commit `3c9ee0d`. Each row names the run that made it.
+Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signoff.csv`, renewed by its `--record`) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 800 bits per ck_lane cycle | 800 | signoff `bench` (`workload`), F4 |
-| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs and `time_wrap`) | signoff `bench`, F4 |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | check passes in F4; F2 read 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F4 and F2 |
-| Line and branch coverage | 90% each | check passes in F4; F2 read 99.6%, 98.5% | signoff `coverage`, F4 and F2 |
-| Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F4 |
-| Latency, pin to pin, latest lane | 16 ck_lane cycles | 9 (`bench_latency_cycles`, the `workload` run), 9 to 11 over all runs | signoff `goals`, F4 |
-| Synthesized cells | about 52,000 (ceiling 104,000) | 93,807 (84,608 without buffers and ties in F2); signoff `size` passes | synthesis of F4 |
-| Outline | 341.28 x 170.64 um (die 58,230 to 58,240 um2) | 58,236 um2 | signoff `goals`, F4 |
-| Utilization without the keep-out, final | none | 50.7% (117,542 cells) | `make check-final`, F4 |
-| SLVT share of cells | at most 28% | 8.6% | `make check-final`, F4 |
+| Throughput | 800 bits per ck_lane cycle | 800 | signoff `bench` (`workload`), F5 |
+| Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs and `time_wrap`) | signoff `bench`, F5 |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F5 |
+| Line and branch coverage | 90% each | 99.6%, 98.5% | signoff `coverage`, F5 |
+| Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F5 |
+| Latency, pin to pin, latest lane | 16 ck_lane cycles | 9 (`bench_latency_cycles`, the `workload` run), 9 to 11 over all runs | signoff `goals`, F5 |
+| Synthesized cells | about 52,000 (ceiling 104,000) | 93,807 (84,608 without buffers and ties); signoff `size` passes | synthesis of F4, signoff `size`, F5 |
+| Outline | 341.28 x 170.64 um (die 58,230 to 58,240 um2) | 58,236 um2 | signoff `goals`, F5 |
+| Utilization without the keep-out, final | none | 50.7% (117,542 cells) | `make check-final`, F5 |
+| SLVT share of cells | at most 28% | 8.6% | `make check-final`, F5 |
 | Global route overflow | none before detailed routing | 0 on every layer | F4 |
 | Detailed route violations | none | 0 after 16 of at most 16 passes (3 h 26 min with pin access, 14 threads) | F4, signoff `routing` |
 | Detailed route memory | about 36 GB, no swap | 36.4 GB peak resident (35.6 GB by the router's own count), in its third pass; F2 48.1 GB | F4 (sampled once a minute) |
-| Setup | met at SS, TT, FF in both modes | met: +13.5 ps at SS, the worst | signoff `slack`, F4 |
-| Hold, func mode | met at SS, TT, FF | met at SS and TT; FF -0.9 ps on 1 endpoint (`word_time_high_less[14]` into the candidate queue macro's `wdata_in[27]`) | signoff `slack`, F4 |
-| Hold, shift mode | met | met at SS and TT (TT was -5.7 ps in F2); FF -0.9 ps on the same endpoint (F2: -40.8 ps on 174) | signoff `slack`, F4 |
-| Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | met in both modes at every corner (F2: clock slew 95.4 ps on 8 pins at TT) | signoff `clocks`, F4 |
-| Slew and capacitance | Liberty and SDC limits | met at every corner (F2: 40, 28 and 71 pins over at SS, TT and FF) | signoff `electrical`, F4 |
-| Skew within each domain | 80 ps | met: ck_lane 70.7 ps at SS and 65.8 ps at FF; ck_half 59.2 / 49.1, ck_quarter 11.7 / 12.6, aclk 15.7 / 15.3 | `make clock-report`, F4 |
-| Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 423.6 ps, ck_half 432.6 ps, ck_quarter 378.2 ps; at FF 291.5, 286.7 and 235.2 ps. Missed after three attempts (designed trunk, clock gates copied by location, the divider flops' clock): best ck_lane 380.7 ps at SS on placement estimates (T1, trunk 1g); ck_half 403.0 ps on global-route estimates only with a divider clock that the RTL cannot have (T2) | `make clock-report`, F4; T1, T2, S4 |
-| Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | met: 50.2 ps at SS, 39.8 ps at FF | `make clock-report`, F4 |
-| Power on the workload, TT | none | 125.4 mW | signoff `power`, F4 |
-| Static IR drop | 3% per rail | check passes in F4; F2 read 2.84% on VDD and 2.67% on VSS | signoff `ir`, F4 and F2, fed at 31 points per rail (`signoff/power_sources.toml`) |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | no marker in a judged rule (73,193 markers in 19 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, F4 |
-| Scan shift through every chain | all 16 chains | 16 of 16 (15,940 scan flops, 1,409 cycles), and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, F4 |
-| Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault`, F4 |
-| Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F4 views |
-| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; slack fails on the 0.9 ps hold miss and a stale row, clocks and electrical only on stale rows of `3c9ee0d`'s pending list. The list is now updated and not yet judged by a whole run | signoff run, F4 (`3c9ee0d`) |
+| Setup | met at SS, TT, FF in both modes | met: +9.2 ps at SS, the worst (F4 +13.5 ps; the ECO's clock leaf took 4.3 ps from `grant[6]`) | signoff `slack`, F5 |
+| Hold, func mode | met at SS, TT, FF | met: +0.6 ps at FF (`word_time_high_less[14]` into the candidate queue macro's `wdata_in[27]`, -0.9 ps in F4), +14.8 at TT, +27.3 at SS | signoff `slack`, F5 |
+| Hold, shift mode | met | met: +0.04 ps at FF (`axi_awvalid` into the AXI slave's state), +6.9 at TT, +9.1 at SS (F2: -40.8 ps on 174 endpoints at FF) | signoff `slack`, F5 |
+| Clock pins and port registers | clock slew 60 ps at TT; port registers within 5% or 30 ps of the mean | met in both modes at every corner (F2: clock slew 95.4 ps on 8 pins at TT) | signoff `clocks`, F5 |
+| Slew and capacitance | Liberty and SDC limits | met at every corner (F2: 40, 28 and 71 pins over at SS, TT and FF) | signoff `electrical`, F5 |
+| Skew within each domain | 80 ps | met: ck_lane 70.7 ps at SS and 65.8 ps at FF; ck_half 59.2 / 49.1, ck_quarter 11.7 / 12.6, aclk 15.7 / 15.3 | `make clock-report`, F5 (F4 the same) |
+| Insertion from the pin | 350 ps ck_lane, 420 ps divided | at SS ck_lane 423.6 ps, ck_half 432.6 ps, ck_quarter 378.2 ps; at FF 291.5, 286.7 and 235.2 ps. Missed after three attempts (designed trunk, clock gates copied by location, the divider flops' clock): best ck_lane 380.7 ps at SS on placement estimates (T1, trunk 1g); ck_half 403.0 ps on global-route estimates only with a divider clock that the RTL cannot have (T2) | `make clock-report`, F5 (F4 the same); T1, T2, S4 |
+| Spread on every ck_lane to divided-clock crossing | 80 ps at SS and FF | met: 50.2 ps at SS, 39.8 ps at FF | `make clock-report`, F5 |
+| Power on the workload, TT | none | 125.4 mW | signoff `power`, F5 |
+| Static IR drop | 3% per rail | 2.84% on VDD and 2.68% on VSS | signoff `ir`, F5, fed at 31 points per rail (`signoff/power_sources.toml`) |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | no marker in a judged rule (73,193 markers in 19 rules that stock blocks break too); LVS passes (ASAP7 has no LVS deck, so signoff traced metal and vias to cell pins) | signoff `drc`, `lvs`, F5 |
+| Scan shift through every chain | all 16 chains | 16 of 16 (15,940 scan flops, 1,409 cycles), and a broken chain fails | `make scan-shift`, `make scan-shift-fault`, F5 |
+| Four-state reset simulation | no unknown control output after reset | passes, and fails without the reset pulse | `make four-state`, `make four-state-fault`, F5 |
+| Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
+| Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
 ## Using it
 
-You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing runs at 14 threads (`ROUTE_CORES`) and peaked at 36.4 GB of resident memory in run F4, on a machine with 47.2 GiB; nothing else should run beside it. On this machine a whole `make signoff` from an empty build folder took 6 h 31 min in F4: 1 h 22 min to the detailed route, 3 h 26 min in it, and about 1 h 43 min for the ECO, the GDS, the views, the sign-off run and the own checks. A stage is only rebuilt when the content of its inputs changes, so `make signoff` again in the same checkout and build folder goes on from the last stage saved.
+You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing runs at 14 threads (`ROUTE_CORES`) and peaked at 36.4 GB of resident memory in run F4, on a machine with 47.2 GiB; nothing else should run beside it. On this machine a whole `make signoff` from an empty build folder took 6 h 31 min in F4: 1 h 22 min to the detailed route, 3 h 26 min in it, and about 1 h 43 min for the ECO, the GDS, the views, the sign-off run and the own checks. A stage is only rebuilt when the content of its inputs changes, so `make signoff` again in the same checkout and build folder goes on from the last stage saved. In F5 that took 18 min for the ECO and 78 min for the views, the sign-off run and the own checks side by side. The stage hashes name each file by its path under `build/`, so to work on a run's database from another checkout, link that checkout's `build` to the run's build folder (`ln -s /path/to/run build`). Setting `FLOW_BUILD` to another path makes every stage run again.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (23 minutes in a clean rehearsal of commit `3c9ee0d` beside two global-route trials and a synthesis; 19 minutes for commit `4f01f22` alone): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` (one extraction, hold rounds at FF, TT and SS in each mode, a setup check at SS and fill again) on the filled database; `make final FINAL_INPUT=6_final` leaves the ECO out |
-| `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, and `scripts/check_lef_keepout.py` checks the abstract |
+| `make ci` | The test command (25 minutes in a clean rehearsal of commit `d2b2731` beside a whole `signoff run`; 19 minutes for commit `4f01f22` alone): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
+| `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
-| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion and crossing spread at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, the four-state simulation and `make reset-glitch` |
+| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion and crossing spread at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, the four-state simulation and `make reset-glitch`. On F5 it exits with status 2, and the only failure is the two clock insertion targets at SS, which are open |
 | `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served |
 | `make model` | Both Murphi models (outside CI) |
 
@@ -112,24 +114,31 @@ Closed:
 - The grid's M3 landings are centred on the M3 tracks and checked in CI (`scripts/check_grid_landings.tcl`). The ECO's -484 ps setup figure in shift mode was a stale worst-slack figure of OpenSTA, and the ECO now reports each step from a full timing update (true figure +512.8 ps). `scripts/hold_classes.tcl` takes its build folder from `FLOW_BUILD` or the checkout.
 - Macro branches set against their own launch registers, 10 ps ahead, on placement estimates and again on the global routes with the clock nets routed. On the designed trunk that step can take a delay stage out, which made the global route stop in T2 (EST-0104), so the repair of the global routes now runs in a session of its own.
 - Clock insertion: three attempts on the trees (runs/T1-designed-clock-trunk.rst, runs/T2-designed-trunk-to-global-route.rst, runs/S4-divider-flops-on-the-pin.rst), each judged at the tree stage and the trunk through global route. The designed trunk (`CTS_TRUNK=designed`) took the latest ck_lane sink at SS from 458.8 to 408.8 ps and the latest ck_half sink from 445.7 to 429.2 ps on F3's placement, on global-route estimates, kept every crossing spread within 80 ps, and saved 17% of the hold buffers (T4). Its detailed route ran about 44% slower than F3's and had a third more violations at 80% of the first pass, so the stock tree stays the default, and with its defaults the merged tree part gives a tree identical to F3's. The gate copies are a setting too (`CTS_GATE_CLONE=1`).
-- The checks of the second whole `signoff run` on F2 that pass: lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, routing, sdc, constrained, exceptions, goals and record; antenna is not applicable, because ASAP7 has no antenna rules. The project's own checks that pass on F2: SLVT share, utilization, routing layers, every signal net routed, no router marker, the scan shift through all 16 chains, ck_half, ck_quarter and aclk skew, ck_quarter insertion, everything at FF, the four-state simulation and the short reset pulses. Each of these scripts was seen to fail on a bad input.
+- Sign-off: `signoff run --release` at `849d0d2` on F5's database gives SIGNOFF PASS. lock, design, bench, coverage, mutants, faults, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, parasitics, corners, routing, electrical, slack, clocks, sdc, constrained, exceptions, goals and record pass. antenna (ASAP7 has no antenna rules), frozen, rebuilt and levels do not apply. The project's own checks on F5 that pass: SLVT share, utilization, routing layers, every signal net routed, no router marker, the scan shift through all 16 chains, every skew and crossing spread at SS and FF, ck_quarter insertion, every insertion at FF, the four-state simulation and the short reset pulses. Each of these scripts was seen to fail on a bad input.
 
 - Route time (runs/L1-route-layer-reserve.rst): the global router leaves 60, 45 and 30% of M2, M3 and M4 to the detailed router and 15% of M5 to M7 (`flow/route_layers.tcl`). On F3's tree database that moved 41% of M2's demand to higher layers for 2.5% more wire, and in F4 the router's first two passes ended with a quarter fewer markers; with 14 threads they took 88 min against F3's 109, and the route converged to no marker in its 16th pass. The whole run fitted in one session for the first time.
 - Run F4 cleared what F2 left open at slew (every corner), clock-pin slew at TT, hold in shift mode at TT, ck_lane skew (70.7 ps at SS) and the crossing spread (50.2 ps at SS).
+- F4's last hold miss (0.9 ps at FF, runs/F5-hold-eco.rst): the ECO now slows the clock leaf of a launching register where a path's data cells are all of the slowest flavour already, guarded by setup at SS and by hold into the leaf's registers. In F5 it swapped one leaf from SL to L and mended the path (+0.6 ps) without a wire changed.
+- Release 1.0 (below), with the integration notes and views from F5.
 
 Open (each sign-off miss stands in `signoff/pending`):
 
-- Not signed off. F4's `signoff run` gives SIGNOFF FAIL: one hold path misses by 0.9 ps at FF in both modes (the word timer's `word_time_high_less[14]` into the candidate queue macro's `wdata_in[27]`), which the ECO, on its own extraction, saw above its 5 ps margin; and three rows of the pending list of `3c9ee0d` were stale. The list now names the miss and drops the stale rows, but no whole `signoff run` has judged it, and the hold ECO on sign-off's parasitics that the miss needs was not run.
-- Clock insertion targets at SS, missed after three attempts: ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F4; met at FF). What limits them: the far ck_half taps are four 60 um repeater stages from the root, which with the divider flop (about 70 ps to its clock pin and 70 ps clock to output) puts the latest ck_half sinks at about 435 ps, and ck_lane is delayed to keep the spread, which puts its latest sinks (behind clock gates of the candidate path and the context store) at 380 to 425 ps. Clocking the divider flops from the pin would take 30 ps off every divided sink, but in shift mode every flop must run on `scan_clk`, and a divider mux of their own gave nothing. The designed trunk is not the default, because its first detailed-route pass was slower and had more violations than the stock tree's (T4); why it routes worse was not found.
-- Release 1.0 waits: see its section below.
+- Clock insertion targets at SS, missed after three attempts: ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F4 and F5; met at FF). They are the specification's targets, which `signoff` does not measure, and they stand as the project's own rows in `signoff/pending`. What limits them: the far ck_half taps are four 60 um repeater stages from the root, which with the divider flop (about 70 ps to its clock pin and 70 ps clock to output) puts the latest ck_half sinks at about 435 ps, and ck_lane is delayed to keep the spread, which puts its latest sinks (behind clock gates of the candidate path and the context store) at 380 to 425 ps. Clocking the divider flops from the pin would take 30 ps off every divided sink, but in shift mode every flop must run on `scan_clk`, and a divider mux of their own gave nothing. The designed trunk is not the default, because its first detailed-route pass was slower and had more violations than the stock tree's (T4); why it routes worse was not found.
+- Hold margins after the ECO are thin: +0.04 ps in shift mode at FF at `axi_awvalid` and +0.6 ps in func mode at FF. Both are met on sign-off's own extraction. The ECO's clock-leaf step stopped at L where sign-off's parasitics gave +3.5 ps at R, and which of its tests put back the R swap was not logged.
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
 - The divider is not tested by scan: the divider flops are plain and outside the chains, and in shift mode every divided mux selects `scan_clk`, so a fault in the divider, its clear or the functional leg of the divided muxes is seen by the functional bench only (design review findings 29 and 32).
 - A `lane_rst_n` pulse shorter than about 8 ck_lane cycles clears the divider before the ck_quarter logic has seen the reset, which can give ck_quarter a short period while its logic is live (finding 33). Whether the reset that follows clears everything such an edge can corrupt was not worked through, and no test runs the shortest such pulse in traffic.
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- The hand-off notes in `doc/integration.rst` give the timing-model check and the pin order from F4's views, and still give the other figures (forwarded-clock edges, port budgets, IR and power, scan chain lengths) from runs F2 and D2b.
+- `doc/integration.rst` takes its latency from the bench, and the reconvergence credit behind the timing model's 25 ps allowance (22.9 ps) from D2b. The other figures are F5's.
 
 ## Release 1.0
 
-Not cut. Release 1.0 is to be cut from a clean `make signoff` run. F4 is that run, but it leaves a hold miss of 0.9 ps at FF that is neither a target missed after three attempts nor a tool fault, so the block is not signed off and the release does not go on: there is no `v1.0` tag and `signoff run --release` was not run. What it needs: the hold ECO on sign-off's parasitics, a whole `signoff run` on the updated pending list, and the rest of the integration notes from the run's views. The pin order did not change: the `pin_order.csv` that F4's `make views` wrote equals the committed `doc/pin_order.csv` line for line (2,649 signal pins and 202 strap shapes).
+Release 1.0 is tagged `v1.0`. Its sign-off is `signoff run --release` at commit `849d0d2` on the database of run F5, which gave **SIGNOFF PASS** (30 checks pass; frozen, antenna, rebuilt and levels do not apply; 14:13 to 15:25 UTC, 2026-12-22). The commits after `849d0d2` up to the tag change only the documents and the run records.
+
+- The run it comes from: F5 (runs/F5-hold-eco.rst) is run F4, the clean `make signoff` of commit `3c9ee0d` from a fresh clone and an empty build folder (6 h 31 min, router peak 36.4 GB resident, runs/F4-clean-run.rst). F5 is what `make signoff` at commit `fa6dfe8` did in a copy of F4's build folder: it ran again from the ECO stage, whose script had changed, and reused every stage before it. Whether a second such run repeats F5 byte for byte was not tried. From an empty build folder, `make signoff` is a whole run again.
+- What it contains: the RTL (`rtl/`), constraints of both modes (`constraints/`), the flow (`flow/`, `Makefile`), the bench and its faults, the sign-off configuration, and the hand-off notes (`doc/integration.rst`, `doc/pin_order.csv`). `make views` writes the views from the run's database: the GDS, the LEF with the keep-out cut out of every layer, Liberty with `_min` libraries and SPEF at SS, TT and FF, the netlist with and without supplies, and the SDC of both modes with the exception table. On F5 the timing-model check passes at all three corners and so does the abstract check. None of these files is committed.
+- The pin order did not change: the `pin_order.csv` that F5's `make views` wrote equals `doc/pin_order.csv` line for line (2,649 signal pins and 202 strap shapes).
+- Not met, and open: the two clock insertion targets at SS, which the specification sets and the own clock report measures (ck_lane 423.6 ps against 350 ps, best 380.7 ps on placement estimates; ck_half 432.6 ps against 420 ps, best 403.0 ps on global-route estimates with a divider clock that shift mode forbids). Both were missed after three attempts, and the cause is given in the open list above. They do not enter `signoff`'s verdict.
+- Trial as a new user (2026-12-22, commit `d2b2731`). A fresh clone ran `make ci` with an empty HOME and an empty build folder (`.ci/run`), and passed in 1,488 s. A second fresh clone had its `build` linked to a copy of F5's build folder. There, `make views` found every input unchanged and rebuilt nothing (30 s). `make own-checks` took 19 min and gave F5's figures. It exited with status 2, and its only failure was the clock insertion at SS. Two things in the README were wrong or missing, and both are now fixed: it did not say that another checkout must reach a run's database through the `build` link, because `FLOW_BUILD` set to another path renames every stage's inputs and rebuilds from synthesis; and it did not say that `make own-checks` fails while the insertion targets are open.
