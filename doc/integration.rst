@@ -136,7 +136,7 @@ To time the model at the top, read both libraries of a corner, define the forwar
 
 The generated clocks take their latency through the model's ``ck_lane`` to ``fec_ck_half`` arc. The model check below uses the same commands on the ports of a top level that holds nothing but the block. Without the multicycle pair the tool would launch the bus on every ck_lane edge and leave it half a ck_half period.
 
-``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (22.9 ps on ``fec_marker[3]`` at SS in run D2b), and a model arc carries none.
+``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks (run F5 at SS, hold without derates: 21.3 ps on ``fec_data[307]`` and ``fec_data[22]``, the ports where the model is most pessimistic, and 11.8 ps on ``fec_marker[3]``; read with ``report_checks -format full_clock_expanded`` on the SS SPEF of F5's views), and a model arc carries none.
 
 The largest differences on the views of runs F4 and F5, which gave the same figures, model slack less block slack (the check's summary lines; F2's differed from these by at most 0.3 ps on outputs):
 

@@ -131,7 +131,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The divider is not tested by scan: the divider flops are plain and outside the chains, and in shift mode every divided mux selects `scan_clk`, so a fault in the divider, its clear or the functional leg of the divided muxes is seen by the functional bench only (design review findings 29 and 32).
 - A `lane_rst_n` pulse shorter than about 8 ck_lane cycles clears the divider before the ck_quarter logic has seen the reset, which can give ck_quarter a short period while its logic is live (finding 33). Whether the reset that follows clears everything such an edge can corrupt was not worked through, and no test runs the shortest such pulse in traffic.
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- `doc/integration.rst` takes its latency from the bench, and the reconvergence credit behind the timing model's 25 ps allowance (22.9 ps) from D2b. The other figures are F5's.
+- `doc/integration.rst` takes its figures from F5's views and sign-off, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
 
 ## Release 1.0
 
