@@ -58,14 +58,31 @@ check {$cells > 0} "$cells standard cells"
 set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 check {$share <= 28.0} [format "SLVT share %.1f%% of cells (%d of %d), limit 28%%" $share $slvt $cells]
 
-# Report utilization outside the keep-out, which is the one hard blockage
+# Report utilization outside the hard blockages: the keep-out on the south
+# edge and the four row-free strips along the inner deskew pin edges
 set core [$block getCoreArea]
-set blockages [$block getBlockages]
-check {[llength $blockages] == 1} "one placement blockage, the keep-out"
-set keepout [[lindex $blockages 0] getBBox]
-set free [expr {([$core dx] * [$core dy] - [$keepout getDX] * ([$keepout yMax] - [$core yMin])) / double($dbu * $dbu)}]
+set die [$block getDieArea]
+set keepouts {}
+set strips {}
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] yMin] == [$die yMin]} {
+    lappend keepouts [$blockage getBBox]
+  } else {
+    lappend strips [$blockage getBBox]
+  }
+}
+check {[llength $keepouts] == 1} "one placement blockage on the south edge, the keep-out"
+check {[llength $strips] == 4} "four other placement blockages, the inner deskew pin-edge strips"
+set blocked 0
+foreach keepout $keepouts {
+  set blocked [expr {$blocked + [$keepout getDX] * ([$keepout yMax] - [$core yMin])}]
+}
+foreach strip $strips {
+  set blocked [expr {$blocked + [$strip getDX] * [$strip getDY]}]
+}
+set free [expr {([$core dx] * [$core dy] - $blocked) / double($dbu * $dbu)}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $free}]
-puts [format "info  utilization outside the keep-out %.1f%% (cells %.1f um2, macros %.1f um2, free %.1f um2)" \
+puts [format "info  utilization outside the blockages %.1f%% (cells %.1f um2, macros %.1f um2, free %.1f um2)" \
   $utilization $cell_area $macro_area $free]
 check {$utilization < 75.0} [format "final utilization %.1f%% below 75%%" $utilization]
 

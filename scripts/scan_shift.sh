@@ -45,9 +45,10 @@ echo "scan-shift: netlist $netlist"
 python3 $scan_tools/chains.py cells "$netlist" "$out/cells.txt" "$out/physical.txt" || fail "cannot read the netlist"
 
 # Write models of the logic cells from the slow-corner Liberty. The clock
-# gate has no function there, so it comes from the hand-written models.
+# gates have no function there, so every flavour gets the hand-written model.
 written=$(cat tests/models/*.v models/*.sv | sed -n 's/^ *module \([A-Za-z0-9_]*\).*/\1/p' | sort -u)
-needed=$(comm -23 "$out/cells.txt" <(echo "$written"))
+needed=$(comm -23 "$out/cells.txt" <(echo "$written") | grep -v '^ICG' || true)
+gates=$(comm -23 "$out/cells.txt" <(echo "$written") | grep '^ICG' || true)
 libraries=()
 for vt in LVT RVT SLVT; do
   for group in AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
@@ -55,13 +56,16 @@ for vt in LVT RVT SLVT; do
     libraries+=("$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_$group")
   done
 done
-echo "scan-shift: writing models of $(echo $needed | wc -w) cells"
+echo "scan-shift: writing models of $(echo $needed $gates | wc -w) cells"
 if [ -n "$needed" ]; then
   yosys -q -l "$out/models.log" -p "read_liberty -ignore_miss_func ${libraries[*]}; select $(echo $needed); write_verilog -selected -noattr $out/cell_models.v" \
     > /dev/null 2>&1 || fail "yosys could not write the cell models (see $out/models.log)"
 else
   : > "$out/cell_models.v"
 fi
+for cell in $gates; do
+  sed "s/\bICGx2_ASAP7_75t_L\b/$cell/" tests/models/ICGx2_ASAP7_75t_L.v >> "$out/cell_models.v"
+done
 
 # Give physical-only cells an empty module
 for cell in $(comm -23 "$out/physical.txt" <(echo "$written")); do
