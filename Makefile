@@ -210,7 +210,10 @@ $(B)/6_final.odb: $(B)/fill.sha256
 ECO_SDC := $(FUNC_SDC) $(SHIFT_SDC)
 ECO_HOLD_MARGIN := 5
 ECO_SETUP_GUARD := 25
-ECO_ENV = FLOW_BUILD=$(B) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD)
+ECO_SETUP_TARGET := 2
+ECO_HOLD_GUARD := 15
+ECO_ENV = FLOW_BUILD=$(B) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(ECO_SETUP_GUARD) \
+  ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)
 $(B)/eco_extract.sha256: $(B)/6_final.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(ECO_SDC),$(TOOLS))
 
@@ -233,7 +236,7 @@ $(eval $(call eco_round,7_4_eco_tt_shift,7_5_eco_ss_shift,SS,shift))
 $(eval $(call eco_round,7_5_eco_ss_shift,7_6_eco_ss,SS,func))
 
 $(B)/eco_check.sha256: $(B)/7_6_eco_ss.odb FORCE
-	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(FUNC_SDC),$(TOOLS))
+	$(call input_hash,$< flow/libraries.tcl flow/eco.tcl $(FUNC_SDC),$(ECO_SETUP_TARGET) $(ECO_HOLD_GUARD) $(TOOLS))
 
 $(B)/7_eco.odb: $(B)/eco_check.sha256
 	ECO_PART=check ECO_INPUT=7_6_eco_ss ECO_OUTPUT=7_eco $(ECO_ENV) \

@@ -13,10 +13,12 @@
 #   for a path that its data cells leave under the margin, the clock buffer
 #   that drives its launching register (a later launch), while every cell on
 #   that leaf keeps its guard and the hold margin at its data inputs
-# ECO_PART=check:   SS in func mode; put back the swaps on any path that
+#   At FF each round also notes each cell's worst hold slack as its hold guard.
+# ECO_PART=check:   SS in func mode; speed up the cells on each path under
+#   ECO_SETUP_TARGET (R to L, L to SL) whose hold guard at FF is at least
+#   ECO_HOLD_GUARD in both modes, put back the swaps on any path that still
 #   misses setup, its launching clock leaf too, fill again (a filler takes
-#   its neighbours' implant), and
-#   write the ECO's database
+#   its neighbours' implant), and write the ECO's database
 
 source flow/libraries.tcl
 set build $::env(FLOW_BUILD)
@@ -88,6 +90,55 @@ proc slower_twin {master} {
     return ""
   }
   return $stem$next
+}
+
+# The faster twin of a master, or nothing: R to L, L to SL
+proc faster_twin {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL {}} $flavour]
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"
+      || [get_lib_cells -quiet $stem$next] eq ""} {
+    return ""
+  }
+  return $stem$next
+}
+
+# Each cell's worst slack over its output pins, min or max, as a list of
+# name and slack lines
+proc write_cell_slacks {file property} {
+  set channel [open $file w]
+  set count 0
+  foreach inst [get_cells *] {
+    set worst ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin $property]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      puts $channel "[list [[sta::sta_to_db_inst $inst] getName] $worst]"
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+proc read_cell_slacks {file} {
+  set slacks [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      dict set slacks [lindex $line 0] [lindex $line 1]
+    } elseif {$line ne ""} {
+      error "eco: unparsed line in $file: $line"
+    }
+  }
+  close $channel
+  return $slacks
 }
 
 # The cells on a path's data part, from the endpoint back to the launching
@@ -192,37 +243,12 @@ proc swap {name master} {
 if {$part eq "extract"} {
   # Each cell's worst setup slack at SS in func mode, over its output pins
   report_step "routed"
-  set channel [open $build/eco_guard.txt w]
-  set count 0
-  foreach inst [get_cells *] {
-    set worst ""
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      set slack [get_property $pin slack_max]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    if {$worst ne ""} {
-      puts $channel "[list [[sta::sta_to_db_inst $inst] getName] $worst]"
-      incr count
-    }
-  }
-  close $channel
-  puts "eco: setup guards for $count cells"
+  puts "eco: setup guards for [write_cell_slacks $build/eco_guard.txt slack_max] cells"
   exit
 }
 
-# The setup guards and the swaps of the rounds before
-set guard [dict create]
-set channel [open $build/eco_guard.txt]
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] == 2} {
-    dict set guard [lindex $line 0] [lindex $line 1]
-  } elseif {$line ne ""} {
-    error "eco: unparsed guard line: $line"
-  }
-}
-close $channel
+# The setup guards
+set guard [read_cell_slacks $build/eco_guard.txt]
 
 # Slew and capacitance violations at this corner. A slower flavour drives
 # its net more weakly, so a swap that adds a violation is put back.
@@ -361,6 +387,12 @@ if {$part eq "hold"} {
   foreach path_end $left {
     puts "eco: $step left [format %.1f [get_property $path_end slack]] at [get_full_name [get_property $path_end endpoint]]"
   }
+
+  # Note the hold guards at FF, after this round's swaps, for the setup
+  # step of the check
+  if {$corner eq "FF"} {
+    puts "eco: $step hold guards for [write_cell_slacks $build/eco_hold_guard_$step.txt slack_min] cells"
+  }
   write_db $build/$::env(ECO_OUTPUT).odb
   exit
 }
@@ -383,6 +415,76 @@ if {$part eq "check"} {
   }
   puts "eco: [dict size $original] cells swapped by the rounds"
   report_step "after the swaps"
+
+  # Speed up data cells on the paths under the setup target, each only
+  # while its worst hold slack at FF in both modes keeps the hold guard.
+  # The routed setup slack at SS and sign-off's differ by about 0.1 ps, so
+  # a path just met here can miss there (run F7: -0.1 ps here, -0.09 ps at
+  # sign-off). Cells that the hold rounds slowed are left to the put-back
+  # below.
+  set target $::env(ECO_SETUP_TARGET)
+  set hold_limit $::env(ECO_HOLD_GUARD)
+  set hold_guard [dict create]
+  foreach guard_mode {func shift} {
+    set file $build/eco_hold_guard_FF-$guard_mode.txt
+    if {![file exists $file]} {
+      error "eco: no hold guards at FF in $guard_mode mode ($file)"
+    }
+    dict for {name slack} [read_cell_slacks $file] {
+      if {![dict exists $hold_guard $name] || $slack < [dict get $hold_guard $name]} {
+        dict set hold_guard $name $slack
+      }
+    }
+  }
+  set electrical [electrical_violations]
+  set log [open $build/eco_setup_swaps.txt w]
+  set faster 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target \
+                        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+      lappend misses [list [get_property $path_end endpoint] [path_cells $path_end]]
+    }
+    set mended 0
+    set before_pass $faster
+    foreach miss $misses {
+      lassign $miss endpoint cells
+      foreach name $cells {
+        if {[get_property $endpoint slack_max] >= $target} {
+          break
+        }
+        if {[dict exists $original $name] || [is_register $name]} {
+          continue
+        }
+        if {![dict exists $hold_guard $name] || [dict get $hold_guard $name] < $hold_limit} {
+          continue
+        }
+        set from [[[$block findInst $name] getMaster] getName]
+        set to [faster_twin $from]
+        if {$to eq ""} {
+          continue
+        }
+        set before_slack [get_property $endpoint slack_max]
+        swap $name $to
+        if {[electrical_violations] > $electrical || [get_property $endpoint slack_max] <= $before_slack} {
+          swap $name $from
+          continue
+        }
+        puts $log [list $name $from $to]
+        incr faster
+      }
+      if {[get_property $endpoint slack_max] >= $target} {
+        incr mended
+      }
+    }
+    puts "eco: setup pass $pass: [llength $misses] endpoints under $target ps, $mended mended, $faster faster cells in all"
+    if {$faster == $before_pass} {
+      break
+    }
+  }
+  close $log
+  report_step "after the setup swaps"
+
   set restored 0
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
