@@ -108,9 +108,24 @@ if {$part eq "global"} {
 # then stopped on an edge whose usage had wrapped below zero (GRT-0228, run
 # F6). Repair in two sessions and a full route in the same session gave the
 # same guides, and repair without the incremental router left the moved nets
-# unrouted in its estimates. The names are those of F6's netlist.
+# unrouted in its estimates. The names are those of F6's netlist. A
+# session that stops this way adds its net and driver to route_held.txt,
+# and make runs it again (at most three times).
 set setup_held_nets {_046523_}
 set setup_held_cells {_111745_}
+if {[file exists $build/route_held.txt]} {
+  set channel [open $build/route_held.txt]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      lappend setup_held_nets [lindex $line 0]
+      lappend setup_held_cells [lindex $line 1]
+    } elseif {$line ne ""} {
+      error "route: unparsed line in route_held.txt: $line"
+    }
+  }
+  close $channel
+  puts "route: nets held out of setup repair: $setup_held_nets"
+}
 
 # Repair setup with the held nets and cells left alone
 proc repair_setup_held {} {
