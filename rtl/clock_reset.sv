@@ -1,6 +1,6 @@
 // Clocks, resets and phase enables
 module clock_reset #(
-  parameter int LANE_RESET_STRETCH = 0
+  parameter int LANE_RESET_STRETCH = 16
 ) (
   input  logic       ck_lane,
   input  logic       aclk,
@@ -70,6 +70,7 @@ module clock_reset #(
     .clock         (clk_lane),
     .async_reset_n (lane_rst_n),
     .release_in    (1'b1),
+    .master_reset  (1'b0),
     .scan_mode     (scan_mode),
     .reset         (lane_reset),
     .releasing     (divider_clear),
@@ -132,21 +133,27 @@ module clock_reset #(
     .gated_clock(clk_quarter)
   );
 
-  // Divided domains release after the lane domain
-  reset_sync u_half_sync (
+  // Divided domains follow the lane domain
+  reset_sync #(
+    .DERIVED_CLOCK(1'b1)
+  ) u_half_sync (
     .clock         (clk_half),
     .async_reset_n (lane_rst_n),
     .release_in    (lane_released),
+    .master_reset  (lane_reset),
     .scan_mode     (scan_mode),
     .reset         (half_reset),
     .releasing     (unused_half_releasing),
     .released      (unused_half_released)
   );
 
-  reset_sync u_quarter_sync (
+  reset_sync #(
+    .DERIVED_CLOCK(1'b1)
+  ) u_quarter_sync (
     .clock         (clk_quarter),
     .async_reset_n (lane_rst_n),
     .release_in    (lane_released),
+    .master_reset  (lane_reset),
     .scan_mode     (scan_mode),
     .reset         (quarter_reset),
     .releasing     (unused_quarter_releasing),
@@ -158,6 +165,7 @@ module clock_reset #(
     .clock         (clk_axi),
     .async_reset_n (aresetn),
     .release_in    (1'b1),
+    .master_reset  (1'b0),
     .scan_mode     (scan_mode),
     .reset         (axi_reset),
     .releasing     (unused_axi_releasing),
@@ -169,6 +177,7 @@ module clock_reset #(
     .clock         (clk_half),
     .async_reset_n (aresetn),
     .release_in    (1'b1),
+    .master_reset  (1'b0),
     .scan_mode     (scan_mode),
     .reset         (axi_reset_in_half),
     .releasing     (unused_bridge_releasing),
@@ -184,6 +193,7 @@ module clock_reset #(
     .clock         (clk_axi),
     .async_reset_n (lane_rst_n),
     .release_in    (quarter_released),
+    .master_reset  (1'b0),
     .scan_mode     (scan_mode),
     .reset         (lane_reset_axi),
     .releasing     (unused_lane_axi_releasing),

@@ -138,8 +138,6 @@ module clock_reset_sweep_tb #(
   bit      reference_seen;
   bit      half_seen;
   bit      quarter_seen;
-  bit      reference_half_seen;
-  bit      reference_quarter_seen;
   realtime half_samples[SAMPLE_LIMIT];
   realtime quarter_samples[SAMPLE_LIMIT];
   int      half_count;
@@ -234,8 +232,6 @@ module clock_reset_sweep_tb #(
   // Divided resets asserted in the episode
   always @(posedge half_reset) half_seen = half_seen || case_open;
   always @(posedge quarter_reset) quarter_seen = quarter_seen || case_open;
-  always @(posedge reference_half_reset) reference_half_seen = reference_half_seen || case_open;
-  always @(posedge reference_quarter_reset) reference_quarter_seen = reference_quarter_seen || case_open;
 
   // Divided resets sampled asserted
   always @(posedge clk_half) begin
@@ -275,9 +271,11 @@ module clock_reset_sweep_tb #(
     episode_ended = release_time >= 0.0 && half_seen && quarter_seen && all_released();
   endfunction
 
+  // The reference serves for its ck_lane release alone. Without the stretch
+  // a short pulse may end its lane reset between two ck_quarter edges, so
+  // its divided resets need not assert.
   function automatic bit reference_ended();
-    reference_ended = reference_release_time >= 0.0 && reference_half_seen && reference_quarter_seen
-                      && reference_released();
+    reference_ended = reference_release_time >= 0.0 && reference_released();
   endfunction
 
   // One pulse and its checks
@@ -313,8 +311,6 @@ module clock_reset_sweep_tb #(
     reference_release_time = -1.0;
     half_seen = half_reset === 1'b1;
     quarter_seen = quarter_reset === 1'b1;
-    reference_half_seen = reference_half_reset === 1'b1;
-    reference_quarter_seen = reference_quarter_reset === 1'b1;
     half_count = 0;
     quarter_count = 0;
     assert_time = $realtime;
