@@ -274,6 +274,7 @@ proc trim_delay_chains {windows} {
         continue
       }
       set input [[$inst findITerm A] getNet]
+      lappend ::trimmed_nets [$input getName]
       foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm disconnect

@@ -157,10 +157,21 @@ if {$part eq "tree"} {
   # 25 um long; the group nearest the driver stays, and each other group
   # gets a copy of the driver at its centre, fed from the driver's own input
   # net, so that every load keeps its number of buffers from the root.
-  proc split_long_clock_nets {limit length} {
+  proc split_long_clock_nets {limit length {names {}}} {
     set block [ord::get_db_block]
     set nets {}
-    foreach net [$block getNets] {
+    if {[llength $names]} {
+      set candidates {}
+      foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+          lappend candidates $net
+        }
+      }
+    } else {
+      set candidates [$block getNets]
+    }
+    foreach net $candidates {
       if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
         continue
       }
@@ -169,8 +180,11 @@ if {$part eq "tree"} {
         continue
       }
       set driver [$output getInst]
-      if {[string match clkbuf_* [$driver getName]] && [string match BUF* [[$driver getMaster] getName]]} {
+      set pattern [expr {[llength $names] ? {^(clkbuf|delaybuf)_} : {^clkbuf_}}]
+      if {[regexp $pattern [$driver getName]] && [string match BUF* [[$driver getMaster] getName]]} {
         lappend nets $net
+      } elseif {[llength $names]} {
+        puts "cts: [$net getName] is driven by [$driver getName] ([[$driver getMaster] getName]) and is not split"
       }
     }
     set copies 0
@@ -428,7 +442,120 @@ if {$part eq "tree"} {
   # Bring ck_lane and ck_half into their windows at SS (late arrivals on
   # placement estimates), which overlap so that no crossing pair can be more
   # than 70 ps apart
+  set ::trimmed_nets {}
   trim_delay_chains {ck_lane {275 340} ck_half {285 345}}
+
+  # Split the nets that took over the loads of the stages taken out. The
+  # first split ran before the trim, and in run F7 one such net drove 11
+  # pins over 67 um and cost 55 to 61 ps a stage on the global routes.
+  split_long_clock_nets 40.0 25.0 $::trimmed_nets
+
+  # Give the registers that a macro separates from their tree buffer a
+  # copy of that buffer on their own side. The leaf routes run on M2 and
+  # M3, below the macros' obstructions, and in run F7 two leaves around the
+  # centre register files detoured about 70 um round them, with clock slews
+  # of 95 and 118 ps at TT against 60. A clock gate behind a macro keeps its
+  # buffer: a copy for it only moved the long wire to the net above, which
+  # took 94 ps at SS on the placement estimates of trial T2.
+  proc macro_boxes {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      lappend boxes [list obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+  }
+
+  # The first box that lies between two points with no straight path
+  # round it: the points are on opposite sides of it and both within its
+  # span on the other axis
+  proc blocking_box {boxes x1 y1 x2 y2} {
+    foreach box $boxes {
+      lassign $box name left bottom right top
+      set across_x [expr {($x1 < $left && $x2 > $right) || ($x2 < $left && $x1 > $right)}]
+      set within_y [expr {$y1 >= $bottom && $y1 <= $top && $y2 >= $bottom && $y2 <= $top}]
+      set across_y [expr {($y1 < $bottom && $y2 > $top) || ($y2 < $bottom && $y1 > $top)}]
+      set within_x [expr {$x1 >= $left && $x1 <= $right && $x2 >= $left && $x2 <= $right}]
+      if {($across_x && $within_y) || ($across_y && $within_x)} {
+        return $name
+      }
+    }
+    return ""
+  }
+
+  proc split_macro_crossings {} {
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    set nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      set output [$net getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set driver [$output getInst]
+      if {[string match BUF* [[$driver getMaster] getName]] && [$driver findITerm A] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    set copies 0
+    foreach net $nets {
+      set driver [[$net getFirstOutput] getInst]
+      set box [$driver getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set groups {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set macro [blocking_box $boxes $driver_x $driver_y $x $y]
+        if {$macro ne ""} {
+          dict lappend groups $macro [list $iterm $x $y]
+        }
+      }
+      dict for {macro members} $groups {
+        set x 0
+        set y 0
+        foreach load $members {
+          set x [expr {$x + [lindex $load 1]}]
+          set y [expr {$y + [lindex $load 2]}]
+        }
+        set x [expr {$x / [llength $members]}]
+        set y [expr {$y / [llength $members]}]
+        set master [$driver getMaster]
+        set copy [odb::dbInst_create $block $master clkbuf_split_$::split_copies]
+        set copy_net [odb::dbNet_create $block clknet_split_$::split_copies]
+        incr ::split_copies
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach load $members {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        incr copies
+        puts "cts: [$net getName], [llength $members] loads behind $macro given [$copy getName]"
+      }
+    }
+    puts "cts: $copies tree buffers copied beside macros"
+  }
+  split_macro_crossings
   puts [format "cts: ck_half trails ck_lane by %.1f ps at SS after trimming" \
     [expr {[mean_clock_arrival ck_half SS] - [mean_clock_arrival ck_lane SS]}]]
 
