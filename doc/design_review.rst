@@ -269,8 +269,8 @@ Release 1.1 takes the divider flops out of the clock path: ck_half and ck_quarte
    * - 14
      - A ``lane_rst_n`` pulse shorter than about 4 ck_lane cycles releases the ck_lane domain before the ck_quarter logic has applied its reset. Each engine then copies a stale ck_quarter candidate into its working registers in the following read slots, and a context sent to hunt moves to VERIFY with a lane number and time from the old timebase, so the next real marker counts as bad on a clean link.
      - serious
-     - Open. The plan holds the ck_lane reset for at least 16 cycles after the pin asserts. The clock-reset sweep shows that the three-edge rule needs 18 cycles or more, and any such stretch puts the first accept after a short pulse 24 to 26 aclk cycles after the pin rises, against the 18 that the locked bench checks for every pulse. The bench's ``resets`` run then fails, and with it coverage, mutants and gate simulation, which need every run to pass. The RTL carries the stretch as ``LANE_RESET_STRETCH`` and ships it at 0, which releases as release 1.0 did.
-     - ``make clock-reset-sweep`` (fails at 0 on the three-edge rule); ``make clock-reset-sweep-stretch`` (passes at 20 cycles) and ``make clock-reset-sweep-fault``; the bench's ``resets`` run
+     - The ck_lane reset is held for 16 cycles after the pin asserts (``LANE_RESET_STRETCH``). With two-stage synchronizers of their own in the divided domains the three-edge rule needed 18 cycles or more, and the first accept after a short pulse then came 24 to 26 aclk cycles after the pin rose, against the 18 of the interface. The ck_half and ck_quarter resets therefore retime the ck_lane domain's reset in one plain flop, since their clocks share ck_lane's edges: they assert at their first edge after the ck_lane reset and release at their first edge after the divider clear, 12 ck_lane cycles sooner. Both bounds are met with no cycle to spare: at least 3 ck_quarter edges in reset before the ck_lane release, and accepts at 10 to 18 aclk cycles in the locked bench.
+     - ``make clock-reset-sweep`` (648 cases, passes at 16, the least stretch that passes) and ``make clock-reset-sweep-fault`` (fails without the stretch); the bench's ``resets`` run
    * - 15
      - The tree estimate used run F2. On F5, ck_lane is 15.6 ps later, so the ck_lane delay that keeps the spread nearly meets the delay that insertion allows, and F5's ck_lane skew of 70.7 ps leaves no 10 ps margin.
      - moderate

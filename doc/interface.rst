@@ -348,15 +348,15 @@ A ``lane_rst_n`` pulse of any length, including one shorter than a ck_lane cycle
    * - Domain
      - Leaves reset at most
    * - ck_lane
-     - 5 ck_lane cycles after ``lane_rst_n`` rises
+     - 5 ck_lane cycles after ``lane_rst_n`` rises, or 19 ck_lane cycles after it falls, whichever is later
    * - ck_half
-     - 10 ck_lane cycles after ck_lane
+     - 4 ck_lane cycles after ck_lane
    * - ck_quarter
-     - 16 ck_lane cycles after ck_lane
+     - 4 ck_lane cycles after ck_lane
    * - Slave (aclk)
      - 5 aclk cycles after ck_quarter
 
-The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The divided clocks keep running through the reset, and the first ck_half and ck_quarter edges after the divider is cleared come four ck_lane cycles later, which is why ck_half leaves reset 2 cycles later than in release 1.0. A pulse shorter than about 4 ck_lane cycles can release the ck_lane domain before the ck_quarter logic has applied its reset (design review, row 14 of the release 1.1 review). The RTL parameter ``LANE_RESET_STRETCH`` of ``clock_reset`` would hold the ck_lane reset that many cycles after the pin falls, and 18 or more closes that case, but it is 0 in this release, because it would also delay the first accept after such a pulse beyond the bound below.
+The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The ck_lane reset is held for at least 16 ck_lane cycles after the pin falls (``LANE_RESET_STRETCH`` of ``clock_reset``), however short the pulse, so that the ck_half and ck_quarter logic applies its reset at three or more of its own edges before the ck_lane domain leaves reset. A pulse longer than that releases as in release 1.0. The ck_half and ck_quarter resets follow the ck_lane domain's reset one divided edge later, because the divided clocks are gated from ck_lane and share its edges. The divided clocks keep running through the reset, and the first ck_half and ck_quarter edges after the divider is cleared come four ck_lane cycles later, so both divided domains leave reset together, 4 ck_lane cycles after the ck_lane domain.
 
 From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access with its valids up is accepted at most 18 aclk cycles after ``lane_rst_n`` rises, and every access raised after ``lane_rst_n`` rises is served with OKAY. An access that the slave has accepted when the pin falls ends as follows:
 
