@@ -456,7 +456,7 @@ if {$part eq "tree"} {
   # centre register files detoured about 70 um round them, with clock slews
   # of 95 and 118 ps at TT against 60. A clock gate behind a macro keeps its
   # buffer: a copy for it only moved the long wire to the net above, which
-  # took 94 ps at SS on the placement estimates of trial T2.
+  # took 94 ps at SS on the placement estimates of trial K2.
   proc macro_boxes {} {
     set block [ord::get_db_block]
     set boxes {}
@@ -808,11 +808,14 @@ if {$part eq "shift"} {
       puts [format "cts: shift, %s leads lane by %.1f ps at SS" $domain [expr {$target - [dict get $means $domain]}]]
     }
     foreach domain {axi} {
-      set gap [expr {$target - [dict get $means $domain]}]
-      puts [format "cts: shift, %s leads lane by %.1f ps at SS with %d buffers" $domain $gap [dict get $added $domain]]
-      # Aim at ck_lane's mean, within half a chain buffer. Stopped 20 ps
-      # short of it, the aclk leg was 9.8 ps early at SS and 18.2 ps at FF
-      # (run H1), close to the FF check's 20 ps.
+      set lead [expr {$target - [dict get $means $domain]}]
+      puts [format "cts: shift, %s leads lane by %.1f ps at SS with %d buffers" $domain $lead [dict get $added $domain]]
+      # Aim 15 ps behind ck_lane's mean at SS, within half a chain buffer.
+      # The trees gain more than the chain from SS to FF, so the aclk leg
+      # leads ck_lane by 8 to 20 ps more at FF than at SS: 9.8 and 18.2 ps
+      # in run H1, -5.3 and 13.6 in F7, and 6.6 and 26.7 in F8, which
+      # stopped F8 at the FF check's 20 ps.
+      set gap [expr {$lead + 15.0}]
       set half_step 7.0
       if {[dict exists $step $domain] && [dict get $step $domain] > 1.0} {
         set half_step [expr {[dict get $step $domain] / 2.0}]

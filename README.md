@@ -27,7 +27,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 | `21ab549` | `LANE_NUMBER` takes the lane number as last locked. | The interface and the RTL disagreed, because the field followed every accepted marker, including those in hunt. |
 | `4b7cb42` | A `MAP` write aborts only the evaluation of a port that it moves. The interface gives the outcome of every behaviour that it had left open. | The interface says that a write that does not move a port changes nothing for it, but every map change restarted the port under evaluation. |
 | `1e6f0cf`, `67b2844` | Release 1.1: ck_half and ck_quarter come from two integrated clock gates of the kit on the lane mux output, with `scan_en` as their test enable. The phase counter and the gates' enable flops are ordinary ck_lane scan flops that drive the enables one cycle ahead. The divider clear holds both enables low in its own cycle and the three after it. The divider flops and the divided clock muxes are gone. | The divider flop put ck_half's root buffer output 110.7 ps behind ck_lane's, so ck_lane needed about 100 ps of root delay to keep the crossing spread and missed its insertion target at SS (423.6 ps against 350 ps, run F5). With `scan_mode` as the gates' test enable scan could not see a stuck enable (release 1.1 review, row 13). Holding the registered enables for the four cycles after the clear instead delayed ck_quarter's first edge to eight cycles, and the bench's `resets` run then counted bad markers after a long `lane_rst_n` pulse. |
-| `1e6f0cf`, `86875eb` | The ck_lane synchronizer can hold its reset for `LANE_RESET_STRETCH` cycles after `lane_rst_n` asserts, however short the pulse. The parameter is 0, which releases exactly as release 1.0. | The release 1.1 review (row 14) asks for at least 16 cycles, so that the ck_half and ck_quarter logic applies its reset at three or more of its edges before the ck_lane release. The clock-reset sweep shows that this needs 18 cycles or more, and any such stretch puts the first accept after a short pulse 24 to 26 aclk cycles after `lane_rst_n` rises, where the locked bench allows 18 for every pulse. Its `resets` run then fails, and with it coverage, mutants and gate simulation, which need every run to pass. The stretch stays at 0 and row 14 stays open. |
+| `1e6f0cf`, `86875eb`, `2c1e917` | The ck_lane synchronizer holds its reset for 16 ck_lane cycles after `lane_rst_n` asserts (`LANE_RESET_STRETCH`), however short the pulse. The ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop instead of synchronizing the pin in two stages of their own. | The release 1.1 review (row 14) asks for at least 16 cycles, so that the ck_half and ck_quarter logic applies its reset at three or more of its edges before the ck_lane release. With the divided domains' own two-stage synchronizers that needed 18 cycles, and the first accept after a short pulse then came 24 to 26 aclk cycles after `lane_rst_n` rose, where the interface and the locked bench allow 18. The divided clocks are gated from ck_lane and share its edges, so one retiming flop serves, and the divided domains release 12 ck_lane cycles sooner. The clock-reset sweep passes at 16 (the least that passes) and the bench's `resets` run sees accepts at 10 to 18 aclk cycles. |
 
 ## Targets and results
 
@@ -70,13 +70,13 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (585 s in a clean rehearsal of commit `ee3f166`, a fresh clone with an empty HOME): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the plan's stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (585 s in a clean rehearsal of commit `ee3f166`, a fresh clone with an empty HOME): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
 | `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F7 it exits with status 2: the clock report misses ck_lane insertion at SS and ck_lane skew at SS and FF, `make check-final` still expects a single placement blockage, `make scan-shift` has no model for the SLVT divider gate, and the clock-reset sweep fails its three-edge rule with the stretch at 0 |
 | `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served |
-| `make clock-reset-sweep` | The clock and reset unit alone, with `lane_rst_n` pulses from 0.15 ns to 20 ck_lane cycles at every divider phase: no divided period shorter than nominal, each divided domain's reset applied at three or more of its edges before the ck_lane release, and pulses longer than the stretch released as without it. It fails on the RTL as released (`LANE_RESET_STRETCH` = 0) on the three-edge rule. `make clock-reset-sweep-stretch` runs it with 20 cycles, and `make clock-reset-sweep-fault` with none, which must fail |
+| `make clock-reset-sweep` | The clock and reset unit alone, with `lane_rst_n` pulses from 0.15 ns to 20 ck_lane cycles at every divider phase: no divided period shorter than nominal, each divided domain's reset applied at three or more of its edges before the ck_lane release, and pulses longer than the stretch released as without it. It passes at the RTL's `LANE_RESET_STRETCH` of 16 (648 cases, at least 3 ck_quarter edges in reset). `make clock-reset-sweep-stretch` sets the same 16 from the bench, and `make clock-reset-sweep-fault` runs it with no stretch, which must fail |
 | `make placement-picture` | Draws `doc/images/placement_units.png` from the final database, every cell coloured by its unit |
 | `make model` | Both Murphi models (outside CI) |
 
@@ -96,7 +96,7 @@ The bench is `tb/rx_lane_allocator_tb.sv` with its reference model `tb/reference
 | Second access after a response | `registers` | Accepted 2 aclk cycles after the handshake at the earliest |
 | A map write restarts only the ports that it moves | `map_bounce`, `port_move` | An unmoved port aligns within its bound while other lanes are moved every few dozen cycles |
 
-Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all eight caught by their runs (commit `30eee80`). Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met.
+Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all eight caught by their runs (commit `30eee80`, and again at `4568a69`). Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
 
 The `LOCKED` to `fec_valid` bound cannot be shown met in most runs. The reads bracket the moment `LOCKED` shows the last context only to about 33 cycles, and in the runs of commit `30eee80` the window holds the limit (for example 779 to 812 cycles against 806 in `workload`, and 365 to 398 against 386 in `port_move`). The bench then prints a note and counts it, and fails only when the reads prove a miss. The latency is counted in ck_lane edges from the edge at which a marker's first symbol is on `pma_data` to the ck_half edge at which it is on `fec_data`, so it no longer depends on how the period is written (the `workload` run had printed 10 at 0.941176 ns and 9 at 0.9411765 ns, because the old figure rounded a ratio of times to the nearest cycle, and an exact 9 cycles sat on the 9.5 boundary where the picosecond rounding of the edge times chose).
 
