@@ -467,3 +467,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - SIGNOFF FAIL (slack, clocks, faults); clock-report at SS: ck_lane 365.2, ck_half 344.7, ck_lane skew 94.8, spread 52.1 ps
      - ``F7-clean-run.rst``
 
+   * - K2
+     - 2f1c16b (tree step of f60f08a, on F7's placement)
+     - tree stage (its global routes are not counted: two make processes shared its build folder)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock-report at the tree stage, placement estimates, SS / FF: ck_lane insertion 352.2 / 239.5, ck_lane skew 78.1 / 69.3, ck_half insertion 354.9, worst spread 66.3 / 54.1 ps. A first version that also gave clock gates behind a macro a buffer copy came to 365.0 ps and 90.4 ps of skew at SS
+     - ``F9-clean-run.rst``
+   * - E1
+     - e6406b0 (ECO of F7's routed database)
+     - ECO
+     - +5.6 (SS, ECO's own extraction)
+     - 
+     - +5.1 at FF in func and shift mode (ECO's own figures)
+     - 
+     - 
+     - the ECO's setup step swapped one buffer from L to SL and put no hold swap back (F7: -0.1 ps at SS, two swaps put back)
+     - ``F9-clean-run.rst``
+   * - F8
+     - f60f08a
+     - tree stage: stopped by the shift-mode check at FF, the aclk scan leg 26.7 ps ahead of ck_lane (at most 20), 15 min after the start
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clean ``make signoff`` from a fresh clone; the leg is now aimed 15 ps behind ck_lane at SS (``29728d6``), which on F8's tree gave 7.9 ps behind at SS and 17.4 ps ahead at FF
+     - ``F9-clean-run.rst``
