@@ -320,7 +320,7 @@ Which of two ports that become ready together is evaluated first depends on wher
 Resets
 ------
 
-Both reset pins assert asynchronously and release synchronously. In every domain the reset passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge. A domain therefore enters reset at the second or third rising edge of its clock after the pin falls.
+Both reset pins assert asynchronously and release synchronously. In the ck_lane and aclk domains and in the bridge's ck_half half the reset passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge. Such a domain therefore enters reset at the second or third rising edge of its clock after the pin falls. The ck_half and ck_quarter domains of the lane reset enter it at their first rising edge after the ck_lane domain has.
 
 .. list-table::
    :header-rows: 1
