@@ -295,3 +295,289 @@ proc trim_delay_chains {windows} {
   puts "cts: $removed delay stages taken out"
   return $removed
 }
+
+# Clock gates of a domain, reached from its root through buffers only, and
+# the nets of that walk whose loads are all buffers: the ungated upper
+# levels of the tree, which can feed a gate without slowing a register leaf
+proc ungated_tree {root_net} {
+  set pending [list $root_net]
+  set taps {}
+  set gates {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers_only 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        set buffers_only 0
+        if {[string match ICG* $master] && ![string match u_clock_reset.u_*_gate.u_icg [$inst getName]]} {
+          lappend gates $inst
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$buffers_only && $loads && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![string match clock_root_* [[$driver getInst] getName]]} {
+      lappend taps $net
+    }
+  }
+  return [list $taps $gates]
+}
+
+# Late arrivals at SS of the registers behind a clock gate, when all are on
+# the given clock
+proc gate_cone_times {gate clock arrivals} {
+  set times {}
+  foreach pin [cone_clock_pins [[$gate findITerm GCLK] getNet]] {
+    if {[dict exists $arrivals $pin]} {
+      lassign [dict get $arrivals $pin] pin_clock time
+      if {$pin_clock ne $clock} {
+        return {}
+      }
+      lappend times $time
+    }
+  }
+  return $times
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Speed up the branches behind a domain's clock gates whose registers are
+# later than the window's top. The tree builder gives each gate's branch a
+# tree of its own with a single buffer at its top, right beside the gate,
+# and feeds the gate from a sparse tree of the gates alone, whose long nets
+# made the coarse-deskew read registers the latest of ck_lane (380 ps at SS
+# on F10's placement, against 292 to 346 ps for the ungated registers).
+# First the single top buffer of the gate's branch goes, where that branch
+# has at most two buffers close by, and the gate becomes ICGx5 SLVT to drive
+# them (a lone removal, with the LVT ICGx2 driving, gained 6 ps of the
+# buffer's 21). Taking out the buffer that feeds a gate alone as well gave
+# the read gates clock slews of 146 to 246 ps at SS on trial Q4, since those
+# buffers end long wires.
+# Then each gate still late is fed, through a buffer of its own beside the
+# net's driver, from the ungated tree net nearby whose
+# arrival puts its registers closest to the target, at least 5 ps earlier
+# than now and no more than 15 ps before the target (on trial Q2 gates fed
+# from any net under the target came out up to 47 ps early, where they set
+# the domain's skew and took 54 ps of setup from the candidate path's staged
+# registers). A move that does not
+# take 3 ps off, that makes the net's own registers more than 2 ps later
+# and later than the target, or that gives the gate a clock slew over 60 ps
+# at SS (the limit at TT; the read gate of lane 6 had 71.9 ps at SS and
+# 68.2 ps at TT on trial Q3), is put back. Both keep each register's earliest arrival
+# above the window's bottom.
+proc speed_late_gates {clock root_net low target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set flattened 0
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [late_clock_arrivals]
+    lassign [ungated_tree $root_net] taps gates
+    set taken 0
+    foreach gate $gates {
+      lassign [centre_of $gate] gate_x gate_y
+      set output [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set top [lindex $loads 0]
+      if {![string match BUF* [[$top getMaster] getName]] || ![string match clkbuf_* [$top getName]]} {
+        continue
+      }
+      lassign [centre_of $top] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > 15 * $dbu} {
+        continue
+      }
+      set below [[$top findITerm Y] getNet]
+      set xs [list $x]
+      set ys [list $y]
+      set count 0
+      foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr count
+          lassign [centre_of [$iterm getInst]] load_x load_y
+          lappend xs $load_x
+          lappend ys $load_y
+        }
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$count > 2 || $span > 20 * $dbu} {
+        continue
+      }
+      set times [gate_cone_times $gate $clock $arrivals]
+      if {![llength $times]} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}$times]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set name [string map {\\ {}} [$top getName]]
+      set delay [expr {[late_pin_arrival $name/Y] - [late_pin_arrival $name/A]}]
+      if {$latest <= $target || $earliest - $delay < $low} {
+        continue
+      }
+      foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      odb::dbInst_destroy $top
+      odb::dbNet_destroy $below
+      $gate swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+      puts [format "cts: %s out (%.1f ps) below %s, %d registers at %.1f to %.1f ps" $name $delay \
+        [$gate getName] [llength $times] $earliest $latest]
+      incr taken
+    }
+    incr flattened $taken
+    if {$taken == 0} {
+      break
+    }
+  }
+  puts "cts: $flattened gate branches lose their top buffer"
+
+  # Feed the late gates from nearby ungated nets, first within 40 um, then
+  # within 70 um for the gates that found none. A net takes one new gate in
+  # a round: on trial Q1 eight context-store gates moved onto one net
+  # together and all came out 15 to 20 ps later than before.
+  set moved 0
+  set tried {}
+  if {![info exists ::gate_feeds]} {
+    set ::gate_feeds 0
+  }
+  foreach radius {40 70 70} {
+    estimate_parasitics -placement
+    set arrivals [late_clock_arrivals]
+    lassign [ungated_tree $root_net] taps gates
+    set moves {}
+    set used {}
+    foreach gate $gates {
+      set times [gate_cone_times $gate $clock $arrivals]
+      if {![llength $times]} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}$times]
+      set earliest [tcl::mathfunc::min {*}$times]
+      if {$latest <= $target + 5.0} {
+        continue
+      }
+      set clock_pin [$gate findITerm CLK]
+      set old [$clock_pin getNet]
+      set gate_name [string map {\\ {}} [$gate getName]]
+      set at_gate [late_pin_arrival $gate_name/CLK]
+      lassign [centre_of $gate] gate_x gate_y
+      set best ""
+      foreach tap $taps {
+        if {$tap eq $old || [dict exists $tried "$gate_name [$tap getName]"] || [dict exists $used [$tap getName]]} {
+          continue
+        }
+        set driver [[$tap getFirstOutput] getInst]
+        lassign [centre_of $driver] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance > $radius * $dbu} {
+          continue
+        }
+        set at_tap [late_pin_arrival [string map {\\ {}} [$driver getName]]/Y]
+        if {$at_tap eq ""} {
+          continue
+        }
+        # 22 ps for the new buffer, 0.25 ps a um of wire to the gate and 2 ps
+        # for the tap's added load
+        set predicted [expr {$latest - ($at_gate - $at_tap) + 22.0 + 0.25 * $distance / $dbu + 2.0}]
+        if {$predicted > $latest - 5.0 || $predicted < $target - 15.0 || $earliest - ($latest - $predicted) < $low} {
+          continue
+        }
+        set score [expr {abs($predicted - $target)}]
+        if {$best eq "" || $score < $best_score} {
+          set best $tap
+          set best_score $score
+          set best_predicted $predicted
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      dict set tried "$gate_name [$best getName]" 1
+      dict set used [$best getName] 1
+      # The registers that the net fed before, which its new load must not
+      # make late
+      set tap_pins {}
+      set tap_times {}
+      foreach pin [cone_clock_pins $best] {
+        if {[dict exists $arrivals $pin]} {
+          lappend tap_pins $pin
+          lappend tap_times [lindex [dict get $arrivals $pin] 1]
+        }
+      }
+      set tap_latest [expr {[llength $tap_times] ? [tcl::mathfunc::max {*}$tap_times] : 0.0}]
+      # A buffer beside the net's driver carries the clock to the gate, so
+      # that the net takes no long wire and the gate gets a sharp edge
+      set driver [[$best getFirstOutput] getInst]
+      set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+      set buffer [odb::dbInst_create $block $master clock_gate_feed_$::gate_feeds]
+      set feed [odb::dbNet_create $block clock_gate_feed_$::gate_feeds]
+      incr ::gate_feeds
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $feed
+      $buffer setLocation [[$driver getBBox] xMin] [expr {[[$driver getBBox] yMax]}]
+      $buffer setPlacementStatus PLACED
+      $clock_pin disconnect
+      $clock_pin connect $feed
+      lappend moves [list $gate $old $best $latest $best_predicted $tap_pins $tap_latest $buffer $feed]
+    }
+    if {![llength $moves]} {
+      break
+    }
+    estimate_parasitics -placement
+    set arrivals [late_clock_arrivals]
+    set back 0
+    foreach move $moves {
+      lassign $move gate old new latest predicted tap_pins tap_latest buffer feed
+      set times [gate_cone_times $gate $clock $arrivals]
+      set now [tcl::mathfunc::max {*}$times]
+      set tap_now 0.0
+      foreach pin $tap_pins {
+        set tap_now [expr {max($tap_now, [lindex [dict get $arrivals $pin] 1])}]
+      }
+      set slew [get_property [get_pins [string map {\\ {}} [$gate getName]]/CLK] slew_max]
+      if {$now > $latest - 3.0 || ($tap_now > $tap_latest + 2.0 && $tap_now > $target + 5.0) || $slew > 60.0} {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $old
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed
+        incr back
+        puts [format "cts: %s stays on %s (%.1f ps on %s, whose registers went from %.1f to %.1f ps; clock slew %.1f ps)" \
+          [$gate getName] [$old getName] $now [$new getName] $tap_latest $tap_now $slew]
+      } else {
+        incr moved
+        puts [format "cts: %s from %s to %s, registers %.1f to %.1f ps (%.1f predicted)" [$gate getName] \
+          [$old getName] [$new getName] $latest $now $predicted]
+      }
+    }
+    puts "cts: [expr {[llength $moves] - $back}] gates fed anew within $radius um, $back put back"
+  }
+  puts "cts: $moved clock gates fed from the ungated tree"
+}

@@ -556,6 +556,9 @@ if {$part eq "tree"} {
     puts "cts: $copies tree buffers copied beside macros"
   }
   split_macro_crossings
+
+  # Bring the late branches behind ck_lane's clock gates into its window
+  speed_late_gates ck_lane [lindex [domain_root lane] 1] 275.0 335.0
   puts [format "cts: ck_half trails ck_lane by %.1f ps at SS after trimming" \
     [expr {[mean_clock_arrival ck_half SS] - [mean_clock_arrival ck_lane SS]}]]
 

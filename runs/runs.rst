@@ -497,3 +497,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - clean ``make signoff`` from a fresh clone; the leg is now aimed 15 ps behind ck_lane at SS (``29728d6``), which on F8's tree gave 7.9 ps behind at SS and 17.4 ps ahead at FF
      - ``F9-clean-run.rst``
+   * - Q1 to Q5
+     - trials of the tree step on F10's placement (commit ``6a047c3``), uncommitted until Q5
+     - tree stage (placement estimates, SS)
+     - Q2: -15.9 / -50.6 before any repair (F10's tree: -13.3 / -62.0)
+     - 
+     - 
+     - 
+     - 
+     - ck_lane latest / skew at SS against F10's tree (380.1 / 88.1, the coarse-deskew read registers latest behind long feeds of their gates): Q1 (gates' top buffer out, late gates fed from ungated nets, several to a net) 355.3 / 62.6, with the lane 6 and 7 front ends 9 ps later from the added loads; Q2 (one gate a net, the net's registers checked) 352.3 / 66.3, gates fed far under the target came up to 47 ps early; Q3 (fed within 15 ps under the target) 352.3 / 58.5, spreads at most 42.0, but lane 6's read gate had a clock slew of 71.9 ps at SS and 68.2 at TT; Q4 (buffers feeding a gate alone taken out as well) slews of 146 to 246 ps at the read gates, left out; Q5 (Q3 with a buffer of its own for each fed gate beside the net's driver, slew at most 60 ps at SS, run again on F10's finished tree) 294.2 to 347.9 ps
+     - ``F10-clean-run.rst``
