@@ -476,7 +476,7 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 
      - clock-report at the tree stage, placement estimates, SS / FF: ck_lane insertion 352.2 / 239.5, ck_lane skew 78.1 / 69.3, ck_half insertion 354.9, worst spread 66.3 / 54.1 ps. A first version that also gave clock gates behind a macro a buffer copy came to 365.0 ps and 90.4 ps of skew at SS
-     - ``F9-clean-run.rst``
+     - ``F10-clean-run.rst``
    * - E1
      - e6406b0 (ECO of F7's routed database)
      - ECO
@@ -486,7 +486,7 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 
      - the ECO's setup step swapped one buffer from L to SL and put no hold swap back (F7: -0.1 ps at SS, two swaps put back)
-     - ``F9-clean-run.rst``
+     - ``F10-clean-run.rst``
    * - F8
      - f60f08a
      - tree stage: stopped by the shift-mode check at FF, the aclk scan leg 26.7 ps ahead of ck_lane (at most 20), 15 min after the start
@@ -496,7 +496,7 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 
      - clean ``make signoff`` from a fresh clone; the leg is now aimed 15 ps behind ck_lane at SS (``29728d6``), which on F8's tree gave 7.9 ps behind at SS and 17.4 ps ahead at FF
-     - ``F9-clean-run.rst``
+     - ``F10-clean-run.rst``
    * - Q1 to Q5
      - trials of the tree step on F10's placement (commit ``6a047c3``), uncommitted until Q5
      - tree stage (placement estimates, SS)
@@ -506,4 +506,34 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 
      - ck_lane latest / skew at SS against F10's tree (380.1 / 88.1, the coarse-deskew read registers latest behind long feeds of their gates): Q1 (gates' top buffer out, late gates fed from ungated nets, several to a net) 355.3 / 62.6, with the lane 6 and 7 front ends 9 ps later from the added loads; Q2 (one gate a net, the net's registers checked) 352.3 / 66.3, gates fed far under the target came up to 47 ps early; Q3 (fed within 15 ps under the target) 352.3 / 58.5, spreads at most 42.0, but lane 6's read gate had a clock slew of 71.9 ps at SS and 68.2 at TT; Q4 (buffers feeding a gate alone taken out as well) slews of 146 to 246 ps at the read gates, left out; Q5 (Q3 with a buffer of its own for each fed gate beside the net's driver, slew at most 60 ps at SS, run again on F10's finished tree) 294.2 to 347.9 ps
+     - ``F10-clean-run.rst``
+   * - F9
+     - 29728d6
+     - third pass of the detailed route, lost with the machine it ran on
+     - +11.4 (SS, global routes after repair)
+     - 
+     - +9.6 func, +9.9 shift (FF, global routes)
+     - 0
+     - 
+     - clean ``make signoff`` from a fresh clone; figures to the global routes equal F10's
+     - ``F10-clean-run.rst``
+   * - F10
+     - 6a047c3 (flow of 29728d6)
+     - sign-off: SIGNOFF PASS with ``--record`` (28 checks); own checks fail
+     - +13.6 (sign-off, worst mode and corner)
+     - 
+     - +4.0 (sign-off, worst)
+     - 0
+     - 0 after 7 of 16 passes
+     - 112,428 cells, 50.5%; clock-report on the views' SPEF, SS / FF: ck_lane insertion 370.8 / 257.3, ck_lane skew 92.9 / 80.2, ck_half insertion 349.6, worst spread 60.5 / 52.2 ps; scan shift 15 of 16 chains (chain 9 one stage short of its trace); 5 h 24 min with trials and F11 beside it
+     - ``F10-clean-run.rst``
+   * - F11
+     - e28f6c0
+     - detailed route: the router was killed for memory at 11:52 UTC while F10's sign-off ran beside it; started again from its saved global routes at 12:12 UTC
+     - +6.7 (SS, global routes after repair)
+     - 
+     - +17.4 (SS func, global routes)
+     - 0
+     - 
+     - clock-report at the tree stage, placement estimates, SS / FF: ck_lane insertion 352.3 / 244.0, ck_lane skew 59.1 / 55.6, ck_half insertion 359.4, worst spread 42.0 ps (F10's tree 380.1 / 88.1)
      - ``F10-clean-run.rst``

@@ -10,7 +10,7 @@ The second picture is F7's final placement with every cell coloured by its unit 
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run F7, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its clean run F7 (commit `ee3f166`, runs/F7-clean-run.rst) met ck_half insertion at SS for the first time (344.7 ps) and brought ck_lane from 423.6 to 365.2 ps, still over 350 ps, but it lost three things that release 1.0 met: ck_lane skew (94.8 ps at SS and 83.4 ps at FF against 80 ps), setup and hold by a fraction of a picosecond (-0.09 ps at SS, -0.73 ps at FF), and clock slew at TT (118 ps on 22 pins against 60 ps). Its `signoff run --record` gives SIGNOFF FAIL (slack, clocks, faults), so no release run followed and there is no `v1.1` tag. The figures in the targets table below are still those of release 1.0 (F5) unless a row names F7.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest complete run is F10 (commit `6a047c3`, the flow of `29728d6`, runs/F10-clean-run.rst): `signoff run --record` gives **SIGNOFF PASS** (28 checks; setup +13.6 ps, hold +4.0 ps, clock slew, faults and mutants all pass, where F7 failed slack, clocks and faults), ck_half insertion at SS is met (349.6 ps against 420 ps) and ck_lane's is 370.8 ps (release 1.0: 423.6 ps). The project's own checks fail on two things: ck_lane skew (92.9 ps at SS and 80.2 ps at FF against 80 ps, which release 1.0 met at 70.7 ps) with ck_lane insertion at SS, and the scan shift of chain 9 (one stage short of its trace). Because a target that release 1.0 met is lost, no release run followed and there is no `v1.1` tag. Commit `e28f6c0` feeds the late clock gates from the ungated tree, which brought ck_lane to 352.3 ps of insertion and 59.1 ps of skew at the tree stage of run F11; F11's router was killed for memory while F10's sign-off ran beside it, and F11 was started again from its saved global routes, so no routed figure of that change exists yet. The targets table below gives release 1.0's figures (F5) unless a row names F10; the release 1.1 figures are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -64,17 +64,34 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signof
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
+### Release 1.1, run F10
+
+| Target | Limit | F10 | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | `make signoff`, F10 |
+| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | signoff `slack`, F10 |
+| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | signoff `clocks`, F10 |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | signoff, F10 |
+| Power on the workload, TT | none | 124.2 mW | signoff `power`, F10 |
+| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | F10 |
+| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | `make check-final`, F10 |
+| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | `make clock-report`, F10 |
+| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | `make clock-report`, F10 |
+| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | `make clock-report`, F10 |
+| Scan shift through every chain | 16 chains | 15 of 16: chain 9 arrives after 1,153 cycles inverted, its trace expects 1,154 cycles true | `make scan-shift`, F10 |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | `make own-checks`, F10 |
+
 ## Using it
 
 You need the machine's `signoff` command (the project's sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also needs the Debian package `rumur`. Detailed routing runs at 14 threads (`ROUTE_CORES`) and peaked at 36.4 GB of resident memory in run F4, on a machine with 47.2 GiB; nothing else should run beside it. On this machine a whole `make signoff` from an empty build folder took 6 h 31 min in F4: 1 h 22 min to the detailed route, 3 h 26 min in it, and about 1 h 43 min for the ECO, the GDS, the views, the sign-off run and the own checks. A stage is only rebuilt when the content of its inputs changes, so `make signoff` again in the same checkout and build folder goes on from the last stage saved. In F5 that took 18 min for the ECO and 78 min for the views, the sign-off run and the own checks side by side. The stage hashes name each file by its path under `build/`, so to work on a run's database from another checkout, link that checkout's `build` to the run's build folder (`ln -s /path/to/run build`). Setting `FLOW_BUILD` to another path makes every stage run again.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (585 s in a clean rehearsal of commit `ee3f166`, a fresh clone with an empty HOME): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (720 s in a clean rehearsal of commit `29728d6`, a fresh clone with an empty HOME): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
-| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F7 it exits with status 2: the clock report misses ck_lane insertion at SS and ck_lane skew at SS and FF, `make check-final` still expects a single placement blockage, `make scan-shift` has no model for the SLVT divider gate, and the clock-reset sweep fails its three-edge rule with the stretch at 0 |
+| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2: the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS, and chain 9 of the scan shift arrives one stage short of its trace |
 | `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served |
 | `make clock-reset-sweep` | The clock and reset unit alone, with `lane_rst_n` pulses from 0.15 ns to 20 ck_lane cycles at every divider phase: no divided period shorter than nominal, each divided domain's reset applied at three or more of its edges before the ck_lane release, and pulses longer than the stretch released as without it. It passes at the RTL's `LANE_RESET_STRETCH` of 16 (648 cases, at least 3 ck_quarter edges in reset). `make clock-reset-sweep-stretch` sets the same 16 from the bench, and `make clock-reset-sweep-fault` runs it with no stretch, which must fail |
 | `make placement-picture` | Draws `doc/images/placement_units.png` from the final database, every cell coloured by its unit |
@@ -100,7 +117,7 @@ Each of these checks was seen to fail on a bad input. The patches in `tests/faul
 
 The `LOCKED` to `fec_valid` bound cannot be shown met in most runs. The reads bracket the moment `LOCKED` shows the last context only to about 33 cycles, and in the runs of commit `30eee80` the window holds the limit (for example 779 to 812 cycles against 806 in `workload`, and 365 to 398 against 386 in `port_move`). The bench then prints a note and counts it, and fails only when the reads prove a miss. The latency is counted in ck_lane edges from the edge at which a marker's first symbol is on `pma_data` to the ck_half edge at which it is on `fec_data`, so it no longer depends on how the period is written (the `workload` run had printed 10 at 0.941176 ns and 9 at 0.9411765 ns, because the old figure rounded a ratio of times to the nearest cycle, and an exact 9 cycles sat on the 9.5 boundary where the picosecond rounding of the edge times chose).
 
-On the release 1.1 RTL four mutants survive. Three are those of release 1.0, each shown equivalent or free by argument, and one is new:
+On the release 1.1 RTL six mutants survive (27 of 30 and 17 of 20 caught in F10's sign-off). Three are those of release 1.0, each shown equivalent or free by argument, one is mutant 19 below, and two, one in each draw, sit in the lane reset stretch of `2c1e917` (its `active` flag held at 0 and bit 15 of its count held at 1): the locked bench sees no change from either, and only the clock-reset sweep catches them, which is a weakness of the bench's reset runs and not an argument that they are equivalent:
 
 - Mutant 14 inverts bit 5 of the word timer's reset value, so the word time starts at 32. Every use of the word time is a difference or an equality modulo 2^24, so every marker time moves by 32 symbols and no output changes. All 13 runs print the same log with and without it.
 - Control mutant 94 holds the lock branch's case match at 1 in lock engine 1's `accept`. In hunt and verify, `accept` then follows the lock branch's test instead of 1. `accept` reaches only `post_accept`, which needs the written state to be LOCK, and the only way into LOCK is a marker at the expected time with the expected number, where that test is 1 too. Since `21ab549` the mutant is equivalent. The `LANE_NUMBER` behaviour that it used to change is caught by the `lane_number_follows_markers` fault.
@@ -138,8 +155,8 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- Release 1.1 (run F7): ck_lane insertion at SS (365.2 ps) and ck_lane skew at SS and FF (94.8 and 83.4 ps) are missed, setup at SS (-0.09 ps) and hold at FF (-0.73 ps) miss on one endpoint each, clock slew at TT is 118 ps on 22 pins, one fault patch is caught by another run than the one named, `make check-final` and `make scan-shift` need updating for the strips and the SLVT divider gate, and the reset stretch of review row 14 is set to 0 (see Release 1.1). The divider itself is now tested by scan (`make scan-capture`, findings 13 and 32).
-- A `lane_rst_n` pulse shorter than about 8 ck_lane cycles clears the divider before the ck_quarter logic has seen the reset, which can give ck_quarter a short period while its logic is live (finding 33). Whether the reset that follows clears everything such an edge can corrupt was not worked through, and no test runs the shortest such pulse in traffic.
+- Release 1.1 (run F10, `signoff` passes): ck_lane skew at SS and FF (92.9 and 80.2 ps against 80) and ck_lane insertion at SS (370.8 ps against 350) are missed, and chain 9 of the scan shift arrives one stage short of its trace, whose cause was not looked for. The change of `e28f6c0` for the clock figures has tree-stage figures only (run F11). The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). Both runs of this session that overlapped took more memory than the machine has: F11's router was killed while F10's sign-off ran, so a route and a sign-off of this block must not run side by side.
+- Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
 - `doc/integration.rst` takes its figures from F5's views and sign-off, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
 
@@ -151,9 +168,11 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The tree step puts no delay stage on the ck_lane root and takes the tree builder's delay stages out where they make a branch late (run K1, judged at the tree stage and on the global routes). The designed trunk is gone.
 - Strips without rows beside the deskew macros' inner pin edges. F7's detailed route reached no marker in its 6th pass of 16 (F4 needed all 16).
 - The ECO's clock-leaf step logs which test put a swap back. The placement picture by unit is new, and the integration notes break down sign-off's `macro_power_mw` (the macros' own rows plus 25.5 mW that the limits add for the IR check).
-- The stretch of the ck_lane reset (review row 14) is in the RTL as `LANE_RESET_STRETCH` but set to 0, because the locked bench's 18-cycle accept bound after every `lane_rst_n` pulse cannot hold with any stretch that meets the three-edge rule. This needs a decision on which of the two stands.
+- The ck_lane reset is stretched to 16 cycles (review row 14), and the ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop (`2c1e917`), so that both the three-edge rule and the bench's 18-cycle accept bound hold.
+- The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage).
+- The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); the global-route repair runs again with a net held out when the router stops on GRT-0228 after GRT-0304 (`2f1c16b`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 
-Why it is not cut: F7 loses ck_lane skew, setup and hold (by fractions of a picosecond) and clock slew at TT, which release 1.0 met, and `signoff` also fails `faults` (one fault patch is caught by another run than the one named). Causes found: the long merged clock nets on the candidate path's branch (see the F7 record) set the ck_lane skew and insertion; the other misses were not analysed. Also open from F7: `make check-final` still counts one placement blockage, and `make scan-shift` has no model for the SLVT clock gate. The F6 attempt stopped on a router fault in the global-route repair, now worked round for its one net.
+Why it is not cut: F10, the latest complete run, gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS), misses ck_lane insertion at SS, and fails one scan chain in the project's own checks. F7's setup, hold, clock slew and fault misses are gone in F10. No `--release` run was made, since its verdict would not change the cut.
 
 ## Release 1.0
 
