@@ -158,7 +158,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - Release 1.1 (run F10, `signoff` passes): ck_lane skew at SS and FF (92.9 and 80.2 ps against 80) and ck_lane insertion at SS (370.8 ps against 350) are missed, and chain 9 of the scan shift arrives one stage short of its trace, whose cause was not looked for. The change of `e28f6c0` for the clock figures has tree-stage figures only (run F11). The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). Both runs of this session that overlapped took more memory than the machine has: F11's router was killed while F10's sign-off ran, so a route and a sign-off of this block must not run side by side.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- `doc/integration.rst` takes its figures from F5's views and sign-off, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
+- `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
 
 ## Release 1.1 (not cut)
 
