@@ -31,10 +31,11 @@ Sign-off
 Own checks
 ----------
 
-``make own-checks`` exits with status 2. It passes the SLVT share (8.7%), the final utilization (50.5% outside the blockages), routing layers and routed nets (``make check-final``), the capture through the divider gates with each enable stuck, the four-state simulation, the clock-reset sweep at the stretch of 16 and ``make reset-glitch``. The bad inputs of ``make check-final``, the capture check, the four-state simulation and the sweep fail as they should. It fails on:
+``make own-checks`` exits with status 2. It passes the SLVT share (8.7%), the final utilization (50.5% outside the blockages), routing layers and routed nets (``make check-final``), the shift through all 16 scan chains (``make scan-shift``), the capture through the divider gates with each enable stuck, the four-state simulation, the clock-reset sweep at the stretch of 16 and ``make reset-glitch``. The bad inputs of ``make check-final``, the scan shift (chain 9 with one stage bypassed), the capture check, the four-state simulation and the sweep fail as they should. It fails on the clock report alone:
 
 - the clock report on the views' SPEF: ck_lane insertion at SS 370.8 ps against 350 ps, ck_lane skew 92.9 ps at SS and 80.2 ps at FF against 80 ps. ck_half insertion at SS is 349.6 ps (420), ck_quarter 320.6 ps, the other skews 51.9, 13.5 and 18.1 ps, and the worst crossing spread 60.5 ps at SS and 52.2 ps at FF (80). The latest ck_lane registers are the coarse-deskew read registers of lane 6 and the earliest the lane 5 front end, as on F10's tree (380.1 ps and 88.1 ps of skew there on placement estimates), where the read gates of all eight lanes were the latest group (354 to 380 ps) behind long nets of the sparse tree that feeds the clock gates.
-- the scan shift: 15 of 16 chains pass; chain 9 arrives after 1,153 cycles inverted where the trace of the netlist expects 1,154 cycles true. One stage of the trace is not seen by the simulation, or the other way round; the cause was not looked for. On F7's netlist all 16 chains passed.
+
+Correction (written after the run, from its log): an earlier version of this record, the README and the pending list said that chain 9 of the scan shift failed on F10's netlist. It did not. ``make scan-shift`` on F10's netlist passed all 16 chains (its log: ``scan-shift: PASS, 16 chains in 389 s``; chain 9 arrived after 1,154 cycles true, as traced). The failing line that was quoted, chain 9 arriving after 1,153 cycles inverted, comes from ``make scan-shift-fault``, which bypasses one stage of chain 9 on purpose and must fail. The same netlist shifted in Icarus passes all 16 chains as well.
 
 The fix for the clock figures
 -----------------------------

@@ -525,7 +525,7 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - +4.0 (sign-off, worst)
      - 0
      - 0 after 7 of 16 passes
-     - 112,428 cells, 50.5%; clock-report on the views' SPEF, SS / FF: ck_lane insertion 370.8 / 257.3, ck_lane skew 92.9 / 80.2, ck_half insertion 349.6, worst spread 60.5 / 52.2 ps; scan shift 15 of 16 chains (chain 9 one stage short of its trace); 5 h 24 min with trials and F11 beside it
+     - 112,428 cells, 50.5%; clock-report on the views' SPEF, SS / FF: ck_lane insertion 370.8 / 257.3, ck_lane skew 92.9 / 80.2, ck_half insertion 349.6, worst spread 60.5 / 52.2 ps; scan shift 16 of 16 chains; 5 h 24 min with trials and F11 beside it
      - ``F10-clean-run.rst``
    * - F11
      - e28f6c0

@@ -10,7 +10,7 @@ The second picture is F7's final placement with every cell coloured by its unit 
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run F7, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest complete run is F10 (commit `6a047c3`, the flow of `29728d6`, runs/F10-clean-run.rst): `signoff run --record` gives **SIGNOFF PASS** (28 checks; setup +13.6 ps, hold +4.0 ps, clock slew, faults and mutants all pass, where F7 failed slack, clocks and faults), ck_half insertion at SS is met (349.6 ps against 420 ps) and ck_lane's is 370.8 ps (release 1.0: 423.6 ps). The project's own checks fail on two things: ck_lane skew (92.9 ps at SS and 80.2 ps at FF against 80 ps, which release 1.0 met at 70.7 ps) with ck_lane insertion at SS, and the scan shift of chain 9 (one stage short of its trace). Because a target that release 1.0 met is lost, no release run followed and there is no `v1.1` tag. Commit `e28f6c0` feeds the late clock gates from the ungated tree, which brought ck_lane to 352.3 ps of insertion and 59.1 ps of skew at the tree stage of run F11; F11's router was killed for memory while F10's sign-off ran beside it, and F11 was started again from its saved global routes, so no routed figure of that change exists yet. The targets table below gives release 1.0's figures (F5) unless a row names F10; the release 1.1 figures are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest complete run is F10 (commit `6a047c3`, the flow of `29728d6`, runs/F10-clean-run.rst): `signoff run --record` gives **SIGNOFF PASS** (28 checks; setup +13.6 ps, hold +4.0 ps, clock slew, faults and mutants all pass, where F7 failed slack, clocks and faults), ck_half insertion at SS is met (349.6 ps against 420 ps) and ck_lane's is 370.8 ps (release 1.0: 423.6 ps). The project's own checks fail on the clock report alone: ck_lane skew (92.9 ps at SS and 80.2 ps at FF against 80 ps, which release 1.0 met at 70.7 ps) and ck_lane insertion at SS. The scan shift passes all 16 chains on F10's netlist; the chain 9 failure that this README gave before was the broken-chain bad input of `make scan-shift-fault`, which must fail, read as a result. Because a target that release 1.0 met is lost, no release run followed and there is no `v1.1` tag. Commit `e28f6c0` feeds the late clock gates from the ungated tree, which brought ck_lane to 352.3 ps of insertion and 59.1 ps of skew at the tree stage of run F11; F11's router was killed for memory while F10's sign-off ran beside it, and F11 was started again from its saved global routes, so no routed figure of that change exists yet. The targets table below gives release 1.0's figures (F5) unless a row names F10; the release 1.1 figures are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -78,7 +78,7 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signof
 | Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | `make clock-report`, F10 |
 | Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | `make clock-report`, F10 |
 | Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | `make clock-report`, F10 |
-| Scan shift through every chain | 16 chains | 15 of 16: chain 9 arrives after 1,153 cycles inverted, its trace expects 1,154 cycles true | `make scan-shift`, F10 |
+| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | `make scan-shift`, `make scan-shift-fault`, F10 |
 | Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | `make own-checks`, F10 |
 
 ## Using it
@@ -91,7 +91,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
-| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2: the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS, and chain 9 of the scan shift arrives one stage short of its trace |
+| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2: the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS |
 | `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served |
 | `make clock-reset-sweep` | The clock and reset unit alone, with `lane_rst_n` pulses from 0.15 ns to 20 ck_lane cycles at every divider phase: no divided period shorter than nominal, each divided domain's reset applied at three or more of its edges before the ck_lane release, and pulses longer than the stretch released as without it. It passes at the RTL's `LANE_RESET_STRETCH` of 16 (648 cases, at least 3 ck_quarter edges in reset). `make clock-reset-sweep-stretch` sets the same 16 from the bench, and `make clock-reset-sweep-fault` runs it with no stretch, which must fail |
 | `make placement-picture` | Draws `doc/images/placement_units.png` from the final database, every cell coloured by its unit |
@@ -155,7 +155,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- Release 1.1 (run F10, `signoff` passes): ck_lane skew at SS and FF (92.9 and 80.2 ps against 80) and ck_lane insertion at SS (370.8 ps against 350) are missed, and chain 9 of the scan shift arrives one stage short of its trace, whose cause was not looked for. The change of `e28f6c0` for the clock figures has tree-stage figures only (run F11). The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). Both runs of this session that overlapped took more memory than the machine has: F11's router was killed while F10's sign-off ran, so a route and a sign-off of this block must not run side by side.
+- Release 1.1 (run F10, `signoff` passes): ck_lane skew at SS and FF (92.9 and 80.2 ps against 80) and ck_lane insertion at SS (370.8 ps against 350) are missed. (The scan shift passes all 16 chains; the chain 9 failure listed here before was the bad input of `make scan-shift-fault`.) The change of `e28f6c0` for the clock figures has tree-stage figures only (run F11). The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). Both runs of this session that overlapped took more memory than the machine has: F11's router was killed while F10's sign-off ran, so a route and a sign-off of this block must not run side by side.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
 - `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
@@ -172,7 +172,7 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage).
 - The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); the global-route repair runs again with a net held out when the router stops on GRT-0228 after GRT-0304 (`2f1c16b`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 
-Why it is not cut: F10, the latest complete run, gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS), misses ck_lane insertion at SS, and fails one scan chain in the project's own checks. F7's setup, hold, clock slew and fault misses are gone in F10. No `--release` run was made, since its verdict would not change the cut.
+Why it is not cut: F10, the latest complete run, gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS), and misses ck_lane insertion at SS, in the project's own clock report. F7's setup, hold, clock slew and fault misses are gone in F10. No `--release` run was made, since its verdict would not change the cut.
 
 ## Release 1.0
 
