@@ -529,11 +529,11 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - ``F10-clean-run.rst``
    * - F11
      - e28f6c0
-     - detailed route: the router was killed for memory at 11:52 UTC while F10's sign-off ran beside it; started again from its saved global routes at 12:12 UTC
-     - +6.7 (SS, global routes after repair)
+     - sign-off (by hand): SIGNOFF FAIL on clock slew at TT and on ``record``. The router was killed for memory at 11:52 UTC beside F10's sign-off and the command started again from the saved global routes; the session's end stopped it in the own checks, and the clock report, scan shift and sign-off were run by hand
+     - +16.2 (sign-off, worst); +6.7 (SS, global routes after repair)
      - 
-     - +17.4 (SS func, global routes)
+     - +3.1 (sign-off, worst); +17.4 (SS func, global routes)
      - 0
-     - 
-     - clock-report at the tree stage, placement estimates, SS / FF: ck_lane insertion 352.3 / 244.0, ck_lane skew 59.1 / 55.6, ck_half insertion 359.4, worst spread 42.0 ps (F10's tree 380.1 / 88.1)
-     - ``F10-clean-run.rst``
+     - 0 after 7 of 16 passes (1 h 58 min, router peak 36.0 GB)
+     - 113,548 cells, 50.6%; clock-report on the views' SPEF, SS / FF: ck_lane insertion 351.1 / 245.7, ck_lane skew 73.5 / 66.7, ck_half insertion 354.3, worst spread 58.9 / 47.1 ps; clock slew at TT 107.3 ps on 11 register clock pins of one leaf detouring round the centre register files; scan shift 16 of 16
+     - ``F11-routed-clock-slew.rst``
