@@ -470,6 +470,33 @@ if {$part eq "tree"} {
       set box [$obstruction getBBox]
       lappend boxes [list obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    # Macros side by side with a gap of under 5 um are one wall. Such a gap
+    # keeps no track for a clock wire once the 1.08 um halos and the pins
+    # are taken out: in run F11 a leaf of lock engine 2's work gate, driven
+    # from the west of the centre register files, reached its registers
+    # east of the 2.6 um gap between the lock and skew RAMs by a wire about
+    # 40 um round the lock RAM's south end, with a clock slew of 107 ps at
+    # TT against 60. Each box was judged alone, and the driver and the
+    # registers were each within one RAM's span only.
+    set gap [expr {5 * [$block getDbUnitsPerMicron]}]
+    set merged 1
+    while {$merged} {
+      set merged 0
+      for {set i 0} {$i < [llength $boxes] && !$merged} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $boxes] && !$merged} {incr j} {
+          lassign [lindex $boxes $i] name_a left_a bottom_a right_a top_a
+          lassign [lindex $boxes $j] name_b left_b bottom_b right_b top_b
+          set apart_x [expr {max($left_a, $left_b) - min($right_a, $right_b)}]
+          set apart_y [expr {max($bottom_a, $bottom_b) - min($top_a, $top_b)}]
+          if {($apart_x < 0 && $apart_y < $gap) || ($apart_y < 0 && $apart_x < $gap)} {
+            set wall [list "$name_a+$name_b" [expr {min($left_a, $left_b)}] [expr {min($bottom_a, $bottom_b)}] \
+              [expr {max($right_a, $right_b)}] [expr {max($top_a, $top_b)}]]
+            set boxes [lreplace [lreplace $boxes $j $j] $i $i $wall]
+            set merged 1
+          }
+        }
+      }
+    }
     return $boxes
   }
 
@@ -513,6 +540,23 @@ if {$part eq "tree"} {
       set box [$driver getBBox]
       set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      # The tree builder can leave a buffer on a macro, and legalization
+      # then puts it beside the nearest edge. In F11 the buffer of lock
+      # engine 2's work leaf stood at x = 182.6 um, on the skew RAM's west
+      # edge, and went to x = 180.3 um west of it, so no macro was found
+      # between it and its registers east of the RAMs
+      foreach macro_box $boxes {
+        lassign $macro_box name left bottom right top
+        if {$driver_x > $left && $driver_x < $right && $driver_y > $bottom && $driver_y < $top} {
+          set edges [list [list [expr {$driver_x - $left}] x [expr {$left - 1}]] \
+            [list [expr {$right - $driver_x}] x [expr {$right + 1}]] \
+            [list [expr {$driver_y - $bottom}] y [expr {$bottom - 1}]] \
+            [list [expr {$top - $driver_y}] y [expr {$top + 1}]]]
+          lassign [lindex [lsort -real -index 0 $edges] 0] distance axis value
+          set driver_$axis $value
+          break
+        }
+      }
       set groups {}
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
