@@ -55,4 +55,4 @@ From its figures: setup +16.2 ps and hold +3.1 ps at the worst mode and corner, 
 The fix
 -------
 
-The clock slew at TT is a check that release 1.0 met, so F11's flow cannot give release 1.1. The tree step now takes macros that stand side by side with a gap of under 5 um as one wall when it looks for registers that a macro separates from their buffer. Its trial, W1, is in the runs table. The floorplan's pin-to-mux wire and lane 7's read gate are left as they are.
+The clock slew at TT is a check that release 1.0 met, so F11's flow cannot give release 1.1. The tree step now takes macros that stand side by side with a gap of under 5 um as one wall when it looks for registers that a macro separates from their buffer (``b321bb3``). A wall alone did not catch the work leaf: on F11's tree database its buffer stood at x = 182.6 um, on the skew RAM's west edge, where the tree builder had put it, and legalization moved it to x = 180.3 um only later, so neither side of the wall held it. A buffer left on a macro is now taken at the macro's nearest edge. Its trial, W1, on copies of F11's stages to placement at 4 threads, is in the runs table: the work leaf and six other leaves of lock engine 2 get a copy on their registers' side (ten copies in all, F11 five), the tree-stage clock figures are F11's to 0.1 ps, and on the global routes no register clock pin has over 45 ps of clock slew at TT (F11's global routes: 12, up to 117.5 ps). On global-route estimates at SS ck_lane's insertion is 364.6 ps and its skew 73.0 ps (F11 363.8 and 71.5 ps, which came to 351.1 and 73.5 ps routed). The clock pin of the candidate path's stage gate, whose feed net runs 88 um, has 59.0 ps at TT; sign-off's slew item counted 15,981 pins on F11, the number of registers that the clock report traces, so it does not count the clock gates' pins, but 59.0 ps leaves 1 ps to the limit. It has no routed figure. The floorplan's pin-to-mux wire and lane 7's read gate are left as they are.

@@ -537,3 +537,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 after 7 of 16 passes (1 h 58 min, router peak 36.0 GB)
      - 113,548 cells, 50.6%; clock-report on the views' SPEF, SS / FF: ck_lane insertion 351.1 / 245.7, ck_lane skew 73.5 / 66.7, ck_half insertion 354.3, worst spread 58.9 / 47.1 ps; clock slew at TT 107.3 ps on 11 register clock pins of one leaf detouring round the centre register files; scan shift 16 of 16
      - ``F11-routed-clock-slew.rst``
+   * - W1
+     - b321bb3 (trial, 4 threads)
+     - global route, on copies of F11's stages to placement
+     - +4.0 (SS, global routes after repair)
+     - 
+     - +21.9 (SS func, global routes)
+     - 0
+     - 
+     - tree stage, placement estimates, SS / FF: ck_lane insertion 352.3 / 244.0, skew 59.1 / 55.6, ck_half 359.4, worst spread 42.0 ps (F11's to 0.1 ps); ten buffer copies beside macros (F11 five); global-route estimates at SS: ck_lane insertion 364.6, skew 73.0, ck_half insertion 372.1, worst spread 60.4 ps (F11 363.8, 71.5, 368.7, 57.0); no register clock pin over 45 ps of clock slew at TT (F11: 12, up to 117.5 ps); the stage gate's clock pin 59.0 ps
+     - ``F11-routed-clock-slew.rst``

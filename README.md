@@ -10,7 +10,7 @@ The second picture is F7's final placement with every cell coloured by its unit 
 
 The picture shows the signal metals M2 to M7 of the routed GDS of run F7, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest complete run is F10 (commit `6a047c3`, the flow of `29728d6`, runs/F10-clean-run.rst): `signoff run --record` gives **SIGNOFF PASS** (28 checks; setup +13.6 ps, hold +4.0 ps, clock slew, faults and mutants all pass, where F7 failed slack, clocks and faults), ck_half insertion at SS is met (349.6 ps against 420 ps) and ck_lane's is 370.8 ps (release 1.0: 423.6 ps). The project's own checks fail on the clock report alone: ck_lane skew (92.9 ps at SS and 80.2 ps at FF against 80 ps, which release 1.0 met at 70.7 ps) and ck_lane insertion at SS. The scan shift passes all 16 chains on F10's netlist; the chain 9 failure that this README gave before was the broken-chain bad input of `make scan-shift-fault`, which must fail, read as a result. Because a target that release 1.0 met is lost, no release run followed and there is no `v1.1` tag. Commit `e28f6c0` feeds the late clock gates from the ungated tree, which brought ck_lane to 352.3 ps of insertion and 59.1 ps of skew at the tree stage of run F11; F11's router was killed for memory while F10's sign-off ran beside it, and F11 was started again from its saved global routes, so no routed figure of that change exists yet. The targets table below gives release 1.0's figures (F5) unless a row names F10; the release 1.1 figures are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest routed run is F11 (commit `e28f6c0`, runs/F11-routed-clock-slew.rst), which feeds ck_lane's late clock gates from the ungated tree. It meets ck_lane skew again (73.5 ps at SS and 66.7 ps at FF against 80 ps, where F10 missed it with 92.9 and 80.2 ps), meets every crossing spread (58.9 ps at SS), misses ck_lane insertion at SS by 1.1 ps (351.1 ps against 350 ps; release 1.0 had 423.6 ps) and passes the scan shift through all 16 chains. But its sign-off run gives **SIGNOFF FAIL** on clock slew at TT: 107.3 ps against 60 ps on the 11 register clock pins of one leaf of lock engine 2, whose wire runs about 110 um round the south end of the centre register files. Release 1.0 met clock slew, so F11's flow cannot be released. The cause is in the tree step, which judged each macro alone when it looked for registers that a macro separates from their buffer, and took the tree builder's unlegalized buffer position on a macro's edge for its place. Commit `b321bb3` takes macros less than 5 um apart as one wall and a buffer on a macro at the nearest edge. On F11's placement (trial W1) it gives that leaf and six other leaves of lock engine 2 round the centre register files a buffer copy on their registers' side and leaves every clock figure of the tree stage as it was. On its global routes no register clock pin has over 45 ps of clock slew at TT (F11's global routes: 12 pins, up to 117.5 ps), setup is +4.0 ps after repair (F11 +6.7 ps), and on global-route estimates ck_lane's skew is 73.0 ps and its insertion 364.6 ps at SS (F11 71.5 and 363.8 ps, which came to 73.5 and 351.1 ps on its routed wires). F12, a clean `make signoff` of `bcc307b` (the flow of F11) started at 15:30 UTC as the release run, repeated F11's route pass for pass; its detailed route gave F11's marker counts in every pass (0 after 7 passes, 2 h 10 min with trial W1 and a CI rehearsal beside it, router peak 35.1 GB by its own count), and its ECO, views, sign-off run and own checks were still running when this was written, so its verdict is not known here. No `--release` run was made and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10 and F11 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -64,22 +64,25 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signof
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
-### Release 1.1, run F10
+### Release 1.1, runs F10 and F11
 
-| Target | Limit | F10 | Run |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | `make signoff`, F10 |
-| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | signoff `slack`, F10 |
-| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | signoff `clocks`, F10 |
-| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | signoff, F10 |
-| Power on the workload, TT | none | 124.2 mW | signoff `power`, F10 |
-| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | F10 |
-| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | `make check-final`, F10 |
-| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | `make clock-report`, F10 |
-| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | `make clock-report`, F10 |
-| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | `make clock-report`, F10 |
-| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | `make scan-shift`, `make scan-shift-fault`, F10 |
-| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | `make own-checks`, F10 |
+F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`.
+
+| Target | Limit | F10 | F11 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | signoff, F10 and F11 |
+| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | signoff `slack` |
+| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | signoff `clocks` |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | the same | signoff |
+| Power on the workload, TT | none | 124.2 mW | 124.6 mW | signoff `power` |
+| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | F10, F11 |
+| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | `make check-final` |
+| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | met: ck_lane 73.5 ps at SS, 66.7 ps at FF; ck_half 56.2, ck_quarter 12.3, aclk 17.1 at SS | `make clock-report` |
+| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | `make clock-report` |
+| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | `make clock-report` |
+| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | `make scan-shift`, `make scan-shift-fault` |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | not run on F11 | `make own-checks`, F10 |
+| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
 
 ## Using it
 
@@ -91,7 +94,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
-| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2: the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS |
+| `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2, because the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS. On F11 the clock report misses only ck_lane insertion at SS, by 1.1 ps |
 | `make reset-glitch` | A bench run outside the twelve of `design.json` that sweeps a 0.15 ns `lane_rst_n` pulse over an aclk cycle at both ck_half phases and expects the next write and read to be served |
 | `make clock-reset-sweep` | The clock and reset unit alone, with `lane_rst_n` pulses from 0.15 ns to 20 ck_lane cycles at every divider phase: no divided period shorter than nominal, each divided domain's reset applied at three or more of its edges before the ck_lane release, and pulses longer than the stretch released as without it. It passes at the RTL's `LANE_RESET_STRETCH` of 16 (648 cases, at least 3 ck_quarter edges in reset). `make clock-reset-sweep-stretch` sets the same 16 from the bench, and `make clock-reset-sweep-fault` runs it with no stretch, which must fail |
 | `make placement-picture` | Draws `doc/images/placement_units.png` from the final database, every cell coloured by its unit |
@@ -155,10 +158,10 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- Release 1.1 (run F10, `signoff` passes): ck_lane skew at SS and FF (92.9 and 80.2 ps against 80) and ck_lane insertion at SS (370.8 ps against 350) are missed. (The scan shift passes all 16 chains; the chain 9 failure listed here before was the bad input of `make scan-shift-fault`.) The change of `e28f6c0` for the clock figures has tree-stage figures only (run F11). The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). Both runs of this session that overlapped took more memory than the machine has: F11's router was killed while F10's sign-off ran, so a route and a sign-off of this block must not run side by side.
+- Release 1.1, run F11 (`e28f6c0`): `signoff` fails on clock slew at TT (107.3 ps on 11 register clock pins of lock engine 2's work leaf, a loss against release 1.0), and ck_lane insertion at SS is 351.1 ps against 350 ps. The fix of the clock slew (`b321bb3`, trial W1) has figures to the global routes only; no routed run of it exists. ck_lane's latest registers are lane 7's coarse-deskew read registers, behind a gate that found no tree net near it to feed it earlier and that hangs at the far end of a 170 um trunk net (48.5 ps of wire at SS); the wire from the `ck_lane` pin round the keep-out to the lane mux takes a further 31.2 ps. The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). A route and a sign-off of this block must not run side by side: F11's router was killed for memory while F10's sign-off ran.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
+- `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's or F11's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
 
 ## Release 1.1 (not cut)
 
@@ -169,10 +172,10 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - Strips without rows beside the deskew macros' inner pin edges. F7's detailed route reached no marker in its 6th pass of 16 (F4 needed all 16).
 - The ECO's clock-leaf step logs which test put a swap back. The placement picture by unit is new, and the integration notes break down sign-off's `macro_power_mw` (the macros' own rows plus 25.5 mW that the limits add for the IR check).
 - The ck_lane reset is stretched to 16 cycles (review row 14), and the ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop (`2c1e917`), so that both the three-edge rule and the bench's 18-cycle accept bound hold.
-- The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage).
+- The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage). `b321bb3` takes macros less than 5 um apart as one wall, and a tree buffer left on a macro at its nearest edge, when it gives registers behind a macro a buffer copy (F11's clock slew at TT, trial W1).
 - The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); the global-route repair runs again with a net held out when the router stops on GRT-0228 after GRT-0304 (`2f1c16b`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 
-Why it is not cut: F10, the latest complete run, gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS), and misses ck_lane insertion at SS, in the project's own clock report. F7's setup, hold, clock slew and fault misses are gone in F10. No `--release` run was made, since its verdict would not change the cut.
+Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS). F11 wins ck_lane skew back (73.5 ps at SS) and passes the scan shift, but loses clock slew at TT, which release 1.0 met, so its sign-off fails. The fix of that is `b321bb3`, judged on the global routes of trial W1, and a clean run of it from an empty build folder is the next release run. No `--release` run was made, since neither run's verdict allows the cut.
 
 ## Release 1.0
 
