@@ -547,3 +547,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - tree stage, placement estimates, SS / FF: ck_lane insertion 352.3 / 244.0, skew 59.1 / 55.6, ck_half 359.4, worst spread 42.0 ps (F11's to 0.1 ps); ten buffer copies beside macros (F11 five); global-route estimates at SS: ck_lane insertion 364.6, skew 73.0, ck_half insertion 372.1, worst spread 60.4 ps (F11 363.8, 71.5, 368.7, 57.0); no register clock pin over 45 ps of clock slew at TT (F11: 12, up to 117.5 ps); the stage gate's clock pin 59.0 ps
      - ``F11-routed-clock-slew.rst``
+   * - F12
+     - bcc307b (flow of e28f6c0)
+     - sign-off: SIGNOFF FAIL on ``clocks`` (clock slew at TT), 27 checks pass; own checks fail on ck_lane insertion at SS only. The release run, one ``make signoff`` from a fresh clone; final DEF and netlist equal F11's
+     - +16.2 (sign-off, worst)
+     - 
+     - +3.1 (sign-off, worst)
+     - 0
+     - 0 after 7 of 16 passes (2 h 17 min with W1 and CI beside it, router peak 35.1 GB, 36.0 GB resident)
+     - 113,548 cells, 50.6%; clock-report as F11; 5 h 6 min
+     - ``F12-clean-run.rst``

@@ -6,11 +6,11 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 ![Placed rx_lane_allocator, cells coloured by unit](doc/images/placement_units.png)
 
-The second picture is F7's final placement with every cell coloured by its unit (`make placement-picture`, `scripts/unit_cells.tcl` and `scripts/unit_picture.py`): the front ends under their pins in the south band, coarse deskew in the channels of the deskew banks, fine deskew around the banks, the candidate path, lock engines and context store in the centre column beside the queue and context macros, and the crossbar and output registers in the north band. Part of the AXI slave sits near x = 140 um rather than at the west edge.
+The second picture is F12's final placement with every cell coloured by its unit (`make placement-picture`, `scripts/unit_cells.tcl` and `scripts/unit_picture.py`): the front ends under their pins in the south band, coarse deskew in the channels of the deskew banks, fine deskew around the banks, the candidate path beside the queue macro, the lock engines round the lock and skew RAMs with the context store north of them, and the crossbar and output registers in the north band. Part of the AXI slave sits near x = 140 um rather than at the west edge.
 
-The picture shows the signal metals M2 to M7 of the routed GDS of run F7, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
+The first picture shows the signal metals M2 to M7 of the routed GDS of run F12, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge. F12's layout is F11's: their final DEF and netlist are the same byte for byte.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest routed run is F11 (commit `e28f6c0`, runs/F11-routed-clock-slew.rst), which feeds ck_lane's late clock gates from the ungated tree. It meets ck_lane skew again (73.5 ps at SS and 66.7 ps at FF against 80 ps, where F10 missed it with 92.9 and 80.2 ps), meets every crossing spread (58.9 ps at SS), misses ck_lane insertion at SS by 1.1 ps (351.1 ps against 350 ps; release 1.0 had 423.6 ps) and passes the scan shift through all 16 chains. But its sign-off run gives **SIGNOFF FAIL** on clock slew at TT: 107.3 ps against 60 ps on the 11 register clock pins of one leaf of lock engine 2, whose wire runs about 110 um round the south end of the centre register files. Release 1.0 met clock slew, so F11's flow cannot be released. The cause is in the tree step, which judged each macro alone when it looked for registers that a macro separates from their buffer, and took the tree builder's unlegalized buffer position on a macro's edge for its place. Commit `b321bb3` takes macros less than 5 um apart as one wall and a buffer on a macro at the nearest edge. On F11's placement (trial W1) it gives that leaf and six other leaves of lock engine 2 round the centre register files a buffer copy on their registers' side and leaves every clock figure of the tree stage as it was. On its global routes no register clock pin has over 45 ps of clock slew at TT (F11's global routes: 12 pins, up to 117.5 ps), setup is +4.0 ps after repair (F11 +6.7 ps), and on global-route estimates ck_lane's skew is 73.0 ps and its insertion 364.6 ps at SS (F11 71.5 and 363.8 ps, which came to 73.5 and 351.1 ps on its routed wires). F12, a clean `make signoff` of `bcc307b` (the flow of F11) started at 15:30 UTC as the release run, repeated F11's route pass for pass; its detailed route gave F11's marker counts in every pass (0 after 7 passes, 2 h 10 min with trial W1 and a CI rehearsal beside it, router peak 35.1 GB by its own count), and its ECO, views, sign-off run and own checks were still running when this was written, so its verdict is not known here. No `--release` run was made and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10 and F11 are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest routed run is F11 (commit `e28f6c0`, runs/F11-routed-clock-slew.rst), which feeds ck_lane's late clock gates from the ungated tree. It meets ck_lane skew again (73.5 ps at SS and 66.7 ps at FF against 80 ps, where F10 missed it with 92.9 and 80.2 ps), meets every crossing spread (58.9 ps at SS), misses ck_lane insertion at SS by 1.1 ps (351.1 ps against 350 ps; release 1.0 had 423.6 ps) and passes the scan shift through all 16 chains. But its sign-off run gives **SIGNOFF FAIL** on clock slew at TT: 107.3 ps against 60 ps on the 11 register clock pins of one leaf of lock engine 2, whose wire runs about 110 um round the south end of the centre register files. Release 1.0 met clock slew, so F11's flow cannot be released. The cause is in the tree step, which judged each macro alone when it looked for registers that a macro separates from their buffer, and took the tree builder's unlegalized buffer position on a macro's edge for its place. Commit `b321bb3` takes macros less than 5 um apart as one wall and a buffer on a macro at the nearest edge. On F11's placement (trial W1) it gives that leaf and six other leaves of lock engine 2 round the centre register files a buffer copy on their registers' side and leaves every clock figure of the tree stage as it was. On its global routes no register clock pin has over 45 ps of clock slew at TT (F11's global routes: 12 pins, up to 117.5 ps), setup is +4.0 ps after repair (F11 +6.7 ps), and on global-route estimates ck_lane's skew is 73.0 ps and its insertion 364.6 ps at SS (F11 71.5 and 363.8 ps, which came to 73.5 and 351.1 ps on its routed wires). F12, a clean `make signoff` of `bcc307b` (the flow of F11) from a fresh clone, started at 15:30 UTC as the release run (runs/F12-clean-run.rst), ended after 5 h 6 min with **SIGNOFF FAIL** on that clock slew alone (27 checks pass); its final DEF and netlist are F11's byte for byte, so every F11 figure here is F12's too, and its own checks fail only on ck_lane insertion at SS. No `--release` run was made and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10 and F11 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -66,6 +66,8 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signof
 
 ### Release 1.1, runs F10 and F11
 
+Run F12, the clean `make signoff` of F11's flow, gave F11's final database byte for byte and the same sign-off verdict, so the F11 column is F12's too, and F12 ran the own checks that F11 did not (all pass but the clock report's ck_lane insertion at SS).
+
 F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`.
 
 | Target | Limit | F10 | F11 | Run |
@@ -73,7 +75,7 @@ F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `m
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | signoff, F10 and F11 |
 | Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | signoff `slack` |
 | Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | signoff `clocks` |
-| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | the same | signoff |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | 17 of 17; 99.6% and 98.2%; 86.7% and 85.0%, with F10's six survivors; 8 of 8 | signoff |
 | Power on the workload, TT | none | 124.2 mW | 124.6 mW | signoff `power` |
 | Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | F10, F11 |
 | Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | `make check-final` |
@@ -81,7 +83,7 @@ F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `m
 | Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | `make clock-report` |
 | Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | `make clock-report` |
 | Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | `make scan-shift`, `make scan-shift-fault` |
-| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | not run on F11 | `make own-checks`, F10 |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail (F12) | `make own-checks` |
 | Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
 
 ## Using it
