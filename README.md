@@ -31,7 +31,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 
 ## Targets and results
 
-Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst, `runs/signoff.csv`, renewed by its `--record`) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
+Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs/signoff.csv` that its `--record` wrote; the file now holds F12's record) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -92,7 +92,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (720 s in a clean rehearsal of commit `29728d6`, a fresh clone with an empty HOME): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (1,164 s in a clean rehearsal of commit `e2466b7`, a fresh clone with an empty HOME, beside a sign-off run; 720 s alone for `29728d6`): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
