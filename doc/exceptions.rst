@@ -19,7 +19,7 @@ Functional mode
      - ``set_max_delay 1882.353 -ignore_clock_latency`` with ``set_false_path -hold``
      - ports ``lane_rst_n`` and ``aresetn``
      - structure
-     - Both assert asynchronously at the first synchronizer stages and release through two more stages in each domain, so no clock edge applies. The bound keeps the pin-to-synchronizer delay within one ck_half period
+     - Each pin clears two-stage synchronizers asynchronously, which release through two more stages (``lane_rst_n`` in ck_lane and aclk, ``aresetn`` in aclk and ck_half). In the ck_half and ck_quarter domains ``lane_rst_n`` reaches only the asynchronous clear of the release flags, whose inputs the same pin has already cleared, so the flags are low when it releases. No clock edge applies. The bound keeps the pin-to-flop delay within one ck_half period
    * - 2
      - the same pair
      - ``u_axi_slave`` request toggle and held access registers to ck_half

@@ -1,9 +1,12 @@
 # Functional exceptions
 
 # Reset pins
-# Bound lane_rst_n and aresetn to one ck_half period from the pin. Both
-# assert asynchronously at the first synchronizer stages and release through
-# two more stages in each domain, so no clock edge applies to them.
+# Bound lane_rst_n and aresetn to one ck_half period from the pin. Each
+# clears two-stage synchronizers asynchronously and releases through two
+# more stages (ck_lane and aclk for lane_rst_n, aclk and ck_half for
+# aresetn). In ck_half and ck_quarter lane_rst_n clears only the release
+# flags, whose inputs it has already cleared, so they stay low when it
+# releases. No clock edge applies to them.
 set reset_ports [get_ports {lane_rst_n aresetn}]
 set_max_delay 1882.353 -ignore_clock_latency -from $reset_ports
 # Drop the hold half of the same bound
