@@ -163,6 +163,8 @@ A FEC lane context is held for each physical lane l and interleave slot s (conte
 
 A marker exactly at the expected time with the expected lane number is good and clears the bad count. Times are counted in FEC-lane symbols (a quarter of a physical-lane symbol rate), so any spacing S is tracked exactly.
 
+Whatever the candidate load, ``BAD_MARKERS`` counts a missed marker at most 430 ck_lane cycles after the edge at which its expected first symbol would have been on ``pma_data`` when S is 720 or more, and at most 1,290 cycles after it at any spacing.
+
 While none of a lane's contexts is in verify or lock, the lane steps its bit offset by one after 4S + 640 to 4S + 680 physical-lane symbols without a marker, where S is the lane's spacing.
 
 A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane.
@@ -253,7 +255,7 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
      - ``CANDIDATE_DROPS``
      - RC
      - 0
-     - Bits 15 to 0: marker candidates dropped because the slot's candidate was still pending or the engine's queue region was full. Each front end holds one pending candidate per interleave slot, one candidate per ck_lane cycle enters the queue, the queue holds 16 candidates per lock engine, and each of the four engines (engine e serves lanes 2e and 2e+1) takes one candidate per ck_quarter cycle
+     - Bits 15 to 0: marker candidates dropped because the slot's candidate was still pending or the engine's queue region was full. Each front end holds one pending candidate per interleave slot, one candidate per ck_lane cycle enters the queue, the queue holds 16 candidates per lock engine, and each of the four engines (engine e serves lanes 2e and 2e+1) takes one candidate per ck_quarter cycle, but none in the cycle after eight in a row
    * - 0x00A0 + 4l
      - ``BAD_MARKERS[l]``
      - RC

@@ -137,8 +137,8 @@ The context is reduced to a counter modulo 4 of the updates applied to it. A can
 The model leaves out the following.
 
 - The other three engines are not modeled, because their slots only matter for timing.
-- The candidate queue and the dispatch register are not modeled. A candidate can arrive at any ck_quarter edge.
-- The lock state machine, the marker times and the posted results in the ck_lane holding registers are not modeled. The sweep's missed-marker decision is a free choice.
+- The candidate queue and the dispatch register are not modeled. A candidate can arrive at any ck_quarter edge, and a slot that the candidate path holds free for a forced sweep is an edge without one.
+- The lock state machine, the marker times and the posted results in the ck_lane holding registers are not modeled. The sweep's missed-marker decision, with the grace of a free or a forced sweep, is a free choice.
 - A lane has two contexts instead of four. The pipeline only compares context numbers and lanes, and two contexts per lane give all three relations (same context, same lane, other lane). A run with four contexts per lane had explored 26.6 million states after 240 s without finishing, so it was cut to two.
 - ``lane_rst_n`` is not modeled. It also clears the pipeline registers.
 

@@ -70,12 +70,14 @@ Each of the 32 contexts has a lock word (state, verify and bad counts, lane numb
 
 The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context.
 
-The macros are not reset. 32 context-valid flops, cleared by the lane reset, by a low ``pma_signal_ok`` and by a port move, send a context back to hunt when it is read. In a slot without a candidate an engine visits its contexts in turn, and an expected marker time that has passed by more than the grace counts as a missed marker. The grace is larger than the longest time a candidate can spend between the front end and its engine, so a marker that is still queued is never counted as missed (see Sizes and margins).
+The macros are not reset. 32 context-valid flops, cleared by the lane reset, by a low ``pma_signal_ok`` and by a port move, send a context back to hunt when it is read. In a slot without a candidate an engine sweeps its contexts in turn, and an expected marker time that has passed by more than the grace counts as a missed marker. Such a slot comes at least once in nine ck_quarter cycles, whatever the load (see Candidate queue). The grace is larger than the age that a candidate can have while it is still on its way to its engine, so a marker that is still queued is never counted as missed (see Sizes and margins).
 
 Candidate queue
 ~~~~~~~~~~~~~~~
 
 The four FEC lanes of a physical lane mark within one or two cycles, so each front end holds one pending candidate per slot. A round-robin arbiter moves at most one candidate per ck_lane cycle into the 64x64 queue, which is split into four regions of 16, one per engine, so that no engine waits behind another's candidate. A candidate for a slot that is still pending, or for a full region, is dropped and counted.
+
+Each region is read once per ck_quarter cycle for its engine. After eight reads in a row that took a candidate, the next read is held back even when the region holds candidates, and the engine sweeps in that slot instead (a forced sweep). The held candidate leaves one ck_quarter cycle later, and while the region stays full the arbiter drops candidates for it as before. Under normal traffic no engine takes more than eight candidates in a row, so no sweep is forced (see Missed-marker grace).
 
 Port manager
 ~~~~~~~~~~~~
@@ -244,7 +246,19 @@ Times are kept in FEC-lane symbols, so the real spacings of 557,056 (100G) and 2
 Missed-marker grace
 ~~~~~~~~~~~~~~~~~~~
 
-The grace after an expected marker time is 48 ck_lane cycles (120 FEC-lane symbols). It must exceed the longest delay of a candidate from the front end to its engine, and it must stay below the shortest spacing of 64 cycles, so that a missed marker is counted before the next one is due. The longest delay comes from a burst of 32 candidates written in one cycle at the shortest spacing. The arbiter orders the 32 pending slots by slot, then lane, then engine, so a burst alternates between engines and each engine drains at its own rate. The last candidate enters the queue 32 cycles after its word is written, lands one cycle later, waits 1 to 4 cycles for its region's read slot, and reaches its engine's context read 6 cycles after dispatch, 43 cycles in all. When it is read, at most 110 FEC-lane symbols have passed since its marker time, and any sweep of that context comes at least one ck_quarter cycle earlier. A lane-by-lane arbiter order would have taken about 67 cycles, above the shortest spacing.
+A sweep counts a missed marker once the expected time has passed by more than its grace. The grace is 120 FEC-lane symbols (48 ck_lane cycles) for a sweep in a free slot and 300 symbols (120 cycles) for a forced sweep. Each grace exceeds the age that a candidate of the context can have while it is still on its way to the engine, so a marker that is still queued is never counted as missed.
+
+The longest delay of a candidate under normal traffic comes from a burst of 32 candidates written in one cycle at the shortest spacing. The arbiter orders the 32 pending slots by slot, then lane, then engine, so a burst alternates between engines and each engine drains at its own rate. The last candidate enters the queue 32 cycles after its word is written, lands one cycle later, waits 1 to 4 cycles for its region's read slot, and reaches its engine's context read 6 cycles after dispatch, 43 cycles in all. When it is read, at most 110 FEC-lane symbols have passed since its marker time. A lane-by-lane arbiter order would have taken about 67 cycles, above the shortest spacing.
+
+A free slot follows a read that found the region empty, and the sweep reads its context 6 cycles after that read. A candidate still on its way had not landed by that read, so its word is at most 39 cycles old at the sweep, and at most 100 symbols have passed since its marker time. This holds under any load.
+
+A forced sweep can pass candidates that wait in a full region. A candidate finds at most 15 candidates ahead of it in its region and leaves at the 16th read that takes a candidate. At most two held reads fall among these, one before the first and one after the eighth. It therefore waits at most 17 reads (68 cycles) longer than the last candidate of the burst, and reaches its context read at most 111 cycles after its word is written, when at most 280 symbols have passed since its marker time. A sweep of its context comes at least one ck_quarter cycle earlier, at most 270 symbols after the marker time, below the forced grace of 300.
+
+Under normal traffic no sweep is forced, so the longest delay stays at 43 cycles. Each FEC lane offers at most one candidate in 64 cycles, so the arbiter is never busy for more than 32 cycles in a row. Nine reads of a region in a row that take a candidate would need nine candidates queued within 36 cycles, two of them from one context a marker period apart, and the first of these two would have waited at least 29 cycles at the arbiter. The busy stretch of that wait granted at least 30 FEC lanes, and within the 36 cycles the engine could receive at most 2 candidates from that stretch, 2 from the FEC lanes outside it and 3 from the next marker period, 7 in all.
+
+When an engine takes a candidate, it counts a marker that was missed before it with the grace of 120 symbols, which stays below the shortest spacing of 160, so the next marker shows a miss that no sweep has counted yet. The forced grace applies to sweeps only and may exceed the spacing.
+
+A sweep reads each context at least once every 72 ck_quarter cycles (288 ck_lane cycles) and counts at most one missed marker per read. A missed marker is therefore counted by a read at most 408 cycles after its expected time, 120 cycles of forced grace and 288 for the sweep to come round, as long as the marker before it was counted in time. That holds at any spacing of 720 symbols (288 cycles) or more. At shorter spacings a context that gets no candidate can fall behind by one marker per read, and since a row of missed markers ends at the fourth, every missed marker is counted within 408 + 3 x 288 = 1,272 cycles of its expected time. The expected first symbol would be on the pins at most 5 cycles before the word count reaches its expected time, and ``BAD_MARKERS`` holds the count at most 7 cycles after the read, which gives the bounds of 430 and 1,290 cycles in :doc:`interface`.
 
 Outline
 ~~~~~~~

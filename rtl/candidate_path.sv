@@ -15,10 +15,12 @@ module candidate_path (
   output logic [11:0]  dispatch_context,
   output logic [95:0]  dispatch_time,
   output logic [19:0]  dispatch_number,
+  output logic [3:0]   dispatch_forced,
   output logic [5:0]   drop_events
 );
 
-  localparam int DISPATCH_WIDTH = 33;
+  localparam int DISPATCH_WIDTH = 34;
+  localparam int RUN_LIMIT = 8;
 
   logic [31:0]  offered;
   logic [31:0]  accepted;
@@ -52,12 +54,16 @@ module candidate_path (
   logic [3:0]   region_head [4];
   logic [3:0]   region_tail [4];
   logic [4:0]   region_count [4];
+  logic [3:0]   region_run [4];
   logic [1:0]   read_region;
+  logic         region_waiting;
+  logic         sweep_due;
   logic [3:0]   region_push;
   logic [3:0]   region_pop;
   logic         queue_read;
   logic [63:0]  queue_read_data;
   logic         read_valid;
+  logic         read_forced;
   logic [23:0]  arrived_time;
   logic [DISPATCH_WIDTH-1:0] arrived;
   logic [DISPATCH_WIDTH-1:0] staged;
@@ -165,8 +171,11 @@ module candidate_path (
 
   // Read region (phase + 2) so that each dispatch register loads away from
   // the ck_quarter edge. Region 0 is read last and passes a staging register.
+  // A read after RUN_LIMIT reads in a row is held back, so that the engine
+  // gets a slot to sweep its contexts under any candidate load.
   assign read_region = quarter_phase + 2'd2;
-  assign queue_read = region_count[read_region] != '0 && !quarter_reset;
+  assign region_waiting = region_count[read_region] != '0 && !quarter_reset;
+  assign queue_read = region_waiting && !sweep_due;
 
   queue_ram u_queue (
     .clock        (clk_lane),
@@ -210,6 +219,21 @@ module candidate_path (
     end
   end
 
+  // Count each region's reads in a row. The hold for the next cycle's region
+  // is registered, which keeps the count out of the read enable's path.
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      for (int region = 0; region < 4; region++) begin
+        region_run[region] <= '0;
+      end
+
+      sweep_due <= 1'b0;
+    end else begin
+      region_run[read_region] <= queue_read ? region_run[read_region] + 4'd1 : 4'd0;
+      sweep_due <= region_run[read_region + 2'd1] == 4'(RUN_LIMIT);
+    end
+  end
+
   // Count drops, pending ones per lane first
   always_ff @(posedge clk_lane) begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -232,17 +256,20 @@ module candidate_path (
     end
   end
 
-  // Complete the candidate time as it leaves the queue
+  // Complete the candidate time as it leaves the queue. A held read passes
+  // on as a forced sweep.
   always_ff @(posedge clk_lane) begin
     if (lane_reset) begin
       read_valid <= 1'b0;
+      read_forced <= 1'b0;
     end else begin
       read_valid <= queue_read;
+      read_forced <= region_waiting && sweep_due;
     end
   end
 
   assign arrived_time = queue_read_data[28:5] + 24'(queue_read_data[31:29]);
-  assign arrived = {read_valid, queue_read_data[36:32], arrived_time, queue_read_data[2], queue_read_data[4:3]};
+  assign arrived = {read_forced, read_valid, queue_read_data[36:32], arrived_time, queue_read_data[2], queue_read_data[4:3]};
 
   // Load the dispatch registers away from the ck_quarter edge
   clock_gate u_stage_gate (
@@ -331,6 +358,7 @@ module candidate_path (
   assign dispatch[3] = dispatch_3;
 
   for (genvar engine = 0; engine < 4; engine++) begin : g_dispatch
+    assign dispatch_forced[engine] = dispatch[engine][33];
     assign dispatch_valid[engine] = dispatch[engine][32];
     assign dispatch_number[5*engine +: 5] = dispatch[engine][31:27];
     assign dispatch_time[24*engine +: 24] = dispatch[engine][26:3];

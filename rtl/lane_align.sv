@@ -38,6 +38,7 @@ module lane_align (
   logic [11:0]   dispatch_context;
   logic [95:0]   dispatch_time;
   logic [19:0]   dispatch_number;
+  logic [3:0]    dispatch_forced;
   logic [5:0]    drop_events;
   logic [45:0]   lock_read_data;
   logic [45:0]   skew_read_data;
@@ -139,6 +140,7 @@ module lane_align (
     .dispatch_context   (dispatch_context),
     .dispatch_time      (dispatch_time),
     .dispatch_number    (dispatch_number),
+    .dispatch_forced    (dispatch_forced),
     .drop_events        (drop_events)
   );
 
@@ -157,6 +159,7 @@ module lane_align (
       .dispatch_context(dispatch_context[3*engine +: 3]),
       .dispatch_time   (dispatch_time[24*engine +: 24]),
       .dispatch_number (dispatch_number[5*engine +: 5]),
+      .dispatch_forced (dispatch_forced[engine]),
       .word_time       (word_time),
       .spacing         (lane_spacing[40*engine +: 40]),
       .context_clear   (context_clear[8*engine +: 8]),

@@ -12,6 +12,7 @@ module lock_engine #(
   input  logic [2:0]  dispatch_context,
   input  logic [23:0] dispatch_time,
   input  logic [4:0]  dispatch_number,
+  input  logic        dispatch_forced,
   input  logic [23:0] word_time,
   input  logic [39:0] spacing,
   input  logic [7:0]  context_clear,
@@ -40,14 +41,18 @@ module lock_engine #(
   localparam logic [1:0] VERIFY = 2'd1;
   localparam logic [1:0] LOCK = 2'd2;
   // Count a marker as missed 120 FEC-lane symbols after its expected time. A
-  // candidate reaches its context read at most 43 ck_lane cycles (110 symbols)
-  // after its word is written, so a sweep never overtakes a queued marker.
+  // sweep in a free slot found the engine's queue region empty, so a candidate
+  // still on its way has a word at most 39 ck_lane cycles (100 symbols) old.
+  // A forced sweep can pass a full region, whose candidates reach their read
+  // up to 111 cycles (280 symbols) after their word, so it waits 300 symbols.
   localparam logic [23:0] GRACE = 24'd120;
+  localparam logic [23:0] FORCED_GRACE = 24'd300;
 
   logic        candidate_valid;
   logic [2:0]  candidate_context;
   logic [23:0] candidate_time;
   logic [4:0]  candidate_number;
+  logic        candidate_forced;
   logic [2:0]  sweep_context;
   logic        work_clock;
   logic        capture_clock;
@@ -58,6 +63,7 @@ module lock_engine #(
   logic [23:0] work_time;
   logic [4:0]  work_number;
   logic [19:0] work_spacing;
+  logic        work_forced;
   logic        work_forward;
   logic        work_context_valid;
   logic        killed;
@@ -111,6 +117,7 @@ module lock_engine #(
     candidate_context <= dispatch_context;
     candidate_time <= dispatch_time;
     candidate_number <= dispatch_number;
+    candidate_forced <= dispatch_forced;
   end
 
   assign read_context = candidate_valid ? candidate_context : sweep_context;
@@ -135,6 +142,7 @@ module lock_engine #(
     work_time <= candidate_valid ? candidate_time : word_time;
     work_number <= candidate_number;
     work_spacing <= read_context[2] ? spacing[39:20] : spacing[19:0];
+    work_forced <= candidate_forced;
 
     // Forward the write-back of the last operation, which lands on this edge
     work_forward <= write_enable && write_context == read_context;
@@ -175,7 +183,7 @@ module lock_engine #(
   assign time_next = work_time + 24'(work_spacing);
   assign expected_next = expected_time + 24'(work_spacing);
   assign elapsed = work_time - expected_time;
-  assign late = !elapsed[23] && elapsed > GRACE;
+  assign late = !elapsed[23] && elapsed > (work_forced ? FORCED_GRACE : GRACE);
   assign on_time = late ? work_time == expected_next : work_time == expected_time;
   assign number_match = work_number == known_number;
   assign bad_total = 3'(bad_count) + 3'd1 + 3'(late);
