@@ -68,7 +68,7 @@ Lock engines and contexts
 
 Each of the 32 contexts has a lock word (state, verify and bad counts, lane number) in one 32x46 macro and a time word (expected marker time) in the other, at the same address. The two words use 34 of the 92 bits, and the rest are spare. Engine e serves physical lanes 2e and 2e+1, so all candidates of one lane go to one engine. Each engine takes one candidate per ck_quarter cycle.
 
-The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context.
+The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context. Every write-back posts the lock state. A write-back that leaves the context in lock, after an accepted, a missed or a bad marker, also posts the lane number and the next expected marker time, so the posted times of a port's contexts stay on its marker grid. Write-backs in hunt and verify post neither, and both keep the values of the last lock.
 
 The macros are not reset. 32 context-valid flops, cleared by the lane reset, by a low ``pma_signal_ok`` and by a port move, send a context back to hunt when it is read. In a slot without a candidate an engine visits its contexts in turn, and an expected marker time that has passed by more than the grace counts as a missed marker. The grace is larger than the longest time a candidate can spend between the front end and its engine, so a marker that is still queued is never counted as missed (see Sizes and margins).
 
@@ -80,7 +80,7 @@ The four FEC lanes of a physical lane mark within one or two cycles, so each fro
 Port manager
 ~~~~~~~~~~~~
 
-Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the marker times of the port's FEC lanes. It brings their differences into half a marker period, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
+Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus at most one marker period, when one context has handled a marker that the other has not yet, however many markers either has missed. The port manager therefore brings their differences into half a marker period by adding or subtracting one spacing, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
 
 A port move drops ``fec_valid`` of the moved lanes, sends their contexts back to hunt and aligns the new ports afresh. The settings of all other ports are never written during a move, so their data is neither lost nor changed. The counters live in the ck_half domain, and events from ck_lane and ck_quarter are summed over each ck_half cycle before they are counted.
 

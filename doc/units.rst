@@ -54,7 +54,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - Bits 5c+4 to 5c: the lane number with which context c last entered lock, 0 after reset. It changes in the same cycle as ``ctx_locked`` rises
    * - ``ctx_marker_time[767:0]``
      - 
-     - Bits 24c+23 to 24c: time u of context c's last marker accepted in lock, in FEC-lane symbols, modulo 2^24. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
+     - Bits 24c+23 to 24c: time u of the next marker that context c expects, in FEC-lane symbols, modulo 2^24. Every write-back that leaves the context in lock posts it, after an accepted, a missed or a bad marker, and it keeps its value while the context is out of lock. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
    * - ``lane_signal_ok[7:0]``
      - 
      - ``pma_signal_ok`` registered
@@ -68,7 +68,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - phase
      - Lane l on bits 2l+1 to 2l: lock-to-hunt transitions of lane l's contexts in the same window
 
-Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The port manager delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
+Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The posted u of two locked contexts of a port differ by their skew plus at most one marker period, so the port manager folds each difference by one spacing. It delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
 
 port_align to lane_align
 ------------------------

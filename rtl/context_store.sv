@@ -13,7 +13,6 @@ module context_store (
   input  logic [3:0]   write_valid,
   input  logic [3:0]   post_locked,
   input  logic [3:0]   post_active,
-  input  logic [3:0]   post_accept,
   input  logic [19:0]  post_number,
   input  logic [95:0]  post_time,
   output logic [45:0]  lock_read_data,
@@ -86,7 +85,7 @@ module context_store (
 
     clock_gate u_post_gate (
       .clock      (clk_lane),
-      .enable     ((posting[context_index] && post_accept[ENGINE]) || lane_reset),
+      .enable     ((posting[context_index] && post_locked[ENGINE]) || lane_reset),
       .test_enable(scan_en),
       .gated_clock(post_clock)
     );

@@ -49,7 +49,6 @@ module lane_align (
   logic [3:0]    write_valid;
   logic [3:0]    post_locked;
   logic [3:0]    post_active;
-  logic [3:0]    post_accept;
   logic [19:0]   post_number;
   logic [95:0]   post_time;
   logic [7:0]    engine_bad_events;
@@ -171,7 +170,6 @@ module lane_align (
       .write_valid     (write_valid[engine]),
       .post_locked     (post_locked[engine]),
       .post_active     (post_active[engine]),
-      .post_accept     (post_accept[engine]),
       .post_number     (post_number[5*engine +: 5]),
       .post_time       (post_time[24*engine +: 24]),
       .bad_events      (engine_bad_events[2*engine +: 2]),
@@ -193,7 +191,6 @@ module lane_align (
     .write_valid    (write_valid),
     .post_locked    (post_locked),
     .post_active    (post_active),
-    .post_accept    (post_accept),
     .post_number    (post_number),
     .post_time      (post_time),
     .lock_read_data (lock_read_data),

@@ -26,7 +26,6 @@ module lock_engine #(
   output logic        write_valid,
   output logic        post_locked,
   output logic        post_active,
-  output logic        post_accept,
   output logic [4:0]  post_number,
   output logic [23:0] post_time,
   output logic [1:0]  bad_events,
@@ -85,7 +84,6 @@ module lock_engine #(
   logic [1:0]  next_bad;
   logic        next_verify;
   logic [23:0] next_expected;
-  logic        accept;
   logic [1:0]  events;
   logic        loss;
   logic [1:0]  write_state;
@@ -93,7 +91,6 @@ module lock_engine #(
   logic [1:0]  write_bad;
   logic        write_verify;
   logic [23:0] write_expected;
-  logic        write_accept;
 
   // Take one candidate per ck_quarter cycle, else sweep the next context
   always_ff @(posedge clk_quarter) begin
@@ -192,14 +189,12 @@ module lock_engine #(
     next_bad = bad_count;
     next_verify = verify_count;
     next_expected = expected_time;
-    accept = 1'b0;
     events = 2'd0;
     loss = 1'b0;
 
     if (work_candidate) begin
       case (state)
         VERIFY: begin
-          accept = 1'b1;
           next_expected = time_next;
 
           if (work_time == expected_time && number_match) begin
@@ -225,7 +220,6 @@ module lock_engine #(
             events = 2'd1;
             loss = 1'b1;
           end else if (on_time && number_match) begin
-            accept = 1'b1;
             next_bad = 2'd0;
             next_expected = time_next;
             events = 2'(late);
@@ -248,7 +242,6 @@ module lock_engine #(
         end
 
         default: begin
-          accept = 1'b1;
           next_state = VERIFY;
           next_number = work_number;
           next_bad = 2'd0;
@@ -296,7 +289,6 @@ module lock_engine #(
     write_bad <= next_bad;
     write_verify <= next_verify;
     write_expected <= next_expected;
-    write_accept <= accept;
     bad_events <= events;
     lock_loss <= loss;
   end
@@ -305,13 +297,14 @@ module lock_engine #(
   assign skew_write_data = {22'd0, write_expected};
 
   // Post the results with the write
-  // The posted number and time follow accepted markers in lock only, so that
-  // they keep the values of the last lock while the context hunts or verifies
+  // Every write-back in lock posts the number and the next expected marker
+  // time, also after a missed or bad marker, so that the posted times of a
+  // port stay on its marker grid. Hunt and verify post neither, so both keep
+  // the values of the last lock.
   assign post_locked = write_valid && write_state == LOCK;
   assign post_active = write_valid && write_state != HUNT;
-  assign post_accept = write_valid && write_accept && write_state == LOCK;
   assign post_number = write_number;
-  assign post_time = work_time;
+  assign post_time = write_expected;
 
   // Check that the update registers load only in their slots
   always @(posedge work_clock) begin

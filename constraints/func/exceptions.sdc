@@ -56,11 +56,10 @@ set_multicycle_path 1 -hold -start -from $second_dispatch -to [get_clocks ck_qua
 # when quarter_phase equals e, that is e + 1 ck_lane cycles after the
 # ck_quarter edge. Allow those cycles to engines 1 to 3, with the hold check
 # on the ck_quarter edge.
-# The working time register takes the name of the posted time it drives.
 foreach engine {1 2 3} {
   set engine_name "u_lane_align.g_engine\[$engine\].u_lock_engine"
   set candidate [get_cells "$engine_name.candidate_* $engine_name.sweep_context\[*"]
-  set working [get_cells "$engine_name.work_* $engine_name.post_time\[*"]
+  set working [get_cells "$engine_name.work_*"]
   set_multicycle_path [expr {$engine + 1}] -setup -end -from $candidate -to $working
   set_multicycle_path $engine -hold -end -from $candidate -to $working
 }
@@ -69,11 +68,12 @@ foreach engine {1 2 3} {
 # The working registers load when quarter_phase equals the engine's read
 # slot and the write-back registers three ck_lane cycles later, in its
 # write-back slot. Allow three cycles, with the hold check on the load edge.
-# The working time and write-back number registers take the names of the
+# The write-back number and expected time registers take the names of the
 # posted results they drive.
-set working [get_cells {u_lane_align.g_engine[*].u_lock_engine.work_* u_lane_align.g_engine[*].u_lock_engine.post_time[*}]
+set working [get_cells {u_lane_align.g_engine[*].u_lock_engine.work_*}]
 set write_back [get_cells {u_lane_align.g_engine[*].u_lock_engine.write_* u_lane_align.g_engine[*].u_lock_engine.post_number[*
-  u_lane_align.g_engine[*].u_lock_engine.bad_events[* u_lane_align.g_engine[*].u_lock_engine.lock_loss$*}]
+  u_lane_align.g_engine[*].u_lock_engine.post_time[* u_lane_align.g_engine[*].u_lock_engine.bad_events[*
+  u_lane_align.g_engine[*].u_lock_engine.lock_loss$*}]
 set_multicycle_path 3 -setup -from $working -to $write_back
 set_multicycle_path 2 -hold -from $working -to $write_back
 # The context words are captured one slot after the read, two cycles before
