@@ -21,7 +21,7 @@ Data flows from the south edge to the north edge.
    * - Lane front end
      - 8
      - ck_lane
-     - Input register, 10:1 bit-offset shifter over a 109-bit window, marker compare at all ten symbol positions, gather of two cycles into a 200-bit word with marker tags, hunt timer
+     - Input register, 10:1 bit-offset shifter over a 109-bit window, marker compare at all ten symbol positions, gather of two cycles into a 200-bit word, hunt timer
    * - Coarse deskew
      - 8
      - ck_lane
@@ -33,7 +33,7 @@ Data flows from the south edge to the north edge.
    * - Lock engines
      - 4
      - ck_quarter
-     - Marker spacing and lane-number check, lock state, marker time. Contexts in two 32x46 macros on ck_lane
+     - Marker spacing and lane-number check, lock state, marker time. Contexts in two 32x46 macros, posted results and marker grid, all on ck_lane
    * - Fine deskew and rotation
      - 8
      - ck_half
@@ -54,7 +54,7 @@ Data flows from the south edge to the north edge.
 Front end
 ~~~~~~~~~
 
-Each cycle the lane's 100 new bits and the last 9 bits of the previous cycle form a 109-bit window, and the shifter takes 100 bits from it at the lane's bit offset. A marker of one FEC lane is five of its symbols, which stand four symbols apart on the physical lane and so span 17 symbols and up to three cycles. The compare therefore keeps three cycles of shifted data and tests every symbol position of the oldest cycle as a marker start. A match posts a candidate with the lane, the interleave slot, the marker time and the lane-number symbol. Two cycles make one word of 20 symbols, which is written into the lane's deskew macro together with one mark bit per symbol. The word is taken from the oldest cycle of the compare window, so the mark of a marker's first symbol is known when its word is written and no extra data register is needed.
+Each cycle the lane's 100 new bits and the last 9 bits of the previous cycle form a 109-bit window, and the shifter takes 100 bits from it at the lane's bit offset. A marker of one FEC lane is five of its symbols, which stand four symbols apart on the physical lane and so span 17 symbols and up to three cycles. The compare therefore keeps three cycles of shifted data and tests every symbol position of the oldest cycle as a marker start. A match posts a candidate with the lane, the interleave slot, the marker time and the lane-number symbol. Two cycles make one word of 20 symbols, which is written into the lane's deskew macro together with one mark bit per symbol from the marker grid (see `Marker grid`_). The word is taken from the oldest cycle of the compare window, so a marker's candidate is known when its word is written and takes that word's time, and no extra data register is needed.
 
 While none of a lane's contexts is in verify or lock, a hunt timer steps the lane's bit offset after one marker period and a margin of 640 symbols with no candidate. Ten steps try every offset, so a lane finds its symbol boundary within ten marker periods.
 
@@ -80,7 +80,7 @@ The four FEC lanes of a physical lane mark within one or two cycles, so each fro
 Port manager
 ~~~~~~~~~~~~
 
-Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus at most one marker period, when one context has handled a marker that the other has not yet, however many markers either has missed. The port manager therefore brings their differences into half a marker period by adding or subtracting one spacing, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
+Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus at most one marker period, when one context has handled a marker that the other has not yet, however many markers either has missed. This holds while each marker is handled within one period of its word, as every accepted marker is when only markers are queued, and every missed marker at spacings of 288 FEC-lane symbols or more (see `Marker grid`_). The port manager brings the differences into half a marker period by adding or subtracting one spacing, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
 
 A port move drops ``fec_valid`` of the moved lanes, sends their contexts back to hunt and aligns the new ports afresh. The settings of all other ports are never written during a move, so their data is neither lost nor changed. The counters live in the ck_half domain, and events from ck_lane and ck_quarter are summed over each ck_half cycle before they are counted.
 
@@ -88,6 +88,15 @@ Fine deskew, rotation and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each FEC lane has a delay line of ``FINE_DEPTH`` symbols beside the current word, and takes its five output symbols at its fine delay. The rotation puts the slot that carries lane number 4i first. The crossbar then routes each physical lane to the output lane of its group, bit-sliced so that each slice sits under its own eight north pins, and the output registers drive the pins.
+
+Marker grid
+~~~~~~~~~~~
+
+``fec_marker`` follows the port's marker grid, not the pattern compare, so a marker pattern in the payload raises no mark, and a corrupted or missing marker of a locked FEC lane still gets its mark. Each lane's grid comes from its context with a lane number 4i, the FEC lane that the rotation puts into column 0. Every write-back in lock that posts such a number also loads the lane's grid time with the posted next marker time, and the slot of that context. In the cycle before each write into the deskew macros, the context store compares the grid time, and the grid time plus the lane's spacing, with the time of the word that the lane writes next, and registers the result. Bit 4t + s of the marks written with that word is set when the grid came from slot s, that context is locked, and either time is the word's time plus t. The word time is the one that the candidate path gives a candidate of that word, so the mark of a marker accepted at time T stands on the symbol of T. The marks travel with the data through the coarse deskew, the fine delay line of column 0 and the crossbar, and the output register raises ``fec_marker`` from them. After deskew they stand in the same word and at the same t as the markers of every other FEC lane of the port.
+
+A context posts its grid in the write-back that locks it, in the same cycle as ``ctx_locked`` rises, and the port manager evaluates a port only once all its contexts show locked. The evaluation of a port of k lanes takes at least 41k + C + 17 ck_half cycles, where C is the sum of their coarse delays in words. A word reaches ``fec_data`` at most 2c + 7 ck_lane cycles after its write into the deskew macro, where c is its lane's coarse delay. Every word that leaves while the port is valid was therefore written after its grid was posted. When the context leaves lock, at most one more word of its lane is marked, and the first unmarked word reaches ``fec_data`` after ``fec_valid`` of the port has fallen.
+
+A marker is handled after its word has passed the front end, so the grid time moves on only after the mark of the marker that it points to has been written, and a missed marker still gets its mark. Until the context handles that marker, or counts it as missed, the grid time lies behind the word time, and the next marker is marked from the grid time plus the spacing. The marks are therefore right while each marker is handled within two marker periods of its word, which are 128 cycles at the shortest spacing. When only markers are queued, a marker is accepted and posted within 48 cycles of its word, and a missed marker is counted and posted within 115 cycles, because the sweep reaches the context at most 8 ck_quarter cycles after the grace, plus one for each candidate that the engine takes in between. Foreign marker patterns queued for the same engine delay both.
 
 Clocks
 ------

@@ -45,7 +45,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - Lane l on bits 200l+199 to 200l: one word of 20 symbols, read from lane l's coarse deskew memory. Symbol q on bits 10q+9 to 10q, q = 0 earliest. Symbol q belongs to interleave slot q mod 4, that is to context 4l + (q mod 4). Consecutive loads are consecutive words of the lane, delayed by ``lane_coarse_delay[l]`` words
    * - ``deskew_mark[159:0]``
      - phase
-     - Lane l on bits 20l+19 to 20l: bit q is set when symbol q of the word in ``deskew_data`` is the first symbol of a marker
+     - Lane l on bits 20l+19 to 20l: bit q is set when symbol q of the word in ``deskew_data`` is the first symbol of a marker on the lane's marker grid. The grid is that of the lane's context with a lane number 4i, while it is locked, so only bits of that context's slot are set. A marker pattern in the payload sets no bit, and a corrupted or missing marker on the grid still sets its bit
    * - ``ctx_locked[31:0]``
      - 
      - Context c is in lock

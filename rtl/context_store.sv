@@ -15,13 +15,16 @@ module context_store (
   input  logic [3:0]   post_active,
   input  logic [19:0]  post_number,
   input  logic [95:0]  post_time,
+  input  logic [23:0]  word_time,
+  input  logic [159:0] lane_spacing,
   output logic [45:0]  lock_read_data,
   output logic [45:0]  skew_read_data,
   output logic [31:0]  context_valid,
   output logic [31:0]  ctx_locked,
   output logic [31:0]  ctx_active,
   output logic [159:0] ctx_lane_number,
-  output logic [767:0] ctx_marker_time
+  output logic [767:0] ctx_marker_time,
+  output logic [159:0] grid_mark
 );
 
   logic [1:0]  slot_engine;
@@ -102,6 +105,61 @@ module context_store (
 
     assign ctx_lane_number[5*context_index +: 5] = lane_number;
     assign ctx_marker_time[24*context_index +: 24] = marker_time;
+  end
+
+  // Hold each lane's marker grid, posted by its context with a lane number 4i.
+  // Only that context's marks reach fec_marker, as the rotation puts it in
+  // column 0.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_grid
+    localparam int ENGINE = lane / 2;
+
+    logic        grid_post;
+    logic        grid_clock;
+    logic [1:0]  grid_slot;
+    logic [23:0] grid_time;
+    logic [23:0] grid_next;
+    logic [4:0]  grid_hit;
+
+    assign grid_post = slot_write && write_address[4:2] == 3'(lane) && post_locked[ENGINE] && post_number[5*ENGINE +: 2] == 2'd0;
+
+    clock_gate u_grid_gate (
+      .clock      (clk_lane),
+      .enable     (grid_post || lane_reset),
+      .test_enable(scan_en),
+      .gated_clock(grid_clock)
+    );
+
+    always_ff @(posedge grid_clock) begin
+      if (lane_reset) begin
+        grid_slot <= '0;
+        grid_time <= '0;
+      end else begin
+        grid_slot <= write_address[1:0];
+        grid_time <= post_time[24*ENGINE +: 24];
+      end
+    end
+
+    // Keep the grid point one spacing later, for a marker that has passed but
+    // is not yet handled. A missed marker or a full queue can take longer
+    // than a period to handle.
+    always_ff @(posedge clk_lane) begin
+      grid_next <= grid_time + 24'(lane_spacing[20*lane +: 20]);
+    end
+
+    // Mark the grid point in the word that the lane writes next. word_time
+    // changes only as a word is written, so the register, loaded every cycle,
+    // holds the marks of the word that half_phase writes.
+    always_ff @(posedge clk_lane) begin
+      for (int t = 0; t < 5; t++) begin
+        grid_hit[t] <= ctx_locked[4*lane + grid_slot] && (grid_time - word_time == 24'(t) || grid_next - word_time == 24'(t));
+      end
+    end
+
+    for (genvar t = 0; t < 5; t++) begin : g_symbol
+      for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+        assign grid_mark[20*lane + 4*t + slot] = grid_hit[t] && grid_slot == 2'(slot);
+      end
+    end
   end
 
 endmodule

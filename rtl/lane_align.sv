@@ -51,6 +51,7 @@ module lane_align (
   logic [3:0]    post_active;
   logic [19:0]   post_number;
   logic [95:0]   post_time;
+  logic [159:0]  grid_mark;
   logic [7:0]    engine_bad_events;
   logic [3:0]    engine_lock_loss;
   logic [15:0]   bad_now;
@@ -90,7 +91,6 @@ module lane_align (
   // Front end and coarse deskew of each lane
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [199:0] word_data;
-    logic [19:0]  word_mark;
 
     lane_front_end u_front_end (
       .clk_lane        (clk_lane),
@@ -101,7 +101,6 @@ module lane_align (
       .spacing         (lane_spacing[20*lane +: 20]),
       .contexts_active (ctx_active[4*lane +: 4] != '0),
       .word_data       (word_data),
-      .word_mark       (word_mark),
       .candidate_valid (candidate_valid[4*lane +: 4]),
       .candidate_index (candidate_index[12*lane +: 12]),
       .candidate_number(candidate_number[20*lane +: 20])
@@ -116,7 +115,7 @@ module lane_align (
       .fill_count   (fill_count),
       .coarse_delay (lane_coarse_delay[6*lane +: 6]),
       .word_data    (word_data),
-      .word_mark    (word_mark),
+      .word_mark    (grid_mark[20*lane +: 20]),
       .deskew_data  (deskew_data[200*lane +: 200]),
       .deskew_mark  (deskew_mark[20*lane +: 20])
     );
@@ -193,13 +192,16 @@ module lane_align (
     .post_active    (post_active),
     .post_number    (post_number),
     .post_time      (post_time),
+    .word_time      (word_time),
+    .lane_spacing   (lane_spacing),
     .lock_read_data (lock_read_data),
     .skew_read_data (skew_read_data),
     .context_valid  (context_valid),
     .ctx_locked     (ctx_locked),
     .ctx_active     (ctx_active),
     .ctx_lane_number(ctx_lane_number),
-    .ctx_marker_time(ctx_marker_time)
+    .ctx_marker_time(ctx_marker_time),
+    .grid_mark      (grid_mark)
   );
 
   // Route the events of the engine in its write slot to its lanes

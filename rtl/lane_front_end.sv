@@ -8,7 +8,6 @@ module lane_front_end (
   input  logic [19:0]  spacing,
   input  logic         contexts_active,
   output logic [199:0] word_data,
-  output logic [19:0]  word_mark,
   output logic [3:0]   candidate_valid,
   output logic [11:0]  candidate_index,
   output logic [19:0]  candidate_number
@@ -45,6 +44,7 @@ module lane_front_end (
   logic [9:8]   hit_2_old;
   logic [9:0]   mark_now;
   logic [9:0]   mark_last;
+  logic [19:0]  word_mark;
   logic signed [21:0] hunt_count;
   logic         hunt_due;
   logic         marker_seen;
@@ -131,7 +131,8 @@ module lane_front_end (
     mark_last <= mark_now;
   end
 
-  // Gather the word from the oldest stages so that its marks are complete.
+  // Gather the word from the oldest stages so that its pattern marks are
+  // complete as it is written, and each candidate takes the time of its word.
   // The newer half's marks come straight from the compare, not from a register.
   assign word_data = {symbols_2, symbols_3};
   assign word_mark = {mark_now, mark_last};

@@ -240,6 +240,21 @@ package lane_reference_pkg;
     return floor_mod(index - start, period);
   endfunction
 
+  // Markers that stand off the receiver's marker grid, because SPACING did not match the transmitter when they came
+  typedef struct {
+    int     key;
+    longint index;
+  } grid_gap_t;
+
+  grid_gap_t grid_gaps[$];
+
+  function automatic void add_grid_gap(int key, longint index);
+    grid_gap_t gap;
+    gap.key = key;
+    gap.index = index;
+    grid_gaps.push_back(gap);
+  endfunction
+
   // Replace marker symbol 1 of the markers in an index range, so they are missed
   function automatic void add_corruption(int key, int number, longint first_index, longint last_index);
     stream_edit_t edit;
@@ -301,11 +316,14 @@ package lane_reference_pkg;
     return word;
   endfunction
 
-  // Tell whether a word holds a marker's first symbol, and where
+  // Tell whether a word holds the first symbol of a marker on the receiver's grid, and where
   function automatic bit expected_marker(int key, int spacing, longint index, output int position);
     position = 0;
     for (int t = 0; t < 5; t++) begin
       if (stream_position(key, spacing, index + t) == 0) begin
+        foreach (grid_gaps[g]) begin
+          if (grid_gaps[g].key == key && grid_gaps[g].index == index + t) return 1'b0;
+        end
         position = t;
         return 1'b1;
       end

@@ -2233,7 +2233,8 @@ module rx_lane_allocator_tb;
 
     // Double SPACING[0] between two markers and restore it two markers later, with the transmitter unchanged. A context
     // expects its next marker one old spacing after its last, and each later one the spacing in force when it handled
-    // the marker before, so every context counts the marker between as its only bad marker and the port stays up.
+    // the marker before, so every context counts the marker between as its only bad marker and the port stays up. That
+    // marker stands off the receiver's marker grid, so fec_marker stays low on it.
     $display("[%0.3f ns] SPACING[0] doubled for two marker periods", $realtime);
     begin
       int     drops;
@@ -2249,6 +2250,7 @@ module rx_lane_allocator_tb;
       period = floor_div(source_index(), 701) + 1;
       wait_until_cycle(markers_end(8'hFF, period * 701) + SPACING_OLD_CYCLES + 1);
       write_spacing(0, 2 * 701);
+      add_grid_gap(port_key(0, 8), (period + 2) * 701);
       if (lane_cycle + SPACING_NEW_CYCLES > markers_begin(8'hFF, (period + 1) * 701)) fail("stimulus: SPACING[0] doubled too late");
       wait_until_cycle(markers_end(8'hFF, (period + 2) * 701) + SPACING_OLD_CYCLES + 1);
       write_spacing(0, 701);
