@@ -15,7 +15,8 @@ module context_store (
   input  logic [3:0]   post_active,
   input  logic [19:0]  post_number,
   input  logic [95:0]  post_time,
-  input  logic [23:0]  word_time,
+  input  logic [23:0]  word_time_next,
+  input  logic [20:0]  word_block_after,
   input  logic [159:0] lane_spacing,
   output logic [45:0]  lock_read_data,
   output logic [45:0]  skew_read_data,
@@ -118,6 +119,16 @@ module context_store (
     logic [1:0]  grid_slot;
     logic [23:0] grid_time;
     logic [23:0] grid_next;
+    logic        time_block;
+    logic        time_block_after;
+    logic        time_borrow;
+    logic [2:0]  time_symbol;
+    logic        next_block;
+    logic        next_block_after;
+    logic        next_borrow;
+    logic [2:0]  next_symbol;
+    logic        time_in_word;
+    logic        next_in_word;
     logic [4:0]  grid_hit;
 
     assign grid_post = slot_write && write_address[4:2] == 3'(lane) && post_locked[ENGINE] && post_number[5*ENGINE +: 2] == 2'd0;
@@ -146,12 +157,26 @@ module context_store (
       grid_next <= grid_time + 24'(lane_spacing[20*lane +: 20]);
     end
 
-    // Mark the grid point in the word that the lane writes next. word_time
-    // changes only as a word is written, so the register, loaded every cycle,
-    // holds the marks of the word that half_phase writes.
+    // Mark the grid points one word ahead, in two registered steps. The word
+    // times change only as a word is written, so the second step, loaded every
+    // cycle, holds the marks of the word that half_phase writes. A point up to
+    // four symbols into a word lies in the word time's block of eight or, when
+    // its low bits are below the word time's, in the block after.
+    always_ff @(posedge clk_lane) begin
+      time_block <= grid_time[23:3] == word_time_next[23:3];
+      time_block_after <= grid_time[23:3] == word_block_after;
+      {time_borrow, time_symbol} <= {1'b0, grid_time[2:0]} - {1'b0, word_time_next[2:0]};
+      next_block <= grid_next[23:3] == word_time_next[23:3];
+      next_block_after <= grid_next[23:3] == word_block_after;
+      {next_borrow, next_symbol} <= {1'b0, grid_next[2:0]} - {1'b0, word_time_next[2:0]};
+    end
+
+    assign time_in_word = time_symbol <= 3'd4 && (time_borrow ? time_block_after : time_block);
+    assign next_in_word = next_symbol <= 3'd4 && (next_borrow ? next_block_after : next_block);
+
     always_ff @(posedge clk_lane) begin
       for (int t = 0; t < 5; t++) begin
-        grid_hit[t] <= ctx_locked[4*lane + grid_slot] && (grid_time - word_time == 24'(t) || grid_next - word_time == 24'(t));
+        grid_hit[t] <= ctx_locked[4*lane + grid_slot] && ((time_in_word && time_symbol == 3'(t)) || (next_in_word && next_symbol == 3'(t)));
       end
     end
 

@@ -25,6 +25,8 @@ module lane_align (
 
   logic [5:0]    write_address;
   logic [23:0]   word_time;
+  logic [23:0]   word_time_next;
+  logic [20:0]   word_block_after;
   logic [15:0]   word_time_high_less;
   logic          primed;
   logic [6:0]    fill_count;
@@ -83,6 +85,8 @@ module lane_align (
     .half_phase         (half_phase),
     .write_address      (write_address),
     .word_time          (word_time),
+    .word_time_next     (word_time_next),
+    .word_block_after   (word_block_after),
     .word_time_high_less(word_time_high_less),
     .primed             (primed),
     .fill_count         (fill_count)
@@ -192,7 +196,8 @@ module lane_align (
     .post_active    (post_active),
     .post_number    (post_number),
     .post_time      (post_time),
-    .word_time      (word_time),
+    .word_time_next (word_time_next),
+    .word_block_after(word_block_after),
     .lane_spacing   (lane_spacing),
     .lock_read_data (lock_read_data),
     .skew_read_data (skew_read_data),

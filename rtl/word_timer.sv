@@ -5,6 +5,8 @@ module word_timer (
   input  logic        half_phase,
   output logic [5:0]  write_address,
   output logic [23:0] word_time,
+  output logic [23:0] word_time_next,
+  output logic [20:0] word_block_after,
   output logic [15:0] word_time_high_less,
   output logic        primed,
   output logic [6:0]  fill_count
@@ -17,6 +19,8 @@ module word_timer (
     if (lane_reset) begin
       write_address <= '0;
       word_time <= '0;
+      word_time_next <= 24'd5;
+      word_block_after <= 21'd1;
       word_time_high_less <= '1;
       prime_count <= '0;
       primed <= 1'b0;
@@ -24,6 +28,13 @@ module word_timer (
     end else if (half_phase) begin
       write_address <= write_address + 6'd1;
       word_time <= word_time + 24'd5;
+      word_time_next <= word_time_next + 24'd5;
+
+      // Keep the block of eight symbols after the next word time's for the
+      // marker grid
+      if (word_time_next[2:0] >= 3'd3) begin
+        word_block_after <= word_block_after + 21'd1;
+      end
 
       // Keep the upper time bits less one for the queue's time rebuild
       if (word_time[7:0] >= 8'd251) begin
