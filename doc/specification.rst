@@ -21,7 +21,7 @@ Data flows from the south edge to the north edge.
    * - Lane front end
      - 8
      - ck_lane
-     - Input register, 10:1 bit-offset shifter over a 109-bit window, marker compare at all ten symbol positions, gather of two cycles into a 200-bit word with marker tags, hunt timer
+     - Input register, 10:1 bit-offset shifter over a 109-bit window, marker compare at all ten symbol positions, gather of two cycles into a 200-bit word, hunt timer
    * - Coarse deskew
      - 8
      - ck_lane
@@ -33,7 +33,7 @@ Data flows from the south edge to the north edge.
    * - Lock engines
      - 4
      - ck_quarter
-     - Marker spacing and lane-number check, lock state, marker time. Contexts in two 32x46 macros on ck_lane
+     - Marker spacing and lane-number check, lock state, marker time. Contexts in two 32x46 macros, posted results and marker grid, all on ck_lane
    * - Fine deskew and rotation
      - 8
      - ck_half
@@ -54,7 +54,7 @@ Data flows from the south edge to the north edge.
 Front end
 ~~~~~~~~~
 
-Each cycle the lane's 100 new bits and the last 9 bits of the previous cycle form a 109-bit window, and the shifter takes 100 bits from it at the lane's bit offset. A marker of one FEC lane is five of its symbols, which stand four symbols apart on the physical lane and so span 17 symbols and up to three cycles. The compare therefore keeps three cycles of shifted data and tests every symbol position of the oldest cycle as a marker start. A match posts a candidate with the lane, the interleave slot, the marker time and the lane-number symbol. Two cycles make one word of 20 symbols, which is written into the lane's deskew macro together with one mark bit per symbol. The word is taken from the oldest cycle of the compare window, so the mark of a marker's first symbol is known when its word is written and no extra data register is needed.
+Each cycle the lane's 100 new bits and the last 9 bits of the previous cycle form a 109-bit window, and the shifter takes 100 bits from it at the lane's bit offset. A marker of one FEC lane is five of its symbols, which stand four symbols apart on the physical lane and so span 17 symbols and up to three cycles. The compare therefore keeps three cycles of shifted data and tests every symbol position of the oldest cycle as a marker start. A match posts a candidate with the lane, the interleave slot, the marker time and the lane-number symbol. Two cycles make one word of 20 symbols, which is written into the lane's deskew macro together with one mark bit per symbol from the marker grid (see `Marker grid`_). The word is taken from the oldest cycle of the compare window, so a marker's candidate is known when its word is written and takes that word's time, and no extra data register is needed.
 
 While none of a lane's contexts is in verify or lock, a hunt timer steps the lane's bit offset after one marker period and a margin of 640 symbols with no candidate. Ten steps try every offset, so a lane finds its symbol boundary within ten marker periods.
 
@@ -68,7 +68,7 @@ Lock engines and contexts
 
 Each of the 32 contexts has a lock word (state, verify and bad counts, lane number) in one 32x46 macro and a time word (expected marker time) in the other, at the same address. The two words use 34 of the 92 bits, and the rest are spare. Engine e serves physical lanes 2e and 2e+1, so all candidates of one lane go to one engine. Each engine takes one candidate per ck_quarter cycle.
 
-The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context.
+The context macros cannot serve four engines at ck_quarter, so they run on ck_lane in four slots per ck_quarter cycle, counted by ``quarter_phase``. In its read slot an engine reads both macros and copies its candidate into ck_lane working registers. The update runs over the next three ck_lane cycles, and the result is written back in the same slot of the next ck_quarter cycle, together with the posted results into ck_lane holding registers. A candidate that arrives on the next ck_quarter edge therefore cannot disturb the update, and the engine forwards its own last write when the next read hits the same context. Every write-back posts the lock state. A write-back that leaves the context in lock, after an accepted, a missed or a bad marker, also posts the lane number and the next expected marker time, so the posted times of a port's contexts stay on its marker grid. Write-backs in hunt and verify post neither, and both keep the values of the last lock.
 
 The macros are not reset. 32 context-valid flops, cleared by the lane reset, by a low ``pma_signal_ok`` and by a port move, send a context back to hunt when it is read. In a slot without a candidate an engine sweeps its contexts in turn, and an expected marker time that has passed by more than the grace counts as a missed marker. Such a slot comes at least once in nine ck_quarter cycles, whatever the load (see Candidate queue). The grace is larger than the age that a candidate can have while it is still on its way to its engine, so a marker that is still queued is never counted as missed (see Sizes and margins).
 
@@ -82,7 +82,7 @@ Each region is read once per ck_quarter cycle for its engine. After eight reads 
 Port manager
 ~~~~~~~~~~~~
 
-Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the marker times of the port's FEC lanes. It brings their differences into half a marker period, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
+Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus at most one marker period, when one context has handled a marker that the other has not yet, however many markers either has missed. This holds while each marker is handled within one period of its word, as every accepted marker is when only markers are queued, and every missed marker at spacings of 288 FEC-lane symbols or more (see `Marker grid`_). The port manager brings the differences into half a marker period by adding or subtracting one spacing, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
 
 A port move drops ``fec_valid`` of the moved lanes, sends their contexts back to hunt and aligns the new ports afresh. The settings of all other ports are never written during a move, so their data is neither lost nor changed. The counters live in the ck_half domain, and events from ck_lane and ck_quarter are summed over each ck_half cycle before they are counted.
 
@@ -90,6 +90,15 @@ Fine deskew, rotation and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each FEC lane has a delay line of ``FINE_DEPTH`` symbols beside the current word, and takes its five output symbols at its fine delay. The rotation puts the slot that carries lane number 4i first. The crossbar then routes each physical lane to the output lane of its group, bit-sliced so that each slice sits under its own eight north pins, and the output registers drive the pins.
+
+Marker grid
+~~~~~~~~~~~
+
+``fec_marker`` follows the port's marker grid, not the pattern compare, so a marker pattern in the payload raises no mark, and a corrupted or missing marker of a locked FEC lane still gets its mark. Each lane's grid comes from its context with a lane number 4i, the FEC lane that the rotation puts into column 0. Every write-back in lock that posts such a number also loads the lane's grid time with the posted next marker time, and the slot of that context. The context store compares the grid time, and the grid time plus the lane's spacing, with the time of each word in two registered steps that start one word ahead, so that the marks stand in a register when the word is written. The first step compares the upper 21 bits with the word time's block of eight symbols and the block after, and the second picks the symbol. Bit 4t + s of the marks written with that word is set when the grid came from slot s, that context is locked, and either time is the word's time plus t. The word time is the one that the candidate path gives a candidate of that word, so the mark of a marker accepted at time T stands on the symbol of T. The marks travel with the data through the coarse deskew, the fine delay line of column 0 and the crossbar, and the output register raises ``fec_marker`` from them. After deskew they stand in the same word and at the same t as the markers of every other FEC lane of the port.
+
+A context posts its grid in the write-back that locks it, in the same cycle as ``ctx_locked`` rises, and the port manager evaluates a port only once all its contexts show locked. The evaluation of a port of k lanes takes at least 41k + C + 17 ck_half cycles, where C is the sum of their coarse delays in words. A word reaches ``fec_data`` at most 2c + 7 ck_lane cycles after its write into the deskew macro, where c is its lane's coarse delay. Every word that leaves while the port is valid was therefore written at least 109 ck_lane cycles after its grid was posted, and the compare follows a posting within 5 cycles. When the context leaves lock, at most one more word of its lane is marked, and the first unmarked word reaches ``fec_data`` after ``fec_valid`` of the port has fallen.
+
+A marker is handled after its word has passed the front end, so the grid time moves on only after the mark of the marker that it points to has been written, and a missed marker still gets its mark. Until the context handles that marker, or counts it as missed, the grid time lies behind the word time, and the next marker is marked from the grid time plus the spacing. The marks are therefore right while each marker is handled within two marker periods of its word, which are 128 cycles at the shortest spacing. When only markers are queued, a marker is accepted and posted within 48 cycles of its word, and a missed marker is counted and posted within 115 cycles, because the sweep reaches the context at most 8 ck_quarter cycles after the grace, plus one for each candidate that the engine takes in between. Foreign marker patterns queued for the same engine delay both.
 
 Clocks
 ------

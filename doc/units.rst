@@ -45,7 +45,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - Lane l on bits 200l+199 to 200l: one word of 20 symbols, read from lane l's coarse deskew memory. Symbol q on bits 10q+9 to 10q, q = 0 earliest. Symbol q belongs to interleave slot q mod 4, that is to context 4l + (q mod 4). Consecutive loads are consecutive words of the lane, delayed by ``lane_coarse_delay[l]`` words
    * - ``deskew_mark[159:0]``
      - phase
-     - Lane l on bits 20l+19 to 20l: bit q is set when symbol q of the word in ``deskew_data`` is the first symbol of a marker
+     - Lane l on bits 20l+19 to 20l: bit q is set when symbol q of the word in ``deskew_data`` is the first symbol of a marker on the lane's marker grid. The grid is that of the lane's context with a lane number 4i, while it is locked, so only bits of that context's slot are set. A marker pattern in the payload sets no bit, and a corrupted or missing marker on the grid still sets its bit
    * - ``ctx_locked[31:0]``
      - 
      - Context c is in lock
@@ -54,7 +54,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - Bits 5c+4 to 5c: the lane number with which context c last entered lock, 0 after reset. It changes in the same cycle as ``ctx_locked`` rises
    * - ``ctx_marker_time[767:0]``
      - 
-     - Bits 24c+23 to 24c: time u of context c's last marker accepted in lock, in FEC-lane symbols, modulo 2^24. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
+     - Bits 24c+23 to 24c: time u of the next marker that context c expects, in FEC-lane symbols, modulo 2^24. Every write-back that leaves the context in lock posts it, after an accepted, a missed or a bad marker, and it keeps its value while the context is out of lock. u = 5w + t, where w counts the words written into every lane's deskew memory (one count shared by all lanes) and the marker's first symbol is symbol q = 4t + s of that word
    * - ``lane_signal_ok[7:0]``
      - 
      - ``pma_signal_ok`` registered
@@ -68,7 +68,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - phase
      - Lane l on bits 2l+1 to 2l: lock-to-hunt transitions of lane l's contexts in the same window
 
-Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The port manager delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
+Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The posted u of two locked contexts of a port differ by their skew plus at most one marker period while each marker is handled within a period of its word (see :doc:`specification`), so the port manager folds each difference by one spacing. It delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
 
 port_align to lane_align
 ------------------------

@@ -25,6 +25,8 @@ module lane_align (
 
   logic [5:0]    write_address;
   logic [23:0]   word_time;
+  logic [23:0]   word_time_next;
+  logic [20:0]   word_block_after;
   logic [15:0]   word_time_high_less;
   logic          primed;
   logic [6:0]    fill_count;
@@ -50,9 +52,9 @@ module lane_align (
   logic [3:0]    write_valid;
   logic [3:0]    post_locked;
   logic [3:0]    post_active;
-  logic [3:0]    post_accept;
   logic [19:0]   post_number;
   logic [95:0]   post_time;
+  logic [159:0]  grid_mark;
   logic [7:0]    engine_bad_events;
   logic [3:0]    engine_lock_loss;
   logic [15:0]   bad_now;
@@ -84,6 +86,8 @@ module lane_align (
     .half_phase         (half_phase),
     .write_address      (write_address),
     .word_time          (word_time),
+    .word_time_next     (word_time_next),
+    .word_block_after   (word_block_after),
     .word_time_high_less(word_time_high_less),
     .primed             (primed),
     .fill_count         (fill_count)
@@ -92,7 +96,6 @@ module lane_align (
   // Front end and coarse deskew of each lane
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic [199:0] word_data;
-    logic [19:0]  word_mark;
 
     lane_front_end u_front_end (
       .clk_lane        (clk_lane),
@@ -103,7 +106,6 @@ module lane_align (
       .spacing         (lane_spacing[20*lane +: 20]),
       .contexts_active (ctx_active[4*lane +: 4] != '0),
       .word_data       (word_data),
-      .word_mark       (word_mark),
       .candidate_valid (candidate_valid[4*lane +: 4]),
       .candidate_index (candidate_index[12*lane +: 12]),
       .candidate_number(candidate_number[20*lane +: 20])
@@ -118,7 +120,7 @@ module lane_align (
       .fill_count   (fill_count),
       .coarse_delay (lane_coarse_delay[6*lane +: 6]),
       .word_data    (word_data),
-      .word_mark    (word_mark),
+      .word_mark    (grid_mark[20*lane +: 20]),
       .deskew_data  (deskew_data[200*lane +: 200]),
       .deskew_mark  (deskew_mark[20*lane +: 20])
     );
@@ -174,7 +176,6 @@ module lane_align (
       .write_valid     (write_valid[engine]),
       .post_locked     (post_locked[engine]),
       .post_active     (post_active[engine]),
-      .post_accept     (post_accept[engine]),
       .post_number     (post_number[5*engine +: 5]),
       .post_time       (post_time[24*engine +: 24]),
       .bad_events      (engine_bad_events[2*engine +: 2]),
@@ -196,16 +197,19 @@ module lane_align (
     .write_valid    (write_valid),
     .post_locked    (post_locked),
     .post_active    (post_active),
-    .post_accept    (post_accept),
     .post_number    (post_number),
     .post_time      (post_time),
+    .word_time_next (word_time_next),
+    .word_block_after(word_block_after),
+    .lane_spacing   (lane_spacing),
     .lock_read_data (lock_read_data),
     .skew_read_data (skew_read_data),
     .context_valid  (context_valid),
     .ctx_locked     (ctx_locked),
     .ctx_active     (ctx_active),
     .ctx_lane_number(ctx_lane_number),
-    .ctx_marker_time(ctx_marker_time)
+    .ctx_marker_time(ctx_marker_time),
+    .grid_mark      (grid_mark)
   );
 
   // Route the events of the engine in its write slot to its lanes
