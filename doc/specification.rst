@@ -82,7 +82,7 @@ Each region is read once per ck_quarter cycle for its engine. After eight reads 
 Port manager
 ~~~~~~~~~~~~
 
-Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus at most one marker period, when one context has handled a marker that the other has not yet, however many markers either has missed. This holds while each marker is handled within one period of its word, as every accepted marker is when only markers are queued, and every missed marker at spacings of 288 FEC-lane symbols or more (see `Marker grid`_). The port manager brings the differences into half a marker period by adding or subtracting one spacing, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
+Once every context of a port is locked with a complete and distinct set of lane numbers, the port manager takes the posted marker times of the port's FEC lanes, each the next marker time that its context expects. Two of them differ by the skew of their FEC lanes plus a whole number of marker periods, however many markers either context has missed. The number is one when one context has handled a marker that the other has not yet. It can reach two or three when a marker or a miss takes longer than a period to handle, which happens to missed markers at spacings below 288 FEC-lane symbols and to any marker under a candidate flood (see `Marker grid`_). The port manager brings each difference into half a marker period by adding or subtracting up to four spacings, takes the latest as the port's reference U, and gives every FEC lane x the delay U - u(x) in FEC-lane symbols. Each physical lane gets the largest whole number of words that none of its four FEC lanes exceeds, and each FEC lane the rest as its fine delay. The port manager then sets the rotation of every lane and the crossbar selects of the port's output lanes, waits until the pipeline holds only aligned data, and raises ``fec_valid`` on the port's output lanes.
 
 A port move drops ``fec_valid`` of the moved lanes, sends their contexts back to hunt and aligns the new ports afresh. The settings of all other ports are never written during a move, so their data is neither lost nor changed. The counters live in the ck_half domain, and events from ck_lane and ck_quarter are summed over each ck_half cycle before they are counted.
 

@@ -68,7 +68,7 @@ All of these are ck_lane registers. Those marked *phase* are loaded only when ``
      - phase
      - Lane l on bits 2l+1 to 2l: lock-to-hunt transitions of lane l's contexts in the same window
 
-Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The posted u of two locked contexts of a port differ by their skew plus at most one marker period while each marker is handled within a period of its word (see :doc:`specification`), so the port manager folds each difference by one spacing. It delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
+Because all lanes share one word count, two FEC lanes whose markers have equal u reach the output aligned. The posted u of two locked contexts of a port differ by their skew plus a whole number of marker periods (see :doc:`specification`), so the port manager folds each difference by up to four spacings. It delays FEC lane x by D = U - u(x) symbols, where U is the latest u of the port, as ``5 * lane_coarse_delay + fine delay``.
 
 port_align to lane_align
 ------------------------

@@ -108,6 +108,12 @@ module port_manager #(
   logic signed [25:0] difference;
   logic signed [25:0] spacing_value;
   logic signed [25:0] normalized;
+  logic signed [25:0] twice_difference;
+  logic [22:0] three_spacings;
+  logic [22:0] five_spacings;
+  logic [22:0] seven_spacings;
+  logic signed [25:0] fold_value;
+  logic [2:0] fold_count;
   logic in_range;
   logic signed [10:0] delay_sample;
   logic signed [11:0] delay_span;
@@ -313,15 +319,37 @@ module port_manager #(
   assign port_spacing = spacing[20*port_first +: 20];
   assign difference = {{2{time_difference[23]}}, time_difference};
   assign spacing_value = {6'd0, port_spacing};
+  assign twice_difference = difference <<< 1;
 
+  // Keep odd multiples of the port's spacing, settled long before NORMALIZE
+  always_ff @(posedge clock) begin
+    three_spacings <= 23'(port_spacing) + {2'd0, port_spacing, 1'b0};
+    five_spacings <= 23'(port_spacing) + {1'b0, port_spacing, 2'd0};
+    seven_spacings <= {port_spacing, 3'd0} - 23'(port_spacing);
+  end
+
+  // Fold by up to four spacings. A locked context posts its next expected
+  // marker time only once the lock engine has handled or missed the marker
+  // before it, which at short spacings or under a candidate flood can take
+  // more than a period.
   always_comb begin
-    if ((difference <<< 1) > spacing_value) begin
-      normalized = difference - spacing_value;
-    end else if ((difference <<< 1) <= -spacing_value) begin
-      normalized = difference + spacing_value;
+    if (!difference[25]) begin
+      fold_count = 3'(twice_difference > spacing_value) + 3'(twice_difference > $signed({3'd0, three_spacings}))
+                 + 3'(twice_difference > $signed({3'd0, five_spacings})) + 3'(twice_difference > $signed({3'd0, seven_spacings}));
     end else begin
-      normalized = difference;
+      fold_count = 3'(twice_difference <= -spacing_value) + 3'(twice_difference <= -$signed({3'd0, three_spacings}))
+                 + 3'(twice_difference <= -$signed({3'd0, five_spacings})) + 3'(twice_difference <= -$signed({3'd0, seven_spacings}));
     end
+
+    case (fold_count)
+      3'd1: fold_value = spacing_value;
+      3'd2: fold_value = spacing_value <<< 1;
+      3'd3: fold_value = {3'd0, three_spacings};
+      3'd4: fold_value = spacing_value <<< 2;
+      default: fold_value = '0;
+    endcase
+
+    normalized = difference[25] ? difference + fold_value : difference - fold_value;
   end
 
   assign delay_span = {delay_max[10], delay_max} - {delay_sample[10], delay_sample};
