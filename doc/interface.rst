@@ -365,8 +365,10 @@ From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`
 
    * - Accepted
      - Outcome
-   * - Before ``lane_rst_n`` falls, and already performed by the ck_half side
-     - OKAY. The lane reset then clears what it wrote
+   * - Before ``lane_rst_n`` falls, and performed by the ck_half side two aclk cycles or more before it falls
+     - OKAY. The lane reset then clears what the access did
+   * - Before ``lane_rst_n`` falls, and performed by the ck_half side less than two aclk cycles before it falls
+     - OKAY, or SLVERR with read data 0. The lane reset then clears what the access did
    * - Before ``lane_rst_n`` falls, not yet performed
      - SLVERR, read data 0
    * - One aclk cycle or more after ``lane_rst_n`` falls, which the two-cycle lag allows
