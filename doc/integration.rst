@@ -323,24 +323,11 @@ The model turns the reset bound into setup arcs (``lane_rst_n`` from ``ck_lane``
 Resets
 ------
 
-Both reset pins are active low, assert asynchronously and release synchronously: each domain's synchronizer has two asynchronous stages and then two plain flops.
+Both reset pins are active low. What each clears and leaves, how the domains enter and leave reset, and how an access ends across a reset are given in :doc:`interface` (Resets).
 
-.. list-table::
-   :header-rows: 1
+Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low, because the ck_half and ck_quarter domains leave reset only after the divider clear (:doc:`specification`, Clocks). Then program ``MAP`` and every port's ``SPACING``, and poll ``STATUS`` for ``link_up``.
 
-   * - Reset alone
-     - Clears
-     - Leaves
-   * - ``lane_rst_n``
-     - The ck_lane, ck_half and ck_quarter domains (contexts, map, spacing, counters, deskew settings, outputs) and the ck_half half of the AXI bridge
-     - The divider, which keeps running, and the aclk side of the AXI slave
-   * - ``aresetn``
-     - The aclk side of the slave and the ck_half half of the bridge
-     - Map, spacing, counters, lock state and traffic
-
-Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low: the divider sets its phase two ck_lane cycles before the ck_lane domain leaves reset, and the ck_half and ck_quarter domains leave reset after it. While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While ``aresetn`` is low every ready and ``axi_bvalid`` and ``axi_rvalid`` are low. After either reset the first access the slave accepts is served normally, even when its valid rises in the first aclk cycle after the release. The lane domains then start in hunt with the map at 1x800G: program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``.
-
-A ``lane_rst_n`` pulse of any length, even one shorter than a ck_lane cycle, gives each domain one reset episode, and the slave serves the first access after it (:doc:`interface`, Resets). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases. In F7's own checks, on the RTL of commit ``ee3f166``, all 76 positions pass, as they did in runs F2, F4 and F5. The RTL of the freeze failed 32.
+A ``lane_rst_n`` pulse may be of any length, even shorter than a ck_lane cycle (:doc:`interface`, Lane reset). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases. In F7's own checks, on the RTL of commit ``ee3f166``, all 76 positions pass, as they did in runs F2, F4 and F5. The RTL of the freeze failed 32.
 
 Scan
 ----

@@ -320,7 +320,7 @@ Which of two ports that become ready together is evaluated first depends on wher
 Resets
 ------
 
-Both reset pins assert asynchronously and release synchronously. In the ck_lane and aclk domains and in the bridge's ck_half half the reset passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge. Such a domain therefore enters reset at the second or third rising edge of its clock after the pin falls. The ck_half and ck_quarter domains of the lane reset enter it at their first rising edge after the ck_lane domain has.
+Both reset pins assert asynchronously and release synchronously, through the synchronizers given in :doc:`specification` (Resets and modes). The ck_lane and aclk domains and the bridge's ck_half half therefore enter reset at the second or third rising edge of their clock after the pin falls. The ck_half and ck_quarter domains of the lane reset enter it at their first rising edge after the ck_lane domain has.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ A ``lane_rst_n`` pulse of any length, including one shorter than a ck_lane cycle
    * - Slave (aclk)
      - 5 aclk cycles after ck_quarter
 
-The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The ck_lane reset is held for at least 16 ck_lane cycles after the pin falls (``LANE_RESET_STRETCH`` of ``clock_reset``), however short the pulse, so that the ck_half and ck_quarter logic applies its reset at three or more of its own edges before the ck_lane domain leaves reset. A pulse longer than that releases as in release 1.0. The ck_half and ck_quarter resets follow the ck_lane domain's reset one divided edge later, because the divided clocks are gated from ck_lane and share its edges. The divided clocks keep running through the reset, and the first ck_half and ck_quarter edges after the divider is cleared come four ck_lane cycles later, so both divided domains leave reset together, 4 ck_lane cycles after the ck_lane domain.
+The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The ck_lane reset is held for at least 16 ck_lane cycles after the pin falls (``LANE_RESET_STRETCH`` of ``clock_reset``), however short the pulse, so that the ck_half and ck_quarter logic applies its reset at three or more of its own edges before the ck_lane domain leaves reset. A longer pulse releases as it would without the stretch. The divided clocks keep running through the reset, and both divided domains leave reset at their first edge after the divider clear (see Divider), 4 ck_lane cycles after the ck_lane domain.
 
 From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access with its valids up is accepted at most 18 aclk cycles after ``lane_rst_n`` rises, and every access raised after ``lane_rst_n`` rises is served with OKAY. An access that the slave has accepted when the pin falls ends as follows:
 
@@ -386,4 +386,4 @@ While the slave's copy of ``aresetn`` is asserted, ``axi_bvalid``, ``axi_rvalid`
 Divider
 ~~~~~~~
 
-The divider that makes ck_half and ck_quarter runs through reset. Two ck_lane cycles before the ck_lane domain leaves reset, its phase is set, so ck_half and ck_quarter rise together with ck_lane and with each other from then on.
+The divider that makes ck_half and ck_quarter runs through reset. When it is cleared, and when the first ck_half and ck_quarter edges follow the clear, is given in :doc:`specification` (Clocks). Every rising ck_half and ck_quarter edge is a rising ck_lane edge, and every rising ck_quarter edge is also a ck_half edge.

@@ -129,7 +129,7 @@ Resets and modes
 
 The ck_lane and aclk domains and the bridge's ck_half half each have their own reset synchronizer: two asynchronous stages, then two plain flops, so that the logic sees assertion and release at a clock edge. The ck_half and ck_quarter domains of the lane reset retime the ck_lane domain's reset in one plain flop instead, which needs no second stage because their clocks are gated from ck_lane and share its edges. The synchronizers and the release flags between them are the only asynchronous-reset flops in the block. They are left out of the scan chains and are bypassed by the pins when ``scan_mode`` is high. Functional logic uses synchronous resets only, because no ASAP7 scan flop has an asynchronous reset.
 
-``lane_rst_n`` resets the ck_lane, ck_half and ck_quarter domains. The ck_half and ck_quarter resets follow the ck_lane domain's reset, so they release only when the divider is defined, at the first divided edge after the divider clear. The ck_lane synchronizer holds its reset for ``LANE_RESET_STRETCH`` (16) ck_lane cycles after the pin asserts, however short the pulse, so that the ck_quarter logic applies its reset at three or more of its edges before the ck_lane release (design review, row 14 of the release 1.1 review). 16 is the least stretch that does so, and it keeps the first accept after a short pulse within the 18 aclk cycles of :doc:`interface`, because the divided domains now release 12 ck_lane cycles sooner than through four stages of their own. A pulse longer than the stretch releases as in release 1.0. ``aresetn`` resets the AXI side of the slave and, through its own synchronizer, the ck_half half of the bridge. The map, the counters and all lane state live in the lane domains, so an AXI reset alone leaves traffic and configuration untouched.
+``lane_rst_n`` resets the ck_lane, ck_half and ck_quarter domains. The ck_half and ck_quarter resets follow the ck_lane domain's reset, so they release only when the divider is defined, at the first divided edge after the divider clear. The ck_lane synchronizer stretches a short pulse to ``LANE_RESET_STRETCH`` (16) ck_lane cycles, as :doc:`interface` gives under Lane reset (design review, row 14 of the release 1.1 review). 16 is the least stretch that lets the ck_quarter logic apply its reset at three or more of its edges before the ck_lane release, and the first accept after a short pulse stays within the bound of :doc:`interface`. ``aresetn`` resets the AXI side of the slave and, through its own synchronizer, the ck_half half of the bridge. The map, the counters and all lane state live in the lane domains, so an AXI reset alone leaves traffic and configuration untouched.
 
 .. list-table::
    :header-rows: 1
