@@ -404,7 +404,7 @@ The drop of the chip's grid down to the block's straps adds to the block's own. 
 Latency
 -------
 
-The MAC's timestamp correction counts the latency from the ``ck_lane`` edge at which a marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``, for the port's latest FEC lane. The bench's ``workload`` run prints 9 ck_lane cycles as ``latency_cycles``, and the bench's runs together print 9 to 11 (``make ci-function``, commit ``44b18e0``). The runs differ in skew, spacing and breakout, and which of these sets the 10 and 11 was not broken down, so take 9 as the figure of the workload and allow for 11. Sign-off's bench in run F7 (commit ``ee3f166``) gives the same figures, 9 cycles in the workload and 9 to 11 over the runs. The interface allows at most 16 ck_lane cycles.
+The MAC's timestamp correction takes the latency as :doc:`interface` defines it (Alignment), which ends at the rising ``fec_ck_half`` edge at which the decoder captures the word. It is 12 ck_lane cycles when ck_half rises at the ``ck_lane`` edge that samples the last bit of the marker's first symbol, and 11 when it does not, whatever the skew, spacing and breakout (:doc:`specification`, Latency). In the bench's twelve runs on the RTL of commit ``2c1e917`` every measured marker gave 11 or 12. The bench's ``latency_cycles``, which counts to the edge that launches the word (:doc:`specification`, Latency), gives 9 in the ``workload`` run and 9 to 11 over the runs.
 
 Estimates
 ---------

@@ -171,7 +171,7 @@ A port is aligned when every context of its lanes is locked, the lane numbers ar
 
 A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh.
 
-Latency from the pins, for the port's latest FEC lane (no coarse or fine delay), is at most 16 ck_lane cycles: from the ck_lane edge at which the marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``.
+The latency of a port is counted for its latest FEC lane (no coarse or fine delay), from the ck_lane edge that samples the last bit of a marker's first symbol on ``pma_data`` to the rising ``fec_ck_half`` edge at which the decoder captures the word that holds that symbol. It is at most 16 ck_lane cycles. The RTL's figure is given in :doc:`specification` (Latency).
 
 A context locks with its third marker. With markers on every FEC lane of a port at its lane's present bit offset, the port comes up within these bounds, in ck_lane cycles, where S is the port's spacing (one marker period is 0.4S cycles), k the number of lanes of the port and C the sum of their coarse delays in words (``DESKEW`` bits 5 to 0):
 

@@ -215,7 +215,7 @@ Sizes and margins
 Latency
 ~~~~~~~
 
-The latest lane of a port passes the block with no coarse or fine delay. The plan's budget was 13 ck_lane cycles against the limit of 16. The RTL takes fewer:
+The latest lane of a port passes the block with no coarse or fine delay. Counted as :doc:`interface` defines the latency (Alignment), the RTL takes 12 ck_lane cycles when ck_half rises at the ck_lane edge that samples the last bit of the marker's first symbol, and 11 when it does not. Skew, spacing and breakout do not change it.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +223,15 @@ The latest lane of a port passes the block with no coarse or fine delay. The pla
    * - Stage
      - Cycles
    * - ``lane_align``: input register, shifter, compare window and gather, write and read in the next slot, read register
-     - 7, or 8 when the marker's first symbol started in the previous pin cycle
+     - 7 when ck_half rises at the edge that samples the bit, 6 when it does not
    * - ``port_align``: word register at the next ck_half edge, fine deskew, rotation and crossbar into the output register
      - 3
+   * - Capture by the decoder at the next rising ``fec_ck_half`` edge
+     - 2
    * - Total, against the limit of 16
-     - 10 or 11
+     - 12 or 11
 
-The testbench measures the latency on the workload and prints it as ``latency_cycles``.
+The testbench prints as ``latency_cycles`` the largest count of a run from the ck_lane edge that samples the first bit of the symbol to the ``fec_ck_half`` edge that launches the word. That count is 2 less than the latency, and 1 more when the symbol's bits span two pin cycles, so it is 9 to 11.
 
 Skew coverage
 ~~~~~~~~~~~~~

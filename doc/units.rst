@@ -91,7 +91,7 @@ All are ck_half registers.
 Latency budget
 --------------
 
-From the ck_lane edge at which a symbol is on ``pma_data`` to the edge at which it is in ``deskew_data`` with a coarse delay of 0, ``lane_align`` takes at most 10 ck_lane cycles. From that load to the ``fec_data`` output register, with a fine delay of 0, ``port_align`` takes at most 3 ck_half cycles. The total is at most 16 ck_lane cycles.
+From the ck_lane edge that samples the last bit of a symbol on ``pma_data`` to the edge at which it is in ``deskew_data`` with a coarse delay of 0, ``lane_align`` takes at most 8 ck_lane cycles. From that load to the ``fec_data`` output register, with a fine delay of 0, ``port_align`` takes at most 3 ck_half cycles. The decoder captures the word one ck_half cycle later, so the latency of :doc:`interface` is at most 16 ck_lane cycles.
 
 Rules from model checking
 -------------------------
