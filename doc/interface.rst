@@ -147,7 +147,7 @@ While ``fec_valid[j]`` is high:
 Alignment
 ---------
 
-A FEC lane context is held for each physical lane l and interleave slot s (context 4l + s). A context goes through three states:
+A FEC lane context is held for each physical lane l and interleave slot s (context 4l + s). A word of a lane is the 20 symbols, taken at the lane's bit offset, whose last bit is on ``pma_data`` in a pin cycle sampled at a ck_lane edge at which ck_half rises or in the cycle after it. Slot s holds the word's symbols s, s + 4, ..., s + 16, counted from 0. A context goes through three states:
 
 .. list-table::
    :header-rows: 1
@@ -165,11 +165,11 @@ A marker exactly at the expected time with the expected lane number is good and 
 
 While none of a lane's contexts is in verify or lock, the lane steps its bit offset by one after 4S + 640 to 4S + 680 physical-lane symbols without a marker, where S is the lane's spacing.
 
-A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane.
+A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane in the same cycle.
 
 ``link_fault`` of the port is set instead when every context is locked but the lane numbers are incomplete, repeated or not grouped as above, or when a coarse delay beyond 63 words or a fine delay beyond ``FINE_DEPTH`` would be needed. It clears when a context of the port leaves lock, and the port is evaluated again once all are locked.
 
-A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh.
+A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh. The port stops at most 4 ck_lane cycles after the ck_lane edge that samples ``pma_signal_ok`` low. When a context leaves lock through bad markers, the port stops at most 61 ck_lane cycles after the grace of the last bad marker ends. The grace ends 48 ck_lane cycles after the edge that would sample the last bit of that marker's first symbol at its expected time. The 61 cycles hold while the lanes carry markers at spacings of 300 or more and no others.
 
 The latency of a port is counted for its latest FEC lane (no coarse or fine delay), from the ck_lane edge that samples the last bit of a marker's first symbol on ``pma_data`` to the rising ``fec_ck_half`` edge at which the decoder captures the word that holds that symbol. It is at most 16 ck_lane cycles. The RTL's figure is given in :doc:`specification` (Latency).
 
@@ -188,7 +188,7 @@ A context locks with its third marker. With markers on every FEC lane of a port 
      - ``fec_valid`` and ``link_up`` of the port
      - 2(41k + C + 24), so at most 2(104k + 24)
 
-Contexts are released to hunt when the ck_lane domain leaves reset, 4 ck_lane cycles after the response to a ``MAP`` write that moves their lane, and 2 cycles after ``pma_signal_ok`` of their lane rises. The port manager evaluates one port at a time, so a port that becomes ready while another is evaluated also waits for that evaluation. After ``lane_rst_n`` a lane's bit offset starts at 0, and a lane that needs b offset steps adds b(0.4S + 68) cycles to the first bound. Moves and a low ``pma_signal_ok`` keep the offset. Counter clears leave lock state alone.
+Contexts are released to hunt when the ck_lane domain leaves reset, 4 ck_lane cycles after the response to a ``MAP`` write that moves their lane, and 2 cycles after ``pma_signal_ok`` of their lane rises. A marker whose first symbol is on ``pma_data`` 4 ck_lane cycles or more after a release is taken, unless its candidate is dropped. An earlier one, or a candidate queued before the release, may or may not be. The port manager evaluates one port at a time, so a port that becomes ready while another is evaluated also waits for that evaluation. After ``lane_rst_n`` a lane's bit offset starts at 0. Offset b takes the symbols that start at bit (b + 1) mod 10 of the lane's 100 bits, and each step adds one, so symbols that start at bit 0 need 9 steps. A lane that needs b offset steps adds b(0.4S + 68) cycles to the first bound. Moves and a low ``pma_signal_ok`` keep the offset. Counter clears leave lock state alone.
 
 Breakout map and port moves
 ---------------------------
@@ -248,7 +248,7 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
      - ``DESKEW[l]``
      - RO
      - 0
-     - Bits 5 to 0 coarse delay in words, bits 7 to 6 rotation (slot of lane number 4i), bits 4s+11 to 4s+8 fine delay of slot s, as applied
+     - Bits 5 to 0 coarse delay in words, bits 7 to 6 rotation (slot of lane number 4i), bits 4s+11 to 4s+8 fine delay of slot s, as applied. Words and slots are defined under Alignment
    * - 0x0080
      - ``CANDIDATE_DROPS``
      - RC
