@@ -142,7 +142,7 @@ While ``fec_valid[j]`` is high:
 - every FEC lane of the port has the first symbol of its marker in the same word and at the same t (the port is deskewed);
 - ``fec_marker[j]`` is high in that word, and ``fec_marker_pos[3j+2:3j]`` gives t. Because the marker period in FEC-lane symbols need not be a multiple of five, t can change from one marker to the next.
 
-``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register in the ck_half domain, whether or not the lane is valid.
+``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register whether or not the lane is valid, and changes at the ck_half edge at which a ``MAP`` write is performed.
 
 Alignment
 ---------
@@ -198,7 +198,7 @@ The ``MAP`` register splits the eight lanes into ports on aligned groups. A port
 Registers
 ---------
 
-The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in the ck_half domain. Unlisted bits read 0 and ignore writes. Access types: RW read and write, RO read only, RC a counter that any write clears.
+The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in the ck_half domain. Unlisted bits read 0 and ignore writes. Access types: RW read and write, RO read only, RC a counter that any write clears, whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +269,11 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
 
 ``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
 
-A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes.
+A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every accepted ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes. A refused write changes nothing and restarts no evaluation.
 
 A marker candidate waits in its front end at most 33 ck_lane cycles. By then the queue has taken it or, when its engine's region already holds 16 candidates, dropped it. ``CANDIDATE_DROPS`` counts a candidate as it is dropped: at once when the slot's pending candidate is still there (the new candidate is dropped and the pending one stays), or when the queue refuses it. A drop reaches the counter within 3 ck_half cycles.
+
+A read of ``LOCKED`` returns the lock state of the contexts after the ck_lane edge 3 cycles before the ck_half edge at which the read is performed, and bits 23 to 16 of ``STATUS`` return ``pma_signal_ok`` as that ck_lane edge sampled it. Bits 15 to 0 of ``STATUS`` return ``link_up`` and ``link_fault`` as the pins carry them in the cycle of the read.
 
 A ``LANE_NUMBER`` field takes the context's lane number in the ck_lane cycle in which the context enters lock, up to one ck_half cycle before ``LOCKED`` shows the bit, so a read after ``LOCKED`` has shown the lock returns the number. The field keeps that number while the context is out of lock, whatever took it out (bad markers, a low ``pma_signal_ok``, a port move), until the context locks again. Markers taken in hunt and verify do not change it. After ``lane_rst_n`` it reads 0 until the first lock.
 
@@ -282,9 +284,9 @@ Write strobes apply per byte. ``MAP`` and ``SPACING`` are checked after the stro
 Accesses
 --------
 
-The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are requested in the same cycle, the write is taken first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
+The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When the slave starts an access while a write, with both its valids high, and a read are waiting, it takes the write, whichever was raised first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
 
-An access is performed in one ck_half cycle. Where it meets other activity on the same register or resource, the outcome is:
+An access is performed at one ck_half edge, at which a write takes effect and a read takes its data. Where it meets other activity on the same register or resource, the outcome is:
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +306,8 @@ An access is performed in one ck_half cycle. Where it meets other activity on th
      - The evaluation goes on
    * - A ``SPACING`` write while contexts verify or lock, or while a port is evaluated
      - As given under Registers: the spacing changes between markers, and the evaluation restarts
-   * - A read and a write raised in the same cycle
-     - The write is taken first
+   * - A read and a write both waiting when the slave starts an access
+     - The write is taken first, as given above
    * - A second access raised before the first one's response
      - Its ready stays low until the first response's handshake, and it is accepted 2 aclk cycles after it at the earliest
    * - A candidate offered while its slot's candidate is pending
