@@ -323,24 +323,11 @@ The model turns the reset bound into setup arcs (``lane_rst_n`` from ``ck_lane``
 Resets
 ------
 
-Both reset pins are active low, assert asynchronously and release synchronously: each domain's synchronizer has two asynchronous stages and then two plain flops.
+Both reset pins are active low. What each clears and leaves, how the domains enter and leave reset, and how an access ends across a reset are given in :doc:`interface` (Resets).
 
-.. list-table::
-   :header-rows: 1
+Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low, because the ck_half and ck_quarter domains leave reset only after the divider clear (:doc:`specification`, Clocks). Then program ``MAP`` and every port's ``SPACING``, and poll ``STATUS`` for ``link_up``.
 
-   * - Reset alone
-     - Clears
-     - Leaves
-   * - ``lane_rst_n``
-     - The ck_lane, ck_half and ck_quarter domains (contexts, map, spacing, counters, deskew settings, outputs) and the ck_half half of the AXI bridge
-     - The divider, which keeps running, and the aclk side of the AXI slave
-   * - ``aresetn``
-     - The aclk side of the slave and the ck_half half of the bridge
-     - Map, spacing, counters, lock state and traffic
-
-Assert both together at power-up, and keep ``ck_lane`` running while ``lane_rst_n`` is low: the divider sets its phase two ck_lane cycles before the ck_lane domain leaves reset, and the ck_half and ck_quarter domains leave reset after it. While ``lane_rst_n`` is low, and until the slave has seen the lane domains leave reset, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. While ``aresetn`` is low every ready and ``axi_bvalid`` and ``axi_rvalid`` are low. After either reset the first access the slave accepts is served normally, even when its valid rises in the first aclk cycle after the release. The lane domains then start in hunt with the map at 1x800G: program ``MAP`` and every port's ``SPACING``, then poll ``STATUS`` for ``link_up``.
-
-A ``lane_rst_n`` pulse of any length, even one shorter than a ck_lane cycle, gives each domain one reset episode, and the slave serves the first access after it (:doc:`interface`, Resets). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases. In F7's own checks, on the RTL of commit ``ee3f166``, all 76 positions pass, as they did in runs F2, F4 and F5. The RTL of the freeze failed 32.
+A ``lane_rst_n`` pulse may be of any length, even shorter than a ck_lane cycle (:doc:`interface`, Lane reset). ``make reset-glitch`` sweeps 0.15 ns pulses over an aclk cycle at both ck_half phases. In F7's own checks, on the RTL of commit ``ee3f166``, all 76 positions pass, as they did in runs F2, F4 and F5. The RTL of the freeze failed 32.
 
 Scan
 ----
@@ -417,7 +404,7 @@ The drop of the chip's grid down to the block's straps adds to the block's own. 
 Latency
 -------
 
-The MAC's timestamp correction counts the latency from the ``ck_lane`` edge at which a marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``, for the port's latest FEC lane. The bench's ``workload`` run prints 9 ck_lane cycles as ``latency_cycles``, and the bench's runs together print 9 to 11 (``make ci-function``, commit ``44b18e0``). The runs differ in skew, spacing and breakout, and which of these sets the 10 and 11 was not broken down, so take 9 as the figure of the workload and allow for 11. Sign-off's bench in run F7 (commit ``ee3f166``) gives the same figures, 9 cycles in the workload and 9 to 11 over the runs. The interface allows at most 16 ck_lane cycles.
+The MAC's timestamp correction takes the latency as :doc:`interface` defines it (Alignment), which ends at the rising ``fec_ck_half`` edge at which the decoder captures the word. It is 12 ck_lane cycles when ck_half rises at the ``ck_lane`` edge that samples the last bit of the marker's first symbol, and 11 when it does not, whatever the skew, spacing and breakout (:doc:`specification`, Latency). In the bench's twelve runs on the RTL of commit ``2c1e917`` every measured marker gave 11 or 12. The bench's ``latency_cycles``, which counts to the edge that launches the word (:doc:`specification`, Latency), gives 9 in the ``workload`` run and 9 to 11 over the runs.
 
 Estimates
 ---------

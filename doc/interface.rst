@@ -142,12 +142,12 @@ While ``fec_valid[j]`` is high:
 - every FEC lane of the port has the first symbol of its marker in the same word and at the same t (the port is deskewed);
 - ``fec_marker[j]`` is high in that word, and ``fec_marker_pos[3j+2:3j]`` gives t. Because the marker period in FEC-lane symbols need not be a multiple of five, t can change from one marker to the next.
 
-``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register in the ck_half domain, whether or not the lane is valid.
+``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register whether or not the lane is valid, and changes at the ck_half edge at which a ``MAP`` write is performed.
 
 Alignment
 ---------
 
-A FEC lane context is held for each physical lane l and interleave slot s (context 4l + s). A context goes through three states:
+A FEC lane context is held for each physical lane l and interleave slot s (context 4l + s). A word of a lane is the 20 symbols, taken at the lane's bit offset, whose last bit is on ``pma_data`` in a pin cycle sampled at a ck_lane edge at which ck_half rises or in the cycle after it. Slot s holds the word's symbols s, s + 4, ..., s + 16, counted from 0. A context goes through three states:
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +167,13 @@ Whatever the candidate load, ``BAD_MARKERS`` counts a missed marker at most 430 
 
 While none of a lane's contexts is in verify or lock, the lane steps its bit offset by one after 4S + 640 to 4S + 680 physical-lane symbols without a marker, where S is the lane's spacing.
 
-A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane.
+A port is aligned when every context of its lanes is locked, the lane numbers are 0 to 4k - 1 each exactly once, and each physical lane carries the four numbers of one group 4i to 4i + 3 in cyclic order. The block then delays every FEC lane so that it lines up with the port's latest FEC lane: whole words of two ck_lane cycles (five FEC-lane symbols) in the coarse deskew memory of the physical lane, and 0 to ``FINE_DEPTH`` symbols in the FEC lane's own delay line. Once the delays are applied and the pipeline holds only aligned data, ``fec_valid`` rises on the port's output lanes and ``link_up`` on its first lane in the same cycle.
 
 ``link_fault`` of the port is set instead when every context is locked but the lane numbers are incomplete, repeated or not grouped as above, or when a coarse delay beyond 63 words or a fine delay beyond ``FINE_DEPTH`` would be needed. It clears when a context of the port leaves lock, and the port is evaluated again once all are locked.
 
-A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh.
+A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh. The port stops at most 4 ck_lane cycles after the ck_lane edge that samples ``pma_signal_ok`` low. When a context leaves lock through bad markers, the port stops at most 61 ck_lane cycles after the grace of the last bad marker ends. The grace ends 48 ck_lane cycles after the edge that would sample the last bit of that marker's first symbol at its expected time. The 61 cycles hold while the lanes carry markers at spacings of 300 or more and no others.
 
-Latency from the pins, for the port's latest FEC lane (no coarse or fine delay), is at most 16 ck_lane cycles: from the ck_lane edge at which the marker's first symbol is on ``pma_data`` to the ``fec_ck_half`` edge at which it is on ``fec_data``.
+The latency of a port is counted for its latest FEC lane (no coarse or fine delay), from the ck_lane edge that samples the last bit of a marker's first symbol on ``pma_data`` to the rising ``fec_ck_half`` edge at which the decoder captures the word that holds that symbol. It is at most 16 ck_lane cycles. The RTL's figure is given in :doc:`specification` (Latency).
 
 A context locks with its third marker. With markers on every FEC lane of a port at its lane's present bit offset, the port comes up within these bounds, in ck_lane cycles, where S is the port's spacing (one marker period is 0.4S cycles), k the number of lanes of the port and C the sum of their coarse delays in words (``DESKEW`` bits 5 to 0):
 
@@ -190,7 +190,7 @@ A context locks with its third marker. With markers on every FEC lane of a port 
      - ``fec_valid`` and ``link_up`` of the port
      - 2(41k + C + 24), so at most 2(104k + 24)
 
-Contexts are released to hunt when the ck_lane domain leaves reset, 4 ck_lane cycles after the response to a ``MAP`` write that moves their lane, and 2 cycles after ``pma_signal_ok`` of their lane rises. The port manager evaluates one port at a time, so a port that becomes ready while another is evaluated also waits for that evaluation. After ``lane_rst_n`` a lane's bit offset starts at 0, and a lane that needs b offset steps adds b(0.4S + 68) cycles to the first bound. Moves and a low ``pma_signal_ok`` keep the offset. Counter clears leave lock state alone.
+Contexts are released to hunt when the ck_lane domain leaves reset, 4 ck_lane cycles after the response to a ``MAP`` write that moves their lane, and 2 cycles after ``pma_signal_ok`` of their lane rises. A marker whose first symbol is on ``pma_data`` 4 ck_lane cycles or more after a release is taken, unless its candidate is dropped. An earlier one, or a candidate queued before the release, may or may not be. The port manager evaluates one port at a time, so a port that becomes ready while another is evaluated also waits for that evaluation. After ``lane_rst_n`` a lane's bit offset starts at 0. Offset b takes the symbols that start at bit (b + 1) mod 10 of the lane's 100 bits, and each step adds one, so symbols that start at bit 0 need 9 steps. A lane that needs b offset steps adds b(0.4S + 68) cycles to the first bound. Moves and a low ``pma_signal_ok`` keep the offset. Counter clears leave lock state alone.
 
 Breakout map and port moves
 ---------------------------
@@ -200,7 +200,7 @@ The ``MAP`` register splits the eight lanes into ports on aligned groups. A port
 Registers
 ---------
 
-The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in the ck_half domain. Unlisted bits read 0 and ignore writes. Access types: RW read and write, RO read only, RC a counter that any write clears.
+The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in the ck_half domain. Unlisted bits read 0 and ignore writes. Access types: RW read and write, RO read only, RC a counter that any write clears, whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
      - ``DESKEW[l]``
      - RO
      - 0
-     - Bits 5 to 0 coarse delay in words, bits 7 to 6 rotation (slot of lane number 4i), bits 4s+11 to 4s+8 fine delay of slot s, as applied
+     - Bits 5 to 0 coarse delay in words, bits 7 to 6 rotation (slot of lane number 4i), bits 4s+11 to 4s+8 fine delay of slot s, as applied. Words and slots are defined under Alignment
    * - 0x0080
      - ``CANDIDATE_DROPS``
      - RC
@@ -271,9 +271,11 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
 
 ``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
 
-A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes.
+A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every accepted ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes. A refused write changes nothing and restarts no evaluation.
 
 A marker candidate waits in its front end at most 33 ck_lane cycles. By then the queue has taken it or, when its engine's region already holds 16 candidates, dropped it. ``CANDIDATE_DROPS`` counts a candidate as it is dropped: at once when the slot's pending candidate is still there (the new candidate is dropped and the pending one stays), or when the queue refuses it. A drop reaches the counter within 3 ck_half cycles.
+
+A read of ``LOCKED`` returns the lock state of the contexts after the ck_lane edge 3 cycles before the ck_half edge at which the read is performed, and bits 23 to 16 of ``STATUS`` return ``pma_signal_ok`` as that ck_lane edge sampled it. Bits 15 to 0 of ``STATUS`` return ``link_up`` and ``link_fault`` as the pins carry them in the cycle of the read.
 
 A ``LANE_NUMBER`` field takes the context's lane number in the ck_lane cycle in which the context enters lock, up to one ck_half cycle before ``LOCKED`` shows the bit, so a read after ``LOCKED`` has shown the lock returns the number. The field keeps that number while the context is out of lock, whatever took it out (bad markers, a low ``pma_signal_ok``, a port move), until the context locks again. Markers taken in hunt and verify do not change it. After ``lane_rst_n`` it reads 0 until the first lock.
 
@@ -284,9 +286,9 @@ Write strobes apply per byte. ``MAP`` and ``SPACING`` are checked after the stro
 Accesses
 --------
 
-The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When a read and a write are requested in the same cycle, the write is taken first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
+The slave takes one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, in one cycle, once both ``axi_awvalid`` and ``axi_wvalid`` are high. When the slave starts an access while a write, with both its valids high, and a read are waiting, it takes the write, whichever was raised first. Each access returns one response: OKAY (0) or SLVERR (2). An unmapped address, a write to an RO register, and a rejected value return SLVERR, with read data 0 for a read. Two writes to one register take effect in the order of their responses.
 
-An access is performed in one ck_half cycle. Where it meets other activity on the same register or resource, the outcome is:
+An access is performed at one ck_half edge, at which a write takes effect and a read takes its data. Where it meets other activity on the same register or resource, the outcome is:
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +308,8 @@ An access is performed in one ck_half cycle. Where it meets other activity on th
      - The evaluation goes on
    * - A ``SPACING`` write while contexts verify or lock, or while a port is evaluated
      - As given under Registers: the spacing changes between markers, and the evaluation restarts
-   * - A read and a write raised in the same cycle
-     - The write is taken first
+   * - A read and a write both waiting when the slave starts an access
+     - The write is taken first, as given above
    * - A second access raised before the first one's response
      - Its ready stays low until the first response's handshake, and it is accepted 2 aclk cycles after it at the earliest
    * - A candidate offered while its slot's candidate is pending
@@ -322,7 +324,7 @@ Which of two ports that become ready together is evaluated first depends on wher
 Resets
 ------
 
-Both reset pins assert asynchronously and release synchronously. In the ck_lane and aclk domains and in the bridge's ck_half half the reset passes two asynchronous stages and then two plain flops, so that the logic sees both edges of the reset at a clock edge. Such a domain therefore enters reset at the second or third rising edge of its clock after the pin falls. The ck_half and ck_quarter domains of the lane reset enter it at their first rising edge after the ck_lane domain has.
+Both reset pins assert asynchronously and release synchronously, through the synchronizers given in :doc:`specification` (Resets and modes). The ck_lane and aclk domains and the bridge's ck_half half therefore enter reset at the second or third rising edge of their clock after the pin falls. The ck_half and ck_quarter domains of the lane reset enter it at their first rising edge after the ck_lane domain has.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,7 @@ A ``lane_rst_n`` pulse of any length, including one shorter than a ck_lane cycle
    * - Slave (aclk)
      - 5 aclk cycles after ck_quarter
 
-The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The ck_lane reset is held for at least 16 ck_lane cycles after the pin falls (``LANE_RESET_STRETCH`` of ``clock_reset``), however short the pulse, so that the ck_half and ck_quarter logic applies its reset at three or more of its own edges before the ck_lane domain leaves reset. A pulse longer than that releases as in release 1.0. The ck_half and ck_quarter resets follow the ck_lane domain's reset one divided edge later, because the divided clocks are gated from ck_lane and share its edges. The divided clocks keep running through the reset, and the first ck_half and ck_quarter edges after the divider is cleared come four ck_lane cycles later, so both divided domains leave reset together, 4 ck_lane cycles after the ck_lane domain.
+The design sets no minimum pulse width. The ASAP7 flops give none for their reset pin either, so a pulse only has to reach the reset pins of the synchronizer flops. The ck_lane reset is held for at least 16 ck_lane cycles after the pin falls (``LANE_RESET_STRETCH`` of ``clock_reset``), however short the pulse, so that the ck_half and ck_quarter logic applies its reset at three or more of its own edges before the ck_lane domain leaves reset. A longer pulse releases as it would without the stretch. The divided clocks keep running through the reset, and both divided domains leave reset at their first edge after the divider clear (see Divider), 4 ck_lane cycles after the ck_lane domain.
 
 From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low. An access with its valids up is accepted at most 18 aclk cycles after ``lane_rst_n`` rises, and every access raised after ``lane_rst_n`` rises is served with OKAY. An access that the slave has accepted when the pin falls ends as follows:
 
@@ -367,8 +369,10 @@ From the slave's view of the reset until it ends, ``axi_awready``, ``axi_wready`
 
    * - Accepted
      - Outcome
-   * - Before ``lane_rst_n`` falls, and already performed by the ck_half side
-     - OKAY. The lane reset then clears what it wrote
+   * - Before ``lane_rst_n`` falls, and performed by the ck_half side two aclk cycles or more before it falls
+     - OKAY. The lane reset then clears what the access did
+   * - Before ``lane_rst_n`` falls, and performed by the ck_half side less than two aclk cycles before it falls
+     - OKAY, or SLVERR with read data 0. The lane reset then clears what the access did
    * - Before ``lane_rst_n`` falls, not yet performed
      - SLVERR, read data 0
    * - One aclk cycle or more after ``lane_rst_n`` falls, which the two-cycle lag allows
@@ -386,4 +390,4 @@ While the slave's copy of ``aresetn`` is asserted, ``axi_bvalid``, ``axi_rvalid`
 Divider
 ~~~~~~~
 
-The divider that makes ck_half and ck_quarter runs through reset. Two ck_lane cycles before the ck_lane domain leaves reset, its phase is set, so ck_half and ck_quarter rise together with ck_lane and with each other from then on.
+The divider that makes ck_half and ck_quarter runs through reset. When it is cleared, and when the first ck_half and ck_quarter edges follow the clear, is given in :doc:`specification` (Clocks). Every rising ck_half and ck_quarter edge is a rising ck_lane edge, and every rising ck_quarter edge is also a ck_half edge.

@@ -140,7 +140,7 @@ Resets and modes
 
 The ck_lane and aclk domains and the bridge's ck_half half each have their own reset synchronizer: two asynchronous stages, then two plain flops, so that the logic sees assertion and release at a clock edge. The ck_half and ck_quarter domains of the lane reset retime the ck_lane domain's reset in one plain flop instead, which needs no second stage because their clocks are gated from ck_lane and share its edges. The synchronizers and the release flags between them are the only asynchronous-reset flops in the block. They are left out of the scan chains and are bypassed by the pins when ``scan_mode`` is high. Functional logic uses synchronous resets only, because no ASAP7 scan flop has an asynchronous reset.
 
-``lane_rst_n`` resets the ck_lane, ck_half and ck_quarter domains. The ck_half and ck_quarter resets follow the ck_lane domain's reset, so they release only when the divider is defined, at the first divided edge after the divider clear. The ck_lane synchronizer holds its reset for ``LANE_RESET_STRETCH`` (16) ck_lane cycles after the pin asserts, however short the pulse, so that the ck_quarter logic applies its reset at three or more of its edges before the ck_lane release (design review, row 14 of the release 1.1 review). 16 is the least stretch that does so, and it keeps the first accept after a short pulse within the 18 aclk cycles of :doc:`interface`, because the divided domains now release 12 ck_lane cycles sooner than through four stages of their own. A pulse longer than the stretch releases as in release 1.0. ``aresetn`` resets the AXI side of the slave and, through its own synchronizer, the ck_half half of the bridge. The map, the counters and all lane state live in the lane domains, so an AXI reset alone leaves traffic and configuration untouched.
+``lane_rst_n`` resets the ck_lane, ck_half and ck_quarter domains. The ck_half and ck_quarter resets follow the ck_lane domain's reset, so they release only when the divider is defined, at the first divided edge after the divider clear. The ck_lane synchronizer stretches a short pulse to ``LANE_RESET_STRETCH`` (16) ck_lane cycles, as :doc:`interface` gives under Lane reset (design review, row 14 of the release 1.1 review). 16 is the least stretch that lets the ck_quarter logic apply its reset at three or more of its edges before the ck_lane release, and the first accept after a short pulse stays within the bound of :doc:`interface`. ``aresetn`` resets the AXI side of the slave and, through its own synchronizer, the ck_half half of the bridge. The map, the counters and all lane state live in the lane domains, so an AXI reset alone leaves traffic and configuration untouched.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Sizes and margins
 Latency
 ~~~~~~~
 
-The latest lane of a port passes the block with no coarse or fine delay. The plan's budget was 13 ck_lane cycles against the limit of 16. The RTL takes fewer:
+The latest lane of a port passes the block with no coarse or fine delay. Counted as :doc:`interface` defines the latency (Alignment), the RTL takes 12 ck_lane cycles when ck_half rises at the ck_lane edge that samples the last bit of the marker's first symbol, and 11 when it does not. Skew, spacing and breakout do not change it.
 
 .. list-table::
    :header-rows: 1
@@ -234,13 +234,15 @@ The latest lane of a port passes the block with no coarse or fine delay. The pla
    * - Stage
      - Cycles
    * - ``lane_align``: input register, shifter, compare window and gather, write and read in the next slot, read register
-     - 7, or 8 when the marker's first symbol started in the previous pin cycle
+     - 7 when ck_half rises at the edge that samples the bit, 6 when it does not
    * - ``port_align``: word register at the next ck_half edge, fine deskew, rotation and crossbar into the output register
      - 3
+   * - Capture by the decoder at the next rising ``fec_ck_half`` edge
+     - 2
    * - Total, against the limit of 16
-     - 10 or 11
+     - 12 or 11
 
-The testbench measures the latency on the workload and prints it as ``latency_cycles``.
+The testbench prints as ``latency_cycles`` the largest count of a run from the ck_lane edge that samples the first bit of the symbol to the ``fec_ck_half`` edge that launches the word. That count is 2 less than the latency, and 1 more when the symbol's bits span two pin cycles, so it is 9 to 11.
 
 Skew coverage
 ~~~~~~~~~~~~~
