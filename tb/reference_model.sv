@@ -193,7 +193,10 @@ package lane_reference_pkg;
   // Stream edits made by the tests
   typedef enum int {
     EDIT_CORRUPT,
-    EDIT_MARKERS
+    EDIT_MARKERS,
+    EDIT_COPY,
+    EDIT_COMPLEMENT,
+    EDIT_PAYLOAD
   } edit_kind_t;
 
   typedef struct {
@@ -203,6 +206,7 @@ package lane_reference_pkg;
     int         last_number;
     longint     first_index;
     longint     last_index;
+    int         shown_number;
   } stream_edit_t;
 
   stream_edit_t stream_edits[$];
@@ -249,6 +253,7 @@ package lane_reference_pkg;
     edit.last_number = number;
     edit.first_index = first_index;
     edit.last_index = last_index;
+    edit.shown_number = number;
     stream_edits.push_back(edit);
   endfunction
 
@@ -261,7 +266,53 @@ package lane_reference_pkg;
     edit.last_number = last_number;
     edit.first_index = first_index;
     edit.last_index = last_index;
+    edit.shown_number = first_number;
     stream_edits.push_back(edit);
+  endfunction
+
+  // Send one marker pattern from an index on, with the lane number given. In the payload it is a copy of a marker, and
+  // at a marker position it replaces the lane number.
+  function automatic void add_marker_copy(int key, int number, int shown_number, longint first_index);
+    stream_edit_t edit;
+    edit.kind = EDIT_COPY;
+    edit.key = key;
+    edit.first_number = number;
+    edit.last_number = number;
+    edit.first_index = first_index;
+    edit.last_index = first_index + 4;
+    edit.shown_number = shown_number;
+    stream_edits.push_back(edit);
+  endfunction
+
+  // Give the markers in an index range a lane-number complement equal to the number
+  function automatic void add_broken_complement(int key, int number, longint first_index, longint last_index);
+    stream_edit_t edit;
+    edit.kind = EDIT_COMPLEMENT;
+    edit.key = key;
+    edit.first_number = number;
+    edit.last_number = number;
+    edit.first_index = first_index;
+    edit.last_index = last_index;
+    edit.shown_number = number;
+    stream_edits.push_back(edit);
+  endfunction
+
+  // Send payload in place of the markers in an index range
+  function automatic void add_payload(int key, int first_number, int last_number, longint first_index, longint last_index);
+    stream_edit_t edit;
+    edit.kind = EDIT_PAYLOAD;
+    edit.key = key;
+    edit.first_number = first_number;
+    edit.last_number = last_number;
+    edit.first_index = first_index;
+    edit.last_index = last_index;
+    edit.shown_number = first_number;
+    stream_edits.push_back(edit);
+  endfunction
+
+  // Tell whether an edit leaves the port's markers where they are, so that the marker flags can be checked exactly
+  function automatic bit edit_keeps_markers(stream_edit_t edit);
+    return edit.kind == EDIT_COPY || edit.kind == EDIT_COMPLEMENT;
   endfunction
 
   // Forget edits that end before a stream index, so that the symbol lookups stay short in long runs
@@ -278,20 +329,48 @@ package lane_reference_pkg;
     foreach (stream_edits[e]) begin
       if (stream_edits[e].key == key && number >= stream_edits[e].first_number && number <= stream_edits[e].last_number
           && index >= stream_edits[e].first_index && index <= stream_edits[e].last_index) begin
-        if (stream_edits[e].kind == EDIT_MARKERS) return marker_symbol(floor_mod(index - stream_edits[e].first_index, 5), number);
-        if (position == 1) return 10'h2B6 ^ 10'h3C3;
+        case (stream_edits[e].kind)
+          EDIT_MARKERS: return marker_symbol(floor_mod(index - stream_edits[e].first_index, 5), number);
+          EDIT_COPY: return marker_symbol(floor_mod(index - stream_edits[e].first_index, 5), stream_edits[e].shown_number);
+          EDIT_COMPLEMENT: if (position == 4) return {5'(number), 5'(number)};
+          EDIT_PAYLOAD: if (position < 5) return payload_symbol(stream_seed, key, number, index);
+          default: if (position == 1) return 10'h2B6 ^ 10'h3C3;
+        endcase
       end
     end
     if (position < 5) return marker_symbol(position, number);
     return payload_symbol(stream_seed, key, number, index);
   endfunction
 
-  // Tell whether edits touch a port's streams in an index range
+  // Tell whether edits that move or remove markers touch a port's streams in an index range
   function automatic bit range_edited(int key, longint first_index, longint last_index);
     foreach (stream_edits[e]) begin
-      if (stream_edits[e].key == key && stream_edits[e].first_index <= last_index && stream_edits[e].last_index >= first_index) return 1'b1;
+      if (stream_edits[e].key == key && stream_edits[e].first_index <= last_index && stream_edits[e].last_index >= first_index
+          && !edit_keeps_markers(stream_edits[e])) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // Name the marker copies and broken markers that start in an index range, or give an empty string
+  function automatic string edited_markers(int key, int spacing, longint first_index, longint last_index);
+    string names;
+    names = "";
+    foreach (stream_edits[e]) begin
+      if (stream_edits[e].key != key || !edit_keeps_markers(stream_edits[e]) || stream_edits[e].first_index < first_index
+          || stream_edits[e].first_index > last_index) continue;
+      if (names != "") names = {names, ", "};
+      if (stream_edits[e].kind == EDIT_COMPLEMENT) begin
+        names = {names, $sformatf("the marker of FEC lane %0d with its lane-number complement broken", stream_edits[e].first_number)};
+      end
+      else if (stream_position(key, spacing, stream_edits[e].first_index) == 0) begin
+        names = {names, $sformatf("the marker of FEC lane %0d carrying lane number %0d", stream_edits[e].first_number, stream_edits[e].shown_number)};
+      end
+      else begin
+        names = {names, $sformatf("a copy of a marker with lane number %0d in the payload of FEC lane %0d", stream_edits[e].shown_number,
+                                  stream_edits[e].first_number)};
+      end
+    end
+    return names;
   endfunction
 
   // Output word of lane i of a port whose word starts at stream index

@@ -371,6 +371,11 @@ module rx_lane_allocator_tb;
   logic [7:0] seen_link_up;
   logic [7:0] seen_link_fault;
 
+  // Words checked that hold a marker copy or a broken marker, and ports on which link_fault must not rise
+  longint edited_words [8];
+  bit     fault_forbidden [8];
+  bit     fault_reported [8];
+
   // Measure pin-to-pin latency of a port's latest FEC lane in ck_lane edges. The bits of lane cycle k are on pma_data
   // at edge k, and a word is on fec_data from the fec_ck_half edge that rises with the ck_lane edge given. Edges are
   // counted rather than times divided by the period, which rounded either way with the period's last digit.
@@ -421,6 +426,7 @@ module rx_lane_allocator_tb;
     int          first_wrong;
     bit          marker_expected;
     int          marker_at;
+    string       edited;
     key = port_key(first, size);
     spacing = tx_spacing[first];
     for (int i = 0; i < size; i++) begin
@@ -442,12 +448,17 @@ module rx_lane_allocator_tb;
     end
     marker_expected = expected_marker(key, spacing, index, marker_at);
     if (!range_edited(key, index - 5, index + 9)) begin
+      edited = edited_markers(key, spacing, index, index + 4);
+      if (edited != "") begin
+        edited = {" (the word holds ", edited, ")"};
+        edited_words[first]++;
+      end
       for (int j = first; j < first + size; j++) begin
         if (marker[j] != marker_expected) begin
-          fail($sformatf("port %0d output lane %0d word at index %0d: fec_marker %0d, expected %0d", first, j, index, marker[j], marker_expected));
+          fail($sformatf("port %0d output lane %0d word at index %0d: fec_marker %0d, expected %0d%s", first, j, index, marker[j], marker_expected, edited));
         end
         else if (marker_expected && position[3*j +: 3] != 3'(marker_at)) begin
-          fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d", first, j, position[3*j +: 3], marker_at));
+          fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d%s", first, j, position[3*j +: 3], marker_at, edited));
         end
       end
       if (marker_expected && latency_pending[first] && lane_cycle - tx_change_cycle > 400) begin
@@ -634,6 +645,10 @@ module rx_lane_allocator_tb;
       end
       if (up[first] != valid[first]) fail($sformatf("port %0d: link_up %0d with fec_valid %0d", first, up[first], valid[first]));
       if (fault[first] && valid[first]) fail($sformatf("port %0d: link_fault with fec_valid", first));
+      if (fault[first] && fault_forbidden[first] && !fault_reported[first]) begin
+        fail($sformatf("port %0d: link_fault rose, but every FEC lane of the port carries its own lane number and the skew fits", first));
+      end
+      fault_reported[first] = fault[first];
       step_port(first, size, valid[first], data, marker, position, lane_cycle);
     end
 
@@ -1498,6 +1513,9 @@ module rx_lane_allocator_tb;
       port_rises[l] = 0;
       port_falls[l] = 0;
       port_words[l] = 0;
+      edited_words[l] = 0;
+      fault_forbidden[l] = 1'b0;
+      fault_reported[l] = 1'b0;
       latency_pending[l] = 1'b0;
       port_next_index[l] = 0;
     end
@@ -1507,6 +1525,64 @@ module rx_lane_allocator_tb;
     pma_signal_ok = '1;
     requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, default: '0};
     -> pins_requested;
+  endfunction
+
+  // Reset the lane domains and bring up a map with one spacing on every port. Each lane keeps its delay and rotation and
+  // loses any FEC-lane skew.
+  task automatic restart_lanes(logic [6:0] map, int spacing);
+    /*verilator no_inline_task*/
+    int grid;
+    judge = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      tx_signal[l] = 1'b1;
+      for (int f = 0; f < 4; f++) tx_skew[l][f] = 0;
+    end
+    drive_lane_reset(1'b0);
+    wait_cycles(40);
+    #(period_ns * 0.45);
+    drive_lane_reset(1'b1);
+    lane_domain_cleared();
+    configure_port(0, 8, spacing);
+    wait_cycles(12);
+    judge = 1'b1;
+    for (int p = 0; p < LANES; p++) write_spacing(p, spacing);
+    if (map != expected_map) begin
+      write_map({25'd0, map}, 4'hF);
+      wait_moves_done();
+      for (int first = 0; first < LANES; first++) begin
+        if (port_first(map, first) == first) configure_port(first, port_size(map, first), spacing);
+      end
+    end
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < LANES; first++) begin
+      if (port_first(map, first) == first) check_port_registers(first, grid);
+    end
+  endtask
+
+  // Tell whether the first symbols of the markers at a stream index reach the pins in one cycle on some lanes
+  function automatic bit markers_in_one_cycle(logic [7:0] lanes, longint index);
+    longint cycle;
+    longint first_bit_cycle;
+    cycle = -1;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4 && lanes[l]; f++) begin
+        first_bit_cycle = floor_div(symbol_bit_time(physical_symbol(index, f, tx_rotation[l], tx_skew[l][f]), tx_delay[l]), 100);
+        if (cycle < 0) cycle = first_bit_cycle;
+        else if (first_bit_cycle != cycle) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Give the lane number that a context slot of a lane held at its last lock, and the context of a lane number
+  function automatic int number_in_slot(int lane, int slot);
+    return int'(locked_numbers[lane][5*slot +: 5]);
+  endfunction
+
+  function automatic int context_of_number(int lane, int number);
+    for (int s = 0; s < 4; s++) if (number_in_slot(lane, s) == number) return 4 * lane + s;
+    fail($sformatf("stimulus: lane %0d locked no context with lane number %0d (LANE_NUMBER %h)", lane, number, locked_numbers[lane]));
+    return 4 * lane;
   endfunction
 
   // Sustained 1x800G workload with moderate skew
@@ -2884,6 +2960,214 @@ module rx_lane_allocator_tb;
     wait_cycles(300);
     if (!seen_link_fault[2] || !seen_link_fault[6] || seen_link_fault[0] || seen_link_fault[4]) fail($sformatf("link_fault %b", seen_link_fault));
     check_status("fine depth");
+    run_relock_cases();
+  endtask
+
+  // What FEC lane b does while FEC lane a misses four markers and locks again
+  localparam int RELOCK_B_MISSES_TWO = 0;
+  localparam int RELOCK_B_NUMBER_TWO = 1;
+  localparam int RELOCK_B_MISSES_ONE = 2;
+
+  // FEC lane a misses markers n to n+3 and locks again with n+6. FEC lane b stays locked and misses n+5 and n+6, or
+  // they carry lane number other, or it misses n+5 alone.
+  function automatic void add_relock_edits(int key, int spacing, int a, int b, int kind, int other, longint n);
+    if (n * spacing < source_index() + 40) fail($sformatf("stimulus: markers of period %0d edited after they were sent", n));
+    add_corruption(key, a, n * spacing, (n + 3) * spacing + 4);
+    case (kind)
+      RELOCK_B_MISSES_TWO: add_corruption(key, b, (n + 5) * spacing, (n + 6) * spacing + 4);
+      RELOCK_B_NUMBER_TWO: begin
+        add_marker_copy(key, b, other, (n + 5) * spacing);
+        add_marker_copy(key, b, other, (n + 6) * spacing);
+      end
+      default: add_corruption(key, b, (n + 5) * spacing, (n + 5) * spacing + 4);
+    endcase
+  endfunction
+
+  // Expect some contexts out of lock and others locked just before the markers at a stream index, the first to show
+  // their lock again after those markers, and the ports up within the LOCKED to fec_valid bound. Any port given may be
+  // evaluated before another, so each is allowed the sum of their bounds. The output monitor watches link_fault.
+  task automatic expect_relock(logic [7:0] ports, logic [31:0] relocking, logic [31:0] kept, longint index, string what);
+    /*verilator no_inline_task*/
+    logic [7:0]  lanes;
+    logic [31:0] locked;
+    longint      first_cycle;
+    longint      shown_by;
+    int          limit;
+    int          coarse;
+    int          size;
+    lanes = '0;
+    limit = 0;
+    for (int first = 0; first < LANES; first++) begin
+      if (!ports[first]) continue;
+      size = port_size(expected_map, first);
+      coarse = 0;
+      for (int l = first; l < first + size; l++) begin
+        lanes[l] = 1'b1;
+        coarse += lane_coarse[l];
+      end
+      limit += evaluation_bound(size, coarse);
+    end
+    first_cycle = markers_begin(lanes, index);
+
+    // Check lock and the ports just before the markers
+    wait_until_cycle(first_cycle - 40);
+    read_value(ADDR_LOCKED, locked);
+    if (lane_cycle > first_cycle) fail($sformatf("stimulus: %s: LOCKED read %0d cycles after the markers began", what, lane_cycle - first_cycle));
+    if ((locked & relocking) != 0 || (locked & kept) != kept) begin
+      fail($sformatf("%s: LOCKED %h before the markers that lock contexts %h again, expected them clear and contexts %h set",
+                     what, locked, relocking, kept));
+    end
+    if ((seen_valid & ports) != 0) fail($sformatf("%s: fec_valid %b while contexts %h are out of lock", what, seen_valid, relocking));
+
+    // Read LOCKED until the contexts show their lock
+    do read_value(ADDR_LOCKED, locked);
+    while ((locked & relocking) != relocking && lane_cycle < first_cycle + 150);
+    shown_by = lane_cycle;
+    if ((locked & relocking) != relocking) begin
+      fail($sformatf("%s: LOCKED %h, contexts %h not locked %0d cycles after their third marker reached the pins", what, locked, relocking,
+                     lane_cycle - first_cycle));
+      return;
+    end
+
+    // Expect the ports up within the bound
+    while ((seen_valid & seen_link_up & ports) != ports && lane_cycle < shown_by + limit) @(posedge ck_lane);
+    for (int first = 0; first < LANES; first++) begin
+      if (!ports[first]) continue;
+      if (!seen_valid[first] || !seen_link_up[first]) begin
+        fail($sformatf("%s: port %0d not up %0d ck_lane cycles after LOCKED showed contexts %h locked again, at most %0d allowed (fec_valid %b, link_up %b, link_fault %b)",
+                       what, first, lane_cycle - shown_by, relocking, limit, seen_valid, seen_link_up, seen_link_fault));
+      end
+      else begin
+        $display("[%0.3f ns] %s: port %0d up %0d ck_lane cycles after the LOCKED read that showed the lock, at most %0d allowed",
+                 $realtime, what, first, last_rise[first] - shown_by, limit);
+      end
+    end
+  endtask
+
+  // Contexts that lose lock through missed markers and lock again while another context of their port stays locked
+  // across bad markers. The port manager brings the marker times within half a marker period, so the port comes up
+  // again and never raises link_fault.
+  task automatic run_relock_cases();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 2001, 731, 1261, 411, 1881, 91, 1541};
+    int     spacing;
+    int     grid;
+    int     key;
+    longint n;
+    int     a;
+    int     b;
+    int     case_count;
+    int     case_lane [];
+    int     case_a [];
+    int     case_b [];
+    int     case_kind [];
+    int     case_other [];
+    longint case_period [];
+    int     single_cases;
+    int     pair;
+    int     kind_count [3];
+    string  kind_name [3] = '{"misses two markers", "carries another lane number twice", "misses one marker"};
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (3 * l + 1) % 4;
+    end
+
+    // 1x800G with lanes up to 2,000 bits apart
+    $display("[%0.3f ns] relock cases: 1x800G, spacing %0d, lanes up to 2000 bits apart", $realtime, spacing);
+    restart_lanes(7'h00, spacing);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b1;
+    key = port_key(0, 8);
+
+    // FEC lane a on lane 1, the latest, and b on lane 0, the earliest, then the other way round
+    for (int sub = 0; sub < 2; sub++) begin
+      int lane_a;
+      int lane_b;
+      string what;
+      lane_a = 1 - sub;
+      lane_b = sub;
+      a = number_in_slot(lane_a, 1);
+      b = number_in_slot(lane_b, 2);
+      n = floor_div(source_index(), spacing) + 2;
+      what = $sformatf("1x800G, FEC lane %0d on lane %0d (delay %0d bits) relocks while FEC lane %0d on lane %0d (delay %0d bits) %s",
+                       a, lane_a, tx_delay[lane_a], b, lane_b, tx_delay[lane_b], kind_name[sub]);
+      $display("[%0.3f ns] relock case: %s", $realtime, what);
+      add_relock_edits(key, spacing, a, b, sub, 4 * lane_b + (b + 1) % 4, n);
+      drop_allowed[0] = 1'b1;
+      expect_relock(8'h01, 32'd1 << context_of_number(lane_a, a), 32'd1 << context_of_number(lane_b, b), (n + 6) * spacing, what);
+      drop_allowed[0] = 1'b0;
+    end
+
+    // 8x100G with every lane marking in one cycle
+    $display("[%0.3f ns] relock cases: 8x100G, spacing %0d, every lane at the same delay", $realtime, spacing);
+    drop_allowed[0] = 1'b1;
+    write_map(32'h7F, 4'hF);
+    wait_moves_done();
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 1;
+      configure_port(l, 1, spacing);
+    end
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < LANES; first++) check_port_registers(first, grid);
+
+    // One case a period on the lanes in turn. Where every lane marks in one cycle, b misses one marker, and its next
+    // marker reaches the engine after a's when b's slot comes later in the arbiter's turn. The arbiter takes the slots
+    // round robin from the last one granted, so the cases sweep a and b over every ordered pair of slots. Elsewhere b
+    // misses, or mislabels, two markers.
+    case_count = 32;
+    case_lane = new[case_count];
+    case_a = new[case_count];
+    case_b = new[case_count];
+    case_kind = new[case_count];
+    case_other = new[case_count];
+    case_period = new[case_count];
+    single_cases = 0;
+    for (int k = 0; k < 3; k++) kind_count[k] = 0;
+    n = floor_div(source_index(), spacing) + 2;
+    for (int c = 0; c < case_count; c++) begin
+      case_lane[c] = c % LANES;
+      case_period[c] = n + c;
+      if (markers_in_one_cycle(8'hFF, (n + c + 6) * spacing)) begin
+        pair = single_cases % 12;
+        case_kind[c] = RELOCK_B_MISSES_ONE;
+        case_b[c] = number_in_slot(case_lane[c], 3 - pair / 3);
+        case_a[c] = number_in_slot(case_lane[c], (3 - pair / 3 + 1 + pair % 3) % 4);
+        single_cases++;
+      end
+      else begin
+        case_kind[c] = (case_lane[c] % 2 == 0) ? RELOCK_B_MISSES_TWO : RELOCK_B_NUMBER_TWO;
+        case_a[c] = number_in_slot(case_lane[c], case_lane[c] % 4);
+        case_b[c] = number_in_slot(case_lane[c], (case_lane[c] + 2) % 4);
+      end
+      case_other[c] = number_in_slot(case_lane[c], (case_lane[c] + 1) % 4);
+      kind_count[case_kind[c]]++;
+    end
+    $display("[%0.3f ns] %0d relock cases: b %s in %0d, %s in %0d, %s in %0d", $realtime, case_count, kind_name[0], kind_count[0],
+             kind_name[1], kind_count[1], kind_name[2], kind_count[2]);
+    if (single_cases < 24) fail($sformatf("stimulus: only %0d cases with b missing one marker", single_cases));
+
+    // Edit each case's streams a period before its first missed marker, and allow its port to drop from three
+    // periods before its relock until it is up again
+    for (int c = 0; c < case_count + 7; c++) begin
+      if (c < case_count) begin
+        add_relock_edits(port_key(case_lane[c], 1), spacing, case_a[c], case_b[c], case_kind[c], case_other[c], case_period[c]);
+      end
+      if (c >= 3 && c - 3 < case_count) drop_allowed[case_lane[c-3]] = 1'b1;
+      if (c >= 7) begin
+        int    d;
+        string what;
+        d = c - 7;
+        what = $sformatf("8x100G case %0d, FEC lane %0d of lane %0d (slot %0d) relocks while FEC lane %0d (slot %0d) %s", d, case_a[d],
+                         case_lane[d], context_of_number(case_lane[d], case_a[d]) % 4, case_b[d],
+                         context_of_number(case_lane[d], case_b[d]) % 4, kind_name[case_kind[d]]);
+        expect_relock(8'h01 << case_lane[d], 32'd1 << context_of_number(case_lane[d], case_a[d]),
+                      32'd1 << context_of_number(case_lane[d], case_b[d]), (case_period[d] + 6) * spacing, what);
+        drop_allowed[case_lane[d]] = 1'b0;
+      end
+    end
+    wait_cycles(200);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b0;
+    check_status("relock cases");
   endtask
 
   // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
