@@ -3357,6 +3357,104 @@ module rx_lane_allocator_tb;
     wait_until_cycle(start + 120);
     for (int l = 0; l < LANES; l++) read_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'd0, "BAD_MARKERS after markers sent as lane_rst_n rose");
     if (lane_cycle >= marker_end_cycle(0, (period + 1) * spacing) - 20) fail("stimulus: the counts were read after the next true marker");
+    run_missed_markers_under_load();
+  endtask
+
+  // Flood every FEC lane of one lane of an engine with marker patterns, and send payload without markers on the engine's
+  // other lane. The quiet lane's contexts must each count one missed marker a period and leave lock after four, and its
+  // port must stop. Lanes 2 and 5 flood engines 1 and 2, and lanes 3 and 4 go quiet.
+  task automatic run_missed_markers_under_load();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 311, 621, 931, 1241, 1551, 1861, 2001};
+    int     flooded [2] = '{2, 5};
+    int     quiet [2] = '{3, 4};
+    int     spacing;
+    longint start;
+    longint index;
+    longint first_index;
+    longint last_index;
+    longint missed [2];
+    longint due;
+    int     falls [8];
+    logic [31:0] locked;
+    int     drops;
+    int     bad [8];
+    int     losses [8];
+    int     drops_after;
+    int     bad_after [8];
+    int     losses_after [8];
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 2) % 4;
+    end
+    $display("[%0.3f ns] missed markers under load: 8x100G, spacing %0d", $realtime, spacing);
+    restart_lanes(7'h7F, spacing);
+    read_counters(drops, bad, losses);
+    for (int l = 0; l < LANES; l++) falls[l] = port_falls[l];
+
+    // Flood from cycle T, and silence the quiet lanes from their first marker period that starts after T + 200
+    start = lane_cycle + 100;
+    last_index = floor_div(source_index(), spacing) * spacing + 10 * spacing;
+    for (int i = 0; i < 2; i++) begin
+      index = index_at_cycle(flooded[i], 0, start);
+      add_marker_run(port_key(flooded[i], 1), 0, 3, index, last_index);
+      index = index_at_cycle(quiet[i], 0, start + 200);
+      missed[i] = floor_div(index, spacing) + 1;
+      first_index = (index > (missed[i] - 1) * spacing + 5) ? index : (missed[i] - 1) * spacing + 5;
+      add_payload(port_key(quiet[i], 1), 0, 3, first_index, last_index);
+      drop_allowed[flooded[i]] = 1'b1;
+      drop_allowed[quiet[i]] = 1'b1;
+      valid_forbidden[quiet[i]] = 1'b1;
+      $display("[%0.3f ns] lane %0d floods engine %0d from cycle %0d, lane %0d misses its markers from period %0d", $realtime,
+               flooded[i], flooded[i] / 2, start, quiet[i], missed[i]);
+    end
+
+    // Expect three missed markers to leave the quiet lanes locked and their ports up, as the fourth falls due
+    due = -1;
+    for (int i = 0; i < 2; i++) begin
+      if (due < 0 || markers_begin(8'h01 << quiet[i], (missed[i] + 3) * spacing) < due) due = markers_begin(8'h01 << quiet[i], (missed[i] + 3) * spacing);
+    end
+    if (lane_cycle > due - 30) fail("stimulus: the lock before the fourth missed marker was checked late");
+    wait_until_cycle(due - 30);
+    read_value(ADDR_LOCKED, locked);
+    for (int i = 0; i < 2; i++) begin
+      if (locked[4*quiet[i] +: 4] != 4'hF || !seen_valid[quiet[i]] || port_falls[quiet[i]] != falls[quiet[i]]) begin
+        fail($sformatf("missed markers under load: lane %0d after three missed markers: LOCKED %h, fec_valid %b, port fell %0d times, expected locked and up",
+                       quiet[i], locked, seen_valid, port_falls[quiet[i]] - falls[quiet[i]]));
+      end
+    end
+
+    // A miss is counted 48 cycles after its expected time in the interface, which states no bound under a flood of
+    // candidates. So expect the port down one marker period after the fourth miss is due, and judge the counts at the end
+    // of the fifth period rather than to the cycle.
+    for (int i = 0; i < 2; i++) wait_until_cycle(markers_begin(8'h01 << quiet[i], (missed[i] + 4) * spacing));
+    for (int i = 0; i < 2; i++) begin
+      if (seen_valid[quiet[i]] || seen_link_up[quiet[i]] || port_falls[quiet[i]] != falls[quiet[i]] + 1) begin
+        fail($sformatf("missed markers under load: port %0d up (fec_valid %b, link_up %b, fell %0d times) one marker period after lane %0d missed its fourth marker",
+                       quiet[i], seen_valid, seen_link_up, port_falls[quiet[i]] - falls[quiet[i]], quiet[i]));
+      end
+    end
+    for (int i = 0; i < 2; i++) wait_until_cycle(markers_begin(8'h01 << quiet[i], (missed[i] + 5) * spacing));
+    read_counters(drops_after, bad_after, losses_after);
+    read_value(ADDR_LOCKED, locked);
+    for (int i = 0; i < 2; i++) begin
+      $display("[%0.3f ns] lane %0d without markers beside a flood: BAD_MARKERS %0d, LOCK_LOSSES %0d, LOCKED %h", $realtime, quiet[i],
+               bad_after[quiet[i]] - bad[quiet[i]], losses_after[quiet[i]] - losses[quiet[i]], locked);
+      if (bad_after[quiet[i]] - bad[quiet[i]] != 16 || losses_after[quiet[i]] - losses[quiet[i]] != 4 || locked[4*quiet[i] +: 4] != 4'h0) begin
+        fail($sformatf("missed markers under load: lane %0d counted %0d bad markers and %0d lock losses with LOCKED %h in five periods without markers, expected 16, 4 and its contexts clear",
+                       quiet[i], bad_after[quiet[i]] - bad[quiet[i]], losses_after[quiet[i]] - losses[quiet[i]], locked));
+      end
+    end
+
+    // Expect the lanes of the other engines untouched
+    for (int l = 0; l < LANES; l++) begin
+      if (l / 2 == 1 || l / 2 == 2) continue;
+      if (bad_after[l] != bad[l] || losses_after[l] != losses[l] || locked[4*l +: 4] != 4'hF || port_falls[l] != falls[l]) begin
+        fail($sformatf("missed markers under load: lane %0d of an engine without flood counted %0d bad markers and %0d lock losses, LOCKED %h, port fell %0d times",
+                       l, bad_after[l] - bad[l], losses_after[l] - losses[l], locked, port_falls[l] - falls[l]));
+      end
+    end
   endtask
 
   // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
