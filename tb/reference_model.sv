@@ -354,22 +354,29 @@ package lane_reference_pkg;
   // Name the marker copies and broken markers that start in an index range, or give an empty string
   function automatic string edited_markers(int key, int spacing, longint first_index, longint last_index);
     string names;
+    string broken;
+    int    broken_count;
     names = "";
+    broken = "";
+    broken_count = 0;
     foreach (stream_edits[e]) begin
       if (stream_edits[e].key != key || !edit_keeps_markers(stream_edits[e]) || stream_edits[e].first_index < first_index
           || stream_edits[e].first_index > last_index) continue;
-      if (names != "") names = {names, ", "};
       if (stream_edits[e].kind == EDIT_COMPLEMENT) begin
-        names = {names, $sformatf("the marker of FEC lane %0d with its lane-number complement broken", stream_edits[e].first_number)};
+        broken = {broken, (broken == "") ? "" : ", ", $sformatf("%0d", stream_edits[e].first_number)};
+        broken_count++;
       end
       else if (stream_position(key, spacing, stream_edits[e].first_index) == 0) begin
-        names = {names, $sformatf("the marker of FEC lane %0d carrying lane number %0d", stream_edits[e].first_number, stream_edits[e].shown_number)};
+        names = {names, (names == "") ? "" : ", ", $sformatf("the marker of FEC lane %0d carrying lane number %0d", stream_edits[e].first_number,
+                                                             stream_edits[e].shown_number)};
       end
       else begin
-        names = {names, $sformatf("a copy of a marker with lane number %0d in the payload of FEC lane %0d", stream_edits[e].shown_number,
-                                  stream_edits[e].first_number)};
+        names = {names, (names == "") ? "" : ", ", $sformatf("a copy of a marker with lane number %0d in the payload of FEC lane %0d",
+                                                             stream_edits[e].shown_number, stream_edits[e].first_number)};
       end
     end
+    if (broken_count == 1) names = {names, (names == "") ? "" : ", ", "the marker of FEC lane ", broken, " with its lane-number complement broken"};
+    if (broken_count > 1) names = {names, (names == "") ? "" : ", ", "the markers of FEC lanes ", broken, " with their lane-number complements broken"};
     return names;
   endfunction
 

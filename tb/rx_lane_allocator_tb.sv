@@ -1614,6 +1614,115 @@ module rx_lane_allocator_tb;
       if (throughput_bits != 800 * 2 * throughput_halves) fail($sformatf("%0d valid bits in %0d ck_lane cycles", throughput_bits, 2 * throughput_halves));
     end
     if (latency_count == 0) fail("no latency measured");
+    run_marker_flags();
+  endtask
+
+  // Marker edits of one step of run_marker_flags: counters, checked words and port falls before it
+  int     flag_bad [8];
+  longint flag_words [8];
+  int     flag_falls [8];
+
+  task automatic note_marker_edits();
+    /*verilator no_inline_task*/
+    int drops;
+    int losses [8];
+    read_counters(drops, flag_bad, losses);
+    for (int p = 0; p < LANES; p++) begin
+      flag_words[p] = edited_words[p];
+      flag_falls[p] = port_falls[p];
+    end
+  endtask
+
+  // Expect the words with edited markers checked on some ports, the bad markers given on each lane, no lock loss, and
+  // every port up throughout
+  task automatic expect_marker_edits(logic [7:0] ports, int words, int expected_bad [8], string what);
+    /*verilator no_inline_task*/
+    int drops;
+    int bad [8];
+    int losses [8];
+    read_counters(drops, bad, losses);
+    for (int p = 0; p < LANES; p++) begin
+      if (ports[p] && edited_words[p] - flag_words[p] != words) begin
+        fail($sformatf("%s: fec_marker of port %0d checked on %0d words that hold the edited markers, expected %0d", what, p,
+                       edited_words[p] - flag_words[p], words));
+      end
+      if (port_first(expected_map, p) == p && (port_falls[p] != flag_falls[p] || !seen_valid[p])) fail($sformatf("%s: port %0d did not stay up", what, p));
+      if (bad[p] - flag_bad[p] != expected_bad[p] || losses[p] != 0) begin
+        fail($sformatf("%s: lane %0d counted %0d bad markers and %0d lock losses, expected %0d and 0", what, p, bad[p] - flag_bad[p], losses[p],
+                       expected_bad[p]));
+      end
+    end
+  endtask
+
+  // fec_marker marks the port's markers: not a copy of a marker in the payload, and also a marker with its lane-number
+  // complement broken. The output monitor checks the flag and its position exactly in the words that hold them.
+  task automatic run_marker_flags();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 411, 821, 1231, 1641, 2001, 211, 621};
+    int     copied [5] = '{0, 0, 1, 2, 3};
+    int     shown [5] = '{0, 2, 1, 2, 3};
+    int     expected_bad [8];
+    int     spacing;
+    int     grid;
+    int     key;
+    int     first;
+    int     lane;
+    int     base;
+    longint period;
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 1) % 4;
+    end
+    $display("[%0.3f ns] marker flags: 8x100G, spacing %0d", $realtime, spacing);
+    restart_lanes(7'h7F, spacing);
+
+    for (int m = 0; m < 2; m++) begin
+      if (m == 1) begin
+        $display("[%0.3f ns] marker flags: 1x800G", $realtime);
+        for (int l = 0; l < LANES; l++) drop_allowed[l] = 1'b1;
+        write_map(32'h00, 4'hF);
+        wait_moves_done();
+        configure_port(0, 8, spacing);
+        wait_all_valid(acquire_cycles(spacing));
+        check_port_registers(0, grid);
+      end
+      first = (m == 0) ? 1 : 0;
+      lane = (m == 0) ? 1 : 4;
+      key = port_key(first, (m == 0) ? 1 : 8);
+      base = 4 * (lane - first);
+
+      // Copy markers into the payload half a marker period after a true marker, one period apart: FEC lane 4i of
+      // output lane 1 (8x100G) or 4 (1x800G) with its own lane number and with another, then FEC lanes 4i+1 to 4i+3
+      $display("[%0.3f ns] marker copies in the payload of FEC lanes %0d to %0d on output lane %0d", $realtime, base, base + 3, lane);
+      note_marker_edits();
+      period = floor_div(source_index(), spacing) + 1;
+      for (int i = 0; i < 5; i++) add_marker_copy(key, base + copied[i], base + shown[i], (period + i) * spacing + spacing / 2);
+      wait_pin_index((period + 4) * spacing + spacing / 2 + 5);
+      wait_cycles(2 * LATENCY_LIMIT);
+      for (int l = 0; l < LANES; l++) expected_bad[l] = (l == lane) ? 5 : 0;
+      expect_marker_edits(8'h01 << first, 5, expected_bad, $sformatf("marker copies on output lane %0d", lane));
+
+      // Break the lane-number complement of the true marker of FEC lane 4i: on every port of 8x100G at once, and on
+      // 1x800G on FEC lane 16 alone and a period later on every FEC lane 4i
+      $display("[%0.3f ns] lane-number complement broken on FEC lane 4i", $realtime);
+      note_marker_edits();
+      period = floor_div(source_index(), spacing) + 1;
+      if (m == 0) begin
+        for (int p = 0; p < LANES; p++) add_broken_complement(port_key(p, 1), 0, period * spacing, period * spacing + 4);
+        for (int l = 0; l < LANES; l++) expected_bad[l] = 1;
+      end
+      else begin
+        add_broken_complement(key, 16, period * spacing, period * spacing + 4);
+        period++;
+        for (int i = 0; i < LANES; i++) add_broken_complement(key, 4 * i, period * spacing, period * spacing + 4);
+        for (int l = 0; l < LANES; l++) expected_bad[l] = (l == 4) ? 2 : 1;
+      end
+      wait_pin_index(period * spacing + 5);
+      wait_cycles(2 * LATENCY_LIMIT);
+      expect_marker_edits((m == 0) ? 8'hFF : 8'h01, m + 1, expected_bad, "broken lane-number complement");
+    end
+    check_status("marker flags");
   endtask
 
   // Breakout maps with a different spacing per port
