@@ -117,6 +117,9 @@ The bench is `tb/rx_lane_allocator_tb.sv` with its reference model `tb/reference
 | Accept after `lane_rst_n` and `aresetn` | `resets`, and the `make reset-glitch` sweep | At most 18 and 11 aclk cycles (the runs saw 12 to 16 and 9) |
 | Second access after a response | `registers` | Accepted 2 aclk cycles after the handshake at the earliest |
 | A map write restarts only the ports that it moves | `map_bounce`, `port_move` | An unmoved port aligns within its bound while other lanes are moved every few dozen cycles |
+| Alignment after a relock beside a lane that stayed locked | `fine_depth` | A FEC lane misses four markers and locks again while another FEC lane of its port misses one or two markers or mislabels two. `fec_valid` and `link_up` rise within 2(41k + C + 24) cycles of the `LOCKED` read that shows the lock, and `link_fault` never rises (2 cases on 1x800G, 32 on 8x100G) |
+| Missed markers under a full candidate load | `context_pipeline` | Beside a lane that floods its engine with marker patterns, a lane without markers counts 16 bad markers and 4 lock losses by the end of the fifth period, and its port is down one marker period after the fourth miss is due |
+| `fec_marker` on the port's markers only | `workload` | Low on the word of a marker copy in the payload, high with its position on a marker whose lane-number complement is broken, on 8x100G and 1x800G. Each copy or broken marker counts one bad marker and the port stays up |
 
 Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all eight caught by their runs (commit `30eee80`, and again at `4568a69`). Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
 
