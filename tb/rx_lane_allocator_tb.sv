@@ -3255,8 +3255,8 @@ module rx_lane_allocator_tb;
              kind_name[1], kind_count[1], kind_name[2], kind_count[2]);
     if (single_cases < 24) fail($sformatf("stimulus: only %0d cases with b missing one marker", single_cases));
 
-    // Edit each case's streams a period before its first missed marker, and allow its port to drop from three
-    // periods before its relock until it is up again
+    // Edit each case's streams more than a period before its first missed marker, and allow its port to drop from
+    // before its fourth missed marker until it is up again
     for (int c = 0; c < case_count + 7; c++) begin
       if (c < case_count) begin
         add_relock_edits(port_key(case_lane[c], 1), spacing, case_a[c], case_b[c], case_kind[c], case_other[c], case_period[c]);
