@@ -371,6 +371,11 @@ module rx_lane_allocator_tb;
   logic [7:0] seen_link_up;
   logic [7:0] seen_link_fault;
 
+  // Words checked that hold a marker copy or a broken marker, and ports on which link_fault must not rise
+  longint edited_words [8];
+  bit     fault_forbidden [8];
+  bit     fault_reported [8];
+
   // Measure pin-to-pin latency of a port's latest FEC lane in ck_lane edges. The bits of lane cycle k are on pma_data
   // at edge k, and a word is on fec_data from the fec_ck_half edge that rises with the ck_lane edge given. Edges are
   // counted rather than times divided by the period, which rounded either way with the period's last digit.
@@ -421,6 +426,7 @@ module rx_lane_allocator_tb;
     int          first_wrong;
     bit          marker_expected;
     int          marker_at;
+    string       edited;
     key = port_key(first, size);
     spacing = tx_spacing[first];
     for (int i = 0; i < size; i++) begin
@@ -442,12 +448,17 @@ module rx_lane_allocator_tb;
     end
     marker_expected = expected_marker(key, spacing, index, marker_at);
     if (!range_edited(key, index - 5, index + 9)) begin
+      edited = edited_markers(key, spacing, index, index + 4);
+      if (edited != "") begin
+        edited = {" (the word holds ", edited, ")"};
+        edited_words[first]++;
+      end
       for (int j = first; j < first + size; j++) begin
         if (marker[j] != marker_expected) begin
-          fail($sformatf("port %0d output lane %0d word at index %0d: fec_marker %0d, expected %0d", first, j, index, marker[j], marker_expected));
+          fail($sformatf("port %0d output lane %0d word at index %0d: fec_marker %0d, expected %0d%s", first, j, index, marker[j], marker_expected, edited));
         end
         else if (marker_expected && position[3*j +: 3] != 3'(marker_at)) begin
-          fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d", first, j, position[3*j +: 3], marker_at));
+          fail($sformatf("port %0d output lane %0d: fec_marker_pos %0d, expected %0d%s", first, j, position[3*j +: 3], marker_at, edited));
         end
       end
       if (marker_expected && latency_pending[first] && lane_cycle - tx_change_cycle > 400) begin
@@ -634,6 +645,10 @@ module rx_lane_allocator_tb;
       end
       if (up[first] != valid[first]) fail($sformatf("port %0d: link_up %0d with fec_valid %0d", first, up[first], valid[first]));
       if (fault[first] && valid[first]) fail($sformatf("port %0d: link_fault with fec_valid", first));
+      if (fault[first] && fault_forbidden[first] && !fault_reported[first]) begin
+        fail($sformatf("port %0d: link_fault rose, but every FEC lane of the port carries its own lane number and the skew fits", first));
+      end
+      fault_reported[first] = fault[first];
       step_port(first, size, valid[first], data, marker, position, lane_cycle);
     end
 
@@ -1498,6 +1513,9 @@ module rx_lane_allocator_tb;
       port_rises[l] = 0;
       port_falls[l] = 0;
       port_words[l] = 0;
+      edited_words[l] = 0;
+      fault_forbidden[l] = 1'b0;
+      fault_reported[l] = 1'b0;
       latency_pending[l] = 1'b0;
       port_next_index[l] = 0;
     end
@@ -1507,6 +1525,64 @@ module rx_lane_allocator_tb;
     pma_signal_ok = '1;
     requested = '{lane_rst_n: 1'b0, aresetn: 1'b0, default: '0};
     -> pins_requested;
+  endfunction
+
+  // Reset the lane domains and bring up a map with one spacing on every port. Each lane keeps its delay and rotation and
+  // loses any FEC-lane skew.
+  task automatic restart_lanes(logic [6:0] map, int spacing);
+    /*verilator no_inline_task*/
+    int grid;
+    judge = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      tx_signal[l] = 1'b1;
+      for (int f = 0; f < 4; f++) tx_skew[l][f] = 0;
+    end
+    drive_lane_reset(1'b0);
+    wait_cycles(40);
+    #(period_ns * 0.45);
+    drive_lane_reset(1'b1);
+    lane_domain_cleared();
+    configure_port(0, 8, spacing);
+    wait_cycles(12);
+    judge = 1'b1;
+    for (int p = 0; p < LANES; p++) write_spacing(p, spacing);
+    if (map != expected_map) begin
+      write_map({25'd0, map}, 4'hF);
+      wait_moves_done();
+      for (int first = 0; first < LANES; first++) begin
+        if (port_first(map, first) == first) configure_port(first, port_size(map, first), spacing);
+      end
+    end
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < LANES; first++) begin
+      if (port_first(map, first) == first) check_port_registers(first, grid);
+    end
+  endtask
+
+  // Tell whether the first symbols of the markers at a stream index reach the pins in one cycle on some lanes
+  function automatic bit markers_in_one_cycle(logic [7:0] lanes, longint index);
+    longint cycle;
+    longint first_bit_cycle;
+    cycle = -1;
+    for (int l = 0; l < LANES; l++) begin
+      for (int f = 0; f < 4 && lanes[l]; f++) begin
+        first_bit_cycle = floor_div(symbol_bit_time(physical_symbol(index, f, tx_rotation[l], tx_skew[l][f]), tx_delay[l]), 100);
+        if (cycle < 0) cycle = first_bit_cycle;
+        else if (first_bit_cycle != cycle) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Give the lane number that a context slot of a lane held at its last lock, and the context of a lane number
+  function automatic int number_in_slot(int lane, int slot);
+    return int'(locked_numbers[lane][5*slot +: 5]);
+  endfunction
+
+  function automatic int context_of_number(int lane, int number);
+    for (int s = 0; s < 4; s++) if (number_in_slot(lane, s) == number) return 4 * lane + s;
+    fail($sformatf("stimulus: lane %0d locked no context with lane number %0d (LANE_NUMBER %h)", lane, number, locked_numbers[lane]));
+    return 4 * lane;
   endfunction
 
   // Sustained 1x800G workload with moderate skew
@@ -1538,6 +1614,115 @@ module rx_lane_allocator_tb;
       if (throughput_bits != 800 * 2 * throughput_halves) fail($sformatf("%0d valid bits in %0d ck_lane cycles", throughput_bits, 2 * throughput_halves));
     end
     if (latency_count == 0) fail("no latency measured");
+    run_marker_flags();
+  endtask
+
+  // Marker edits of one step of run_marker_flags: counters, checked words and port falls before it
+  int     flag_bad [8];
+  longint flag_words [8];
+  int     flag_falls [8];
+
+  task automatic note_marker_edits();
+    /*verilator no_inline_task*/
+    int drops;
+    int losses [8];
+    read_counters(drops, flag_bad, losses);
+    for (int p = 0; p < LANES; p++) begin
+      flag_words[p] = edited_words[p];
+      flag_falls[p] = port_falls[p];
+    end
+  endtask
+
+  // Expect the words with edited markers checked on some ports, the bad markers given on each lane, no lock loss, and
+  // every port up throughout
+  task automatic expect_marker_edits(logic [7:0] ports, int words, int expected_bad [8], string what);
+    /*verilator no_inline_task*/
+    int drops;
+    int bad [8];
+    int losses [8];
+    read_counters(drops, bad, losses);
+    for (int p = 0; p < LANES; p++) begin
+      if (ports[p] && edited_words[p] - flag_words[p] != words) begin
+        fail($sformatf("%s: fec_marker of port %0d checked on %0d words that hold the edited markers, expected %0d", what, p,
+                       edited_words[p] - flag_words[p], words));
+      end
+      if (port_first(expected_map, p) == p && (port_falls[p] != flag_falls[p] || !seen_valid[p])) fail($sformatf("%s: port %0d did not stay up", what, p));
+      if (bad[p] - flag_bad[p] != expected_bad[p] || losses[p] != 0) begin
+        fail($sformatf("%s: lane %0d counted %0d bad markers and %0d lock losses, expected %0d and 0", what, p, bad[p] - flag_bad[p], losses[p],
+                       expected_bad[p]));
+      end
+    end
+  endtask
+
+  // fec_marker marks the port's markers: not a copy of a marker in the payload, and also a marker with its lane-number
+  // complement broken. The output monitor checks the flag and its position exactly in the words that hold them.
+  task automatic run_marker_flags();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 411, 821, 1231, 1641, 2001, 211, 621};
+    int     copied [5] = '{0, 0, 1, 2, 3};
+    int     shown [5] = '{0, 2, 1, 2, 3};
+    int     expected_bad [8];
+    int     spacing;
+    int     grid;
+    int     key;
+    int     first;
+    int     lane;
+    int     base;
+    longint period;
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 1) % 4;
+    end
+    $display("[%0.3f ns] marker flags: 8x100G, spacing %0d", $realtime, spacing);
+    restart_lanes(7'h7F, spacing);
+
+    for (int m = 0; m < 2; m++) begin
+      if (m == 1) begin
+        $display("[%0.3f ns] marker flags: 1x800G", $realtime);
+        for (int l = 0; l < LANES; l++) drop_allowed[l] = 1'b1;
+        write_map(32'h00, 4'hF);
+        wait_moves_done();
+        configure_port(0, 8, spacing);
+        wait_all_valid(acquire_cycles(spacing));
+        check_port_registers(0, grid);
+      end
+      first = (m == 0) ? 1 : 0;
+      lane = (m == 0) ? 1 : 4;
+      key = port_key(first, (m == 0) ? 1 : 8);
+      base = 4 * (lane - first);
+
+      // Copy markers into the payload half a marker period after a true marker, one period apart: FEC lane 4i of
+      // output lane 1 (8x100G) or 4 (1x800G) with its own lane number and with another, then FEC lanes 4i+1 to 4i+3
+      $display("[%0.3f ns] marker copies in the payload of FEC lanes %0d to %0d on output lane %0d", $realtime, base, base + 3, lane);
+      note_marker_edits();
+      period = floor_div(source_index(), spacing) + 1;
+      for (int i = 0; i < 5; i++) add_marker_copy(key, base + copied[i], base + shown[i], (period + i) * spacing + spacing / 2);
+      wait_pin_index((period + 4) * spacing + spacing / 2 + 5);
+      wait_cycles(2 * LATENCY_LIMIT);
+      for (int l = 0; l < LANES; l++) expected_bad[l] = (l == lane) ? 5 : 0;
+      expect_marker_edits(8'h01 << first, 5, expected_bad, $sformatf("marker copies on output lane %0d", lane));
+
+      // Break the lane-number complement of the true marker of FEC lane 4i: on every port of 8x100G at once, and on
+      // 1x800G on FEC lane 16 alone and a period later on every FEC lane 4i
+      $display("[%0.3f ns] lane-number complement broken on FEC lane 4i", $realtime);
+      note_marker_edits();
+      period = floor_div(source_index(), spacing) + 1;
+      if (m == 0) begin
+        for (int p = 0; p < LANES; p++) add_broken_complement(port_key(p, 1), 0, period * spacing, period * spacing + 4);
+        for (int l = 0; l < LANES; l++) expected_bad[l] = 1;
+      end
+      else begin
+        add_broken_complement(key, 16, period * spacing, period * spacing + 4);
+        period++;
+        for (int i = 0; i < LANES; i++) add_broken_complement(key, 4 * i, period * spacing, period * spacing + 4);
+        for (int l = 0; l < LANES; l++) expected_bad[l] = (l == 4) ? 2 : 1;
+      end
+      wait_pin_index(period * spacing + 5);
+      wait_cycles(2 * LATENCY_LIMIT);
+      expect_marker_edits((m == 0) ? 8'hFF : 8'h01, m + 1, expected_bad, "broken lane-number complement");
+    end
+    check_status("marker flags");
   endtask
 
   // Breakout maps with a different spacing per port
@@ -2886,6 +3071,214 @@ module rx_lane_allocator_tb;
     wait_cycles(300);
     if (!seen_link_fault[2] || !seen_link_fault[6] || seen_link_fault[0] || seen_link_fault[4]) fail($sformatf("link_fault %b", seen_link_fault));
     check_status("fine depth");
+    run_relock_cases();
+  endtask
+
+  // What FEC lane b does while FEC lane a misses four markers and locks again
+  localparam int RELOCK_B_MISSES_TWO = 0;
+  localparam int RELOCK_B_NUMBER_TWO = 1;
+  localparam int RELOCK_B_MISSES_ONE = 2;
+
+  // FEC lane a misses markers n to n+3 and locks again with n+6. FEC lane b stays locked and misses n+5 and n+6, or
+  // they carry lane number other, or it misses n+5 alone.
+  function automatic void add_relock_edits(int key, int spacing, int a, int b, int kind, int other, longint n);
+    if (n * spacing < source_index() + 40) fail($sformatf("stimulus: markers of period %0d edited after they were sent", n));
+    add_corruption(key, a, n * spacing, (n + 3) * spacing + 4);
+    case (kind)
+      RELOCK_B_MISSES_TWO: add_corruption(key, b, (n + 5) * spacing, (n + 6) * spacing + 4);
+      RELOCK_B_NUMBER_TWO: begin
+        add_marker_copy(key, b, other, (n + 5) * spacing);
+        add_marker_copy(key, b, other, (n + 6) * spacing);
+      end
+      default: add_corruption(key, b, (n + 5) * spacing, (n + 5) * spacing + 4);
+    endcase
+  endfunction
+
+  // Expect some contexts out of lock and others locked just before the markers at a stream index, the first to show
+  // their lock again after those markers, and the ports up within the LOCKED to fec_valid bound. Any port given may be
+  // evaluated before another, so each is allowed the sum of their bounds. The output monitor watches link_fault.
+  task automatic expect_relock(logic [7:0] ports, logic [31:0] relocking, logic [31:0] kept, longint index, string what);
+    /*verilator no_inline_task*/
+    logic [7:0]  lanes;
+    logic [31:0] locked;
+    longint      first_cycle;
+    longint      shown_by;
+    int          limit;
+    int          coarse;
+    int          size;
+    lanes = '0;
+    limit = 0;
+    for (int first = 0; first < LANES; first++) begin
+      if (!ports[first]) continue;
+      size = port_size(expected_map, first);
+      coarse = 0;
+      for (int l = first; l < first + size; l++) begin
+        lanes[l] = 1'b1;
+        coarse += lane_coarse[l];
+      end
+      limit += evaluation_bound(size, coarse);
+    end
+    first_cycle = markers_begin(lanes, index);
+
+    // Check lock and the ports just before the markers
+    wait_until_cycle(first_cycle - 40);
+    read_value(ADDR_LOCKED, locked);
+    if (lane_cycle > first_cycle) fail($sformatf("stimulus: %s: LOCKED read %0d cycles after the markers began", what, lane_cycle - first_cycle));
+    if ((locked & relocking) != 0 || (locked & kept) != kept) begin
+      fail($sformatf("%s: LOCKED %h before the markers that lock contexts %h again, expected them clear and contexts %h set",
+                     what, locked, relocking, kept));
+    end
+    if ((seen_valid & ports) != 0) fail($sformatf("%s: fec_valid %b while contexts %h are out of lock", what, seen_valid, relocking));
+
+    // Read LOCKED until the contexts show their lock
+    do read_value(ADDR_LOCKED, locked);
+    while ((locked & relocking) != relocking && lane_cycle < first_cycle + 150);
+    shown_by = lane_cycle;
+    if ((locked & relocking) != relocking) begin
+      fail($sformatf("%s: LOCKED %h, contexts %h not locked %0d cycles after their third marker reached the pins", what, locked, relocking,
+                     lane_cycle - first_cycle));
+      return;
+    end
+
+    // Expect the ports up within the bound
+    while ((seen_valid & seen_link_up & ports) != ports && lane_cycle < shown_by + limit) @(posedge ck_lane);
+    for (int first = 0; first < LANES; first++) begin
+      if (!ports[first]) continue;
+      if (!seen_valid[first] || !seen_link_up[first]) begin
+        fail($sformatf("%s: port %0d not up %0d ck_lane cycles after LOCKED showed contexts %h locked again, at most %0d allowed (fec_valid %b, link_up %b, link_fault %b)",
+                       what, first, lane_cycle - shown_by, relocking, limit, seen_valid, seen_link_up, seen_link_fault));
+      end
+      else begin
+        $display("[%0.3f ns] %s: port %0d up %0d ck_lane cycles after the LOCKED read that showed the lock, at most %0d allowed",
+                 $realtime, what, first, last_rise[first] - shown_by, limit);
+      end
+    end
+  endtask
+
+  // Contexts that lose lock through missed markers and lock again while another context of their port stays locked
+  // across bad markers. The port manager brings the marker times within half a marker period, so the port comes up
+  // again and never raises link_fault.
+  task automatic run_relock_cases();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 2001, 731, 1261, 411, 1881, 91, 1541};
+    int     spacing;
+    int     grid;
+    int     key;
+    longint n;
+    int     a;
+    int     b;
+    int     case_count;
+    int     case_lane [];
+    int     case_a [];
+    int     case_b [];
+    int     case_kind [];
+    int     case_other [];
+    longint case_period [];
+    int     single_cases;
+    int     pair;
+    int     kind_count [3];
+    string  kind_name [3] = '{"misses two markers", "carries another lane number twice", "misses one marker"};
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (3 * l + 1) % 4;
+    end
+
+    // 1x800G with lanes up to 2,000 bits apart
+    $display("[%0.3f ns] relock cases: 1x800G, spacing %0d, lanes up to 2000 bits apart", $realtime, spacing);
+    restart_lanes(7'h00, spacing);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b1;
+    key = port_key(0, 8);
+
+    // FEC lane a on lane 1, the latest, and b on lane 0, the earliest, then the other way round
+    for (int sub = 0; sub < 2; sub++) begin
+      int lane_a;
+      int lane_b;
+      string what;
+      lane_a = 1 - sub;
+      lane_b = sub;
+      a = number_in_slot(lane_a, 1);
+      b = number_in_slot(lane_b, 2);
+      n = floor_div(source_index(), spacing) + 2;
+      what = $sformatf("1x800G, FEC lane %0d on lane %0d (delay %0d bits) relocks while FEC lane %0d on lane %0d (delay %0d bits) %s",
+                       a, lane_a, tx_delay[lane_a], b, lane_b, tx_delay[lane_b], kind_name[sub]);
+      $display("[%0.3f ns] relock case: %s", $realtime, what);
+      add_relock_edits(key, spacing, a, b, sub, 4 * lane_b + (b + 1) % 4, n);
+      drop_allowed[0] = 1'b1;
+      expect_relock(8'h01, 32'd1 << context_of_number(lane_a, a), 32'd1 << context_of_number(lane_b, b), (n + 6) * spacing, what);
+      drop_allowed[0] = 1'b0;
+    end
+
+    // 8x100G with every lane marking in one cycle
+    $display("[%0.3f ns] relock cases: 8x100G, spacing %0d, every lane at the same delay", $realtime, spacing);
+    drop_allowed[0] = 1'b1;
+    write_map(32'h7F, 4'hF);
+    wait_moves_done();
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = 1;
+      configure_port(l, 1, spacing);
+    end
+    wait_all_valid(acquire_cycles(spacing));
+    for (int first = 0; first < LANES; first++) check_port_registers(first, grid);
+
+    // One case a period on the lanes in turn. Where every lane marks in one cycle, b misses one marker, and its next
+    // marker reaches the engine after a's when b's slot comes later in the arbiter's turn. The arbiter takes the slots
+    // round robin from the last one granted, so the cases sweep a and b over every ordered pair of slots. Elsewhere b
+    // misses, or mislabels, two markers.
+    case_count = 32;
+    case_lane = new[case_count];
+    case_a = new[case_count];
+    case_b = new[case_count];
+    case_kind = new[case_count];
+    case_other = new[case_count];
+    case_period = new[case_count];
+    single_cases = 0;
+    for (int k = 0; k < 3; k++) kind_count[k] = 0;
+    n = floor_div(source_index(), spacing) + 2;
+    for (int c = 0; c < case_count; c++) begin
+      case_lane[c] = c % LANES;
+      case_period[c] = n + c;
+      if (markers_in_one_cycle(8'hFF, (n + c + 6) * spacing)) begin
+        pair = single_cases % 12;
+        case_kind[c] = RELOCK_B_MISSES_ONE;
+        case_b[c] = number_in_slot(case_lane[c], 3 - pair / 3);
+        case_a[c] = number_in_slot(case_lane[c], (3 - pair / 3 + 1 + pair % 3) % 4);
+        single_cases++;
+      end
+      else begin
+        case_kind[c] = (case_lane[c] % 2 == 0) ? RELOCK_B_MISSES_TWO : RELOCK_B_NUMBER_TWO;
+        case_a[c] = number_in_slot(case_lane[c], case_lane[c] % 4);
+        case_b[c] = number_in_slot(case_lane[c], (case_lane[c] + 2) % 4);
+      end
+      case_other[c] = number_in_slot(case_lane[c], (case_lane[c] + 1) % 4);
+      kind_count[case_kind[c]]++;
+    end
+    $display("[%0.3f ns] %0d relock cases: b %s in %0d, %s in %0d, %s in %0d", $realtime, case_count, kind_name[0], kind_count[0],
+             kind_name[1], kind_count[1], kind_name[2], kind_count[2]);
+    if (single_cases < 24) fail($sformatf("stimulus: only %0d cases with b missing one marker", single_cases));
+
+    // Edit each case's streams more than a period before its first missed marker, and allow its port to drop from
+    // before its fourth missed marker until it is up again
+    for (int c = 0; c < case_count + 7; c++) begin
+      if (c < case_count) begin
+        add_relock_edits(port_key(case_lane[c], 1), spacing, case_a[c], case_b[c], case_kind[c], case_other[c], case_period[c]);
+      end
+      if (c >= 3 && c - 3 < case_count) drop_allowed[case_lane[c-3]] = 1'b1;
+      if (c >= 7) begin
+        int    d;
+        string what;
+        d = c - 7;
+        what = $sformatf("8x100G case %0d, FEC lane %0d of lane %0d (slot %0d) relocks while FEC lane %0d (slot %0d) %s", d, case_a[d],
+                         case_lane[d], context_of_number(case_lane[d], case_a[d]) % 4, case_b[d],
+                         context_of_number(case_lane[d], case_b[d]) % 4, kind_name[case_kind[d]]);
+        expect_relock(8'h01 << case_lane[d], 32'd1 << context_of_number(case_lane[d], case_a[d]),
+                      32'd1 << context_of_number(case_lane[d], case_b[d]), (case_period[d] + 6) * spacing, what);
+        drop_allowed[case_lane[d]] = 1'b0;
+      end
+    end
+    wait_cycles(200);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b0;
+    check_status("relock cases");
   endtask
 
   // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
@@ -3075,6 +3468,104 @@ module rx_lane_allocator_tb;
     wait_until_cycle(start + 120);
     for (int l = 0; l < LANES; l++) read_expect(ADDR_BAD_MARKERS + 16'(4 * l), 32'd0, "BAD_MARKERS after markers sent as lane_rst_n rose");
     if (lane_cycle >= marker_end_cycle(0, (period + 1) * spacing) - 20) fail("stimulus: the counts were read after the next true marker");
+    run_missed_markers_under_load();
+  endtask
+
+  // Flood every FEC lane of one lane of an engine with marker patterns, and send payload without markers on the engine's
+  // other lane. The quiet lane's contexts must each count one missed marker a period and leave lock after four, and its
+  // port must stop. Lanes 2 and 5 flood engines 1 and 2, and lanes 3 and 4 go quiet.
+  task automatic run_missed_markers_under_load();
+    /*verilator no_inline_task*/
+    longint delays [8] = '{1, 311, 621, 931, 1241, 1551, 1861, 2001};
+    int     flooded [2] = '{2, 5};
+    int     quiet [2] = '{3, 4};
+    int     spacing;
+    longint start;
+    longint index;
+    longint first_index;
+    longint last_index;
+    longint missed [2];
+    longint due;
+    int     falls [8];
+    logic [31:0] locked;
+    int     drops;
+    int     bad [8];
+    int     losses [8];
+    int     drops_after;
+    int     bad_after [8];
+    int     losses_after [8];
+    spacing = 1001;
+    for (int l = 0; l < LANES; l++) begin
+      tx_delay[l] = delays[l];
+      tx_rotation[l] = (l + 2) % 4;
+    end
+    $display("[%0.3f ns] missed markers under load: 8x100G, spacing %0d", $realtime, spacing);
+    restart_lanes(7'h7F, spacing);
+    read_counters(drops, bad, losses);
+    for (int l = 0; l < LANES; l++) falls[l] = port_falls[l];
+
+    // Flood from cycle T, and silence the quiet lanes from their first marker period that starts after T + 200
+    start = lane_cycle + 100;
+    last_index = floor_div(source_index(), spacing) * spacing + 10 * spacing;
+    for (int i = 0; i < 2; i++) begin
+      index = index_at_cycle(flooded[i], 0, start);
+      add_marker_run(port_key(flooded[i], 1), 0, 3, index, last_index);
+      index = index_at_cycle(quiet[i], 0, start + 200);
+      missed[i] = floor_div(index, spacing) + 1;
+      first_index = (index > (missed[i] - 1) * spacing + 5) ? index : (missed[i] - 1) * spacing + 5;
+      add_payload(port_key(quiet[i], 1), 0, 3, first_index, last_index);
+      drop_allowed[flooded[i]] = 1'b1;
+      drop_allowed[quiet[i]] = 1'b1;
+      valid_forbidden[quiet[i]] = 1'b1;
+      $display("[%0.3f ns] lane %0d floods engine %0d from cycle %0d, lane %0d misses its markers from period %0d", $realtime,
+               flooded[i], flooded[i] / 2, start, quiet[i], missed[i]);
+    end
+
+    // Expect three missed markers to leave the quiet lanes locked and their ports up, as the fourth falls due
+    due = -1;
+    for (int i = 0; i < 2; i++) begin
+      if (due < 0 || markers_begin(8'h01 << quiet[i], (missed[i] + 3) * spacing) < due) due = markers_begin(8'h01 << quiet[i], (missed[i] + 3) * spacing);
+    end
+    if (lane_cycle > due - 30) fail("stimulus: the lock before the fourth missed marker was checked late");
+    wait_until_cycle(due - 30);
+    read_value(ADDR_LOCKED, locked);
+    for (int i = 0; i < 2; i++) begin
+      if (locked[4*quiet[i] +: 4] != 4'hF || !seen_valid[quiet[i]] || port_falls[quiet[i]] != falls[quiet[i]]) begin
+        fail($sformatf("missed markers under load: lane %0d after three missed markers: LOCKED %h, fec_valid %b, port fell %0d times, expected locked and up",
+                       quiet[i], locked, seen_valid, port_falls[quiet[i]] - falls[quiet[i]]));
+      end
+    end
+
+    // A miss is counted 48 cycles after its expected time in the interface, which states no bound under a flood of
+    // candidates. So expect the port down one marker period after the fourth miss is due, and judge the counts at the end
+    // of the fifth period rather than to the cycle.
+    for (int i = 0; i < 2; i++) wait_until_cycle(markers_begin(8'h01 << quiet[i], (missed[i] + 4) * spacing));
+    for (int i = 0; i < 2; i++) begin
+      if (seen_valid[quiet[i]] || seen_link_up[quiet[i]] || port_falls[quiet[i]] != falls[quiet[i]] + 1) begin
+        fail($sformatf("missed markers under load: port %0d up (fec_valid %b, link_up %b, fell %0d times) one marker period after lane %0d missed its fourth marker",
+                       quiet[i], seen_valid, seen_link_up, port_falls[quiet[i]] - falls[quiet[i]], quiet[i]));
+      end
+    end
+    for (int i = 0; i < 2; i++) wait_until_cycle(markers_begin(8'h01 << quiet[i], (missed[i] + 5) * spacing));
+    read_counters(drops_after, bad_after, losses_after);
+    read_value(ADDR_LOCKED, locked);
+    for (int i = 0; i < 2; i++) begin
+      $display("[%0.3f ns] lane %0d without markers beside a flood: BAD_MARKERS %0d, LOCK_LOSSES %0d, LOCKED %h", $realtime, quiet[i],
+               bad_after[quiet[i]] - bad[quiet[i]], losses_after[quiet[i]] - losses[quiet[i]], locked);
+      if (bad_after[quiet[i]] - bad[quiet[i]] != 16 || losses_after[quiet[i]] - losses[quiet[i]] != 4 || locked[4*quiet[i] +: 4] != 4'h0) begin
+        fail($sformatf("missed markers under load: lane %0d counted %0d bad markers and %0d lock losses with LOCKED %h in five periods without markers, expected 16, 4 and its contexts clear",
+                       quiet[i], bad_after[quiet[i]] - bad[quiet[i]], losses_after[quiet[i]] - losses[quiet[i]], locked));
+      end
+    end
+
+    // Expect the lanes of the other engines untouched
+    for (int l = 0; l < LANES; l++) begin
+      if (l / 2 == 1 || l / 2 == 2) continue;
+      if (bad_after[l] != bad[l] || losses_after[l] != losses[l] || locked[4*l +: 4] != 4'hF || port_falls[l] != falls[l]) begin
+        fail($sformatf("missed markers under load: lane %0d of an engine without flood counted %0d bad markers and %0d lock losses, LOCKED %h, port fell %0d times",
+                       l, bad_after[l] - bad[l], losses_after[l] - losses[l], locked, port_falls[l] - falls[l]));
+      end
+    end
   endtask
 
   // One-cycle pma_signal_ok drops and map writes that move every lane, swept over the cycles after a marker
