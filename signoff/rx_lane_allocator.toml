@@ -71,6 +71,19 @@ fails = "bench:run/test=port_move"
 patch = "tests/faults/slow_settle.patch"
 fails = "bench:run/test=port_move"
 
+# Each puts back one fault of the marker grid or the sweep
+[[fault]]
+patch = "tests/faults/marker_times_on_accept_one_fold.patch"
+fails = "bench:run/test=fine_depth"
+
+[[fault]]
+patch = "tests/faults/marks_from_pattern.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/sweep_in_free_slots_only.patch"
+fails = "bench:run/test=context_pipeline"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
