@@ -171,7 +171,7 @@ A port is aligned when every context of its lanes is locked, the lane numbers ar
 
 ``link_fault`` of the port is set instead when every context is locked but the lane numbers are incomplete, repeated or not grouped as above, or when a coarse delay beyond 63 words or a fine delay beyond ``FINE_DEPTH`` would be needed. It clears when a context of the port leaves lock, and the port is evaluated again once all are locked.
 
-A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh. The port stops at most 4 ck_lane cycles after the ck_lane edge that samples ``pma_signal_ok`` low. When a context leaves lock through bad markers, the port stops at most 61 ck_lane cycles after the grace of the last bad marker ends. The grace ends 48 ck_lane cycles after the edge that would sample the last bit of that marker's first symbol at its expected time. The 61 cycles hold while the lanes carry markers at spacings of 300 or more and no others.
+A port stops delivering (``fec_valid`` and ``link_up`` fall in the same cycle) when any of its contexts leaves lock, when ``pma_signal_ok`` of one of its lanes is low, or when the port is moved. It then waits for lock and is aligned afresh. The port stops at most 4 ck_lane cycles after the ck_lane edge that samples ``pma_signal_ok`` low. When a context leaves lock through bad markers, the port stops at most 61 ck_lane cycles after the grace of the last bad marker ends. The grace ends 48 ck_lane cycles after the edge that would sample the last bit of that marker's first symbol at its expected time. The 61 cycles hold while the lanes carry markers at spacings of 300 or more and no others. Under any candidate load a port whose context misses four markers in a row stops within the bounds given above for ``BAD_MARKERS``, counted from the fourth missed marker.
 
 The latency of a port is counted for its latest FEC lane (no coarse or fine delay), from the ck_lane edge that samples the last bit of a marker's first symbol on ``pma_data`` to the rising ``fec_ck_half`` edge at which the decoder captures the word that holds that symbol. It is at most 16 ck_lane cycles. The RTL's figure is given in :doc:`specification` (Latency).
 
