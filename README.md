@@ -18,7 +18,7 @@ Unless a row says otherwise, the figures below are F5's. F4's route fitted in th
 
 ## RTL freeze and the changes after it
 
-The RTL was frozen at commit `337b136`. Four changes went in after the freeze for release 1.0 and two for release 1.1, each for a reason that a check or a review gave. Run F2 is the first whole run on them. A fifth, a clock of their own for the divider flops, was tried on the trees and left out, because the form that keeps every flop on `scan_clk` in shift mode gave nothing (runs/S4-divider-flops-on-the-pin.rst).
+The RTL was frozen at commit `337b136`. Four changes went in after the freeze for release 1.0, two for release 1.1 and three mends of faults found by simulation at the ports after F12, each for a reason that a check or a review gave. Run F2 is the first whole run on them. A fifth, a clock of their own for the divider flops, was tried on the trees and left out, because the form that keeps every flop on `scan_clk` in shift mode gave nothing (runs/S4-divider-flops-on-the-pin.rst).
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -28,6 +28,9 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 | `4b7cb42` | A `MAP` write aborts only the evaluation of a port that it moves. The interface gives the outcome of every behaviour that it had left open. | The interface says that a write that does not move a port changes nothing for it, but every map change restarted the port under evaluation. |
 | `1e6f0cf`, `67b2844` | Release 1.1: ck_half and ck_quarter come from two integrated clock gates of the kit on the lane mux output, with `scan_en` as their test enable. The phase counter and the gates' enable flops are ordinary ck_lane scan flops that drive the enables one cycle ahead. The divider clear holds both enables low in its own cycle and the three after it. The divider flops and the divided clock muxes are gone. | The divider flop put ck_half's root buffer output 110.7 ps behind ck_lane's, so ck_lane needed about 100 ps of root delay to keep the crossing spread and missed its insertion target at SS (423.6 ps against 350 ps, run F5). With `scan_mode` as the gates' test enable scan could not see a stuck enable (release 1.1 review, row 13). Holding the registered enables for the four cycles after the clear instead delayed ck_quarter's first edge to eight cycles, and the bench's `resets` run then counted bad markers after a long `lane_rst_n` pulse. |
 | `1e6f0cf`, `86875eb`, `2c1e917` | The ck_lane synchronizer holds its reset for 16 ck_lane cycles after `lane_rst_n` asserts (`LANE_RESET_STRETCH`), however short the pulse. The ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop instead of synchronizing the pin in two stages of their own. | The release 1.1 review (row 14) asks for at least 16 cycles, so that the ck_half and ck_quarter logic applies its reset at three or more of its edges before the ck_lane release. With the divided domains' own two-stage synchronizers that needed 18 cycles, and the first accept after a short pulse then came 24 to 26 aclk cycles after `lane_rst_n` rose, where the interface and the locked bench allow 18. The divided clocks are gated from ck_lane and share its edges, so one retiming flop serves, and the divided domains release 12 ck_lane cycles sooner. The clock-reset sweep passes at 16 (the least that passes) and the bench's `resets` run sees accepts at 10 to 18 aclk cycles. |
+| `25a61fa`, `a92c10a` | A locked context posts its next expected marker time at every write-back that leaves it in lock, whether the marker was accepted, bad or missed. The port manager folds each difference of posted times by up to four spacings. | A port stayed in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had stayed locked across one or two bad markers: posted times followed accepted markers only, so they could stand periods apart, and one fold left a whole period, which failed the 1,023-symbol range check. At spacings below 288 symbols, or under a candidate flood, a missed marker can still take more than a period to handle, hence the wider fold. The `fine_depth` run's relock cases fail without the mend. |
+| `b9cb0f9`, `81b8eb3` | `fec_marker` and `fec_marker_pos` follow each lane's marker grid: the deskew memories take marks from the posted next marker time of the lane's context with lane number 4i, compared with each word's time in two registered steps, instead of the front end's pattern matches. | A copy of a marker in the payload of FEC lane 4i raised `fec_marker`, and a corrupted marker of a locked FEC lane 4i left it low. The `workload` run's copy and broken-complement cases fail without the mend. The `skew` run now expects no mark on the true marker that stands off the receiver's grid while `SPACING` is doubled, because to the block it is a payload copy. |
+| `f144d96` | An engine whose queue region has given it a candidate in 8 reads in a row holds the next read back and sweeps its contexts in that slot. A miss found by such a forced sweep counts after 300 FEC-lane symbols, one found in a free slot after 120 as before. | An engine flooded with marker patterns had no free slot, so no missed marker was counted for the other lane of the engine, whose port kept delivering noise as valid data. Under normal marker traffic no sweep is forced. The `context_pipeline` run's flood case fails without the mend. |
 
 ## Targets and results
 
@@ -121,19 +124,14 @@ The bench is `tb/rx_lane_allocator_tb.sv` with its reference model `tb/reference
 | Missed markers under a full candidate load | `context_pipeline` | Beside a lane that floods its engine with marker patterns, a lane without markers counts 16 bad markers and 4 lock losses by the end of the fifth period, and its port is down one marker period after the fourth miss is due |
 | `fec_marker` on the port's markers only | `workload` | Low on the word of a marker copy in the payload, high with its position on a marker whose lane-number complement is broken, on 8x100G and 1x800G. Each copy or broken marker counts one bad marker and the port stays up |
 
-Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all eight caught by their runs (commit `30eee80`, and again at `4568a69`). Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
+Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all eleven caught by their runs at commit `27d3754` (the first eight also at `30eee80` and `4568a69`). The last three put back the three faults mended after F12: `marker_times_on_accept_one_fold` (posted times on accepted markers only and one fold, caught by `fine_depth`), `marks_from_pattern` (`workload`) and `sweep_in_free_slots_only` (`context_pipeline`). Each of the three new cases also failed on the RTL of `219a59c`, before the mends. Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
 
-The `LOCKED` to `fec_valid` bound cannot be shown met in most runs. The reads bracket the moment `LOCKED` shows the last context only to about 33 cycles, and in the runs of commit `30eee80` the window holds the limit (for example 779 to 812 cycles against 806 in `workload`, and 365 to 398 against 386 in `port_move`). The bench then prints a note and counts it, and fails only when the reads prove a miss. The latency is counted in ck_lane edges from the edge at which a marker's first symbol is on `pma_data` to the ck_half edge at which it is on `fec_data`, so it no longer depends on how the period is written (the `workload` run had printed 10 at 0.941176 ns and 9 at 0.9411765 ns, because the old figure rounded a ratio of times to the nearest cycle, and an exact 9 cycles sat on the 9.5 boundary where the picosecond rounding of the edge times chose).
+The `LOCKED` to `fec_valid` bound cannot be shown met in most runs. The reads bracket the moment `LOCKED` shows the last context only to about 33 cycles, and in the runs of commit `30eee80` the window holds the limit (for example 779 to 812 cycles against 806 in `workload`, and 365 to 398 against 386 in `port_move`). The bench then prints a note and counts it, and fails only when the reads prove a miss. `latency_cycles` counts ck_lane edges from the edge that samples the first bit of a marker's first symbol to the `fec_ck_half` edge that launches its word, which is 2 fewer than the latency of the interface (to the edge at which the decoder captures the word, from the edge that samples the symbol's last bit), or 1 fewer when the symbol spans two pin cycles.
 
-On the release 1.1 RTL six mutants survive (27 of 30 and 17 of 20 caught in F10's sign-off). Three are those of release 1.0, each shown equivalent or free by argument, one is mutant 19 below, and two, one in each draw, sit in the lane reset stretch of `2c1e917` (its `active` flag held at 0 and bit 15 of its count held at 1): the locked bench sees no change from either, and only the clock-reset sweep catches them, which is a weakness of the bench's reset runs and not an argument that they are equivalent:
+At commit `27d3754` four mutants survive (27 of 30 and 18 of 20 caught, 90% in both draws; `signoff run --only lock,design,bench,coverage,mutants,faults`, 1,217 s for the mutants). Line and branch coverage are 99.3% and 97.4%. Two survivors, one in each draw, sit in the lane reset stretch of `2c1e917`: mutant 8 holds its `active` flag at 0 and control mutant 110 holds bit 15 of its count at 1. The bench sees no change from either, and only the clock-reset sweep catches them, which is a weakness of the bench's reset runs and not an argument that they are equivalent. The other two are shown free by argument:
 
-- Mutant 14 inverts bit 5 of the word timer's reset value, so the word time starts at 32. Every use of the word time is a difference or an equality modulo 2^24, so every marker time moves by 32 symbols and no output changes. All 13 runs print the same log with and without it.
-- Control mutant 94 holds the lock branch's case match at 1 in lock engine 1's `accept`. In hunt and verify, `accept` then follows the lock branch's test instead of 1. `accept` reaches only `post_accept`, which needs the written state to be LOCK, and the only way into LOCK is a marker at the expected time with the expected number, where that test is 1 too. Since `21ab549` the mutant is equivalent. The `LANE_NUMBER` behaviour that it used to change is caught by the `lane_number_follows_markers` fault.
+- Mutant 19 holds the `scan_clk` input of the aclk clock mux at 1. The mux passes that input only when `scan_mode` is high, and the bench never raises `scan_mode` nor toggles `scan_clk`, so no run can see it. In the netlist, a stuck `scan_clk` leg would stop every aclk flop in shift mode, which the scan shift check through the aclk chain would show; that check runs on the netlist, not on the mutant, so this is an argument and not a catch.
 - Control mutant 100 ignores the reset copies in the slave's `start_ok`. During `aresetn` the slave is held in reset, and during the lane reset every ready is masked, so the only change is an accept one aclk cycle earlier after the lane reset ends (12 cycles instead of 13 in `resets`). The interface bounds this accept from above only, so the mutant changes only what the specification leaves free.
-
-- Mutant 19 (new in the release 1.1 draw) holds the `scan_clk` input of the aclk clock mux at 1. The mux passes that input only when `scan_mode` is high, and the locked bench never raises `scan_mode` nor toggles `scan_clk`, so no run can see it. In the netlist, a stuck `scan_clk` leg would stop every aclk flop in shift mode, which the scan shift check through the aclk chain would show; that check runs on the netlist, not on the mutant, so this is an argument and not a catch.
-
-The mutant that holds bit 23 of one posted marker time at 0 (number 2 in this draw, 3 in the earlier one) is caught by `time_wrap`. Control mutants 99 and 106 of this draw are caught.
 
 ## Closed and open
 
