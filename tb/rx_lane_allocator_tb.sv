@@ -3072,6 +3072,7 @@ module rx_lane_allocator_tb;
     if (!seen_link_fault[2] || !seen_link_fault[6] || seen_link_fault[0] || seen_link_fault[4]) fail($sformatf("link_fault %b", seen_link_fault));
     check_status("fine depth");
     run_relock_cases();
+    run_short_relock_cases();
   endtask
 
   // What FEC lane b does while FEC lane a misses four markers and locks again
@@ -3279,6 +3280,50 @@ module rx_lane_allocator_tb;
     wait_cycles(200);
     for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b0;
     check_status("relock cases");
+  endtask
+
+  // Relock cases at the shortest spacing, where a missed marker can be counted more than a period after its expected
+  // time. On each lane of 8x100G in turn, FEC lane a in slot 1 misses four markers and locks again while FEC lane b in
+  // slot 0 misses the second and third of the markers that lock a. The odd lanes are delayed by 2,000 bits, which on
+  // those lanes puts the count of b's first missed marker after a's lock, so the port is evaluated while b still
+  // expects that marker, two periods behind a. Every port must come up within its bound and never raise link_fault.
+  task automatic run_short_relock_cases();
+    /*verilator no_inline_task*/
+    int     spacing;
+    longint n;
+    longint period;
+    int     a;
+    int     b;
+    string  what;
+    spacing = 160;
+    for (int l = 0; l < LANES; l++) tx_delay[l] = (l % 2 == 0) ? 1 : 2001;
+
+    // 8x100G with the odd lanes 2,000 bits behind the even lanes
+    $display("[%0.3f ns] relock cases: 8x100G, spacing %0d, odd lanes 2000 bits behind the even lanes", $realtime, spacing);
+    restart_lanes(7'h7F, spacing);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b1;
+
+    // Edit every lane's streams at once, six periods apart
+    n = floor_div(source_index(), spacing) + 4;
+    for (int l = 0; l < LANES; l++) begin
+      add_relock_edits(port_key(l, 1), spacing, number_in_slot(l, 1), number_in_slot(l, 0), RELOCK_B_MISSES_TWO, 0, n + 6 * l);
+    end
+
+    // Allow each port to drop from two periods after a's first missed marker until it is up again
+    for (int l = 0; l < LANES; l++) begin
+      period = n + 6 * l;
+      a = number_in_slot(l, 1);
+      b = number_in_slot(l, 0);
+      what = $sformatf("8x100G spacing %0d, FEC lane %0d of lane %0d (slot 1) relocks while FEC lane %0d (slot 0) misses two markers",
+                       spacing, a, l, b);
+      wait_until_cycle(markers_begin(8'h01 << l, (period + 2) * spacing));
+      drop_allowed[l] = 1'b1;
+      expect_relock(8'h01 << l, 32'd1 << (4 * l + 1), 32'd1 << (4 * l), (period + 6) * spacing, what);
+      drop_allowed[l] = 1'b0;
+    end
+    wait_cycles(200);
+    for (int l = 0; l < LANES; l++) fault_forbidden[l] = 1'b0;
+    check_status("relock cases at spacing 160");
   endtask
 
   // Candidates that follow one another in a lock engine, from hunt after reset and in lock, and the bit offset step
