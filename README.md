@@ -117,7 +117,7 @@ The bench is `tb/rx_lane_allocator_tb.sv` with its reference model `tb/reference
 | Accept after `lane_rst_n` and `aresetn` | `resets`, and the `make reset-glitch` sweep | At most 18 and 11 aclk cycles (the runs saw 12 to 16 and 9) |
 | Second access after a response | `registers` | Accepted 2 aclk cycles after the handshake at the earliest |
 | A map write restarts only the ports that it moves | `map_bounce`, `port_move` | An unmoved port aligns within its bound while other lanes are moved every few dozen cycles |
-| Alignment after a relock beside a lane that stayed locked | `fine_depth` | A FEC lane misses four markers and locks again while another FEC lane of its port misses one or two markers or mislabels two. `fec_valid` and `link_up` rise within 2(41k + C + 24) cycles of the `LOCKED` read that shows the lock, and `link_fault` never rises (2 cases on 1x800G, 32 on 8x100G) |
+| Alignment after a relock beside a lane that stayed locked | `fine_depth` | A FEC lane misses four markers and locks again while another FEC lane of its port misses one or two markers or mislabels two. `fec_valid` and `link_up` rise within 2(41k + C + 24) cycles of the `LOCKED` read that shows the lock, and `link_fault` never rises (2 cases on 1x800G and 32 on 8x100G at spacing 1001, and 8 on 8x100G at spacing 160, where the other FEC lane's first missed marker is counted after the relock on half the lanes) |
 | Missed markers under a full candidate load | `context_pipeline` | Beside a lane that floods its engine with marker patterns, a lane without markers counts 16 bad markers and 4 lock losses by the end of the fifth period, and its port is down one marker period after the fourth miss is due |
 | `fec_marker` on the port's markers only | `workload` | Low on the word of a marker copy in the payload, high with its position on a marker whose lane-number complement is broken, on 8x100G and 1x800G. Each copy or broken marker counts one bad marker and the port stays up |
 
