@@ -84,6 +84,10 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/sweep_in_free_slots_only.patch"
 fails = "bench:run/test=context_pipeline"
 
+[[fault]]
+patch = "tests/faults/one_fold.patch"
+fails = "bench:run/test=fine_depth"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
