@@ -404,7 +404,7 @@ The drop of the chip's grid down to the block's straps adds to the block's own. 
 Latency
 -------
 
-The MAC's timestamp correction takes the latency as :doc:`interface` defines it (Alignment), which ends at the rising ``fec_ck_half`` edge at which the decoder captures the word. It is 12 ck_lane cycles when ck_half rises at the ``ck_lane`` edge that samples the last bit of the marker's first symbol, and 11 when it does not, whatever the skew, spacing and breakout (:doc:`specification`, Latency). In the bench's twelve runs on the RTL of commit ``2c1e917`` every measured marker gave 11 or 12. The bench's ``latency_cycles``, which counts to the edge that launches the word (:doc:`specification`, Latency), gives 9 in the ``workload`` run and 9 to 11 over the runs.
+The MAC's timestamp correction takes the latency as :doc:`interface` defines it (Alignment), which ends at the rising ``fec_ck_half`` edge at which the decoder captures the word. It is 12 ck_lane cycles when ck_half rises at the ``ck_lane`` edge that samples the last bit of the marker's first symbol, and 11 when it does not, whatever the skew, spacing and breakout (:doc:`specification`, Latency). In the bench's twelve runs on the RTL of commit ``2c1e917`` every measured marker gave 11 or 12. The bench's ``latency_cycles``, which counts to the edge that launches the word (:doc:`specification`, Latency), gives 10 in the ``workload`` run and 9 to 11 over the runs at commit ``27d3754``, whose data path is that of ``2c1e917``.
 
 Estimates
 ---------

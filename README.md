@@ -43,7 +43,7 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs
 | Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F5 |
 | Line and branch coverage | 90% each | 99.6%, 98.5% | signoff `coverage`, F5 |
 | Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F5 |
-| Latency, pin to pin, latest lane | 16 ck_lane cycles | 9 (`bench_latency_cycles`, the `workload` run), 9 to 11 over all runs | signoff `goals`, F5 |
+| Latency, latest lane, from the ck_lane edge that samples the last bit of the marker's first symbol to the rising `fec_ck_half` edge at which the decoder captures the word | 16 ck_lane cycles | 12 when ck_half rises at that ck_lane edge, 11 when it does not (every marker measured in the twelve bench runs at `2c1e917`). `bench_latency_cycles`, which counts from the symbol's first bit to the launching edge, is 10 in `workload` and 9 to 11 over the runs at `27d3754` (9 in `workload` at F5) | bench, signoff `goals` |
 | Synthesized cells | about 52,000 (ceiling 104,000) | 93,807 (84,608 without buffers and ties); signoff `size` passes | synthesis of F4, signoff `size`, F5 |
 | Outline | 341.28 x 170.64 um (die 58,230 to 58,240 um2) | 58,236 um2 | signoff `goals`, F5 |
 | Utilization without the keep-out, final | none | 50.7% (117,542 cells) | `make check-final`, F5 |
