@@ -96,7 +96,7 @@ Marker grid
 
 ``fec_marker`` follows the port's marker grid, not the pattern compare, so a marker pattern in the payload raises no mark, and a corrupted or missing marker of a locked FEC lane still gets its mark. Each lane's grid comes from its context with a lane number 4i, the FEC lane that the rotation puts into column 0. Every write-back in lock that posts such a number also loads the lane's grid time with the posted next marker time, and the slot of that context. The context store compares the grid time, and the grid time plus the lane's spacing, with the time of each word in two registered steps that start one word ahead, so that the marks stand in a register when the word is written. The first step compares the upper 21 bits with the word time's block of eight symbols and the block after, and the second picks the symbol. Bit 4t + s of the marks written with that word is set when the grid came from slot s, that context is locked, and either time is the word's time plus t. The word time is the one that the candidate path gives a candidate of that word, so the mark of a marker accepted at time T stands on the symbol of T. The marks travel with the data through the coarse deskew, the fine delay line of column 0 and the crossbar, and the output register raises ``fec_marker`` from them. After deskew they stand in the same word and at the same t as the markers of every other FEC lane of the port.
 
-A context posts its grid in the write-back that locks it, in the same cycle as ``ctx_locked`` rises, and the port manager evaluates a port only once all its contexts show locked. The evaluation of a port of k lanes takes at least 41k + C + 17 ck_half cycles, where C is the sum of their coarse delays in words. A word reaches ``fec_data`` at most 2c + 7 ck_lane cycles after its write into the deskew macro, where c is its lane's coarse delay. Every word that leaves while the port is valid was therefore written at least 109 ck_lane cycles after its grid was posted, and the compare follows a posting within 5 cycles. When the context leaves lock, at most one more word of its lane is marked, and the first unmarked word reaches ``fec_data`` after ``fec_valid`` of the port has fallen.
+A context posts its grid in the write-back that locks it, in the same cycle as ``ctx_locked`` rises, and the port manager evaluates a port only once all its contexts show locked. The evaluation of a port of k lanes takes at least 41k + C + 17 ck_half cycles, where C is the sum of their coarse delays in words. A word reaches ``fec_data`` at most 2c + 7 ck_lane cycles after its write into the deskew macro, where c is its lane's coarse delay. Every word that leaves while the port is valid was therefore written at least 109 ck_lane cycles after its grid was posted, and the compare follows a posting within 5 cycles, or 7 for the grid time plus the spacing, which is added in two registered halves. When the context leaves lock, at most one more word of its lane is marked, and the first unmarked word reaches ``fec_data`` after ``fec_valid`` of the port has fallen.
 
 A marker is handled after its word has passed the front end, so the grid time moves on only after the mark of the marker that it points to has been written, and a missed marker still gets its mark. Until the context handles that marker, or counts it as missed, the grid time lies behind the word time, and the next marker is marked from the grid time plus the spacing. The marks are therefore right while each marker is handled within two marker periods of its word, which are 128 cycles at the shortest spacing. When only markers are queued, a marker is accepted and posted within 48 cycles of its word, and a missed marker is counted and posted within 115 cycles, because the sweep reaches the context at most 8 ck_quarter cycles after the grace, plus one for each candidate that the engine takes in between. Foreign marker patterns queued for the same engine delay both.
 

@@ -119,6 +119,9 @@ module context_store (
     logic [1:0]  grid_slot;
     logic [23:0] grid_time;
     logic [23:0] grid_next;
+    logic [12:0] grid_low;
+    logic [11:0] grid_high;
+    logic [7:0]  spacing_high;
     logic        time_block;
     logic        time_block_after;
     logic        time_borrow;
@@ -152,9 +155,14 @@ module context_store (
 
     // Keep the grid point one spacing later, for a marker that has passed but
     // is not yet handled. A missed marker or a full queue can take longer
-    // than a period to handle.
+    // than a period to handle. The spacing is added in two registered
+    // halves, since a 24-bit ripple add from the ck_half spacing register
+    // missed the ck_lane period by 160 ps at SS.
     always_ff @(posedge clk_lane) begin
-      grid_next <= grid_time + 24'(lane_spacing[20*lane +: 20]);
+      grid_low <= {1'b0, grid_time[11:0]} + {1'b0, lane_spacing[20*lane +: 12]};
+      grid_high <= grid_time[23:12];
+      spacing_high <= lane_spacing[20*lane+12 +: 8];
+      grid_next <= {grid_high + 12'(spacing_high) + 12'(grid_low[12]), grid_low[11:0]};
     end
 
     // Mark the grid points one word ahead, in two registered steps. The word
