@@ -47,6 +47,10 @@ module lane_front_end (
   logic [19:0]  word_mark;
   logic signed [21:0] hunt_count;
   logic         hunt_due;
+  logic [19:0]  spacing_copy;
+  logic         count_high_greater;
+  logic         count_high_equal;
+  logic         count_low_reached;
   logic         marker_seen;
 
   // Register the pins and keep the tail of the last cycle
@@ -173,12 +177,23 @@ module lane_front_end (
   //
   // The count moves only on half_phase edges, so its compare with the
   // spacing is registered in the cycle between. This takes the compare out of
-  // the path from the ck_half spacing register to the offset.
+  // the path from the ck_half spacing register to the offset. The spacing is
+  // copied into a register beside the compare, and the compare is split at
+  // bit 10, because a 22-bit ripple compare from the ck_half register in the
+  // port manager missed the ck_lane period by up to 223 ps at SS.
+  always_ff @(posedge clk_lane) begin
+    spacing_copy <= spacing;
+  end
+
+  assign count_high_greater = $signed(hunt_count[21:10]) > $signed({2'b00, spacing_copy[19:10]});
+  assign count_high_equal = hunt_count[21:10] == {2'b00, spacing_copy[19:10]};
+  assign count_low_reached = hunt_count[9:0] >= spacing_copy[9:0];
+
   always_ff @(posedge clk_lane) begin
     if (lane_reset) begin
       hunt_due <= 1'b0;
     end else begin
-      hunt_due <= hunt_count >= $signed({2'b00, spacing});
+      hunt_due <= count_high_greater || (count_high_equal && count_low_reached);
     end
   end
 
