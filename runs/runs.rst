@@ -557,3 +557,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 after 7 of 16 passes (2 h 17 min with W1 and CI beside it, router peak 35.1 GB, 36.0 GB resident)
      - 113,548 cells, 50.6%; clock-report as F11; 5 h 6 min
      - ``F12-clean-run.rst``
+   * - F13
+     - 219a59c (flow of b321bb3, RTL before the three mends)
+     - sign-off: SIGNOFF FAIL only on the stale pending row of clock slew at TT (38.9 ps, met), 27 checks pass; own checks fail on ck_lane insertion at SS only. One ``make signoff`` from a fresh clone, 2 h 48 min
+     - +6.7 (sign-off, worst)
+     - 
+     - +4.3 (sign-off, worst)
+     - 0
+     - 0 after 8 of 16 passes (1 h 10 min, router peak 34.5 GB; machine 47.5 GB with mutant builds beside it)
+     - 113,883 cells, 50.6%; clock-report SS / FF: ck_lane insertion 351.2 / 245.7, skew 77.9 / 70.2, ck_half 358.9, worst spread 64.2 ps; scan shift 16 of 16
+     - ``F13-clean-run.rst``
