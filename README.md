@@ -67,27 +67,27 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
-### Release 1.1, runs F10 and F11
+### Release 1.1, runs F10, F11 and F13
 
 Run F12, the clean `make signoff` of F11's flow, gave F11's final database byte for byte and the same sign-off verdict, so the F11 column is F12's too, and F12 ran the own checks that F11 did not (all pass but the clock report's ck_lane insertion at SS).
 
-F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`.
+F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`. F13 is the clean `make signoff` of `219a59c`, the tree fix `b321bb3` on the RTL before the three mends (runs/F13-clean-run.rst).
 
-| Target | Limit | F10 | F11 | Run |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | signoff, F10 and F11 |
-| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | signoff `slack` |
-| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | signoff `clocks` |
-| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | 17 of 17; 99.6% and 98.2%; 86.7% and 85.0%, with F10's six survivors; 8 of 8 | signoff |
-| Power on the workload, TT | none | 124.2 mW | 124.6 mW | signoff `power` |
-| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | F10, F11 |
-| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | `make check-final` |
-| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | met: ck_lane 73.5 ps at SS, 66.7 ps at FF; ck_half 56.2, ck_quarter 12.3, aclk 17.1 at SS | `make clock-report` |
-| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | `make clock-report` |
-| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | `make clock-report` |
-| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | `make scan-shift`, `make scan-shift-fault` |
-| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail (F12) | `make own-checks` |
-| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
+| Target | Limit | F10 | F11 | F13 | Run |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | SIGNOFF FAIL only on the pending row of clock slew at TT, under which nothing fails any more (38.9 ps); 27 checks pass | signoff, F10 and F11 |
+| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | setup +6.7 ps, hold +4.3 ps | signoff `slack` |
+| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | met: 38.9 ps at TT | signoff `clocks` |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | 17 of 17; 99.6% and 98.2%; 86.7% and 85.0%, with F10's six survivors; 8 of 8 | 17 of 17; 90.0% and 85.0%; 8 of 8 | signoff |
+| Power on the workload, TT | none | 124.2 mW | 124.6 mW | 124.7 mW | signoff `power` |
+| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 8 of 16 passes, router peak 34.5 GB | F10, F11 |
+| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | 50.6%, 8.6% | `make check-final` |
+| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | met: ck_lane 73.5 ps at SS, 66.7 ps at FF; ck_half 56.2, ck_quarter 12.3, aclk 17.1 at SS | met: ck_lane 77.9 ps at SS, 70.2 ps at FF; ck_half 58.4, ck_quarter 12.7, aclk 17.7 at SS | `make clock-report` |
+| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | ck_lane 351.2 ps (missed by 1.2 ps), ck_half 358.9 ps, ck_quarter 322.0 ps; at FF ck_lane 245.7 ps | `make clock-report` |
+| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | 64.2 ps at SS, 52.4 ps at FF | `make clock-report` |
+| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | 16 of 16 | `make scan-shift`, `make scan-shift-fault` |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail (F12) | pass, and their bad inputs fail | `make own-checks` |
+| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; pin order unchanged | `make views` |
 
 ## Using it
 
