@@ -411,6 +411,10 @@ module rx_lane_allocator_tb;
     $display("[%0.3f ns] port %0d latency %0d ck_lane cycles from the first bit of the latest marker symbol (edge %0d to %0d), %0d from its last bit",
              $realtime, first, cycles, first_bit_edge, output_edge, last_bit_cycles);
     if (cycles > LATENCY_LIMIT) fail($sformatf("port %0d latency %0d ck_lane cycles exceeds %0d", first, cycles, LATENCY_LIMIT));
+    // Check the latency as the interface counts it, from the edge that samples the symbol's last bit to the
+    // fec_ck_half edge two ck_lane cycles after the launch, at which the decoder captures the word
+    if (last_bit_cycles + 2 > LATENCY_LIMIT)
+      fail($sformatf("port %0d latency to the capture edge %0d ck_lane cycles exceeds %0d", first, last_bit_cycles + 2, LATENCY_LIMIT));
     if (latency_count == 0 || cycles > latency_cycles) latency_cycles = cycles;
     latency_count++;
   endfunction
