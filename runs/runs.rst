@@ -567,3 +567,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 after 8 of 16 passes (1 h 10 min, router peak 34.5 GB; machine 47.5 GB with mutant builds beside it)
      - 113,883 cells, 50.6%; clock-report SS / FF: ck_lane insertion 351.2 / 245.7, skew 77.9 / 70.2, ck_half 358.9, worst spread 64.2 ps; scan shift 16 of 16
      - ``F13-clean-run.rst``
+   * - N1
+     - 27d3754 (trial, 4 threads)
+     - global route; the mended RTL
+     - -137.7 (placement), -169.5 (tree stage), -216.8 (global routes), all at ``grid_next``
+     - 
+     - 
+     - 0
+     - 
+     - 97,655 synthesized cells; the grid's 24-bit add from the ck_half spacing register is a 21-cell ripple
+     - ``N1-mended-rtl-trials.rst``
+   * - N2
+     - 2cd3753 (trial, 4 threads)
+     - global route
+     - -195.9 (placement), -207.6 (tree stage), -241.3 (global routes), at ``hunt_due``; arbiter -177.3 at the tree stage
+     - 
+     - 
+     - 0
+     - 
+     - 98,133 synthesized cells; M2 50.1% on the first global route
+     - ``N1-mended-rtl-trials.rst``
+   * - N3
+     - aa21630 (trial, 4 and 8 threads)
+     - stopped in the repair round on the global routes: GRT-0116 (congestion) in the incremental route
+     - -0.5 (placement), -13.8 (tree stage), -39.5 (global routes, after repair)
+     - 
+     - 
+     - 0 on the first global route
+     - 
+     - 98,493 synthesized cells; M2 52.6%, M3 49.0% on the first global route (F13 47.4%, 45.0%)
+     - ``N1-mended-rtl-trials.rst``
