@@ -10,7 +10,7 @@ The second picture is F12's final placement with every cell coloured by its unit
 
 The first picture shows the signal metals M2 to M7 of the routed GDS of run F12, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge. F12's layout is F11's: their final DEF and netlist are the same byte for byte.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. Release 1.1 takes the divider flops out of the clock path (two clock gates on the lane mux output). Its latest routed run is F11 (commit `e28f6c0`, runs/F11-routed-clock-slew.rst), which feeds ck_lane's late clock gates from the ungated tree. It meets ck_lane skew again (73.5 ps at SS and 66.7 ps at FF against 80 ps, where F10 missed it with 92.9 and 80.2 ps), meets every crossing spread (58.9 ps at SS), misses ck_lane insertion at SS by 1.1 ps (351.1 ps against 350 ps; release 1.0 had 423.6 ps) and passes the scan shift through all 16 chains. But its sign-off run gives **SIGNOFF FAIL** on clock slew at TT: 107.3 ps against 60 ps on the 11 register clock pins of one leaf of lock engine 2, whose wire runs about 110 um round the south end of the centre register files. Release 1.0 met clock slew, so F11's flow cannot be released. The cause is in the tree step, which judged each macro alone when it looked for registers that a macro separates from their buffer, and took the tree builder's unlegalized buffer position on a macro's edge for its place. Commit `b321bb3` takes macros less than 5 um apart as one wall and a buffer on a macro at the nearest edge. On F11's placement (trial W1) it gives that leaf and six other leaves of lock engine 2 round the centre register files a buffer copy on their registers' side and leaves every clock figure of the tree stage as it was. On its global routes no register clock pin has over 45 ps of clock slew at TT (F11's global routes: 12 pins, up to 117.5 ps), setup is +4.0 ps after repair (F11 +6.7 ps), and on global-route estimates ck_lane's skew is 73.0 ps and its insertion 364.6 ps at SS (F11 71.5 and 363.8 ps, which came to 73.5 and 351.1 ps on its routed wires). F12, a clean `make signoff` of `bcc307b` (the flow of F11) from a fresh clone, started at 15:30 UTC as the release run (runs/F12-clean-run.rst), ended after 5 h 6 min with **SIGNOFF FAIL** on that clock slew alone (27 checks pass); its final DEF and netlist are F11's byte for byte, so every F11 figure here is F12's too, and its own checks fail only on ck_lane insertion at SS. No `--release` run was made and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10 and F11 are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL: a port could stay in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had missed a marker or two, no missed marker was counted while an engine received a candidate in every slot, and `fec_marker` followed marker patterns in the payload rather than the port's markers. Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), and each has a bench case that fails on the old RTL and a fault patch that `signoff` sees caught. On the mended RTL the function checks pass (lock, design, bench, coverage, mutants and faults at `27d3754` and `8b1570c`; the RTL changes after them are two timing splits, checked with the twelve bench runs). The mended RTL has no routed layout yet. Trials N1 to N3 (runs/N1-mended-rtl-trials.rst) took it to the global routes: two ripple paths from the ck_half spacing register were split (`2cd3753`, `aa21630`), and N3 reaches -13.8 ps of setup after the tree stage, but its incremental global route after the repair round stops on congestion (M2 52.6% full on the first global route, against 47.4% in F13). The latest routed run is F13 (runs/F13-clean-run.rst), a clean `make signoff` of `219a59c`, the RTL before the mends with the tree fix `b321bb3`: the clock slew at TT is 38.9 ps against 60 ps (F12: 107.3 ps), setup +6.7 ps and hold +4.3 ps, its sign-off fails only on the pending row of that clock slew, under which nothing fails any more (the row is now removed), and its own checks fail only on ck_lane insertion at SS, 351.2 ps against 350 ps. No `--release` run was made and there is no `v1.1` tag, since the released RTL must carry the mends. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10, F11 and F13 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -40,7 +40,7 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs
 |---|---|---|---|
 | Throughput | 800 bits per ck_lane cycle | 800 | signoff `bench` (`workload`), F5 |
 | Bench runs | all pass, under 40 s together | 17 of 17 items pass (12 runs and `time_wrap`) | signoff `bench`, F5 |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) | signoff `mutants`, F5 |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (survivors 14; 94 and 100, see Bench) at F5; 27 of 30, 18 of 20 at `27d3754` (survivors 8 and 19; 100 and 110) | signoff `mutants`, F5 and `27d3754` |
 | Line and branch coverage | 90% each | 99.6%, 98.5% | signoff `coverage`, F5 |
 | Short `lane_rst_n` pulses (`make reset-glitch`) | the AXI slave serves the first access after any pulse | passes, 0 of 76 pulse positions fail (32 on the frozen RTL) | `make own-checks`, F5 |
 | Latency, latest lane, from the ck_lane edge that samples the last bit of the marker's first symbol to the rising `fec_ck_half` edge at which the decoder captures the word | 16 ck_lane cycles | 12 when ck_half rises at that ck_lane edge, 11 when it does not (every marker measured in the twelve bench runs at `2c1e917`). `bench_latency_cycles`, which counts from the symbol's first bit to the launching edge, is 10 in `workload` and 9 to 11 over the runs at `27d3754` (9 in `workload` at F5) | bench, signoff `goals` |
@@ -160,8 +160,9 @@ Open (each sign-off miss stands in `signoff/pending`):
 - Hold margins after the ECO are thin: +0.04 ps in shift mode at FF at `axi_awvalid` and +0.6 ps in func mode at FF. Both are met on sign-off's own extraction. The ECO's clock-leaf step stopped at L where sign-off's parasitics gave +3.5 ps at R, and which of its tests put back the R swap was not logged.
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
-- Mutant 14 and control mutants 94 and 100 survive, each shown equivalent or free by argument (see Bench). The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- Release 1.1, run F11 (`e28f6c0`): `signoff` fails on clock slew at TT (107.3 ps on 11 register clock pins of lock engine 2's work leaf, a loss against release 1.0), and ck_lane insertion at SS is 351.1 ps against 350 ps. The fix of the clock slew (`b321bb3`, trial W1) has figures to the global routes only; no routed run of it exists. ck_lane's latest registers are lane 7's coarse-deskew read registers, behind a gate that found no tree net near it to feed it earlier and that hangs at the far end of a 170 um trunk net (48.5 ps of wire at SS); the wire from the `ck_lane` pin round the keep-out to the lane mux takes a further 31.2 ps. The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). A route and a sign-off of this block must not run side by side: F11's router was killed for memory while F10's sign-off ran.
+- Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754` (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
+- The mended RTL (`aa21630`) has no routed layout. Trial N3's incremental global route after the repair round stops on congestion (GRT-0116), and where the overflow lies was not looked at; the mends add about 4,500 synthesized cells (98,493 against 93,996) and fill M2 from 47.4% to 52.6% on the first global route. The candidate path's arbiter and queue write, and the word timer's 24-bit incrementer, lie within 50 ps of the period at N3's tree stage, and the arbiter's margin moved from +92.9 ps (F13) to -177.3 ps (N2) with synthesis alone. The next steps are to find that overflow and relieve it, then one clean `make signoff` of the mended RTL as the release run of release 1.1.
+- ck_lane insertion at SS, 351.2 ps against 350 ps (F13; F11 351.1 ps). ck_lane's latest registers are lane 7's coarse-deskew read registers, behind a gate that found no tree net near it to feed it earlier and that hangs at the far end of a 170 um trunk net (48.5 ps of wire at SS in F11); the wire from the `ck_lane` pin round the keep-out to the lane mux takes a further 31.3 ps. The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). A route and a sign-off of this block must not run side by side, and neither should the mutant builds beside a route: F11's router was killed for memory while F10's sign-off ran, and F13's route reached 47.5 GB of used memory with the mutant builds beside it.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
 - `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's or F11's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
@@ -177,8 +178,9 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The ck_lane reset is stretched to 16 cycles (review row 14), and the ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop (`2c1e917`), so that both the three-edge rule and the bench's 18-cycle accept bound hold.
 - The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage). `b321bb3` takes macros less than 5 um apart as one wall, and a tree buffer left on a macro at its nearest edge, when it gives registers behind a macro a buffer copy (F11's clock slew at TT, trial W1).
 - The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); the global-route repair runs again with a net held out when the router stops on GRT-0228 after GRT-0304 (`2f1c16b`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
+- The three RTL mends of the table of changes: the marker grid for `fec_marker`, posted marker times on the grid with a fold of up to four spacings, and a forced sweep under a full candidate load, with a bench case and a fault patch for each.
 
-Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS). F11 wins ck_lane skew back (73.5 ps at SS) and passes the scan shift, but loses clock slew at TT, which release 1.0 met, so its sign-off fails. The fix of that is `b321bb3`, judged on the global routes of trial W1, and a clean run of it from an empty build folder is the next release run. No `--release` run was made, since neither run's verdict allows the cut.
+Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS). F11 wins ck_lane skew back (73.5 ps at SS) and passes the scan shift, but loses clock slew at TT, which release 1.0 met, so its sign-off fails. F13 carries the fix of that (`b321bb3`) and loses nothing that release 1.0 met (clock slew 38.9 ps at TT, ck_lane skew 77.9 ps at SS, setup and hold met), and its sign-off fails only on the pending row that the fix made stale. But F13's RTL has the three faults mended after it, so release 1.1 waits for a clean run of the mended RTL, which has not yet passed the global routes (trial N3). No `--release` run was made.
 
 ## Release 1.0
 
