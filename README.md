@@ -138,6 +138,9 @@ At commit `27d3754` four mutants survive (27 of 30 and 18 of 20 caught, 90% in b
 Closed:
 
 - Specification (`doc/specification.rst`, now with an insertion budget by sink group), interface and register map (`doc/interface.rst`), unit boundaries, the design review table with every finding and its covering test or run (the review of the divider clock change added findings 30 to 35), and both Murphi models with their fault variants (`make model`, `make model-faults`).
+- Three faults of the RTL found at the ports after F12 (the table of changes above), each mended at its cause with a bench case that fails on the RTL of `219a59c` and a fault patch that `signoff run --only faults` sees caught (twelve of twelve at `8b1570c`). The reset-pin exception gives its true reason.
+- The interface states what a reader of the ports had to guess: word and slot, the bit offset, the first marker taken after a release, the stop bounds of a port, the register lag, counter writes with no strobe, the order of waiting accesses, refused `SPACING` writes, the lane reset racing a completed access, and the latency to the `fec_ck_half` edge at which the decoder captures the word (11 or 12 ck_lane cycles), which the bench now checks against the 16-cycle limit.
+- Clock slew at TT on routed wires: 38.9 ps in F13 (`b321bb3`), where F11 and F12 had 107.3 ps.
 - The four RTL changes after the freeze, each with its reason (above). `make reset-glitch` passes, and sign-off finds no shift-mode port skew on the divider flops (F2).
 - The bench checks every behaviour that the interface settles, each bound to `fec_valid` on its own, with a fault patch for each that `signoff run --only faults` catches (eight); mutant 2 (the bit-23 time) is caught by `time_wrap`; the latency is exact at any period.
 - Flow to GDS as the project's own stages (`flow/`), run from an empty build folder in F2: synthesis, floorplan, pins and power grid, scan swap and 16 chains stitched again by clock leaf, placement, clock trees with macro branches of their own and shift-mode balancing, global route with four hold rounds, detailed route, fill, the swap ECO, GDS and hand-off views (`make views`).
