@@ -95,7 +95,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (1,164 s in a clean rehearsal of commit `e2466b7`, a fresh clone with an empty HOME, beside a sign-off run; 720 s alone for `29728d6`): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (692 s in a clean rehearsal of commit `6ad1123`, a fresh clone with an empty HOME, with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
@@ -124,7 +124,7 @@ The bench is `tb/rx_lane_allocator_tb.sv` with its reference model `tb/reference
 | Missed markers under a full candidate load | `context_pipeline` | Beside a lane that floods its engine with marker patterns, a lane without markers counts 16 bad markers and 4 lock losses by the end of the fifth period, and its port is down one marker period after the fourth miss is due |
 | `fec_marker` on the port's markers only | `workload` | Low on the word of a marker copy in the payload, high with its position on a marker whose lane-number complement is broken, on 8x100G and 1x800G. Each copy or broken marker counts one bad marker and the port stays up |
 
-Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all twelve caught by their runs at commit `8b1570c` (the first eight also at `30eee80` and `4568a69`). The last four put back the three faults mended after F12: `marker_times_on_accept_one_fold` (posted times on accepted markers only and one fold, caught by `fine_depth`), `marks_from_pattern` (`workload`), `sweep_in_free_slots_only` (`context_pipeline`) and `one_fold` (the single fold alone, caught by `fine_depth` at spacing 160, where a port comes up late with 32 coarse words too many). Each of the three new cases of `fine_depth` at spacing 1001, `context_pipeline` and `workload` also failed on the RTL of `219a59c`, before the mends. Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
+Each of these checks was seen to fail on a bad input. The patches in `tests/faults` plant one bug each, and `signoff run --only faults` showed all twelve caught by their runs at commit `8b1570c` and again on the RTL of `aa21630` (the first eight also at `30eee80` and `4568a69`). The last four put back the three faults mended after F12: `marker_times_on_accept_one_fold` (posted times on accepted markers only and one fold, caught by `fine_depth`), `marks_from_pattern` (`workload`), `sweep_in_free_slots_only` (`context_pipeline`) and `one_fold` (the single fold alone, caught by `fine_depth` at spacing 160, where a port comes up late with 32 coarse words too many). Each of the three new cases of `fine_depth` at spacing 1001, `context_pipeline` and `workload` also failed on the RTL of `219a59c`, before the mends. Two of them (`late_locked_view` and `slow_settle`) each break one of the two bounds to `fec_valid` and leave their sum met. `late_locked_view` delays `LOCKED` by 48 ck_half cycles since `4568a69`. The gated divider of release 1.1 locks the `port_move` windows 62 to 86 ck_lane cycles inside their release-to-`LOCKED` bounds, and the run reads `LOCKED` every 22 cycles, so the earlier 32-cycle delay passed `port_move` in run F7 (it was caught by `breakout`). A sweep of the delay on the F7 RTL showed `port_move` catching it from 38 ck_half cycles.
 
 The `LOCKED` to `fec_valid` bound cannot be shown met in most runs. The reads bracket the moment `LOCKED` shows the last context only to about 33 cycles, and in the runs of commit `30eee80` the window holds the limit (for example 779 to 812 cycles against 806 in `workload`, and 365 to 398 against 386 in `port_move`). The bench then prints a note and counts it, and fails only when the reads prove a miss. `latency_cycles` counts ck_lane edges from the edge that samples the first bit of a marker's first symbol to the `fec_ck_half` edge that launches its word, which is 2 fewer than the latency of the interface (to the edge at which the decoder captures the word, from the edge that samples the symbol's last bit), or 1 fewer when the symbol spans two pin cycles.
 
