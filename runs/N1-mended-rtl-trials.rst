@@ -106,7 +106,7 @@ The first global route had no overflow in any of the three trials, but M2 to M4 
      - 45.0%
      - 31.1%
 
-In N3 the repair round on the global routes left 64 endpoints under zero (worst -39.5 ps, the candidate path's dispatch registers), and the incremental global route after it stopped with GRT-0116 (congestion), so the flow stopped at ``5_1_1_grt``. N2's repair round routed. No congestion report was written by the failing step, and where the overflow lay was not looked at in this session.
+In N3 the repair round on the global routes left 64 endpoints under zero (worst -39.5 ps, the candidate path's dispatch registers), and the incremental global route after it stopped with GRT-0116 (congestion), so the flow stopped at ``5_1_1_grt``. N2's repair round routed. No congestion report was written by the failing step. The repair round was run once more on N3's ``5_1_0_grt`` database from a scratch copy of ``flow/route.tcl`` with ``-allow_congestion`` on the incremental route: it repaired to the same -48.8 ps start, ended with GRT-0115 (congestion) and again wrote no report, and the script then stopped on EST-0005 before writing a database. Where the overflow lies is still unknown.
 
 What is open
 ------------
