@@ -11,6 +11,7 @@ module candidate_path (
   input  logic [159:0] candidate_number,
   input  logic [23:0]  word_time,
   input  logic [15:0]  word_time_high_less,
+  input  logic [15:0]  word_time_high_more,
   output logic [3:0]   dispatch_valid,
   output logic [11:0]  dispatch_context,
   output logic [95:0]  dispatch_time,
@@ -26,6 +27,8 @@ module candidate_path (
   logic [31:0]  accepted;
   logic [31:0]  dropped;
   logic [31:0]  pending_valid;
+  logic [31:0]  pending_wrapped;
+  logic         word_wrap;
   logic [95:0]  pending_index;
   logic [255:0] pending_base;
   logic [159:0] pending_number;
@@ -49,7 +52,9 @@ module candidate_path (
   logic         queue_write;
   logic         full_drop;
   logic         time_borrow;
-  logic [23:0]  entry_time;
+  logic [8:0]   entry_low;
+  logic [15:0]  entry_high;
+  logic [15:0]  entry_high_more;
   logic [63:0]  queue_write_data;
   logic [3:0]   region_head [4];
   logic [3:0]   region_tail [4];
@@ -65,6 +70,7 @@ module candidate_path (
   logic         read_valid;
   logic         read_forced;
   logic [23:0]  arrived_time;
+  logic         arrived_carry;
   logic [DISPATCH_WIDTH-1:0] arrived;
   logic [DISPATCH_WIDTH-1:0] staged;
   logic [DISPATCH_WIDTH-1:0] dispatch_0;
@@ -143,6 +149,21 @@ module candidate_path (
     end
   end
 
+  // Note for each pending candidate whether the word time's low byte has
+  // wrapped since its base was taken. A candidate waits at the arbiter far
+  // less than the 256 symbols between two wraps, so the flag says whether
+  // the base lies above the low byte at the queue write, and the write
+  // needs no compare behind the grant's select.
+  assign word_wrap = half_phase && word_time[7:0] >= 8'd251;
+
+  always_ff @(posedge clk_lane) begin
+    if (lane_reset) begin
+      pending_wrapped <= '0;
+    end else begin
+      pending_wrapped <= (pending_wrapped & ~accepted) | {32{word_wrap}};
+    end
+  end
+
   // Select the granted candidate in the cycle of its queue write
   always_comb begin
     grant_source = '0;
@@ -160,14 +181,25 @@ module candidate_path (
 
   assign grant_valid = grant != '0;
 
-  // Rebuild the word time from its low byte and write the queue
+  // Rebuild the word time from its low byte and write the queue. The entry
+  // holds the low byte plus the index with its carry, and the upper bits
+  // both as they are and plus one, so that the read only selects.
   assign grant_engine = grant_source[1:0];
   assign region_full = region_count[grant_engine][4];
   assign queue_write = grant_valid && !region_full;
   assign full_drop = grant_valid && region_full;
-  assign time_borrow = grant_base > word_time[7:0];
-  assign entry_time = {time_borrow ? word_time_high_less : word_time[23:8], grant_base};
-  assign queue_write_data = {27'd0, grant_number, grant_index, entry_time, grant_source};
+  assign time_borrow = |(grant & pending_wrapped);
+  assign entry_low = {1'b0, grant_base} + {6'd0, grant_index};
+  assign entry_high = time_borrow ? word_time_high_less : word_time[23:8];
+  assign entry_high_more = time_borrow ? word_time[23:8] : word_time_high_more;
+  assign queue_write_data = {13'd0, grant_number, entry_low, entry_high_more, entry_high, grant_source};
+
+  // Check the wrap flag against the compare that it stands for
+  always @(posedge clk_lane) begin
+    if (!lane_reset && grant_valid) begin
+      assert (time_borrow == (grant_base > word_time[7:0]));
+    end
+  end
 
   // Read region (phase + 2) so that each dispatch register loads away from
   // the ck_quarter edge. Region 0 is read last and passes a staging register.
@@ -268,8 +300,9 @@ module candidate_path (
     end
   end
 
-  assign arrived_time = queue_read_data[28:5] + 24'(queue_read_data[31:29]);
-  assign arrived = {read_forced, read_valid, queue_read_data[36:32], arrived_time, queue_read_data[2], queue_read_data[4:3]};
+  assign arrived_carry = queue_read_data[45];
+  assign arrived_time = {arrived_carry ? queue_read_data[36:21] : queue_read_data[20:5], queue_read_data[44:37]};
+  assign arrived = {read_forced, read_valid, queue_read_data[50:46], arrived_time, queue_read_data[2], queue_read_data[4:3]};
 
   // Load the dispatch registers away from the ck_quarter edge
   clock_gate u_stage_gate (

@@ -28,6 +28,7 @@ module lane_align (
   logic [23:0]   word_time_next;
   logic [20:0]   word_block_after;
   logic [15:0]   word_time_high_less;
+  logic [15:0]   word_time_high_more;
   logic          primed;
   logic [6:0]    fill_count;
   logic [31:0]   context_clear;
@@ -89,6 +90,7 @@ module lane_align (
     .word_time_next     (word_time_next),
     .word_block_after   (word_block_after),
     .word_time_high_less(word_time_high_less),
+    .word_time_high_more(word_time_high_more),
     .primed             (primed),
     .fill_count         (fill_count)
   );
@@ -138,6 +140,7 @@ module lane_align (
     .candidate_number   (candidate_number),
     .word_time          (word_time),
     .word_time_high_less(word_time_high_less),
+    .word_time_high_more(word_time_high_more),
     .dispatch_valid     (dispatch_valid),
     .dispatch_context   (dispatch_context),
     .dispatch_time      (dispatch_time),

@@ -8,6 +8,7 @@ module word_timer (
   output logic [23:0] word_time_next,
   output logic [20:0] word_block_after,
   output logic [15:0] word_time_high_less,
+  output logic [15:0] word_time_high_more,
   output logic        primed,
   output logic [6:0]  fill_count
 );
@@ -22,6 +23,7 @@ module word_timer (
       word_time_next <= 24'd5;
       word_block_after <= 21'd1;
       word_time_high_less <= '1;
+      word_time_high_more <= 16'd1;
       prime_count <= '0;
       primed <= 1'b0;
       fill_count <= '0;
@@ -36,9 +38,11 @@ module word_timer (
         word_block_after <= word_block_after + 21'd1;
       end
 
-      // Keep the upper time bits less one for the queue's time rebuild
+      // Keep the upper time bits less one and plus one for the queue's
+      // time rebuild
       if (word_time[7:0] >= 8'd251) begin
         word_time_high_less <= word_time_high_less + 16'd1;
+        word_time_high_more <= word_time_high_more + 16'd1;
       end
 
       // Wait until the front-end pipeline holds only data sampled after reset
