@@ -146,6 +146,20 @@ proc repair_setup_held {} {
   }
 }
 
+# Route the repaired nets again, incrementally. On the mended RTL the
+# incremental router stopped with GRT-0116 (congestion) after the first
+# repair round of trial N3, and again with -allow_congestion, where a full
+# global route of the same repaired placement with its congestion
+# iterations had no overflow on any layer (trial N5, M2 at 52.5%). So a
+# failed incremental route is followed by a full one, which still stops
+# the flow if it overflows.
+proc end_incremental_route {report} {
+  if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
+    puts "route: the incremental global route failed ($message), routing every net again"
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $report
+  }
+}
+
 # Repair the global routes in a session of their own. Taking a delay stage
 # out of a macro branch destroys a net, and this OpenROAD leaves the net's
 # estimated parasitics behind for the next net that takes its place: the
@@ -166,7 +180,7 @@ if {$part eq "global_repair"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_setup_held
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  end_incremental_route $reports/congestion_repair.rpt
 
   # Add antenna diodes, which moves cells once more
   repair_antennas -iterations 5
@@ -228,7 +242,7 @@ if {$part eq "repair"} {
     repair_setup_held
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_$step.rpt
+  end_incremental_route $reports/congestion_$step.rpt
   check_placement -verbose
   estimate_parasitics -global_routing
   puts "route: $step after repair"
