@@ -77,6 +77,8 @@ Candidate queue
 
 The four FEC lanes of a physical lane mark within one or two cycles, so each front end holds one pending candidate per slot. A round-robin arbiter moves at most one candidate per ck_lane cycle into the 64x64 queue, which is split into four regions of 16, one per engine, so that no engine waits behind another's candidate. A candidate for a slot that is still pending, or for a full region, is dropped and counted.
 
+A pending candidate keeps the low byte of its word time and a flag that sets when the word time's low byte wraps while it waits. The round-robin arbiter grants every pending slot within 32 ck_lane cycles (80 FEC-lane symbols) under any load, far less than the 256 symbols between two wraps, so the flag tells whether the low byte lies below the kept byte at the queue write. A queue entry holds the kept byte plus the candidate's symbol index, with its carry, and the word time's upper bits both as they stand for the candidate (less one when the flag is set) and plus one, so that the read only selects between them. An assertion in the RTL checks the flag against the compare of the two bytes at every queue write.
+
 Each region is read once per ck_quarter cycle for its engine. After eight reads in a row that took a candidate, the next read is held back even when the region holds candidates, and the engine sweeps in that slot instead (a forced sweep). The held candidate leaves one ck_quarter cycle later, and while the region stays full the arbiter drops candidates for it as before. Under normal traffic no engine takes more than eight candidates in a row, so no sweep is forced (see Missed-marker grace).
 
 Port manager
