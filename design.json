@@ -9,6 +9,7 @@
     "rtl/deskew_ram.sv",
     "rtl/context_ram.sv",
     "rtl/queue_ram.sv",
+    "rtl/prefix_or.sv",
     "rtl/word_timer.sv",
     "rtl/lane_front_end.sv",
     "rtl/coarse_deskew.sv",

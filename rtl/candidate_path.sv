@@ -130,20 +130,27 @@ module candidate_path (
   // Grant the next pending candidate after the last one granted
   assign request = pending_valid & ~grant;
   assign masked_request = request & above_last;
-  assign masked_below = below_set(masked_request);
-  assign request_below = below_set(request);
+  prefix_or u_masked_below (
+    .value(masked_request),
+    .below(masked_below)
+  );
+
+  prefix_or u_request_below (
+    .value(request),
+    .below(request_below)
+  );
 
   always_ff @(posedge clk_lane) begin
     if (lane_reset) begin
       grant <= '0;
       above_last <= '0;
-    end else if (masked_request != '0) begin
+    end else if (masked_below[31] || masked_request[31]) begin
       grant <= masked_request & ~masked_below;
       above_last <= masked_below;
     end else begin
       grant <= request & ~request_below;
 
-      if (request != '0) begin
+      if (request_below[31] || request[31]) begin
         above_last <= request_below;
       end
     end
@@ -397,18 +404,5 @@ module candidate_path (
     assign dispatch_time[24*engine +: 24] = dispatch[engine][26:3];
     assign dispatch_context[3*engine +: 3] = dispatch[engine][2:0];
   end
-
-  // Mark every bit above the lowest set bit with a prefix OR
-  function automatic logic [31:0] below_set(input logic [31:0] value);
-    logic [31:0] below;
-
-    below = value << 1;
-
-    for (int step = 1; step < 32; step = step * 2) begin
-      below = below | (below << step);
-    end
-
-    return below;
-  endfunction
 
 endmodule
