@@ -1,7 +1,7 @@
-N1 to N3: the mended RTL to the global routes
+N1 to N7: the mended RTL to the global routes
 =============================================
 
-Trials N1, N2 and N3 took the RTL with the three mends (the marker grid, the posted times with the wider fold, and the forced sweep) through synthesis, placement, the tree stage and the global routes, at 4 threads (N3's tree stage and global routes at 8), each in a build folder of its own under ``/var/cache``, beside run F13. They judge the mends' timing and routing before any detailed route. None reached a detailed route.
+Trials N1, N2 and N3 (N5 to N7 below, at 8 threads, in the session after) took the RTL with the three mends (the marker grid, the posted times with the wider fold, and the forced sweep) through synthesis, placement, the tree stage and the global routes, at 4 threads (N3's tree stage and global routes at 8), each in a build folder of its own under ``/var/cache``, beside run F13. They judge the mends' timing and routing before any detailed route. None reached a detailed route.
 
 Synthesis
 ---------
@@ -108,8 +108,30 @@ The first global route had no overflow in any of the three trials, but M2 to M4 
 
 In N3 the repair round on the global routes left 64 endpoints under zero (worst -39.5 ps, the candidate path's dispatch registers), and the incremental global route after it stopped with GRT-0116 (congestion), so the flow stopped at ``5_1_1_grt``. N2's repair round routed. No congestion report was written by the failing step. The repair round was run once more on N3's ``5_1_0_grt`` database from a scratch copy of ``flow/route.tcl`` with ``-allow_congestion`` on the incremental route: it repaired to the same -48.8 ps start, ended with GRT-0115 (congestion) and again wrote no report, and the script then stopped on EST-0005 before writing a database. Where the overflow lies is still unknown.
 
+N5: where the congestion was
+----------------------------
+
+N5 ran N3's first repair round once more on N3's ``5_1_0_grt`` database, from a scratch copy of ``flow/route.tcl`` in which the repaired placement is routed again in full (``global_route -congestion_iterations 50``) instead of incrementally. It ended with no overflow on any layer (M2 52.5%, M3 49.1%, M4 45.5%, 2 min 47 s of routing). So the placement after repair fits the derated tracks, and the GRT-0116 of N3 comes from the incremental router, not from a lack of tracks. N5's setup figure (-90.0 ps) is not comparable, since its repair ran without the incremental router and read the moved nets as unrouted. ``0835d0a`` keeps the incremental route after each repair round and routes every net again in full when it fails; the full route still stops the flow on overflow.
+
+N6: the queue's time fields
+---------------------------
+
+N3's worst paths after its repair round ran from the queue macro's read data through the rebuild of the candidate time (a 24-bit add of the index, mapped as a 16-cell ripple, -48.8 ps before repair on the global routes) and from the grant register through the 32-way select and the compare of the base with the word time's low byte into the macro's write data (-48.2 ps at the tree stage). ``7de56be`` takes both chains out: a flag for each pending slot notes whether the low byte wraps while the candidate waits, and the entry holds the low byte plus the index with its carry and the upper time bits as they stand and plus one, so that the read only selects. An assertion checks the flag against the compare at every queue write; it fails when the flag is never set. On the RTL of ``f4e6946`` ``signoff run --only lock,design,bench,coverage,mutants,faults`` passed (bench 17 of 17, faults 12 of 12, mutant survivors 8, 19, 100 and 110 as before).
+
+N6 is ``0835d0a`` (the same RTL) from synthesis to the end of the global-route stage at 8 threads: 98,830 synthesized cells (N3 98,493). No queue path is under zero after the tree stage any more. Of 63 endpoints under zero there, 62 are the candidate path's round-robin arbiter (``grant`` to ``grant`` and ``above_last``, -61.2 ps), and one the word timer's ``word_time_high_more`` (-2.4 ps). The arbiter's prefix OR came out as a ripple of 22 OA21 cells from ``grant[3]``. The first global route had no overflow (M2 51.1%, M3 48.1%, M4 44.4%), every incremental route after the repair rounds passed without the fallback, and the stage ended at -93.2 ps with 65 endpoints under zero: 63 in the arbiter, and two word-timer incrementers within 1.4 ps.
+
+N7: the arbiter as a tree of cells
+----------------------------------
+
+``a90fa9d`` writes the arbiter's two 32-bit prefix ORs as five levels of instantiated two-input OR cells (``rtl/prefix_or.sv``), so that the mapper cannot make a ripple of them, and takes the any-request tests from the trees' top bits. The twelve bench runs and ``time_wrap`` pass, and ``signoff run --only lock,design,bench,coverage,faults`` passed on it (faults 12 of 12; the CI rehearsal of the same commit passed ``make ci`` in 932 s, with mutants 8, 20, 101 and 111 surviving, the same four as before, renumbered).
+
+N7 is ``a90fa9d`` from synthesis to the global-route stage at 8 threads: 98,945 synthesized cells. After the tree stage's repair the flow reads -15.5 ps, and no arbiter path is under zero any more. On the first global route it read -133.1 ps and after the first repair round -58.3 ps. On the database after the third repair round (SS, shift mode), read on the global routes in func mode, all 12 endpoints under zero start at one register, ``u_clock_reset.half_phase``: the word timer's ``word_time_next`` (-58.3 ps), ``word_block_after`` and ``word_time``, and the candidate path's per-lane drop counts (``lane_drops``, -48.2 ps). In N6 these paths were within 1.4 ps; the phase flop sits in ``clock_reset`` and drives the enables of every ck_lane unit in ``lane_align`` through one buffer tree, so its margin depends on where placement puts it. The first global route had no overflow.
+
+The last repair round (SS, func mode) stopped with GRT-0228 after GRT-0304 in its incremental route; make ran it again with the net of the warning held out of setup repair (``route_held.txt``), as the flow does since F6, and the second attempt stopped with ODB-0372: a repair move tried to disconnect a pin of that net, which the hold marks as dont_touch. So N7 ended without ``5_1_grt``. The fallback to a full global route of ``0835d0a`` did not come into play, because neither error came from the route after the repair.
+
 What is open
 ------------
 
-- The incremental global route after the repair round in N3 (GRT-0116). The mends add wiring near the context store (eight lane grids fed by the 160-bit spacing bus and the word times) and the spacing copies in the front ends. The next step is to find the overflow on N3's ``5_1_0_grt`` database and its repaired placement, and to relieve it in the floorplan or the logic, before a clean run.
-- The candidate path (arbiter, queue write and dispatch) and the word timer's 24-bit incrementer sit within 50 ps of the period at the tree stage. F13 met them after repair, N3 did not reach that point.
+- The ``half_phase`` register of ``clock_reset`` and its fanout into the word timer and the candidate path: -58.3 ps on N7's global routes after three repair rounds. The plan for the next trial is a registered copy of the phase beside each of these units, kept apart in synthesis, so that no single flop drives them all.
+- The held-net retry of the global-route rounds stops with ODB-0372 when a repair move touches the held net (N7). The hold should cover the repair moves that disconnect its pins, or the round should route in full instead.
+- No detailed route and no sign-off of the mended RTL yet; the release run of release 1.1 is one clean ``make signoff`` once a trial meets setup on the global routes.

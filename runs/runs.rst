@@ -597,3 +597,33 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 98,493 synthesized cells; M2 52.6%, M3 49.0% on the first global route (F13 47.4%, 45.0%)
      - ``N1-mended-rtl-trials.rst``
+   * - N5
+     - aa21630 (trial, 8 threads, scratch copy of the route script)
+     - N3's first repair round with a full global route after it
+     - -90.0 (not comparable: repaired without the incremental router)
+     - 
+     - 
+     - 0 (M2 52.5%, M3 49.1%)
+     - 
+     - N3's placement; shows that N3's GRT-0116 came from the incremental router
+     - ``N1-mended-rtl-trials.rst``
+   * - N6
+     - 0835d0a (trial, 8 threads)
+     - end of the global-route stage
+     - -56.0 (tree stage, after repair), -93.2 (global routes, after the rounds), 62 and 63 endpoints in the arbiter
+     - 
+     - 
+     - 0 (M2 51.1%, M3 48.1%)
+     - 
+     - 98,830 synthesized cells; queue paths met; the arbiter's prefix OR a 22-cell ripple
+     - ``N1-mended-rtl-trials.rst``
+   * - N7
+     - a90fa9d (trial, 8 threads)
+     - stopped in the last repair round on the global routes: GRT-0228, then ODB-0372 on the held net's retry
+     - -15.5 (tree stage, after repair), -133.1 (first global route), -58.3 (global routes, after three rounds), all from ``half_phase``
+     - 
+     - 
+     - 0 on the first global route
+     - 
+     - 98,945 synthesized cells; the arbiter met
+     - ``N1-mended-rtl-trials.rst``
