@@ -10,6 +10,7 @@
     "rtl/context_ram.sv",
     "rtl/queue_ram.sv",
     "rtl/prefix_or.sv",
+    "rtl/phase_copy.sv",
     "rtl/word_timer.sv",
     "rtl/lane_front_end.sv",
     "rtl/coarse_deskew.sv",

@@ -21,6 +21,9 @@ The divider is a two-bit counter ``phase`` on ck_lane. In the ck_lane cycle afte
    * - ``half_phase``
      - ck_lane
      - High when ``phase`` is 0 or 2, that is in the first ck_lane cycle of a ck_half period. A register loaded with ``half_phase`` changes at the edge in the middle of a ck_half period and is stable around every ck_half edge
+   * - ``phase_next_odd``
+     - ck_lane
+     - The low bit of the next ``phase``, from which ``half_phase`` is registered. ``lane_align`` registers ten local copies of ``half_phase`` from it, for the word timer, the candidate path and each lane's front end and coarse deskew, so that no single register drives the 526 loads of the lane side. Each copy is an instantiated flop (``rtl/phase_copy.sv``), which synthesis does not merge, and an assertion checks that every copy equals ``half_phase``
 
 Every register that crosses from ck_lane into ck_half or ck_quarter is loaded only with its phase enable, and an assertion in the RTL checks it. The timing exceptions name these enables.
 

@@ -20,6 +20,7 @@ module clock_reset #(
   output logic       bridge_reset,
   output logic       lane_reset_axi,
   output logic       half_phase,
+  output logic       phase_next_odd,
   output logic [1:0] quarter_phase
 );
 
@@ -109,10 +110,13 @@ module clock_reset #(
   assign half_gate_enable = half_enable && !divider_clear;
   assign quarter_gate_enable = quarter_enable && !divider_clear;
 
-  // Phase enables
+  // Phase enables. The low bit of the next phase also leaves the unit, so
+  // that lane_align can register local copies of half_phase beside its loads.
   always_ff @(posedge clk_lane) begin
     half_phase <= !phase_next[0];
   end
+
+  assign phase_next_odd = phase_next[0];
 
   assign quarter_phase = phase;
 

@@ -5,6 +5,7 @@ module lane_align (
   input  logic          lane_reset,
   input  logic          quarter_reset,
   input  logic          half_phase,
+  input  logic          phase_next_odd,
   input  logic [1:0]    quarter_phase,
   input  logic          scan_en,
   input  logic [799:0]  pma_data,
@@ -64,6 +65,40 @@ module lane_align (
   logic [15:0]   bad_last;
   logic [15:0]   loss_last;
   logic          count_clock;
+  logic          timer_phase;
+  logic          candidate_phase;
+  logic [7:0]    lane_phase;
+
+  // Local copies of half_phase for the word timer, the candidate path and
+  // each lane's front end and coarse deskew
+  phase_copy u_timer_phase (
+    .clock         (clk_lane),
+    .phase_next_odd(phase_next_odd),
+    .half_phase    (timer_phase)
+  );
+
+  phase_copy u_candidate_phase (
+    .clock         (clk_lane),
+    .phase_next_odd(phase_next_odd),
+    .half_phase    (candidate_phase)
+  );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_phase
+    phase_copy u_lane_phase (
+      .clock         (clk_lane),
+      .phase_next_odd(phase_next_odd),
+      .half_phase    (lane_phase[lane])
+    );
+  end
+
+  // Check that every copy follows half_phase, from the second ck_lane edge
+  // on, when all of them have been loaded
+  bit copies_loaded;
+
+  always @(posedge clk_lane) begin
+    assert (!copies_loaded || $isunknown(half_phase) || {timer_phase, candidate_phase, lane_phase} == {10{half_phase}});
+    copies_loaded <= 1'b1;
+  end
 
   // Register the signal detects
   always_ff @(posedge clk_lane) begin
@@ -84,7 +119,7 @@ module lane_align (
   word_timer u_word_timer (
     .clk_lane           (clk_lane),
     .lane_reset         (lane_reset),
-    .half_phase         (half_phase),
+    .half_phase         (timer_phase),
     .write_address      (write_address),
     .word_time          (word_time),
     .word_time_next     (word_time_next),
@@ -102,7 +137,7 @@ module lane_align (
     lane_front_end u_front_end (
       .clk_lane        (clk_lane),
       .lane_reset      (lane_reset),
-      .half_phase      (half_phase),
+      .half_phase      (lane_phase[lane]),
       .primed          (primed),
       .pin_data        (pma_data[100*lane +: 100]),
       .spacing         (lane_spacing[20*lane +: 20]),
@@ -116,7 +151,7 @@ module lane_align (
     coarse_deskew u_coarse_deskew (
       .clk_lane     (clk_lane),
       .lane_reset   (lane_reset),
-      .half_phase   (half_phase),
+      .half_phase   (lane_phase[lane]),
       .scan_en      (scan_en),
       .write_address(write_address),
       .fill_count   (fill_count),
@@ -132,7 +167,7 @@ module lane_align (
     .clk_lane           (clk_lane),
     .lane_reset         (lane_reset),
     .quarter_reset      (quarter_reset),
-    .half_phase         (half_phase),
+    .half_phase         (candidate_phase),
     .quarter_phase      (quarter_phase),
     .scan_en            (scan_en),
     .candidate_valid    (candidate_valid),

@@ -58,6 +58,7 @@ module rx_lane_allocator #(
   logic           bridge_reset;
   logic           lane_reset_axi;
   logic           half_phase;
+  logic           phase_next_odd;
   logic [1:0]     quarter_phase;
 
   logic [1599:0]  deskew_data;
@@ -93,6 +94,7 @@ module rx_lane_allocator #(
     .bridge_reset  (bridge_reset),
     .lane_reset_axi(lane_reset_axi),
     .half_phase    (half_phase),
+    .phase_next_odd(phase_next_odd),
     .quarter_phase (quarter_phase)
   );
 
@@ -107,6 +109,7 @@ module rx_lane_allocator #(
     .lane_reset          (lane_reset),
     .quarter_reset       (quarter_reset),
     .half_phase          (half_phase),
+    .phase_next_odd      (phase_next_odd),
     .quarter_phase       (quarter_phase),
     .scan_en             (scan_en),
     .pma_data            (pma_data),
