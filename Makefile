@@ -121,25 +121,22 @@ $(B)/4_cts.odb: $(B)/cts_shift_hold.sha256
 $(B)/grt.sha256: $(B)/4_cts.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/route_layers.tcl flow/clock_branches.tcl $(FUNC_SDC),$(TOOLS))
 
-# A repair session that stops on GRT-0228 after GRT-0304 (run F6) is run
-# again with the net named in the warning and its driver held out of setup
-# repair (flow/route.tcl), at most three times in all
-GRT_HELD := sed -n 's/.*GRT-0304\] Fail to restore routing segments from guides for net \([^ ]*\)\. The following pins are not covered: \([^ /]*\)\/.*/\1 \2/p'
-define held_retry
-	for attempt in 1 2 3; do \
-	  $(1) && break; \
-	  held=$$($(GRT_HELD) $(2) | tail -n 1); \
-	  if [ -z "$$held" ] || [ $$attempt = 3 ] || ! grep -q "GRT-0228" $(2); then exit 1; fi; \
-	  mv $(2) $(2:.log=)_attempt_$$attempt.log; \
-	  echo "route: $$held held out of setup repair after GRT-0304, running again"; \
-	  echo "$$held" >> $(B)/route_held.txt; \
-	done
+# A repair session that stops on an error of the global router (GRT-0228
+# after GRT-0304 in runs F6 and N7) is run once more with ROUTE_FULL=1,
+# which repairs on placement estimates and routes every net again
+# (flow/route.tcl)
+define route_retry
+	$(1) || { \
+	  grep -q "\[ERROR GRT-" $(2) || exit 1; \
+	  mv $(2) $(2:.log=)_attempt_1.log; \
+	  echo "route: the global router stopped, running again with every net routed in full"; \
+	  ROUTE_FULL=1 $(1); \
+	}
 endef
 
 $(B)/5_1_1_grt.odb: $(B)/grt.sha256
-	rm -f $(B)/route_held.txt
 	ROUTE_PART=global $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_0_grt.log flow/route.tcl
-	$(call held_retry,ROUTE_PART=global_repair $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_1_grt.log flow/route.tcl,$(B)/logs/5_1_1_grt.log)
+	$(call route_retry,ROUTE_PART=global_repair $(TIMED) $(OPENROAD) -log $(B)/logs/5_1_1_grt.log flow/route.tcl,$(B)/logs/5_1_1_grt.log)
 
 # Repair rounds on the global routes, one corner and one mode each: hold at
 # FF in each mode, then hold, removal and slew in shift mode at SS, and last
@@ -151,7 +148,7 @@ $(B)/$(2).sha256: $(B)/$(1).odb FORCE
 	$$(call input_hash,$$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/route_layers.tcl $(ROUTE_SDC),$(3) $(4) $(ROUTE_HOLD_MARGIN) $(TOOLS))
 
 $(B)/$(2).odb: $(B)/$(2).sha256
-	$$(call held_retry,ROUTE_PART=repair ROUTE_CORNER=$(3) ROUTE_MODE=$(4) ROUTE_INPUT=$(1) ROUTE_OUTPUT=$(2) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $$(TIMED) $$(OPENROAD) -log $(B)/logs/$(2).log flow/route.tcl,$(B)/logs/$(2).log)
+	$$(call route_retry,ROUTE_PART=repair ROUTE_CORNER=$(3) ROUTE_MODE=$(4) ROUTE_INPUT=$(1) ROUTE_OUTPUT=$(2) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $$(TIMED) $$(OPENROAD) -log $(B)/logs/$(2).log flow/route.tcl,$(B)/logs/$(2).log)
 endef
 $(eval $(call route_round,5_1_1_grt,5_1_2_grt_hold,FF,func))
 $(eval $(call route_round,5_1_2_grt_hold,5_1_3_grt_shift,FF,shift))

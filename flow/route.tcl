@@ -102,48 +102,30 @@ if {$part eq "global"} {
   exit
 }
 
-# Nets kept out of setup repair on the global routes, with their drivers.
-# When a setup move on such a net was put back, the incremental router
-# restored the net from guides that missed one of its pins (GRT-0304) and
-# then stopped on an edge whose usage had wrapped below zero (GRT-0228, run
-# F6). Repair in two sessions and a full route in the same session gave the
-# same guides, and repair without the incremental router left the moved nets
-# unrouted in its estimates. The names are those of F6's netlist. A
-# session that stops this way adds its net and driver to route_held.txt,
-# and make runs it again (at most three times).
-set setup_held_nets {_046523_}
-set setup_held_cells {_111745_}
-if {[file exists $build/route_held.txt]} {
-  set channel [open $build/route_held.txt]
-  foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 2} {
-      lappend setup_held_nets [lindex $line 0]
-      lappend setup_held_cells [lindex $line 1]
-    } elseif {$line ne ""} {
-      error "route: unparsed line in route_held.txt: $line"
-    }
-  }
-  close $channel
-  puts "route: nets held out of setup repair: $setup_held_nets"
+# A repair session on the global routes normally keeps them up to date with
+# the incremental router. When a setup move was put back, that router
+# restored a net from guides that missed one of its pins (GRT-0304) and then
+# stopped on an edge whose usage had wrapped below zero (GRT-0228, runs F6
+# and N7). Holding the named net out of setup repair (the remedy of F6) made
+# the retry of N7 stop on ODB-0372, a repair move on the held net. So make
+# runs a session that stops on a global router error once more with
+# ROUTE_FULL set: the repairs then time on placement estimates, without the
+# incremental router, and every net is routed again at the end.
+set route_full [expr {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL)}]
+if {$route_full} {
+  puts "route: repairing on placement estimates and routing every net again"
 }
 
-# Repair setup with the held nets and cells left alone
-proc repair_setup_held {} {
-  set nets [get_nets -quiet $::setup_held_nets]
-  set cells [get_cells -quiet $::setup_held_cells]
-  if {[llength $nets]} {
-    set_dont_touch $nets
+proc start_repair {} {
+  if {$::route_full} {
+    estimate_parasitics -placement
+  } else {
+    global_route -start_incremental
   }
-  if {[llength $cells]} {
-    set_dont_touch $cells
-  }
+}
+
+proc repair_setup {} {
   repair_timing -setup -setup_margin 10 -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
-  if {[llength $nets]} {
-    unset_dont_touch $nets
-  }
-  if {[llength $cells]} {
-    unset_dont_touch $cells
-  }
 }
 
 # Route the repaired nets again, incrementally. On the mended RTL the
@@ -154,6 +136,10 @@ proc repair_setup_held {} {
 # failed incremental route is followed by a full one, which still stops
 # the flow if it overflows.
 proc end_incremental_route {report} {
+  if {$::route_full} {
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $report
+    return
+  }
   if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
     puts "route: the incremental global route failed ($message), routing every net again"
     global_route -congestion_iterations 50 -verbose -congestion_report_file $report
@@ -169,7 +155,7 @@ if {$part eq "global_repair"} {
 
   # Leave margins, because extracted wires came out slower than these
   # estimates: 990 pins over the slew limit at SS in run C2
-  global_route -start_incremental
+  start_repair
   # Buffer the scan enable and test mode nets too, which case analysis holds
   # constant here: 16 scan-enable pins of lane 7 were over the slew limit at
   # FF in run D1
@@ -178,7 +164,7 @@ if {$part eq "global_repair"} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 $test_ports
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_setup_held
+  repair_setup
   detailed_placement
   end_incremental_route $reports/congestion_repair.rpt
 
@@ -209,7 +195,7 @@ if {$part eq "repair"} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_check_types -max_slew -max_capacitance -violators
-  global_route -start_incremental
+  start_repair
   if {$corner eq "FF"} {
     # Leave a margin for the detailed routes and for flat timing at the top
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
@@ -239,7 +225,7 @@ if {$part eq "repair"} {
     # rounds before may have taken setup slack
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_setup_held
+    repair_setup
   }
   detailed_placement
   end_incremental_route $reports/congestion_$step.rpt
