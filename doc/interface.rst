@@ -47,7 +47,7 @@ All times are in ck_lane cycles unless stated. Buses are little-endian: bit 0 is
    * - ``fec_marker[7:0]``
      - out
      - fec_ck_half
-     - The word on output lane j holds the first symbol of an alignment marker
+     - The word on output lane j is at the port's marker grid (see `FEC bus format`_)
    * - ``fec_marker_pos[23:0]``
      - out
      - fec_ck_half
@@ -140,7 +140,7 @@ While ``fec_valid[j]`` is high:
 
 - each FEC lane's symbols follow one another without gap, repeat or error from one word to the next;
 - every FEC lane of the port has the first symbol of its marker in the same word and at the same t (the port is deskewed);
-- ``fec_marker[j]`` is high in that word, and ``fec_marker_pos[3j+2:3j]`` gives t. Because the marker period in FEC-lane symbols need not be a multiple of five, t can change from one marker to the next.
+- ``fec_marker[j]`` is high, with t on ``fec_marker_pos[3j+2:3j]``, in exactly the words at which the port's locked contexts expect their markers, whatever those symbols hold, and low in every other word. A copy of the marker pattern in the payload raises no mark, and a corrupted or missing marker still gets its mark. Because the marker period in FEC-lane symbols need not be a multiple of five, t can change from one marker to the next.
 
 ``fec_valid[j]``, ``fec_marker[j]`` and ``fec_marker_pos`` are low while a lane domain is in reset. ``fec_data`` has no defined value while ``fec_valid[j]`` is low. ``fec_port`` follows the map register whether or not the lane is valid, and changes at the ck_half edge at which a ``MAP`` write is performed.
 
@@ -271,7 +271,7 @@ The registers are 32 bits wide, at word addresses (``addr[1:0]`` are ignored) in
 
 ``SPACING[p]`` rejects values below 160 with SLVERR and is then unchanged. 160 FEC-lane symbols (64 ck_lane cycles) is the shortest spacing at which a burst of 32 candidates drains before the next. A run with skew near 100 ns needs at least 640 (256 cycles), because the marker phase is unambiguous only for skew below half the spacing.
 
-A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every accepted ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes. A refused write changes nothing and restarts no evaluation.
+A ``SPACING`` write reaches the lanes of its port within 8 ck_half cycles after it is performed, which is before its response plus 16 ck_lane cycles. A context in verify or lock keeps the expected time that it already holds, so its next marker is still expected one old spacing after the last. Each later expected time adds the spacing in force when the lock engine handles the marker before it or counts that marker as missed. That is the old spacing for a marker on the pins more than 55 ck_lane cycles before the slave accepts the write while the lanes carry markers and no others, or more than 123 cycles before it under any candidate load, the new one for a marker on the pins 16 ck_lane cycles or more after the write's response, and either in between. The 68 cycles between the two points are the longest extra wait of a candidate behind a full queue region (the specification, Missed-marker grace). A marker that is counted as missed takes the spacing in force when it is counted, within the bounds given for ``BAD_MARKERS``. The write itself leaves ``fec_valid`` alone. A port whose markers do not follow the new spacing loses lock through bad markers and drops like any other. Every accepted ``SPACING`` write restarts the evaluation of a port whose alignment is in progress, whichever entry it writes. A refused write changes nothing and restarts no evaluation.
 
 A marker candidate waits in its front end at most 33 ck_lane cycles. By then the queue has taken it or, when its engine's region already holds 16 candidates, dropped it. ``CANDIDATE_DROPS`` counts a candidate as it is dropped: at once when the slot's pending candidate is still there (the new candidate is dropped and the pending one stays), or when the queue refuses it. A drop reaches the counter within 3 ck_half cycles.
 
