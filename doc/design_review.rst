@@ -96,7 +96,7 @@ Second review
    * - 14
      - The FEC bus did not say which symbol of the word starts the marker, and with a period of 1 modulo 5 the start moves at every marker.
      - serious
-     - ``fec_marker_pos`` per output lane, on the word that holds the marker's first symbol.
+     - ``fec_marker_pos`` per output lane, with ``fec_marker`` on the words of the port's marker grid (:doc:`interface`, FEC bus format).
      - Every run checks ``fec_marker_pos`` against the reference model. ``workload`` uses a spacing that is not a multiple of 5
    * - 15
      - Reset assertion reached synchronous-reset logic asynchronously, so a write in flight could be taken with a cleared address, and the divider clear could glitch.
