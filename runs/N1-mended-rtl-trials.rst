@@ -129,9 +129,17 @@ N7 is ``a90fa9d`` from synthesis to the global-route stage at 8 threads: 98,945 
 
 The last repair round (SS, func mode) stopped with GRT-0228 after GRT-0304 in its incremental route; make ran it again with the net of the warning held out of setup repair (``route_held.txt``), as the flow does since F6, and the second attempt stopped with ODB-0372: a repair move tried to disconnect a pin of that net, which the hold marks as dont_touch. So N7 ended without ``5_1_grt``. The fallback to a full global route of ``0835d0a`` did not come into play, because neither error came from the route after the repair.
 
+Local copies of half_phase and the full-route retry
+---------------------------------------------------
+
+``3f59287`` gives the lane side ten local copies of ``half_phase``, one for the word timer, one for the candidate path and one for each lane's front end and coarse deskew, each an instantiated flop registered from the low bit of the next phase (``rtl/phase_copy.sv``). Before it, the register drove 526 loads: 117 in the word timer, 120 in the candidate path and 36 per lane (read from N7's synthesized netlist by a trace through the combinational cells to the first registers and macros). A ``(* keep *)`` attribute on behavioural copies did not stop Yosys from merging registers with the same input in a small test, so the copies are cells. An assertion checks every copy against ``half_phase`` from the second ck_lane edge on; with one copy fed the inverted bit it failed in the ``registers`` run. ``signoff run --only lock,design,bench,faults`` passed on the RTL of ``b9f146d`` (bench 17 of 17, faults 12 of 12).
+
+``82f41fa`` replaces the held-net retry: a repair session that stops on an error of the global router runs once more with ``ROUTE_FULL=1``, repairing on placement estimates without the incremental router and routing every net again at the end. The retry was run by hand on N7's ``5_1_4_grt_shift_ss`` database (SS, func mode, 4 threads, 6 min 27 s): it completed and wrote its database, but it read -85.3 ps of setup and -35.3 ps of hold at SS on the new global routes, against -58.3 ps and +27.8 ps before the round. Repairs timed on placement estimates do not hold on the routes, so the retry is a way past the router's error and not a repair; a run that takes it needs the later rounds or the ECO to win the hold back.
+
+A second form of the retry was run by hand on the same database from a scratch copy of the script: the session keeps the incremental router for its hold and slew repairs and leaves setup repair out, since GRT-0228 follows a setup move that was put back. It kept -58.3 ps and +27.8 ps (1 min 43 s). It is committed as ``9de0793`` on the branch ``retry-no-setup``, outside main until the release run's flow has been signed off.
+
 What is open
 ------------
 
-- The ``half_phase`` register of ``clock_reset`` and its fanout into the word timer and the candidate path: -58.3 ps on N7's global routes after three repair rounds. The plan for the next trial is a registered copy of the phase beside each of these units, kept apart in synthesis, so that no single flop drives them all.
-- The held-net retry of the global-route rounds stops with ODB-0372 when a repair move touches the held net (N7). The hold should cover the repair moves that disconnect its pins, or the round should route in full instead.
-- No detailed route and no sign-off of the mended RTL yet; the release run of release 1.1 is one clean ``make signoff`` once a trial meets setup on the global routes.
+- The ``half_phase`` fanout is split by ``3f59287``; run F14 of ``9f9e92d`` (runs/F14-clean-run.rst) reads -6.0 ps after the tree stage's repair and +9.5 ps with hold met at the end of its global-route rounds.
+- The retry on main (``82f41fa``) gets past the router's error but leaves hold at -35.3 ps on N7's database; the form that leaves setup out (``9de0793``) is not on main yet.

@@ -627,3 +627,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 98,945 synthesized cells; the arbiter met
      - ``N1-mended-rtl-trials.rst``
+   * - F14
+     - 9f9e92d (clean ``make signoff --record``, fresh clone, 8 and 14 threads)
+     - running: detailed route begun at 18:20 UTC
+     - -6.0 (tree stage, after repair), -37.8 (first global route), +9.5 (global routes, after the rounds)
+     - 
+     - 
+     - 0 on the first global route
+     - 
+     - 98,837 synthesized cells; the local copies of ``half_phase``
+     - ``F14-clean-run.rst``

@@ -10,7 +10,7 @@ The second picture is F12's final placement with every cell coloured by its unit
 
 The first picture shows the signal metals M2 to M7 of the routed GDS of run F12, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge. F12's layout is F11's: their final DEF and netlist are the same byte for byte.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL: a port could stay in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had missed a marker or two, no missed marker was counted while an engine received a candidate in every slot, and `fec_marker` followed marker patterns in the payload rather than the port's markers. Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), and each has a bench case that fails on the old RTL and a fault patch that `signoff` sees caught. On the mended RTL the function checks pass (lock, design, bench, coverage, mutants and faults at `27d3754` and `8b1570c`; the RTL changes after them are two timing splits, checked with the twelve bench runs). The mended RTL has no routed layout yet. Trials N1 to N7 (runs/N1-mended-rtl-trials.rst) took it to the global routes, and each ripple chain that they found on the critical paths is now taken out in the RTL: two from the ck_half spacing register (`2cd3753`, `aa21630`), the queue's time rebuild and write compare (`7de56be`), and the arbiter's prefix OR, now a tree of instantiated OR cells (`a90fa9d`). N3's incremental global route after its first repair round stopped on GRT-0116, although a full global route of the same placement has no overflow (N5); the flow now routes in full when the incremental route fails (`0835d0a`). On `a90fa9d` the function checks pass (lock, design, bench, coverage and faults; mutants at `f4e6946`), and trial N7 reaches -15.5 ps of setup after the tree stage's repair; its global routes end at -58.3 ps after three repair rounds, all 12 endpoints under zero from the `half_phase` register's fanout, and its last repair round stopped on GRT-0228 and then ODB-0372 in the held-net retry. The latest routed run is F13 (runs/F13-clean-run.rst), a clean `make signoff` of `219a59c`, the RTL before the mends with the tree fix `b321bb3`: the clock slew at TT is 38.9 ps against 60 ps (F12: 107.3 ps), setup +6.7 ps and hold +4.3 ps, its sign-off fails only on the pending row of that clock slew, under which nothing fails any more (the row is now removed), and its own checks fail only on ck_lane insertion at SS, 351.2 ps against 350 ps. No `--release` run was made and there is no `v1.1` tag, since the released RTL must carry the mends. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10, F11 and F13 are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL: a port could stay in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had missed a marker or two, no missed marker was counted while an engine received a candidate in every slot, and `fec_marker` followed marker patterns in the payload rather than the port's markers. Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), and each has a bench case that fails on the old RTL and a fault patch that `signoff` sees caught. On the mended RTL the function checks pass (lock, design, bench, coverage, mutants and faults at `27d3754` and `8b1570c`; the RTL changes after them are two timing splits, checked with the twelve bench runs). The mended RTL has no routed layout yet. Trials N1 to N7 (runs/N1-mended-rtl-trials.rst) took it to the global routes, and each ripple chain that they found on the critical paths is now taken out in the RTL: two from the ck_half spacing register (`2cd3753`, `aa21630`), the queue's time rebuild and write compare (`7de56be`), and the arbiter's prefix OR, now a tree of instantiated OR cells (`a90fa9d`). N3's incremental global route after its first repair round stopped on GRT-0116, although a full global route of the same placement has no overflow (N5); the flow now routes in full when the incremental route fails (`0835d0a`). Trial N7 (`a90fa9d`) ended its global routes at -58.3 ps, all 12 endpoints under zero from the fanout of the one `half_phase` register, and its last repair round stopped on GRT-0228 and then ODB-0372 in the held-net retry. `3f59287` gives the lane side ten local copies of `half_phase` as instantiated flops, and `82f41fa` replaces the held-net retry. On the RTL of `b9f146d` the function checks pass (lock, design, bench 17 of 17, faults 12 of 12; coverage and mutants in the CI rehearsal of `b9f146d`). Run F14, a clean `make signoff SIGNOFF_FLAGS="--record"` of `9f9e92d` from a fresh clone (started 17:24 UTC on 2026-12-24), reads -6.0 ps after the tree stage's repair and +9.5 ps of setup with hold met at the end of its global-route rounds, none of which needed the retry; its detailed route, sign-off and own checks were still running when this was written. The latest routed run is F13 (runs/F13-clean-run.rst), a clean `make signoff` of `219a59c`, the RTL before the mends with the tree fix `b321bb3`: the clock slew at TT is 38.9 ps against 60 ps (F12: 107.3 ps), setup +6.7 ps and hold +4.3 ps, its sign-off fails only on the pending row of that clock slew, under which nothing fails any more (the row is now removed), and its own checks fail only on ck_lane insertion at SS, 351.2 ps against 350 ps. No `--release` run was made and there is no `v1.1` tag, since the released RTL must carry the mends. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10, F11 and F13 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -18,7 +18,7 @@ Unless a row says otherwise, the figures below are F5's. F4's route fitted in th
 
 ## RTL freeze and the changes after it
 
-The RTL was frozen at commit `337b136`. Four changes went in after the freeze for release 1.0, two for release 1.1, three mends of faults found by simulation at the ports after F12 and two timing changes of the candidate path that the trials of the mends asked for, each for a reason that a check or a review gave. Run F2 is the first whole run on them. A fifth, a clock of their own for the divider flops, was tried on the trees and left out, because the form that keeps every flop on `scan_clk` in shift mode gave nothing (runs/S4-divider-flops-on-the-pin.rst).
+The RTL was frozen at commit `337b136`. Four changes went in after the freeze for release 1.0, two for release 1.1, three mends of faults found by simulation at the ports after F12 and three timing changes of the lane side that the trials of the mends asked for (the candidate path twice, the copies of `half_phase` once), each for a reason that a check or a review gave. Run F2 is the first whole run on them. A fifth, a clock of their own for the divider flops, was tried on the trees and left out, because the form that keeps every flop on `scan_clk` in shift mode gave nothing (runs/S4-divider-flops-on-the-pin.rst).
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -33,6 +33,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 | `f144d96` | An engine whose queue region has given it a candidate in 8 reads in a row holds the next read back and sweeps its contexts in that slot. A miss found by such a forced sweep counts after 300 FEC-lane symbols, one found in a free slot after 120 as before. | An engine flooded with marker patterns had no free slot, so no missed marker was counted for the other lane of the engine, whose port kept delivering noise as valid data. Under normal marker traffic no sweep is forced. The `context_pipeline` run's flood case fails without the mend. |
 | `7de56be` | A pending candidate keeps a flag that sets when the word time's low byte wraps while it waits, and a queue entry holds the low byte plus the index with its carry and the upper time bits as they stand and plus one. | The queue write compared the granted base with the low byte behind the 32-way select, and the read added the index to the 24-bit time after the macro's clock-to-output; both mapped as ripple chains and were N3's worst paths (-48.2 ps at the tree stage, -48.8 ps on the global routes). An assertion checks the flag against the compare at every write. |
 | `a90fa9d` | The arbiter's two 32-bit prefix ORs are five levels of instantiated OR cells (`rtl/prefix_or.sv`). | Synthesis mapped the behavioural prefix as a ripple of 22 cells, -61.2 ps at N6's tree stage and -93.2 ps after its global-route rounds, where F13's mapping of the same RTL met by 92.9 ps. In N7 no arbiter path is under zero after the tree stage. |
+| `3f59287` | `lane_align` registers ten local copies of `half_phase` (word timer, candidate path, each lane's front end and coarse deskew) from the low bit of the next phase, each an instantiated flop (`rtl/phase_copy.sv`); an assertion checks every copy against `half_phase`. | One register drove 526 loads across the lane side, and in N7 every endpoint under zero after the global-route rounds started at it (-58.3 ps). F14 reads +9.5 ps at the end of its global-route rounds. |
 
 ## Targets and results
 
@@ -97,7 +98,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (932 s in a clean rehearsal of commit `a90fa9d`, a fresh clone with an empty HOME, with trial N7's global routes beside it at 8 threads; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (842 s in a clean rehearsal of commit `b9f146d`, a fresh clone with an empty HOME, with run F14's placement to global routes beside it at 8 threads; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
@@ -165,8 +166,8 @@ Open (each sign-off miss stands in `signoff/pending`):
 - Hold margins after the ECO are thin: +0.04 ps in shift mode at FF at `axi_awvalid` and +0.6 ps in func mode at FF. Both are met on sign-off's own extraction. The ECO's clock-leaf step stopped at L where sign-off's parasitics gave +3.5 ps at R, and which of its tests put back the R swap was not logged.
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
-- Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsal of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- The mended RTL (`a90fa9d`) has no routed layout. Trial N7 (`a90fa9d`) meets the arbiter and the queue paths, but its global routes end at -58.3 ps after three repair rounds, and all 12 endpoints under zero start at `u_clock_reset.half_phase`, one flop whose fanout reaches the word timer and the candidate path (N6 had these within 1.4 ps, so the margin follows placement); a local registered copy of the phase per unit is the next change to try. Its last repair round stopped on GRT-0228 and, in the held-net retry of the flow, on ODB-0372 (a repair move on the held dont_touch net), which the flow does not yet handle. The next step is one clean `make signoff` of the mended RTL as the release run of release 1.1 (about three hours alone on this machine), which did not fit in the session that made these changes.
+- Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
+- The mended RTL has no signed-off layout yet. Run F14 (`9f9e92d`, with the local copies of `half_phase` of `3f59287`) met setup (+9.5 ps) and hold on its global routes; its detailed route and sign-off were running when this was written. The retry of a global-route repair session after a router error (`82f41fa`) was run by hand on N7's last-round database: it completes, but its repairs on placement estimates ended at -85.3 ps of setup and -35.3 ps of hold, so a run that takes it needs the ECO to win hold back. A retry that leaves setup repair out and keeps the incremental router kept N7's -58.3 ps and +27.8 ps; it is on the branch `retry-no-setup` (`9de0793`), not on main, so that main's flow stays the one that F14 ran.
 - ck_lane insertion at SS, 351.2 ps against 350 ps (F13; F11 351.1 ps). ck_lane's latest registers are lane 7's coarse-deskew read registers, behind a gate that found no tree net near it to feed it earlier and that hangs at the far end of a 170 um trunk net (48.5 ps of wire at SS in F11); the wire from the `ck_lane` pin round the keep-out to the lane mux takes a further 31.3 ps. The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). A route and a sign-off of this block must not run side by side, and neither should the mutant builds beside a route: F11's router was killed for memory while F10's sign-off ran, and F13's route reached 47.5 GB of used memory with the mutant builds beside it.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
@@ -182,7 +183,7 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The ECO's clock-leaf step logs which test put a swap back. The placement picture by unit is new, and the integration notes break down sign-off's `macro_power_mw` (the macros' own rows plus 25.5 mW that the limits add for the IR check).
 - The ck_lane reset is stretched to 16 cycles (review row 14), and the ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop (`2c1e917`), so that both the three-edge rule and the bench's 18-cycle accept bound hold.
 - The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage). `b321bb3` takes macros less than 5 um apart as one wall, and a tree buffer left on a macro at its nearest edge, when it gives registers behind a macro a buffer copy (F11's clock slew at TT, trial W1).
-- The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); the global-route repair runs again with a net held out when the router stops on GRT-0228 after GRT-0304 (`2f1c16b`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
+- The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); a global-route repair session that the router stops (GRT-0228 after GRT-0304) runs once more, at first with the net held out (`2f1c16b`), now on placement estimates with a full route (`82f41fa`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 - The three RTL mends of the table of changes: the marker grid for `fec_marker`, posted marker times on the grid with a fold of up to four spacings, and a forced sweep under a full candidate load, with a bench case and a fault patch for each.
 
 Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS). F11 wins ck_lane skew back (73.5 ps at SS) and passes the scan shift, but loses clock slew at TT, which release 1.0 met, so its sign-off fails. F13 carries the fix of that (`b321bb3`) and loses nothing that release 1.0 met (clock slew 38.9 ps at TT, ck_lane skew 77.9 ps at SS, setup and hold met), and its sign-off fails only on the pending row that the fix made stale. But F13's RTL has the three faults mended after it, so release 1.1 waits for a clean run of the mended RTL, which has not yet met setup on the global routes (trials N3 to N7). No `--release` run was made.
