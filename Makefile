@@ -122,15 +122,14 @@ $(B)/grt.sha256: $(B)/4_cts.odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/split.tcl flow/route.tcl flow/route_layers.tcl flow/clock_branches.tcl $(FUNC_SDC),$(TOOLS))
 
 # A repair session that stops on an error of the global router (GRT-0228
-# after GRT-0304 in runs F6 and N7) is run once more with ROUTE_FULL=1,
-# which repairs on placement estimates and routes every net again
-# (flow/route.tcl)
+# after GRT-0304 in runs F6 and N7) is run once more with ROUTE_NO_SETUP=1,
+# which leaves setup repair out of that session (flow/route.tcl)
 define route_retry
 	$(1) || { \
 	  grep -q "\[ERROR GRT-" $(2) || exit 1; \
 	  mv $(2) $(2:.log=)_attempt_1.log; \
-	  echo "route: the global router stopped, running again with every net routed in full"; \
-	  ROUTE_FULL=1 $(1); \
+	  echo "route: the global router stopped, running again without setup repair"; \
+	  ROUTE_NO_SETUP=1 $(1); \
 	}
 endef
 

@@ -102,29 +102,27 @@ if {$part eq "global"} {
   exit
 }
 
-# A repair session on the global routes normally keeps them up to date with
-# the incremental router. When a setup move was put back, that router
-# restored a net from guides that missed one of its pins (GRT-0304) and then
-# stopped on an edge whose usage had wrapped below zero (GRT-0228, runs F6
-# and N7). Holding the named net out of setup repair (the remedy of F6) made
-# the retry of N7 stop on ODB-0372, a repair move on the held net. So make
-# runs a session that stops on a global router error once more with
-# ROUTE_FULL set: the repairs then time on placement estimates, without the
-# incremental router, and every net is routed again at the end.
-set route_full [expr {[info exists ::env(ROUTE_FULL)] && $::env(ROUTE_FULL)}]
-if {$route_full} {
-  puts "route: repairing on placement estimates and routing every net again"
-}
-
-proc start_repair {} {
-  if {$::route_full} {
-    estimate_parasitics -placement
-  } else {
-    global_route -start_incremental
-  }
+# A repair session on the global routes keeps them up to date with the
+# incremental router. When a setup move was put back, that router restored
+# a net from guides that missed one of its pins (GRT-0304) and then stopped
+# on an edge whose usage had wrapped below zero (GRT-0228, runs F6 and N7).
+# Holding the named net out of setup repair (the remedy of F6) made the
+# retry of N7 stop on ODB-0372, a repair move on the held net, and a retry
+# that repaired on placement estimates and routed every net again read
+# -85.3 ps of setup and -35.3 ps of hold at SS on N7's routes. So make runs
+# a session that stops on a global router error once more with ROUTE_NO_SETUP
+# set, and that session leaves setup alone: its hold and slew repairs keep
+# the incremental router, and setup is left to the later rounds and the ECO
+# (on N7's database the round then kept -58.3 ps and +27.8 ps).
+set route_no_setup [expr {[info exists ::env(ROUTE_NO_SETUP)] && $::env(ROUTE_NO_SETUP)}]
+if {$route_no_setup} {
+  puts "route: setup repair left out in this session"
 }
 
 proc repair_setup {} {
+  if {$::route_no_setup} {
+    return
+  }
   repair_timing -setup -setup_margin 10 -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 }
 
@@ -136,10 +134,6 @@ proc repair_setup {} {
 # failed incremental route is followed by a full one, which still stops
 # the flow if it overflows.
 proc end_incremental_route {report} {
-  if {$::route_full} {
-    global_route -congestion_iterations 50 -verbose -congestion_report_file $report
-    return
-  }
   if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
     puts "route: the incremental global route failed ($message), routing every net again"
     global_route -congestion_iterations 50 -verbose -congestion_report_file $report
@@ -155,7 +149,7 @@ if {$part eq "global_repair"} {
 
   # Leave margins, because extracted wires came out slower than these
   # estimates: 990 pins over the slew limit at SS in run C2
-  start_repair
+  global_route -start_incremental
   # Buffer the scan enable and test mode nets too, which case analysis holds
   # constant here: 16 scan-enable pins of lane 7 were over the slew limit at
   # FF in run D1
@@ -195,7 +189,7 @@ if {$part eq "repair"} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   report_check_types -max_slew -max_capacitance -violators
-  start_repair
+  global_route -start_incremental
   if {$corner eq "FF"} {
     # Leave a margin for the detailed routes and for flat timing at the top
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
