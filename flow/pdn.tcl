@@ -23,6 +23,37 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 1.0
 
+# Add an M5 pair inside each row end beside the centre column's macros. The
+# pitch leaves those ends up to 7.7 um from the nearest pair, and in run F14
+# the ck_lane root buffer at one of them drew the static drop to 3.23% (22.6
+# mV against 21), 12 mV of it along the last 6 um of rail. Each pair stays on
+# the M3 track grid of the pairs above.
+set strap_grid 0.036
+set pdn_block [ord::get_db_block]
+set dbu [$pdn_block getDbUnitsPerMicron]
+set core_left [expr {[[$pdn_block getCoreArea] xMin] / double($dbu)}]
+set end_straps {}
+foreach inst [$pdn_block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeregfile_32x46 fakeregfile_64x64}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_end [expr {[$box xMin] / double($dbu) - 1.08}]
+  set row_start [expr {[$box xMax] / double($dbu) + 1.08}]
+  set left [expr {2.061 + $strap_grid * floor(($row_end - 1.0 - $core_left - 2.061) / $strap_grid)}]
+  set right [expr {2.061 + $strap_grid * ceil(($row_start + 0.6 - $core_left - 2.061) / $strap_grid)}]
+  foreach offset [list $left $right] {
+    set offset [format %.3f $offset]
+    if {$offset ni $end_straps} {
+      lappend end_straps $offset
+    }
+  }
+}
+foreach offset $end_straps {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 10.8 -offset $offset -number_of_straps 1
+}
+puts "pdn: M5 pairs at the centre column's row ends, offsets $end_straps"
+
 # Keep M8 and M9 on the 43.2 um bump grid, with every eighth pair under a bump
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 2.0
