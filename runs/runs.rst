@@ -629,11 +629,11 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - ``N1-mended-rtl-trials.rst``
    * - F14
      - 9f9e92d (clean ``make signoff --record``, fresh clone, 8 and 14 threads)
-     - running: detailed route begun at 18:20 UTC
-     - -6.0 (tree stage, after repair), -37.8 (first global route), +9.5 (global routes, after the rounds)
+     - SIGNOFF FAIL on ``ir`` alone (VDD 3.23%, VSS 3.20% against 3%); every own check passes, ck_lane insertion 342.5 ps at SS
+     - -6.0 (tree stage, after repair), -37.8 (first global route), +9.5 (global routes, after the rounds), +13.4 (sign-off)
      - 
-     - 
+     - +2.4 (sign-off, worst)
      - 0 on the first global route
-     - 
-     - 98,837 synthesized cells; the local copies of ``half_phase``
+     - 0 after 8 of 16 passes (1 h 2 min, router 35.6 GB)
+     - 98,826 synthesized cells; the local copies of ``half_phase``; 2 h 56 min
      - ``F14-clean-run.rst``

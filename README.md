@@ -10,7 +10,7 @@ The second picture is F12's final placement with every cell coloured by its unit
 
 The first picture shows the signal metals M2 to M7 of the routed GDS of run F12, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge. F12's layout is F11's: their final DEF and netlist are the same byte for byte.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL: a port could stay in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had missed a marker or two, no missed marker was counted while an engine received a candidate in every slot, and `fec_marker` followed marker patterns in the payload rather than the port's markers. Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), and each has a bench case that fails on the old RTL and a fault patch that `signoff` sees caught. On the mended RTL the function checks pass (lock, design, bench, coverage, mutants and faults at `27d3754` and `8b1570c`; the RTL changes after them are two timing splits, checked with the twelve bench runs). The mended RTL has no routed layout yet. Trials N1 to N7 (runs/N1-mended-rtl-trials.rst) took it to the global routes, and each ripple chain that they found on the critical paths is now taken out in the RTL: two from the ck_half spacing register (`2cd3753`, `aa21630`), the queue's time rebuild and write compare (`7de56be`), and the arbiter's prefix OR, now a tree of instantiated OR cells (`a90fa9d`). N3's incremental global route after its first repair round stopped on GRT-0116, although a full global route of the same placement has no overflow (N5); the flow now routes in full when the incremental route fails (`0835d0a`). Trial N7 (`a90fa9d`) ended its global routes at -58.3 ps, all 12 endpoints under zero from the fanout of the one `half_phase` register, and its last repair round stopped on GRT-0228 and then ODB-0372 in the held-net retry. `3f59287` gives the lane side ten local copies of `half_phase` as instantiated flops, and `82f41fa` replaces the held-net retry. On the RTL of `b9f146d` the function checks pass (lock, design, bench 17 of 17, faults 12 of 12; coverage and mutants in the CI rehearsal of `b9f146d`). Run F14, a clean `make signoff SIGNOFF_FLAGS="--record"` of `9f9e92d` from a fresh clone (started 17:24 UTC on 2026-12-24), reads -6.0 ps after the tree stage's repair and +9.5 ps of setup with hold met at the end of its global-route rounds, none of which needed the retry; its detailed route, sign-off and own checks were still running when this was written. The latest routed run is F13 (runs/F13-clean-run.rst), a clean `make signoff` of `219a59c`, the RTL before the mends with the tree fix `b321bb3`: the clock slew at TT is 38.9 ps against 60 ps (F12: 107.3 ps), setup +6.7 ps and hold +4.3 ps, its sign-off fails only on the pending row of that clock slew, under which nothing fails any more (the row is now removed), and its own checks fail only on ck_lane insertion at SS, 351.2 ps against 350 ps. No `--release` run was made and there is no `v1.1` tag, since the released RTL must carry the mends. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10, F11 and F13 are in the table that follows it.
+**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL: a port could stay in `link_fault` on a good link after one of its FEC lanes relocked beside a FEC lane that had missed a marker or two, no missed marker was counted while an engine received a candidate in every slot, and `fec_marker` followed marker patterns in the payload rather than the port's markers. Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), and each has a bench case that fails on the old RTL and a fault patch that `signoff` sees caught. On the mended RTL the function checks pass (lock, design, bench, coverage, mutants and faults at `27d3754` and `8b1570c`, and again inside F14's sign-off on `9f9e92d`). Trials N1 to N7 (runs/N1-mended-rtl-trials.rst) took it to the global routes, and each ripple chain that they found on the critical paths is now taken out in the RTL: two from the ck_half spacing register (`2cd3753`, `aa21630`), the queue's time rebuild and write compare (`7de56be`), and the arbiter's prefix OR, now a tree of instantiated OR cells (`a90fa9d`). N3's incremental global route after its first repair round stopped on GRT-0116, although a full global route of the same placement has no overflow (N5); the flow now routes in full when the incremental route fails (`0835d0a`). Trial N7 (`a90fa9d`) ended its global routes at -58.3 ps, all from the fanout of the one `half_phase` register. `3f59287` gives the lane side ten local copies of it as instantiated flops. Run F14 (runs/F14-clean-run.rst), a clean `make signoff SIGNOFF_FLAGS="--record"` of `9f9e92d` from a fresh clone, gives the mended RTL its first routed layout: setup +13.4 ps and hold +2.4 ps, no route marker after 8 passes, every own check passed with ck_lane insertion at SS now met (342.5 ps against 350 ps), and bench, coverage, mutants and faults passed inside sign-off. Its sign-off fails on one check, static IR drop: 3.23% on VDD and 3.20% on VSS against 3%, at the ck_lane root buffer, which placement put at a row end 5.6 um from the nearest M5 strap pair. `c5ea25b` adds an M5 pair inside each row end beside the centre column's macros; the same static analysis on F14's database with the grid built again gives 2.87%. Run F15, the clean `make signoff` of `c5ea25b`, was started at 20:38 UTC on 2026-12-24 and had not ended when this was written. Before F14, the latest routed run was F13 (runs/F13-clean-run.rst), a clean `make signoff` of `219a59c`, the RTL before the mends with the tree fix `b321bb3`: the clock slew at TT is 38.9 ps against 60 ps (F12: 107.3 ps), setup +6.7 ps and hold +4.3 ps, its sign-off fails only on the pending row of that clock slew, under which nothing fails any more (the row is now removed), and its own checks fail only on ck_lane insertion at SS, 351.2 ps against 350 ps. No `--release` run was made and there is no `v1.1` tag, since the released RTL must carry the mends. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F10, F11, F13 and F14 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -37,7 +37,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 
 ## Targets and results
 
-Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs/signoff.csv` that its `--record` wrote; the file now holds F12's record) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
+Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs/signoff.csv` that its `--record` wrote; the file now holds F14's record) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,27 +70,27 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
-### Release 1.1, runs F10, F11 and F13
+### Release 1.1, runs F10, F11, F13 and F14
 
 Run F12, the clean `make signoff` of F11's flow, gave F11's final database byte for byte and the same sign-off verdict, so the F11 column is F12's too, and F12 ran the own checks that F11 did not (all pass but the clock report's ck_lane insertion at SS).
 
-F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`. F13 is the clean `make signoff` of `219a59c`, the tree fix `b321bb3` on the RTL before the three mends (runs/F13-clean-run.rst).
+F10 is the clean `make signoff` of `6a047c3` (runs/F10-clean-run.rst). F11 is `make signoff` of `e28f6c0`, the change that feeds ck_lane's late clock gates from the ungated tree; its router was killed once for memory and started again from the saved global routes, and its clock report, scan shift and sign-off run were made by hand on its final database (runs/F11-routed-clock-slew.rst). F11's sign-off run had no `--record`. F13 is the clean `make signoff` of `219a59c`, the tree fix `b321bb3` on the RTL before the three mends (runs/F13-clean-run.rst). F14 is the clean `make signoff` of `9f9e92d`, the mended RTL with the local copies of `half_phase` (runs/F14-clean-run.rst). It meets every own target, ck_lane insertion at SS among them, and fails sign-off on static IR drop alone.
 
-| Target | Limit | F10 | F11 | F13 | Run |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | SIGNOFF FAIL only on the pending row of clock slew at TT, under which nothing fails any more (38.9 ps); 27 checks pass | signoff, F10 and F11 |
-| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | setup +6.7 ps, hold +4.3 ps | signoff `slack` |
-| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | met: 38.9 ps at TT | signoff `clocks` |
-| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | 17 of 17; 99.6% and 98.2%; 86.7% and 85.0%, with F10's six survivors; 8 of 8 | 17 of 17; 90.0% and 85.0%; 8 of 8 | signoff |
-| Power on the workload, TT | none | 124.2 mW | 124.6 mW | 124.7 mW | signoff `power` |
-| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 8 of 16 passes, router peak 34.5 GB | F10, F11 |
-| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | 50.6%, 8.6% | `make check-final` |
-| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | met: ck_lane 73.5 ps at SS, 66.7 ps at FF; ck_half 56.2, ck_quarter 12.3, aclk 17.1 at SS | met: ck_lane 77.9 ps at SS, 70.2 ps at FF; ck_half 58.4, ck_quarter 12.7, aclk 17.7 at SS | `make clock-report` |
-| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | ck_lane 351.2 ps (missed by 1.2 ps), ck_half 358.9 ps, ck_quarter 322.0 ps; at FF ck_lane 245.7 ps | `make clock-report` |
-| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | 64.2 ps at SS, 52.4 ps at FF | `make clock-report` |
-| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | 16 of 16 | `make scan-shift`, `make scan-shift-fault` |
-| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail (F12) | pass, and their bad inputs fail | `make own-checks` |
-| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; pin order unchanged | `make views` |
+| Target | Limit | F10 | F11 | F13 | F14 | Run |
+|---|---|---|---|---| --- |---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--record`: 28 checks pass; lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL: 27 checks pass; `clocks` fails on clock slew at TT, and `record` on one figure that the checkout's older `runs/signoff.csv` holds | SIGNOFF FAIL only on the pending row of clock slew at TT, under which nothing fails any more (38.9 ps); 27 checks pass | SIGNOFF FAIL with `--record`: 27 checks pass; `ir` fails (VDD 3.23%, VSS 3.20% against 3%); lock, frozen, antenna, rebuilt, levels and record do not apply | signoff, F10 and F11 |
+| Setup, hold | met in both modes at every corner | setup +13.6 ps, hold +4.0 ps at the worst | setup +16.2 ps, hold +3.1 ps | setup +6.7 ps, hold +4.3 ps | setup +13.4 ps, hold +2.4 ps | signoff `slack` |
+| Clock pins and port registers | clock slew 60 ps at TT | met in both modes at every corner (F7: 118 ps on 22 pins) | **missed**: 107.3 ps on 11 register clock pins of one leaf, in both modes | met: 38.9 ps at TT | met in both modes at every corner | signoff `clocks` |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 99.6% and 98.2%; 90% and 85% (27 of 30, 17 of 20); 8 of 8 | 17 of 17; 99.6% and 98.2%; 86.7% and 85.0%, with F10's six survivors; 8 of 8 | 17 of 17; 90.0% and 85.0%; 8 of 8 | 17 of 17; 99.4% and 97.8%; 90% and 90% (27 of 30, 18 of 20); 12 of 12 | signoff |
+| Power on the workload, TT | none | 124.2 mW | 124.6 mW | 124.7 mW | 127.1 mW | signoff `power` |
+| Detailed route | no marker | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 7 of 16 passes, router peak 36.0 GB | 0 after 8 of 16 passes, router peak 34.5 GB | 0 after 8 of 16 passes, router peak 35.6 GB | F10, F11 |
+| Utilization, SLVT share | none, 28% | 50.5%, 8.7% | 50.6%, 8.6% | 50.6%, 8.6% | 52.4%, 8.4% | `make check-final` |
+| Skew within each domain | 80 ps | missed on ck_lane: 92.9 ps at SS, 80.2 ps at FF; ck_half 51.9, ck_quarter 13.5, aclk 18.1 at SS | met: ck_lane 73.5 ps at SS, 66.7 ps at FF; ck_half 56.2, ck_quarter 12.3, aclk 17.1 at SS | met: ck_lane 77.9 ps at SS, 70.2 ps at FF; ck_half 58.4, ck_quarter 12.7, aclk 17.7 at SS | met: ck_lane 69.3 ps at SS, 59.4 ps at FF; ck_half 57.1, ck_quarter 10.4, aclk 5.2 at SS | `make clock-report` |
+| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 370.8 ps (missed), ck_half 349.6 ps, ck_quarter 320.6 ps; at FF ck_lane 257.3 ps | ck_lane 351.1 ps (missed by 1.1 ps), ck_half 354.3 ps, ck_quarter 321.9 ps; at FF ck_lane 245.7 ps | ck_lane 351.2 ps (missed by 1.2 ps), ck_half 358.9 ps, ck_quarter 322.0 ps; at FF ck_lane 245.7 ps | met: ck_lane 342.5 ps, ck_half 355.5 ps, ck_quarter 319.7 ps; at FF ck_lane 236.7 ps | `make clock-report` |
+| Spread on every ck_lane to divided-clock crossing | 80 ps | 60.5 ps at SS, 52.2 ps at FF | 58.9 ps at SS, 47.1 ps at FF | 64.2 ps at SS, 52.4 ps at FF | 50.5 ps at SS, 44.8 ps at FF | `make clock-report` |
+| Scan shift through every chain | 16 chains | 16 of 16 (15,944 scan flops, 1,410 cycles), and the chain with one stage bypassed fails | 16 of 16 | 16 of 16 | 16 of 16 (17,036 scan flops), and the bypassed chain fails | `make scan-shift`, `make scan-shift-fault` |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail (F12) | pass, and their bad inputs fail | pass, and their bad inputs fail | `make own-checks` |
+| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; pin order unchanged | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
 
 ## Using it
 
@@ -167,8 +167,8 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- The mended RTL has no signed-off layout yet. Run F14 (`9f9e92d`, with the local copies of `half_phase` of `3f59287`) met setup (+9.5 ps) and hold on its global routes; its detailed route and sign-off were running when this was written. The retry of a global-route repair session after a router error (`82f41fa`) was run by hand on N7's last-round database: it completes, but its repairs on placement estimates ended at -85.3 ps of setup and -35.3 ps of hold, so a run that takes it needs the ECO to win hold back. A retry that leaves setup repair out and keeps the incremental router kept N7's -58.3 ps and +27.8 ps; it is on the branch `retry-no-setup` (`9de0793`), not on main, so that main's flow stays the one that F14 ran.
-- ck_lane insertion at SS, 351.2 ps against 350 ps (F13; F11 351.1 ps). ck_lane's latest registers are lane 7's coarse-deskew read registers, behind a gate that found no tree net near it to feed it earlier and that hangs at the far end of a 170 um trunk net (48.5 ps of wire at SS in F11); the wire from the `ck_lane` pin round the keep-out to the lane mux takes a further 31.3 ps. The divider itself is tested by scan (`make scan-capture`, findings 13 and 32). A route and a sign-off of this block must not run side by side, and neither should the mutant builds beside a route: F11's router was killed for memory while F10's sign-off ran, and F13's route reached 47.5 GB of used memory with the mutant builds beside it.
+- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails sign-off on static IR drop alone (3.23% on VDD, 3.20% on VSS, against 3%). `c5ea25b` adds M5 pairs at the centre column's row ends, and F15, its clean run, was still running when this was written. The worst point left in the trial of that grid is the lock RAM's supply pin at 2.87%, 0.9 mV inside the limit (2.85% in F13). The retry of a global-route repair session after a router error now leaves setup repair out of that session (`9de0793`); no run has needed it since it changed, and the form of `82f41fa` was run only by hand on N7's database (-85.3 ps of setup, -35.3 ps of hold).
+- ck_lane insertion at SS was 351.2 ps against 350 ps in F13 (F11 351.1 ps) and is 342.5 ps in F14, with the same tree scripts, so its 7.5 ps of margin comes from placement rather than from a change of the trees.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
 - `doc/integration.rst` takes its figures from F7's views and sign-off (F5's where it names F5), not from F10's or F11's, and its latency from the bench. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
@@ -183,7 +183,7 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The ECO's clock-leaf step logs which test put a swap back. The placement picture by unit is new, and the integration notes break down sign-off's `macro_power_mw` (the macros' own rows plus 25.5 mW that the limits add for the IR check).
 - The ck_lane reset is stretched to 16 cycles (review row 14), and the ck_half and ck_quarter resets retime the ck_lane domain's reset in one plain flop (`2c1e917`), so that both the three-edge rule and the bench's 18-cycle accept bound hold.
 - The tree step splits again the nets that take over trimmed stages' loads, gives registers that a macro separates from their leaf buffer a buffer copy on their side (`f60f08a`, for F7's clock slew at TT), and aims the shift-mode aclk leg 15 ps behind ck_lane at SS (`29728d6`). `e28f6c0` feeds the late clock gates of ck_lane from the ungated tree (trials Q1 to Q5, F11's tree stage). `b321bb3` takes macros less than 5 um apart as one wall, and a tree buffer left on a macro at its nearest edge, when it gives registers behind a macro a buffer copy (F11's clock slew at TT, trial W1).
-- The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); a global-route repair session that the router stops (GRT-0228 after GRT-0304) runs once more, at first with the net held out (`2f1c16b`), now on placement estimates with a full route (`82f41fa`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
+- The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); a global-route repair session that the router stops (GRT-0228 after GRT-0304) runs once more, at first with the net held out (`2f1c16b`), then on placement estimates with a full route (`82f41fa`), now with setup repair left out of the repeated session (`9de0793`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 - The three RTL mends of the table of changes: the marker grid for `fec_marker`, posted marker times on the grid with a fold of up to four spacings, and a forced sweep under a full candidate load, with a bench case and a fault patch for each.
 
 Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met (70.7 ps at SS). F11 wins ck_lane skew back (73.5 ps at SS) and passes the scan shift, but loses clock slew at TT, which release 1.0 met, so its sign-off fails. F13 carries the fix of that (`b321bb3`) and loses nothing that release 1.0 met (clock slew 38.9 ps at TT, ck_lane skew 77.9 ps at SS, setup and hold met), and its sign-off fails only on the pending row that the fix made stale. But F13's RTL has the three faults mended after it, so release 1.1 waits for a clean run of the mended RTL, which has not yet met setup on the global routes (trials N3 to N7). No `--release` run was made.
