@@ -141,5 +141,5 @@ A second form of the retry was run by hand on the same database from a scratch c
 What is open
 ------------
 
-- The ``half_phase`` fanout is split by ``3f59287``; run F14 of ``9f9e92d`` (runs/F14-clean-run.rst) reads -6.0 ps after the tree stage's repair and +9.5 ps with hold met at the end of its global-route rounds.
-- The retry on main (``82f41fa``) gets past the router's error but leaves hold at -35.3 ps on N7's database; the form that leaves setup out (``9de0793``) is not on main yet.
+- The ``half_phase`` fanout is split by ``3f59287``. Run F14 of ``9f9e92d`` (runs/F14-clean-run.rst) reads -6.0 ps after the tree stage's repair and +9.5 ps with hold met at the end of its global-route rounds, and +13.4 ps at sign-off, which it fails on static IR drop alone.
+- The retry of ``82f41fa`` gets past the router's error but leaves hold at -35.3 ps on N7's database; main now has the form that leaves setup out (``9de0793``), which no run has needed yet.
