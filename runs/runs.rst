@@ -637,3 +637,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 0 after 8 of 16 passes (1 h 2 min, router 35.6 GB)
      - 98,826 synthesized cells; the local copies of ``half_phase``; 2 h 56 min
      - ``F14-clean-run.rst``
+   * - F15
+     - c5ea25b (clean ``make signoff --record``, fresh clone, 8 and 14 threads)
+     - running: detailed route begun at 21:29 UTC
+     - -6.0 (tree stage, after repair), -53.3 (first global route), -6.1 (global routes, after the rounds), 2 endpoints in ``word_time_next``
+     - 
+     - hold met in every global-route round
+     - 0 on the first global route
+     - 
+     - M5 pairs at the centre column's row ends
+     - ``F15-clean-run.rst``
