@@ -13,4 +13,11 @@ Read on the last global-route database with global-route parasitics, two endpoin
 Detailed route, sign-off and own checks
 ---------------------------------------
 
-Still running when this record was written.
+The detailed route reached no marker in its 8th pass, as F14's did, at about 22:47 UTC (pin access from 21:31). The machine's used memory peaked at 36.8 GB (sampled every 20 s). Nothing else ran beside it.
+
+.. code-block:: text
+
+   pass        0     1     2    3   4  5  6  7
+   markers 38475  5510  3685   80  12  8  8  0
+
+The ECO, the views, sign-off and the own checks were still running when this record was last written, so F15 has no verdict here. Its build folder under ``/var/cache`` holds every stage up to the detailed route, and ``make signoff`` in a checkout of ``c5ea25b`` linked to it runs again from the first stage whose inputs are not there.

@@ -639,11 +639,11 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - ``F14-clean-run.rst``
    * - F15
      - c5ea25b (clean ``make signoff --record``, fresh clone, 8 and 14 threads)
-     - running: detailed route begun at 21:29 UTC
+     - detailed route (the ECO, views and sign-off were running when this row was last written)
      - -6.0 (tree stage, after repair), -53.3 (first global route), -6.1 (global routes, after the rounds), 2 endpoints in ``word_time_next``
      - 
      - hold met in every global-route round
      - 0 on the first global route
-     - 
+     - 0 after 8 of 16 passes
      - M5 pairs at the centre column's row ends
      - ``F15-clean-run.rst``
