@@ -20,4 +20,4 @@ The detailed route reached no marker in its 8th pass, as F14's did, at about 22:
    pass        0     1     2    3   4  5  6  7
    markers 38475  5510  3685   80  12  8  8  0
 
-The ECO, the views, sign-off and the own checks were still running when this record was last written, so F15 has no verdict here. Its build folder under ``/var/cache`` holds every stage up to the detailed route, and ``make signoff`` in a checkout of ``c5ea25b`` linked to it runs again from the first stage whose inputs are not there.
+The ECO's first round (FF, func mode) found 28 slew and capacitance violations on the routed database before its swaps and 28 after them (F14: none), made 191 swaps and 7 clock leaf swaps, and left the worst setup at FF at +367.4 ps. Which nets they are was not looked at. The rest of the ECO, the views, sign-off and the own checks were still running when this record was last written, so F15 has no verdict here. Its build folder under ``/var/cache`` holds every stage up to the detailed route, and ``make signoff`` in a checkout of ``c5ea25b`` linked to it runs again from the first stage whose inputs are not there.

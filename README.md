@@ -167,7 +167,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` and `c5ea25b` and inside F14's sign-off (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails sign-off on static IR drop alone (3.23% on VDD, 3.20% on VSS, against 3%). `c5ea25b` adds M5 pairs at the centre column's row ends. F15, its clean run, reached a detailed route with no marker but ended its global routes at -6.1 ps on the word timer's `word_time_next` bits 23 and 22 (from its local copy of `half_phase` through the 24-bit add), which the ECO's setup step has to win back; the ECO, sign-off and own checks had not ended when this was written. The worst point left in the trial of that grid is the lock RAM's supply pin at 2.87%, 0.9 mV inside the limit (2.85% in F13). The retry of a global-route repair session after a router error now leaves setup repair out of that session (`9de0793`); no run has needed it since it changed, and the form of `82f41fa` was run only by hand on N7's database (-85.3 ps of setup, -35.3 ps of hold).
+- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails sign-off on static IR drop alone (3.23% on VDD, 3.20% on VSS, against 3%). `c5ea25b` adds M5 pairs at the centre column's row ends. F15, its clean run, reached a detailed route with no marker but ended its global routes at -6.1 ps on the word timer's `word_time_next` bits 23 and 22 (from its local copy of `half_phase` through the 24-bit add), which the ECO's setup step has to win back, and its ECO found 28 slew and capacitance violations at FF on the routed database that F14 did not have; the ECO, sign-off and own checks had not ended when this was written. The worst point left in the trial of that grid is the lock RAM's supply pin at 2.87%, 0.9 mV inside the limit (2.85% in F13). The retry of a global-route repair session after a router error now leaves setup repair out of that session (`9de0793`); no run has needed it since it changed, and the form of `82f41fa` was run only by hand on N7's database (-85.3 ps of setup, -35.3 ps of hold).
 - ck_lane insertion at SS was 351.2 ps against 350 ps in F13 (F11 351.1 ps) and is 342.5 ps in F14, with the same tree scripts, so its 7.5 ps of margin comes from placement rather than from a change of the trees.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
