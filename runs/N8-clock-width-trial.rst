@@ -44,3 +44,8 @@ Not run
 -------
 
 The detailed route, which decides whether the rule helps (leaf resistance) or hurts (pin access, markers, router memory), was not started, because it could not end before the session's end. The 24 clock nets made after the assignment would need the rule too. The global-route database is in N8's build folder under ``/var/cache``, from which ``make signoff`` in a checkout of ``49cc21b`` would start at the detailed route.
+
+Not continued
+-------------
+
+The technology LEF allows only listed widths on M2 to M7 (``LEF58_WIDTHTABLE``: 0.018, 0.09 and wider on M2 and M3, 0.024, 0.12 and wider on M4 and M5, 0.032, 0.16 and wider on M6 and M7), and N8's widths of 0.036, 0.048 and 0.064 um are none of them. N8 was not routed in detail, and the branch is not merged. Its successor in the flow (commit ``2fedd0c``) gives every clock net twice the default spacing at the default width, the rule that the tree builder already gives its root and trunk nets, and run F17 is the first to use it.
