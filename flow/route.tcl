@@ -80,37 +80,7 @@ proc scan_enable_nets {} {
 }
 
 
-# Every clock net at twice the default spacing on M2 to M7, the rule that
-# the tree builder gives its root and trunk nets (218 nets). The other
-# 1,268 clock nets, the leaves among them, are routed as signals on M2 to
-# M7 (the -clock layers above bind only clock nets that drive no register),
-# and in F16 one leaf of 30 registers, 92 um of M2 to M4, gave 63.1 ps of
-# clock slew at TT against 60 (F15: 43.8 ps worst). Wider wires would lower
-# the resistance too, but twice the default width is not among the widths
-# that the technology allows on any layer, so the rule takes the coupling
-# capacitance off the neighbours alone. A net that a later repair makes
-# gets the rule before it is routed.
-proc assign_clock_spacing_rule {} {
-  set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clock_double_spacing]
-  if {$rule eq "NULL"} {
-    set rule [create_ndr -name clock_double_spacing \
-      -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
-      -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}]
-    set rule [$block findNonDefaultRule clock_double_spacing]
-  }
-  set assigned 0
-  foreach net [sta::find_all_clk_nets] {
-    if {[$net getNonDefaultRule] eq "NULL"} {
-      $net setNonDefaultRule $rule
-      incr assigned
-    }
-  }
-  puts "route: clock spacing rule given to $assigned clock nets"
-}
-
 if {$part eq "global"} {
-  assign_clock_spacing_rule
   pin_access
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/congestion.rpt
@@ -128,7 +98,6 @@ if {$part eq "global"} {
   # until the bank's mean arrival is within 8 ps of its target.
   source flow/clock_branches.tcl
   correct_macro_branches 10.0
-  assign_clock_spacing_rule
   write_db $build/5_1_0_grt.odb
   exit
 }
@@ -165,7 +134,6 @@ proc repair_setup {} {
 # failed incremental route is followed by a full one, which still stops
 # the flow if it overflows.
 proc end_incremental_route {report} {
-  assign_clock_spacing_rule
   if {[catch {global_route -end_incremental -congestion_report_file $report} message]} {
     puts "route: the incremental global route failed ($message), routing every net again"
     global_route -congestion_iterations 50 -verbose -congestion_report_file $report
