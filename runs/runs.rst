@@ -667,3 +667,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - 1,467 nets carry the rule; detailed route not run
      - ``N8-clock-width-trial.rst``
+   * - F17
+     - 2fedd0c (clean ``make signoff --record``, fresh clone, 8 threads)
+     - global routes; stopped by hand as the detailed route started
+     - -6.0 (tree stage, after repair), -128.1 (first global route), -41.0 (global routes, after the rounds)
+     - 
+     - +20.8 (SS, after the rounds)
+     - 0 on the first global route
+     - 
+     - every clock net at twice the default spacing from the global route on (1,250 nets given the rule); ck_lane insertion 415.0 ps on the global-route estimate at SS (F16 392.6)
+     - ``F17-clock-spacing-before-global-route.rst``
