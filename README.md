@@ -16,7 +16,7 @@ The first picture shows the signal metals M2 to M7 of the routed GDS of run F16,
 - F15 (`c5ea25b`, runs/F15-clean-run.rst) meets IR drop (2.87%), setup (+3.3 ps), hold (+0.9 ps) and every own target, and fails load slew: 28 loads of one scan-enable net at 337.6 ps at FF against 320 ps, 2.6 times its global-route estimate. `a23221f` splits the scan-enable tree to 120 ps at FF (176 ps before).
 - F16 (`a23221f`, runs/F16-clean-run.rst) meets load slew (209.9 ps worst at FF), IR drop, setup (+2.7 ps) and hold (+2.7 ps). Its detailed route left two router markers at the queue macro's pins, which the new wire-edit stage `flow/route_fix.tcl` mends on the ECO's database (`97e7151`; the run went on from that stage at `84d5f60`). Its sign-off (`--record`) fails only on clock slew at TT, 63.1 ps against 60 ps on four pins of one leaf, and its own clock report misses ck_lane skew (81.9 ps against 80 ps) and insertion (354.8 ps against 350 ps) at SS. F15 met all three on the same trees (43.8, 65.5 and 339.3 ps), so their margins move with each detailed route of the clock nets, which are routed with the default rule on M2 to M4.
 - F17 (`2fedd0c`, runs/F17-clock-spacing-before-global-route.rst) gave every clock net twice the default spacing from the global route on, the rule that the tree builder gives its root and trunk nets. The global router took the clock nets round the tracks that the rule takes: ck_lane insertion on the global-route estimates at SS rose from 392.6 ps (F16) to 415.0 ps and setup after the rounds fell from -6.3 ps to -41.0 ps, so F17 was stopped as its detailed route started.
-- F18 (`52aa447`) gives the same rule in the detailed route stage instead, after the global routes, and takes F16's stages to the global routes, whose inputs are the same. Its `make signoff SIGNOFF_FLAGS="--record"` started at the detailed route at 06:22 UTC on 2026-12-25 and has no result yet.
+- F18 (`52aa447`) gives the same rule in the detailed route stage instead, after the global routes, and takes F16's stages to the global routes, whose inputs are the same. Its `make signoff SIGNOFF_FLAGS="--record"` started at the detailed route at 06:04 UTC on 2026-12-25 and has no result yet.
 
 F16's misses stand in `signoff/pending`. No `--release` run was made on the mended RTL and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F13 to F16 are in the table that follows it.
 
