@@ -218,7 +218,7 @@ Setup is then repaired in a session with the SS corner alone, and hold in one wi
 
 After global routing, slew, load and setup are repaired at SS on the routed estimates, with the scan enable included. Slew is repaired with a 30% margin, because the long signal nets of run F2 came out up to 29% slower once routed (99th percentile of nets estimated at 150 ps or more), and the scan-enable nets up to 44% slower at FF on F2 and 2.6 times slower on one net of F15. In the FF round of shift mode every scan-enable net whose worst load is over 120 ps has its farther half of loads moved to a new buffer. Hold is then repaired on the global routes in four more sessions of one corner and one mode each: FF in func mode, FF in shift mode (which also repairs slew on the scan enable, whose SE pins load it 14% more at FF than at SS), SS in shift mode (which also covers removal at the reset synchronizers), and last SS in func mode, which also repairs setup again. Hold at FF is repaired to a 10 ps margin, which covers the change from global to detailed routes and the few picoseconds that flat timing at the chip level adds. The moved cells' nets are routed again incrementally after each session.
 
-Every clock net carries a non-default rule of twice the default spacing in the detailed route. The tree builder gives it to its root and trunk nets; the detailed route stage (``flow/detail.tcl``) gives the same rule to every other clock net, the leaves among them, before it routes. The clock layers M5 to M7 bind only clock nets that drive no register, so a leaf is routed like a signal, mostly on M2 to M4. The rule takes the coupling to the neighbouring wires off the clock wires. It is given after the global routes: given before them (run F17), the global router took the clock nets round the tracks that the rule takes, ck_lane insertion on the global-route estimates at SS after the first repair session rose from 392.6 ps (F16) to 415.0 ps, and setup after the repair rounds fell from -6.3 ps to -41.0 ps. A wider rule would lower the clock wires' resistance too, but twice the default width is not among the widths that the technology allows on M2 to M7.
+The clock nets that the tree builder gives no rule (all but its 218 root and trunk nets, which carry twice the default spacing) are routed with the default rule. The clock layers M5 to M7 bind only clock nets that drive no register, so a leaf is routed like a signal, mostly on M2 to M4. Twice the default spacing on every clock net was tried from the global route on (run F17) and in the detailed route alone (run F18), and neither is in the flow: the first made the global routes of the clocks longer, and the second made each of the detailed route's first three passes take 2.5 to 3.4 times as long as F16's and leave 1.8 to 2.6 times as many markers. Twice the default width is not among the widths that the technology allows on M2 to M7.
 
 Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt``. A repair by the router would take another detailed route of the whole block, so they are mended by wire edits on the ECO's database (``flow/route_fix.tcl``). Each edit is written for one net's route, as the router left it, and is applied only to exactly that wire. The stage then runs the router's checker in a box round the markers and stops if anything is left there or if a marker has no edit. In run F16 one via stack moved by one M5 track mended two end-of-line markers at the queue macro's pins.
 

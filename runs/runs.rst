@@ -677,3 +677,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - every clock net at twice the default spacing from the global route on (1,250 nets given the rule); ck_lane insertion 415.0 ps on the global-route estimate at SS (F16 392.6)
      - ``F17-clock-spacing-before-global-route.rst``
+   * - F18
+     - 52aa447 (``make signoff --record``, fresh clone, 14 threads; stages to the global routes from F16, hashes equal)
+     - detailed route, pass 2; stopped by hand as pass 3 started
+     - -6.3 (global routes, F16's)
+     - 
+     - +21.3 (SS, global routes, F16's)
+     - 0 (F16's)
+     - 71,466 / 12,890 / 10,484 after passes 0 to 2 (F16: 40,020 / 5,940 / 4,098), 2 h 44 min, router 36.6 GB
+     - every clock net at twice the default spacing in the detailed route only (1,276 nets given the rule)
+     - ``F18-clock-spacing-in-detailed-route.rst``
