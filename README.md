@@ -16,7 +16,7 @@ The first picture shows the signal metals M2 to M7 of the routed GDS of run F16,
 - F15 (`c5ea25b`, runs/F15-clean-run.rst) meets IR drop (2.87%), setup (+3.3 ps), hold (+0.9 ps) and every own target, and fails load slew: 28 loads of one scan-enable net at 337.6 ps at FF against 320 ps, 2.6 times its global-route estimate. `a23221f` splits the scan-enable tree to 120 ps at FF (176 ps before).
 - F16 (`a23221f`, runs/F16-clean-run.rst) meets load slew (209.9 ps worst at FF), IR drop, setup (+2.7 ps) and hold (+2.7 ps). Its detailed route left two router markers at the queue macro's pins, which the new wire-edit stage `flow/route_fix.tcl` mends on the ECO's database (`97e7151`; the run went on from that stage at `84d5f60`). Its sign-off (`--record`) fails only on clock slew at TT, 63.1 ps against 60 ps on four pins of one leaf, and its own clock report misses ck_lane skew (81.9 ps against 80 ps) and insertion (354.8 ps against 350 ps) at SS. F15 met all three on the same trees (43.8, 65.5 and 339.3 ps), so their margins move with each detailed route of the clock nets, which are routed with the default rule on M2 to M4.
 - F17 (`2fedd0c`, runs/F17-clock-spacing-before-global-route.rst) gave every clock net twice the default spacing from the global route on, the rule that the tree builder gives its root and trunk nets. The global router took the clock nets round the tracks that the rule takes: ck_lane insertion on the global-route estimates at SS rose from 392.6 ps (F16) to 415.0 ps and setup after the rounds fell from -6.3 ps to -41.0 ps, so F17 was stopped as its detailed route started.
-- F18 (`52aa447`) gives the same rule in the detailed route stage instead, after the global routes, and takes F16's stages to the global routes, whose inputs are the same. Its `make signoff SIGNOFF_FLAGS="--record"` started at the detailed route at 06:04 UTC on 2026-12-25 and has no result yet.
+- F18 (`52aa447`, runs/F18-clock-spacing-in-detailed-route.rst) gave the same rule in the detailed route alone, on F16's global routes. Its first three passes took 2.5 to 3.4 times as long as F16's and left 1.8 to 2.6 times as many markers (10,484 after pass 2, F16 4,098), so it was stopped as pass 3 started, with no layout. The rule is out of the flow again, and the flow on main is F16's.
 
 F16's misses stand in `signoff/pending`. No `--release` run was made on the mended RTL and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F13 to F16 are in the table that follows it.
 
@@ -173,7 +173,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` and `c5ea25b` and inside F14's sign-off (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails static IR drop, F15 (`c5ea25b`) the load slew of one scan-enable net at FF, and F16 (`a23221f`, on from `84d5f60`) clock slew at TT (63.1 ps against 60 ps on four pins of `clknet_leaf_80_net1499_regs`), with its own clock report missing ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. The cause of F16's misses is the detailed route of the clock nets, which carry the default rule on M2 to M4: on the same trees F15 met all three with 16.2, 14.5 and 10.7 ps to spare. Trial N8 (runs/N8-clock-width-trial.rst) gave every clock net twice the default width, which the technology's width tables do not allow on M2 to M7, so it was not continued; F17 gave them twice the default spacing from the global route on and was stopped at the global routes, and F18 gives that rule in the detailed route, with no result yet. The word timer's `word_time_next` add from its local copy of `half_phase` is the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO). The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
+- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails static IR drop, F15 (`c5ea25b`) the load slew of one scan-enable net at FF, and F16 (`a23221f`, on from `84d5f60`) clock slew at TT (63.1 ps against 60 ps on four pins of `clknet_leaf_80_net1499_regs`), with its own clock report missing ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. The cause of F16's misses is the detailed route of the clock nets, which carry the default rule on M2 to M4: on the same trees F15 met all three with 16.2, 14.5 and 10.7 ps to spare. Trial N8 (runs/N8-clock-width-trial.rst) gave every clock net twice the default width, which the technology's width tables do not allow on M2 to M7, so it was not continued; F17 gave them twice the default spacing from the global route on and was stopped at the global routes (longer clock routes), and F18 gave that rule in the detailed route alone and was stopped in its third pass (the route slowed to about three times F16's); neither is in the flow. The word timer's `word_time_next` add from its local copy of `half_phase` is the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO). The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
 - ck_lane insertion at SS was 351.2 ps against 350 ps in F13, 342.5 ps in F14, 339.3 ps in F15 and 354.8 ps in F16, with the same tree scripts, so its margin moves by about 15 ps with placement and the clock routes.
 - The wire edit of `flow/route_fix.tcl` is written for F16's route of one net. On any other route it copies the database when the router left no marker, and stops on a marker that no edit covers.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
