@@ -687,3 +687,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 71,466 / 12,890 / 10,484 after passes 0 to 2 (F16: 40,020 / 5,940 / 4,098), 2 h 44 min, router 36.6 GB
      - every clock net at twice the default spacing in the detailed route only (1,276 nets given the rule)
      - ``F18-clock-spacing-in-detailed-route.rst``
+   * - N9
+     - 266180c (trial, branch not kept, 8 threads; stages to placement from F16)
+     - first global route; stopped in the repair session after it
+     - -57.9 (first global route; F16 -47.3)
+     - 
+     - 
+     - 0
+     - 
+     - ck_lane root net split into groups 100 um wide (2 copies); ck_lane insertion at the tree stage on placement estimates 377.2 ps (F16 358.1)
+     - ``N9-root-net-split-trial.rst``
