@@ -35,4 +35,4 @@ The tree stage logged ``clknet_0_clk_lane, 313.1 um across, split in 3`` (2 copi
      - -57.9 ps
      - -47.3 ps
 
-In both runs the latest ck_lane sink on these estimates is lane 7's front-end register ``symbols_2[29]``, on the register tree (``clk_lane_regs``), not behind the split net. The two copies hang on the root buffer's net, which also feeds the register tree and the macro branches, so every ck_lane sink below that net came later: the tree stage's ranges of the 6,122 registers behind ``delaybuf_39_ck_lane`` moved from 307.0 to 368.6 ps (F16) to 319.8 to 381.4 ps, while those behind ``delaybuf_36_ck_lane`` moved from 343.0 to 362.6 ps to 324.2 to 343.8 ps. The trial as written is worse, and the split is not in the flow. A split of the gated tree's root net would need a net of its own below the root buffer, and would lower only the gated tree's sinks; the register tree's latest sinks are within 10 ps of the limit on these estimates too.
+In both runs the latest ck_lane sink on these estimates is lane 7's front-end register ``symbols_2[29]``, not the coarse-deskew register that is latest on F16's routed wires. The two copies hang on the root buffer's net, which also feeds the register tree and the macro branches, so every ck_lane sink below that net came later: the tree stage's ranges of the 6,122 registers behind ``delaybuf_39_ck_lane`` moved from 307.0 to 368.6 ps (F16) to 319.8 to 381.4 ps, while those behind ``delaybuf_36_ck_lane`` moved from 343.0 to 362.6 ps to 324.2 to 343.8 ps. The trial as written is worse, and the split is not in the flow. A split of that net would need a net of its own below the root buffer, so that the other sinks of the root buffer's net keep their load; on these estimates the latest sink of F16 itself (358.1 ps) lies elsewhere, so such a split alone would not bring insertion under 350 ps before routing.
