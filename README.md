@@ -174,7 +174,8 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` and `c5ea25b` and inside F14's sign-off (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
 - The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails static IR drop, F15 (`c5ea25b`) the load slew of one scan-enable net at FF, and F16 (`a23221f`, on from `84d5f60`) clock slew at TT (63.1 ps against 60 ps on four pins of `clknet_leaf_80_net1499_regs`), with its own clock report missing ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. The cause of F16's misses is the detailed route of the clock nets, which carry the default rule on M2 to M4: on the same trees F15 met all three with 16.2, 14.5 and 10.7 ps to spare. Trial N8 (runs/N8-clock-width-trial.rst) gave every clock net twice the default width, which the technology's width tables do not allow on M2 to M7, so it was not continued; F17 gave them twice the default spacing from the global route on and was stopped at the global routes (longer clock routes), and F18 gave that rule in the detailed route alone and was stopped in its third pass (the route slowed to about three times F16's); neither is in the flow. The word timer's `word_time_next` add from its local copy of `half_phase` is the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO). The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
-- ck_lane insertion at SS was 351.2 ps against 350 ps in F13, 342.5 ps in F14, 339.3 ps in F15 and 354.8 ps in F16, with the same tree scripts, so its margin moves by about 15 ps with placement and the clock routes.
+- ck_lane insertion at SS was 351.2 ps against 350 ps in F13, 342.5 ps in F14, 339.3 ps in F15 and 354.8 ps in F16, with the same tree scripts, so its margin moves by about 15 ps with placement and the clock routes. On placement estimates after the tree stage it reads 358.1 ps already (F16's `4_cts.odb`, latest sink lane 7's front-end register `symbols_2[29]`), so the margin at SS is won only on the routed wires. Trial N9 (runs/N9-root-net-split-trial.rst) split the ck_lane root net that holds F16's latest routed sink, and made insertion at the tree stage worse (377.2 ps), because the copies loaded the root buffer's net that feeds every other ck_lane sink.
+- F16's TT clock slew miss is one branch of one leaf: on the same net `clknet_leaf_80_net1499_regs` (89 um of wire in F15, 92 um in F16) the port manager's `fec_valid[1]` read 35.7 ps in F15 and 63.1 ps in F16 at TT on each run's sign-off extraction, while the output stage's `fec_data[697]` on the same net read 35.7 and 37.5 ps. The route of that branch was not traced further; no long segment sets it apart.
 - The wire edit of `flow/route_fix.tcl` is written for F16's route of one net. On any other route it copies the database when the router left no marker, and stops on a marker that no edit covers.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
