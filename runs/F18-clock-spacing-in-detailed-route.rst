@@ -6,7 +6,7 @@ F18 is one ``make signoff SIGNOFF_FLAGS="--record"`` in a fresh clone of commit 
 Detailed route
 --------------
 
-The router ran at 14 threads. It was stopped by hand at 08:54 UTC as its fourth pass (pass 3) started, 2 h 44 min after the route began, because at that rate the route, and the ECO, views and sign-off after it, could not end inside the session.
+The router ran at 14 threads. It was stopped by hand at 08:54 UTC as its fourth pass (pass 3) started, 2 h 50 min after the stage started (06:04 UTC), because at that rate the route, and the ECO, views and sign-off after it, could not end inside the session.
 
 .. list-table::
    :header-rows: 1

@@ -684,7 +684,7 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - +21.3 (SS, global routes, F16's)
      - 0 (F16's)
-     - 71,466 / 12,890 / 10,484 after passes 0 to 2 (F16: 40,020 / 5,940 / 4,098), 2 h 44 min, router 36.6 GB
+     - 71,466 / 12,890 / 10,484 after passes 0 to 2 (F16: 40,020 / 5,940 / 4,098), 2 h 50 min, router 36.6 GB
      - every clock net at twice the default spacing in the detailed route only (1,276 nets given the rule)
      - ``F18-clock-spacing-in-detailed-route.rst``
    * - N9
