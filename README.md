@@ -104,7 +104,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (747 s in a clean rehearsal of commit `2e37ba8`, a fresh clone with an empty HOME, with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (741 s in a clean rehearsal of commit `86c4046`, a fresh clone with an empty HOME, with nothing else running; 776 s for `2fedd0c` beside F17's synthesis and placement; 747 s for `2e37ba8` with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. Between the ECO and the final database, `flow/route_fix.tcl` mends listed router markers by wire edits (it copies the database when there is none). `make final FINAL_INPUT=6_final` leaves the ECO and the edits out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
