@@ -261,9 +261,10 @@ $(B)/route_fix.sha256: $(B)/7_eco.odb FORCE
 $(B)/7_7_route_fix.odb: $(B)/route_fix.sha256
 	ROUTE_FIX_INPUT=7_eco ROUTE_FIX_OUTPUT=7_7_route_fix $(TIMED) $(OPENROAD) -log $(B)/logs/7_7_route_fix.log flow/route_fix.tcl
 
-# The final database is the ECO's with the marker edits; FINAL_INPUT=6_final
-# takes the filled database without either
-FINAL_INPUT ?= 7_7_route_fix
+# The final database is the ECO's. The wire edit above was written for run
+# F16's route and is not in the flow; FINAL_INPUT=7_7_route_fix puts it in,
+# and FINAL_INPUT=6_final takes the filled database without the ECO.
+FINAL_INPUT ?= 7_eco
 $(B)/final.sha256: $(B)/$(FINAL_INPUT).odb FORCE
 	$(call input_hash,$< flow/libraries.tcl flow/final.tcl,$(FINAL_INPUT) $(TOOLS))
 

@@ -581,3 +581,239 @@ proc speed_late_gates {clock root_net low target} {
   }
   puts "cts: $moved clock gates fed from the ungated tree"
 }
+
+# Speed up the far late loads of the ungated tree nets. Each copy that the
+# long-net split makes is fed from the input net of the buffer that it
+# copies, so the nets above the leaves take long stubs to the copies: on
+# F16's placement the ck_lane root net of the gated branches spanned
+# 256 um with 13 loads and input slews of 150 to 272 ps at SS, and a
+# level-3 net of the register tree took 78 ps from its driver's output to
+# the output of a copy beyond a macro. A tree buffer on such a net is a
+# candidate when it lies more than min_distance from the net's driver, its
+# stage (driver output to its own output, late at SS) takes more than
+# min_stage, and the latest register below it is later than target.
+# Candidates are tried one at a time, latest first, each in two ways: fed
+# through a new BUFx16f at each of the given shares of the way from the
+# net's driver, and hung directly on each other ungated tree net whose
+# driver lies within reach of it, is driven no more than 15 ps later than
+# its own net and is neither below it nor a delay stage of a macro branch
+# (trial N10 tried every net within reach, which took 22 min). The way that leaves the
+# latest register below the candidate earliest is kept, if it takes at
+# least 3 ps off, keeps the earliest register below it at or above low, and
+# makes no register below the old net's other loads (nor below the new
+# net's) more than 2 ps later. Moving loads of one net together, in a first
+# form of this step, changed each other's arrivals, and feeds at the upper
+# levels of the register tree, whose stages are not wire-bound, added a
+# buffer delay to whole quadrants.
+proc speed_far_tree_loads {clock root_net low target min_distance min_stage shares reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes]
+  if {![info exists ::tree_feeds]} {
+    set ::tree_feeds 0
+  }
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set moved 0
+  set tried {}
+  while {1} {
+    estimate_parasitics -placement
+    set arrivals [late_clock_arrivals]
+    lassign [ungated_tree $root_net] taps gates
+    # Candidates, with the latest register below each
+    set candidates {}
+    foreach tap $taps {
+      set driver [[$tap getFirstOutput] getInst]
+      set at_driver [late_pin_arrival [string map {\\ {}} [$driver getName]]/Y]
+      lassign [centre_of $driver] driver_x driver_y
+      foreach iterm [$tap getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]] || [dict exists $tried [$load getName]]} {
+          continue
+        }
+        lassign [centre_of $load] load_x load_y
+        if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $min_distance * $dbu} {
+          continue
+        }
+        set at_load [late_pin_arrival [string map {\\ {}} [$load getName]]/Y]
+        if {$at_driver eq "" || $at_load eq "" || $at_load - $at_driver < $min_stage} {
+          continue
+        }
+        set times {}
+        set only 1
+        foreach pin [cone_clock_pins [[$load findITerm Y] getNet]] {
+          if {[dict exists $arrivals $pin]} {
+            lassign [dict get $arrivals $pin] pin_clock time
+            if {$pin_clock ne $clock} {
+              set only 0
+            }
+            lappend times $time
+          }
+        }
+        if {$only && [llength $times] && [tcl::mathfunc::max {*}$times] > $target} {
+          lappend candidates [list $iterm $tap [tcl::mathfunc::max {*}$times] [expr {$at_load - $at_driver}]]
+        }
+      }
+    }
+    if {![llength $candidates]} {
+      break
+    }
+    lassign [lindex [lsort -real -decreasing -index 2 $candidates] 0] iterm tap latest stage
+    set load [$iterm getInst]
+    set load_name [$load getName]
+    dict set tried $load_name 1
+    set output [[$load findITerm Y] getNet]
+    set pins [cone_clock_pins $output]
+    lassign [centre_of $load] load_x load_y
+    set driver [[$tap getFirstOutput] getInst]
+    lassign [centre_of $driver] driver_x driver_y
+    # The nets below the candidate, which cannot feed it
+    set below {}
+    set pending [list $output]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      dict set below [$net getName] 1
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal]} {
+          set out [[$sink getInst] findITerm Y]
+          if {$out eq "NULL"} {
+            set out [[$sink getInst] findITerm GCLK]
+          }
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    # Ways to try: {share fraction} or {net tap}
+    set ways {}
+    foreach share $shares {
+      set x [expr {round($driver_x + $share * ($load_x - $driver_x))}]
+      set y [expr {round($driver_y + $share * ($load_y - $driver_y))}]
+      set inside 0
+      foreach box $boxes {
+        lassign $box name left bottom right top
+        if {$x > $left - 2 * $dbu && $x < $right + 2 * $dbu && $y > $bottom - 2 * $dbu && $y < $top + 2 * $dbu} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend ways [list share $share $x $y]
+      }
+    }
+    set at_driver [late_pin_arrival [string map {\\ {}} [$driver getName]]/Y]
+    foreach other $taps {
+      if {$other eq $tap || [dict exists $below [$other getName]]} {
+        continue
+      }
+      set other_driver [[$other getFirstOutput] getInst]
+      # Not a delay stage of a macro branch, which the global-route step
+      # may take out again (correct_macro_branches), nor a net driven
+      # later than the candidate's own, which cannot make it earlier
+      if {[string match clock_macro_*_delay_* [$other_driver getName]]} {
+        continue
+      }
+      set at_other [late_pin_arrival [string map {\\ {}} [$other_driver getName]]/Y]
+      if {$at_other eq "" || $at_other > $at_driver + 15.0} {
+        continue
+      }
+      lassign [centre_of $other_driver] x y
+      if {abs($x - $load_x) + abs($y - $load_y) <= $reach * $dbu} {
+        lappend ways [list net $other]
+      }
+    }
+    set best ""
+    set results {}
+    foreach way $ways {
+      # Registers whose nets the way loads, which must not be made later
+      set watched {}
+      foreach pin [cone_clock_pins $tap] {
+        if {[lsearch -exact $pins $pin] < 0 && [dict exists $arrivals $pin]} {
+          dict set watched $pin [lindex [dict get $arrivals $pin] 1]
+        }
+      }
+      if {[lindex $way 0] eq "net"} {
+        set new [lindex $way 1]
+        foreach pin [cone_clock_pins $new] {
+          if {[dict exists $arrivals $pin]} {
+            dict set watched $pin [lindex [dict get $arrivals $pin] 1]
+          }
+        }
+        $iterm disconnect
+        $iterm connect $new
+        set label "on [$new getName]"
+      } else {
+        lassign $way kind share x y
+        set buffer [odb::dbInst_create $block $master clock_tree_feed_trial]
+        set feed [odb::dbNet_create $block clock_tree_feed_trial]
+        $feed setSigType CLOCK
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $feed
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $feed
+        set label [format "fed at %.2f" $share]
+      }
+      estimate_parasitics -placement
+      set now_arrivals [late_clock_arrivals]
+      set times {}
+      foreach pin $pins {
+        if {[dict exists $now_arrivals $pin]} {
+          lappend times [lindex [dict get $now_arrivals $pin] 1]
+        }
+      }
+      set now [tcl::mathfunc::max {*}$times]
+      set now_earliest [tcl::mathfunc::min {*}$times]
+      set worse 0.0
+      dict for {pin time} $watched {
+        if {[dict exists $now_arrivals $pin]} {
+          set worse [expr {max($worse, [lindex [dict get $now_arrivals $pin] 1] - $time)}]
+        }
+      }
+      lappend results [format "%s: %.1f (earliest %.1f, others +%.1f)" $label $now $now_earliest $worse]
+      $iterm disconnect
+      $iterm connect $tap
+      if {[lindex $way 0] eq "share"} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed
+      }
+      if {$now <= $latest - 3.0 && $now_earliest >= $low && $worse <= 2.0 && ($best eq "" || $now < $best_now)} {
+        set best $way
+        set best_now $now
+        set best_label $label
+      }
+    }
+    if {$best eq ""} {
+      puts [format "cts: %s stays on %s (registers %.1f ps, stage %.1f ps; %s)" $load_name [$tap getName] \
+        $latest $stage [join $results {, }]]
+      continue
+    }
+    if {[lindex $best 0] eq "net"} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+    } else {
+      lassign $best kind share x y
+      set name clock_tree_feed_$::tree_feeds
+      incr ::tree_feeds
+      set buffer [odb::dbInst_create $block $master $name]
+      set feed [odb::dbNet_create $block $name]
+      $feed setSigType CLOCK
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm Y] connect $feed
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      $iterm disconnect
+      $iterm connect $feed
+      set best_label "fed through $name at [format %.2f $share]"
+    }
+    incr moved
+    puts [format "cts: %s from %s %s, registers %.1f to %.1f ps (stage %.1f ps; %s)" \
+      $load_name [$tap getName] $best_label $latest $best_now $stage [join $results {, }]]
+  }
+  puts "cts: $moved far tree loads moved"
+  return $moved
+}

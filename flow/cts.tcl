@@ -719,6 +719,14 @@ if {$part eq "tree"} {
     }
   }
 
+  # Take the far late loads of ck_lane's ungated tree nets off their long
+  # stubs, through a repeater or onto a nearby tree net, aiming their
+  # registers at 335 ps and keeping each at or after 300 ps, near the
+  # domain's earliest (295.9 ps at this point on F16's placement), so that
+  # the skew and the crossing spreads to ck_half do not grow
+  # (flow/clock_branches.tcl)
+  speed_far_tree_loads ck_lane [lindex [domain_root lane] 1] 300.0 335.0 30.0 60.0 {0.15 0.3 0.5} 40.0
+
   # Delay the ck_quarter trunk until its mean arrival is within 20 ps of
   # ck_lane's. Its tree has about 150 sinks and is much shallower than the
   # others.
