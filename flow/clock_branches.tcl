@@ -595,13 +595,13 @@ proc speed_late_gates {clock root_net low target} {
 # Candidates are tried one at a time, latest first, each in two ways: fed
 # through a new BUFx16f at each of the given shares of the way from the
 # net's driver, and hung directly on each other ungated tree net whose
-# driver lies within reach of it, is driven no more than 15 ps later than
-# its own net and is neither below it nor a delay stage of a macro branch
-# (trial N10 tried every net within reach, which took 22 min). The way that leaves the
-# latest register below the candidate earliest is kept, if it takes at
-# least 3 ps off, keeps the earliest register below it at or above low, and
-# makes no register below the old net's other loads (nor below the new
-# net's) more than 2 ps later. Moving loads of one net together, in a first
+# driver lies within reach of it, is driven at least 20 ps before the
+# candidate's output and is neither below it nor a delay stage of a macro
+# branch (trial N10 tried every net within reach, which took 22 min). The
+# way that leaves the latest register below the candidate earliest is
+# kept, if it takes at least 3 ps off, keeps the earliest register below
+# it at or above low, and makes no register below the old net's other
+# loads (nor below the new net's) more than 2 ps later. Moving loads of one net together, in a first
 # form of this step, changed each other's arrivals, and feeds at the upper
 # levels of the register tree, whose stages are not wire-bound, added a
 # buffer delay to whole quadrants.
@@ -704,20 +704,21 @@ proc speed_far_tree_loads {clock root_net low target min_distance min_stage shar
         lappend ways [list share $share $x $y]
       }
     }
-    set at_driver [late_pin_arrival [string map {\\ {}} [$driver getName]]/Y]
+    set at_load [late_pin_arrival [string map {\\ {}} $load_name]/Y]
     foreach other $taps {
       if {$other eq $tap || [dict exists $below [$other getName]]} {
         continue
       }
       set other_driver [[$other getFirstOutput] getInst]
       # Not a delay stage of a macro branch, which the global-route step
-      # may take out again (correct_macro_branches), nor a net driven
-      # later than the candidate's own, which cannot make it earlier
+      # may take out again (correct_macro_branches), nor a net driven less
+      # than 20 ps before the candidate's own output, which cannot make it
+      # earlier through another buffer stage and a wire
       if {[string match clock_macro_*_delay_* [$other_driver getName]]} {
         continue
       }
       set at_other [late_pin_arrival [string map {\\ {}} [$other_driver getName]]/Y]
-      if {$at_other eq "" || $at_other > $at_driver + 15.0} {
+      if {$at_other eq "" || $at_other > $at_load - 20.0} {
         continue
       }
       lassign [centre_of $other_driver] x y
