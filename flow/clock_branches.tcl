@@ -49,8 +49,11 @@ proc bank_launch_pins {macros} {
 }
 
 # Walk a bank's branch from its first repeater down to the buffers beside
-# the macros' clock pins. Returns the net that feeds those buffers, the
-# buffers' names and the macros' clock pins.
+# the macros' clock pins, through its repeaters and delay stages. Other
+# loads of its nets are passed over: the tree stage may hang a register
+# branch on a repeater's net (speed_far_tree_loads), though not on a delay
+# stage's. Returns the net that feeds the pin buffers, the buffers' names
+# and the macros' clock pins.
 proc bank_branch {bank} {
   set block [ord::get_db_block]
   set first [$block findInst clock_macro_${bank}_0]
@@ -59,25 +62,38 @@ proc bank_branch {bank} {
   }
   set net [[$first findITerm Y] getNet]
   while {1} {
+    set chain {}
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getInst] getName]
+      if {[string match clock_macro_pin_* $name]} {
         lappend loads [$iterm getInst]
+      } elseif {[string match clock_macro_${bank}_* $name]} {
+        lappend chain [$iterm getInst]
       }
     }
-    if {[llength $loads] == 1 && ![string match clock_macro_pin_* [[lindex $loads 0] getName]]} {
-      set net [[[lindex $loads 0] findITerm Y] getNet]
+    if {[llength $chain] > 1} {
+      error "clock_branches: the $bank branch forks at [$net getName]"
+    }
+    if {[llength $chain] == 1} {
+      if {[llength $loads]} {
+        error "clock_branches: the $bank branch feeds macro pin buffers and goes on at [$net getName]"
+      }
+      set net [[[lindex $chain 0] findITerm Y] getNet]
       continue
     }
     break
+  }
+  if {![llength $loads]} {
+    error "clock_branches: the $bank branch ends at [$net getName] without a macro pin buffer"
   }
   set buffers {}
   set pins {}
   set macros {}
   foreach buffer $loads {
-    if {![string match clock_macro_pin_* [$buffer getName]]} {
-      error "clock_branches: [$buffer getName] on the $bank branch is no macro pin buffer"
-    }
     lappend buffers [$buffer getName]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {

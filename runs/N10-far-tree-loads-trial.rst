@@ -60,4 +60,4 @@ In the last row, ``clkbuf_split_9`` was fed through a repeater at 0.15 of the wa
 What the flow takes
 -------------------
 
-``flow/cts.tcl`` now calls ``speed_far_tree_loads`` (``flow/clock_branches.tcl``) after the macro branches, with the last row's search narrowed: the delay stages of the macro branches are left out, and so is any net driven more than 15 ps later than the candidate's own (most of the nets within reach were leaves' parents at 330 ps or later and made the candidate 60 to 110 ps later); the positions are 0.15, 0.3 and 0.5 of the way. Run F19 gives its outcome (runs/F19-clean-run.rst).
+``flow/cts.tcl`` now calls ``speed_far_tree_loads`` (``flow/clock_branches.tcl``) after the macro branches, with the last row's search narrowed: the delay stages of the macro branches are left out, and so is any net driven less than 20 ps before the candidate's own output (most of the nets within reach were leaves' parents at 330 ps or later and made the candidate 60 to 110 ps later); the positions of a repeater are 0.15, 0.3 and 0.5 of the way. A first form at ``6f8ce54`` left out every net driven more than 15 ps after the candidate's own net, which dropped the macro-branch repeater that took ``clkbuf_split_8`` to 343.0 ps; its tree stage moved three loads and left ``split_8``'s registers at 352.6 ps, and it was stopped during its tree stage. Run F19 (``948314f``) gives the outcome of the step as it stands (runs/F19-clean-run.rst).
