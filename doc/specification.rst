@@ -209,10 +209,11 @@ The trees are built in ``flow/cts.tcl`` in the order below.
 6. The divider gates are connected to the lane mux output. The tree builder counts them as ck_lane sinks and puts them at its leaves, which would start the divided trees a whole ck_lane insertion late.
 7. Each of ck_lane, ck_half and ck_quarter gets a root buffer beside its mux or gate, which drives the trunk so that the mux and gates see a light load. The ck_lane root gets no delay stage.
 8. The tree builder balances each branch behind a clock gate, and the divided trees behind the divider gates, against the register leaves with chains of delay stages, and overshoots: on the first 1.1 placement it put one stage at the top of the ck_lane register tree, up to four above the lock engines' work registers and four at the top of ck_half. The last stage of a chain is taken out while the latest late arrival below it at SS, on placement estimates, is over its domain's window (ck_lane 275 to 340 ps, ck_half 285 to 345 ps) and the earliest stays inside the window without it.
-9. The macros are clocked from three branches of their own, tapped at the ck_lane root buffer, one for each bank (west, centre column, east). Each branch is a chain of BUFx16f repeaters, the first beside the root buffer and the rest about 60 um apart to the middle of its bank's clock pins, and each macro has a BUFx16f beside its clock pin. A branch is delayed by BUFx16f stages until its macros' mean arrival at SS is within 10 ps of 10 ps before the mean arrival of the registers that launch into them (write data, address and enables, in ck_lane and ck_half). The macro views ask 50 ps of hold at every input, so an early macro clock trades that hold for setup margin on the write side, which has most of a cycle to spare, and gives the read side more time. After global routing, with the clock nets routed, each branch is set again to within 8 ps of the same target by adding a stage or taking out the last one. Set on placement estimates alone, 30 ps before the mean of all ck_lane flops, the branches of run F2 came out 86 ps ahead of the latest flop on the routed wires.
-10. The ck_quarter trunk gets BUFx4 stages until its mean register arrival at SS is within 20 ps of ck_lane's. Its tree has about 150 sinks and is much shallower than the others.
-11. The scan chains are stitched again, keeping each chain's flops and ends: the flops on one clock leaf follow one another, and the leaves follow each other along serpentine bands 20 um tall. Stitched by placement alone, neighbours on a chain often sat on different leaves or behind a clock gate, and their hops missed hold.
-12. In shift mode every tree hangs on ``scan_clk``. The divided trees keep their functional offset from ck_lane, because the divider gates pass ``scan_clk`` from the lane mux, but the aclk tree is far shallower. The ``scan_clk`` leg into the aclk mux gets a chain of SLVT buffers, like the trees that it balances, until the aclk registers' mean arrival at SS, in shift mode, is within half a chain buffer (about 7 ps) of ck_lane's. A session at FF then stops the flow if aclk is 20 ps or more off ck_lane's mean there, and reports the divided domains' offsets. Only ``scan_clk`` passes the chain.
+9. The macros are clocked from three branches of their own, tapped at the ck_lane root buffer, one for each bank (west, centre column, east). Each branch is a chain of BUFx16f repeaters, the first beside the root buffer and the rest about 60 um apart to the middle of its bank's clock pins, and each macro has a BUFx16f beside its clock pin. A branch is delayed by BUFx16f stages until its macros' mean arrival at SS is within 10 ps of 10 ps before the mean arrival of the registers that launch into them (write data, address and enables, in ck_lane and ck_half). The macro views ask 50 ps of hold at every input, so an early macro clock trades that hold for setup margin on the write side, which has most of a cycle to spare, and gives the read side more time. After global routing, with the clock nets routed, each branch is set again to within 8 ps of the same target by adding a stage or taking out the last one; the register branches that step 10 hangs on a repeater's net stay where they are. Set on placement estimates alone, 30 ps before the mean of all ck_lane flops, the branches of run F2 came out 86 ps ahead of the latest flop on the routed wires.
+10. The far late loads of ck_lane's ungated tree nets come off their long stubs. The copies of step 3 are fed from the input net of the buffer that they copy, so the nets above them reach far: on F16's placement the root net of ck_lane's gated branches had 13 loads over 256 um, with input slews up to 272 ps at SS, and the latest registers sat behind one stage of 65 to 120 ps. A tree buffer more than 30 um from its net's driver, whose stage takes more than 60 ps and whose registers are later than 335 ps at SS on placement estimates, is tried, latest first and one at a time, fed through a new BUFx16f at 0.15, 0.3 and 0.5 of the way from the driver, and hung on each other tree net within 40 um that is driven at least 20 ps before its output (a macro branch's repeaters among them, but not its delay stages). The way that makes its registers earliest is kept if it takes 3 ps off, keeps them at 300 ps or later and makes no other register more than 2 ps later. Upsizing the drivers of such nets gained nothing, because the stages are bound by the wire (trial N10).
+11. The ck_quarter trunk gets BUFx4 stages until its mean register arrival at SS is within 20 ps of ck_lane's. Its tree has about 150 sinks and is much shallower than the others.
+12. The scan chains are stitched again, keeping each chain's flops and ends: the flops on one clock leaf follow one another, and the leaves follow each other along serpentine bands 20 um tall. Stitched by placement alone, neighbours on a chain often sat on different leaves or behind a clock gate, and their hops missed hold.
+13. In shift mode every tree hangs on ``scan_clk``. The divided trees keep their functional offset from ck_lane, because the divider gates pass ``scan_clk`` from the lane mux, but the aclk tree is far shallower. The ``scan_clk`` leg into the aclk mux gets a chain of SLVT buffers, like the trees that it balances, until the aclk registers' mean arrival at SS, in shift mode, is within half a chain buffer (about 7 ps) of ck_lane's. A session at FF then stops the flow if aclk is 20 ps or more off ck_lane's mean there, and reports the divided domains' offsets. Only ``scan_clk`` passes the chain.
 
 Setup is then repaired in a session with the SS corner alone, and hold in one with the FF corner alone, first in func mode and then in shift mode.
 
@@ -220,7 +221,7 @@ After global routing, slew, load and setup are repaired at SS on the routed esti
 
 The clock nets that the tree builder gives no rule (all but its 218 root and trunk nets, which carry twice the default spacing) are routed with the default rule. The clock layers M5 to M7 bind only clock nets that drive no register, so a leaf is routed like a signal, mostly on M2 to M4. Twice the default spacing on every clock net was tried from the global route on (run F17) and in the detailed route alone (run F18), and neither is in the flow: the first made the global routes of the clocks longer, and the second made each of the detailed route's first three passes take 2.5 to 3.4 times as long as F16's and leave 1.8 to 2.6 times as many markers. Twice the default width is not among the widths that the technology allows on M2 to M7.
 
-Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt``. A repair by the router would take another detailed route of the whole block, so they are mended by wire edits on the ECO's database (``flow/route_fix.tcl``). Each edit is written for one net's route, as the router left it, and is applied only to exactly that wire. The stage then runs the router's checker in a box round the markers and stops if anything is left there or if a marker has no edit. In run F16 one via stack moved by one M5 track mended two end-of-line markers at the queue macro's pins.
+Detailed routing (``flow/detail.tcl``) is capped at 16 passes. In run D2 the router reached one marker in its 14th pass and then spent over two hours of passes on it without a change. The markers left at the cap are listed in ``reports/route_markers.rpt``, and sign-off allows none. A repair by the router would take another detailed route of the whole block, so a marker left at the cap is mended by a wire edit on the ECO's database (``flow/route_fix.tcl``), written for one net's route as the router left it and applied only to exactly that wire; the stage then runs the router's checker in a box round the markers and stops if anything is left there or if a marker has no edit. The one edit in it was written for run F16, where one via stack moved by one M5 track mended two end-of-line markers at the queue macro's pins. The stage is not in the flow (``make final FINAL_INPUT=7_7_route_fix`` puts it in).
 
 The last hold misses are repaired by an ECO on the routed database (``flow/eco.tcl``) that swaps cells to a slower threshold voltage, SL to L and L to R. The three flavours of an ASAP7 cell have the same footprint and pin shapes and differ only in their implant layers, so a swap leaves every wire in place and needs no routing. The routed wires are extracted once and each cell's worst setup slack at SS in func mode is kept as its guard. Then one session for each corner and mode (FF, TT and SS, func and shift) takes each path that misses hold by the 5 ps margin and swaps its cells, most setup slack first, until the endpoint meets the margin. Cells with a guard under 25 ps, macros and the clock network are left alone, and a register is swapped only while hold at its own data inputs keeps the margin, since a slower register has a longer hold time there. A swap that adds a slew or capacitance violation at the session's corner is put back. The rounds read a run-time copy of the register libraries in which the clock gates' CLK to GCLK arcs carry no enable condition: with the condition, OpenSTA passes no edge through a gate whose SE is held at 1 in shift mode, and the registers behind the gates would go untimed. The nets that share a cell's name are renamed before extraction, as the final stage renames them, since a SPEF reader takes their nodes for that cell's pins. A last session at SS in func mode puts back every swap on a path that misses setup, and fills the rows again, since a filler takes the implant of its neighbours. A buffer ECO was tried on run D1's routed database first: one round placed 2,510 hold buffers and tore up 4,756 nets, and routing them again globally took 19 minutes before any detailed route.
 

@@ -697,3 +697,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - ck_lane root net split into groups 100 um wide (2 copies); ck_lane insertion at the tree stage on placement estimates 377.2 ps (F16 358.1)
      - ``N9-root-net-split-trial.rst``
+   * - N10
+     - 0b06ef2 (F16's flow in a fresh clone, ``make grt`` at 8 threads; the trials in memory on its tree database, outside the repository)
+     - global routes (F16's, repeated)
+     - -47.3 (first global route, as F16)
+     - 
+     - 
+     - 0; a global route with the clock layers M6 to M7 was stopped after 31 min in its overflow iterations
+     - 
+     - ck_lane registers at SS on the tree stage's estimates 295.9 to 364.9 ps; BUFx24 drivers no gain; far loads moved one at a time 293.4 to 349.5 ps
+     - ``N10-far-tree-loads-trial.rst``

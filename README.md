@@ -104,8 +104,8 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (741 s in a clean rehearsal of commit `86c4046`, a fresh clone with an empty HOME, with nothing else running; 776 s for `2fedd0c` beside F17's synthesis and placement; 747 s for `2e37ba8` with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. Between the ECO and the final database, `flow/route_fix.tcl` mends listed router markers by wire edits (it copies the database when there is none). `make final FINAL_INPUT=6_final` leaves the ECO and the edits out |
+| `make ci` | The test command (705 s in a clean rehearsal of commit `948314f`, a fresh clone with an empty HOME, beside F19's tree stage; 693 s for `6f8ce54` beside the first attempt's tree stage; 741 s for `86c4046` with nothing else running; 776 s for `2fedd0c` beside F17's synthesis and placement; 747 s for `2e37ba8` with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=7_7_route_fix` puts in the wire edits of `flow/route_fix.tcl` between the ECO and the final database (written for F16's route; it copies the database when the router left no marker), and `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
 | `make own-checks` | SLVT share, utilization and routing layers (`scripts/check_final.tcl`), clock skew, insertion, crossing spread and register counts per domain at SS and FF (`scripts/clock_report.sh`, each corner on its own SPEF, every register traced to the mux or divider gate that drives it), a shift through every scan chain (`scripts/scan_shift.sh`) with a broken chain that must fail, a capture through the divider gates with each enable stuck (`scripts/scan_capture.sh`) and with the gates' test enable on `scan_mode`, which must fail, the four-state simulation, the clock-reset sweep (`scripts/clock_reset_sweep.sh`) and `make reset-glitch`. On F10 it exits with status 2, because the clock report misses ck_lane skew at SS and FF and ck_lane insertion at SS. On F11 the clock report misses only ck_lane insertion at SS, by 1.1 ps |
@@ -176,7 +176,7 @@ Open (each sign-off miss stands in `signoff/pending`):
 - The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails static IR drop, F15 (`c5ea25b`) the load slew of one scan-enable net at FF, and F16 (`a23221f`, on from `84d5f60`) clock slew at TT (63.1 ps against 60 ps on four pins of `clknet_leaf_80_net1499_regs`), with its own clock report missing ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. The cause of F16's misses is the detailed route of the clock nets, which carry the default rule on M2 to M4: on the same trees F15 met all three with 16.2, 14.5 and 10.7 ps to spare. Trial N8 (runs/N8-clock-width-trial.rst) gave every clock net twice the default width, which the technology's width tables do not allow on M2 to M7, so it was not continued; F17 gave them twice the default spacing from the global route on and was stopped at the global routes (longer clock routes), and F18 gave that rule in the detailed route alone and was stopped in its third pass (the route slowed to about three times F16's); neither is in the flow. The word timer's `word_time_next` add from its local copy of `half_phase` is the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO). The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
 - ck_lane insertion at SS was 351.2 ps against 350 ps in F13, 342.5 ps in F14, 339.3 ps in F15 and 354.8 ps in F16, with the same tree scripts, so its margin moves by about 15 ps with placement and the clock routes. On placement estimates after the tree stage it reads 358.1 ps already (F16's `4_cts.odb`, latest sink lane 7's front-end register `symbols_2[29]`), so the margin at SS is won only on the routed wires. Trial N9 (runs/N9-root-net-split-trial.rst) split the ck_lane root net that holds F16's latest routed sink, and made insertion at the tree stage worse (377.2 ps), because the copies loaded the root buffer's net that feeds every other ck_lane sink.
 - F16's TT clock slew miss is one branch of one leaf: on the same net `clknet_leaf_80_net1499_regs` (89 um of wire in F15, 92 um in F16) the port manager's `fec_valid[1]` read 35.7 ps in F15 and 63.1 ps in F16 at TT on each run's sign-off extraction, while the output stage's `fec_data[697]` on the same net read 35.7 and 37.5 ps. The route of that branch was not traced further; no long segment sets it apart.
-- The wire edit of `flow/route_fix.tcl` is written for F16's route of one net. On any other route it copies the database when the router left no marker, and stops on a marker that no edit covers.
+- The wire edit of `flow/route_fix.tcl` is written for F16's route of one net, and is out of the flow from `6f8ce54` on; it runs at `84d5f60` (F16's continuation) and with `make final FINAL_INPUT=7_7_route_fix`. On any other route it copies the database when the router left no marker, and stops on a marker that no edit covers.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
 - `doc/integration.rst` takes its figures from F16's views, sign-off and own checks (F5's where it names F5), and its latency from the bench. The reconvergence credit of the timing model's pessimism was measured on F5 only. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
