@@ -720,11 +720,11 @@ if {$part eq "tree"} {
   }
 
   # Take the far late loads of ck_lane's ungated tree nets off their long
-  # stubs, through a repeater or onto a nearby tree net, aiming their
-  # registers at 335 ps and keeping each at or after 300 ps, near the
+  # stubs, through a repeater or onto a nearby tree net: the loads whose
+  # registers are later than 335 ps, each kept at or after 300 ps, near the
   # domain's earliest (295.9 ps at this point on F16's placement), so that
   # the skew and the crossing spreads to ck_half do not grow
-  # (flow/clock_branches.tcl)
+  # (flow/clock_branches.tcl). In run F19 it moved four loads.
   speed_far_tree_loads ck_lane [lindex [domain_root lane] 1] 300.0 335.0 30.0 60.0 {0.15 0.3 0.5} 40.0
 
   # Delay the ck_quarter trunk until its mean arrival is within 20 ps of
