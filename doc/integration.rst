@@ -3,9 +3,9 @@ Integration notes
 
 ``rx_lane_allocator`` is hardened flat and delivered as one macro of 341.28 x 170.64 um. The NIC holds two instances, one for each module cage, and each instance sits between its own SerDes quad and its own FEC decoder. These notes are for you if you place and time those instances at the chip level. Every figure names the run that made it.
 
-Run F16 is the routed database behind the views that ``make views`` writes now. It is a clean ``make signoff --record`` of commit ``a23221f`` from a fresh clone through its ECO, which ``make signoff`` at commit ``84d5f60`` took on from the wire-edit stage ``flow/route_fix.tcl``. That stage mends the two router markers that F16's detailed route left at the queue macro's east edge, and ``make check-final`` finds no marker after it. F16's sign-off (``make signoff-tool SIGNOFF_FLAGS="--record"``) gives SIGNOFF FAIL on ``clocks`` alone, because the clock slew at TT is 63.1 ps against 60 ps on 4 of the 17,073 register clock pins (the worst at ``u_port_align.u_port_manager.fec_valid[1]``). Of the own checks, the clock report misses the ck_lane skew and insertion targets at SS (see Clocks), and every other check passes. The README and ``runs/F16-clean-run.rst`` give the whole run.
+Run F19 is the routed database behind the views that ``make views`` writes now. It is a ``make signoff --record`` of commit ``bd123d2`` (the stages to placement taken from a fresh clone of ``0b06ef2`` with equal hashes), whose sign-off was made again at ``28d199f`` with ``make signoff-tool SIGNOFF_FLAGS="--record"`` on the same databases and views, after ``signoff`` had asked for a stale pending row of F16 to go. Its sign-off gives SIGNOFF PASS: 29 checks pass, and frozen, antenna, rebuilt, levels and record do not apply. The worst clock slew at TT is 38.2 ps against 60 ps. Every own check passes, the clock report among them (see Clocks). The README and ``runs/F19-clean-run.rst`` give the whole run.
 
-The figures below from the views, the sign-off run and the own checks come from F16. Where F16 gives no figure, the figure of an earlier run stays and the text names that run. The earlier runs are named where they are compared. Run F15 is the clean ``make signoff`` run of commit ``c5ea25b``, which has the same RTL as F16, and run F7 that of commit ``ee3f166``. Release 1.0's run F5 took the clean run F4 of commit ``3c9ee0d`` on from its ECO stage at commit ``fa6dfe8``. F2 is the run of commit ``2f643fa``, and D2b the routed database on the RTL of the freeze. The latency comes from the bench. Sign-off figures and the release are in the README.
+The figures below from the views, the sign-off run and the own checks come from F19, except where a paragraph names F16: run F16 is the clean ``make signoff --record`` of commit ``a23221f``, on the same RTL, whose figures stand where F19's were not read again for these notes. Where neither gives a figure, the figure of an earlier run stays and the text names that run. The earlier runs are named where they are compared. Run F15 is the clean ``make signoff`` run of commit ``c5ea25b``, which has the same RTL as F16, and run F7 that of commit ``ee3f166``. Release 1.0's run F5 took the clean run F4 of commit ``3c9ee0d`` on from its ECO stage at commit ``fa6dfe8``. F2 is the run of commit ``2f643fa``, and D2b the routed database on the RTL of the freeze. The latency comes from the bench. Sign-off figures and the release are in the README.
 
 ``make views`` writes the views into ``build/flow/views/``:
 
@@ -106,7 +106,7 @@ Use the rising edge of the forwarded clocks alone. Capture the bus and the link 
 
 ``scripts/forwarded_edges.py`` reads the edges from each corner's timing model at the loads of ``ports.sdc`` (5 fF on ``fec_ck_half`` and 10 fF on ``link_ck_half``, no derate), and ``make views`` writes them to ``views/forwarded_edges.txt``. For each port it gives the rising edge after the rising edge at ``ck_lane``, the falling edge after the next falling edge at ``ck_lane``, and the time the port is high. Both edges pass the same cells, but the tree's buffers fall a little slower than they rise, so the port stays high somewhat longer than half a ck_lane period. The script fails when the falling delay differs from the rising one by more than 60 ps, and when the model has the port fall on a rising ck_lane edge, which is the waveform of release 1.0. Take the high time at each corner from ``forwarded_edges.txt`` if your pulse-width checks need it.
 
-Run F16's timing models gave these edges in ``forwarded_edges.txt`` (no derate, 25% waveform). The rise counts from a rising edge at ``ck_lane``, the fall from the next falling edge there, and the high time is half a ck_lane period (470.6 ps) plus the fall less the rise. The script passed at all three corners.
+Run F19's timing models gave these edges in ``forwarded_edges.txt`` (no derate, 25% waveform). The rise counts from a rising edge at ``ck_lane``, the fall from the next falling edge there, and the high time is half a ck_lane period (470.6 ps) plus the fall less the rise. The script passed at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -118,38 +118,38 @@ Run F16's timing models gave these edges in ``forwarded_edges.txt`` (no derate, 
      - High time of 1,882.35 ps
    * - SS
      - ``fec_ck_half``
-     - 328.9 ps
-     - 353.2 ps
-     - 494.9 ps (26.3%)
+     - 329.4 ps
+     - 354.7 ps
+     - 495.9 ps (26.3%)
    * - SS
      - ``link_ck_half``
-     - 358.0 ps
-     - 383.0 ps
-     - 495.6 ps (26.3%)
+     - 354.8 ps
+     - 378.4 ps
+     - 494.1 ps (26.3%)
    * - TT
      - ``fec_ck_half``
-     - 259.9 ps
-     - 277.3 ps
-     - 488.0 ps (25.9%)
+     - 261.3 ps
+     - 279.3 ps
+     - 488.7 ps (26.0%)
    * - TT
      - ``link_ck_half``
-     - 280.3 ps
-     - 298.1 ps
-     - 488.4 ps (25.9%)
+     - 276.4 ps
+     - 293.0 ps
+     - 487.2 ps (25.9%)
    * - FF
      - ``fec_ck_half``
-     - 223.9 ps
-     - 237.5 ps
-     - 484.2 ps (25.7%)
+     - 225.8 ps
+     - 240.0 ps
+     - 484.8 ps (25.8%)
    * - FF
      - ``link_ck_half``
-     - 239.4 ps
-     - 253.3 ps
-     - 484.4 ps (25.7%)
+     - 235.2 ps
+     - 247.9 ps
+     - 483.3 ps (25.7%)
 
-The fall less the rise is 13.6 to 25.0 ps, well inside the script's 60 ps.
+The fall less the rise is 12.7 to 25.3 ps, well inside the script's 60 ps.
 
-``make clock-report`` on F16's final database, with the SPEF of each corner from F16's views, gave these late arrivals at the registers' clock pins, counted from the ``ck_lane`` pin with the sign-off derates:
+``make clock-report`` on F19's final database, with the SPEF of each corner from F19's views, gave these late arrivals at the registers' clock pins, counted from the ``ck_lane`` pin with the sign-off derates:
 
 .. list-table::
    :header-rows: 1
@@ -162,35 +162,35 @@ The fall less the rise is 13.6 to 25.0 ps, well inside the script's 60 ps.
    * - SS
      - ck_lane
      - 10,285
-     - 272.9 to 354.8 ps
-     - 81.9 ps
+     - 266.9 to 326.9 ps
+     - 59.9 ps
    * - SS
      - ck_half
      - 6,545
-     - 299.4 to 358.8 ps
-     - 59.3 ps
+     - 297.7 to 353.7 ps
+     - 56.0 ps
    * - SS
      - ck_quarter
      - 150
-     - 307.4 to 324.1 ps
-     - 16.7 ps
+     - 286.7 to 303.1 ps
+     - 16.4 ps
    * - FF
      - ck_lane
      - 10,285
-     - 176.0 to 250.0 ps
-     - 74.0 ps
+     - 168.6 to 222.0 ps
+     - 53.4 ps
    * - FF
      - ck_half
      - 6,545
-     - 195.5 to 245.2 ps
-     - 49.7 ps
+     - 193.2 to 243.2 ps
+     - 50.1 ps
    * - FF
      - ck_quarter
      - 150
-     - 190.9 to 209.2 ps
-     - 18.2 ps
+     - 179.1 to 197.5 ps
+     - 18.4 ps
 
-In F16 the report misses the project's own ck_lane targets at SS. The ck_lane skew there is 81.9 ps against 80 ps, from ``u_lane_align.g_lane[3].u_front_end.offset_select[3]`` to ``u_lane_align.g_lane[1].u_coarse_deskew.deskew_data[144]``, and the insertion is 354.8 ps against 350 ps, at the same lane 1 register. At FF ck_lane meets both. The ck_half and ck_quarter figures meet their targets (skew 80 ps, insertion 420 ps) at both corners, and so does the worst crossing spread (73.6 ps at SS, 56.3 ps at FF, against 80 ps). Run F15, on the same RTL, had met every target, with a ck_lane skew of 65.5 ps and an insertion of 339.3 ps at SS. Run F7 had missed the ck_lane targets, with a skew of 94.8 ps at SS and 83.4 ps at FF and an insertion of 365.2 ps at SS. In run F5, with the divider flops of release 1.0, the ck_lane registers had seen their clock 352.9 to 423.6 ps after the pin at SS. F16's SS model has clock-tree arcs on ``ck_lane`` from 218.3 to 312.3 ps on the rising edge, with no derate.
+In F19 every target of the report is met at both corners: skew 80 ps in each domain, insertion 350 ps for ck_lane and 420 ps for the divided clocks, and the crossing spread 80 ps (worst 59.7 ps at SS, from lane 4's coarse-deskew ``deskew_data[94]`` to its fine deskew, and 45.6 ps at FF). The latest ck_lane register at SS is lane 2's coarse-deskew ``deskew_data[76]``. Run F16, on the same RTL, had missed the ck_lane targets at SS with a skew of 81.9 ps and an insertion of 354.8 ps, both at lane 1's ``deskew_data[144]``; the tree stage of F19 takes that register's branch and three others off the long stubs that held them late (``runs/F19-clean-run.rst``). In run F5, with the divider flops of release 1.0, the ck_lane registers had seen their clock 352.9 to 423.6 ps after the pin at SS.
 
 Timing model
 ------------
@@ -214,7 +214,7 @@ To time the model at the top, read both libraries of a corner, define the forwar
 
 ``scripts/compare_timing_model.sh`` checks the model against the block. At each corner it times the block on ``final.odb`` and the corner's SPEF with the functional clocks, uncertainties and exceptions, and the model in a top level that only instantiates it, with both libraries and the clocks and multicycle pair above. Both get the budgets of ``constraints/func/ports.sdc`` against the clock at the port, since the block's reference registers do not exist in the model, and no derate, as the model is written without one. It compares the setup and hold slack of every data port. It fails when the model is more than 5 ps optimistic or more than 25 ps pessimistic at any port, or when a port is timed on one side only. It also compares the rising and falling edges of the forwarded clocks at their ports, latest and earliest, and fails when the model's are more than 5 ps off the block's, and it reports the time each forwarded clock is high in the model. The reset and scan ports are left out, because the exceptions bound them by a maximum delay with no clock, and so are the 10 inputs that reach no cell (``axi_araddr[1:0]``, ``axi_awaddr[1:0]``, ``axi_arprot`` and ``axi_awprot``). The 25 ps are for a pessimism that the model cannot avoid: the block takes a reconvergence credit on the clock path that the output registers share with the forwarded clocks, and a model arc carries none. The credit was read on release 1.0's run F5 and has not been measured on F7, F15 or F16. At SS, for hold without derates, it was 21.3 ps on ``fec_data[307]`` and ``fec_data[22]``, the ports where F5's model was most pessimistic, and 11.8 ps on ``fec_marker[3]`` (``report_checks -format full_clock_expanded`` on the SS SPEF of F5's views).
 
-The largest differences on F16's views, model slack less block slack, are these (the check's summary lines in the log of ``make views``, also in ``views/compare_<corner>_model.log``):
+The largest differences on F19's views, model slack less block slack, are these (the check's summary lines in the log of ``make views``, also in ``views/compare_<corner>_model.log``):
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +226,23 @@ The largest differences on F16's views, model slack less block slack, are these 
      - Model against the block with sign-off derates
    * - SS
      - 0.00 ps
-     - 0.70 ps optimistic (``axi_rdata[17]``), 18.88 ps pessimistic (``fec_data[1010]``)
-     - 18.89 ps pessimistic (``fec_data[1502]``), nowhere optimistic
-     - up to 31.04 ps optimistic
+     - 0.67 ps optimistic (``axi_rdata[28]``), 19.16 ps pessimistic (``fec_marker_pos[6]``)
+     - 19.18 ps pessimistic (``fec_data[1502]``), nowhere optimistic
+     - up to 31.38 ps optimistic
    * - TT
      - 0.00 ps
-     - 0.70 ps optimistic (``axi_rdata[17]``), 14.23 ps pessimistic (``fec_data[1010]``)
-     - 14.21 ps pessimistic (``fec_data[1502]``), nowhere optimistic
-     - up to 23.42 ps optimistic
+     - 0.66 ps optimistic (``axi_rdata[28]``), 14.54 ps pessimistic (``fec_marker_pos[6]``)
+     - 14.52 ps pessimistic (``fec_data[1502]``), nowhere optimistic
+     - up to 24.23 ps optimistic
    * - FF
      - 0.00 ps
-     - 0.64 ps optimistic (``axi_rdata[17]``), 11.88 ps pessimistic (``fec_data[1010]``)
-     - 11.84 ps pessimistic (``fec_data[1502]``), nowhere optimistic
-     - up to 19.21 ps optimistic
+     - 0.61 ps optimistic (``axi_rdata[28]``), 12.32 ps pessimistic (``fec_marker_pos[6]``)
+     - 12.28 ps pessimistic (``fec_data[1502]``), nowhere optimistic
+     - up to 19.99 ps optimistic
 
-The model's forwarded-clock edges, rise and fall, latest and earliest, came 0.32 to 0.46 ps before the block's at every corner, against 5 ps allowed. No port was timed on one side only. On the views of F5 (release 1.0, before the edge comparison) the largest output differences had been 21.41 ps pessimistic for setup and 21.57 ps for hold at SS.
+The model's forwarded-clock edges, rise and fall, latest and earliest, came 0.33 to 0.47 ps before the block's at every corner, against 5 ps allowed. No port was timed on one side only. On the views of F5 (release 1.0, before the edge comparison) the largest output differences had been 21.41 ps pessimistic for setup and 21.57 ps for hold at SS.
 
-On F16's views the check passes at SS, TT and FF, with 0 failures at each, as it did on F7's and F15's. On the model that ``write_timing_model`` wrote alone (the views of D2b before this change, read as both libraries) it failed at SS with 3,336 port checks timed in the block only and 241.29 ps of hold optimism at ``axi_arready``.
+On F19's views the check passes at SS, TT and FF, with 0 failures at each, as it did on F7's, F15's and F16's. On the model that ``write_timing_model`` wrote alone (the views of D2b before this change, read as both libraries) it failed at SS with 3,336 port checks timed in the block only and 241.29 ps of hold optimism at ``axi_arready``.
 
 The model carries no on-chip variation. With the block's sign-off derates (5% on cells and nets, 10% on the macros) the block's port slacks are smaller than the model's by up to the figures in the last column, so keep that much margin on the block's ports at the top, or time the top with the block's netlist and SPEF.
 
@@ -370,11 +370,11 @@ Before the first capture, hold ``lane_rst_n`` low for at least 32 ``scan_clk`` c
      - 148
      - true
 
-The figures are F16's, and F15's were the same. ``make scan-shift`` traced the 16 chains on F16's final netlist and found every one of its 17,036 scan flops in a chain. It then shifted 1,538 cycles through all chains at once, and each chain's data arrived at ``scan_out`` after the traced length and with the traced polarity, so the check passed. The lengths and the polarity come from that trace. Each chain's domain comes from looking up its traced flops in the register list of F16's clock report (``reports/clock_arrivals_SS.txt``), and the flops of each chain are all of one domain. In F7 ``make scan-shift`` gave no figure, because it found no simulation model for the clock gate cell ``ICGx2_ASAP7_75t_SL`` on F7's netlist and stopped before it traced the chains. The chains are stitched again by clock leaf after the tree, so their lengths and order differ from run to run. F7's netlist of commit ``ee3f166`` had 15,944 scan flops in chains of up to 1,154, and F5 had chain 7 at 1,152 flops and chains 8 to 14 at 1,153. Connect each pair to your test controller. A shift of all chains at once takes 1,282 cycles.
+The figures are F19's, and F16's and F15's were the same. ``make scan-shift`` traced the 16 chains on F19's final netlist and found every one of its 17,036 scan flops in a chain. It then shifted 1,538 cycles through all chains at once, and each chain's data arrived at ``scan_out`` after the traced length and with the traced polarity, so the check passed. The lengths and the polarity come from that trace. Each chain's domain comes from looking up its traced flops in the register list of the run's clock report (``reports/clock_arrivals_SS.txt``), and the flops of each chain are all of one domain. In F7 ``make scan-shift`` gave no figure, because it found no simulation model for the clock gate cell ``ICGx2_ASAP7_75t_SL`` on F7's netlist and stopped before it traced the chains. The chains are stitched again by clock leaf after the tree, so their lengths and order differ from run to run. F7's netlist of commit ``ee3f166`` had 15,944 scan flops in chains of up to 1,154, and F5 had chain 7 at 1,152 flops and chains 8 to 14 at 1,153. Connect each pair to your test controller. A shift of all chains at once takes 1,282 cycles.
 
-``make scan-capture`` on F16's netlist shifted four patterns of 1,282 cycles through the chains with a capture pulse after each, and passed. Each stuck divider gate enable changed the unload. With ck_half's enable stuck at 0 and at 1, 5,764 and 5,566 of the 68,144 unloaded bits differed, and with ck_quarter's, 140 and 134. With the gates' test enable on ``scan_mode`` it failed, as it must.
+``make scan-capture`` on F19's netlist (as on F16's) shifted four patterns of 1,282 cycles through the chains with a capture pulse after each, and passed. Each stuck divider gate enable changed the unload. With ck_half's enable stuck at 0 and at 1, 5,764 and 5,566 of the 68,144 unloaded bits differed, and with ck_quarter's, 140 and 134. With the gates' test enable on ``scan_mode`` it failed, as it must.
 
-In shift mode hold is met at every corner in run F16 (signoff ``slack``), by +3.46 ps at SS, +11.14 ps at TT and +2.66 ps at FF. The worst paths at SS and FF start at the inputs ``axi_wdata[27]`` and ``pma_signal_ok[1]`` (see Port budgets). F15 had met it by +4.52 ps, +8.82 ps and +0.94 ps. F7 had met it at SS (+22.7 ps) and TT (+15.7 ps) and missed it at FF by 0.73 ps on one endpoint between two registers. F5 had met it at every corner (worst +0.04 ps at FF), and F2 had missed it at FF by 40.8 ps on 174 endpoints.
+In shift mode hold is met at every corner in run F19 (signoff ``slack``), by +7.46 ps at SS, +11.32 ps at TT and +5.01 ps at FF. In F16 it was met by +3.46 ps, +11.14 ps and +2.66 ps, with the worst paths at SS and FF starting at the inputs ``axi_wdata[27]`` and ``pma_signal_ok[1]`` (see Port budgets); F19's worst paths were not read for these notes. F15 had met it by +4.52 ps, +8.82 ps and +0.94 ps. F7 had met it at SS (+22.7 ps) and TT (+15.7 ps) and missed it at FF by 0.73 ps on one endpoint between two registers. F5 had met it at every corner (worst +0.04 ps at FF), and F2 had missed it at FF by 40.8 ps on 174 endpoints.
 
 Power
 -----
@@ -388,8 +388,8 @@ Power
      - Value
      - Run
    * - Power on the workload, TT (``power_mw``)
-     - 127.2 mW. The rows of sign-off's instance table (``power/instances.tsv``) add up to 101.7 mW, and ``power_mw`` adds the 25.5 mW of the macros' allowance below to them
-     - signoff ``power``, F16 (F15 127.2 mW, F7 and F5 125.4 mW, F2 123.5 mW)
+     - 127.7 mW. The rows of sign-off's instance table (``power/instances.tsv``) add up to 102.2 mW, and ``power_mw`` adds the 25.5 mW of the macros' allowance below to them
+     - signoff ``power``, F19 (F16 and F15 127.2 mW, F7 and F5 125.4 mW, F2 123.5 mW)
    * - The macros' own rows of the instance table
      - 41.86 mW in all. Each of the 8 ``fakeram7_64x256`` takes 3.03 to 3.05 mW (24.31 mW together), the two ``fakeregfile_32x46`` take 5.85 and 5.86 mW and the ``fakeregfile_64x64`` 5.85 mW (17.56 mW for the 3 register files)
      - signoff ``power``, F16
@@ -397,13 +397,13 @@ Power
      - 25.5 mW in all, added to each macro instance. That is 3.0 mW for each of the 8 ``fakeram7_64x256`` (24.0 mW) and 0.5 mW for each of the 3 register files (1.5 mW)
      - limits file
    * - The macros' power (``macro_power_mw``)
-     - 67.36 mW, which is the 41.86 mW of the macros' rows plus the 25.5 mW allowance
-     - signoff ``power``, F16
+     - 67.37 mW, which is the macros' rows plus the 25.5 mW allowance
+     - signoff ``power``, F19 (F16 67.36 mW)
    * - Static IR drop inside the block
      - 2.87% on ``VDD`` (20.1 mV, worst at ``u_context_store.u_lock_ram``) and 2.71% on ``VSS`` (19.0 mV, worst at ``u_context_store.u_skew_ram``), against 3% per rail
-     - signoff ``ir``, F16 (F15 the same, F7 2.85% and 2.68%)
+     - signoff ``ir``, F19 (F16 and F15 the same, F7 2.85% and 2.68%)
 
-The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, F16's figures leave 0.13% on ``VDD`` and 0.29% on ``VSS`` to the chip.
+The drop of the chip's grid down to the block's straps adds to the block's own. With 3% per rail from the bumps, F19's figures leave 0.13% on ``VDD`` and 0.29% on ``VSS`` to the chip.
 
 Latency
 -------

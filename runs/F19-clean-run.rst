@@ -146,3 +146,50 @@ The clock report on the final database with each corner's SPEF from the views me
      - 73.6 ps
 
 The latest ck_lane register at SS is lane 2's coarse-deskew ``deskew_data[76]`` (behind its read gate); lane 1's ``deskew_data[144]``, F16's latest, now hangs below the west macro branch's repeater. On the routed wires the clock came 21.0 ps earlier than the tree stage's placement estimate (347.9 ps), where F16's came 3.3 ps earlier and F15's 18.8 ps. Scan shift through all 16 chains (17,036 scan flops, 1,538 cycles) and scan capture pass, and so do the four-state simulation, the clock-reset sweep and the short resets; each bad input (a broken chain, the gates' test enable on ``scan_mode``, no reset pulse, no stretch, a router report with one short) fails as it must.
+
+Sign-off
+--------
+
+The first sign-off, inside ``make signoff`` at ``bd123d2``, failed ``clocks`` on one item alone: ``pending/slew/*/TT: nothing fails under the pending row rx_lane_allocator:clocks:slew/*/TT: remove the row``. The clock slew at TT now passes, so F16's row was stale. The own checks of that ``make signoff`` had all passed. ``28d199f`` empties ``signoff/pending`` (the own rows of ck_lane insertion and skew go too, since F19 meets both), that sign-off was stopped during its ``faults`` check, and ``make signoff-tool SIGNOFF_FLAGS="--record"`` ran at ``28d199f`` in the same checkout and build folder (00:11 to 00:54 UTC on 2026-12-26), with no stage rebuilt:
+
+.. code-block:: text
+
+   SIGNOFF PASS rx_lane_allocator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F19
+     - F16
+   * - setup, worst (SS, func)
+     - +14.9 ps
+     - +2.7 ps
+   * - hold, worst
+     - +5.0 ps (FF, func and shift)
+     - +2.7 ps
+   * - clock slew at TT
+     - 38.2 ps (``u_port_align.u_output_stage.fec_data[95]``), 0 of 17,073 pins over 60 ps
+     - 63.1 ps on 4 pins (failed)
+   * - IR drop, VDD and VSS
+     - 2.87%, 2.71%
+     - 2.87%, 2.71%
+   * - power (TT, workload)
+     - 127.7 mW
+     - 127.2 mW
+   * - mutants, all and control
+     - 93.3% and 90% (28 of 30, 18 of 20)
+     - the same
+   * - faults
+     - 12 of 12
+     - 12 of 12
+   * - router and DRC markers
+     - 0 and 0 (75,183 stock markers in rules that stock blocks break too)
+     - 0 after the wire edit
+
+``record`` wrote ``runs/signoff.csv`` and compared nothing.
+
+Outcome
+-------
+
+F19 is the first layout of the mended RTL that gives SIGNOFF PASS and meets every own target. The far-load step took ck_lane's latest register at SS from 354.8 ps (F16, routed) to 326.9 ps and its skew from 81.9 to 59.9 ps; on the tree stage's estimates it read 347.9 ps, so most of the margin came from the routed wires, as in F15. The leaf that missed the clock slew at TT in F16 is routed differently here, and the worst clock slew at TT is 38.2 ps; no step of the flow bounds a leaf's routed slew before the detailed route. No ``--release`` run was made.

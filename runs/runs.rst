@@ -707,3 +707,13 @@ One row for each run of the flow. Up to P5, setup and hold are the worst slack a
      - 
      - ck_lane registers at SS on the tree stage's estimates 295.9 to 364.9 ps; BUFx24 drivers no gain; far loads moved one at a time 293.4 to 349.5 ps
      - ``N10-far-tree-loads-trial.rst``
+   * - F19
+     - bd123d2 (``make signoff --record`` in a clone beside the lock, 8 and 14 threads; stages to placement from a fresh clone of 0b06ef2, hashes equal); sign-off again at 28d199f (``make signoff-tool --record``, pending rows removed)
+     - SIGNOFF PASS (29 checks; record, frozen, antenna, rebuilt and levels N/A); own checks all met: ck_lane insertion 326.9 ps and skew 59.9 ps at SS, worst crossing spread 59.7 ps
+     - -44.6 (first global route), +0.4 (global routes, after the rounds), +14.9 (ECO, SS)
+     - 
+     - +5.0 (sign-off, worst, FF in both modes)
+     - 0 on the first global route
+     - 0 after 10 of 16 passes (1 h 12 min with pin access, 37.3 GB peak resident)
+     - far late loads of ck_lane's tree taken off their stubs (4 moved); ck_lane insertion at the tree stage on placement estimates 347.9 ps (F16 358.1); 121,296 final cells
+     - ``F19-clean-run.rst``

@@ -6,19 +6,22 @@ The receive lane allocator of an 800G NIC port. It takes eight 106.25 Gb/s lanes
 
 ![Placed rx_lane_allocator, cells coloured by unit](doc/images/placement_units.png)
 
-The second picture is F16's final placement with every cell coloured by its unit (`make placement-picture`, `scripts/unit_cells.tcl` and `scripts/unit_picture.py`): the front ends under their pins in the south band, coarse deskew in the channels of the deskew banks, fine deskew around the banks, the candidate path beside the queue macro, the lock engines round the lock and skew RAMs with the context store north of them, and the crossbar and output registers in the north band.
+The second picture is F19's final placement with every cell coloured by its unit (`make placement-picture`, `scripts/unit_cells.tcl` and `scripts/unit_picture.py`): the front ends under their pins in the south band, coarse deskew in the channels of the deskew banks, fine deskew around the banks, the candidate path beside the queue macro, the lock engines round the lock and skew RAMs with the context store north of them, and the crossbar and output registers in the north band.
 
-The first picture shows the signal metals M2 to M7 of the routed GDS of run F16, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
+The first picture shows the signal metals M2 to M7 of the routed GDS of run F19, drawn by `scripts/layout_picture.py`: the eight deskew macros in two mirrored banks at the west and east edges, the queue and context macros in the centre column, the keep-out for the SerDes PLL at the middle of the south edge, and the FEC bus leaving at the north edge.
 
-**Status: not signed off; release 1.1 is not cut.** The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), which is not signed off either, because its own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. After F12, simulation at the ports found three faults in the RTL (a port could stay in `link_fault` on a good link, no missed marker was counted under a full candidate load, and `fec_marker` followed marker patterns in the payload). Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), each with a bench case that fails on the old RTL and a fault patch that `signoff` sees caught, and the lane side was retimed for the mends (`2cd3753`, `aa21630`, `7de56be`, `a90fa9d`, `3f59287`; trials N1 to N7 in runs/N1-mended-rtl-trials.rst). Three clean runs of the mended RTL each fail sign-off on one check, a different one each time:
+**Status: the mended RTL is laid out and signed off in run F19; release 1.1 is not cut.** F19 is a `make signoff --record` of commit `bd123d2` (runs/F19-clean-run.rst), whose sign-off was made again at `28d199f` (`make signoff-tool SIGNOFF_FLAGS="--record"`, on the same databases and views) once `signoff` had asked for F16's stale pending row to go: SIGNOFF PASS, 29 checks passing, with frozen, antenna, rebuilt, levels and record not applicable (record writes `runs/signoff.csv` and compares nothing). Its own checks meet every target: the clock report gives ck_lane insertion 326.9 ps and skew 59.9 ps at SS (limits 350 and 80 ps), the worst crossing spread is 59.7 ps at SS, and scan shift and capture, the four-state simulation, the clock-reset sweep, the short resets, the final database check, the timing models, the abstract and the forwarded edges pass, each bad input failing as it must. `signoff/pending` has no rows. The hand-off views (`make views`) come from F19, and the figures below give F19 where a row names it. The commits after `28d199f` change documents and the comment above the far-load step in `flow/cts.tcl`; that comment is an input of the tree stage's hash, so `make` at the head runs the tree stage again, which gave byte-identical tree databases in F19's two attempts. The last released state is release 1.0 (tag `v1.0`, commit `557fff8`), whose own clock report misses insertion at SS (ck_lane 423.6 ps against 350 ps, ck_half 432.6 ps against 420 ps, run F5), although `signoff run --release` passed on it. No `--release` run was made on the mended RTL and there is no `v1.1` tag.
+
+After F12, simulation at the ports found three faults in the RTL (a port could stay in `link_fault` on a good link, no missed marker was counted under a full candidate load, and `fec_marker` followed marker patterns in the payload). Commits `25a61fa` to `aa21630` mend them at their causes (the table of changes below), each with a bench case that fails on the old RTL and a fault patch that `signoff` sees caught, and the lane side was retimed for the mends (`2cd3753`, `aa21630`, `7de56be`, `a90fa9d`, `3f59287`; trials N1 to N7 in runs/N1-mended-rtl-trials.rst). The runs of the mended RTL:
 
 - F14 (`9f9e92d`, runs/F14-clean-run.rst) fails static IR drop (3.23% against 3%) and meets every own target. `c5ea25b` adds M5 pairs at the centre column's row ends.
 - F15 (`c5ea25b`, runs/F15-clean-run.rst) meets IR drop (2.87%), setup (+3.3 ps), hold (+0.9 ps) and every own target, and fails load slew: 28 loads of one scan-enable net at 337.6 ps at FF against 320 ps, 2.6 times its global-route estimate. `a23221f` splits the scan-enable tree to 120 ps at FF (176 ps before).
-- F16 (`a23221f`, runs/F16-clean-run.rst) meets load slew (209.9 ps worst at FF), IR drop, setup (+2.7 ps) and hold (+2.7 ps). Its detailed route left two router markers at the queue macro's pins, which the new wire-edit stage `flow/route_fix.tcl` mends on the ECO's database (`97e7151`; the run went on from that stage at `84d5f60`). Its sign-off (`--record`) fails only on clock slew at TT, 63.1 ps against 60 ps on four pins of one leaf, and its own clock report misses ck_lane skew (81.9 ps against 80 ps) and insertion (354.8 ps against 350 ps) at SS. F15 met all three on the same trees (43.8, 65.5 and 339.3 ps), so their margins move with each detailed route of the clock nets, which are routed with the default rule on M2 to M4.
-- F17 (`2fedd0c`, runs/F17-clock-spacing-before-global-route.rst) gave every clock net twice the default spacing from the global route on, the rule that the tree builder gives its root and trunk nets. The global router took the clock nets round the tracks that the rule takes: ck_lane insertion on the global-route estimates at SS rose from 392.6 ps (F16) to 415.0 ps and setup after the rounds fell from -6.3 ps to -41.0 ps, so F17 was stopped as its detailed route started.
-- F18 (`52aa447`, runs/F18-clock-spacing-in-detailed-route.rst) gave the same rule in the detailed route alone, on F16's global routes. Its first three passes took 2.5 to 3.4 times as long as F16's and left 1.8 to 2.6 times as many markers (10,484 after pass 2, F16 4,098), so it was stopped as pass 3 started, with no layout. The rule is out of the flow again, and the flow on main is F16's.
+- F16 (`a23221f`, runs/F16-clean-run.rst) meets load slew, IR drop, setup and hold; its two router markers were mended by a wire edit written for its route (`97e7151`, run on from `84d5f60`). Its sign-off fails only on clock slew at TT, 63.1 ps against 60 ps on four pins of one leaf, and its own clock report misses ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. F15 met all three on the same trees (43.8, 65.5 and 339.3 ps).
+- F17 (`2fedd0c`) and F18 (`52aa447`) gave every clock net twice the default spacing, from the global route on and in the detailed route alone; both were stopped (longer clock routes at the global routes, a detailed route about three times as slow), and neither rule is in the flow (runs/F17-clock-spacing-before-global-route.rst, runs/F18-clock-spacing-in-detailed-route.rst). Trials N8 (twice the default width, outside the width tables) and N9 (a split of the ck_lane root net, later insertion) were not kept either.
+- Trial N10 (runs/N10-far-tree-loads-trial.rst) found where the late ck_lane registers lose their time on F16's placement: each sits behind one wire-bound stage of 65 to 120 ps, a long stub from a tree net to a copy that the long-net split made, such as the ck_lane root net's 13 loads over 256 um with input slews up to 272 ps at SS. Stronger drivers gained nothing there, and clock routes confined to M6 and M7 overflowed the global router. Taking such loads off their stubs one at a time, through a repeater or onto a nearby tree net, took the latest ck_lane register on the tree stage's estimates from 364.9 to 349.5 ps.
+- F19 (`bd123d2`, runs/F19-clean-run.rst) has that step in the tree stage (four loads moved; ck_lane insertion on the tree stage's estimates 347.9 ps against F16's 358.1 ps, skew 57.0 against 65.3 ps) and leaves F16's wire edit out of the flow. Its detailed route converged to no marker in 10 of 16 passes (72 min, 37.3 GB). Setup is met by +14.9 ps (SS, func) and hold by +5.0 ps (FF, func and shift) at sign-off, the worst clock slew at TT is 38.2 ps (limit 60 ps), IR drop is 2.87% on VDD and 2.71% on VSS (limit 3%), and on the routed wires ck_lane insertion at SS is 326.9 ps (F16 354.8 ps) and skew 59.9 ps (F16 81.9 ps).
 
-F16's misses stand in `signoff/pending`. No `--release` run was made on the mended RTL and there is no `v1.1` tag. The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F13 to F16 are in the table that follows it.
+The targets table below gives release 1.0's figures (F5) unless a row names another run; the release 1.1 figures of F13 to F16 and F19 are in the table that follows it.
 
 In release 1.0 two targets of the specification were not met. They are measured by the project's own clock report, not by `signoff`, and were missed after three attempts: clock insertion from the pin at SS, ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F5; both met at FF). They stand in `signoff/pending` as the project's own rows and in the open list below. The block is flat, so there is one level and no hierarchical timing.
 
@@ -45,7 +48,7 @@ The RTL was frozen at commit `337b136`. Four changes went in after the freeze fo
 
 ## Targets and results
 
-Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs/signoff.csv` that its `--record` wrote; the file now holds F16's record) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
+Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs/signoff.csv` that its `--record` wrote; the file now holds F19's record) and the release run on it, and from the project's own checks that F5 ran. Figures of the route and of memory come from F4, whose routed wires F5 keeps. `make ci` figures come from a clean CI rehearsal of commit `d2b2731`. Each row names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -78,25 +81,25 @@ Layout and sign-off figures come from run F5 (runs/F5-hold-eco.rst and the `runs
 | Timing model against the block | within 5 ps optimistic and 25 ps pessimistic at every port | passes at SS, TT and FF; largest difference 21.57 ps pessimistic at SS (`fec_data[307]`) | `scripts/compare_timing_model.sh`, F5 views (F4 the same) |
 | Sign-off in every mode and corner | SIGNOFF PASS | SIGNOFF PASS with `--release`: 30 checks pass, 4 not applicable (F4 gave SIGNOFF FAIL on the 0.9 ps hold miss and stale pending rows) | `signoff run --release` at `849d0d2` on F5 |
 
-### Release 1.1, runs F13 to F16
+### Release 1.1, runs F13 to F16 and F19
 
-F13 is the clean `make signoff` of `219a59c`, the tree fix `b321bb3` on the RTL before the three mends (runs/F13-clean-run.rst). F14, F15 and F16 are clean `make signoff SIGNOFF_FLAGS="--record"` runs of the mended RTL from fresh clones: F14 of `9f9e92d` (runs/F14-clean-run.rst), F15 of `c5ea25b` with M5 pairs at the centre column's row ends (runs/F15-clean-run.rst), and F16 of `a23221f` with the scan-enable tree split to 120 ps (runs/F16-clean-run.rst), which went on from its marker edit at `84d5f60` and had its sign-off made by a `make signoff-tool SIGNOFF_FLAGS="--record"` of its own. The earlier runs F10 and F11 of release 1.1 are in `runs/runs.rst` and their records.
+F13 is the clean `make signoff` of `219a59c`, the tree fix `b321bb3` on the RTL before the three mends (runs/F13-clean-run.rst). F14, F15 and F16 are clean `make signoff SIGNOFF_FLAGS="--record"` runs of the mended RTL from fresh clones: F14 of `9f9e92d` (runs/F14-clean-run.rst), F15 of `c5ea25b` with M5 pairs at the centre column's row ends (runs/F15-clean-run.rst), and F16 of `a23221f` with the scan-enable tree split to 120 ps (runs/F16-clean-run.rst), which went on from its marker edit at `84d5f60` and had its sign-off made by a `make signoff-tool SIGNOFF_FLAGS="--record"` of its own. F19 is the `make signoff --record` of `bd123d2` in a clone beside the lock, with synthesis to placement taken from a fresh clone of `0b06ef2` with equal stage hashes, and its sign-off made again at `28d199f` (runs/F19-clean-run.rst). The earlier runs F10 and F11 of release 1.1 are in `runs/runs.rst` and their records.
 
-| Target | Limit | F13 | F14 | F15 | F16 | Run |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL only on the pending row of clock slew at TT, under which nothing fails any more (38.9 ps); 27 checks pass | SIGNOFF FAIL with `--record`: 27 checks pass; `ir` fails (VDD 3.23%, VSS 3.20% against 3%); lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL with `--record`: 27 checks pass; `electrical` fails (28 loads of one scan-enable net at 337.6 ps at FF against 320 ps); lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL with `--record`: 28 checks pass; `clocks` fails (clock slew at TT); frozen, antenna, rebuilt, levels and record do not apply | signoff |
-| Setup, hold | met in both modes at every corner | setup +6.7 ps, hold +4.3 ps | setup +13.4 ps, hold +2.4 ps | setup +3.3 ps, hold +0.9 ps | setup +2.7 ps, hold +2.7 ps | signoff `slack` |
-| Clock pins and port registers | clock slew 60 ps at TT | met: 38.9 ps at TT | met in both modes at every corner | met: 43.8 ps at TT | **missed**: 63.1 ps on 4 register clock pins of one leaf, in both modes | signoff `clocks` |
-| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 90.0% and 85.0%; 8 of 8 | 17 of 17; 99.4% and 97.8%; 90% and 90% (27 of 30, 18 of 20); 12 of 12 | 17 of 17; 99.4% and 97.8%; 93.3% and 90% (28 of 30, 18 of 20; 90% and 90% by the bench alone); 12 of 12 | 17 of 17; 99.4% and 97.8%; 93.3% and 90% (28 of 30, 18 of 20; 90% and 90% by the bench alone); 12 of 12 | signoff |
-| Power on the workload, TT | none | 124.7 mW | 127.1 mW | 127.2 mW | 127.2 mW | signoff `power` |
-| Detailed route | no marker | 0 after 8 of 16 passes, router peak 34.5 GB | 0 after 8 of 16 passes, router peak 35.6 GB | 0 after 8 of 16 passes, machine peak 36.8 GB | 2 after 16 of 16 passes, router 36.3 GB; 0 after the wire edit of `flow/route_fix.tcl` | signoff `routing`, router logs |
-| Utilization, SLVT share | none, 28% | 50.6%, 8.6% | 52.4%, 8.4% | 52.4%, 8.4% | 52.5%, 8.4% | `make check-final` |
-| Skew within each domain | 80 ps | met: ck_lane 77.9 ps at SS, 70.2 ps at FF; ck_half 58.4, ck_quarter 12.7, aclk 17.7 at SS | met: ck_lane 69.3 ps at SS, 59.4 ps at FF; ck_half 57.1, ck_quarter 10.4, aclk 5.2 at SS | met: ck_lane 65.5 ps at SS, 62.9 ps at FF; ck_half 61.3, ck_quarter 20.1, aclk 4.4 at SS | missed on ck_lane at SS: 81.9 ps; 74.0 ps at FF; ck_half 59.3, ck_quarter 16.7, aclk 4.9 at SS | `make clock-report` |
-| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 351.2 ps (missed by 1.2 ps), ck_half 358.9 ps, ck_quarter 322.0 ps; at FF ck_lane 245.7 ps | met: ck_lane 342.5 ps, ck_half 355.5 ps, ck_quarter 319.7 ps; at FF ck_lane 236.7 ps | met: ck_lane 339.3 ps, ck_half 364.6 ps, ck_quarter 328.8 ps; at FF ck_lane 239.0 ps | ck_lane 354.8 ps (missed by 4.8 ps), ck_half 358.8 ps, ck_quarter 324.1 ps; at FF ck_lane 250.0 ps | `make clock-report` |
-| Spread on every ck_lane to divided-clock crossing | 80 ps | 64.2 ps at SS, 52.4 ps at FF | 50.5 ps at SS, 44.8 ps at FF | 59.6 ps at SS, 46.4 ps at FF | 73.6 ps at SS, 56.3 ps at FF | `make clock-report` |
-| Scan shift through every chain | 16 chains | 16 of 16 | 16 of 16 (17,036 scan flops), and the bypassed chain fails | 16 of 16 (17,036 scan flops), and the bypassed chain fails | 16 of 16 (17,036 scan flops), and the bypassed chain fails | `make scan-shift`, `make scan-shift-fault` |
-| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail | pass, and their bad inputs fail | pass, and their bad inputs fail | `make own-checks` |
-| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; pin order unchanged | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
+| Target | Limit | F13 | F14 | F15 | F16 | F19 | Run |
+|---|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL only on the pending row of clock slew at TT, under which nothing fails any more (38.9 ps); 27 checks pass | SIGNOFF FAIL with `--record`: 27 checks pass; `ir` fails (VDD 3.23%, VSS 3.20% against 3%); lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL with `--record`: 27 checks pass; `electrical` fails (28 loads of one scan-enable net at 337.6 ps at FF against 320 ps); lock, frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF FAIL with `--record`: 28 checks pass; `clocks` fails (clock slew at TT); frozen, antenna, rebuilt, levels and record do not apply | SIGNOFF PASS with `--record` (at `28d199f`): 29 checks pass; frozen, antenna, rebuilt, levels and record do not apply | signoff |
+| Setup, hold | met in both modes at every corner | setup +6.7 ps, hold +4.3 ps | setup +13.4 ps, hold +2.4 ps | setup +3.3 ps, hold +0.9 ps | setup +2.7 ps, hold +2.7 ps | setup +14.9 ps, hold +5.0 ps | signoff `slack` |
+| Clock pins and port registers | clock slew 60 ps at TT | met: 38.9 ps at TT | met in both modes at every corner | met: 43.8 ps at TT | **missed**: 63.1 ps on 4 register clock pins of one leaf, in both modes | met: 38.2 ps at TT, in both modes | signoff `clocks` |
+| Bench, coverage, mutants, faults | as in release 1.0 | 17 of 17; 90.0% and 85.0%; 8 of 8 | 17 of 17; 99.4% and 97.8%; 90% and 90% (27 of 30, 18 of 20); 12 of 12 | 17 of 17; 99.4% and 97.8%; 93.3% and 90% (28 of 30, 18 of 20; 90% and 90% by the bench alone); 12 of 12 | 17 of 17; 99.4% and 97.8%; 93.3% and 90% (28 of 30, 18 of 20; 90% and 90% by the bench alone); 12 of 12 | 17 of 17; 99.4% and 97.8%; 93.3% and 90% (28 of 30, 18 of 20; 90% and 90% by the bench alone); 12 of 12 | signoff |
+| Power on the workload, TT | none | 124.7 mW | 127.1 mW | 127.2 mW | 127.2 mW | 127.7 mW | signoff `power` |
+| Detailed route | no marker | 0 after 8 of 16 passes, router peak 34.5 GB | 0 after 8 of 16 passes, router peak 35.6 GB | 0 after 8 of 16 passes, machine peak 36.8 GB | 2 after 16 of 16 passes, router 36.3 GB; 0 after the wire edit of `flow/route_fix.tcl` | 0 after 10 of 16 passes, router 36.4 GB (37.3 GB peak resident) | signoff `routing`, router logs |
+| Utilization, SLVT share | none, 28% | 50.6%, 8.6% | 52.4%, 8.4% | 52.4%, 8.4% | 52.5%, 8.4% | 52.6%, 8.3% | `make check-final` |
+| Skew within each domain | 80 ps | met: ck_lane 77.9 ps at SS, 70.2 ps at FF; ck_half 58.4, ck_quarter 12.7, aclk 17.7 at SS | met: ck_lane 69.3 ps at SS, 59.4 ps at FF; ck_half 57.1, ck_quarter 10.4, aclk 5.2 at SS | met: ck_lane 65.5 ps at SS, 62.9 ps at FF; ck_half 61.3, ck_quarter 20.1, aclk 4.4 at SS | missed on ck_lane at SS: 81.9 ps; 74.0 ps at FF; ck_half 59.3, ck_quarter 16.7, aclk 4.9 at SS | met: ck_lane 59.9 ps at SS, 53.4 ps at FF; ck_half 56.0, ck_quarter 16.4, aclk 4.9 at SS | `make clock-report` |
+| Insertion from the pin at SS | 350 ps ck_lane, 420 ps divided | ck_lane 351.2 ps (missed by 1.2 ps), ck_half 358.9 ps, ck_quarter 322.0 ps; at FF ck_lane 245.7 ps | met: ck_lane 342.5 ps, ck_half 355.5 ps, ck_quarter 319.7 ps; at FF ck_lane 236.7 ps | met: ck_lane 339.3 ps, ck_half 364.6 ps, ck_quarter 328.8 ps; at FF ck_lane 239.0 ps | ck_lane 354.8 ps (missed by 4.8 ps), ck_half 358.8 ps, ck_quarter 324.1 ps; at FF ck_lane 250.0 ps | met: ck_lane 326.9 ps, ck_half 353.7 ps, ck_quarter 303.1 ps; at FF ck_lane 222.0 ps | `make clock-report` |
+| Spread on every ck_lane to divided-clock crossing | 80 ps | 64.2 ps at SS, 52.4 ps at FF | 50.5 ps at SS, 44.8 ps at FF | 59.6 ps at SS, 46.4 ps at FF | 73.6 ps at SS, 56.3 ps at FF | 59.7 ps at SS, 45.6 ps at FF | `make clock-report` |
+| Scan shift through every chain | 16 chains | 16 of 16 | 16 of 16 (17,036 scan flops), and the bypassed chain fails | 16 of 16 (17,036 scan flops), and the bypassed chain fails | 16 of 16 (17,036 scan flops), and the bypassed chain fails | 16 of 16 (17,036 scan flops), and the bypassed chain fails | `make scan-shift`, `make scan-shift-fault` |
+| Scan capture, four-state, clock-reset sweep, short resets | pass, and fail on their bad inputs | pass, and their bad inputs fail | pass, and their bad inputs fail | pass, and their bad inputs fail | pass, and their bad inputs fail | pass, and their bad inputs fail | `make own-checks` |
+| Timing model, abstract, forwarded edges, pin order | pass; pin order as committed | pass at SS, TT and FF; pin order unchanged | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | pass at SS, TT and FF; `pin_order.csv` equals `doc/pin_order.csv` byte for byte | `make views` |
 
 ## Using it
 
@@ -166,20 +169,21 @@ Closed:
 - F4's last hold miss (0.9 ps at FF, runs/F5-hold-eco.rst): the ECO now slows the clock leaf of a launching register where a path's data cells are all of the slowest flavour already, guarded by setup at SS and by hold into the leaf's registers. In F5 it swapped one leaf from SL to L and mended the path (+0.6 ps) without a wire changed.
 - Release 1.0 (below), with the integration notes and views from F5.
 
-Open (each sign-off miss stands in `signoff/pending`):
+Open (`signoff/pending` has no rows after F19):
 
 - Release 1.0 (F5): clock insertion targets at SS, missed after three attempts: ck_lane 423.6 ps against 350 ps and ck_half 432.6 ps against 420 ps (F4 and F5; met at FF). They are the specification's targets, which `signoff` does not measure, and they stood as the project's own rows in `signoff/pending` for that release. What limits them: the far ck_half taps are four 60 um repeater stages from the root, which with the divider flop (about 70 ps to its clock pin and 70 ps clock to output) puts the latest ck_half sinks at about 435 ps, and ck_lane is delayed to keep the spread, which puts its latest sinks (behind clock gates of the candidate path and the context store) at 380 to 425 ps. Clocking the divider flops from the pin would take 30 ps off every divided sink, but in shift mode every flop must run on `scan_clk`, and a divider mux of their own gave nothing. The designed trunk is not the default, because its first detailed-route pass was slower and had more violations than the stock tree's (T4); why it routes worse was not found.
 - Release 1.0 (F5): hold margins after the ECO are thin, +0.04 ps in shift mode at FF at `axi_awvalid` and +0.6 ps in func mode at FF. Both are met on sign-off's own extraction. The ECO's clock-leaf step stopped at L where sign-off's parasitics gave +3.5 ps at R, and which of its tests put back the R swap was not logged.
 - The slew stage on the routed database is not in the default flow, and no run has used it to its end (R1); F4 met slew without it.
 - The synthesized netlist has 93,807 cells against the plan's 52,000 (`runs/S1-first-synthesis.rst`); signoff's size check passes.
 - Mutants 8 and 19 and control mutants 100 and 110 survive at `27d3754`, and the same four at `f4e6946` and in the CI rehearsals of `a90fa9d` (numbered 8, 20, 101 and 111 there, since `rtl/prefix_or.sv` joined the file list) and `b9f146d` and `c5ea25b` and inside F14's sign-off (9, 21, 101 and 111, with `rtl/phase_copy.sv`) (see Bench): 19 and 100 are free by argument, and 8 and 110 sit in the lane reset stretch, which only the clock-reset sweep catches. The `LOCKED` to `fec_valid` bound is seldom settled by the reads (see Bench).
-- The mended RTL has no signed-off layout yet. F14 (`9f9e92d`) fails static IR drop, F15 (`c5ea25b`) the load slew of one scan-enable net at FF, and F16 (`a23221f`, on from `84d5f60`) clock slew at TT (63.1 ps against 60 ps on four pins of `clknet_leaf_80_net1499_regs`), with its own clock report missing ck_lane skew (81.9 ps) and insertion (354.8 ps) at SS. The cause of F16's misses is the detailed route of the clock nets, which carry the default rule on M2 to M4: on the same trees F15 met all three with 16.2, 14.5 and 10.7 ps to spare. Trial N8 (runs/N8-clock-width-trial.rst) gave every clock net twice the default width, which the technology's width tables do not allow on M2 to M7, so it was not continued; F17 gave them twice the default spacing from the global route on and was stopped at the global routes (longer clock routes), and F18 gave that rule in the detailed route alone and was stopped in its third pass (the route slowed to about three times F16's); neither is in the flow. The word timer's `word_time_next` add from its local copy of `half_phase` is the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO). The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
-- ck_lane insertion at SS was 351.2 ps against 350 ps in F13, 342.5 ps in F14, 339.3 ps in F15 and 354.8 ps in F16, with the same tree scripts, so its margin moves by about 15 ps with placement and the clock routes. On placement estimates after the tree stage it reads 358.1 ps already (F16's `4_cts.odb`, latest sink lane 7's front-end register `symbols_2[29]`), so the margin at SS is won only on the routed wires. Trial N9 (runs/N9-root-net-split-trial.rst) split the ck_lane root net that holds F16's latest routed sink, and made insertion at the tree stage worse (377.2 ps), because the copies loaded the root buffer's net that feeds every other ck_lane sink.
-- F16's TT clock slew miss is one branch of one leaf: on the same net `clknet_leaf_80_net1499_regs` (89 um of wire in F15, 92 um in F16) the port manager's `fec_valid[1]` read 35.7 ps in F15 and 63.1 ps in F16 at TT on each run's sign-off extraction, while the output stage's `fec_data[697]` on the same net read 35.7 and 37.5 ps. The route of that branch was not traced further; no long segment sets it apart.
+- Release 1.1 is not cut: F19 is the first layout of the mended RTL that meets sign-off and every own target, and no `--release` run has been made on it. F14, F15 and F16, the earlier layouts of the mended RTL, each missed one sign-off check (IR drop, load slew of one scan-enable net, clock slew at TT). The word timer's `word_time_next` add from its local copy of `half_phase` was the worst setup path in F15 and F16 (+3.3 and +2.7 ps after the ECO); in F19 setup at SS read +14.9 ps on the ECO's extraction. The retry of a global-route repair session after a router error leaves setup repair out of that session (`9de0793`); no run has needed it since.
+- ck_lane insertion at SS on the routed wires was 351.2 ps in F13, 342.5 ps in F14, 339.3 ps in F15, 354.8 ps in F16 and 326.9 ps in F19 (limit 350 ps). On placement estimates after the tree stage F19 reads 347.9 ps, 2.1 ps inside the limit, so the margin before routing is thin; the routed clock came 3.3 to 21.0 ps earlier than that estimate in F15, F16 and F19. Two far loads stay behind wire-bound stages in F19 (`clkbuf_split_74` and `clkbuf_split_59`, 348.9 and 348.5 ps on the tree stage's estimates), for which no way that the step tries was faster without taking registers before 300 ps.
+- Clock leaves are routed as signals, mostly on M2 to M4 (the clock layers M5 to M7 bind only nets that drive no register), so a leaf's clock slew follows its detailed route. F16 missed the TT limit on one branch of one leaf (`fec_valid[1]` at 63.1 ps, where F15's route of the same net gave 35.7 ps); F19 meets it (38.2 ps). No check before the detailed route bounds a leaf's routed slew.
+- In F19 the ECO's own extraction left three hold endpoints under its 5 ps margin at FF in shift mode, the worst at -1.2 ps (`u_lane_align.lane_signal_ok[1]`, from an input), which the ECO's data-cell swaps could not mend; sign-off's `slack` check, on its own extraction, passes all 45 items.
 - The wire edit of `flow/route_fix.tcl` is written for F16's route of one net, and is out of the flow from `6f8ce54` on; it runs at `84d5f60` (F16's continuation) and with `make final FINAL_INPUT=7_7_route_fix`. On any other route it copies the database when the router left no marker, and stops on a marker that no edit covers.
 - Finding 33 (a short `lane_rst_n` pulse and the divider clear): with the stretch of 16 the clock-reset sweep shows no short divided period and at least 3 ck_quarter edges in reset before the ck_lane release for pulses from 0.15 ns to 20 cycles, but no test runs the shortest pulse in traffic, and the stretch's own bounds have no slack (16 is the least that passes the sweep, and the bench's first accept after the pulse comes at up to 18 aclk cycles against 18).
 - Leaving shift mode needs the reset order of `doc/integration.rst` (finding 34), which the bench does not run.
-- `doc/integration.rst` takes its figures from F16's views, sign-off and own checks (F5's where it names F5), and its latency from the bench. The reconvergence credit of the timing model's pessimism was measured on F5 only. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
+- `doc/integration.rst` takes its views, clock, sign-off, power and IR figures from F19; where a paragraph still gives F16's figures (the macros' own power rows, the short-reset and port-budget paragraphs), it names F16. The reconvergence credit of the timing model's pessimism was measured on F5 only. D2b is named only where it gave the bad input on which the timing-model check and the abstract check were seen to fail.
 
 ## Release 1.1 (not cut)
 
