@@ -107,7 +107,7 @@ You need the machine's `signoff` command (the project's sign-off), OpenROAD with
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (705 s in a clean rehearsal of commit `948314f`, a fresh clone with an empty HOME, beside F19's tree stage; 693 s for `6f8ce54` beside the first attempt's tree stage; 741 s for `86c4046` with nothing else running; 776 s for `2fedd0c` beside F17's synthesis and placement; 747 s for `2e37ba8` with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | The test command (776 s in a clean rehearsal of commit `28d199f`, a fresh clone with an empty HOME, beside F19's sign-off; 705 s for `948314f` beside F19's tree stage; 693 s for `6f8ce54` beside the first attempt's tree stage; 741 s for `86c4046` with nothing else running; 776 s for `2fedd0c` beside F17's synthesis and placement; 747 s for `2e37ba8` with nothing else running; 831 s for `26b0732` beside a trial's global route at 8 threads; 823 s for `c5ea25b` beside F15's synthesis and placement; 842 s for `b9f146d` beside F14; 932 s for `a90fa9d` beside trial N7; 692 s for `6ad1123` with nothing else running; 1,164 s for `e2466b7` beside a sign-off run): `signoff` on lock, design, bench, coverage and mutants, the four-state reset simulation and its bad input, the clock-reset sweep with the stretch set from its bench and with no stretch (which must fail), `make reset-glitch`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | The flow stages, each saving its database under `build/flow/`. A stage runs again only when the content of its inputs changes. `route` is the capped detailed route and its antenna check; `final` takes the swap ECO of `flow/eco.tcl` on the filled database: one extraction, then hold rounds at FF, TT and SS in each mode. A path that its data cells cannot mend gets its launching register's clock leaf slowed. A setup check at SS and fill again end it. `make final FINAL_INPUT=7_7_route_fix` puts in the wire edits of `flow/route_fix.tcl` between the ECO and the final database (written for F16's route; it copies the database when the router left no marker), and `make final FINAL_INPUT=6_final` leaves the ECO out |
 | `make views` | Hand-off views of the final database: LEF with the keep-out cut out of every layer, a Liberty timing model and SPEF for each of SS, TT and FF (one corner to a session), each model with a `_min` library of the earliest clock-to-output, the netlist with and without supply pins, the constraints of both modes, the pin order and the GDS. `scripts/compare_timing_model.sh` then checks each model against the block's own port slacks, `scripts/check_lef_keepout.py` checks the abstract, and `scripts/forwarded_edges.py` writes the forwarded-clock edges of each model to `views/forwarded_edges.txt` |
 | `make signoff` | Every stage to GDS, the views, the whole `signoff` run and the project's own checks (`make own-checks`) |
@@ -198,7 +198,7 @@ What changed from release 1.0, and why (each change is in the table of changes a
 - The ECO has a setup step guarded by the FF hold rounds (`e6406b0`); a global-route repair session that the router stops (GRT-0228 after GRT-0304) runs once more, at first with the net held out (`2f1c16b`), then on placement estimates with a full route (`82f41fa`), now with setup repair left out of the repeated session (`9de0793`); `make check-final` counts the pin-edge strips and `make scan-shift` models every clock gate flavour (`981272d`); the `late_locked_view` fault lags by 48 ck_half cycles (`4568a69`).
 - The three RTL mends of the table of changes: the marker grid for `fec_marker`, posted marker times on the grid with a fold of up to four spacings, and a forced sweep under a full candidate load, with a bench case and a fault patch for each.
 
-Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met. F11 and F12 lose clock slew at TT. F13 loses nothing that release 1.0 met, but its RTL has the three faults mended after it. Of the runs of the mended RTL, F14 fails IR drop, F15 load slew on one scan-enable net and F16 clock slew at TT with ck_lane skew and insertion at SS, so none gives SIGNOFF PASS with every own check met. No `--release` run was made.
+Why it is not cut: F10 gives SIGNOFF PASS with `--record`, but it loses ck_lane skew, which release 1.0 met. F11 and F12 lose clock slew at TT. F13 loses nothing that release 1.0 met, but its RTL has the three faults mended after it. Of the runs of the mended RTL, F14 fails IR drop, F15 load slew on one scan-enable net and F16 clock slew at TT with ck_lane skew and insertion at SS; F19 gives SIGNOFF PASS with `--record` and meets every own check, but no `--release` run was made on it and the release is not cut.
 
 ## Release 1.0
 
